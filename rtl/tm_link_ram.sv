@@ -1,0 +1,31 @@
+// ============================================================================
+// tm_link_ram.sv -- link memory, 128 words of 64 bits, masked write
+// ============================================================================
+
+module tm_link_ram (
+  input  logic        clk,
+
+  input  logic        read_en,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+
+  input  logic        write_en,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  // Both macro clocks come from the one slice clock
+  fakeregfile_128x64 u_ram (
+    .rclk      (clk),
+    .ren_in    (read_en),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_en),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
