@@ -1,0 +1,611 @@
+==================================================
+Filefish-TM Slice Specification
+==================================================
+
+--------------------------------------------------
+1. Design
+--------------------------------------------------
+
+Filefish-TM is the shared-buffer traffic manager slice of a 25.6 Tb/s
+data-center Ethernet switch. The chip carries 32 slices, and each slice
+serves four 200GbE ports in each direction. In every cycle up to four
+ingress ports each present one 256-bit cell. Cells are admitted or
+dropped, written into a shared buffer of 4,096 cells and linked into one
+of 32 output queues (four egress ports, eight priorities). Egress ports
+take cells out under credit flow control. The slice is built in ASAP7
+with one clock, ``clk``, at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+The slice has two levels. The top, ``tm_slice``, holds the ingress
+pipeline, admission, the crossbars, the queue manager with its link
+memories, the scheduler, the management block and the egress pipeline.
+The buffer partition, ``tm_partition``, holds four sub-banks of data
+memory with their ECC. It is hardened once and placed four times.
+
+The levels and their instances are listed in the following table. Cell
+counts are estimates until placement.
+
+===========  ================  ==========================  ==========  ==============================================
+Level        Module            Instances                   Cells       Macros per instance
+===========  ================  ==========================  ==========  ==============================================
+Top          ``tm_slice``      1                           18,000      8 ``fakeregfile_128x64``
+Partition    ``tm_partition``  ``u_part0`` .. ``u_part3``  21,000      8 ``fakeram_256x128``, 4 ``fakeram_256x64``
+===========  ================  ==========================  ==========  ==============================================
+
+With four sub-banks per partition (``SUB_BANKS`` = 4) the slice has about
+102,000 cells and 56 macros. ``SUB_BANKS`` may be lowered to 2 or 3 after
+trial synthesis, and capacity and conflict-free throughput scale with it.
+Every port, format and register that can be seen from outside is
+specified in the Filefish-TM Interface Specification.
+
+--------------------------------------------------
+2. Function
+--------------------------------------------------
+
+2.1 Cells and packets
+=====================
+
+A cell carries up to 32 bytes with its start and end flags, byte count,
+priority and egress port. A packet is the cells from a start cell to an
+end cell on one ingress port. Ingress never stalls, so every decision
+that cannot be met ends in a drop, and the drop is counted.
+
+Ingress port 0 also carries management cells, marked by ``in_cfg``. They
+read or write one register each and are answered on egress port 0 with a
+reply cell marked by ``eg_cfg``.
+
+2.2 Queues and buffer
+=====================
+
+The buffer holds 4,096 cells in 4 partitions of 4 sub-banks of 256 rows.
+A queue is kept per egress port and priority, 32 in all. Queues and the
+free list are linked lists in the link memory, one 16-bit entry per
+cell. Cells of a packet are chained per ingress port while they arrive,
+and the packet is appended to its queue when its end cell is accepted.
+Packets from different ingress ports therefore never interleave in a
+queue.
+
+2.3 Admission
+=============
+
+Admission is decided once per packet, on its start cell. The packet is
+admitted when its queue is shorter than the free cell count shifted by a
+signed exponent of its priority. A refused packet is dropped whole. A
+packet whose later cell finds no free cell in an enabled sub-bank, or no
+space in a link write queue, is discarded whole, and the cells already
+written are freed.
+
+2.4 Priority flow control
+=========================
+
+A counter per ingress port and priority holds the cells of that port and
+priority in the buffer. The counters are decremented with the ingress
+port held in the link entry, never with metadata read from the buffer,
+and they clamp at zero. ``pfc_xoff`` is asserted above a high threshold
+and cleared at or below a low threshold of each priority.
+
+2.5 Credits
+===========
+
+Egress is credit based. A signed count per egress port and priority
+starts at its programmed limit after reset, loses one per grant and
+gains one per returned credit, clamped at the limit. A queue with cells
+and a count at or below zero is paused.
+
+2.6 Watchdog
+============
+
+A queue held paused for longer than the programmed period is drained.
+The drain walks the queue through the link read ports at the lowest
+link-read priority and frees its cells without reading data. When the
+drain cuts a packet that egress has started, the queue sends a closing
+cell with its next credit so that the MAC sees the packet end in error.
+
+2.7 Management
+==============
+
+Management registers hold the admission exponents, PFC thresholds,
+credit limits, watchdog period, a 16-bit sub-bank enable mask and error
+injection controls. Status registers hold queue lengths, credit counts,
+drop counts and error counts. A management cell gets one reply. When the
+reply FIFO of 8 entries is full the cell is dropped and counted instead.
+
+2.8 Errors
+==========
+
+Data cells are protected by SEC-DED over each 64-bit word. A corrected
+cell is sent normally, and an uncorrectable cell is sent with ``eg_err``.
+Link entries carry even parity. A parity error on a dequeue or drain
+walk flushes the queue, counts the lost cells, sets a sticky status bit
+and clears the four PFC counters of that priority. Lost cells return only
+at reset. A parity error in a free chain empties that chain and lowers
+the free count by its length. Data and link errors can be injected
+through the management registers.
+
+--------------------------------------------------
+3. Memories
+--------------------------------------------------
+
+The macros are listed in the following table, from the kit's LEF and its
+typical-only Liberty. Access times therefore are estimates. Every signal
+pin lies on M4 along one vertical edge (the west edge in R0).
+
+========================  ===============  ====================  ===============  ================
+Macro                     Size (um)        Ports                 Clock to output  Setup and hold
+========================  ===============  ====================  ===============  ================
+``fakeram_256x128``       16.72 x 84.0     one read or write     218 ps           50 ps
+``fakeram_256x64``        16.72 x 42.0     one read or write     218 ps           50 ps
+``fakeregfile_128x64``    8.36 x 33.6      one read, one write   218 ps           50 ps
+========================  ===============  ====================  ===============  ================
+
+A cell address is 12 bits, {partition, sub-bank, row}. A sub-bank stores
+a cell in one row of its two data macros (128 bits each) and its side
+macro. The side macro holds the four SEC-DED check bytes of the data,
+the 14 metadata bits and their own check bits. Encoding and decoding are
+done inside the partition.
+
+The link entry of a cell in partition p, sub-bank s and row r lies in
+link macro 2p + s[0], word {s[1], r[7:2]}, lane r[1:0]. Every link macro
+is therefore used at any ``SUB_BANKS``, and the link reads of one
+partition never contend with those of another. Writes use the bit mask,
+so one entry is written without a read of its word. Each link macro has
+one read and one write per cycle.
+
+Every macro sits behind a wrapper (``tm_data_ram``, ``tm_side_ram``,
+``tm_link_ram``). The kit has no usable simulation model of
+``fakeregfile_128x64``, so the project writes one from its LEF and
+Liberty pins.
+
+--------------------------------------------------
+4. Pipelines
+--------------------------------------------------
+
+4.1 Read pipeline
+=================
+
+The read pipeline is listed in the following table. Edge 0 is the grant
+register of the scheduler, and every sub-bank has the same depth. Each
+long wire has a cycle of its own and carries no logic, and the SRAM
+access ends in a register beside the macro.
+
+=====  =======================================  ==========================
+Cycle  Register                                 Place
+=====  =======================================  ==========================
+-1     scheduler selection                      spine centre
+0      grant (queue, cell address, egress)      spine centre
+1      read request                             spine, at partition pins
+2      partition ``rd_`` port register          partition port band
+3      sub-bank address register                beside the macros
+4      SRAM access                              macro
+5      read data register                       beside the macros
+6      return bus register                      partition port band
+7      ECC syndrome                             partition port band
+8      ``rsp_`` port register, corrected        partition port band
+9      egress crossbar register                 spine centre, east
+10     ``eg_`` port register                    east edge
+=====  =======================================  ==========================
+
+The grant, the reply grant and the closing-cell grant travel beside the
+data in a delay line from cycle 0 to cycle 8. At edge 9 each egress port
+is loaded from the partition whose delayed grant names it, or with the
+management reply (port 0), or with a closing cell.
+
+4.2 Write pipeline
+==================
+
+The write pipeline mirrors the read pipeline, as listed in the following
+table. Allocation in cycle 0 and a grant in cycle 0 reach the SRAMs in
+the same cycle 4, so the allocator never picks the sub-bank that the
+same-cycle grant reads in that partition. A sub-bank therefore never
+sees a read and a write in one cycle.
+
+=====  ==========================================================
+Cycle  Register
+=====  ==========================================================
+-3     I0, ``in_`` port registers at the west edge
+-2     I1, admission decided and registered
+-1     I2, allocation computed from the cycle's read selection
+0      ``alloc_`` outputs of the control block, I3 data register
+1      ingress crossbar register at the partition pins
+2      partition ``wr_`` port register
+3      sub-bank write register, ECC encoded, beside the macros
+4      SRAM write
+=====  ==========================================================
+
+A cell sampled at edge e is in I0 in cycle e and reaches its crossbar
+register in cycle e + 4.
+
+4.3 Credit path
+===============
+
+A credit driven on ``cr_`` in cycle t is registered at the east edge in
+cycle t + 1 and reaches the credit counter in t + 2. The scheduler
+selects in t + 3 and grants in t + 4, so K = 4, and the cell is at the
+egress port in cycle t + 14. The management reply and the closing cell
+take the same path.
+
+--------------------------------------------------
+5. Queue Manager
+--------------------------------------------------
+
+5.1 Chains
+==========
+
+Each queue is kept as three interleaved chains, so consecutive cells of
+a queue lie on chains 0, 1, 2, 0 and so on. A dequeue takes the link
+entry of the granted cell from a registered link read, and the next cell
+of that chain is registered two edges later. A chain can be granted
+every third cycle, and the three chains together give one cell per cycle
+from a single queue with no unregistered path through the link macros.
+
+A packet under construction is built as three chains per ingress port.
+When its end cell is accepted it is spliced onto its queue with up to
+three link writes. A cell becomes visible to the scheduler only after
+the splice, and the splice is late enough that the SRAM write of every
+cell precedes any read of it. When several packets of one queue end in
+one cycle they are spliced in ingress port order, lower port first.
+
+5.2 Free lists
+==============
+
+The free list is kept per sub-bank, 16 lists in all. A list hands out
+recycled cells from a short FIFO first, then never-used cells from a
+counter after reset, then cells from its linked chain. Reset therefore
+needs no walk of the link memory. A chain cell is handed out only when
+its successor is already held in a register, so a pop never waits on a
+link read that a later write could overtake. A freed cell goes to the
+FIFO and overflows into the chain.
+
+5.3 Link ports
+==============
+
+Both ports of every link macro are arbitrated each cycle. On the read
+port dequeues come first, then free-chain successor fetches, then
+drains. On the write port packet links and splices come first, then
+free-chain pushes.
+
+A link write that loses arbitration waits in a queue of 4 entries at its
+macro. A cell is accepted only if every link macro that its link writes
+need has space, counting all writes of the cycle. Otherwise its packet
+is discarded whole. When a link write is issued, every older waiting
+write to the same entry is cancelled, so the newest write wins.
+
+Every link read is compared with the waiting writes of its macro, entry
+by entry, and takes the youngest match. A write to the word that is read
+in the same cycle waits one cycle, because the read cannot see the lanes
+that the write does not change.
+
+5.4 Model-checked rules
+=======================
+
+The packet chains, splices, dequeues, drains, link write queues and free
+lists were model-checked before their RTL, in the message model and the
+pipeline model described in the Queue Manager Model Check. The rules
+that the queue manager must follow, as found there, are the following:
+
+- The newest write to a link entry wins, and older waiting writes to it
+  are cancelled (section 5.3).
+- A read takes the youngest matching waiting write (section 5.3).
+- A free-chain cell is handed out only with its successor in a register
+  (section 5.2).
+
+--------------------------------------------------
+6. Scheduler
+--------------------------------------------------
+
+In each cycle the scheduler grants at most one cell per egress port and
+at most one read per partition. A port's candidates are its non-empty,
+unblocked queues with credit, highest priority first. Ports with fewer
+candidates in free partitions choose first, so a port with one active
+queue gets its partition whenever no other port's only candidate lies
+there.
+
+The management reply ranks above every queue of egress port 0. It takes
+the grant slot with no partition read and spends one credit of port 0,
+priority 7. A closing cell ranks above every queue of its port and also
+needs no partition read.
+
+--------------------------------------------------
+7. Throughput
+--------------------------------------------------
+
+Under uniform random traffic every ingress port offers a cell every
+cycle, with egress port and priority drawn uniformly. Writes reach four
+per cycle while every partition has free cells, and with several
+backlogged priorities per port the partition matching serves close to
+four reads per cycle. At 3.2 cells per cycle each link macro sees about
+0.4 reads and 0.4 writes per cycle, one of each per cell spread over 8
+macros.
+
+The throughput figures are listed in the following table. The bench run
+names are those of the Filefish-TM Design Review.
+
+================================================  =====================  ====================
+Traffic                                           Cells per cycle        Bench run
+================================================  =====================  ====================
+Uniform random, in and out                        at least 3.2           uniform
+One active queue on one port, others busy         1.0 for that port      single_queue
+Four ports, one active queue each                 about 2.6 in total     four_single
+================================================  =====================  ====================
+
+The last row is a known limit of one read per partition per cycle. The
+head cells of the four queues lie in random partitions, and four heads
+fall in about 2.7 distinct partitions on average. A port that loses a
+conflict keeps its head cell and cannot catch up later, so each port
+gets about 0.65 cell per cycle. The requirement that each egress port
+sustain one cell per cycle with only one of its queues active is
+therefore met only while other ports carry several priorities. The
+case is listed as open in the Filefish-TM Design Review.
+
+--------------------------------------------------
+8. Floorplan
+--------------------------------------------------
+
+8.1 Slice
+=========
+
+The slice is square. The four partitions sit at its corners, flush with
+its edges, around a cross-shaped spine. The partition is one LEF, placed
+in the orientations listed in the following table.
+
+============  ========  ===========
+Instance      Corner    Orientation
+============  ========  ===========
+``u_part0``   NW        R0
+``u_part1``   NE        MY
+``u_part2``   SW        MX
+``u_part3``   SE        R180
+============  ========  ===========
+
+The horizontal arm is about 75 um high and carries the west-to-east data
+flow. The ingress registers and admission are at its west end, the
+ingress crossbar, scheduler and queue tables at the centre, and the
+egress crossbar and egress registers at its east end. The vertical arms
+are about 28 um wide. Next to the centre each holds four link macros,
+two abreast and two high, with their pins facing a logic street between
+them (MY on the west, R0 on the east). The north arm holds the link
+macros of ``u_part0`` and ``u_part1`` (macros 0 to 3), and the south arm
+those of ``u_part2`` and ``u_part3`` (macros 4 to 7). The outer parts of
+the vertical arms hold the free lists and the management block.
+
+The arms hold logic, so there is no plain channel between partitions.
+
+8.2 Pins
+========
+
+The slice pins are placed on the edges listed in the following table. On
+the west and east edges the pins are ordered by port, port 0 at the north
+end, with each port's pins together, which is the port order of the
+neighbouring blocks.
+
+==========================================  ==============================
+Pins                                        Edge
+==========================================  ==============================
+``in_``, ``pfc_``                           west, within the arm
+``eg_``, ``cr_``                            east, within the arm
+``clk``                                     north, at the NW corner
+``rst_n``                                   north
+``scan_en``, ``scan_in``, ``scan_out``      south
+==========================================  ==============================
+
+The partition pins lie on its edge facing the horizontal arm, in the half
+next to the vertical arm, with ``clk`` in the middle of the group. They
+are placed symmetrically on the routing grid so that the mirrored copies
+land on tracks.
+
+8.3 Partition
+=============
+
+Inside the partition a port band along the pin edge holds the port
+registers, ECC, the return bus and the balance registers. Above it the
+sub-banks stand in columns, sub-bank 0 nearest the pins and sub-bank 3
+at the outer corner. A sub-bank has its two data macros side by side
+with their pins facing a vertical logic street (MY on the west, R0 on
+the east) and its side macro below the east data macro, next to the
+port band. Macros keep R0 or MY orientation.
+
+--------------------------------------------------
+9. Sizes and Margins
+--------------------------------------------------
+
+9.1 Partition and slice
+=======================
+
+Partition utilization is the standard-cell area, taps included, over the
+core area less the macro area. The partition core follows from the
+placed cell area at 54 % and the macro area. Its width exceeds its
+height by half the difference of the arm widths, so that the slice
+comes out square. The derivation is shown in the following table. The
+placed cell area is an estimate until the first partition placement.
+
+====================================================  ==================================
+Quantity                                              Value
+====================================================  ==================================
+Data macros, 8 x 16.72 x 84.0                         11,236 um2
+Side macros, 4 x 16.72 x 42.0                         2,809 um2
+Macro area                                            14,045 um2
+Placed cell area (estimate)                           5,100 um2
+Cell region, 5,100 / 0.54                             9,444 um2
+Partition core area                                   23,489 um2
+Width minus height, (75 - 28) / 2                     23.5 um
+Height h from h (h + 23.5) = 23,489                   142.0 um
+Width                                                 165.5 um
+Slice side, 2 x 165.5 + 28 = 2 x 142.0 + 75           359 um
+====================================================  ==================================
+
+A sub-bank is 41.4 um wide, of which its two data macros take 33.4 um,
+leaving a street of 7.9 um. Its tallest column (data macro over side
+macro) is 126 um, which leaves a port band of 16 um under it and of
+58 um under the other data macro. If placement shows the port band too
+short, the side macros move to columns of their own.
+
+The spine has 128,900 - 4 x 23,489 = 34,900 um2. The top's estimated
+4,400 um2 of cells and 2,250 um2 of link macros fill it to about 14 %,
+so the top is set by its pins and wires rather than its area.
+
+9.2 Pin edges
+=============
+
+The west edge carries 1,109 pins (1,077 ``in_`` and 32 ``pfc_``) and the
+east edge 1,089 (1,073 ``eg_`` and 16 ``cr_``). They must lie within the
+75 um of the horizontal arm, because the top routes over a partition
+only on M7. On every second track of M4 (48 nm pitch) and M6 (64 nm
+pitch) the arm offers 781 + 585 = 1,366 sites on each edge.
+
+A partition has 578 pins (283 write, 11 read, 273 response and 11 clock,
+reset and scan). Half of its 165.5 um edge gives more than 2,000 sites on
+M3 and M5.
+
+9.3 Long wires
+==============
+
+Every long wire has a register stage of its own, as listed in the
+following table. Lengths are estimates from the floorplan. A stage has
+1,000 ps less 30 ps of setup uncertainty and the clock-to-output and
+setup times of its end registers.
+
+========================================  ==========  ========  ==================
+Wire                                      Length      Stages    Cycles
+========================================  ==========  ========  ==================
+West edge to spine centre, ingress        180 um      3         I0 to I3
+Spine centre to partition pins            60 um       1         0 to 1
+Port band to far sub-bank, write          170 um      1         2 to 3
+Port band to far sub-bank, read address   170 um      1         2 to 3
+Far sub-bank to port band, read data      170 um      1         5 to 6
+Partition pins to spine centre, east      60 um       1         8 to 9
+Spine centre to east edge, egress         180 um      1         9 to 10
+========================================  ==========  ========  ==================
+
+The write register in cycle 3 also takes the ECC encoding, and the SRAM
+stages take the macro's 218 ps access (typical only, an estimate) plus
+a wire of a few micrometres to the register beside the macro. Near
+sub-banks get balance registers so that every sub-bank has the same
+depth.
+
+9.4 Read latency
+================
+
+The latency from the grant to the ``eg_`` register is 10 cycles for every
+sub-bank (section 4.1). The far sub-bank sets this figure, because each
+of its two crossings of the partition needs a whole cycle. Added
+pipelining would lengthen every path alike and cannot shorten it.
+
+9.5 Port budgets
+================
+
+Port budgets count from the mean clock arrival at the slice's port
+registers, and every port register must lie within 30 ps of that mean.
+The margins left are listed in the following table, after 30 ps of setup
+uncertainty and the 30 ps spread.
+
+==============  ==============  ====================================
+Port group      Budget          Left for register and wire
+==============  ==============  ====================================
+``in_``         450 ps input    490 ps
+``cr_``         500 ps input    440 ps
+``eg_``         400 ps output   540 ps
+``pfc_``        550 ps output   390 ps
+==============  ==============  ====================================
+
+Counted from the corner pin instead, a ``pfc_`` register clocked at
+500 ps would miss its budget by about 180 ps. The chip integration
+assumption behind the mean is stated in the Filefish-TM Integration
+Notes.
+
+9.6 IR drop
+===========
+
+The drops of the two levels add at a partition cell, so the 3 % static
+IR-drop limit is shared out as 0.5 % in the partition grid and 2.5 % in
+the top grid. The partition share is small because its grid is short
+and dense. The top grid carries the current of the whole slice from the
+bumps. The macro power assumed is 3 mW per ``fakeram_256x128`` and
+1.5 mW per other macro, 30 mW per partition and 12 mW for the link
+macros. The logic power comes from the activity of the uniform run.
+
+9.7 Threshold voltages
+======================
+
+RVT is the base threshold. LVT and SLVT are used on critical paths, with
+SLVT on at most 35 % of the cells of each level.
+
+--------------------------------------------------
+10. Clocking
+--------------------------------------------------
+
+The clock pin is on the north edge at the NW corner, where the chip's
+spine tap shared with the neighbouring slice enters. A trunk with double
+width and spacing runs south on M7 over ``u_part0`` to the horizontal
+arm, about 180 um, and east on M6 along the arm to the centre, another
+180 um. From the centre a balanced tree reaches the four partition clock
+pins, which lie symmetrically near the centre, and the spine's own
+registers and macros. The top sinks are delayed to match the partition
+pin arrival plus the partition's internal insertion delay.
+
+Top registers that drive a partition's inputs hang on the branch that
+feeds that partition's clock pin. Their skew to the partition's port
+registers is budgeted at 30 ps, and hold at the partition pins is closed
+with a counted number of buffers.
+
+The clock targets are listed in the following table. Both are measured
+from the corner pin by the project's flat clock script across both
+levels.
+
+===============================================  ==========
+Target                                           Limit
+===============================================  ==========
+Insertion delay to every flop and macro clock    600 ps
+Skew over partitions and top                     100 ps
+===============================================  ==========
+
+--------------------------------------------------
+11. Reset
+--------------------------------------------------
+
+``rst_n`` is synchronous and active low, with a minimum length of 16
+cycles. It is registered near its pin and again inside each partition.
+The reset path has two register stages, and every valid bit is cleared in
+the first cycle in which reset arrives, so 16 cycles leave a wide margin
+for the chip reset tree. The MAC partners are reset together with the
+slice.
+
+Reset clears every queue and every packet under construction, restarts
+the free lists at their never-used counters (free count 4,096), sets the
+credit counts to their limits, clears the PFC counters, watchdog timers,
+reply FIFO and link write queues, and returns every register to its reset
+value. The contents of the data, side and link macros are kept but never
+read before they are written again.
+
+While reset is asserted no port accepts a transfer, credits are ignored,
+the egress outputs are idle and ``pfc_xoff`` is all ones. A cell in the
+first cycle after reset is accepted.
+
+--------------------------------------------------
+12. Scan
+--------------------------------------------------
+
+The slice has full scan. Scan flops are swapped in after the floorplan
+and stitched by location after global placement. Scan shift runs at
+100 MHz. The chains are listed in the following table, and every chain
+has a slice pin of its own.
+
+===========  ======  =========================================
+Level        Chains  Slice pins
+===========  ======  =========================================
+Top          8       ``scan_in[7:0]``, ``scan_out[7:0]``
+Partition p  4       ``scan_in[11+4p:8+4p]``, same for out
+===========  ======  =========================================
+
+Clock gates are ICG cells behind ``tm_clock_gate``, with their test
+enable on ``scan_en``. Every wide register bank is gated by its valid.
+
+--------------------------------------------------
+13. Power Grid
+--------------------------------------------------
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps. M5 straps
+run over the macros to reach their M4 supply pins, and the partition's
+supply pins are on M6. The top adds an M8 and M9 mesh joined to the
+partition M6 pins through M7. The slice is fed from bump sites on a
+50 um pitch for each rail, about seven by seven per rail over 359 um,
+which sign-off takes as power sources. Partitions route signals on M1 to
+M6 and the top on M1 to M7.
