@@ -395,6 +395,10 @@ and no cell is lost or reordered. Management cells under full load on
 ingress port 0 take the port's slot, and the traffic cell that the MAC
 would have sent there waits at the MAC.
 
+A management reply and a closing cell owed by a port-0 queue may both
+be ready in one cycle. Their order is free, and each is sent exactly
+once before any queue cell of port 0.
+
 7.4 Management write against traffic
 ====================================
 
@@ -416,7 +420,13 @@ cycle sets it again.
 The ``pfc_xoff`` outcome at the thresholds is given in section 6.2,
 including thresholds of 0 and 8191 and a high threshold below the low
 one. A credit at the limit is ignored. A limit write adds the difference
-once, whatever the count.
+once, whatever the count. A credit and a grant of one queue that reach
+the count in the same cycle cancel. If the count was at the limit before
+them, it may end at the limit or one below it, and either is correct.
+
+A credit that arrives for a queue while it is drained raises the count
+as usual. The closing cell, if one is owed, is the first use of that
+credit after the drain.
 
 7.6 Drains and flushes with an open packet
 ==========================================

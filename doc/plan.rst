@@ -459,9 +459,11 @@ M3 and M5.
 ==============
 
 Every long wire has a register stage of its own, as listed in the
-following table. Lengths are estimates from the floorplan. A stage has
-1,000 ps less 30 ps of setup uncertainty and the clock-to-output and
-setup times of its end registers.
+following table. Lengths are estimates from the floorplan. An RVT flop
+at SS takes about 90 ps from clock to output at a moderate load and
+about 30 ps of setup (the kit's Liberty), so a stage leaves about 850 ps
+for its wire after 30 ps of setup uncertainty. That is the budget of
+every row.
 
 ========================================  ==========  ========  ==================
 Wire                                      Length      Stages    Cycles
