@@ -56,7 +56,7 @@ module tm_mgmt
 
   localparam logic [31:0] ID_VALUE    = 32'h46544D31;
   localparam int          REPLY_DEPTH = 8;
-  localparam int          POINTER_W   = $clog2(REPLY_DEPTH);
+  localparam int          POINTER_W   = 3;
 
   // ==========================================================================
   // Access stage: admit the cell if its reply has room
@@ -265,7 +265,9 @@ module tm_mgmt
       ecc_corrected_count     <= '0;
       ecc_uncorrectable_count <= '0;
     end else begin
-      drop_mgmt               <= saturate_add(drop_mgmt, PARTS'(mgmt_drop));
+      if (mgmt_drop && drop_mgmt != '1) begin
+        drop_mgmt <= drop_mgmt + 1'b1;
+      end
       ecc_corrected_count     <= saturate_add(ecc_corrected_count, ecc_corrected);
       ecc_uncorrectable_count <= saturate_add(ecc_uncorrectable_count, ecc_uncorrectable);
     end
