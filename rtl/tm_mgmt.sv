@@ -211,20 +211,31 @@ module tm_mgmt
   // ==========================================================================
   // Credit limit adjustment
   // ==========================================================================
-  logic [LIMIT_W:0] limit_delta;
+  logic               adjust_valid;
+  logic [QUEUE_W-1:0] adjust_queue;
+  logic [LIMIT_W-1:0] adjust_new;
+  logic [LIMIT_W-1:0] adjust_old;
+  logic [LIMIT_W:0]   limit_delta;
 
-  assign limit_delta = {1'b0, access_wdata[LIMIT_W-1:0]} - {1'b0, credit_limit[access_queue]};
-
+  // The old limit is registered before the subtraction to keep the limit
+  // select and the adder in separate cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      adjust_valid        <= 1'b0;
       credit_adjust_valid <= 1'b0;
     end else begin
-      credit_adjust_valid <= write_credit_limit;
+      adjust_valid        <= write_credit_limit;
+      credit_adjust_valid <= adjust_valid;
     end
   end
 
+  assign limit_delta = {1'b0, adjust_new} - {1'b0, adjust_old};
+
   always_ff @(posedge clk) begin
-    credit_adjust_queue <= access_queue;
+    adjust_queue        <= access_queue;
+    adjust_new          <= access_wdata[LIMIT_W-1:0];
+    adjust_old          <= credit_limit[access_queue];
+    credit_adjust_queue <= adjust_queue;
     credit_adjust_delta <= CREDIT_W'(signed'(limit_delta));
   end
 
