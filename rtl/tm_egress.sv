@@ -7,6 +7,7 @@ module tm_egress
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rst_pin_n,
   input  logic                       scan_en,
 
   // Grants, cycle 0
@@ -137,10 +138,18 @@ module tm_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_cfg <= 1'b0;
-      eg_cfg    <= 1'b0;
     end else begin
       cross_cfg <= select_reply;
-      eg_cfg    <= cross_cfg;
+    end
+  end
+
+  // The port registers are cleared by the rst_n pin itself, so the outputs
+  // are idle from the first edge that samples reset.
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      eg_cfg <= 1'b0;
+    end else begin
+      eg_cfg <= cross_cfg;
     end
   end
 
@@ -242,7 +251,7 @@ module tm_egress
 
     // Egress port register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_pin_n) begin
         eg_valid[e] <= 1'b0;
       end else begin
         eg_valid[e] <= cross_valid[e];

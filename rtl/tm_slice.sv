@@ -168,8 +168,11 @@ module tm_slice
   // ==========================================================================
   // Flow control register at the west edge
   // ==========================================================================
+
+  // Set by the rst_n pin, like the ingress valid, so that pfc_xoff is all
+  // ones from the first edge that samples reset.
   always_ff @(posedge clk) begin
-    if (!rst_reg_n) begin
+    if (!rst_n) begin
       pfc_xoff <= '1;
     end else begin
       pfc_xoff <= xoff;
@@ -358,6 +361,7 @@ module tm_slice
   tm_egress u_egress (
     .clk               (clk),
     .rst_n             (rst_reg_n),
+    .rst_pin_n         (rst_n),
     .scan_en           (scan_en),
     .grant_valid       (grant_valid),
     .grant_egress      (grant_egress),
