@@ -62,7 +62,8 @@ Ports             Budget                       Edge
 ``pfc_``          550 ps output delay          west
 ``eg_``           400 ps output delay          east
 ``cr_``           500 ps input delay           east
-``scan_``         shift mode only, 100 MHz     south
+``rst_n``         500 ps input delay           north
+``scan_``         4,000 ps in shift mode       south
 ================  ===========================  ==========
 
 Scan bits 7:0 are the top's eight chains, and bits 8 + 4p to 11 + 4p
@@ -446,8 +447,9 @@ later.
 
 The slice is reset together with its MAC partners, so no credit is
 outstanding when reset ends. While reset is asserted, no port accepts a
-transfer, ``cr_`` is ignored, ``eg_valid`` and ``eg_cfg`` are low and
-``pfc_xoff`` is all ones. A cell sampled at the first edge after
+transfer and ``cr_`` is ignored. From the first edge that samples
+``rst_n`` low, ``eg_valid`` and ``eg_cfg`` are low and ``pfc_xoff`` is
+all ones. A cell sampled at the first edge after
 ``rst_n`` rises is accepted. Credit counts restart at 32, the reset
 value of CREDIT_LIMIT, so each MAC partner must buffer at least 32
 cells per priority.

@@ -435,8 +435,10 @@ Slice side, 2 x 165.5 + 28 = 2 x 142.0 + 75           359 um
 A sub-bank is 41.4 um wide, of which its two data macros take 33.4 um,
 leaving a street of 7.9 um. Its tallest column (data macro over side
 macro) is 126 um, which leaves a port band of 16 um under it and of
-58 um under the other data macro. If placement shows the port band too
-short, the side macros move to columns of their own.
+58 um under the other data macro. The derivation is redone from the
+placed cell area at RTL freeze. A smaller cell area gives a core shorter
+than a 126 um column with its port band, and the side macros then move
+to columns of their own, which lowers the sub-bank columns to 84 um.
 
 The spine has 128,900 - 4 x 23,489 = 34,900 um2. The top's estimated
 4,400 um2 of cells and 2,250 um2 of link macros fill it to about 14 %,
