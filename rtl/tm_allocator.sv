@@ -1,0 +1,207 @@
+// ============================================================================
+// tm_allocator.sv -- partition and sub-bank choice for accepted cells
+// ============================================================================
+
+module tm_allocator
+  import tm_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Request register, cycle -1
+  input  logic [PORTS-1:0]                    req_valid,
+  input  logic [PORTS-1:0]                    req_first,
+  input  logic [PORTS-1:0]                    req_eop,
+  input  logic [PORTS-1:0][BYTES_W-1:0]       req_bytes,
+  input  logic [PORTS-1:0][QUEUE_W-1:0]       req_queue,
+  input  logic [PORTS-1:0]                    req_epoch,
+
+  // Packets being discarded at the link stage
+  input  logic [PORTS-1:0]                    drop_state,
+  input  logic [PORTS-1:0]                    drop_epoch,
+
+  // Free cells and the same-cycle read
+  input  logic [PARTS*SUB_BANKS-1:0]          offer_valid,
+  input  logic [PARTS*SUB_BANKS-1:0][ROW_W-1:0] offer_row,
+  output logic [PARTS*SUB_BANKS-1:0]          pop,
+  input  logic [PARTS-1:0]                    sel_valid,
+  input  logic [PARTS-1:0][ADDR_W-1:0]        sel_cell,
+  input  logic [PARTS*SUB_BANKS-1:0]          bank_enable,
+
+  input  logic [1:0]                          inject_data,
+  output logic                                inject_data_taken,
+
+  // Allocation register, cycle 0
+  output logic [PARTS-1:0]                    alloc_valid,
+  output logic [PARTS*PORT_W-1:0]             alloc_source,
+  output logic [PARTS*BANK_W-1:0]             alloc_bank,
+  output logic [PARTS*ROW_W-1:0]              alloc_row,
+  output logic [PARTS*META_W-1:0]             alloc_meta,
+  output logic [PARTS*2-1:0]                  alloc_inject,
+
+  // Link stage, cycle 0
+  output logic [PORTS-1:0]                    cell_valid,
+  output logic [PORTS-1:0]                    cell_ok,
+  output logic [PORTS-1:0]                    cell_first,
+  output logic [PORTS-1:0]                    cell_eop,
+  output logic [PORTS-1:0][ADDR_W-1:0]        cell_addr,
+  output logic [PORTS-1:0][QUEUE_W-1:0]       cell_queue,
+  output logic [PORTS-1:0]                    cell_epoch
+);
+
+  // ==========================================================================
+  // Usable sub-banks and partitions
+  // ==========================================================================
+
+  logic [PARTS-1:0][SUB_BANKS-1:0] usable;
+  logic [PARTS-1:0]                part_usable;
+  logic [PARTS-1:0][BANK_W-1:0]    part_bank;
+  logic [PARTS-1:0][1:0]           bank_pointer;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      part_usable[p] = 1'b0;
+      part_bank[p]   = '0;
+      for (int s = 0; s < SUB_BANKS; s++) begin
+        usable[p][s] = offer_valid[p*SUB_BANKS+s] & bank_enable[p*SUB_BANKS+s] & ~(sel_valid[p] & (sel_cell[p][ROW_W +: BANK_W] == BANK_W'(s)));
+      end
+      // Rotating choice of sub-bank within the partition
+      for (int j = SUB_BANKS-1; j >= 0; j--) begin
+        int s;
+        s = (int'(bank_pointer[p]) + j) % SUB_BANKS;
+        if (usable[p][s]) begin
+          part_usable[p] = 1'b1;
+          part_bank[p]   = BANK_W'(s);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cells to partitions, both in rotating order
+  // ==========================================================================
+
+  logic [PORTS-1:0] wants;
+  logic [1:0]       port_pointer;
+  logic [1:0]       part_pointer;
+  logic [PORTS-1:0] granted;
+  logic [PORTS-1:0][PART_W-1:0] granted_part;
+
+  always_comb begin
+    logic [2:0] port_rank [PORTS];
+    logic [2:0] part_rank [PARTS];
+    logic [2:0] seen;
+    for (int i = 0; i < PORTS; i++) begin
+      wants[i] = req_valid[i] & ~(~req_first[i] & drop_state[i] & (drop_epoch[i] == req_epoch[i]));
+    end
+    seen = '0;
+    for (int j = 0; j < PORTS; j++) begin
+      int i;
+      i = (int'(port_pointer) + j) % PORTS;
+      port_rank[i] = seen;
+      seen = seen + 3'(wants[i]);
+    end
+    seen = '0;
+    for (int j = 0; j < PARTS; j++) begin
+      int p;
+      p = (int'(part_pointer) + j) % PARTS;
+      part_rank[p] = seen;
+      seen = seen + 3'(part_usable[p]);
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      granted[i]      = 1'b0;
+      granted_part[i] = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (wants[i] & part_usable[p] & (part_rank[p] == port_rank[i])) begin
+          granted[i]      = 1'b1;
+          granted_part[i] = PART_W'(p);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Free-list pops and error injection
+  // ==========================================================================
+
+  logic [PORTS-1:0] inject_here;
+
+  always_comb begin
+    pop = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (granted[i]) begin
+        pop[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])] = 1'b1;
+      end
+    end
+    inject_here = '0;
+    for (int i = PORTS-1; i >= 0; i--) begin
+      if (granted[i]) begin
+        inject_here    = '0;
+        inject_here[i] = inject_data != INJECT_NONE;
+      end
+    end
+    inject_data_taken = |inject_here;
+  end
+
+  // ==========================================================================
+  // Allocation and link stage registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_pointer <= '0;
+      part_pointer <= '0;
+      bank_pointer <= '0;
+      alloc_valid  <= '0;
+      alloc_source <= '0;
+      alloc_bank   <= '0;
+      alloc_row    <= '0;
+      alloc_meta   <= '0;
+      alloc_inject <= '0;
+      cell_valid   <= '0;
+      cell_ok      <= '0;
+      cell_first   <= '0;
+      cell_eop     <= '0;
+      cell_addr    <= '0;
+      cell_queue   <= '0;
+      cell_epoch   <= '0;
+    end else begin
+      port_pointer <= port_pointer + 2'd1;
+      part_pointer <= part_pointer + 2'd1;
+      for (int p = 0; p < PARTS; p++) begin
+        bank_pointer[p] <= bank_pointer[p] + 2'd1;
+      end
+
+      alloc_valid  <= '0;
+      alloc_inject <= '0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (granted[i]) begin
+          meta_t meta;
+          meta.sop     = req_first[i];
+          meta.eop     = req_eop[i];
+          meta.bytes   = req_bytes[i];
+          meta.prio    = req_queue[i][PRIO_W-1:0];
+          meta.egress  = req_queue[i][QUEUE_W-1 -: PORT_W];
+          meta.ingress = PORT_W'(i);
+          alloc_valid[granted_part[i]]                   <= 1'b1;
+          alloc_source[PORT_W*granted_part[i] +: PORT_W] <= PORT_W'(i);
+          alloc_bank[BANK_W*granted_part[i] +: BANK_W]   <= part_bank[granted_part[i]];
+          alloc_row[ROW_W*granted_part[i] +: ROW_W]      <= offer_row[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])];
+          alloc_meta[META_W*granted_part[i] +: META_W]   <= meta;
+          alloc_inject[2*granted_part[i] +: 2]           <= inject_here[i] ? inject_data : INJECT_NONE;
+        end
+      end
+
+      cell_valid <= req_valid;
+      cell_ok    <= granted;
+      cell_first <= req_first;
+      cell_eop   <= req_eop;
+      cell_queue <= req_queue;
+      cell_epoch <= req_epoch;
+      for (int i = 0; i < PORTS; i++) begin
+        cell_addr[i] <= {granted_part[i], part_bank[granted_part[i]], offer_row[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])]};
+      end
+    end
+  end
+
+endmodule

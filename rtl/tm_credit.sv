@@ -1,0 +1,68 @@
+// ============================================================================
+// tm_credit.sv -- signed egress credit count per queue
+// ============================================================================
+
+module tm_credit
+  import tm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic [PORTS-1:0]                   c0_valid,
+  input  logic [PORTS*PRIO_W-1:0]            c0_prio,
+  input  logic [QUEUES-1:0]                  credit_spent,
+  input  logic                               adjust_valid,
+  input  logic [QUEUE_W-1:0]                 adjust_queue,
+  input  logic [CREDIT_W-1:0]                adjust_delta,
+  input  logic [QUEUES-1:0][LIMIT_W-1:0]     credit_limit,
+
+  output logic [QUEUES-1:0][CREDIT_W-1:0]    credit_count,
+  output logic [QUEUES-1:0]                  credit_ok
+);
+
+  // ==========================================================================
+  // Returned credits and limit writes
+  // ==========================================================================
+
+  logic [QUEUES-1:0]                 returned;
+  logic [QUEUES-1:0][CREDIT_W-1:0]   base;
+  logic [QUEUES-1:0]                 base_above_zero;
+  logic [QUEUES-1:0]                 base_above_one;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [CREDIT_W-1:0] limit;
+      logic                below_limit;
+      limit       = CREDIT_W'(credit_limit[q]);
+      below_limit = $signed(credit_count[q]) < $signed(limit);
+      returned[q] = c0_valid[q/PRIOS] & (c0_prio[PRIO_W*(q/PRIOS) +: PRIO_W] == PRIO_W'(q%PRIOS)) & below_limit;
+      base[q]     = credit_count[q] + CREDIT_W'(returned[q]);
+      if (adjust_valid & (adjust_queue == QUEUE_W'(q))) begin
+        base[q] = base[q] + adjust_delta;
+      end
+      base_above_zero[q] = $signed(base[q]) > $signed(CREDIT_W'(0));
+      base_above_one[q]  = $signed(base[q]) > $signed(CREDIT_W'(1));
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  // The grant decision arrives late, so both outcomes of the positive test
+  // are prepared and the grant only steers the final multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        credit_count[q] <= CREDIT_W'(credit_limit[q]);
+        credit_ok[q]    <= credit_limit[q] != '0;
+      end
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        credit_count[q] <= base[q] - CREDIT_W'(credit_spent[q]);
+        credit_ok[q]    <= credit_spent[q] ? base_above_one[q] : base_above_zero[q];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+// ============================================================================
+// tm_pfc.sv -- buffered cells per ingress port and priority
+// ============================================================================
+
+module tm_pfc
+  import tm_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Cells accepted into packets, one per ingress port
+  input  logic [PORTS-1:0]                    add_valid,
+  input  logic [PORTS-1:0][PRIO_W-1:0]        add_prio,
+
+  // Cells dequeued, one per partition
+  input  logic [PARTS-1:0]                    sent_valid,
+  input  logic [PARTS-1:0][PORT_W-1:0]        sent_ingress,
+  input  logic [PARTS-1:0][PRIO_W-1:0]        sent_prio,
+
+  // Cells freed by the walker
+  input  logic                                walk_valid,
+  input  logic [PORT_W-1:0]                   walk_ingress,
+  input  logic [PRIO_W-1:0]                   walk_prio,
+
+  // Link parity flush of one priority
+  input  logic                                clear_valid,
+  input  logic [PRIO_W-1:0]                   clear_prio,
+
+  input  logic [PRIOS-1:0][COUNT_W-1:0]       pfc_high,
+  input  logic [PRIOS-1:0][COUNT_W-1:0]       pfc_low,
+
+  output logic [PORTS*PRIOS-1:0]              xoff
+);
+
+  logic [PORTS-1:0][PRIOS-1:0][COUNT_W-1:0] count;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        for (int k = 0; k < PRIOS; k++) begin
+          logic [2:0]         removed;
+          logic [COUNT_W:0]   total;
+          removed = '0;
+          for (int p = 0; p < PARTS; p++) begin
+            removed = removed + {2'b00, sent_valid[p] & (sent_ingress[p] == PORT_W'(i)) & (sent_prio[p] == PRIO_W'(k))};
+          end
+          removed = removed + {2'b00, walk_valid & (walk_ingress == PORT_W'(i)) & (walk_prio == PRIO_W'(k))};
+          total   = {1'b0, count[i][k]} + (COUNT_W+1)'(add_valid[i] & (add_prio[i] == PRIO_W'(k)));
+          if (clear_valid & (clear_prio == PRIO_W'(k))) begin
+            count[i][k] <= '0;
+          end else if (total < (COUNT_W+1)'(removed)) begin
+            count[i][k] <= '0;
+          end else begin
+            count[i][k] <= COUNT_W'(total - (COUNT_W+1)'(removed));
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pause outputs
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xoff <= '1;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        for (int k = 0; k < PRIOS; k++) begin
+          if (count[i][k] > pfc_high[k]) begin
+            xoff[PRIOS*i+k] <= 1'b1;
+          end else if (count[i][k] <= pfc_low[k]) begin
+            xoff[PRIOS*i+k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

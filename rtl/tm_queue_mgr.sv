@@ -1,0 +1,654 @@
+// ============================================================================
+// tm_queue_mgr.sv -- packet chains, splices, queue chains and chases
+// ============================================================================
+
+module tm_queue_mgr
+  import tm_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Link stage, cycle 0: cells as allocated
+  input  logic [PORTS-1:0]                      cell_valid,
+  input  logic [PORTS-1:0]                      cell_ok,
+  input  logic [PORTS-1:0]                      cell_first,
+  input  logic [PORTS-1:0]                      cell_eop,
+  input  logic [PORTS-1:0][ADDR_W-1:0]          cell_addr,
+  input  logic [PORTS-1:0][QUEUE_W-1:0]         cell_queue,
+  input  logic [PORTS-1:0]                      cell_epoch,
+
+  // Discard state for the allocator
+  output logic [PORTS-1:0]                      drop_state,
+  output logic [PORTS-1:0]                      drop_epoch,
+
+  // Link writes of the cycle, four per ingress port
+  output logic [4*PORTS-1:0]                    source_enqueue,
+  output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
+  output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
+  output logic [4*PORTS-1:0][1:0]               source_rank,
+  input  logic [LINK_RAMS-1:0][2:0]             link_space,
+  input  logic                                  inject_link,
+  output logic                                  inject_link_taken,
+
+  // Cells freed without a walk, and cells accepted
+  output logic [PORTS-1:0]                      direct_free,
+  output logic [PORTS-1:0]                      accepted,
+  output logic [PORTS-1:0][PRIO_W-1:0]          accepted_prio,
+  output logic [2:0]                            drop_no_cell_step,
+  output logic [2:0]                            drop_link_full_step,
+
+  // Scheduler
+  input  logic [QUEUES-1:0]                     dequeue,
+  input  logic [QUEUES-1:0]                     close_taken,
+  input  logic [PARTS-1:0]                      sel_valid,
+  input  logic [PARTS-1:0][QUEUE_W-1:0]         sel_queue,
+  input  logic [PARTS-1:0][1:0]                 sel_chain,
+  output logic [QUEUES-1:0][COUNT_W-1:0]        queue_length,
+  output logic [QUEUES-1:0]                     queue_nonempty,
+  output logic [QUEUES-1:0]                     queue_blocked,
+  output logic [QUEUES-1:0]                     queue_close,
+  output logic [QUEUES-1:0][ADDR_W-1:0]         head_cell,
+  output logic [QUEUES-1:0][PORT_W-1:0]         head_ingress,
+  output logic [QUEUES-1:0][1:0]                head_chain,
+
+  // Chase results, the cycle after the read
+  input  logic [PARTS-1:0]                      chase_return,
+  input  logic [PARTS-1:0][LINK_W-1:0]          chase_entry,
+
+  // Watchdog
+  input  logic [QUEUES-1:0]                     drain_request,
+  output logic [QUEUES-1:0]                     drain_taken,
+
+  // Link parity flush
+  output logic                                  flush_event,
+  output logic [PRIO_W-1:0]                     flush_prio,
+
+  // Discard jobs for the walker
+  output logic [PORTS-1:0]                      job_valid,
+  output logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0] job_head,
+  output logic [PORTS-1:0][COUNT_W-1:0]         job_count,
+  output logic [PORTS-1:0]                      job_link_full,
+  output logic [PORTS-1:0][PRIO_W-1:0]          job_prio,
+  input  logic [PORTS-1:0]                      job_take,
+
+  // Drain and flush jobs for the walker
+  output logic                                  snap_valid,
+  output logic                                  snap_flush,
+  output logic [QUEUE_W-1:0]                    snap_queue,
+  output logic [CHAINS-1:0][ADDR_W-1:0]         snap_head,
+  output logic [CHAINS-1:0][PORT_W-1:0]         snap_ingress,
+  output logic [CHAINS-1:0]                     snap_broken,
+  output logic [COUNT_W-1:0]                    snap_count,
+  input  logic                                  snap_take
+);
+
+  localparam int SOURCES = 4 * PORTS;
+
+  function automatic logic [2:0] macro_of(input logic [ADDR_W-1:0] address);
+    return {address[ADDR_W-1 -: PART_W], address[ROW_W]};
+  endfunction
+
+  function automatic logic [1:0] mod3_add(input logic [1:0] x, input logic [1:0] y);
+    logic [2:0] sum;
+    sum = 3'(x) + 3'(y);
+    if (sum >= 3'd3) begin
+      sum = sum - 3'd3;
+    end
+    return sum[1:0];
+  endfunction
+
+  function automatic logic [LINK_W-1:0] make_entry(input logic next_sop, input logic [PORT_W-1:0] ingress, input logic [ADDR_W-1:0] next);
+    link_t entry;
+    entry.next     = next;
+    entry.ingress  = ingress;
+    entry.next_sop = next_sop;
+    entry.parity   = ^{next_sop, ingress, next};
+    return entry;
+  endfunction
+
+  typedef struct packed {
+    logic [COUNT_W-1:0]             length;
+    logic [1:0]                     append;
+    logic [CHAINS-1:0]              filled;
+    logic [CHAINS-1:0][ADDR_W-1:0]  tail;
+  } view_t;
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+
+  logic [QUEUES-1:0][COUNT_W-1:0]              length;
+  logic [QUEUES-1:0][1:0]                      next_chain;
+  logic [QUEUES-1:0][1:0]                      append_chain;
+  logic [QUEUES-1:0][CHAINS-1:0][ADDR_W-1:0]   head;
+  logic [QUEUES-1:0][CHAINS-1:0]               head_sop;
+  logic [QUEUES-1:0][CHAINS-1:0][PORT_W-1:0]   head_port;
+  logic [QUEUES-1:0][CHAINS-1:0][ADDR_W-1:0]   tail;
+  logic [QUEUES-1:0]                           hold;
+  logic [QUEUES-1:0]                           flush_pending;
+  logic [QUEUES-1:0][CHAINS-1:0]               broken;
+  logic [QUEUES-1:0]                           close_owed;
+  logic [QUEUES-1:0]                           dequeued_last;
+
+  logic                                        snap_go;
+  logic [QUEUE_W-1:0]                          snap_go_queue;
+
+  // The watchdog request is dropped at the edge that takes the snapshot
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      drain_taken[q] = snap_go & (snap_go_queue == QUEUE_W'(q));
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_length[q]   = length[q];
+      queue_nonempty[q] = length[q] != '0;
+      queue_blocked[q]  = hold[q];
+      queue_close[q]    = close_owed[q];
+      head_cell[q]      = head[q][next_chain[q]];
+      head_ingress[q]   = head_port[q][next_chain[q]];
+      head_chain[q]     = next_chain[q];
+    end
+  end
+
+  // ==========================================================================
+  // Packet state per ingress port
+  // ==========================================================================
+
+  logic [PORTS-1:0]                            building;
+  logic [PORTS-1:0]                            dropping;
+  logic [PORTS-1:0]                            drop_link_full;
+  logic [PORTS-1:0][COUNT_W-1:0]               packet_count;
+  logic [PORTS-1:0][1:0]                       packet_next;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_head;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_tail;
+  logic [PORTS-1:0][QUEUE_W-1:0]               packet_queue;
+
+  assign drop_state = dropping;
+
+  // ==========================================================================
+  // Cells of the cycle, assuming every one is accepted
+  // ==========================================================================
+
+  logic [PORTS-1:0]                            in_packet;
+  logic [PORTS-1:0]                            linking;
+  logic [PORTS-1:0]                            splicing;
+  logic [PORTS-1:0][COUNT_W-1:0]               count_before;
+  logic [PORTS-1:0][1:0]                       chain_now;
+  logic [PORTS-1:0][QUEUE_W-1:0]               queue_now;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    final_head;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    final_tail;
+  logic [PORTS-1:0][COUNT_W-1:0]               final_count;
+  logic [PORTS-1:0][1:0]                       final_mod;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      in_packet[i]    = cell_valid[i] & (cell_first[i] ? ~job_valid[i] : building[i]);
+      linking[i]      = in_packet[i] & cell_ok[i];
+      splicing[i]     = linking[i] & cell_eop[i];
+      count_before[i] = cell_first[i] ? '0 : packet_count[i];
+      chain_now[i]    = cell_first[i] ? 2'd0 : packet_next[i];
+      queue_now[i]    = cell_first[i] ? cell_queue[i] : packet_queue[i];
+      final_count[i]  = count_before[i] + COUNT_W'(1);
+      final_mod[i]    = mod3_add(chain_now[i], 2'd1);
+      for (int k = 0; k < CHAINS; k++) begin
+        final_head[i][k] = packet_head[i][k];
+        final_tail[i][k] = packet_tail[i][k];
+        if (count_before[i] == COUNT_W'(k)) begin
+          final_head[i][k] = cell_addr[i];
+        end
+        if (chain_now[i] == 2'(k)) begin
+          final_tail[i][k] = cell_addr[i];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Splice plans, lower ingress port first
+  // ==========================================================================
+
+  view_t [PORTS-1:0]                        view_before;
+  view_t [PORTS-1:0]                        view_after;
+  logic  [PORTS-1:0][CHAINS-1:0]            splice_write;
+  logic  [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0] splice_target;
+  logic  [PORTS-1:0][CHAINS-1:0]            splice_direct;
+  logic  [PORTS-1:0][CHAINS-1:0][1:0]       splice_chain;
+
+  always_comb begin
+    view_before   = '0;
+    view_after    = '0;
+    splice_write  = '0;
+    splice_direct = '0;
+    splice_target = '0;
+    splice_chain  = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      logic [QUEUE_W-1:0] q;
+      q = queue_now[i];
+      if (snap_go & (snap_go_queue == q)) begin
+        view_before[i] = '0;
+      end else begin
+        view_before[i].length = length[q];
+        view_before[i].append = append_chain[q];
+        view_before[i].tail   = tail[q];
+        for (int c = 0; c < CHAINS; c++) begin
+          view_before[i].filled[c] = length[q] > COUNT_W'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
+        end
+      end
+      for (int j = 0; j < i; j++) begin
+        if (splicing[j] & (queue_now[j] == q)) begin
+          view_before[i] = view_after[j];
+        end
+      end
+
+      view_after[i] = view_before[i];
+      view_after[i].length = view_before[i].length + final_count[i];
+      view_after[i].append = mod3_add(view_before[i].append, final_mod[i]);
+      for (int k = 0; k < CHAINS; k++) begin
+        logic [1:0] c;
+        c = mod3_add(view_before[i].append, 2'(k));
+        splice_chain[i][k] = c;
+        splice_write[i][k]  = splicing[i] & (final_count[i] > COUNT_W'(k)) & view_before[i].filled[c];
+        splice_direct[i][k] = splicing[i] & (final_count[i] > COUNT_W'(k)) & ~view_before[i].filled[c];
+        splice_target[i][k] = view_before[i].tail[c];
+        if (final_count[i] > COUNT_W'(k)) begin
+          view_after[i].tail[c]   = final_tail[i][k];
+          view_after[i].filled[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Link write sources and their space
+  // ==========================================================================
+
+  logic [SOURCES-1:0]              source_request;
+  logic [SOURCES-1:0][2:0]         source_macro;
+  logic [SOURCES-1:0][2:0]         rank_full;
+  logic [SOURCES-1:0]              source_fits;
+  logic [SOURCES-1:0]              inject_here;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      source_request[4*i] = linking[i] & (count_before[i] >= COUNT_W'(3));
+      source_cell[4*i]    = packet_tail[i][chain_now[i]];
+      source_entry[4*i]   = make_entry(1'b0, PORT_W'(i), cell_addr[i]);
+      for (int k = 0; k < CHAINS; k++) begin
+        source_request[4*i+1+k] = splice_write[i][k];
+        source_cell[4*i+1+k]    = splice_target[i][k];
+        source_entry[4*i+1+k]   = make_entry(k == 0, PORT_W'(i), final_head[i][k]);
+      end
+    end
+
+    // The first requested write of the cycle takes the parity injection
+    inject_here = '0;
+    for (int s = SOURCES-1; s >= 0; s--) begin
+      if (source_request[s]) begin
+        inject_here = '0;
+        inject_here[s] = inject_link;
+      end
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      if (inject_here[s]) begin
+        source_entry[s][LINK_W-1] = ~source_entry[s][LINK_W-1];
+      end
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      source_macro[s] = macro_of(source_cell[s]);
+      rank_full[s]    = '0;
+      for (int t = 0; t < s; t++) begin
+        if (source_request[t] & (source_macro[t] == source_macro[s])) begin
+          rank_full[s] = rank_full[s] + 3'd1;
+        end
+      end
+      source_rank[s] = rank_full[s][1:0];
+      source_fits[s] = rank_full[s] < link_space[source_macro[s]];
+    end
+  end
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  // A splice planned after a refused splice of the same queue is refused
+  // too, because its plan assumed the earlier packet in front of it.
+  logic [PORTS-1:0] writes_fit;
+  logic [PORTS-1:0] cell_accept;
+  logic [PORTS-1:0] refuse_no_cell;
+  logic [PORTS-1:0] refuse_link;
+
+  always_comb begin
+    cell_accept = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      writes_fit[i] = 1'b1;
+      for (int s = 4*i; s < 4*i+4; s++) begin
+        if (source_request[s] & ~source_fits[s]) begin
+          writes_fit[i] = 1'b0;
+        end
+      end
+      for (int j = 0; j < i; j++) begin
+        if (splicing[i] & splicing[j] & (queue_now[j] == queue_now[i]) & ~cell_accept[j]) begin
+          writes_fit[i] = 1'b0;
+        end
+      end
+      cell_accept[i]    = linking[i] & writes_fit[i];
+      refuse_no_cell[i] = in_packet[i] & ~cell_ok[i];
+      refuse_link[i]    = linking[i] & ~writes_fit[i];
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      source_enqueue[s] = source_request[s] & cell_accept[s/4];
+    end
+    inject_link_taken = |(inject_here & source_enqueue);
+  end
+
+  // ==========================================================================
+  // Drops, frees and counts
+  // ==========================================================================
+
+  logic [PORTS-1:0] stray;
+  logic [PORTS-1:0] stray_link_full;
+
+  always_comb begin
+    logic [2:0] no_cell;
+    logic [2:0] link_full;
+    no_cell   = '0;
+    link_full = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      stray[i]           = cell_valid[i] & ~in_packet[i];
+      stray_link_full[i] = (cell_first[i] & job_valid[i]) ? job_link_full[i] : drop_link_full[i];
+      direct_free[i]     = cell_valid[i] & cell_ok[i] & ~cell_accept[i];
+      accepted[i]        = cell_accept[i];
+      accepted_prio[i]   = queue_now[i][PRIO_W-1:0];
+      if (refuse_no_cell[i] | (stray[i] & ~stray_link_full[i])) begin
+        no_cell = no_cell + 3'd1;
+      end
+      if (refuse_link[i] | (stray[i] & stray_link_full[i])) begin
+        link_full = link_full + 3'd1;
+      end
+    end
+    drop_no_cell_step   = no_cell;
+    drop_link_full_step = link_full;
+  end
+
+  // ==========================================================================
+  // Packet state update
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      building       <= '0;
+      dropping       <= '0;
+      drop_link_full <= '0;
+      drop_epoch     <= '0;
+      packet_count   <= '0;
+      packet_next    <= '0;
+      packet_queue   <= '0;
+      job_valid      <= '0;
+      job_count      <= '0;
+      job_link_full  <= '0;
+      job_prio       <= '0;
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        if (job_take[i]) begin
+          job_valid[i] <= 1'b0;
+        end
+
+        if (cell_accept[i]) begin
+          building[i]     <= ~cell_eop[i];
+          dropping[i]     <= 1'b0;
+          packet_count[i] <= final_count[i];
+          packet_next[i]  <= final_mod[i];
+          packet_queue[i] <= queue_now[i];
+        end else if (refuse_no_cell[i] | refuse_link[i]) begin
+          building[i]       <= 1'b0;
+          dropping[i]       <= ~cell_eop[i];
+          drop_link_full[i] <= refuse_link[i];
+          drop_epoch[i]     <= cell_epoch[i];
+          if (count_before[i] != '0) begin
+            job_valid[i]     <= 1'b1;
+            job_count[i]     <= count_before[i];
+            job_link_full[i] <= refuse_link[i];
+            job_prio[i]      <= queue_now[i][PRIO_W-1:0];
+          end
+        end else if (stray[i]) begin
+          if (cell_first[i]) begin
+            dropping[i]       <= ~cell_eop[i];
+            drop_link_full[i] <= stray_link_full[i];
+            drop_epoch[i]     <= cell_epoch[i];
+          end else if (cell_eop[i]) begin
+            dropping[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (cell_accept[i]) begin
+        packet_head[i] <= final_head[i];
+        packet_tail[i] <= final_tail[i];
+      end
+      if ((refuse_no_cell[i] | refuse_link[i]) & (count_before[i] != '0)) begin
+        job_head[i] <= packet_head[i];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chase pipeline
+  // ==========================================================================
+
+  logic [QUEUES-1:0]              long_queue;
+  logic [PARTS-1:0]               chase_valid;
+  logic [PARTS-1:0][QUEUE_W-1:0]  chase_queue;
+  logic [PARTS-1:0][1:0]          chase_chain;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      long_queue[q] = length[q] > COUNT_W'(2);
+    end
+  end
+
+  // The chase is needed only if the chain still holds a cell once the
+  // dequeue is done; otherwise the entry is stale and is not checked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chase_valid <= '0;
+      chase_queue <= '0;
+      chase_chain <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        chase_valid[p] <= sel_valid[p] & long_queue[sel_queue[p]];
+        chase_queue[p] <= sel_queue[p];
+        chase_chain[p] <= sel_chain[p];
+      end
+    end
+  end
+
+  logic [PARTS-1:0] chase_good;
+  logic [PARTS-1:0] chase_bad;
+  link_t [PARTS-1:0] chase_link;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      chase_link[p] = chase_entry[p];
+      chase_good[p] = chase_valid[p] & chase_return[p] & ~(^chase_entry[p]);
+      chase_bad[p]  = chase_valid[p] & chase_return[p] & (^chase_entry[p]);
+    end
+    flush_event = |chase_bad;
+    flush_prio  = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (chase_bad[p]) begin
+        flush_prio = chase_queue[p][PRIO_W-1:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drain and flush snapshots
+  // ==========================================================================
+
+  logic [QUEUES-1:0] snap_ready;
+  logic              snap_pick;
+  logic [QUEUE_W-1:0] snap_pick_queue;
+
+  always_comb begin
+    snap_pick       = 1'b0;
+    snap_pick_queue = '0;
+    for (int q = QUEUES-1; q >= 0; q--) begin
+      snap_ready[q] = hold[q] & ~dequeued_last[q] & ~(snap_go & (snap_go_queue == QUEUE_W'(q)));
+      if (snap_ready[q]) begin
+        snap_pick       = 1'b1;
+        snap_pick_queue = QUEUE_W'(q);
+      end
+    end
+    snap_pick = snap_pick & ~snap_go & (~snap_valid | snap_take);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_go       <= 1'b0;
+      snap_go_queue <= '0;
+      snap_valid    <= 1'b0;
+      snap_flush    <= 1'b0;
+      snap_queue    <= '0;
+      snap_count    <= '0;
+      snap_broken   <= '0;
+      snap_head     <= '0;
+      snap_ingress  <= '0;
+    end else begin
+      snap_go       <= snap_pick;
+      snap_go_queue <= snap_pick_queue;
+      if (snap_take) begin
+        snap_valid <= 1'b0;
+      end
+      if (snap_go) begin
+        snap_valid  <= 1'b1;
+        snap_flush  <= flush_pending[snap_go_queue];
+        snap_queue  <= snap_go_queue;
+        snap_count  <= length[snap_go_queue];
+        for (int j = 0; j < CHAINS; j++) begin
+          logic [1:0] c;
+          c = mod3_add(next_chain[snap_go_queue], 2'(j));
+          snap_head[j]    <= head[snap_go_queue][c];
+          snap_ingress[j] <= head_port[snap_go_queue][c];
+          snap_broken[j]  <= broken[snap_go_queue][c];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Queue update
+  // ==========================================================================
+
+  // The last accepted splice of a queue carries the plans of the earlier
+  // ones, so its view is the queue's new state.
+  logic [QUEUES-1:0]            spliced;
+  logic [QUEUES-1:0][1:0]       last_port;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      spliced[q]   = 1'b0;
+      last_port[q] = '0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (cell_accept[i] & cell_eop[i] & (queue_now[i] == QUEUE_W'(q))) begin
+          spliced[q]   = 1'b1;
+          last_port[q] = 2'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length        <= '0;
+      next_chain    <= '0;
+      append_chain  <= '0;
+      hold          <= '0;
+      flush_pending <= '0;
+      broken        <= '0;
+      close_owed    <= '0;
+      dequeued_last <= '0;
+    end else begin
+      dequeued_last <= dequeue;
+      for (int q = 0; q < QUEUES; q++) begin
+        logic               snap_here;
+        logic [COUNT_W-1:0] base_length;
+        snap_here = snap_go & (snap_go_queue == QUEUE_W'(q));
+
+        if (spliced[q]) begin
+          base_length     = view_after[last_port[q]].length;
+          append_chain[q] <= view_after[last_port[q]].append;
+          tail[q]         <= view_after[last_port[q]].tail;
+        end else if (snap_here) begin
+          base_length     = '0;
+          append_chain[q] <= '0;
+        end else begin
+          base_length = length[q];
+        end
+
+        if (snap_here) begin
+          next_chain[q] <= '0;
+        end else if (dequeue[q]) begin
+          next_chain[q] <= mod3_add(next_chain[q], 2'd1);
+        end
+        length[q] <= base_length - COUNT_W'(dequeue[q]);
+
+        // Hold, flush and closing cell
+        if (snap_here) begin
+          hold[q]          <= 1'b0;
+          flush_pending[q] <= 1'b0;
+          broken[q]        <= '0;
+          if ((length[q] != '0) & (broken[q][next_chain[q]] | ~head_sop[q][next_chain[q]])) begin
+            close_owed[q] <= 1'b1;
+          end
+        end else begin
+          for (int p = 0; p < PARTS; p++) begin
+            if (chase_bad[p] & (chase_queue[p] == QUEUE_W'(q))) begin
+              hold[q]                      <= 1'b1;
+              flush_pending[q]             <= 1'b1;
+              broken[q][chase_chain[p]]    <= 1'b1;
+            end
+          end
+          if (drain_request[q]) begin
+            hold[q] <= 1'b1;
+          end
+        end
+        if (close_taken[q]) begin
+          close_owed[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Heads: direct set by a splice into an empty chain, or a chase result
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          if (chase_good[p] & (chase_queue[p] == QUEUE_W'(q)) & (chase_chain[p] == 2'(c))) begin
+            head[q][c]      <= chase_link[p].next;
+            head_sop[q][c]  <= chase_link[p].next_sop;
+            head_port[q][c] <= chase_link[p].ingress;
+          end
+        end
+        for (int i = 0; i < PORTS; i++) begin
+          for (int k = 0; k < CHAINS; k++) begin
+            if (splice_direct[i][k] & cell_accept[i] & (queue_now[i] == QUEUE_W'(q)) & (splice_chain[i][k] == 2'(c))) begin
+              head[q][c]      <= final_head[i][k];
+              head_sop[q][c]  <= (k == 0);
+              head_port[q][c] <= PORT_W'(i);
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
