@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile -- Filefish-TM build, from RTL to layout and sign-off
+# ============================================================================
+
+LEVELS       := tm_partition tm_slice
+BUILD        := build
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+NUM_CORES    ?= 8
+
+export FLOW_HOME NUM_CORES
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR   := $(KIT_DIR)/lib/NLDM
+KIT_TECH_LEF  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_VT        := R L SL
+KIT_CELL_LEFS := $(foreach vt,$(KIT_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(KIT_DIR)/lef/fakeram_256x128.lef \
+                 $(KIT_DIR)/lef/fakeram_256x64.lef \
+                 $(KIT_DIR)/lef/fakeregfile_128x64.lef
+
+kit_slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+
+# Synthesis maps to RVT and LVT. SLVT is left to timing repair in layout,
+# where its share can be watched. FAx1 is barred because parity trees built
+# of full adders missed the clock at SS after placement.
+SYNTH_LIBS     := $(call kit_slow_libs,R) $(call kit_slow_libs,L) \
+                  $(KIT_LIB_DIR)/fakeram_256x128.lib \
+                  $(KIT_LIB_DIR)/fakeram_256x64.lib \
+                  $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* FAx1_*
+
+# Layout bars what synthesis bars. DFFHQx4 has no scan twin, and the scan
+# swap needs one for every flop. It goes on the flow's command line, because
+# the platform overwrites the variable.
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* FAx1_*
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+PARTITION_RTL := rtl/tm_pkg.sv rtl/tm_ecc_pkg.sv rtl/tm_clock_gate.sv \
+                 rtl/tm_data_ram.sv rtl/tm_side_ram.sv \
+                 rtl/tm_ecc_encode.sv rtl/tm_ecc_decode.sv \
+                 rtl/tm_sub_bank.sv rtl/tm_partition.sv
+SLICE_RTL     := $(filter-out $(PARTITION_RTL),$(wildcard rtl/*.sv))
+ALL_RTL       := $(PARTITION_RTL) $(SLICE_RTL)
+
+include tools/tools.mk
+-include mk/*.mk
+
+.PHONY: all synth floorplan place help
+all: place
+
+help:
+	@echo "make synth | floorplan | place          every level"
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | equiv-LEVEL | check-LEVEL"
+	@echo "levels: $(LEVELS)"
+
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth-tm_partition synth-tm_slice
+synth-tm_partition: $(BUILD)/tm_partition/synth/synth.v
+synth-tm_slice:     $(BUILD)/tm_slice/synth/synth.v
+
+$(BUILD)/tm_partition/synth/synth.v: $(PARTITION_RTL) constraints/tm_partition.sdc tools/synth.tcl
+	$(call run_synthesis,tm_partition,$(BUILD)/tm_partition/synth,$(PARTITION_RTL),constraints/tm_partition.sdc,)
+
+# The partition is a black box here. Its timing view joins at placement.
+$(BUILD)/tm_slice/synth/synth.v: $(ALL_RTL) constraints/tm_slice.sdc tools/synth.tcl
+	$(call run_synthesis,tm_slice,$(BUILD)/tm_slice/synth,$(ALL_RTL),constraints/tm_slice.sdc,tm_partition)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Each level runs the layout flow in its own folder. The netlist and the SDC
+# are handed over as the flow's synthesis results, and make is told not to
+# rebuild them.
+flow_results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base
+flow_make    = $(MAKE) --no-print-directory -C $(BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+                 PROJECT_DIR=$(CURDIR) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                 -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# The synthesized netlist and the SDC enter the flow as its synthesis results
+define flow_inputs
+$(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc
+	mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+	cp constraints/$(1).sdc $$(dir $$@)1_2_yosys.sdc
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_inputs,$(level))))
+
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call flow_results,$(level))/1_2_yosys.v))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(call flow_results,$(level))/1_2_yosys.v))
+
+floorplan-%:
+	$(call flow_make,$*) floorplan
+
+place-%:
+	$(call flow_make,$*) place
+
+# ============================================================================
+# Views and pictures
+# ============================================================================
+
+PICTURE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS)
+
+# DEF of the placed level, for pictures and for the early sign-off run
+def-%:
+	LAYOUT_DB=$(call flow_results,$*)/3_place.odb LAYOUT_DEF=$(BUILD)/$*/3_place.def \
+	  $(call run_layout,scripts/write_def.tcl,$(BUILD)/$*/3_place.def.log)
+
+picture-%: def-%
+	PICTURE_LEFS="$(PICTURE_LEFS)" $(call run_picture,$(BUILD)/$*/3_place.def,$(BUILD)/$*/3_place.png)
+
+clean-%:
+	rm -rf $(addprefix $(BUILD)/$*/,results logs reports objects)

@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk -- buffer partition layout settings
+# ============================================================================
+
+export DESIGN_NAME     = tm_partition
+export DESIGN_NICKNAME = tm_partition
+export PLATFORM        = asap7
+
+FLOW_DIR   = $(PROJECT_DIR)/flow
+LEVEL_DIR  = $(FLOW_DIR)/tm_partition
+KIT_LIBS   = $(PLATFORM_DIR)/lib/NLDM
+
+# ============================================================================
+# Netlist, constraints and libraries
+# ============================================================================
+
+export VERILOG_FILES       = $(PROJECT_DIR)/rtl/tm_partition.sv
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tm_partition/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/tm_partition.sdc
+export PROJECT_SDC         = $(SDC_FILE)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_LIBS = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# DONT_USE_CELLS comes from the top Makefile's command line, because the
+# platform would overwrite it here.
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Sizes are derived in the floorplan run record. Width exceeds height by
+# 23.5 um, half the difference of the spine's arm widths.
+export DIE_AREA  = 0 0 158.544 135.000
+export CORE_AREA = 1.080 1.080 157.464 133.920
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0.5 0.5
+export MACRO_ROWS_HALO_X   = 0.216
+export MACRO_ROWS_HALO_Y   = 0.27
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/common/streets.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS           = 4
+
+export TNS_END_PERCENT   = 100
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 0
