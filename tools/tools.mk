@@ -44,6 +44,9 @@ endef
 # The layout flow takes this program for every OpenROAD step
 export OPENROAD_EXE = $(LAYOUT_EXE)
 
+# $(call run_layout,SCRIPT,LOG): one script in a session of its own
+run_layout = $(LAYOUT_EXE) -exit -threads $(NUM_CORES) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
@@ -63,8 +66,7 @@ endef
 # Pictures
 # ============================================================================
 
-# $(call run_picture,DEF,PNG)
-define run_picture
-	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash \
-	  -threads 1 scripts/picture.tcl -- $(1) $(2) > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
-endef
+# $(call run_picture,DEF,PNG), with PICTURE_LEFS in the environment
+run_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_splash -threads 1 scripts/picture.tcl > $(2).log 2>&1 \
+	  || (tail -20 $(2).log; exit 1)
