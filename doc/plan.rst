@@ -227,66 +227,136 @@ take the same path.
 5. Queue Manager
 --------------------------------------------------
 
-5.1 Chains
-==========
+5.1 Chains and dequeue
+======================
 
 Each queue is kept as three interleaved chains, so consecutive cells of
-a queue lie on chains 0, 1, 2, 0 and so on. A dequeue takes the link
-entry of the granted cell from a registered link read, and the next cell
-of that chain is registered two edges later. A chain can be granted
-every third cycle, and the three chains together give one cell per cycle
-from a single queue with no unregistered path through the link macros.
+a queue lie on chains 0, 1, 2, 0 and so on. A rotation pointer names
+the chain that holds the queue's next cell, and it advances at every
+selection, whether for a dequeue or a drain.
+
+When the selection register is loaded at edge e with the head of chain
+k, that register is the link read address in cycle e. The read data,
+with forwarding from the link write queue, is registered at edge e + 1,
+and the new head of chain k is loaded at edge e + 2. Chain k is busy
+from edge e to edge e + 2 and cannot be selected meanwhile. If the
+chain under the rotation pointer is busy the queue waits, because
+taking another chain would break the order of the queue. The three
+chains together give one cell per cycle from a single queue with no
+unregistered path through the link macros.
+
+A dequeued cell is released to its free list when its own link read
+returns at edge e + 2, not at the selection. Released any earlier, a
+free-chain write of the same cell could be forwarded to its own read.
+
+5.2 Splices and the tail rule
+=============================
 
 A packet under construction is built as three chains per ingress port.
 When its end cell is accepted it is spliced onto its queue with up to
-three link writes. A cell becomes visible to the scheduler only after
+three link writes, one for each non-empty queue chain that it extends.
+A queue chain that is empty takes the packet chain's head directly,
+with no link write. A cell becomes visible to the scheduler only after
 the splice, and the splice is late enough that the SRAM write of every
 cell precedes any read of it. When several packets of one queue end in
 one cycle they are spliced in ingress port order, lower port first.
 
-5.2 Free lists
+The tail of a chain may be selected in the same cycle in which a splice
+extends that chain. The outcome depends on whether the splice extends
+chain k in that cycle:
+
+- If it does not, the selected cell was the last of chain k. The chain
+  becomes empty at edge e, its link read result is discarded, and the
+  chain is not busy. A later splice finds the chain empty and loads its
+  head directly.
+- If it does, the splice writes the link of the old tail into the write
+  queue at edge e and moves the tail. The chain is busy, and its link
+  read in cycle e finds the new link by forwarding or in the macro.
+
+The link of a cell that has left as the tail of an emptied chain is
+never written.
+
+5.3 Free lists
 ==============
 
 The free list is kept per sub-bank, 16 lists in all. A list hands out
 recycled cells from a short FIFO first, then never-used cells from a
 counter after reset, then cells from its linked chain. Reset therefore
-needs no walk of the link memory. A chain cell is handed out only when
-its successor is already held in a register, so a pop never waits on a
-link read that a later write could overtake. A freed cell goes to the
-FIFO and overflows into the chain.
+needs no walk of the link memory.
 
-5.3 Link ports
+A chain cell is handed out only when the chain holds one cell, or when
+the successor of its head is already held in a register. A pop moves
+the successor into the head, marks the successor register empty and
+fetches the link of the new head. The fetch reads at a priority below
+dequeues and above drains, and its result is used only if the fetched
+cell is still the head and no push has filled the successor register
+meanwhile.
+
+A freed cell goes to the FIFO. When the FIFO is full it is pushed onto
+the chain. The push writes the cell's link to the old head (only when
+the chain is not empty), makes the cell the head and puts the old head
+into the successor register at once, with no read. Each free list takes
+at most one cell per cycle from dequeues and drains. A discard of a
+refused packet frees one cell per cycle, only in cycles without another
+release and only when the free list can take it.
+
+5.4 Link ports
 ==============
 
 Both ports of every link macro are arbitrated each cycle. On the read
 port dequeues come first, then free-chain successor fetches, then
-drains. On the write port packet links and splices come first, then
-free-chain pushes.
+drains. On the write port the oldest packet link or splice goes first,
+then the oldest free-chain push. A waiting write to the word that is read
+in the same cycle is skipped for one cycle, because the read cannot see
+the lanes that the write does not change. A younger write to another
+word may go in its place.
 
 A link write that loses arbitration waits in a queue of 4 entries at its
-macro. A cell is accepted only if every link macro that its link writes
-need has space, counting all writes of the cycle. Otherwise its packet
-is discarded whole. When a link write is issued, every older waiting
-write to the same entry is cancelled, so the newest write wins.
+macro. When a write enters the queue, every older waiting write to the
+same entry is removed, so the newest write wins. The queue then holds at
+most one write per entry, and issuing writes out of order is safe.
+Without this rule a free-chain push of a cell, waiting at low priority,
+could land after the same cell had been popped and linked into a packet.
 
-Every link read is compared with the waiting writes of its macro, entry
-by entry, and takes the youngest match. A write to the word that is read
-in the same cycle waits one cycle, because the read cannot see the lanes
-that the write does not change.
+Every link read is compared with every waiting write of its macro in the
+cycle in which its address is presented, entry by entry, and takes the
+youngest match, or else the macro word.
 
-5.4 Model-checked rules
-=======================
+5.5 Link write space
+====================
 
-The packet chains, splices, dequeues, drains, link write queues and free
-lists were model-checked before their RTL, in the message model and the
-pipeline model described in the Queue Manager Model Check. The rules
-that the queue manager must follow, as found there, are the following:
+Ingress cannot stall, so link write space is checked when a cell is
+accepted. Cells are checked in ingress port order. A cell is accepted
+only if, at every link macro it writes, the entries waiting in this
+cycle, plus the writes of the cells accepted before it in the cycle,
+plus its own writes, plus a reserve, fit in the queue. A cell's own
+writes are one packet link from the fourth cell of its packet on (the
+first three start the three chains) and, for an end cell, one per
+non-empty queue chain that its splice extends. The reserve is one entry
+when a cell is released in this cycle to a free list whose FIFO is full,
+so that its push has room. A cell that fails the check is dropped and
+its packet discarded whole.
 
-- The newest write to a link entry wins, and older waiting writes to it
-  are cancelled (section 5.3).
-- A read takes the youngest matching waiting write (section 5.3).
-- A free-chain cell is handed out only with its successor in a register
-  (section 5.2).
+5.6 Drains
+==========
+
+A drain blocks its queue and records the queue length at its start.
+Cells spliced later stay in the queue. The drain walker selects the head
+of the chain under the rotation pointer when that chain is not busy,
+into a read register of its own. That register retries each cycle until
+it wins the read port at the lowest priority, and then follows the same
+two-edge chase and the same tail rule as a dequeue, sharing the rotation
+pointer. The drain ends when the recorded count has been freed and its
+read register and response are empty.
+
+5.7 Model check
+===============
+
+The rules of sections 5.1 to 5.6 are those of the message model and the
+pipeline model of the Queue Manager Model Check. The models check cell
+ownership, link data, queue order and deadlock at the smallest sizes at
+which requests collide, and their results are recorded there. Their
+counterexamples become bench cases of the link_hazards and fill runs.
 
 --------------------------------------------------
 6. Scheduler
