@@ -1,0 +1,42 @@
+# ============================================================================
+# model.mk -- model checks of the queue manager protocol
+# ============================================================================
+
+MODEL_DIR     ?= model/murphi
+MODEL_OUT     ?= build/model
+MODEL_THREADS ?= 4
+MODEL_LIMIT   ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= cc -O2 -mcx16
+
+MODEL_PASS    := tm_qm_messages tm_qm_pipeline
+
+# Switched copies of the pipeline model that must fail with the named error
+MODEL_FAIL    := FORWARDING=false:dequeue_chase_returned_a_stale_link \
+                 EAGER_POP=true:free_chain_push_while_its_head_is_unknown
+
+.PHONY: model
+
+model:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the rumur package" >&2; exit 1; }
+	@mkdir -p $(MODEL_OUT)
+	@for m in $(MODEL_PASS); do \
+	  $(RUMUR) --threads $(MODEL_THREADS) -q --output $(MODEL_OUT)/$$m.c $(MODEL_DIR)/$$m.m || exit 1; \
+	  $(MODEL_CC) -o $(MODEL_OUT)/$$m $(MODEL_OUT)/$$m.c -lpthread || exit 1; \
+	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$m > $(MODEL_OUT)/$$m.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$$m.log; then \
+	    echo "model: $$m FAILED (exit $$rc, see $(MODEL_OUT)/$$m.log)" >&2; exit 1; fi; \
+	  echo "model: $$m passed, $$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_OUT)/$$m.log | sed 's/^[[:space:]]*//')"; \
+	done
+	@for v in $(MODEL_FAIL); do \
+	  sw=$${v%%:*}; name=$${sw%%=*}; value=$${sw##*=}; msg=$$(echo $${v##*:} | tr _ ' '); \
+	  m=tm_qm_pipeline_$$name; \
+	  sed "s/^  $$name *: [a-z]*;/  $$name : $$value;/" $(MODEL_DIR)/tm_qm_pipeline.m > $(MODEL_OUT)/$$m.m; \
+	  grep -q "^  $$name : $$value;" $(MODEL_OUT)/$$m.m || { echo "model: switch $$name not found" >&2; exit 1; }; \
+	  $(RUMUR) --threads $(MODEL_THREADS) -q --output $(MODEL_OUT)/$$m.c $(MODEL_OUT)/$$m.m || exit 1; \
+	  $(MODEL_CC) -o $(MODEL_OUT)/$$m $(MODEL_OUT)/$$m.c -lpthread || exit 1; \
+	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$m > $(MODEL_OUT)/$$m.log 2>&1; \
+	  if ! grep -q "$$msg" $(MODEL_OUT)/$$m.log; then \
+	    echo "model: $$name=$$value did not give the expected counterexample ($$msg)" >&2; exit 1; fi; \
+	  echo "model: $$name=$$value fails as expected ($$msg)"; \
+	done
