@@ -116,6 +116,31 @@ place-%:
 	$(call flow_make,$*) place
 
 # ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_LIBS       := $(foreach vt,$(KIT_VT),$(call kit_slow_libs,$(vt))) \
+                    $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib \
+                    $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+EQUIV_REF_LIBS   := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                    $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib \
+                    $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# The placed netlist, the last of the CI flow, against the RTL
+equiv-tm_partition: $(BUILD)/tm_partition/equiv/net.v
+	$(call run_equivalence,tm_partition,$(BUILD)/tm_partition/equiv/check,$(PARTITION_RTL),,$<)
+
+equiv-tm_slice: $(BUILD)/tm_slice/equiv/net.v
+	$(call run_equivalence,tm_slice,$(BUILD)/tm_slice/equiv/check,$(ALL_RTL),tm_partition,$<)
+
+$(BUILD)/%/equiv/net.v: FORCE
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$(call flow_results,$*)/3_place.odb LAYOUT_VERILOG=$@ \
+	  $(call run_layout,scripts/equiv_netlist.tcl,$@.log)
+
+FORCE:
+
+# ============================================================================
 # Views and pictures
 # ============================================================================
 
@@ -131,3 +156,13 @@ picture-%: def-%
 
 clean-%:
 	rm -rf $(addprefix $(BUILD)/$*/,results logs reports objects)
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+check-%:
+	LAYOUT_DB=$(call flow_results,$*)/3_place.odb CHECK_LEVEL=$* \
+	  CHECK_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$*/check.log); \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed," $(BUILD)/$*/check.log; exit $$status
