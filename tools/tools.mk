@@ -54,12 +54,36 @@ run_layout = $(LAYOUT_EXE) -exit -threads $(NUM_CORES) $(1) > $(2) 2>&1 || (tail
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET  ?= 1800
 
-# $(call run_equivalence,TOP,JOB_DIR)
-# The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with the netlists one level below.
+comma := ,
+quoted_list = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(1))))]
+
+# $(call run_equivalence,TOP,DIR,SOURCES,BLACKBOXES,NETLIST)
+# The RTL ties the scan outputs low and the chains drive them, so both
+# sides drop them and scan_en is held low. The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with the
+# inputs one level below.
 define run_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) \
+	  $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out \
+	  -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+	cp $(5) $(2)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "budget_wall_s: $(EQUIV_BUDGET)" \
+	  "threads: $(EQUIV_THREADS)" > $(2)/job.yaml
 	cd $(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; tail -20 $(realpath $(2))/equiv.log; exit $$status
+	  status=$$?; tail -3 equiv.log | cut -c1-400; exit $$status
 endef
 
 # ============================================================================
