@@ -376,6 +376,7 @@ module tm_ctrl
   // ==========================================================================
 
   logic [LISTS-1:0]               push_request;
+  logic [LISTS-1:0]               push_urgent;
   logic [LISTS-1:0][ADDR_W-1:0]   push_cell;
   logic [LISTS-1:0][LINK_W-1:0]   push_entry;
   logic [LISTS-1:0]               push_accept;
@@ -422,6 +423,7 @@ module tm_ctrl
       .free_row      (free_row),
       .walk_room     (walk_room[g]),
       .push_request  (push_request[g]),
+      .push_urgent   (push_urgent[g]),
       .push_cell     (push_cell[g]),
       .push_entry    (push_entry[g]),
       .push_accept   (push_accept[g]),
@@ -453,6 +455,7 @@ module tm_ctrl
     logic [PORT_LISTS-1:0]               port_fetch_grant;
     logic [PORT_LISTS-1:0]               port_fetch_return;
     logic [PORT_LISTS-1:0]               port_push_request;
+    logic [PORT_LISTS-1:0]               port_push_urgent;
     logic [PORT_LISTS-1:0][ADDR_W-1:0]   port_push_cell;
     logic [PORT_LISTS-1:0][LINK_W-1:0]   port_push_entry;
     logic [PORT_LISTS-1:0]               port_push_accept;
@@ -465,6 +468,7 @@ module tm_ctrl
       assign fetch_return[L]       = port_fetch_return[k];
       assign fetch_entry[L]        = return_entry[m];
       assign port_push_request[k]  = push_request[L];
+      assign port_push_urgent[k]   = push_urgent[L];
       assign port_push_cell[k]     = push_cell[L];
       assign port_push_entry[k]    = push_entry[L];
       assign push_accept[L]        = port_push_accept[k];
@@ -495,6 +499,7 @@ module tm_ctrl
       .source_rank    (source_rank),
       .space          (link_space[m]),
       .push_request   (port_push_request),
+      .push_urgent    (port_push_urgent),
       .push_cell      (port_push_cell),
       .push_entry     (port_push_entry),
       .push_accept    (port_push_accept)

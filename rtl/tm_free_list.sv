@@ -23,6 +23,7 @@ module tm_free_list
 
   // Free-chain push, a link write of the chain tail
   output logic                   push_request,
+  output logic                   push_urgent,
   output logic [ADDR_W-1:0]      push_cell,
   output logic [LINK_W-1:0]      push_entry,
   input  logic                   push_accept,
@@ -95,6 +96,7 @@ module tm_free_list
   assign push_row      = fifo[read_ptr + 2'd1];
   assign push_to_empty = (fifo_count >= 3'(PUSH_AT)) & (chain_count == '0);
   assign push_request  = (fifo_count >= 3'(PUSH_AT)) & (chain_count != '0);
+  assign push_urgent   = fifo_count == 3'(DEPTH);
   assign push_cell     = {PLACE, chain_tail};
 
   always_comb begin

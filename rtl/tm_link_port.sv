@@ -41,6 +41,7 @@ module tm_link_port
 
   // Free-chain pushes
   input  logic [LISTS-1:0]                   push_request,
+  input  logic [LISTS-1:0]                   push_urgent,
   input  logic [LISTS-1:0][ADDR_W-1:0]       push_cell,
   input  logic [LISTS-1:0][LINK_W-1:0]       push_entry,
   output logic [LISTS-1:0]                   push_accept
@@ -66,17 +67,19 @@ module tm_link_port
   logic [DEPTH-1:0][WORD_W+1:0]   slot_entry_addr;
   logic [DEPTH-1:0][LINK_W-1:0]   slot_data;
 
+  // A sub-bank whose recycle FIFO is full reserves a slot for its push,
+  // otherwise pushes take only what the cell writes leave.
   logic [2:0] free_slots;
   logic [1:0] push_count;
 
   always_comb begin
     free_slots = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_slots = free_slots + 3'(~slot_valid[j]);
+      free_slots = free_slots + {2'b00, ~slot_valid[j]};
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
-      push_count = push_count + 2'(push_request[k]);
+      push_count = push_count + {1'b0, push_request[k] & push_urgent[k]};
     end
     if (free_slots > 3'(push_count)) begin
       space = free_slots - 3'(push_count);
@@ -223,8 +226,8 @@ module tm_link_port
     end
   end
 
-  // Lanes fill the lowest free slots in rank order and pushes the highest,
-  // which the space count keeps apart.
+  // Lanes fill the lowest free slots in rank order, and pushes take the
+  // highest slots left, urgent ones first.
   logic [DEPTH-1:0]        fill_lane;
   logic [DEPTH-1:0][1:0]   fill_lane_index;
   logic [DEPTH-1:0]        fill_push;
@@ -232,8 +235,7 @@ module tm_link_port
 
   always_comb begin
     logic [2:0] below;
-    logic [2:0] above;
-    logic [1:0] pushes_seen;
+    logic       taken;
     fill_lane       = '0;
     fill_lane_index = '0;
     below = '0;
@@ -250,22 +252,20 @@ module tm_link_port
     fill_push       = '0;
     fill_push_index = '0;
     push_accept     = '0;
-    pushes_seen     = '0;
-    above = '0;
-    for (int j = DEPTH-1; j >= 0; j--) begin
-      if (~slot_valid[j]) begin
-        pushes_seen = '0;
-        for (int k = 0; k < LISTS; k++) begin
-          if (push_request[k]) begin
-            if (3'(pushes_seen) == above) begin
+    taken           = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < LISTS; k++) begin
+        if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
+          taken = 1'b0;
+          for (int j = DEPTH-1; j >= 0; j--) begin
+            if (~taken & ~slot_valid[j] & ~fill_lane[j] & ~fill_push[j]) begin
               fill_push[j]       = 1'b1;
               fill_push_index[j] = 1'(k);
               push_accept[k]     = 1'b1;
+              taken              = 1'b1;
             end
-            pushes_seen = pushes_seen + 2'd1;
           end
         end
-        above = above + 3'd1;
       end
     end
   end
