@@ -1,0 +1,56 @@
+# ============================================================================
+# tm_slice.toml -- slice top sign-off configuration
+# ============================================================================
+
+include = "signoff/tm_slice.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/tm_slice/synth/synth.v"
+def   = "build/tm_slice/final/tm_slice.def"
+gds   = "build/tm_slice/final/tm_slice.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tm_slice.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tm_partition"
+lef  = "build/tm_partition/views/tm_partition.lef"
+gds  = "build/tm_partition/final/tm_partition.gds"
+lib  = { slow = "build/tm_partition/views/tm_partition_slow.lib", typical = "build/tm_partition/views/tm_partition_typical.lib", fast = "build/tm_partition/views/tm_partition_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
