@@ -112,8 +112,11 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(call flow_results,$(level))/1
 floorplan-%:
 	$(call flow_make,$*) floorplan
 
+# A constraint that matches nothing is only a warning to the timer, so the
+# logs are searched for it.
 place-%:
 	$(call flow_make,$*) place
+	! grep -H "WARNING STA-036[3-7]" $(BUILD)/$*/logs/asap7/$*/base/*.log
 
 # ============================================================================
 # Equivalence
@@ -166,3 +169,15 @@ check-%:
 	  CHECK_CONFIG=$(CURDIR)/flow/$*/config.mk \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$*/check.log); \
 	  status=$$?; grep -E "^(PASS|FAIL)|passed," $(BUILD)/$*/check.log; exit $$status
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+# The partition is judged on its placed DEF, the top on its netlist, since
+# continuous integration places only the partition.
+early-tm_partition: def-tm_partition
+	signoff run signoff/tm_partition.toml --early $(BUILD)/tm_partition/3_place.def
+
+early-tm_slice: $(BUILD)/tm_slice/synth/synth.v
+	signoff run signoff/tm_slice.toml --early $<

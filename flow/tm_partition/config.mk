@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_gate.tcl
 export SCAN_CHAINS           = 4
 
 export TNS_END_PERCENT   = 100
