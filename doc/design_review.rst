@@ -20,8 +20,9 @@ held open when the case remains and is stated as a limit.
 
 The bench runs named in the tables belong to the top-level testbench.
 The Murphi models are the message model and the pipeline model of the
-Queue Manager Model Check. A covering run records its result in the run
-records, and a row is closed only by that result.
+Queue Manager Protocol Model Checks. Both pass at their stated sizes. A
+covering bench or layout run records its result in the run records, and
+a row is closed only by that result.
 
 --------------------------------------------------
 2. Findings on the First Specification
@@ -59,7 +60,7 @@ table.
      - Every link read is compared with the waiting writes of its macro
        entry by entry and takes the youngest match. A write to the word
        being read waits one cycle.
-     - pipeline model, link_hazards
+     - pipeline model (fails without forwarding), link_hazards
    * - R3
      - A free list in its chain phase pops its head, but the pop read
        loses its macro twice while the head's first packet-link write
@@ -68,7 +69,7 @@ table.
      - A chain cell is handed out only when its successor is held in a
        register. The recycled-cell FIFO is used before the never-used
        counter.
-     - pipeline model, fill
+     - pipeline model (fails with an early pop), fill
    * - R4
      - Dequeue issue is an internal register, so a bench that sees only
        the ports cannot check the 10-cycle latency.
@@ -222,7 +223,9 @@ table.
      - The newest write to an entry wins, and older waiting writes to
        it are cancelled.
      - fixed
-     - pipeline model, link_hazards, fill
+     - link_hazards, fill. The pipeline model keeps the rule, but at its
+       size two writes to one entry never wait together, so it does not
+       check it.
    * - D5
      - A link parity flush loses cells whose PFC counts are never
        decremented, so ``pfc_xoff`` of that priority can stay asserted.

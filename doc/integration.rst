@@ -82,7 +82,7 @@ script of the slice, which is not built yet.
 --------------------------------------------------
 
 The slice is fed from bump sites on a 50 um pitch for each rail, about
-seven by seven per rail over its 359 um side. The static IR-drop limit
+seven by seven per rail over its 345 um side. The static IR-drop limit
 of 3 % of the supply is counted from the bumps and is shared as 2.5 % in
 the top grid and 0.5 % in the partition grid. The drop in the chip's grid up
 to the bumps is not part of that limit. Signal routing uses M1 to M7, and

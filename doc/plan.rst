@@ -32,7 +32,8 @@ Partition    ``tm_partition``  ``u_part0`` .. ``u_part3``  21,000      8 ``faker
 ===========  ================  ==========================  ==========  ==============================================
 
 With four sub-banks per partition (``SUB_BANKS`` = 4) the slice has about
-102,000 cells and 56 macros. ``SUB_BANKS`` may be lowered to 2 or 3 after
+102,000 cells and 56 macros. The first synthesis gave 8,472 cells for
+the partition and 123,767 for the top (section 9.1). ``SUB_BANKS`` may be lowered to 2 or 3 after
 trial synthesis, and capacity and conflict-free throughput scale with it.
 Every port, format and register that can be seen from outside is
 specified in the Filefish-TM Interface Specification.
@@ -296,9 +297,9 @@ A freed cell goes to the FIFO. When the FIFO is full it is pushed onto
 the chain. The push writes the cell's link to the old head (only when
 the chain is not empty), makes the cell the head and puts the old head
 into the successor register at once, with no read. Each free list takes
-at most one cell per cycle from dequeues and drains. A discard of a
-refused packet frees one cell per cycle, only in cycles without another
-release and only when the free list can take it.
+at most one cell per cycle from dequeues and drains. The walker of
+section 5.6 frees a cell only in cycles without another release to the
+same list.
 
 5.4 Link ports
 ==============
@@ -337,26 +338,36 @@ when a cell is released in this cycle to a free list whose FIFO is full,
 so that its push has room. A cell that fails the check is dropped and
 its packet discarded whole.
 
-5.6 Drains
-==========
+5.6 Drains, flushes and discards
+================================
 
-A drain blocks its queue and records the queue length at its start.
-Cells spliced later stay in the queue. The drain walker selects the head
-of the chain under the rotation pointer when that chain is not busy,
-into a read register of its own. That register retries each cycle until
-it wins the read port at the lowest priority, and then follows the same
-two-edge chase and the same tail rule as a dequeue, sharing the rotation
-pointer. The drain ends when the recorded count has been freed and its
-read register and response are empty.
+A drain blocks its queue and takes the queue's chains and length as they
+stand at its start. Cells spliced later stay in the queue. A link parity
+flush does the same for the queue whose walk found the error.
+
+One walker frees the cells of drains, flushes and discarded packets, one
+job at a time, with queue jobs first and then discards in ingress port
+order. It follows the three chains in turn and reads one link entry per
+cycle at the lowest link-read priority, with the same two-edge chase as
+a dequeue. The last three cells are the chain heads already held, so
+they need no read. A cell is freed only when its free list can take it.
+On a flush, the cells of a chain behind the entry with the parity error
+cannot be reached, and the walker counts them as lost instead of freeing
+them.
 
 5.7 Model check
 ===============
 
-The rules of sections 5.1 to 5.6 are those of the message model and the
-pipeline model of the Queue Manager Model Check. The models check cell
-ownership, link data, queue order and deadlock at the smallest sizes at
-which requests collide, and their results are recorded there. Their
-counterexamples become bench cases of the link_hazards and fill runs.
+The rules of sections 5.1 to 5.5 and the drain of section 5.6 are those
+of the message model and the pipeline model of the Queue Manager
+Protocol Model Checks. The models check cell ownership, link data, queue
+order and deadlock at the smallest sizes at which requests collide, and
+that document records their results and what they leave out. Note that
+at the pipeline model's size two writes to one link entry never wait
+together, so the newest-wins rule of section 5.4 is kept but not checked
+there. Removing forwarding or handing out a free-chain cell before its
+successor is held each gives a counterexample, and both cases are bench
+cases of the link_hazards and fill runs.
 
 --------------------------------------------------
 6. Scheduler
@@ -481,38 +492,58 @@ port band. Macros keep R0 or MY orientation.
 =======================
 
 Partition utilization is the standard-cell area, taps included, over the
-core area less the macro area. The partition core follows from the
-placed cell area at 54 % and the macro area. Its width exceeds its
-height by half the difference of the arm widths, so that the slice
-comes out square. The derivation is shown in the following table. The
-placed cell area is an estimate until the first partition placement.
+core area less the macro area. The partition core was planned from the
+placed cell area at 54 % and the macro area, with its width exceeding
+its height by half the difference of the arm widths, so that the slice
+comes out square. The derivation is shown in the following table, first
+with the planned cell area and then with the area of the first partition
+placement.
 
-====================================================  ==================================
+====================================================  ================  ================
+Quantity                                              Planned           First placement
+====================================================  ================  ================
+Data macros, 8 x 16.72 x 84.0                         11,236 um2        11,236 um2
+Side macros, 4 x 16.72 x 42.0                         2,809 um2         2,809 um2
+Placed cell area                                      5,100 um2         2,075 um2
+Cell region at 54 %                                   9,444 um2         3,843 um2
+Core area at 54 %                                     23,489 um2        17,888 um2
+Width minus height, (75 - 28) / 2                     23.5 um           23.5 um
+Core height h from h (h + 23.5) = core area           142.0 um          122.5 um
+Core width                                            165.5 um          146.0 um
+====================================================  ================  ================
+
+With the placed cell area the core at 54 % would be shorter than a
+sub-bank column of a data macro over a side macro (126 um). The macro
+columns therefore set the partition size, as listed in the following
+table. The utilization comes to about 31 %, which misses the 54 %
+target. The miss is open. Moving the side macros to columns of their own
+would need a core at least 167 um wide and, with the width tied to the
+height, a larger core still, so it would lower the utilization further.
+
+====================================================  ================
 Quantity                                              Value
-====================================================  ==================================
-Data macros, 8 x 16.72 x 84.0                         11,236 um2
-Side macros, 4 x 16.72 x 42.0                         2,809 um2
-Macro area                                            14,045 um2
-Placed cell area (estimate)                           5,100 um2
-Cell region, 5,100 / 0.54                             9,444 um2
-Partition core area                                   23,489 um2
-Width minus height, (75 - 28) / 2                     23.5 um
-Height h from h (h + 23.5) = 23,489                   142.0 um
-Width                                                 165.5 um
-Slice side, 2 x 165.5 + 28 = 2 x 142.0 + 75           359 um
-====================================================  ==================================
+====================================================  ================
+Column height, 84.0 + 42.0                            126.0 um
+Port band under the column                            6.8 um
+Core height                                           132.8 um
+Partition height, core plus 1.08 um margins           135.0 um
+Partition width, 135.0 + 23.5, on the M5 grid         158.5 um
+Utilization, 2,075 / (156.4 x 132.8 - 14,045)         31 %
+Slice side, 2 x 158.5 + 28 = 2 x 135.0 + 75           345 um
+====================================================  ================
 
-A sub-bank is 41.4 um wide, of which its two data macros take 33.4 um,
-leaving a street of 7.9 um. Its tallest column (data macro over side
-macro) is 126 um, which leaves a port band of 16 um under it and of
-58 um under the other data macro. The derivation is redone from the
-placed cell area at RTL freeze. A smaller cell area gives a core shorter
-than a 126 um column with its port band, and the side macros then move
-to columns of their own, which lowers the sub-bank columns to 84 um.
+A sub-bank is 39.1 um wide, of which its two data macros take 33.4 um,
+leaving a street of 5.7 um. The data macros are flush with the outer
+edge of the core. The side macro sits under the east data macro, so the
+port band is 6.8 um deep under that column and 48.8 um deep under the
+other data macro.
 
-The spine has 128,900 - 4 x 23,489 = 34,900 um2. The top's estimated
-4,400 um2 of cells and 2,250 um2 of link macros fill it to about 14 %,
-so the top is set by its pins and wires rather than its area.
+The spine has 119,000 - 4 x 21,400 = 33,400 um2, of which the link
+macros take 2,250 um2. The first synthesis of the top gave 123,767 cells
+with about 16,200 um2 of cell area, against 18,000 cells planned. That
+fills the spine to about 52 %, so the top is no longer set by its pins
+alone. The top RTL does not yet meet its clock, and the figure will
+change.
 
 9.2 Pin edges
 =============
@@ -524,8 +555,8 @@ only on M7. On every second track of M4 (48 nm pitch) and M6 (64 nm
 pitch) the arm offers 781 + 585 = 1,366 sites on each edge.
 
 A partition has 578 pins (283 write, 11 read, 273 response and 11 clock,
-reset and scan). Half of its 165.5 um edge gives more than 2,000 sites on
-M3 and M5.
+reset and scan), all on M5 tracks. Half of its 158.5 um edge gives 1,650
+tracks at the 48 nm pitch.
 
 9.3 Long wires
 ==============
@@ -540,13 +571,13 @@ every row.
 ========================================  ==========  ========  ==================
 Wire                                      Length      Stages    Cycles
 ========================================  ==========  ========  ==================
-West edge to spine centre, ingress        180 um      3         I0 to I3
+West edge to spine centre, ingress        170 um      3         I0 to I3
 Spine centre to partition pins            60 um       1         0 to 1
 Port band to far sub-bank, write          170 um      1         2 to 3
 Port band to far sub-bank, read address   170 um      1         2 to 3
 Far sub-bank to port band, read data      170 um      1         5 to 6
 Partition pins to spine centre, east      60 um       1         8 to 9
-Spine centre to east edge, egress         180 um      1         9 to 10
+Spine centre to east edge, egress         170 um      1         9 to 10
 ========================================  ==========  ========  ==================
 
 The write register in cycle 3 also takes the ECC encoding, and the SRAM
@@ -609,8 +640,8 @@ SLVT on at most 35 % of the cells of each level.
 The clock pin is on the north edge at the NW corner, where the chip's
 spine tap shared with the neighbouring slice enters. A trunk with double
 width and spacing runs south on M7 over ``u_part0`` to the horizontal
-arm, about 180 um, and east on M6 along the arm to the centre, another
-180 um. From the centre a balanced tree reaches the four partition clock
+arm, about 170 um, and east on M6 along the arm to the centre, another
+170 um. From the centre a balanced tree reaches the four partition clock
 pins, which lie symmetrically near the centre, and the spine's own
 registers and macros. The top sinks are delayed to match the partition
 pin arrival plus the partition's internal insertion delay.
@@ -680,6 +711,6 @@ The partition grid uses M1 and M2 rails and M5 and M6 straps. M5 straps
 run over the macros to reach their M4 supply pins, and the partition's
 supply pins are on M6. The top adds an M8 and M9 mesh joined to the
 partition M6 pins through M7. The slice is fed from bump sites on a
-50 um pitch for each rail, about seven by seven per rail over 359 um,
+50 um pitch for each rail, about seven by seven per rail over 345 um,
 which sign-off takes as power sources. Partitions route signals on M1 to
 M6 and the top on M1 to M7.
