@@ -1,3 +1,7 @@
+.. ============================================================================
+.. design_review.rst -- review findings, fixes and covering runs
+.. ============================================================================
+
 ==================================================
 Filefish-TM Design Review
 ==================================================

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. integration.rst -- integration notes for the chip
+.. ============================================================================
+
 ==================================================
 Filefish-TM Integration Notes
 ==================================================

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. interface.rst -- ports, formats and registers of the slice
+.. ============================================================================
+
 ==================================================
 Filefish-TM Interface Specification
 ==================================================
@@ -262,9 +266,10 @@ section 8.
 =====================
 
 A packet is the cells from a start cell to an end cell on one ingress
-port. A cell with sop low on a port with no packet open is dropped. A
-start cell while a packet is open on the same port is outside the MAC
-contract, and its outcome is not specified. Drops are counted per cell.
+port. A cell with sop low on a port with no packet open is dropped and
+counted in DROP_ADMIT. While a packet is open on a port, the sop flag of
+its cells is ignored, so a second start cell continues the open packet.
+Drops are counted per cell.
 
 Admission is decided on the start cell. The packet is admitted when the
 queue length is below the free cell count shifted left by e, or right by

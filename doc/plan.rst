@@ -1,3 +1,7 @@
+.. ============================================================================
+.. plan.rst -- slice specification with floorplan and clocking
+.. ============================================================================
+
 ==================================================
 Filefish-TM Slice Specification
 ==================================================
