@@ -197,7 +197,7 @@ table.
      - serious
      - No fix. One read per partition per cycle and placement fixed at
        write time leave a port that loses a conflict unable to catch
-       up. The figure is stated as a limit against the requirement
+       up. The figure is stated as a limit against the target
        that each egress port sustain one cell per cycle with one of its
        queues active.
      - open

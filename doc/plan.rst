@@ -416,7 +416,7 @@ The last row is a known limit of one read per partition per cycle. The
 head cells of the four queues lie in random partitions, and four heads
 fall in about 2.7 distinct partitions on average. A port that loses a
 conflict keeps its head cell and cannot catch up later, so each port
-gets about 0.65 cell per cycle. The requirement that each egress port
+gets about 0.65 cell per cycle. The target that each egress port
 sustain one cell per cycle with only one of its queues active is
 therefore met only while other ports carry several priorities. The
 case is listed as open in the Filefish-TM Design Review.
