@@ -77,6 +77,8 @@ proc check_area {block rules} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set macro_area 0.0
   set cell_area 0.0
+  set cells 0
+  set slvt_cells 0
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -86,6 +88,10 @@ proc check_area {block rules} {
       lappend macros $inst
     } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+      }
     }
   }
   set utilization [expr {$cell_area / ($core_area - $macro_area)}]
@@ -93,6 +99,10 @@ proc check_area {block rules} {
   result [expr {$utilization <= $limit}] utilization \
     [format "%.1f %% of %.0f um2 free core (cells %.0f um2, limit %.0f %%)" \
        [expr {100 * $utilization}] [expr {$core_area - $macro_area}] $cell_area [expr {100 * $limit}]]
+
+  set slvt_share [expr {double($slvt_cells) / $cells}]
+  result [expr {$slvt_share <= 0.35}] slvt_share \
+    [format "%.1f %% of %d cells (limit 35 %%)" [expr {100 * $slvt_share}] $cells]
 
   # Macros inside the core and apart
   set outside {}
