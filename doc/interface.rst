@@ -254,8 +254,10 @@ Address          Name                       Access  Reset         Meaning
 
 BANK_ENABLE bits of sub-banks that are not built (``SUB_BANKS`` below 4)
 read 0. ERROR_INJECT field [1:0] (1 single, 2 double) is applied to the
-next accepted traffic cell, and field [4] to the next link write. Each
-field clears itself when it is applied. ERROR_STATUS bits are listed in
+next accepted traffic cell (the lowest-numbered port's cell when several
+are allocated in one cycle), and field [4] to the next packet link or
+splice write. Free-chain writes are never corrupted. Each field clears
+itself when it is applied. ERROR_STATUS bits are listed in
 section 8.
 
 --------------------------------------------------
@@ -269,7 +271,8 @@ A packet is the cells from a start cell to an end cell on one ingress
 port. A cell with sop low on a port with no packet open is dropped and
 counted in DROP_ADMIT. While a packet is open on a port, the sop flag of
 its cells is ignored, so a second start cell continues the open packet.
-Drops are counted per cell.
+The queue of a packet is set by its start cell, and the destination and
+priority of its later cells are ignored. Drops are counted per cell.
 
 Admission is decided on the start cell. The packet is admitted when the
 queue length is below the free cell count shifted left by e, or right by
@@ -279,9 +282,14 @@ packet is dropped whole and counted in DROP_ADMIT.
 
 A packet whose later cell finds no free cell in an enabled sub-bank is
 discarded whole. Its cells already written are freed, and its remaining
-cells are dropped. Every cell of it counts in DROP_NO_CELL. A packet
-whose cell finds no link write queue space is handled the same way and
-counted in DROP_LINK_FULL.
+cells are dropped. Every cell of it counts once in DROP_NO_CELL, the
+cells already written when they are freed, so the counter reaches its
+final value some cycles later. A packet whose cell finds no link write
+queue space is handled the same way and counted in DROP_LINK_FULL. While
+a discarded packet of a port is still waiting to be freed, a new packet
+on that port is dropped whole and counted with the earlier discard's
+cause. This can happen only when two discards on one port follow each
+other closely.
 
 An accepted packet becomes visible to the scheduler when its end cell is
 accepted and the packet is spliced onto its queue. Cells of one queue
@@ -292,7 +300,8 @@ arrival order.
 =========================
 
 A counter per ingress port and priority holds the cells of that port and
-priority in the buffer, from acceptance until they are freed. Its
+priority in the buffer, from acceptance until they are dequeued, or
+freed by a drain or discard. Its
 ``pfc_xoff`` bit is asserted when the count is above PFC_HIGH and
 cleared when it is at or below PFC_LOW. If both hold (PFC_HIGH below
 PFC_LOW), it is asserted. Otherwise it keeps its value. ``pfc_xoff``
@@ -342,9 +351,10 @@ same timing from the credit or announcement that releases them.
 
 A queue that is paused counts the cycles it stays paused, and the count
 restarts when it is not. When the count reaches WATCHDOG_PERIOD (not 0)
-the queue is drained. It is blocked, and the cells present at the start
-of the drain are freed without being read and counted in DRAINED.
-Packets spliced during the drain stay in the queue. If the queue's next
+the queue is drained. It is blocked for two to four cycles, and then
+the cells present at that point are taken from it, freed without being
+read and counted in DRAINED as they are freed. QUEUE_LENGTH drops to
+the cells spliced since, and those stay in the queue. If the queue's next
 cell does not start a packet, egress has an open packet, so the queue
 owes a closing cell. It is sent with the next credit of that queue,
 before any other cell of it.
@@ -374,7 +384,10 @@ spliced cells are first eligible in the next cycle and are sent after
 every cell that was in the queue.
 
 When several packets for one queue end in one cycle, they are spliced in
-ingress port order, lower port first, and leave in that order.
+ingress port order, lower port first, and leave in that order. If one
+of them is refused for want of link write queue space, the later ones
+for that queue in that cycle are refused too and counted in
+DROP_LINK_FULL.
 
 A link read that meets a waiting write to the same entry returns the
 youngest waiting write. A write to the word that is read in the same
@@ -402,8 +415,8 @@ ingress port 0 take the port's slot, and the traffic cell that the MAC
 would have sent there waits at the MAC.
 
 A management reply and a closing cell owed by a port-0 queue may both
-be ready in one cycle. Their order is free, and each is sent exactly
-once before any queue cell of port 0.
+be ready in one cycle. The reply is sent first, and the closing cell
+follows before any other cell of its queue.
 
 7.4 Management write against traffic
 ====================================
@@ -428,7 +441,7 @@ including thresholds of 0 and 8191 and a high threshold below the low
 one. A credit at the limit is ignored. A limit write adds the difference
 once, whatever the count. A credit and a grant of one queue that reach
 the count in the same cycle cancel. If the count was at the limit before
-them, it may end at the limit or one below it, and either is correct.
+them, the credit is ignored and the count ends one below the limit.
 
 A credit that arrives for a queue while it is drained raises the count
 as usual. The closing cell, if one is owed, is the first use of that
@@ -438,8 +451,11 @@ credit after the drain.
 ==========================================
 
 A watchdog drain or a link parity flush of a queue whose next cell does
-not start a packet sends a closing cell (section 4.4) with the next
-credit of that queue, before any other cell of it.
+not start a packet, or is unknown after a parity error, sends a closing
+cell (section 4.4) with the next credit of that queue, before any other
+cell of it. A closing cell therefore can follow a packet that had
+already ended, after a parity error. The MAC must then treat it as an
+empty packet in error.
 
 A link parity flush blocks the queue, frees the cells that can still be
 reached, counts the lost ones in LINK_LOST and sets ERROR_STATUS bit 0.

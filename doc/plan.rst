@@ -250,21 +250,38 @@ taking another chain would break the order of the queue. The three
 chains together give one cell per cycle from a single queue with no
 unregistered path through the link macros.
 
-A dequeued cell is released to its free list when its own link read
-returns at edge e + 2, not at the selection. Released any earlier, a
-free-chain write of the same cell could be forwarded to its own read.
+A link read is needed only while the chain still holds a cell after
+the dequeue, which is while the queue holds more than two cells after
+that edge. Otherwise the entry is not used and its parity is not
+checked.
+
+A dequeued cell is released to its free list at the selection edge e. A
+free-chain write of that cell can enter a write queue at edge e + 1 at
+the earliest, after the cell's own link read in cycle e has been
+compared with the waiting writes, so the read never sees it. The cell
+can be allocated again three edges after its release at the earliest,
+so its next SRAM write comes after the read of its grant. Note that the
+pipeline model releases the cell later, when its link read returns at
+edge e + 2, and does not cover the earlier release.
 
 5.2 Splices and the tail rule
 =============================
 
-A packet under construction is built as three chains per ingress port.
-When its end cell is accepted it is spliced onto its queue with up to
-three link writes, one for each non-empty queue chain that it extends.
+A packet under construction is built as three chains per ingress port,
+with cell j of the packet on packet chain j mod 3. When its end cell is
+accepted it is spliced onto its queue with up to three link writes, one
+for each non-empty queue chain that it extends. The packet chains are
+rotated at the splice so that the packet's first cell lands on the
+queue's next append chain.
 A queue chain that is empty takes the packet chain's head directly,
-with no link write. A cell becomes visible to the scheduler only after
-the splice, and the splice is late enough that the SRAM write of every
-cell precedes any read of it. When several packets of one queue end in
-one cycle they are spliced in ingress port order, lower port first.
+with no link write. The splice is made in the link stage, cycle 0 of
+the end cell's write. A spliced cell is first visible to the scheduler
+in cycle 1, so its selection is at edge 2 and its grant at edge 3 at the
+earliest, and the SRAM write of every cell precedes any read of it. When several packets of one queue end in
+one cycle they are spliced in ingress port order, lower port first. If
+one of them is refused for want of link write space, the later ones of
+that queue in that cycle are refused too, because their splices assumed
+it.
 
 The tail of a chain may be selected in the same cycle in which a splice
 extends that chain. The outcome depends on whether the splice extends
@@ -297,21 +314,21 @@ dequeues and above drains, and its result is used only if the fetched
 cell is still the head and no push has filled the successor register
 meanwhile.
 
-A freed cell goes to the FIFO. When the FIFO is full it is pushed onto
-the chain. The push writes the cell's link to the old head (only when
+A freed cell goes to the FIFO of 4 cells. When the FIFO holds two cells
+or more, a cell is pushed onto the chain. The push writes the cell's link to the old head (only when
 the chain is not empty), makes the cell the head and puts the old head
 into the successor register at once, with no read. Each free list takes
 at most one cell per cycle from dequeues and drains. The walker of
-section 5.6 frees a cell only in cycles without another release to the
-same list.
+section 5.6 frees a cell only when the FIFO of its list holds one cell
+or none.
 
 5.4 Link ports
 ==============
 
 Both ports of every link macro are arbitrated each cycle. On the read
-port dequeues come first, then free-chain successor fetches, then
-drains. On the write port the oldest packet link or splice goes first,
-then the oldest free-chain push. A waiting write to the word that is read
+port dequeue chases come first, then free-chain successor fetches (lower
+sub-bank first), then the walker. On the write port the oldest packet
+link or splice goes first, then a free-chain push. A waiting write to the word that is read
 in the same cycle is skipped for one cycle, because the read cannot see
 the lanes that the write does not change. A younger write to another
 word may go in its place.
@@ -331,47 +348,59 @@ youngest match, or else the macro word.
 ====================
 
 Ingress cannot stall, so link write space is checked when a cell is
-accepted. Cells are checked in ingress port order. A cell is accepted
-only if, at every link macro it writes, the entries waiting in this
-cycle, plus the writes of the cells accepted before it in the cycle,
-plus its own writes, plus a reserve, fit in the queue. A cell's own
-writes are one packet link from the fourth cell of its packet on (the
-first three start the three chains) and, for an end cell, one per
-non-empty queue chain that its splice extends. The reserve is one entry
-when a cell is released in this cycle to a free list whose FIFO is full,
-so that its push has room. A cell that fails the check is dropped and
-its packet discarded whole.
+accepted, in the link stage. The link writes requested in a cycle are
+ranked per macro in this order: the packet link of port 0, the splice
+writes of port 0 on chains 0 to 2, then the same for ports 1 to 3. A
+write whose rank at its macro is not below the free space of that
+queue refuses its cell, and the packet is discarded whole. The writes of
+a refused cell still count for the later ones of the cycle, which errs
+on the safe side.
+
+A cell writes one packet link from the fourth cell of its packet on
+(the first three start the three chains) and, for an end cell, one link
+per non-empty queue chain that its splice extends. Free-chain pushes use
+only the space left by packet links and splices. When the FIFO of a free
+list is full, one entry is reserved for its push ahead of the packet
+links.
 
 5.6 Drains, flushes and discards
 ================================
 
-A drain blocks its queue and takes the queue's chains and length as they
-stand at its start. Cells spliced later stay in the queue. A link parity
-flush does the same for the queue whose walk found the error.
+A queue is paused while it holds cells and its credit count is at or
+below 0. When it has been paused for WATCHDOG_PERIOD cycles it is
+blocked. Two to four cycles later, when no dequeue of it is in flight,
+its whole content moves to the walker in one cycle, the queue restarts
+empty and is unblocked. QUEUE_LENGTH then counts only the cells spliced
+since. A link parity error on a dequeue chase moves the remaining
+content of that queue to the walker in the same way.
 
 One walker frees the cells of drains, flushes and discarded packets, one
 job at a time, with queue jobs first and then discards in ingress port
 order. It follows the three chains in turn and reads one link entry per
 cycle at the lowest link-read priority, with the same two-edge chase as
 a dequeue. The last three cells are the chain heads already held, so
-they need no read. A cell is freed only when its free list can take it.
-On a flush, the cells of a chain behind the entry with the parity error
-cannot be reached, and the walker counts them as lost instead of freeing
-them.
+they need no read. DRAINED counts a cell when the walker frees it. On a
+flush, the cells of a chain behind the entry with the parity error
+cannot be reached, and the walker counts them as lost instead of
+freeing them. A parity error on a walker read counts the rest of that
+chain as lost in the same way.
 
 5.7 Model check
 ===============
 
-The rules of sections 5.1 to 5.5 and the drain of section 5.6 are those
-of the message model and the pipeline model of the Queue Manager
-Protocol Model Checks. The models check cell ownership, link data, queue
-order and deadlock at the smallest sizes at which requests collide, and
-that document records their results and what they leave out. Note that
-at the pipeline model's size two writes to one link entry never wait
-together, so the newest-wins rule of section 5.4 is kept but not checked
-there. Removing forwarding or handing out a free-chain cell before its
-successor is held each gives a counterexample, and both cases are bench
-cases of the link_hazards and fill runs.
+The rules of sections 5.1 to 5.5 are those of the message model and the
+pipeline model of the Queue Manager Protocol Model Checks, with two
+differences. The RTL releases a dequeued cell at its selection
+(section 5.1), and it drains a queue by moving its content to the walker
+at once, where the pipeline model walks the queue in place with the
+dequeue's rotation pointer. The models check cell ownership, link data,
+queue order and deadlock at the smallest sizes at which requests
+collide, and that document records their results and what they leave
+out. At the pipeline model's size two writes to one link entry never
+wait together, so the newest-wins rule of section 5.4 is kept but not
+checked there. Removing forwarding, or handing out a free-chain cell
+before its successor is held, each gives a counterexample, and both
+cases are bench cases of the link_hazards and fill runs.
 
 --------------------------------------------------
 6. Scheduler
@@ -386,8 +415,9 @@ there.
 
 The management reply ranks above every queue of egress port 0. It takes
 the grant slot with no partition read and spends one credit of port 0,
-priority 7. A closing cell ranks above every queue of its port and also
-needs no partition read.
+priority 7. A closing cell ranks above every queue of its port, below
+the reply on port 0, and also needs no partition read. It spends one
+credit of its queue.
 
 --------------------------------------------------
 7. Throughput
