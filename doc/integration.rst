@@ -59,6 +59,12 @@ credit. Each MAC partner must buffer at least 32 cells per priority.
 A later limit write changes the count by the new limit minus the old
 one, so a limit may be lowered while cells are in flight.
 
+A closing cell (``eg_sop`` low, ``eg_eop`` and ``eg_err`` high, no
+bytes) ends a packet that a watchdog drain or a link parity flush cut
+short. After a link parity error the slice cannot tell whether a packet
+was open, so a closing cell may also arrive with no packet open. Each
+egress MAC must accept it then as an empty packet in error.
+
 --------------------------------------------------
 5. Pins
 --------------------------------------------------
@@ -86,7 +92,7 @@ script of the slice, which is not built yet.
 --------------------------------------------------
 
 The slice is fed from bump sites on a 50 um pitch for each rail, about
-seven by seven per rail over its 345 um side. The static IR-drop limit
+seven by seven per rail over its 344.5 um side. The static IR-drop limit
 of 3 % of the supply is counted from the bumps and is shared as 2.5 % in
 the top grid and 0.5 % in the partition grid. The drop in the chip's grid up
 to the bumps is not part of that limit. Signal routing uses M1 to M7, and

@@ -531,16 +531,17 @@ placed cell area at 54 % and the macro area, with its width exceeding
 its height by half the difference of the arm widths, so that the slice
 comes out square. The derivation is shown in the following table, first
 with the planned cell area and then with the area of the first partition
-placement.
+placement, as recorded in the run record Partition: size from the placed
+area.
 
 ====================================================  ================  ================
 Quantity                                              Planned           First placement
 ====================================================  ================  ================
 Data macros, 8 x 16.72 x 84.0                         11,236 um2        11,236 um2
 Side macros, 4 x 16.72 x 42.0                         2,809 um2         2,809 um2
-Placed cell area                                      5,100 um2         2,075 um2
-Cell region at 54 %                                   9,444 um2         3,843 um2
-Core area at 54 %                                     23,489 um2        17,888 um2
+Placed cell area                                      5,100 um2         2,089 um2
+Cell region at 54 %                                   9,444 um2         3,868 um2
+Core area at 54 %                                     23,489 um2        17,913 um2
 Width minus height, (75 - 28) / 2                     23.5 um           23.5 um
 Core height h from h (h + 23.5) = core area           142.0 um          122.5 um
 Core width                                            165.5 um          146.0 um
@@ -551,31 +552,34 @@ sub-bank column of a data macro over a side macro (126 um). The macro
 columns therefore set the partition size, as listed in the following
 table. The utilization comes to about 31 %, which misses the 54 %
 target. The miss is open. Moving the side macros to columns of their own
-would need a core at least 167 um wide and, with the width tied to the
-height, a larger core still, so it would lower the utilization further.
+lowers the columns to 84 um, but twelve columns need 201 um of width,
+and with the width tied to the height the core would grow further.
 
 ====================================================  ================
 Quantity                                              Value
 ====================================================  ================
 Column height, 84.0 + 42.0                            126.0 um
-Port band under the column                            6.8 um
-Core height                                           132.8 um
-Partition height, core plus 1.08 um margins           135.0 um
-Partition width, 135.0 + 23.5, on the M5 grid         158.5 um
-Utilization, 2,075 / (156.4 x 132.8 - 14,045)         31 %
-Slice side, 2 x 158.5 + 28 = 2 x 135.0 + 75           345 um
+Port band under the column, 24 rows                   6.5 um
+Core height, 492 rows                                 132.84 um
+Partition height, core plus 1.08 um margins           135.00 um
+Partition width, 135.0 + 23.5, whole M5 pitches       158.544 um
+Utilization, 2,089 / (156.384 x 132.84 - 14,045)      31 %
+Slice side, 2 x 158.544 + 27.432 = 2 x 135.0 + 74.52  344.52 um
 ====================================================  ================
+
+The slice side is a whole number of rows and sites, so the arms come to
+27.4 um and 74.5 um instead of 28 um and 75 um.
 
 A sub-bank is 39.1 um wide, of which its two data macros take 33.4 um,
 leaving a street of 5.7 um. The data macros are flush with the outer
 edge of the core. The side macro sits under the east data macro, so the
-port band is 6.8 um deep under that column and 48.8 um deep under the
+port band is 6.5 um deep under that column and 48.8 um deep under the
 other data macro.
 
-The spine has 119,000 - 4 x 21,400 = 33,400 um2, of which the link
+The spine has 118,700 - 4 x 21,400 = 33,100 um2, of which the link
 macros take 2,250 um2. The first synthesis of the top gave 123,767 cells
 with about 16,200 um2 of cell area, against 18,000 cells planned. That
-fills the spine to about 52 %, so the top is no longer set by its pins
+fills the spine to about 53 %, so the top is no longer set by its pins
 alone. The top RTL does not yet meet its clock, and the figure will
 change.
 
@@ -584,9 +588,9 @@ change.
 
 The west edge carries 1,109 pins (1,077 ``in_`` and 32 ``pfc_``) and the
 east edge 1,089 (1,073 ``eg_`` and 16 ``cr_``). They must lie within the
-75 um of the horizontal arm, because the top routes over a partition
+74.5 um of the horizontal arm, because the top routes over a partition
 only on M7. On every second track of M4 (48 nm pitch) and M6 (64 nm
-pitch) the arm offers 781 + 585 = 1,366 sites on each edge.
+pitch) the arm offers 776 + 582 = 1,358 sites on each edge.
 
 A partition has 578 pins (283 write, 11 read, 273 response and 11 clock,
 reset and scan), all on M5 tracks. Half of its 158.5 um edge gives 1,650
@@ -745,6 +749,6 @@ The partition grid uses M1 and M2 rails and M5 and M6 straps. M5 straps
 run over the macros to reach their M4 supply pins, and the partition's
 supply pins are on M6. The top adds an M8 and M9 mesh joined to the
 partition M6 pins through M7. The slice is fed from bump sites on a
-50 um pitch for each rail, about seven by seven per rail over 345 um,
+50 um pitch for each rail, about seven by seven per rail over 344.5 um,
 which sign-off takes as power sources. Partitions route signals on M1 to
 M6 and the top on M1 to M7.
