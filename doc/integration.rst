@@ -49,7 +49,7 @@ During reset the egress outputs are idle and every ``pfc_xoff`` bit is
 asserted. A cell offered in the first cycle after reset is accepted.
 
 --------------------------------------------------
-4. Credits
+4. Egress MACs
 --------------------------------------------------
 
 Every credit count starts at 32 after reset, the reset value of its
