@@ -301,9 +301,8 @@ arrival order.
 
 A counter per ingress port and priority holds the cells of that port and
 priority in the buffer, from acceptance until they are dequeued, or
-freed by a drain or discard. Its
-``pfc_xoff`` bit is asserted when the count is above PFC_HIGH and
-cleared when it is at or below PFC_LOW. If both hold (PFC_HIGH below
+freed by a drain or discard. Its ``pfc_xoff`` bit is asserted when the
+count is above PFC_HIGH and cleared when it is at or below PFC_LOW. If both hold (PFC_HIGH below
 PFC_LOW), it is asserted. Otherwise it keeps its value. ``pfc_xoff``
 follows a change of count or threshold within 8 cycles. It is all ones
 during reset.
