@@ -119,6 +119,31 @@ place-%:
 	! grep -H "WARNING STA-036[3-7]" $(BUILD)/$*/logs/asap7/$*/base/*.log
 
 # ============================================================================
+# Partition views
+# ============================================================================
+
+kit_corner_libs = $(foreach vt,$(KIT_VT),$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+                  $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+VIEW_DIR := $(BUILD)/tm_partition/views
+
+# The abstract and timing views come from the placed partition, so that the
+# top can be placed before the partition is routed. Figures that rest on
+# them are estimates.
+views-tm_partition:
+	mkdir -p $(VIEW_DIR)
+	$(foreach corner,slow:SS typical:TT fast:FF, \
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
+	  VIEW_LIBS="$(call kit_corner_libs,$(word 2,$(subst :, ,$(corner))))" \
+	  VIEW_SDC=constraints/tm_partition.sdc VIEW_RC=$(KIT_DIR)/setRC.tcl VIEW_DIR=$(VIEW_DIR) \
+	  LAYOUT_DB=$(call flow_results,tm_partition)/3_place.odb \
+	  $(call run_layout,scripts/write_views.tcl,$(VIEW_DIR)/$(word 1,$(subst :, ,$(corner))).log) &&) true
+	ls -l $(VIEW_DIR)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
@@ -147,7 +172,7 @@ FORCE:
 # Views and pictures
 # ============================================================================
 
-PICTURE_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS)
+PICTURE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(wildcard $(VIEW_DIR)/tm_partition.lef)
 
 # DEF of the placed level, for pictures and for the early sign-off run
 def-%:

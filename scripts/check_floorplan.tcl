@@ -10,6 +10,8 @@
 # Targets by level
 # ============================================================================
 
+# The partition's utilization is the specification's. The top's is a limit
+# for routing, since the specification gives the top none.
 set targets {
   tm_partition {
     max_utilization 0.54
@@ -215,6 +217,23 @@ proc check_macros {block rules macros} {
       }
     }
     result [expr {[llength $parts] == 4}] partitions "[llength $parts] partitions placed"
+
+    # Partition pins on the top's M5 tracks in every copy
+    set off_track {}
+    foreach inst $parts {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set box [$iterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set steps [expr {($x - 0.012) / 0.048}]
+        if {abs($steps - round($steps)) > 0.01} {
+          lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    result [expr {![llength $off_track]}] partition_pin_tracks "off the M5 tracks: [lrange $off_track 0 4]"
     set wide {}
     foreach inst $parts {
       foreach other $parts {

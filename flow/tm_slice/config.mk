@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk -- slice top layout settings
+# ============================================================================
+
+export DESIGN_NAME     = tm_slice
+export DESIGN_NICKNAME = tm_slice
+export PLATFORM        = asap7
+
+FLOW_DIR   = $(PROJECT_DIR)/flow
+LEVEL_DIR  = $(FLOW_DIR)/tm_slice
+KIT_LIBS   = $(PLATFORM_DIR)/lib/NLDM
+VIEW_DIR   = $(PROJECT_DIR)/build/tm_partition/views
+
+# ============================================================================
+# Netlist, constraints and libraries
+# ============================================================================
+
+export VERILOG_FILES       = $(PROJECT_DIR)/rtl/tm_slice.sv
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tm_slice/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/tm_slice.sdc
+export PROJECT_SDC         = $(SDC_FILE)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The partition comes in as its abstract and the timing views written from
+# its placed database
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(KIT_LIBS)/fakeregfile_128x64.lib $(VIEW_DIR)/tm_partition_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(KIT_LIBS)/fakeregfile_128x64.lib $(VIEW_DIR)/tm_partition_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_DIR)/tm_partition.lef
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The slice is square: two partitions and a 27.4 um vertical arm across,
+# two partitions and a 74.5 um horizontal arm down. Its side is a whole
+# number of rows and sites, and an odd number of half M5 pitches, so the
+# mirrored partitions' pins land on tracks.
+export DIE_AREA  = 0 0 344.52 344.52
+export CORE_AREA = 0 0 344.52 344.52
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0.5 0.5
+export MACRO_ROWS_HALO_X   = 0.216
+export MACRO_ROWS_HALO_Y   = 0.27
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/common/streets.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_gate.tcl
+export SCAN_CHAINS           = 8
+
+export TNS_END_PERCENT   = 100
+export HOLD_SLACK_MARGIN = 20
