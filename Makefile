@@ -112,6 +112,9 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(call flow_results,$(level))/1
 floorplan-%:
 	$(call flow_make,$*) floorplan
 
+cts-% route-% final-%: $(BUILD)/%/synth/synth.v
+	$(call flow_make,$*) $(subst final,finish,$(patsubst %-$*,%,$@))
+
 # A constraint that matches nothing is only a warning to the timer, so the
 # logs are searched for it.
 place-%:

@@ -62,5 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_gate.tcl
 export SCAN_CHAINS           = 8
 
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 20
