@@ -1,0 +1,43 @@
+====================
+Filefish-TM runs
+====================
+
+1. Runs
+=======
+
+Every run of the layout flow is listed in the following table. Times are at
+the slow corner (SS, 0.63 V, 100 C) with 5 % derates and 30 ps of setup
+uncertainty. Placement runs use ideal clocks, and hold is repaired only
+with the clock tree. Area is the placed standard-cell area, taps included.
+Overflow is the global placer's final density overflow.
+
+.. table:: Runs
+
+   =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
+   Run    Level           Stage        WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)   Record
+   =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
+   1a     tm_partition    placement    -32.2     -96.4       -8.8       0.100     --     2,075        001-partition-first-placement
+   1b     tm_partition    placement    0         0           --         --        --     --           001-partition-first-placement
+   1c     tm_partition    placement    -15.4     -343.8      --         --        --     --           001-partition-first-placement
+   1d     tm_partition    placement    0         0           -11.0      0.099     --     2,089        001-partition-first-placement
+   5a     tm_slice        placement    -882      -3,398,473  --         0.099     --     18,962       005-slice-first-placement
+   5b     tm_slice        placement    -1,249    -3,849,650  -3.3       0.099     --     19,137       005-slice-first-placement
+   =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
+
+A dash marks a figure that the run did not record. DRC is not run before
+routing.
+
+2. Other records
+================
+
+The following records hold decisions that no single layout run shows.
+
+.. table:: Other records
+
+   ==============================  ==================================================
+   Record                          Subject
+   ==============================  ==================================================
+   002-partition-size              partition and slice sizes from the placed area
+   003-check-bad-input             floorplan and scan check on a damaged database
+   004-slice-synthesis             first synthesis of the slice top
+   ==============================  ==================================================
