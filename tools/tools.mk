@@ -82,7 +82,7 @@ define run_equivalence
 	  "constants: {scan_en: 0}" \
 	  "budget_wall_s: $(EQUIV_BUDGET)" \
 	  "threads: $(EQUIV_THREADS)" > $(2)/job.yaml
-	cd $(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	cd "$$(realpath $(2))" && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -3 equiv.log | cut -c1-400; exit $$status
 endef
 
