@@ -112,8 +112,15 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(call flow_results,$(level))/1
 floorplan-%:
 	$(call flow_make,$*) floorplan
 
-cts-% route-% final-%: $(BUILD)/%/synth/synth.v
-	$(call flow_make,$*) $(subst final,finish,$(patsubst %-$*,%,$@))
+cts-% route-%: $(BUILD)/%/synth/synth.v
+	$(call flow_make,$*) $(patsubst %-$*,%,$@)
+
+# The finished level, where its sign-off configuration looks for it
+final-%: $(BUILD)/%/synth/synth.v
+	$(call flow_make,$*) finish
+	mkdir -p $(BUILD)/$*/final
+	cp $(call flow_results,$*)/6_final.def $(BUILD)/$*/final/$*.def
+	cp $(call flow_results,$*)/6_final.gds $(BUILD)/$*/final/$*.gds
 
 # A constraint that matches nothing is only a warning to the timer, so the
 # logs are searched for it.

@@ -98,10 +98,10 @@ if {$sdc_mode eq "shift"} {
   set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
   # Scan, south edge. The scan ports move only in shift mode, so here they
-  # take no time outside the slice. A partition's chain may end 770 ps
+  # take only 50 ps outside the slice. A partition's chain may end 770 ps
   # after the clock, and its output still has to cross the spine.
-  set_input_delay  {*}$outside -max 0 [get_ports {scan_en scan_in[*]}]
-  set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-  set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+  set_input_delay  {*}$outside -max 50 [get_ports {scan_en scan_in[*]}]
+  set_input_delay  {*}$outside -min 0  [get_ports {scan_en scan_in[*]}]
+  set_output_delay {*}$outside -max 50 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0  [get_ports {scan_out[*]}]
 }

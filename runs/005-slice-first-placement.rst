@@ -18,7 +18,7 @@ table.
    Run  Change                             WNS (ps)   TNS (ns)      Utilization  Cells     SLVT
    ===  =================================  =========  ============  ===========  ========  ======
    5a   first run                          -882       -3,398        61.5 %       144,037   12.5 %
-   5b   scan ports without outside delay   -1,249     -3,850        62.1 %       146,491   12.8 %
+   5b   scan ports, no outside time        -1,249     -3,850        62.1 %       146,491   12.8 %
    ===  =================================  =========  ============  ===========  ========  ======
 
 Utilization is taken over the spine's free area of 30,833 um2. Both runs
@@ -59,8 +59,9 @@ close to a cycle.
 The chain output ``scan_out[11]`` also missed by 351 ps in run 5a. A
 partition's chain may end 770 ps after the clock and still has to cross
 the spine, while the slice gave its scan ports 500 ps outside. The scan
-ports move only in shift mode, so outside it they now take no outside
-delay (run 5b).
+ports move only in shift mode, so run 5b gave them no time outside the
+slice. The early sign-off run then refused a budget of 0 ps, and the SDC
+now gives them 50 ps.
 
 3. Not checked
 ==============

@@ -18,6 +18,7 @@ set core_top    [ord::dbu_to_microns [$core yMax]]
 set site_width  0.054
 set row_height  0.27
 set min_street  4.0
+set bank_gap    0.432
 
 proc snap_down {value origin step} {
   expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}
@@ -42,7 +43,7 @@ set data_width [ord::dbu_to_microns [[$any_data getMaster] getWidth]]
 set data_height [ord::dbu_to_microns [[$any_data getMaster] getHeight]]
 set side_height [ord::dbu_to_microns [[[dict get $banks 0 side] getMaster] getHeight]]
 set bank_width  [expr {($core_right - $core_left) / $bank_count}]
-set street      [expr {$bank_width - 2 * $data_width}]
+set street      [expr {$bank_width - 2 * $data_width - $bank_gap}]
 if {$street < $min_street} {
   error "macros.tcl: street of $street um is under $min_street um"
 }
@@ -50,14 +51,13 @@ if {$street < $min_street} {
 set data_y [snap_down [expr {$core_top - $data_height}] $core_bottom $row_height]
 set side_y [snap_down [expr {$data_y - $side_height}] $core_bottom $row_height]
 
-# Place sub-bank s counting from the east edge
+# Place sub-bank s counting from the east edge. Neighbouring sub-banks keep
+# a gap that the row halos cover, because their macros' M4 shapes break the
+# spacing rule when they abut.
 dict for {bank roles} $banks {
   set bank_left [expr {$core_right - ($bank + 1) * $bank_width}]
-  set low_x  [snap_down $bank_left $core_left $site_width]
-  set high_x [snap_down [expr {$bank_left + $data_width + $street}] $core_left $site_width]
-  if {$bank == 0} {
-    set high_x [snap_down [expr {$core_right - $data_width}] $core_left $site_width]
-  }
+  set low_x  [snap_down [expr {$bank_left + $bank_gap / 2}] $core_left $site_width]
+  set high_x [snap_down [expr {$bank_left + $bank_width - $bank_gap / 2 - $data_width}] $core_left $site_width]
 
   place_macro -macro_name [[dict get $roles data_low] getName]  -location [list $low_x $data_y]  -orientation MY
   place_macro -macro_name [[dict get $roles data_high] getName] -location [list $high_x $data_y] -orientation R0

@@ -51,8 +51,11 @@ place_macro -macro_name u_part3 -location [list $east_x 0]        -orientation R
 set link_master [[find_macro {g_link\\?\[0\\?\]}] getMaster]
 set link_width  [ord::dbu_to_microns [$link_master getWidth]]
 set link_height [ord::dbu_to_microns [$link_master getHeight]]
-set west_column $part_width
-set east_column [expr {$east_x - $link_width}]
+# A gap that the row halos cover keeps their M4 shapes clear of the
+# partitions' edges
+set macro_gap   0.432
+set west_column [expr {$part_width + $macro_gap}]
+set east_column [expr {$east_x - $macro_gap - $link_width}]
 
 # Macro 2p + s for partition p: rows from the centre outwards
 set north_rows [list [expr {$row_height * ceil(($north_y + 1.0) / $row_height)}]]
