@@ -1,0 +1,1842 @@
+// ============================================================================
+// tm_slice_tb.sv -- self-checking testbench of the slice
+// ============================================================================
+
+module tm_slice_tb;
+
+  import tm_pkg::*;
+  import tm_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic                       clk;
+  logic                       rst_n;
+  logic [PORTS-1:0]           in_valid;
+  logic [PORTS-1:0]           in_sop;
+  logic [PORTS-1:0]           in_eop;
+  logic [PORTS*BYTES_W-1:0]   in_bytes;
+  logic [PORTS*PRIO_W-1:0]    in_prio;
+  logic [PORTS*PORT_W-1:0]    in_dest;
+  logic [PORTS*CELL_BITS-1:0] in_data;
+  logic                       in_cfg;
+  logic [PORTS*PRIOS-1:0]     pfc_xoff;
+  logic [PORTS-1:0]           eg_valid;
+  logic [PORTS-1:0]           eg_sop;
+  logic [PORTS-1:0]           eg_eop;
+  logic [PORTS*BYTES_W-1:0]   eg_bytes;
+  logic [PORTS*PRIO_W-1:0]    eg_prio;
+  logic [PORTS-1:0]           eg_err;
+  logic [PORTS*CELL_BITS-1:0] eg_data;
+  logic                       eg_cfg;
+  logic [PORTS-1:0]           cr_valid;
+  logic [PORTS*PRIO_W-1:0]    cr_prio;
+  logic                       scan_en;
+  logic [SCAN_SLICE-1:0]      scan_in;
+  logic [SCAN_SLICE-1:0]      scan_out;
+
+  tm_slice dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (in_valid),
+    .in_sop   (in_sop),
+    .in_eop   (in_eop),
+    .in_bytes (in_bytes),
+    .in_prio  (in_prio),
+    .in_dest  (in_dest),
+    .in_data  (in_data),
+    .in_cfg   (in_cfg),
+    .pfc_xoff (pfc_xoff),
+    .eg_valid (eg_valid),
+    .eg_sop   (eg_sop),
+    .eg_eop   (eg_eop),
+    .eg_bytes (eg_bytes),
+    .eg_prio  (eg_prio),
+    .eg_err   (eg_err),
+    .eg_data  (eg_data),
+    .eg_cfg   (eg_cfg),
+    .cr_valid (cr_valid),
+    .cr_prio  (cr_prio),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  localparam int MAX_CYCLES    = 40000;
+  localparam int MAX_ERRORS    = 30;
+  localparam int MGMT_TIMEOUT  = 3000;
+  localparam int REPLY_LATENCY = 64;
+  localparam int K_GRANT       = 4;
+
+  real         period_ns;
+  string       test_name;
+  int unsigned seed;
+  int unsigned rng_state;
+  int          cycle;
+  int          errors;
+  tm_model     model;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int unsigned rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int queue_of(int egress, int prio);
+    return 8 * egress + prio;
+  endfunction
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 1.0;
+      end
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Reset
+  bit rst_drive;
+  int reset_low;
+  bit checking;
+  int reset_count;
+
+  // Ingress generators
+  typedef struct {
+    int queue;
+    int cells;
+    int start;
+  } script_t;
+
+  int      gen_load    [PORTS];
+  int      gen_len_min [PORTS];
+  int      gen_len_max [PORTS];
+  int      gen_dest    [PORTS][$];
+  script_t script      [PORTS][$];
+  int      cur_id      [PORTS];
+  int      cur_index   [PORTS];
+  bit      gen_stop;
+  int      first_after_reset[$];
+  bit      mark_first;
+
+  // Egress MAC models
+  typedef struct {
+    int prio;
+    int when;
+  } credit_t;
+
+  int      credit      [QUEUES];
+  int      limit       [QUEUES];
+  bit      mac_hold    [QUEUES];
+  int      mac_held    [QUEUES];
+  credit_t cr_fifo     [PORTS][$];
+  int      cr_last     [PORTS];
+  int      cr_delay_max;
+  int      open_id     [QUEUES];
+  int      open_next   [QUEUES];
+  int      closings    [QUEUES];
+  int      seen_queue  [QUEUES];
+  bit      stray_close [QUEUES];
+  int      stray_cells;
+  bit      strict;
+  int      error_id;
+  bit      error_seen;
+  int      credit_cycle;
+  int      credit_queue;
+  int      credit_answer;
+
+  // Management driver
+  typedef struct {
+    int          handle;
+    int          addr;
+    bit          write;
+    int unsigned wdata;
+    int          tag;
+    bit          check;
+    int unsigned expected;
+    bit          drop;
+    int          sent;
+    int          limit_queue;
+    int          limit_delta;
+  } mgmt_t;
+
+  mgmt_t       m_wait[$];
+  mgmt_t       m_out[$];
+  int          m_tag;
+  int          m_handle;
+  int unsigned m_value[int];
+  bit          m_error[int];
+  bit          m_done[int];
+  int          m_limit;
+  bit          m_latency_check;
+  int          m_dropped;
+
+  // Measurement
+  bit in_window;
+  int window_start;
+  int window_cycles;
+  int window_port[PORTS];
+  int delivered_cells;
+  int replies_seen;
+
+  initial begin
+    in_valid = '0;
+    in_sop   = '0;
+    in_eop   = '0;
+    in_bytes = '0;
+    in_prio  = '0;
+    in_dest  = '0;
+    in_data  = '0;
+    in_cfg   = 1'b0;
+    cr_valid = '0;
+    cr_prio  = '0;
+    scan_en  = 1'b0;
+    scan_in  = '0;
+  end
+
+  // ==========================================================================
+  // Cycle engine
+  // ==========================================================================
+
+  // Inputs change a fifth of a period after the rising edge and outputs are
+  // read a tenth of a period before the next one. The tests wait on the
+  // event, so the cycle work stays in this one process.
+  event sampled;
+
+  always begin
+    @(posedge clk);
+    cycle++;
+    if (cycle > MAX_CYCLES) begin
+      fail("watchdog: run exceeded its cycle budget");
+      finish_run();
+    end
+    #(period_ns * 0.2);
+    drive_inputs();
+    #(period_ns * 0.7);
+    sample_outputs();
+    ->sampled;
+  end
+
+  task automatic step();
+    @(sampled);
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset tracking
+  // --------------------------------------------------------------------------
+
+  function automatic void reset_begin();
+    model.new_epoch();
+    reset_count++;
+    for (int i = 0; i < PORTS; i++) begin
+      cur_id[i] = 0;
+      cr_fifo[i].delete();
+      cr_last[i] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      credit[q]   = LIMIT_RESET;
+      limit[q]    = LIMIT_RESET;
+      mac_hold[q] = 0;
+      mac_held[q] = 0;
+      open_id[q]  = 0;
+      open_next[q] = 0;
+    end
+    m_wait.delete();
+    m_out.delete();
+    error_id = 0;
+    stray_cells = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ingress
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_cell(int port);
+    int id;
+    int index;
+    int cells;
+    id    = cur_id[port];
+    index = cur_index[port];
+    cells = model.pkt[id].cells;
+    in_valid[port]                   = 1'b1;
+    in_sop[port]                     = (index == 0);
+    in_eop[port]                     = (index == cells - 1);
+    in_bytes[BYTES_W*port +: BYTES_W] = cell_bytes(id, index, cells);
+    in_prio[PRIO_W*port +: PRIO_W]   = 3'(model.pkt[id].prio);
+    in_dest[PORT_W*port +: PORT_W]   = 2'(model.pkt[id].egress);
+    in_data[CELL_BITS*port +: CELL_BITS] = cell_data(id, index, port, model.pkt[id].egress,
+                                                     model.pkt[id].prio, cells);
+    if (!rst_drive) begin
+      model.pkt[id].state = PKT_VOID;
+    end
+    model.cell_offered(id, cycle, in_window);
+    cur_index[port]++;
+    if (cur_index[port] == cells) begin
+      cur_id[port] = 0;
+    end
+  endfunction
+
+  function automatic void start_packet(int port, int q, int cells);
+    int id;
+    id = model.add_packet(port, q / 8, q % 8, cells);
+    if (id == 0) begin
+      fail("packet table full");
+      return;
+    end
+    cur_id[port]    = id;
+    cur_index[port] = 0;
+    if (mark_first) begin
+      first_after_reset.push_back(id);
+    end
+  endfunction
+
+  // A cell with sop low and no packet open on its port
+  function automatic void drive_stray(int port, int q);
+    in_valid[port]                       = 1'b1;
+    in_sop[port]                         = 1'b0;
+    in_eop[port]                         = 1'b1;
+    in_prio[PRIO_W*port +: PRIO_W]       = 3'(q % 8);
+    in_dest[PORT_W*port +: PORT_W]       = 2'(q / 8);
+    in_data[CELL_BITS*port +: CELL_BITS] = '0;
+    if (rst_drive) begin
+      stray_cells++;
+    end
+  endfunction
+
+  function automatic void drive_mgmt();
+    mgmt_t request;
+    logic [CELL_BITS-1:0] data;
+    request = m_wait.pop_front();
+    request.sent = cycle;
+    data = '0;
+    data[15:0]  = 16'(request.addr);
+    data[16]    = request.write;
+    data[31:24] = 8'(request.tag);
+    data[63:32] = request.wdata;
+    in_valid[0]           = 1'b1;
+    in_cfg                = 1'b1;
+    in_data[CELL_BITS-1:0] = data;
+    in_sop[0]             = rand32() % 2 == 0;
+    in_eop[0]             = rand32() % 2 == 0;
+    in_bytes[BYTES_W-1:0] = 5'(rand32());
+    in_prio[PRIO_W-1:0]   = 3'(rand32());
+    in_dest[PORT_W-1:0]   = 2'(rand32());
+    if (rst_drive) begin
+      m_out.push_back(request);
+    end
+  endfunction
+
+  function automatic void drive_ingress();
+    in_valid = '0;
+    in_sop   = '0;
+    in_eop   = '0;
+    in_cfg   = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 0 && m_wait.size() > 0 && m_out.size() < m_limit && rst_drive) begin
+        drive_mgmt();
+        continue;
+      end
+      if (cur_id[port] == 0) begin
+        if (script[port].size() > 0) begin
+          if (script[port][0].start <= cycle && script[port][0].cells == 0) begin
+            drive_stray(port, script[port][0].queue);
+            void'(script[port].pop_front());
+            continue;
+          end else if (script[port][0].start <= cycle) begin
+            start_packet(port, script[port][0].queue, script[port][0].cells);
+            void'(script[port].pop_front());
+          end
+        end else if (!gen_stop && gen_load[port] > 0 && gen_dest[port].size() > 0) begin
+          if (int'(rand32() % 100) < gen_load[port]) begin
+            start_packet(port, gen_dest[port][rand32() % gen_dest[port].size()],
+                         rst_drive ? rand_range(gen_len_min[port], gen_len_max[port]) : 1);
+          end
+        end
+      end
+      if (cur_id[port] != 0) begin
+        drive_cell(port);
+      end
+    end
+    mark_first = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  function automatic void schedule_credit(int egress, int prio, int delay);
+    credit_t entry;
+    entry.prio = prio;
+    entry.when = cycle + delay;
+    if (entry.when < cr_last[egress]) begin
+      entry.when = cr_last[egress];
+    end
+    cr_last[egress] = entry.when;
+    cr_fifo[egress].push_back(entry);
+  endfunction
+
+  function automatic void drive_credits();
+    int q;
+    cr_valid = '0;
+    for (int e = 0; e < PORTS; e++) begin
+      if (!rst_drive) begin
+        // Credits during reset must be ignored
+        cr_valid[e] = rand32() % 4 == 0;
+        cr_prio[PRIO_W*e +: PRIO_W] = 3'(rand32());
+      end else if (cr_fifo[e].size() > 0 && cr_fifo[e][0].when <= cycle) begin
+        q = queue_of(e, cr_fifo[e][0].prio);
+        cr_valid[e] = 1'b1;
+        cr_prio[PRIO_W*e +: PRIO_W] = 3'(cr_fifo[e][0].prio);
+        void'(cr_fifo[e].pop_front());
+        if (credit[q] < limit[q]) begin
+          credit[q]++;
+        end
+        if (q == credit_queue && credit_cycle < 0) begin
+          credit_cycle = cycle;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void return_credits(int q, int count);
+    for (int k = 0; k < count; k++) begin
+      schedule_credit(q / 8, q % 8, 0);
+      if (mac_held[q] > 0) begin
+        mac_held[q]--;
+      end
+    end
+  endfunction
+
+  function automatic void release_all();
+    for (int q = 0; q < QUEUES; q++) begin
+      mac_hold[q] = 0;
+      return_credits(q, mac_held[q]);
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    if (rst_drive) begin
+      rst_n = 1'b1;
+      if (reset_low > 0) begin
+        mark_first = 1;
+      end
+      reset_low = 0;
+    end else begin
+      rst_n = 1'b0;
+      reset_low++;
+      if (reset_low == 1) begin
+        reset_begin();
+      end
+    end
+    drive_ingress();
+    drive_credits();
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  function automatic void take_credit(int egress, int prio);
+    int q;
+    q = queue_of(egress, prio);
+    credit[q]--;
+    if (credit[q] < 0) begin
+      fail($sformatf("egress %0d priority %0d sent a cell without a credit", egress, prio));
+      credit[q] = 0;
+    end
+    if (mac_hold[q]) begin
+      mac_held[q]++;
+    end else begin
+      schedule_credit(egress, prio, rand_range(1, cr_delay_max));
+    end
+  endfunction
+
+  function automatic void check_reply();
+    logic [CELL_BITS-1:0] data;
+    mgmt_t request;
+    bit    unmapped;
+    data = eg_data[CELL_BITS-1:0];
+    replies_seen++;
+    if (!eg_sop[0] || !eg_eop[0] || eg_bytes[BYTES_W-1:0] != 5'd7 || eg_prio[PRIO_W-1:0] != 3'd7) begin
+      fail("reply sideband is not sop, eop, bytes 7, priority 7");
+    end
+    if (data[23:17] != '0 || data[CELL_BITS-1:64] != '0) begin
+      fail("reply data bits outside its fields are not zero");
+    end
+    while (m_out.size() > 0 && m_out[0].drop) begin
+      void'(m_out.pop_front());
+      m_dropped++;
+    end
+    if (m_out.size() == 0) begin
+      fail("management reply with no request outstanding");
+      return;
+    end
+    request = m_out.pop_front();
+    if (request.limit_delta != 0) begin
+      credit[request.limit_queue] += request.limit_delta;
+      limit[request.limit_queue]  += request.limit_delta;
+    end
+    take_credit(0, 7);
+    unmapped = !mapped(request.addr);
+    if (data[15:0] != 16'(request.addr) || data[16] != request.write || data[31:24] != 8'(request.tag)) begin
+      fail($sformatf("reply address %h write %0d tag %0d, expected %h %0d %0d",
+                     data[15:0], data[16], data[31:24], request.addr, request.write, request.tag));
+    end
+    if (eg_err[0] != unmapped) begin
+      fail($sformatf("reply to address %h has eg_err %0d", request.addr, eg_err[0]));
+    end
+    if (request.check && data[63:32] != request.expected) begin
+      fail($sformatf("register %h %s value %h, expected %h", request.addr,
+                     request.write ? "write" : "read", data[63:32], request.expected));
+    end
+    if (m_latency_check && cycle - request.sent > REPLY_LATENCY) begin
+      fail($sformatf("reply to address %h took %0d cycles", request.addr, cycle - request.sent));
+    end
+    m_value[request.handle] = data[63:32];
+    m_error[request.handle] = eg_err[0];
+    m_done[request.handle]  = 1;
+  endfunction
+
+  function automatic void check_cell(int e);
+    logic [CELL_BITS-1:0] data;
+    logic [CELL_BITS-1:0] expect_data;
+    int p;
+    int q;
+    int id;
+    int index;
+    int ahead;
+    bit closing;
+    p = int'(eg_prio[PRIO_W*e +: PRIO_W]);
+    q = queue_of(e, p);
+    data = eg_data[CELL_BITS*e +: CELL_BITS];
+    take_credit(e, p);
+    seen_queue[q]++;
+    delivered_cells++;
+    if (in_window) begin
+      window_port[e]++;
+    end
+
+    // Closing cell
+    closing = !eg_sop[e] && eg_eop[e] && eg_err[e] && eg_bytes[BYTES_W*e +: BYTES_W] == '0 && data == '0;
+    if (closing) begin
+      closings[q]++;
+      if (open_id[q] == 0 && !stray_close[q]) begin
+        fail($sformatf("closing cell on egress %0d priority %0d with no packet open", e, p));
+      end else begin
+        model.pkt[open_id[q]].state = PKT_CUT;
+        open_id[q] = 0;
+      end
+      return;
+    end
+
+    // Identify the cell
+    id    = int'(data[31:0]);
+    index = int'(data[47:32]);
+    if (eg_err[e]) begin
+      if (error_id != 0 && model.pkt[error_id].egress == e && model.pkt[error_id].prio == p && !error_seen) begin
+        id = error_id;
+        index = 0;
+        error_seen = 1;
+      end else begin
+        fail($sformatf("unexpected eg_err on egress %0d priority %0d", e, p));
+        return;
+      end
+    end else if (id == error_id && error_id != 0) begin
+      fail($sformatf("cell of packet %0d left without the eg_err of its double-bit error", id));
+    end
+    if (id <= 0 || id >= model.next_id) begin
+      fail($sformatf("egress %0d delivered an unknown cell (word 0 %h)", e, data[31:0]));
+      return;
+    end
+    if (model.pkt[id].state == PKT_VOID) begin
+      fail($sformatf("egress %0d delivered a cell of packet %0d from before reset or offered in reset", e, id));
+      return;
+    end
+    if (model.pkt[id].state == PKT_REFUSED) begin
+      fail($sformatf("egress %0d delivered packet %0d, which admission must refuse", e, id));
+      return;
+    end
+    if (model.pkt[id].egress != e || model.pkt[id].prio != p) begin
+      fail($sformatf("packet %0d for egress %0d priority %0d left on egress %0d priority %0d",
+                     id, model.pkt[id].egress, model.pkt[id].prio, e, p));
+      return;
+    end
+    if (index >= model.pkt[id].sent) begin
+      fail($sformatf("cell %0d of packet %0d left before it was offered", index, id));
+      return;
+    end
+
+    // Contents
+    expect_data = cell_data(id, index, model.pkt[id].ingress, e, p, model.pkt[id].cells);
+    if (!eg_err[e] && data != expect_data) begin
+      fail($sformatf("data of cell %0d of packet %0d corrupted", index, id));
+    end
+    if (eg_sop[e] != (index == 0) || eg_eop[e] != (index == model.pkt[id].cells - 1)) begin
+      fail($sformatf("cell %0d of packet %0d (%0d cells) has sop %0d eop %0d", index, id,
+                     model.pkt[id].cells, eg_sop[e], eg_eop[e]));
+    end
+    if (eg_bytes[BYTES_W*e +: BYTES_W] != cell_bytes(id, index, model.pkt[id].cells)) begin
+      fail($sformatf("byte count of cell %0d of packet %0d changed", index, id));
+    end
+
+    // Packet order within the queue
+    if (open_id[q] == 0) begin
+      if (index != 0) begin
+        fail($sformatf("egress %0d priority %0d began packet %0d at cell %0d", e, p, id, index));
+        return;
+      end
+      ahead = model.start_packet(q, id);
+      if (ahead < 0) begin
+        fail($sformatf("packet %0d left egress %0d priority %0d twice or out of order", id, e, p));
+        return;
+      end
+      if (ahead > 0 && strict) begin
+        fail($sformatf("packet %0d on egress %0d priority %0d overtook %0d earlier packets", id, e, p, ahead));
+      end
+      open_id[q]   = id;
+      open_next[q] = 1;
+    end else if (id != open_id[q] || index != open_next[q]) begin
+      fail($sformatf("egress %0d priority %0d sent cell %0d of packet %0d inside packet %0d at cell %0d",
+                     e, p, index, id, open_id[q], open_next[q]));
+      open_id[q] = 0;
+      return;
+    end else begin
+      open_next[q]++;
+    end
+    model.cell_freed(id);
+    if (index == model.pkt[id].cells - 1) begin
+      model.pkt[id].state = PKT_DONE;
+      open_id[q] = 0;
+    end
+  endfunction
+
+  function automatic void sample_outputs();
+    if (!rst_drive) begin
+      // Outputs are idle from the first edge that samples rst_n low
+      if (reset_low >= 2) begin
+        checking = 1;
+        if (eg_valid !== '0 || eg_cfg !== 1'b0) begin
+          fail("egress not idle during reset");
+        end
+        if (pfc_xoff !== '1) begin
+          fail($sformatf("pfc_xoff %h during reset, expected all ones", pfc_xoff));
+        end
+      end
+      return;
+    end
+    if (!checking) begin
+      return;
+    end
+    if ($isunknown(eg_valid) || $isunknown(eg_cfg) || $isunknown(pfc_xoff)) begin
+      fail("eg_valid, eg_cfg or pfc_xoff unknown after reset");
+      return;
+    end
+    if (eg_cfg && !eg_valid[0]) begin
+      fail("eg_cfg high without eg_valid[0]");
+    end
+    if (credit_queue >= 0 && credit_cycle >= 0 && credit_answer < 0 && eg_valid[credit_queue / 8]) begin
+      credit_answer = cycle;
+    end
+    for (int e = 0; e < PORTS; e++) begin
+      if (eg_valid[e]) begin
+        if (e == 0 && eg_cfg) begin
+          check_reply();
+        end else begin
+          check_cell(e);
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Management
+  // ==========================================================================
+
+  function automatic int mgmt_post(int addr, bit write, int unsigned wdata, bit check_given,
+                                   int unsigned expect_given, bit drop);
+    mgmt_t request;
+    bit known;
+    int old_limit;
+    int q;
+    request.handle      = m_handle;
+    request.addr        = addr;
+    request.write       = write;
+    request.wdata       = wdata;
+    request.tag         = m_tag;
+    request.drop        = drop;
+    request.sent        = 0;
+    request.limit_queue = 0;
+    request.limit_delta = 0;
+    m_handle++;
+    m_tag = (m_tag + 1) % 256;
+    if (write && addr >= REG_CREDIT_LIMIT && addr < REG_CREDIT_LIMIT + QUEUES) begin
+      q = addr - REG_CREDIT_LIMIT;
+      old_limit = int'(model.credit_limit[q]);
+      // A raised limit counts at once, a lowered one when the reply shows
+      // that the write has been applied.
+      if (int'(wdata & 32'hFF) > old_limit) begin
+        credit[q] += int'(wdata & 32'hFF) - old_limit;
+        limit[q]  += int'(wdata & 32'hFF) - old_limit;
+      end else begin
+        request.limit_queue = q;
+        request.limit_delta = int'(wdata & 32'hFF) - old_limit;
+      end
+    end
+    if (write) begin
+      request.expected = model.write_value(addr, wdata, known);
+    end else begin
+      request.expected = model.read_value(addr, known);
+    end
+    request.check = known;
+    if (check_given) begin
+      request.check  = 1;
+      request.expected = expect_given;
+    end
+    m_done[request.handle] = 0;
+    m_wait.push_back(request);
+    return request.handle;
+  endfunction
+
+  task automatic mgmt_wait(int handle);
+    int start;
+    start = cycle;
+    while (!m_done[handle]) begin
+      step();
+      if (cycle - start > MGMT_TIMEOUT) begin
+        fail("no management reply");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic mgmt_write(int addr, int unsigned value);
+    mgmt_wait(mgmt_post(addr, 1, value, 0, 0, 0));
+  endtask
+
+  task automatic mgmt_write_expect(int addr, int unsigned value, int unsigned expected);
+    mgmt_wait(mgmt_post(addr, 1, value, 1, expected, 0));
+  endtask
+
+  task automatic mgmt_read(int addr, output int unsigned value);
+    int handle;
+    handle = mgmt_post(addr, 0, 0, 0, 0, 0);
+    mgmt_wait(handle);
+    value = m_value[handle];
+  endtask
+
+  task automatic mgmt_expect(int addr, int unsigned expected);
+    mgmt_wait(mgmt_post(addr, 0, 0, 1, expected, 0));
+  endtask
+
+  // Reads to be checked later, so that several are in flight
+  function automatic void mgmt_expect_later(int addr, int unsigned expected);
+    void'(mgmt_post(addr, 0, 0, 1, expected, 0));
+  endfunction
+
+  task automatic mgmt_drain();
+    int start;
+    start = cycle;
+    while (m_wait.size() > 0 || m_out.size() > 0) begin
+      step();
+      if (cycle - start > MGMT_TIMEOUT) begin
+        fail("management replies missing");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  function automatic void traffic_off();
+    for (int i = 0; i < PORTS; i++) begin
+      gen_load[i] = 0;
+      gen_dest[i].delete();
+    end
+  endfunction
+
+  function automatic void traffic_uniform(int load, int len_min, int len_max);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_load[i]    = load;
+      gen_len_min[i] = len_min;
+      gen_len_max[i] = len_max;
+      gen_dest[i].delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        gen_dest[i].push_back(q);
+      end
+    end
+    gen_stop = 0;
+  endfunction
+
+  function automatic bit ingress_busy();
+    for (int i = 0; i < PORTS; i++) begin
+      if (cur_id[i] != 0 || script[i].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Stop starting packets and let those begun finish
+  task automatic traffic_stop();
+    int start;
+    gen_stop = 1;
+    start = cycle;
+    while (ingress_busy()) begin
+      step();
+      if (cycle - start > MGMT_TIMEOUT) begin
+        fail("ingress scripts did not finish");
+        finish_run();
+      end
+    end
+    traffic_off();
+  endtask
+
+  // Offer one packet and wait until its last cell is in and settled
+  task automatic offer(int port, int q, int cells, int settle);
+    script_t entry;
+    entry.queue = q;
+    entry.cells = cells;
+    entry.start = 0;
+    script[port].push_back(entry);
+    while (script[port].size() > 0 || cur_id[port] != 0) begin
+      step();
+    end
+    run(settle);
+  endtask
+
+  function automatic void offer_at(int port, int q, int cells, int start);
+    script_t entry;
+    entry.queue = q;
+    entry.cells = cells;
+    entry.start = start;
+    script[port].push_back(entry);
+  endfunction
+
+  // Wait until nothing moves at the ports for a while
+  task automatic wait_quiet(int quiet_cycles);
+    int quiet;
+    int start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < quiet_cycles) begin
+      step();
+      quiet++;
+      if (eg_valid != '0 || ingress_busy() || m_wait.size() > 0 || m_out.size() > 0) begin
+        quiet = 0;
+      end
+      for (int e = 0; e < PORTS; e++) begin
+        if (cr_fifo[e].size() > 0) begin
+          quiet = 0;
+        end
+      end
+      if (cycle - start > 20000) begin
+        fail("slice never went quiet");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic apply_reset(int cycles);
+    rst_drive = 0;
+    run(cycles);
+    rst_drive = 1;
+  endtask
+
+  function automatic void check_pfc(string where);
+    logic [PORTS*PRIOS-1:0] expect_xoff;
+    expect_xoff = model.xoff_vector();
+    if (pfc_xoff !== expect_xoff) begin
+      fail($sformatf("%s: pfc_xoff %h, expected %h", where, pfc_xoff, expect_xoff));
+    end
+  endfunction
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  // Every offered packet is delivered whole or counted as dropped
+  task automatic final_checks(bit flushed);
+    int unsigned drop_admit;
+    int unsigned drop_no_cell;
+    int unsigned drop_link_full;
+    int unsigned drained;
+    int unsigned link_lost;
+    int unsigned free_count;
+    int undelivered;
+    int counted;
+
+    traffic_stop();
+    release_all();
+    wait_quiet(60);
+
+    // Replies spend the priority 7 credits of port 0 while these are read
+    for (int q = 0; q < QUEUES; q++) begin
+      mgmt_expect_later(REG_QUEUE_LENGTH + q, 0);
+      if (q != 7) begin
+        mgmt_expect_later(REG_CREDIT_COUNT + q, 32'(limit[q]));
+      end
+      if (open_id[q] != 0) begin
+        fail($sformatf("packet %0d left open on queue %0d", open_id[q], q));
+      end
+    end
+    mgmt_drain();
+    mgmt_read(REG_DROP_ADMIT, drop_admit);
+    mgmt_read(REG_DROP_NO_CELL, drop_no_cell);
+    mgmt_read(REG_DROP_LINK_FULL, drop_link_full);
+    mgmt_read(REG_DRAINED, drained);
+    mgmt_read(REG_LINK_LOST, link_lost);
+    mgmt_read(REG_FREE_COUNT, free_count);
+    if (free_count != CELLS - link_lost) begin
+      fail($sformatf("FREE_COUNT %0d after the drain, expected %0d", free_count, CELLS - link_lost));
+    end
+    if (pfc_xoff != '0) begin
+      fail($sformatf("pfc_xoff %h with the buffer empty", pfc_xoff));
+    end
+
+    undelivered = model.undelivered_cells() + stray_cells;
+    counted = int'(drop_admit + drop_no_cell + drop_link_full + drained + link_lost);
+    $display("accounting: offered %0d cells, delivered %0d, dropped by admission %0d, no cell %0d, link full %0d, drained %0d, link lost %0d",
+             model.offered_cells(), model.offered_cells() - undelivered, drop_admit, drop_no_cell,
+             drop_link_full, drained, link_lost);
+    if (flushed) begin
+      // Cells freed by a flush while still reachable are counted nowhere
+      if (undelivered < counted) begin
+        fail($sformatf("%0d cells undelivered but %0d counted as dropped", undelivered, counted));
+      end
+    end else if (undelivered != counted) begin
+      fail($sformatf("%0d cells undelivered but %0d counted as dropped", undelivered, counted));
+    end
+    if (model.exact && drop_admit != 32'(model.drop_admit)) begin
+      fail($sformatf("DROP_ADMIT %0d, expected %0d", drop_admit, model.drop_admit));
+    end
+    if (strict && drop_no_cell + drop_link_full != 0) begin
+      fail("cells dropped in a run that allows no drops");
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("summary: test %s, %0d cycles, %0d packets, %0d cells and %0d replies delivered, %0d resets, %0d errors",
+             test_name, cycle, model.next_id - 1, delivered_cells, replies_seen, reset_count, errors);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  function automatic void window_open();
+    in_window = 1;
+    window_start = cycle;
+    for (int e = 0; e < PORTS; e++) begin
+      window_port[e] = 0;
+    end
+  endfunction
+
+  function automatic void window_close();
+    in_window = 0;
+    window_cycles = cycle - window_start;
+  endfunction
+
+  function automatic int per_kcycle(int cells);
+    return (cells * 1000) / window_cycles;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // uniform: all ports busy, the power workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_uniform();
+    int delivered;
+    traffic_uniform(100, 1, 8);
+    run(400);
+    window_open();
+    run(2000);
+    window_close();
+    delivered = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      delivered += window_port[e];
+    end
+    final_checks(0);
+    $display("FIGURE accepted_per_kcycle %0d", per_kcycle(model.window_accepted()));
+    $display("FIGURE delivered_per_kcycle %0d", per_kcycle(delivered));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // single_queue: one backlogged queue on egress 0, the others busy
+  // --------------------------------------------------------------------------
+
+  task automatic test_single_queue();
+    int target;
+    target = queue_of(0, 3);
+    traffic_uniform(100, 1, 8);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int q = 8; q < QUEUES; q++) begin
+        gen_dest[i].push_back(q);
+      end
+    end
+    gen_dest[0].delete();
+    gen_dest[0].push_back(target);
+    for (int k = 0; k < 8; k++) begin
+      gen_dest[1].push_back(target);
+    end
+    run(500);
+    window_open();
+    run(1000);
+    window_close();
+    final_checks(0);
+    if (window_port[0] < window_cycles) begin
+      $display("egress 0 idle in %0d of %0d cycles", window_cycles - window_port[0], window_cycles);
+    end
+    $display("FIGURE single_queue_per_kcycle %0d", per_kcycle(window_port[0]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // four_single: one active queue on each egress port
+  // --------------------------------------------------------------------------
+
+  task automatic test_four_single();
+    int delivered;
+    traffic_uniform(100, 1, 8);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      gen_dest[i].push_back(queue_of(i, (2 * i + 1) % PRIOS));
+    end
+    run(500);
+    window_open();
+    run(1000);
+    window_close();
+    delivered = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      delivered += window_port[e];
+    end
+    final_checks(0);
+    $display("FIGURE four_single_queues_per_kcycle %0d", per_kcycle(delivered));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // admission_pfc: exponents and PFC thresholds at their extremes
+  // --------------------------------------------------------------------------
+
+  // Cells of one queue, released one credit at a time, with PFC checked at
+  // every settled step
+  task automatic release_one_by_one(int q, int count, string where);
+    mac_hold[q] = 1;
+    mgmt_write(REG_CREDIT_LIMIT + q, 1);
+    run(30);
+    check_pfc(where);
+    for (int k = 1; k < count; k++) begin
+      return_credits(q, 1);
+      run(30);
+      check_pfc(where);
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    mac_hold[q] = 0;
+    return_credits(q, mac_held[q]);
+    run(30);
+  endtask
+
+  task automatic test_admission_pfc();
+    int q;
+    model.exact = 1;
+    strict = 1;
+
+    // Exponent -8: a queue may hold free >> 8 cells
+    q = queue_of(3, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_ADMIT_EXPONENT + 0, 32'h8);
+    for (int k = 0; k < 18; k++) begin
+      offer(2, q, 1, 12);
+    end
+    offer(1, q, 3, 12);
+    mgmt_expect(REG_QUEUE_LENGTH + q, model.qlen[q]);
+    mgmt_expect(REG_DROP_ADMIT, model.drop_admit);
+    mgmt_expect(REG_FREE_COUNT, model.free_cells);
+
+    // Exponent -8 with a short queue: a three-cell packet may overshoot
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(40);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int k = 0; k < 3; k++) begin
+      offer(k, q, 4, 12);
+    end
+    for (int k = 0; k < 14; k++) begin
+      offer(k % 4, q, 1, 12);
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, model.qlen[q]);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(40);
+
+    // Exponent +7 admits everything
+    q = queue_of(3, 1);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_ADMIT_EXPONENT + 1, 7);
+    for (int k = 0; k < 12; k++) begin
+      offer(k % 4, q, 4, 10);
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, 48);
+    mgmt_expect(REG_DROP_ADMIT, model.drop_admit);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(40);
+    mgmt_write(REG_ADMIT_EXPONENT + 0, 0);
+
+    // Exponent -1 on a queue of 2000 would need a full buffer; -4 on 256
+    // cells is within reach
+    q = queue_of(2, 6);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_ADMIT_EXPONENT + 6, 32'hC);
+    for (int k = 0; k < 33; k++) begin
+      offer(k % 4, q, 8, 12);
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, model.qlen[q]);
+    mgmt_expect(REG_DROP_ADMIT, model.drop_admit);
+    mgmt_write(REG_ADMIT_EXPONENT + 6, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(60);
+    check_pfc("after admission");
+
+    // PFC high 8, low 0
+    q = queue_of(1, 2);
+    mgmt_write(REG_PFC_HIGH + 2, 8);
+    mgmt_write(REG_PFC_LOW + 2, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int k = 0; k < 12; k++) begin
+      offer(3, q, 1, 14);
+      check_pfc("PFC 8/0 rising");
+    end
+    release_one_by_one(q, 12, "PFC 8/0 falling");
+    check_pfc("PFC 8/0 empty");
+
+    // PFC high below low: asserted above high
+    q = queue_of(2, 4);
+    mgmt_write(REG_PFC_HIGH + 4, 3);
+    mgmt_write(REG_PFC_LOW + 4, 5);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int k = 0; k < 7; k++) begin
+      offer(1, q, 1, 14);
+      check_pfc("PFC 3/5 rising");
+    end
+    release_one_by_one(q, 7, "PFC 3/5 falling");
+
+    // PFC at 0/0 and at the maximum
+    q = queue_of(3, 5);
+    mgmt_write(REG_PFC_HIGH + 5, 0);
+    mgmt_write(REG_PFC_LOW + 5, 0);
+    mgmt_write_expect(REG_PFC_HIGH + 6, 32'hFFFFFFFF, 32'h1FFF);
+    mgmt_write_expect(REG_PFC_LOW + 6, 32'hFFFFFFFF, 32'h1FFF);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_CREDIT_LIMIT + queue_of(0, 6), 0);
+    offer(2, q, 1, 14);
+    check_pfc("PFC 0/0");
+    for (int k = 0; k < 3; k++) begin
+      offer(2, queue_of(0, 6), 3, 14);
+      check_pfc("PFC 8191/8191");
+    end
+
+    // Threshold writes with nine cells held
+    mgmt_write(REG_PFC_LOW + 6, 5);
+    mgmt_write(REG_PFC_HIGH + 6, 4);
+    run(14);
+    check_pfc("PFC high lowered below the count");
+    mgmt_write(REG_PFC_HIGH + 6, 8191);
+    run(14);
+    check_pfc("PFC between thresholds keeps its value");
+    mgmt_write(REG_PFC_LOW + 6, 9);
+    run(14);
+    check_pfc("PFC low raised to the count");
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    mgmt_write(REG_CREDIT_LIMIT + queue_of(0, 6), LIMIT_RESET);
+    run(40);
+    check_pfc("PFC 0/0 released");
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // credits_watchdog: clamp, limit writes and watchdog drains
+  // --------------------------------------------------------------------------
+
+  task automatic test_credits_watchdog();
+    int q;
+    int qa;
+    int qb;
+    int delivered;
+    int unsigned value;
+    strict = 1;
+
+    // Clamp at the limit
+    q = queue_of(1, 2);
+    return_credits(q, 5);
+    run(20);
+    mgmt_expect(REG_CREDIT_COUNT + q, 32);
+
+    // Limit writes add new minus old
+    mgmt_write(REG_CREDIT_LIMIT + q, 40);
+    mgmt_expect(REG_CREDIT_COUNT + q, 40);
+    mgmt_write(REG_CREDIT_LIMIT + q, 10);
+    mgmt_expect(REG_CREDIT_COUNT + q, 10);
+    mac_hold[q] = 1;
+    for (int k = 0; k < 15; k++) begin
+      offer_at(1, q, 1, 0);
+    end
+    run(80);
+    if (seen_queue[q] != 10) begin
+      fail($sformatf("limit 10 let %0d cells out", seen_queue[q]));
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, 5);
+    mgmt_expect(REG_CREDIT_COUNT + q, 0);
+    return_credits(q, 5);
+    run(40);
+    if (seen_queue[q] != 15) begin
+      fail($sformatf("five credits gave %0d cells in all, expected 15", seen_queue[q]));
+    end
+    mac_hold[q] = 0;
+    return_credits(q, mac_held[q] + 3);
+    run(40);
+    mgmt_expect(REG_CREDIT_COUNT + q, 10);
+
+    // A lowered limit can take the count negative
+    mgmt_write(REG_CREDIT_LIMIT + q, 32);
+    mac_hold[q] = 1;
+    for (int k = 0; k < 27; k++) begin
+      offer_at(2, q, 1, 0);
+    end
+    wait_quiet(40);
+    mgmt_expect(REG_CREDIT_COUNT + q, 5);
+    mgmt_write(REG_CREDIT_LIMIT + q, 10);
+    mgmt_expect(REG_CREDIT_COUNT + q, 32'h3EF);
+    delivered = seen_queue[q];
+    offer(3, q, 2, 10);
+    return_credits(q, 17);
+    run(40);
+    if (seen_queue[q] != delivered) begin
+      fail("a queue at a count of -17 sent after 17 credits");
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, 2);
+    return_credits(q, 1);
+    run(30);
+    if (seen_queue[q] != delivered + 1) begin
+      fail("the 18th credit did not release exactly one cell");
+    end
+    mac_hold[q] = 0;
+    return_credits(q, mac_held[q]);
+    mgmt_write(REG_CREDIT_LIMIT + q, 32);
+    wait_quiet(40);
+    mgmt_expect(REG_CREDIT_COUNT + q, 32);
+
+    // Watchdog drains beside background traffic
+    strict = 0;
+    qa = queue_of(2, 3);
+    qb = queue_of(3, 6);
+    traffic_uniform(40, 1, 4);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < QUEUES; k++) begin
+        if (k != qa && k != qb) begin
+          gen_dest[i].push_back(k);
+        end
+      end
+    end
+    mgmt_write(REG_WATCHDOG_PERIOD, 300);
+    mac_hold[qa] = 1;
+    mac_hold[qb] = 1;
+    for (int k = 0; k < 6; k++) begin
+      offer_at(1, qa, 6, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      offer_at(2, qb, 8, 0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      offer_at(2, qb, 3, 0);
+    end
+    value = 0;
+    for (int k = 0; k < 30 && value < 10; k++) begin
+      run(100);
+      mgmt_read(REG_DRAINED, value);
+    end
+    if (value != 10) begin
+      fail($sformatf("DRAINED %0d, expected 10", value));
+    end
+    if (seen_queue[qa] != 32 || seen_queue[qb] != 32) begin
+      fail($sformatf("paused queues sent %0d and %0d cells, expected 32 each", seen_queue[qa], seen_queue[qb]));
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + qa, 0);
+    mgmt_expect(REG_QUEUE_LENGTH + qb, 0);
+
+    // One credit each: a closing cell for the cut packet only
+    return_credits(qa, 1);
+    return_credits(qb, 1);
+    run(40);
+    if (closings[qa] != 1) begin
+      fail($sformatf("%0d closing cells after the drain of a cut packet, expected 1", closings[qa]));
+    end
+    if (seen_queue[qb] != 32) begin
+      fail("a drained queue with no open packet sent a cell");
+    end
+    mac_hold[qa] = 0;
+    mac_hold[qb] = 0;
+    return_credits(qa, mac_held[qa]);
+    return_credits(qb, mac_held[qb]);
+    run(40);
+    offer_at(0, qa, 3, 0);
+    offer_at(3, qb, 2, 0);
+    run(100);
+    mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mgmt_load: management under full load on egress port 0
+  // --------------------------------------------------------------------------
+
+  function automatic void post_random_op();
+    int pick;
+    int addr;
+    pick = rand_range(0, 9);
+    case (pick)
+      0: addr = REG_ID;
+      1: addr = REG_BANK_ENABLE;
+      2: addr = REG_PFC_HIGH + 7;
+      3: addr = REG_PFC_LOW + 7;
+      4: addr = REG_CREDIT_LIMIT + 24 + rand_range(0, 7);
+      5: addr = REG_FREE_COUNT;
+      6: addr = REG_QUEUE_LENGTH + rand_range(0, 7);
+      7: addr = 'h0E0 + rand_range(0, 31);
+      8: addr = REG_ADMIT_EXPONENT + 7;
+      default: addr = REG_DROP_ADMIT + rand_range(0, 7);
+    endcase
+    if (pick >= 2 && pick <= 4 && rand32() % 2 == 0) begin
+      void'(mgmt_post(addr, 1, rand32() % 4096, 0, 0, 0));
+    end else if (pick == 8 && rand32() % 2 == 0) begin
+      void'(mgmt_post(addr, 1, rand32() % 16, 0, 0, 0));
+    end else begin
+      void'(mgmt_post(addr, 0, 0, 0, 0, 0));
+    end
+  endfunction
+
+  task automatic test_mgmt_load();
+    int handle;
+    model.exact = 1;
+    strict = 1;
+
+    // Reset values
+    mgmt_expect_later(REG_ID, ID_VALUE);
+    mgmt_expect_later(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_expect_later(REG_WATCHDOG_PERIOD, 0);
+    mgmt_expect_later(REG_ERROR_INJECT, 0);
+    mgmt_expect_later(REG_ERROR_STATUS, 0);
+    mgmt_expect_later(REG_FREE_COUNT, CELLS);
+    for (int p = 0; p < PRIOS; p++) begin
+      mgmt_expect_later(REG_ADMIT_EXPONENT + p, 0);
+      mgmt_expect_later(REG_PFC_HIGH + p, HIGH_RESET);
+      mgmt_expect_later(REG_PFC_LOW + p, LOW_RESET);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      mgmt_expect_later(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      mgmt_expect_later(REG_QUEUE_LENGTH + q, 0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      mgmt_expect_later(REG_DROP_ADMIT + k, 0);
+    end
+    mgmt_drain();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q != 7) begin
+        mgmt_expect_later(REG_CREDIT_COUNT + q, LIMIT_RESET);
+      end
+    end
+    mgmt_drain();
+
+    // Unmapped addresses and read-only writes
+    mgmt_expect_later('h006, 0);
+    mgmt_expect_later('h00F, 0);
+    mgmt_expect_later('h018, 0);
+    mgmt_expect_later('h030, 0);
+    mgmt_expect_later('h060, 0);
+    mgmt_expect_later('h0A8, 0);
+    mgmt_expect_later('h0BF, 0);
+    mgmt_expect_later('h0E0, 0);
+    mgmt_expect_later('h100, 0);
+    mgmt_expect_later('h8001, 0);
+    void'(mgmt_post('h0FF, 1, 32'h12345678, 1, 0, 0));
+    void'(mgmt_post(REG_ID, 1, 0, 1, ID_VALUE, 0));
+    void'(mgmt_post(REG_FREE_COUNT, 1, 0, 1, CELLS, 0));
+    mgmt_expect_later(REG_ID, ID_VALUE);
+    mgmt_drain();
+
+    // Field widths
+    mgmt_write_expect(REG_BANK_ENABLE, 32'hFFFFFFFF, 32'hFFFF);
+    mgmt_write_expect(REG_WATCHDOG_PERIOD, 32'hABCD1234, 32'h1234);
+    mgmt_write_expect(REG_WATCHDOG_PERIOD, 0, 0);
+    mgmt_write_expect(REG_ADMIT_EXPONENT + 3, 32'hFF, 32'hF);
+    mgmt_write_expect(REG_ADMIT_EXPONENT + 3, 0, 0);
+    mgmt_write_expect(REG_PFC_HIGH + 7, 32'hFFFFFFFF, 32'h1FFF);
+    mgmt_write_expect(REG_PFC_LOW + 7, 32'hFFFFFFFF, 32'h1FFF);
+    mgmt_write_expect(REG_CREDIT_LIMIT + 31, 32'h1FF, 32'hFF);
+    mgmt_expect(REG_CREDIT_COUNT + 31, 32'hFF);
+    mgmt_write(REG_CREDIT_LIMIT + 31, LIMIT_RESET);
+    mgmt_expect(REG_CREDIT_COUNT + 31, LIMIT_RESET);
+    mgmt_write(REG_PFC_HIGH + 7, HIGH_RESET);
+    mgmt_write(REG_PFC_LOW + 7, LOW_RESET);
+
+    // Full load on egress 0 with management cells among the traffic
+    model.exact = 0;
+    strict = 0;
+    traffic_uniform(100, 1, 8);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int p = 0; p < 7; p++) begin
+        gen_dest[i].push_back(queue_of(0, p));
+      end
+    end
+    m_latency_check = 1;
+    run(200);
+    for (int k = 0; k < 120; k++) begin
+      post_random_op();
+      run(rand_range(2, 14));
+    end
+    mgmt_drain();
+    m_latency_check = 0;
+    traffic_stop();
+    wait_quiet(60);
+
+    // Reply FIFO full: hold the priority 7 credits of port 0
+    mgmt_write(REG_CREDIT_LIMIT + 7, 4);
+    mac_hold[7] = 1;
+    for (int k = 0; k < 4; k++) begin
+      mgmt_expect_later(REG_ID, ID_VALUE);
+    end
+    mgmt_drain();
+    run(20);
+    m_limit = 16;
+    for (int k = 0; k < 11; k++) begin
+      void'(mgmt_post(REG_ID, 0, 0, 1, ID_VALUE, k >= 8));
+    end
+    run(60);
+    if (m_out.size() != 11) begin
+      fail($sformatf("replies left with no credit (%0d of 11 outstanding)", m_out.size()));
+    end
+    mac_hold[7] = 0;
+    return_credits(7, mac_held[7]);
+    m_limit = 8;
+    handle = mgmt_post(REG_DROP_MGMT, 0, 0, 1, 3, 0);
+    mgmt_wait(handle);
+    if (m_dropped != 3) begin
+      fail($sformatf("%0d requests went unanswered, expected 3", m_dropped));
+    end
+    mgmt_write(REG_CREDIT_LIMIT + 7, LIMIT_RESET);
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: data ECC and link parity injection
+  // --------------------------------------------------------------------------
+
+  task automatic test_errors();
+    int q;
+    int unsigned lost;
+    int unsigned status;
+    int first;
+    int flushed_cells;
+    model.exact = 1;
+    strict = 1;
+    q = queue_of(1, 0);
+
+    // Single-bit error, corrected
+    mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
+    offer(2, q, 1, 30);
+    mgmt_expect(REG_ECC_CORRECTED, 1);
+    mgmt_expect(REG_ECC_UNCORRECT, 0);
+    mgmt_expect(REG_ERROR_STATUS, 4);
+    mgmt_expect(REG_ERROR_INJECT, 0);
+    mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
+    offer(3, q, 3, 30);
+    mgmt_expect(REG_ECC_CORRECTED, 2);
+
+    // Double-bit error, sent with eg_err
+    mgmt_write_expect(REG_ERROR_INJECT, 2, 2);
+    error_id = model.next_id;
+    error_seen = 0;
+    offer(2, q, 1, 30);
+    if (!error_seen) begin
+      fail("no eg_err on the cell with a double-bit error");
+    end
+    error_id = 0;
+    mgmt_expect(REG_ECC_UNCORRECT, 1);
+    mgmt_expect(REG_ERROR_STATUS, 12);
+    offer(2, q, 2, 30);
+    mgmt_expect(REG_ECC_UNCORRECT, 1);
+
+    // Status bits clear on a write of one
+    mgmt_write_expect(REG_ERROR_STATUS, 4, 8);
+    mgmt_write_expect(REG_ERROR_STATUS, 8, 0);
+    mgmt_expect(REG_ECC_CORRECTED, 2);
+
+    // A cell with no packet open counts as an admission drop
+    offer(3, queue_of(1, 1), 0, 20);
+    mgmt_expect(REG_DROP_ADMIT, 1);
+    offer(3, queue_of(1, 1), 2, 30);
+
+    // Link parity: flush, closing cell, PFC of the priority released
+    model.exact = 0;
+    strict = 0;
+    q = queue_of(2, 5);
+    mgmt_write(REG_PFC_HIGH + 5, 2);
+    mgmt_write(REG_PFC_LOW + 5, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+    first = model.next_id;
+    offer(1, q, 4, 4);
+    offer(1, q, 3, 4);
+    offer(1, q, 5, 30);
+    if (!pfc_xoff[8 + 5]) begin
+      fail("pfc_xoff of ingress 1 priority 5 low with 12 cells held");
+    end
+    mgmt_expect(REG_ERROR_INJECT, 0);
+
+    // A closing cell may follow a packet that had ended before the error
+    stray_close[q] = 1;
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    run(100);
+    mgmt_read(REG_ERROR_STATUS, status);
+    mgmt_read(REG_LINK_LOST, lost);
+    if (status != 1) begin
+      fail($sformatf("ERROR_STATUS %h after a link parity error, expected 1", status));
+    end
+    flushed_cells = 0;
+    for (int id = first; id < first + 3; id++) begin
+      flushed_cells += model.pkt[id].cells - model.pkt[id].delivered;
+    end
+    if (flushed_cells == 0 || int'(lost) > flushed_cells) begin
+      fail($sformatf("%0d cells of the flushed queue undelivered, LINK_LOST %0d", flushed_cells, lost));
+    end
+    if (pfc_xoff != '0) begin
+      fail($sformatf("pfc_xoff %h after the flush, expected 0", pfc_xoff));
+    end
+    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    mgmt_expect(REG_FREE_COUNT, CELLS - lost);
+    mgmt_write_expect(REG_ERROR_STATUS, 1, 0);
+
+    // Other queues still work
+    offer(0, queue_of(3, 5), 4, 30);
+    final_checks(1);
+
+    // Reset returns the lost cells
+    apply_reset(16);
+    run(4);
+    mgmt_expect(REG_FREE_COUNT, CELLS);
+    mgmt_expect(REG_LINK_LOST, 0);
+    mgmt_expect(REG_ERROR_STATUS, 0);
+    mgmt_expect(REG_ECC_CORRECTED, 0);
+    strict = 1;
+    offer(2, q, 5, 30);
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset: reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset();
+    traffic_uniform(100, 1, 8);
+    for (int round = 0; round < 2; round++) begin
+      run(400 + 37 * round);
+      void'(mgmt_post(REG_ID, 0, 0, 1, ID_VALUE, 0));
+      void'(mgmt_post(REG_FREE_COUNT, 0, 0, 0, 0, 0));
+      run(3 + round);
+      apply_reset(16 + 5 * round);
+    end
+    run(400);
+    final_checks(0);
+    foreach (first_after_reset[k]) begin
+      if (model.pkt[first_after_reset[k]].state != PKT_DONE) begin
+        fail($sformatf("packet %0d offered in the first cycle after reset was not delivered",
+                       first_after_reset[k]));
+      end
+    end
+    if (first_after_reset.size() != PORTS * reset_count) begin
+      fail($sformatf("%0d packets began in the first cycles after reset, expected %0d",
+                     first_after_reset.size(), PORTS * reset_count));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_min: minimum resets from a random start state
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_min();
+    mgmt_expect(REG_FREE_COUNT, CELLS);
+    mgmt_expect(REG_ID, ID_VALUE);
+    traffic_uniform(50, 1, 6);
+    run(300);
+    for (int round = 0; round < 3; round++) begin
+      apply_reset(16);
+      run(round + 1);
+    end
+    apply_reset(16);
+    mgmt_expect(REG_FREE_COUNT, CELLS);
+    mgmt_expect(REG_CREDIT_COUNT + 13, LIMIT_RESET);
+    run(300);
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency: credit to eg_valid for every sub-bank
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    int q;
+    int latency[16];
+    int worst;
+    int best;
+    model.exact = 1;
+    strict = 1;
+    q = queue_of(1, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, 1);
+    mac_hold[q] = 1;
+    offer(2, q, 1, 30);
+    for (int bank = 0; bank < PARTS * SUB_BANKS; bank++) begin
+      mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
+      offer(2, q, 1, 40);
+      credit_queue  = q;
+      credit_cycle  = -1;
+      credit_answer = -1;
+      return_credits(q, 1);
+      run(40);
+      if (credit_answer < 0) begin
+        fail($sformatf("sub-bank %0d: no cell after the credit", bank));
+        latency[bank] = 99;
+      end else begin
+        latency[bank] = credit_answer - credit_cycle - K_GRANT;
+      end
+      if (latency[bank] > 10) begin
+        fail($sformatf("sub-bank %0d: eg_valid %0d cycles after the grant, at most 10 allowed",
+                       bank, latency[bank]));
+      end
+      $display("sub-bank %0d: credit in cycle %0d, eg_valid in cycle %0d", bank, credit_cycle, credit_answer);
+    end
+    credit_queue = -1;
+    worst = latency[0];
+    best  = latency[0];
+    foreach (latency[bank]) begin
+      worst = latency[bank] > worst ? latency[bank] : worst;
+      best  = latency[bank] < best ? latency[bank] : best;
+    end
+    if (worst != best) begin
+      fail($sformatf("read latency spread %0d cycles over the sub-banks", worst - best));
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    final_checks(0);
+    $display("FIGURE read_latency_cycles %0d", worst);
+    $display("FIGURE read_latency_spread_cycles %0d", worst - best);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // link_hazards: packets ending together, splices against dequeues, link
+  // write queue pressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_link_hazards();
+    int q;
+    int finish;
+    int length;
+    strict = 1;
+
+    // Four packets ending in one cycle for one short, draining queue
+    q = queue_of(1, 4);
+    finish = cycle + 20;
+    for (int round = 0; round < 60; round++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        length = rand_range(1, 4);
+        offer_at(i, q, length, finish - length + 1);
+      end
+      finish += rand_range(8, 14);
+    end
+    wait_quiet(40);
+
+    // A dequeue racing a splice
+    q = queue_of(2, 1);
+    for (int gap = 0; gap < 24; gap++) begin
+      finish = cycle + 10;
+      offer_at(0, q, 1, finish);
+      offer_at(1, q, 3, finish + 1);
+      length = 1 + gap % 3;
+      offer_at(3, q, length, finish + gap - length + 1 > finish + 1 ? finish + gap - length + 1 : finish + 1);
+      wait_quiet(30);
+    end
+
+    // Link write queue pressure: two link macros take every cell
+    strict = 0;
+    mgmt_write(REG_BANK_ENABLE, 32'h0055);
+    traffic_uniform(100, 1, 8);
+    run(400);
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    run(200);
+    final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fill: fill the buffer twice, so the free lists reach their chains
+  // --------------------------------------------------------------------------
+
+  task automatic test_fill();
+    int unsigned free_count;
+    strict = 0;
+    for (int p = 0; p < PRIOS; p++) begin
+      mgmt_write(REG_ADMIT_EXPONENT + p, 7);
+    end
+    for (int round = 0; round < 2; round++) begin
+      // Replies need the priority 7 credits of port 0
+      for (int q = 0; q < QUEUES; q++) begin
+        mac_hold[q] = q != 7;
+      end
+      traffic_uniform(100, 1, 8);
+      run(1500);
+      traffic_stop();
+      run(40);
+      mgmt_read(REG_FREE_COUNT, free_count);
+      $display("round %0d: %0d cells free with the buffer full", round, free_count);
+      if (free_count > 64) begin
+        fail($sformatf("buffer did not fill, %0d cells free", free_count));
+      end
+      release_all();
+      wait_quiet(60);
+      mgmt_expect(REG_FREE_COUNT, CELLS);
+    end
+    final_checks(0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    cycle           = 0;
+    errors          = 0;
+    rst_drive       = 0;
+    reset_low       = 0;
+    checking        = 0;
+    reset_count     = 0;
+    gen_stop        = 0;
+    mark_first      = 0;
+    strict          = 0;
+    error_id        = 0;
+    error_seen      = 0;
+    credit_queue    = -1;
+    credit_cycle    = -1;
+    credit_answer   = -1;
+    cr_delay_max    = 4;
+    m_tag           = 0;
+    m_handle        = 1;
+    m_limit         = 8;
+    m_latency_check = 0;
+    m_dropped       = 0;
+    in_window       = 0;
+    window_start    = 0;
+    window_cycles   = 1;
+    delivered_cells = 0;
+    replies_seen    = 0;
+    stray_cells     = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      gen_load[i]    = 0;
+      gen_len_min[i] = 1;
+      gen_len_max[i] = 1;
+      cur_id[i]      = 0;
+      cur_index[i]   = 0;
+      cr_last[i]     = 0;
+      window_port[i] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      credit[q]     = LIMIT_RESET;
+      limit[q]      = LIMIT_RESET;
+      mac_hold[q]   = 0;
+      mac_held[q]   = 0;
+      open_id[q]    = 0;
+      open_next[q]  = 0;
+      closings[q]    = 0;
+      seen_queue[q]  = 0;
+      stray_close[q] = 0;
+    end
+    model = new();
+
+    test_name = "uniform";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = seed * 32'h9E3779B9 + 32'h1234567;
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+
+    // Reset from the start state the simulator gives. For reset_min rst_n
+    // is high at the first edge, so that exactly 16 edges see it low.
+    if (test_name == "reset_min") begin
+      rst_n = 1'b1;
+      apply_reset(16);
+    end else begin
+      rst_n = 1'b0;
+      apply_reset(20);
+    end
+
+    case (test_name)
+      "uniform":          test_uniform();
+      "single_queue":     test_single_queue();
+      "four_single":      test_four_single();
+      "admission_pfc":    test_admission_pfc();
+      "credits_watchdog": test_credits_watchdog();
+      "mgmt_load":        test_mgmt_load();
+      "errors":           test_errors();
+      "reset":            test_reset();
+      "reset_min":        test_reset_min();
+      "latency":          test_latency();
+      "link_hazards":     test_link_hazards();
+      "fill":             test_fill();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
