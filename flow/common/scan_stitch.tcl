@@ -10,6 +10,7 @@
 set block       [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set band        [ord::microns_to_dbu 12.0]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Scan flops by place
 set flops {}
@@ -65,10 +66,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $block $inst]
   }
 
-  # The RTL ties the chain output low; drop the tie cell
+  # The RTL ties the chain output low; drop the tie cell. The port gets a
+  # buffer of its own, since port buffering ran before the chain existed.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  lassign [[lindex $flops $last 3] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   if {$tied ne "NULL"} {
     foreach iterm [$tied getITerms] {
       set driver [$iterm getInst]
@@ -83,3 +92,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   puts "scan_stitch.tcl: chain $chain, [expr {$last - $first + 1}] flops"
 }
+
+# The chain output buffers join the supplies
+global_connect
