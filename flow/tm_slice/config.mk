@@ -71,3 +71,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 20
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The partition's own GDS is merged. The kit has no layout for the link
+# macro, so its cell may stay empty.
+export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/tm_partition/final/tm_partition.gds
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_rc.tcl
