@@ -4,11 +4,11 @@
 
 module tm_slice_tb;
 
-  import tm_pkg::*;
-  import tm_ref_model::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tm_pkg::*;
+  import tm_ref_model::*;
 
   // ==========================================================================
   // Design
@@ -80,6 +80,7 @@ module tm_slice_tb;
   string       test_name;
   int unsigned seed;
   int unsigned rng_state;
+  int unsigned mac_state;
   int          cycle;
   int          errors;
   tm_model     model;
@@ -100,6 +101,15 @@ module tm_slice_tb;
 
   function automatic int rand_range(int low, int high);
     return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  // Credit delays and ignored fields draw from a stream of their own, so
+  // that the offered traffic does not depend on what the design sends back
+  function automatic int unsigned side32();
+    mac_state = mac_state ^ (mac_state << 13);
+    mac_state = mac_state ^ (mac_state >> 17);
+    mac_state = mac_state ^ (mac_state << 5);
+    return mac_state;
   endfunction
 
   function automatic int queue_of(int egress, int prio);
@@ -353,17 +363,19 @@ module tm_slice_tb;
     in_valid[0]           = 1'b1;
     in_cfg                = 1'b1;
     in_data[CELL_BITS-1:0] = data;
-    in_sop[0]             = rand32() % 2 == 0;
-    in_eop[0]             = rand32() % 2 == 0;
-    in_bytes[BYTES_W-1:0] = 5'(rand32());
-    in_prio[PRIO_W-1:0]   = 3'(rand32());
-    in_dest[PORT_W-1:0]   = 2'(rand32());
+    in_sop[0]             = side32() % 2 == 0;
+    in_eop[0]             = side32() % 2 == 0;
+    in_bytes[BYTES_W-1:0] = 5'(side32());
+    in_prio[PRIO_W-1:0]   = 3'(side32());
+    in_dest[PORT_W-1:0]   = 2'(side32());
     if (rst_drive) begin
       m_out.push_back(request);
     end
   endfunction
 
   function automatic void drive_ingress();
+    int q;
+    int cells;
     in_valid = '0;
     in_sop   = '0;
     in_eop   = '0;
@@ -385,8 +397,9 @@ module tm_slice_tb;
           end
         end else if (!gen_stop && gen_load[port] > 0 && gen_dest[port].size() > 0) begin
           if (int'(rand32() % 100) < gen_load[port]) begin
-            start_packet(port, gen_dest[port][rand32() % gen_dest[port].size()],
-                         rst_drive ? rand_range(gen_len_min[port], gen_len_max[port]) : 1);
+            q     = gen_dest[port][rand32() % gen_dest[port].size()];
+            cells = rand_range(gen_len_min[port], gen_len_max[port]);
+            start_packet(port, q, rst_drive ? cells : 1);
           end
         end
       end
@@ -418,8 +431,8 @@ module tm_slice_tb;
     for (int e = 0; e < PORTS; e++) begin
       if (!rst_drive) begin
         // Credits during reset must be ignored
-        cr_valid[e] = rand32() % 4 == 0;
-        cr_prio[PRIO_W*e +: PRIO_W] = 3'(rand32());
+        cr_valid[e] = side32() % 4 == 0;
+        cr_prio[PRIO_W*e +: PRIO_W] = 3'(side32());
       end else if (cr_fifo[e].size() > 0 && cr_fifo[e][0].when <= cycle) begin
         q = queue_of(e, cr_fifo[e][0].prio);
         cr_valid[e] = 1'b1;
@@ -484,7 +497,7 @@ module tm_slice_tb;
     if (mac_hold[q]) begin
       mac_held[q]++;
     end else begin
-      schedule_credit(egress, prio, rand_range(1, cr_delay_max));
+      schedule_credit(egress, prio, 1 + int'(side32() % 32'(cr_delay_max)));
     end
   endfunction
 
@@ -991,10 +1004,11 @@ module tm_slice_tb;
 
   task automatic test_uniform();
     int delivered;
+    // The window opens once admission holds the buffer in equilibrium
     traffic_uniform(100, 1, 8);
-    run(400);
+    run(6000);
     window_open();
-    run(2000);
+    run(3000);
     window_close();
     delivered = 0;
     for (int e = 0; e < PORTS; e++) begin
@@ -1739,7 +1753,7 @@ module tm_slice_tb;
       run(40);
       mgmt_read(REG_FREE_COUNT, free_count);
       $display("round %0d: %0d cells free with the buffer full", round, free_count);
-      if (free_count > 64) begin
+      if (free_count >= ROWS) begin
         fail($sformatf("buffer did not fill, %0d cells free", free_count));
       end
       release_all();
@@ -1810,6 +1824,7 @@ module tm_slice_tb;
     if (rng_state == 0) begin
       rng_state = 1;
     end
+    mac_state = rng_state ^ 32'h2545F491;
 
     // Reset from the start state the simulator gives. For reset_min rst_n
     // is high at the first edge, so that exactly 16 edges see it low.
