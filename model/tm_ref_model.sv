@@ -139,6 +139,10 @@ package tm_ref_model;
     bit      xoff[PORTS][PRIOS];
     int      drop_admit;
 
+    // Cells per ingress port and priority that may still be in the buffer,
+    // an upper bound on the PFC count in every mode
+    int      pending[PORTS][PRIOS];
+
     // Read-write registers
     int unsigned bank_enable;
     int unsigned watchdog_period;
@@ -168,8 +172,9 @@ package tm_ref_model;
       end
       for (int i = 0; i < PORTS; i++) begin
         for (int p = 0; p < PRIOS; p++) begin
-          held[i][p] = 0;
-          xoff[i][p] = 0;
+          held[i][p]    = 0;
+          xoff[i][p]    = 0;
+          pending[i][p] = 0;
         end
       end
       for (int p = 0; p < PRIOS; p++) begin
@@ -247,6 +252,9 @@ package tm_ref_model;
         end
       end
       pkt[id].sent++;
+      if (pkt[id].state != PKT_REFUSED) begin
+        pending[pkt[id].ingress][pkt[id].prio]++;
+      end
       if (in_window) begin
         pkt[id].window_cells++;
       end
@@ -315,7 +323,7 @@ package tm_ref_model;
         return -1;
       end
       for (int j = 0; j < k; j++) begin
-        pkt[order[q][j]].state = PKT_SKIPPED;
+        lose(order[q][j], PKT_SKIPPED);
       end
       for (int j = 0; j <= k; j++) begin
         void'(order[q].pop_front());
@@ -324,10 +332,17 @@ package tm_ref_model;
       return k;
     endfunction
 
+    // A packet that will send no more cells
+    function void lose(int id, pkt_state_e state);
+      pending[pkt[id].ingress][pkt[id].prio] -= pkt[id].sent - pkt[id].delivered;
+      pkt[id].state = state;
+    endfunction
+
     // A cell left the buffer
     function void cell_freed(int id);
       int q;
       pkt[id].delivered++;
+      pending[pkt[id].ingress][pkt[id].prio]--;
       if (exact) begin
         q = 8 * pkt[id].egress + pkt[id].prio;
         qlen[q]--;

@@ -214,6 +214,10 @@ module tm_slice_tb;
   bit          m_latency_check;
   int          m_dropped;
 
+  // Cycles for which the PFC count of a port and priority has been bounded
+  // below both thresholds
+  int pfc_quiet[PORTS][PRIOS];
+
   // Measurement
   bit in_window;
   int window_start;
@@ -279,6 +283,11 @@ module tm_slice_tb;
       cur_id[i] = 0;
       cr_fifo[i].delete();
       cr_last[i] = 0;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      for (int p = 0; p < PRIOS; p++) begin
+        pfc_quiet[i][p] = 0;
+      end
     end
     for (int q = 0; q < QUEUES; q++) begin
       credit[q]   = LIMIT_RESET;
@@ -573,7 +582,7 @@ module tm_slice_tb;
       if (open_id[q] == 0 && !stray_close[q]) begin
         fail($sformatf("closing cell on egress %0d priority %0d with no packet open", e, p));
       end else begin
-        model.pkt[open_id[q]].state = PKT_CUT;
+        model.lose(open_id[q], PKT_CUT);
         open_id[q] = 0;
       end
       return;
@@ -684,6 +693,7 @@ module tm_slice_tb;
     if (eg_cfg && !eg_valid[0]) begin
       fail("eg_cfg high without eg_valid[0]");
     end
+    check_pfc_bound();
     if (credit_queue >= 0 && credit_cycle >= 0 && credit_answer < 0 && eg_valid[credit_queue / 8]) begin
       credit_answer = cycle;
     end
@@ -893,6 +903,27 @@ module tm_slice_tb;
     run(cycles);
     rst_drive = 1;
   endtask
+
+  // A count that cannot exceed either threshold must clear its pfc_xoff bit.
+  // The bound holds for 40 cycles first, which covers a threshold write on
+  // its way and the 8 cycles that pfc_xoff may lag.
+  function automatic void check_pfc_bound();
+    int bound;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int p = 0; p < PRIOS; p++) begin
+        bound = model.pending[i][p];
+        if (bound <= int'(model.pfc_low[p]) && bound <= int'(model.pfc_high[p])) begin
+          pfc_quiet[i][p]++;
+        end else begin
+          pfc_quiet[i][p] = 0;
+        end
+        if (pfc_quiet[i][p] >= 40 && pfc_xoff[8*i+p]) begin
+          fail($sformatf("pfc_xoff of ingress %0d priority %0d set with at most %0d cells held", i, p, bound));
+          pfc_quiet[i][p] = 0;
+        end
+      end
+    end
+  endfunction
 
   function automatic void check_pfc(string where);
     logic [PORTS*PRIOS-1:0] expect_xoff;
@@ -1306,9 +1337,21 @@ module tm_slice_tb;
     for (int k = 0; k < 2; k++) begin
       offer_at(2, qb, 3, 0);
     end
+    // Nothing is drained well before the period has run out
+    while (seen_queue[qa] < 32 || seen_queue[qb] < 32) begin
+      step();
+      if (cycle > MAX_CYCLES / 2) begin
+        fail("paused queues never sent their 32 cells");
+        finish_run();
+      end
+    end
+    run(200);
+    mgmt_expect(REG_DRAINED, 0);
+    mgmt_expect(REG_QUEUE_LENGTH + qa, 4);
+    mgmt_expect(REG_QUEUE_LENGTH + qb, 6);
     value = 0;
     for (int k = 0; k < 30 && value < 10; k++) begin
-      run(100);
+      run(20);
       mgmt_read(REG_DRAINED, value);
     end
     if (value != 10) begin
