@@ -91,13 +91,16 @@ place_edge $east [expr {$die_width - $pin_depth / 2}] [expr {$arm_bottom + $edge
 # North edge: clock and reset
 # ============================================================================
 
-# The clock enters at the north-west corner on M7, the layer of the trunk
-# that runs south over u_part0
-place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + 0.064 * 40}] [expr {$die_height - $pin_depth / 2}]] \
+# The clock enters on M7 at the north end of the vertical arm, at its west
+# side, as near the north-west corner as the router allows. Over a partition
+# the router finds no access to a pin (DRT-0073), because the partition
+# blocks every layer below M7.
+set arm_centre [expr {($arm_west + $arm_east) / 2}]
+set clock_x [expr {0.016 + 0.064 * ceil(($arm_west + 1.0 - 0.016) / 0.064)}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $pin_depth / 2}]] \
   -pin_size [list 0.064 $pin_depth]
 
 # Reset enters at the north end of the vertical arm, next to its register
-set arm_centre [expr {($arm_west + $arm_east) / 2}]
 place_pin -pin_name rst_n -layer M5 \
   -location [list [expr {0.012 + 0.048 * round(($arm_centre - 0.012) / 0.048)}] [expr {$die_height - $pin_depth / 2}]] \
   -pin_size [list 0.024 $pin_depth]
