@@ -86,7 +86,7 @@ derates. Sinks are flop and macro clock pins. Clock gates are left out.
 
 The earliest sinks are the macro clock pins (269.5 to 277.5 ps), and the
 latest are the rsp_data port registers. Flat timing matched run 006 within
-3 ps (setup +30.9 ps in func at SS, hold +17.7 ps at FF). Shift mode gave
+4 ps (setup +30.9 ps in func at SS, hold +17.7 ps at FF). Shift mode gave
 +5,568 ps of setup and the same hold. A driver without parasitics counts as
 a failure only when it has a load, because the side macros' unused outputs
 (rd_out[63:52], 48 pins) are never extracted.
