@@ -375,6 +375,22 @@ module tm_ctrl
   // Free lists, one per sub-bank
   // ==========================================================================
 
+  // A dequeued cell is released one edge after its selection, when its own
+  // link read is done, so that a free-chain write of that cell can never be
+  // forwarded to the read.
+  logic [PARTS-1:0]             released;
+  logic [PARTS-1:0][ADDR_W-1:0] released_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released      <= '0;
+      released_cell <= '0;
+    end else begin
+      released      <= sel_valid;
+      released_cell <= sel_cell;
+    end
+  end
+
   logic [LISTS-1:0]               push_request;
   logic [LISTS-1:0]               push_urgent;
   logic [LISTS-1:0][ADDR_W-1:0]   push_cell;
@@ -396,8 +412,8 @@ module tm_ctrl
     logic [2:0][ROW_W-1:0] free_row;
 
     always_comb begin
-      free_valid[0] = sel_valid[P] & (sel_cell[P][ROW_W +: BANK_W] == BANK_W'(S));
-      free_row[0]   = sel_cell[P][ROW_W-1:0];
+      free_valid[0] = released[P] & (released_cell[P][ROW_W +: BANK_W] == BANK_W'(S));
+      free_row[0]   = released_cell[P][ROW_W-1:0];
       free_valid[1] = 1'b0;
       free_row[1]   = '0;
       for (int i = 0; i < PORTS; i++) begin
@@ -564,7 +580,7 @@ module tm_ctrl
       change_in  = COUNT_W'(walk_free);
       change_out = '0;
       for (int p = 0; p < PARTS; p++) begin
-        change_in = change_in + COUNT_W'(sel_valid[p]);
+        change_in = change_in + COUNT_W'(released[p]);
       end
       for (int i = 0; i < PORTS; i++) begin
         change_in = change_in + COUNT_W'(direct_free[i]);

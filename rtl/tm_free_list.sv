@@ -54,11 +54,11 @@ module tm_free_list
   logic [2:0]                  fifo_count;
   logic [ROW_W:0]              fresh;
   logic [ROW_W-1:0]            chain_head;
-  logic [ROW_W-1:0]            chain_tail;
   logic [ROW_W:0]              chain_count;
   logic [ROW_W-1:0]            successor;
   logic                        successor_valid;
   logic                        fetch_pending;
+  logic [ROW_W-1:0]            fetch_row;
 
   // ==========================================================================
   // Candidate for the offer register
@@ -88,8 +88,9 @@ module tm_free_list
   // Chain push and successor fetch requests
   // ==========================================================================
 
-  // The push moves the second oldest FIFO entry, so it never meets the
-  // offer refill, which takes the oldest.
+  // The push moves the second oldest FIFO entry onto the chain head, so it
+  // never meets the offer refill, which takes the oldest. Its link write
+  // points the pushed cell at the old head, which becomes the successor.
   logic             push_to_empty;
   logic [ROW_W-1:0] push_row;
 
@@ -97,11 +98,11 @@ module tm_free_list
   assign push_to_empty = (fifo_count >= 3'(PUSH_AT)) & (chain_count == '0);
   assign push_request  = (fifo_count >= 3'(PUSH_AT)) & (chain_count != '0);
   assign push_urgent   = fifo_count == 3'(DEPTH);
-  assign push_cell     = {PLACE, chain_tail};
+  assign push_cell     = {PLACE, push_row};
 
   always_comb begin
     link_t entry;
-    entry.next     = {PLACE, push_row};
+    entry.next     = {PLACE, chain_head};
     entry.ingress  = '0;
     entry.next_sop = 1'b0;
     entry.parity   = ^{entry.next_sop, entry.ingress, entry.next};
@@ -115,13 +116,17 @@ module tm_free_list
   // Fetch return
   // ==========================================================================
 
+  // A push between the fetch and its return refills the successor, so the
+  // returned entry is then stale and is dropped.
   link_t returned;
+  logic  fetch_current;
   logic  fetch_ok;
 
-  assign returned     = fetch_entry;
-  assign fetch_ok     = fetch_return & ~(^fetch_entry);
-  assign parity_event = fetch_return & (^fetch_entry);
-  assign lost_count   = chain_count + 9'(push_request & push_accept);
+  assign returned      = fetch_entry;
+  assign fetch_current = fetch_return & (fetch_row == chain_head) & ~successor_valid;
+  assign fetch_ok      = fetch_current & ~(^fetch_entry);
+  assign parity_event  = fetch_current & (^fetch_entry);
+  assign lost_count    = chain_count + 9'(push_request & push_accept);
 
   // ==========================================================================
   // FIFO
@@ -173,11 +178,11 @@ module tm_free_list
       offer_row       <= '0;
       fresh           <= '0;
       chain_head      <= '0;
-      chain_tail      <= '0;
       chain_count     <= '0;
       successor       <= '0;
       successor_valid <= 1'b0;
       fetch_pending   <= 1'b0;
+      fetch_row       <= '0;
       walk_room       <= 1'b1;
     end else begin
       walk_room <= (fifo_count + 3'(added) - 3'(removed)) <= 3'd1;
@@ -192,27 +197,28 @@ module tm_free_list
 
       if (fetch_request & fetch_grant) begin
         fetch_pending <= 1'b1;
+        fetch_row     <= chain_head;
+      end
+      if (fetch_return) begin
+        fetch_pending <= 1'b0;
       end
 
       if (parity_event) begin
         chain_count     <= '0;
         successor_valid <= 1'b0;
-        fetch_pending   <= 1'b0;
       end else begin
         if (fetch_ok) begin
           successor       <= returned.next[ROW_W-1:0];
           successor_valid <= 1'b1;
-          fetch_pending   <= 1'b0;
         end
         if (from_chain) begin
           chain_head      <= successor;
           successor_valid <= 1'b0;
         end
-        if (push_to_empty) begin
-          chain_head <= push_row;
-          chain_tail <= push_row;
-        end else if (push_request & push_accept) begin
-          chain_tail <= push_row;
+        if (moved) begin
+          chain_head      <= push_row;
+          successor       <= chain_head;
+          successor_valid <= ~push_to_empty;
         end
         chain_count <= chain_count + 9'(moved) - 9'(from_chain);
       end
