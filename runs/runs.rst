@@ -9,7 +9,8 @@ Every run of the layout flow is listed in the following table. Times are at
 the slow corner (SS, 0.63 V, 100 C) with 5 % derates and 30 ps of setup
 uncertainty. Placement runs use ideal clocks, and hold is repaired only
 with the clock tree. Area is the placed standard-cell area, taps included.
-Overflow is the global placer's final density overflow. Run 6 gives the
+Overflow is the global placer's final density overflow, or the global
+router's overflow in tracks where the run reached routing. Run 6 gives the
 sign-off command's slacks on the routed partition, with extracted
 parasitics and propagated clocks, hold at FF.
 
@@ -25,6 +26,7 @@ parasitics and propagated clocks, hold at FF.
    6      tm_partition    route        +34       0           +16        --        0      2,343        006-partition-route
    5a     tm_slice        placement    -882      -3,398,473  --         0.099     --     18,962       005-slice-first-placement
    5b     tm_slice        placement    -1,249    -3,849,650  -3.3       0.099     --     19,137       005-slice-first-placement
+   7      tm_slice        global rt.   -928      -3,931,108  --         160,979   --     --           007-slice-route-attempt
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
