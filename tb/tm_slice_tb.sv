@@ -1087,9 +1087,13 @@ module tm_slice_tb;
   task automatic test_four_single();
     int delivered;
     traffic_uniform(100, 1, 8);
+    // Every ingress port spreads its packets over the four queues, so their
+    // head cells fall in random partitions
     for (int i = 0; i < PORTS; i++) begin
       gen_dest[i].delete();
-      gen_dest[i].push_back(queue_of(i, (2 * i + 1) % PRIOS));
+      for (int e = 0; e < PORTS; e++) begin
+        gen_dest[i].push_back(queue_of(e, (2 * e + 1) % PRIOS));
+      end
     end
     run(500);
     window_open();
@@ -1645,6 +1649,9 @@ module tm_slice_tb;
       run(3 + round);
       apply_reset(16 + 5 * round);
     end
+
+    // A management read in the first cycle after reset takes port 0's slot
+    mgmt_expect_later(REG_FREE_COUNT, CELLS);
     run(400);
     final_checks(0);
     foreach (first_after_reset[k]) begin
@@ -1653,9 +1660,9 @@ module tm_slice_tb;
                        first_after_reset[k]));
       end
     end
-    if (first_after_reset.size() != PORTS * reset_count) begin
+    if (first_after_reset.size() != PORTS * reset_count - 1) begin
       fail($sformatf("%0d packets began in the first cycles after reset, expected %0d",
-                     first_after_reset.size(), PORTS * reset_count));
+                     first_after_reset.size(), PORTS * reset_count - 1));
     end
   endtask
 
