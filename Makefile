@@ -54,7 +54,7 @@ PARTITION_RTL := rtl/tm_pkg.sv rtl/tm_ecc_pkg.sv rtl/tm_clock_gate.sv \
 SLICE_RTL     := $(filter-out $(PARTITION_RTL),$(wildcard rtl/*.sv))
 ALL_RTL       := $(PARTITION_RTL) $(SLICE_RTL)
 
-include tools/tools.mk
+include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include mk/*.mk
 
 .PHONY: all synth floorplan place help
