@@ -187,6 +187,7 @@ module tm_slice_tb;
   int      credit_cycle;
   int      credit_queue;
   int      credit_answer;
+  int      order_port;
 
   // Management driver
   typedef struct {
@@ -556,6 +557,64 @@ module tm_slice_tb;
     m_done[request.handle]  = 1;
   endfunction
 
+  // With a single egress port active there are no partition conflicts, so a
+  // cell must come from the highest priority that has a cell and credit. A
+  // packet counts as ready 20 cycles after its last cell was offered, and a
+  // credit count as available with 14 to spare, because the mirror runs
+  // ahead of the design by the cells in flight and the credit pipeline. A
+  // waiting packet may have been dropped, so it is judged once its fate is
+  // known.
+  typedef struct {
+    int cycle;
+    int egress;
+    int prio;
+    int higher;
+    int id;
+  } passed_t;
+
+  passed_t passed[$];
+
+  function automatic void check_priority(int e, int p);
+    int higher;
+    passed_t entry;
+    for (int r = PRIOS - 1; r > p; r--) begin
+      higher = queue_of(e, r);
+      if (credit[higher] < 14) begin
+        continue;
+      end
+      if (open_id[higher] != 0) begin
+        fail($sformatf("egress %0d sent priority %0d inside an open packet of priority %0d", e, p, r));
+        return;
+      end
+      if (model.order[higher].size() > 0) begin
+        if (cycle - model.pkt[model.order[higher][0]].eop_cycle >= 20) begin
+          entry.cycle  = cycle;
+          entry.egress = e;
+          entry.prio   = p;
+          entry.higher = r;
+          entry.id     = model.order[higher][0];
+          passed.push_back(entry);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void judge_priority();
+    int failures;
+    failures = 0;
+    foreach (passed[k]) begin
+      if (model.pkt[passed[k].id].state == PKT_DONE || model.pkt[passed[k].id].state == PKT_SENDING) begin
+        failures++;
+        if (failures <= 5) begin
+          fail($sformatf("egress %0d sent priority %0d in cycle %0d while packet %0d of priority %0d waited with credit",
+                         passed[k].egress, passed[k].prio, passed[k].cycle, passed[k].id, passed[k].higher));
+        end
+      end
+    end
+    passed.delete();
+  endfunction
+
   function automatic void check_cell(int e);
     logic [CELL_BITS-1:0] data;
     logic [CELL_BITS-1:0] expect_data;
@@ -636,6 +695,10 @@ module tm_slice_tb;
     end
     if (eg_bytes[BYTES_W*e +: BYTES_W] != cell_bytes(id, index, model.pkt[id].cells)) begin
       fail($sformatf("byte count of cell %0d of packet %0d changed", index, id));
+    end
+
+    if (e == order_port) begin
+      check_priority(e, p);
     end
 
     // Packet order within the queue
@@ -976,6 +1039,7 @@ module tm_slice_tb;
       fail($sformatf("pfc_xoff %h with the buffer empty", pfc_xoff));
     end
 
+    judge_priority();
     undelivered = model.undelivered_cells() + stray_cells;
     counted = int'(drop_admit + drop_no_cell + drop_link_full + drained + link_lost);
     $display("accounting: offered %0d cells, delivered %0d, dropped by admission %0d, no cell %0d, link full %0d, drained %0d, link lost %0d",
@@ -1493,6 +1557,7 @@ module tm_slice_tb;
       end
     end
     m_latency_check = 1;
+    order_port = 0;
     run(200);
     for (int k = 0; k < 120; k++) begin
       post_random_op();
@@ -1500,6 +1565,7 @@ module tm_slice_tb;
     end
     mgmt_drain();
     m_latency_check = 0;
+    order_port = -1;
     traffic_stop();
     wait_quiet(60);
 
@@ -1830,6 +1896,7 @@ module tm_slice_tb;
     error_id        = 0;
     error_seen      = 0;
     credit_queue    = -1;
+    order_port      = -1;
     credit_cycle    = -1;
     credit_answer   = -1;
     cr_delay_max    = 4;
