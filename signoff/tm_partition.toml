@@ -35,6 +35,37 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every data port is registered at the pin, so the top keeps 650 ps of each
+# cycle for its own register and the wire across the spine. Scan ports move
+# only in shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 2
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 2
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 2
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -46,6 +46,39 @@ gds  = "build/tm_partition/final/tm_partition.gds"
 lib  = { slow = "build/tm_partition/views/tm_partition_slow.lib", typical = "build/tm_partition/views/tm_partition_typical.lib", fast = "build/tm_partition/views/tm_partition_fast.lib" }
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# The reset is registered near its pin. Scan ports move only in shift mode,
+# and shift mode has a tenth of the clock rate.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "clk"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ============================================================================
 # Scan
 # ============================================================================
 
