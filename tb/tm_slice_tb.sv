@@ -1210,7 +1210,7 @@ module tm_slice_tb;
     mgmt_expect(REG_DROP_ADMIT, model.drop_admit);
     mgmt_expect(REG_FREE_COUNT, model.free_cells);
 
-    // Exponent -8 with a short queue: a three-cell packet may overshoot
+    // Exponent -8 after packets of four cells
     mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
     wait_quiet(40);
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
@@ -1237,8 +1237,7 @@ module tm_slice_tb;
     wait_quiet(40);
     mgmt_write(REG_ADMIT_EXPONENT + 0, 0);
 
-    // Exponent -1 on a queue of 2000 would need a full buffer; -4 on 256
-    // cells is within reach
+    // Exponent -4 limits a queue to about 256 cells
     q = queue_of(2, 6);
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
     mgmt_write(REG_ADMIT_EXPONENT + 6, 32'hC);
@@ -1811,6 +1810,7 @@ module tm_slice_tb;
 
   task automatic test_link_hazards();
     int q;
+    int accepted;
     int finish;
     int length;
     strict = 1;
@@ -1838,14 +1838,23 @@ module tm_slice_tb;
       wait_quiet(30);
     end
 
-    // Link write queue pressure: two link macros take every cell
+    // Link write queue pressure: two link macros take every cell. Cells of
+    // one cycle go to distinct partitions, so at most two are accepted.
     strict = 0;
     mgmt_write(REG_BANK_ENABLE, 32'h0055);
     traffic_uniform(100, 1, 8);
+    run(40);
+    window_open();
     run(400);
+    window_close();
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     run(200);
     final_checks(0);
+    accepted = model.window_accepted();
+    $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
+    if (accepted > 2 * window_cycles + 16 || accepted == 0) begin
+      fail($sformatf("%0d cells accepted in %0d cycles into two partitions", accepted, window_cycles));
+    end
   endtask
 
   // --------------------------------------------------------------------------
