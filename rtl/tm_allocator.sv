@@ -46,6 +46,9 @@ module tm_allocator
   output logic [PORTS-1:0]                    cell_eop,
   output logic [PORTS-1:0][ADDR_W-1:0]        cell_addr,
   output logic [PORTS-1:0][QUEUE_W-1:0]       cell_queue,
+  output logic [PORTS-1:0][QUEUES-1:0]        cell_queue_hot,
+  output logic [PORTS-1:0][PORTS-1:0]         same_queue,
+  output logic [PORTS-1:0][PORTS-1:0]         prev_same_queue,
   output logic [PORTS-1:0]                    cell_epoch
 );
 
@@ -163,8 +166,11 @@ module tm_allocator
       cell_first   <= '0;
       cell_eop     <= '0;
       cell_addr    <= '0;
-      cell_queue   <= '0;
-      cell_epoch   <= '0;
+      cell_queue     <= '0;
+      cell_queue_hot <= '0;
+      same_queue     <= '0;
+      prev_same_queue <= '0;
+      cell_epoch     <= '0;
     end else begin
       port_pointer <= port_pointer + 2'd1;
       part_pointer <= part_pointer + 2'd1;
@@ -197,6 +203,13 @@ module tm_allocator
       cell_first <= req_first;
       cell_eop   <= req_eop;
       cell_queue <= req_queue;
+      for (int i = 0; i < PORTS; i++) begin
+        cell_queue_hot[i] <= QUEUES'(1) << req_queue[i];
+        for (int j = 0; j < PORTS; j++) begin
+          same_queue[j][i]      <= req_queue[j] == req_queue[i];
+          prev_same_queue[j][i] <= cell_queue[j] == req_queue[i];
+        end
+      end
       cell_epoch <= req_epoch;
       for (int i = 0; i < PORTS; i++) begin
         cell_addr[i] <= {granted_part[i], part_bank[granted_part[i]], offer_row[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])]};

@@ -112,6 +112,9 @@ module tm_ctrl
   logic [PORTS-1:0]               cell_eop;
   logic [PORTS-1:0][ADDR_W-1:0]   cell_addr;
   logic [PORTS-1:0][QUEUE_W-1:0]  cell_queue;
+  logic [PORTS-1:0][QUEUES-1:0]   cell_queue_hot;
+  logic [PORTS-1:0][PORTS-1:0]    same_queue;
+  logic [PORTS-1:0][PORTS-1:0]    prev_same_queue;
   logic [PORTS-1:0]               cell_epoch;
 
   tm_allocator u_allocator (
@@ -145,6 +148,9 @@ module tm_ctrl
     .cell_eop          (cell_eop),
     .cell_addr         (cell_addr),
     .cell_queue        (cell_queue),
+    .cell_queue_hot    (cell_queue_hot),
+    .same_queue        (same_queue),
+    .prev_same_queue   (prev_same_queue),
     .cell_epoch        (cell_epoch)
   );
 
@@ -207,6 +213,9 @@ module tm_ctrl
     .cell_eop            (cell_eop),
     .cell_addr           (cell_addr),
     .cell_queue          (cell_queue),
+    .cell_queue_hot      (cell_queue_hot),
+    .same_queue          (same_queue),
+    .prev_same_queue     (prev_same_queue),
     .cell_epoch          (cell_epoch),
     .drop_state          (drop_state),
     .drop_epoch          (drop_epoch),

@@ -15,6 +15,9 @@ module tm_queue_mgr
   input  logic [PORTS-1:0]                      cell_eop,
   input  logic [PORTS-1:0][ADDR_W-1:0]          cell_addr,
   input  logic [PORTS-1:0][QUEUE_W-1:0]         cell_queue,
+  input  logic [PORTS-1:0][QUEUES-1:0]          cell_queue_hot,
+  input  logic [PORTS-1:0][PORTS-1:0]           same_queue,
+  input  logic [PORTS-1:0][PORTS-1:0]           prev_same_queue,
   input  logic [PORTS-1:0]                      cell_epoch,
 
   // Discard state for the allocator
@@ -107,7 +110,6 @@ module tm_queue_mgr
   endfunction
 
   typedef struct packed {
-    logic [COUNT_W-1:0]             length;
     logic [1:0]                     append;
     logic [CHAINS-1:0]              filled;
     logic [CHAINS-1:0][ADDR_W-1:0]  tail;
@@ -129,6 +131,45 @@ module tm_queue_mgr
   logic [QUEUES-1:0][CHAINS-1:0]               broken;
   logic [QUEUES-1:0]                           close_owed;
   logic [QUEUES-1:0]                           dequeued_last;
+  // ==========================================================================
+  // Splice register
+  // ==========================================================================
+
+  // Accepted splices are registered per port and reach the queue state one
+  // edge later, which keeps the queue multiplexers and adders out of the
+  // splice loop. The next cycle's plan takes them from here, and the chains
+  // they filled count as occupied meanwhile.
+  logic [PORTS-1:0]                            spliced_valid;
+  logic [PORTS-1:0][QUEUES-1:0]                spliced_hot;
+  logic [PORTS-1:0][COUNT_W-1:0]               spliced_count;
+  logic [PORTS-1:0][1:0]                       spliced_append;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_tail;
+  logic [PORTS-1:0][CHAINS-1:0]                spliced_cover;
+  logic [PORTS-1:0][CHAINS-1:0]                spliced_direct;
+  logic [PORTS-1:0][CHAINS-1:0][1:0]           spliced_chain;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_head;
+
+  logic [QUEUES-1:0][CHAINS-1:0]               covered_last;
+  logic [QUEUES-1:0][COUNT_W-1:0]              pending;
+  logic [QUEUES-1:0]                           pending_valid;
+  logic [QUEUES-1:0][1:0]                      pending_port;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      covered_last[q]  = '0;
+      pending[q]       = '0;
+      pending_valid[q] = 1'b0;
+      pending_port[q]  = '0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (spliced_valid[i] & spliced_hot[i][q]) begin
+          covered_last[q]  = covered_last[q] | spliced_cover[i];
+          pending[q]       = pending[q] + spliced_count[i];
+          pending_valid[q] = 1'b1;
+          pending_port[q]  = 2'(i);
+        end
+      end
+    end
+  end
 
   logic                                        snap_go;
   logic [QUEUE_W-1:0]                          snap_go_queue;
@@ -163,7 +204,6 @@ module tm_queue_mgr
   logic [PORTS-1:0][1:0]                       packet_next;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_head;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_tail;
-  logic [PORTS-1:0][QUEUE_W-1:0]               packet_queue;
 
   assign drop_state = dropping;
 
@@ -189,7 +229,7 @@ module tm_queue_mgr
       splicing[i]     = linking[i] & cell_eop[i];
       count_before[i] = cell_first[i] ? '0 : packet_count[i];
       chain_now[i]    = cell_first[i] ? 2'd0 : packet_next[i];
-      queue_now[i]    = cell_first[i] ? cell_queue[i] : packet_queue[i];
+      queue_now[i]    = cell_queue[i];
       final_count[i]  = count_before[i] + COUNT_W'(1);
       final_mod[i]    = mod3_add(chain_now[i], 2'd1);
       for (int k = 0; k < CHAINS; k++) begin
@@ -215,6 +255,7 @@ module tm_queue_mgr
   logic  [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0] splice_target;
   logic  [PORTS-1:0][CHAINS-1:0]            splice_direct;
   logic  [PORTS-1:0][CHAINS-1:0][1:0]       splice_chain;
+  logic  [PORTS-1:0][CHAINS-1:0]            splice_cover;
 
   always_comb begin
     view_before   = '0;
@@ -223,27 +264,31 @@ module tm_queue_mgr
     splice_direct = '0;
     splice_target = '0;
     splice_chain  = '0;
+    splice_cover  = '0;
     for (int i = 0; i < PORTS; i++) begin
-      logic [QUEUE_W-1:0] q;
-      q = queue_now[i];
-      if (snap_go & (snap_go_queue == q)) begin
-        view_before[i] = '0;
-      end else begin
-        view_before[i].length = length[q];
-        view_before[i].append = append_chain[q];
-        view_before[i].tail   = tail[q];
-        for (int c = 0; c < CHAINS; c++) begin
-          view_before[i].filled[c] = length[q] > COUNT_W'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
+      for (int q = 0; q < QUEUES; q++) begin
+        if (cell_queue_hot[i][q] & ~(snap_go & (snap_go_queue == QUEUE_W'(q)))) begin
+          view_before[i].append = view_before[i].append | append_chain[q];
+          view_before[i].tail   = view_before[i].tail | tail[q];
+          for (int c = 0; c < CHAINS; c++) begin
+            view_before[i].filled[c] = view_before[i].filled[c] | covered_last[q][c] |
+              (length[q] > COUNT_W'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q])));
+          end
+        end
+      end
+      for (int j = 0; j < PORTS; j++) begin
+        if (spliced_valid[j] & prev_same_queue[j][i] & ~(snap_go & (snap_go_queue == queue_now[i]))) begin
+          view_before[i].append = spliced_append[j];
+          view_before[i].tail   = spliced_tail[j];
         end
       end
       for (int j = 0; j < i; j++) begin
-        if (splicing[j] & (queue_now[j] == q)) begin
+        if (splicing[j] & same_queue[j][i]) begin
           view_before[i] = view_after[j];
         end
       end
 
       view_after[i] = view_before[i];
-      view_after[i].length = view_before[i].length + final_count[i];
       view_after[i].append = mod3_add(view_before[i].append, final_mod[i]);
       for (int k = 0; k < CHAINS; k++) begin
         logic [1:0] c;
@@ -255,6 +300,7 @@ module tm_queue_mgr
         if (final_count[i] > COUNT_W'(k)) begin
           view_after[i].tail[c]   = final_tail[i][k];
           view_after[i].filled[c] = 1'b1;
+          splice_cover[i][c]      = 1'b1;
         end
       end
     end
@@ -298,12 +344,14 @@ module tm_queue_mgr
 
     for (int s = 0; s < SOURCES; s++) begin
       source_macro[s] = macro_of(source_cell[s]);
-      rank_full[s]    = '0;
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      logic [SOURCES-1:0] earlier;
+      earlier = '0;
       for (int t = 0; t < s; t++) begin
-        if (source_request[t] & (source_macro[t] == source_macro[s])) begin
-          rank_full[s] = rank_full[s] + 3'd1;
-        end
+        earlier[t] = source_request[t] & (source_macro[t] == source_macro[s]);
       end
+      rank_full[s]   = 3'($countones(earlier));
       source_rank[s] = rank_full[s][1:0];
       source_fits[s] = rank_full[s] < link_space[source_macro[s]];
     end
@@ -330,7 +378,7 @@ module tm_queue_mgr
         end
       end
       for (int j = 0; j < i; j++) begin
-        if (splicing[i] & splicing[j] & (queue_now[j] == queue_now[i]) & ~cell_accept[j]) begin
+        if (splicing[i] & splicing[j] & same_queue[j][i] & ~cell_accept[j]) begin
           writes_fit[i] = 1'b0;
         end
       end
@@ -386,7 +434,6 @@ module tm_queue_mgr
       drop_epoch     <= '0;
       packet_count   <= '0;
       packet_next    <= '0;
-      packet_queue   <= '0;
       job_valid      <= '0;
       job_count      <= '0;
       job_link_full  <= '0;
@@ -402,7 +449,6 @@ module tm_queue_mgr
           dropping[i]     <= 1'b0;
           packet_count[i] <= final_count[i];
           packet_next[i]  <= final_mod[i];
-          packet_queue[i] <= queue_now[i];
         end else if (refuse_no_cell[i] | refuse_link[i]) begin
           building[i]       <= 1'b0;
           dropping[i]       <= ~cell_eop[i];
@@ -443,16 +489,9 @@ module tm_queue_mgr
   // Chase pipeline
   // ==========================================================================
 
-  logic [QUEUES-1:0]              long_queue;
   logic [PARTS-1:0]               chase_valid;
   logic [PARTS-1:0][QUEUE_W-1:0]  chase_queue;
   logic [PARTS-1:0][1:0]          chase_chain;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      long_queue[q] = length[q] > COUNT_W'(2);
-    end
-  end
 
   // The chase is needed only if the chain still holds a cell once the
   // dequeue is done; otherwise the entry is stale and is not checked.
@@ -463,7 +502,7 @@ module tm_queue_mgr
       chase_chain <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        chase_valid[p] <= sel_valid[p] & long_queue[sel_queue[p]];
+        chase_valid[p] <= sel_valid[p] & ((length[sel_queue[p]] > COUNT_W'(2)) | covered_last[sel_queue[p]][sel_chain[p]]);
         chase_queue[p] <= sel_queue[p];
         chase_chain[p] <= sel_chain[p];
       end
@@ -510,6 +549,31 @@ module tm_queue_mgr
     snap_pick = snap_pick & ~snap_go & (~snap_valid | snap_take);
   end
 
+  // Heads set directly by the registered splices land at the snapshot edge,
+  // so the snapshot takes them from the splice register.
+  logic [CHAINS-1:0][ADDR_W-1:0] snap_source_head;
+  logic [CHAINS-1:0][PORT_W-1:0] snap_source_port;
+  logic [CHAINS-1:0]             snap_source_sop;
+
+  always_comb begin
+    for (int j = 0; j < CHAINS; j++) begin
+      logic [1:0] c;
+      c = mod3_add(next_chain[snap_go_queue], 2'(j));
+      snap_source_head[j] = head[snap_go_queue][c];
+      snap_source_port[j] = head_port[snap_go_queue][c];
+      snap_source_sop[j]  = head_sop[snap_go_queue][c];
+      for (int i = 0; i < PORTS; i++) begin
+        for (int k = 0; k < CHAINS; k++) begin
+          if (spliced_valid[i] & spliced_hot[i][snap_go_queue] & spliced_direct[i][k] & (spliced_chain[i][k] == c)) begin
+            snap_source_head[j] = spliced_head[i][k];
+            snap_source_port[j] = PORT_W'(i);
+            snap_source_sop[j]  = (k == 0);
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_go       <= 1'b0;
@@ -531,13 +595,11 @@ module tm_queue_mgr
         snap_valid  <= 1'b1;
         snap_flush  <= flush_pending[snap_go_queue];
         snap_queue  <= snap_go_queue;
-        snap_count  <= length[snap_go_queue];
+        snap_count  <= length[snap_go_queue] + pending[snap_go_queue];
         for (int j = 0; j < CHAINS; j++) begin
-          logic [1:0] c;
-          c = mod3_add(next_chain[snap_go_queue], 2'(j));
-          snap_head[j]    <= head[snap_go_queue][c];
-          snap_ingress[j] <= head_port[snap_go_queue][c];
-          snap_broken[j]  <= broken[snap_go_queue][c];
+          snap_head[j]    <= snap_source_head[j];
+          snap_ingress[j] <= snap_source_port[j];
+          snap_broken[j]  <= broken[snap_go_queue][mod3_add(next_chain[snap_go_queue], 2'(j))];
         end
       end
     end
@@ -547,21 +609,29 @@ module tm_queue_mgr
   // Queue update
   // ==========================================================================
 
-  // The last accepted splice of a queue carries the plans of the earlier
-  // ones, so its view is the queue's new state.
-  logic [QUEUES-1:0]            spliced;
-  logic [QUEUES-1:0][1:0]       last_port;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      spliced[q]   = 1'b0;
-      last_port[q] = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spliced_valid <= '0;
+      spliced_hot   <= '0;
+      spliced_count <= '0;
+      spliced_direct <= '0;
+    end else begin
       for (int i = 0; i < PORTS; i++) begin
-        if (cell_accept[i] & cell_eop[i] & (queue_now[i] == QUEUE_W'(q))) begin
-          spliced[q]   = 1'b1;
-          last_port[q] = 2'(i);
-        end
+        spliced_valid[i]  <= cell_accept[i] & cell_eop[i];
+        spliced_hot[i]    <= cell_queue_hot[i];
+        spliced_count[i]  <= final_count[i];
+        spliced_direct[i] <= splice_direct[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      spliced_append[i] <= view_after[i].append;
+      spliced_tail[i]   <= view_after[i].tail;
+      spliced_cover[i]  <= splice_cover[i];
+      spliced_chain[i]  <= splice_chain[i];
+      spliced_head[i]   <= final_head[i];
     end
   end
 
@@ -582,15 +652,16 @@ module tm_queue_mgr
         logic [COUNT_W-1:0] base_length;
         snap_here = snap_go & (snap_go_queue == QUEUE_W'(q));
 
-        if (spliced[q]) begin
-          base_length     = view_after[last_port[q]].length;
-          append_chain[q] <= view_after[last_port[q]].append;
-          tail[q]         <= view_after[last_port[q]].tail;
-        end else if (snap_here) begin
-          base_length     = '0;
+        // The splice register of the snapshot cycle is part of the snapshot
+        if (snap_here) begin
           append_chain[q] <= '0;
+          base_length     = '0;
         end else begin
-          base_length = length[q];
+          if (pending_valid[q]) begin
+            append_chain[q] <= spliced_append[pending_port[q]];
+            tail[q]         <= spliced_tail[pending_port[q]];
+          end
+          base_length = length[q] + pending[q];
         end
 
         if (snap_here) begin
@@ -605,7 +676,7 @@ module tm_queue_mgr
           hold[q]          <= 1'b0;
           flush_pending[q] <= 1'b0;
           broken[q]        <= '0;
-          if ((length[q] != '0) & (broken[q][next_chain[q]] | ~head_sop[q][next_chain[q]])) begin
+          if (((length[q] != '0) | (pending[q] != '0)) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
             close_owed[q] <= 1'b1;
           end
         end else begin
@@ -640,8 +711,8 @@ module tm_queue_mgr
         end
         for (int i = 0; i < PORTS; i++) begin
           for (int k = 0; k < CHAINS; k++) begin
-            if (splice_direct[i][k] & cell_accept[i] & (queue_now[i] == QUEUE_W'(q)) & (splice_chain[i][k] == 2'(c))) begin
-              head[q][c]      <= final_head[i][k];
+            if (spliced_valid[i] & spliced_direct[i][k] & spliced_hot[i][q] & (spliced_chain[i][k] == 2'(c))) begin
+              head[q][c]      <= spliced_head[i][k];
               head_sop[q][c]  <= (k == 0);
               head_port[q][c] <= PORT_W'(i);
             end
