@@ -321,6 +321,13 @@ module tm_slice_tb;
     in_bytes[BYTES_W*port +: BYTES_W] = cell_bytes(id, index, cells);
     in_prio[PRIO_W*port +: PRIO_W]   = 3'(model.pkt[id].prio);
     in_dest[PORT_W*port +: PORT_W]   = 2'(model.pkt[id].egress);
+
+    // Inside a packet sop, destination and priority are ignored
+    if (index > 0) begin
+      in_sop[port]                   = rand32() % 8 == 0;
+      in_prio[PRIO_W*port +: PRIO_W] = 3'(rand32());
+      in_dest[PORT_W*port +: PORT_W] = 2'(rand32());
+    end
     in_data[CELL_BITS*port +: CELL_BITS] = cell_data(id, index, port, model.pkt[id].egress,
                                                      model.pkt[id].prio, cells);
     if (!rst_drive) begin
@@ -1712,7 +1719,7 @@ module tm_slice_tb;
       void'(mgmt_post(REG_ID, 0, 0, 1, ID_VALUE, 0));
       void'(mgmt_post(REG_FREE_COUNT, 0, 0, 0, 0, 0));
       run(3 + round);
-      apply_reset(16 + 5 * round);
+      apply_reset(16);
     end
 
     // A management read in the first cycle after reset takes port 0's slot
