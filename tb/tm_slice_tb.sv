@@ -1682,6 +1682,8 @@ module tm_slice_tb;
     for (int id = first; id < first + 3; id++) begin
       flushed_cells += model.pkt[id].cells - model.pkt[id].delivered;
     end
+    $display("link parity flush: %0d of 12 cells undelivered, LINK_LOST %0d, %0d closing cells",
+             flushed_cells, lost, closings[q]);
     if (flushed_cells == 0 || int'(lost) > flushed_cells) begin
       fail($sformatf("%0d cells of the flushed queue undelivered, LINK_LOST %0d", flushed_cells, lost));
     end
