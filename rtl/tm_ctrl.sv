@@ -115,6 +115,7 @@ module tm_ctrl
   logic [PORTS-1:0][QUEUES-1:0]   cell_queue_hot;
   logic [PORTS-1:0][PORTS-1:0]    same_queue;
   logic [PORTS-1:0][PORTS-1:0]    prev_same_queue;
+  logic [PORTS-1:0][QUEUES-1:0]   next_queue_hot;
   logic [PORTS-1:0]               cell_epoch;
 
   tm_allocator u_allocator (
@@ -151,6 +152,7 @@ module tm_ctrl
     .cell_queue_hot    (cell_queue_hot),
     .same_queue        (same_queue),
     .prev_same_queue   (prev_same_queue),
+    .next_queue_hot    (next_queue_hot),
     .cell_epoch        (cell_epoch)
   );
 
@@ -216,6 +218,7 @@ module tm_ctrl
     .cell_queue_hot      (cell_queue_hot),
     .same_queue          (same_queue),
     .prev_same_queue     (prev_same_queue),
+    .next_queue_hot      (next_queue_hot),
     .cell_epoch          (cell_epoch),
     .drop_state          (drop_state),
     .drop_epoch          (drop_epoch),
@@ -580,27 +583,30 @@ module tm_ctrl
   // Free cell count
   // ==========================================================================
 
+  // Freed, allocated and lost cells are counted first and added a cycle
+  // later, which keeps the late acceptance out of the adder.
+  logic [3:0]         freed_step;
+  logic [2:0]         allocated_step;
+  logic [COUNT_W-1:0] lost_step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= COUNT_W'(CELLS);
+      free_count     <= COUNT_W'(CELLS);
+      freed_step     <= '0;
+      allocated_step <= '0;
+      lost_step      <= '0;
     end else begin
-      logic [COUNT_W-1:0] change_in;
-      logic [COUNT_W-1:0] change_out;
-      change_in  = COUNT_W'(walk_free);
-      change_out = '0;
-      for (int p = 0; p < PARTS; p++) begin
-        change_in = change_in + COUNT_W'(released[p]);
-      end
-      for (int i = 0; i < PORTS; i++) begin
-        change_in = change_in + COUNT_W'(direct_free[i]);
-      end
+      logic [COUNT_W-1:0] lost;
+      lost = '0;
       for (int g = 0; g < LISTS; g++) begin
-        change_out = change_out + COUNT_W'(pop[g]);
         if (list_parity[g]) begin
-          change_out = change_out + COUNT_W'(list_lost[g]);
+          lost = lost + COUNT_W'(list_lost[g]);
         end
       end
-      free_count <= free_count + change_in - change_out;
+      freed_step     <= 4'($countones(released)) + 4'($countones(direct_free)) + 4'(walk_free);
+      allocated_step <= 3'($countones(alloc_valid));
+      lost_step      <= lost;
+      free_count     <= free_count + COUNT_W'(freed_step) - COUNT_W'(allocated_step) - lost_step;
     end
   end
 

@@ -126,7 +126,7 @@ module tm_free_list
   assign fetch_current = fetch_return & (fetch_row == chain_head) & ~successor_valid;
   assign fetch_ok      = fetch_current & ~(^fetch_entry);
   assign parity_event  = fetch_current & (^fetch_entry);
-  assign lost_count    = chain_count + 9'(push_request & push_accept);
+  assign lost_count    = chain_count;
 
   // ==========================================================================
   // FIFO
@@ -203,8 +203,10 @@ module tm_free_list
         fetch_pending <= 1'b0;
       end
 
+      // A cell pushed in the cycle of the error starts the chain anew
       if (parity_event) begin
-        chain_count     <= '0;
+        chain_head      <= push_row;
+        chain_count     <= 9'(moved);
         successor_valid <= 1'b0;
       end else begin
         if (fetch_ok) begin

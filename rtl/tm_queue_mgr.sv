@@ -18,6 +18,7 @@ module tm_queue_mgr
   input  logic [PORTS-1:0][QUEUES-1:0]          cell_queue_hot,
   input  logic [PORTS-1:0][PORTS-1:0]           same_queue,
   input  logic [PORTS-1:0][PORTS-1:0]           prev_same_queue,
+  input  logic [PORTS-1:0][QUEUES-1:0]          next_queue_hot,
   input  logic [PORTS-1:0]                      cell_epoch,
 
   // Discard state for the allocator
@@ -150,29 +151,35 @@ module tm_queue_mgr
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_head;
 
   logic [QUEUES-1:0][CHAINS-1:0]               covered_last;
-  logic [QUEUES-1:0][COUNT_W-1:0]              pending;
   logic [QUEUES-1:0]                           pending_valid;
   logic [QUEUES-1:0][1:0]                      pending_port;
+  logic [QUEUES-1:0][PORTS-1:0][COUNT_W-1:0]   pending_part;
+  logic [QUEUES-1:0][COUNT_W-1:0]              length_sum;
+  logic [QUEUES-1:0][COUNT_W-1:0]              length_less;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       covered_last[q]  = '0;
-      pending[q]       = '0;
       pending_valid[q] = 1'b0;
       pending_port[q]  = '0;
       for (int i = 0; i < PORTS; i++) begin
+        pending_part[q][i] = '0;
         if (spliced_valid[i] & spliced_hot[i][q]) begin
-          covered_last[q]  = covered_last[q] | spliced_cover[i];
-          pending[q]       = pending[q] + spliced_count[i];
-          pending_valid[q] = 1'b1;
-          pending_port[q]  = 2'(i);
+          covered_last[q]    = covered_last[q] | spliced_cover[i];
+          pending_part[q][i] = spliced_count[i];
+          pending_valid[q]   = 1'b1;
+          pending_port[q]    = 2'(i);
         end
       end
+      length_sum[q]  = length[q] + pending_part[q][0] + pending_part[q][1] + pending_part[q][2] + pending_part[q][3];
+      length_less[q] = length_sum[q] - COUNT_W'(1);
     end
   end
 
   logic                                        snap_go;
   logic [QUEUE_W-1:0]                          snap_go_queue;
+  logic                                        snap_pick;
+  logic [QUEUE_W-1:0]                          snap_pick_queue;
 
   // The watchdog request is dropped at the edge that takes the snapshot
   always_comb begin
@@ -246,6 +253,84 @@ module tm_queue_mgr
   end
 
   // ==========================================================================
+  // Queue view for the next cycle's cells
+  // ==========================================================================
+
+  // The queue of every cell is known a cycle ahead, so its state is read
+  // and registered then, as it stands after this edge's updates. A dequeue
+  // at this edge only changes the dequeued chain, so both outcomes are kept
+  // and the next cycle picks one. Splices of this cycle come in through the
+  // splice register.
+  logic [PORTS-1:0][1:0]                      view_append;
+  logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]   view_tail;
+  logic [PORTS-1:0][CHAINS-1:0]               view_filled;
+  logic [PORTS-1:0]                           view_long;
+  logic [PORTS-1:0][1:0]                      view_chain;
+
+  logic [QUEUES-1:0][1:0]                     append_after;
+  logic [QUEUES-1:0][CHAINS-1:0][ADDR_W-1:0]  tail_after;
+  logic [QUEUES-1:0][CHAINS-1:0]              filled_after;
+  logic [QUEUES-1:0]                          long_after;
+
+  function automatic logic [2:0] at_most_four(input logic [COUNT_W-1:0] value);
+    return (value[COUNT_W-1:2] != '0) ? 3'd4 : {1'b0, value[1:0]};
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [4:0] short_length;
+      short_length = {2'b00, at_most_four(length[q])};
+      append_after[q] = append_chain[q];
+      tail_after[q]   = tail[q];
+      for (int i = 0; i < PORTS; i++) begin
+        if (spliced_valid[i] & spliced_hot[i][q]) begin
+          short_length           = short_length + {2'b00, at_most_four(spliced_count[i])};
+          append_after[q] = spliced_append[i];
+          tail_after[q]   = spliced_tail[i];
+        end
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        filled_after[q][c] = short_length > 5'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
+      end
+      long_after[q] = short_length > 5'd3;
+      if ((snap_go & (snap_go_queue == QUEUE_W'(q))) | (snap_pick & (snap_pick_queue == QUEUE_W'(q)))) begin
+        filled_after[q] = '0;
+        long_after[q]   = 1'b0;
+        append_after[q] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      logic [1:0]                    append_value;
+      logic [CHAINS-1:0][ADDR_W-1:0] tail_value;
+      logic [CHAINS-1:0]             filled_value;
+      logic                          long_value;
+      logic [1:0]                    chain_value;
+      append_value = '0;
+      tail_value   = '0;
+      filled_value = '0;
+      long_value   = 1'b0;
+      chain_value  = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (next_queue_hot[i][q]) begin
+          append_value = append_value | append_after[q];
+          tail_value   = tail_value | tail_after[q];
+          filled_value = filled_value | filled_after[q];
+          long_value   = long_value | long_after[q];
+          chain_value  = chain_value | next_chain[q];
+        end
+      end
+      view_append[i] <= append_value;
+      view_tail[i]   <= tail_value;
+      view_filled[i] <= filled_value;
+      view_long[i]   <= long_value;
+      view_chain[i]  <= chain_value;
+    end
+  end
+
+  // ==========================================================================
   // Splice plans, lower ingress port first
   // ==========================================================================
 
@@ -266,20 +351,19 @@ module tm_queue_mgr
     splice_chain  = '0;
     splice_cover  = '0;
     for (int i = 0; i < PORTS; i++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        if (cell_queue_hot[i][q] & ~(snap_go & (snap_go_queue == QUEUE_W'(q)))) begin
-          view_before[i].append = view_before[i].append | append_chain[q];
-          view_before[i].tail   = view_before[i].tail | tail[q];
-          for (int c = 0; c < CHAINS; c++) begin
-            view_before[i].filled[c] = view_before[i].filled[c] | covered_last[q][c] |
-              (length[q] > COUNT_W'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q])));
-          end
-        end
+      logic deq_hit;
+      deq_hit = |(cell_queue_hot[i] & dequeued_last);
+      view_before[i].append = view_append[i];
+      view_before[i].tail   = view_tail[i];
+      view_before[i].filled = view_filled[i];
+      if (deq_hit) begin
+        view_before[i].filled[view_chain[i]] = view_long[i];
       end
       for (int j = 0; j < PORTS; j++) begin
         if (spliced_valid[j] & prev_same_queue[j][i] & ~(snap_go & (snap_go_queue == queue_now[i]))) begin
           view_before[i].append = spliced_append[j];
           view_before[i].tail   = spliced_tail[j];
+          view_before[i].filled = view_before[i].filled | spliced_cover[j];
         end
       end
       for (int j = 0; j < i; j++) begin
@@ -533,8 +617,6 @@ module tm_queue_mgr
   // ==========================================================================
 
   logic [QUEUES-1:0] snap_ready;
-  logic              snap_pick;
-  logic [QUEUE_W-1:0] snap_pick_queue;
 
   always_comb begin
     snap_pick       = 1'b0;
@@ -546,8 +628,14 @@ module tm_queue_mgr
         snap_pick_queue = QUEUE_W'(q);
       end
     end
-    snap_pick = snap_pick & ~snap_go & (~snap_valid | snap_take);
+    snap_pick = snap_pick & ~snap_go & ~snap_settle & (~snap_valid | snap_take);
   end
+
+  // The count is summed a cycle after the snapshot, and only then is the
+  // job offered to the walker.
+  logic                          snap_settle;
+  logic [COUNT_W-1:0]            snap_length;
+  logic [PORTS-1:0][COUNT_W-1:0] snap_added;
 
   // Heads set directly by the registered splices land at the snapshot edge,
   // so the snapshot takes them from the splice register.
@@ -578,6 +666,9 @@ module tm_queue_mgr
     if (!rst_n) begin
       snap_go       <= 1'b0;
       snap_go_queue <= '0;
+      snap_settle   <= 1'b0;
+      snap_length   <= '0;
+      snap_added    <= '0;
       snap_valid    <= 1'b0;
       snap_flush    <= 1'b0;
       snap_queue    <= '0;
@@ -591,11 +682,18 @@ module tm_queue_mgr
       if (snap_take) begin
         snap_valid <= 1'b0;
       end
+      snap_settle <= snap_go;
+      if (snap_settle) begin
+        snap_valid <= 1'b1;
+        snap_count <= snap_length + snap_added[0] + snap_added[1] + snap_added[2] + snap_added[3];
+      end
       if (snap_go) begin
-        snap_valid  <= 1'b1;
         snap_flush  <= flush_pending[snap_go_queue];
         snap_queue  <= snap_go_queue;
-        snap_count  <= length[snap_go_queue] + pending[snap_go_queue];
+        snap_length <= length[snap_go_queue];
+        for (int i = 0; i < PORTS; i++) begin
+          snap_added[i] <= (spliced_valid[i] & spliced_hot[i][snap_go_queue]) ? spliced_count[i] : '0;
+        end
         for (int j = 0; j < CHAINS; j++) begin
           snap_head[j]    <= snap_source_head[j];
           snap_ingress[j] <= snap_source_port[j];
@@ -661,7 +759,7 @@ module tm_queue_mgr
             append_chain[q] <= spliced_append[pending_port[q]];
             tail[q]         <= spliced_tail[pending_port[q]];
           end
-          base_length = length[q] + pending[q];
+          base_length = dequeue[q] ? length_less[q] : length_sum[q];
         end
 
         if (snap_here) begin
@@ -669,14 +767,14 @@ module tm_queue_mgr
         end else if (dequeue[q]) begin
           next_chain[q] <= mod3_add(next_chain[q], 2'd1);
         end
-        length[q] <= base_length - COUNT_W'(dequeue[q]);
+        length[q] <= base_length;
 
         // Hold, flush and closing cell
         if (snap_here) begin
           hold[q]          <= 1'b0;
           flush_pending[q] <= 1'b0;
           broken[q]        <= '0;
-          if (((length[q] != '0) | (pending[q] != '0)) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
+          if ((length_sum[q] != '0) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
             close_owed[q] <= 1'b1;
           end
         end else begin
