@@ -34,6 +34,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The partition is tested where it stands, in the slice bench, whose top
+# holds the link macros.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # ============================================================================
 # Port budgets
 # ============================================================================
