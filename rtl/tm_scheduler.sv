@@ -113,39 +113,34 @@ module tm_scheduler
   end
 
   // ==========================================================================
-  // First and second choice of every port
+  // Best candidate of every port in every partition
   // ==========================================================================
 
-  // The second choice is the best candidate outside the first choice's
-  // partition, so it is ready before the first round is arbitrated.
-  logic [PORTS-1:0]              has_first;
-  logic [PORTS-1:0][PRIO_W-1:0]  first_prio;
-  logic [PORTS-1:0][PART_W-1:0]  first_part;
-  logic [PORTS-1:0]              has_second;
-  logic [PORTS-1:0][PRIO_W-1:0]  second_prio;
-  logic [PORTS-1:0][PART_W-1:0]  second_part;
+  logic [PORTS-1:0][PARTS-1:0]              has_part;
+  logic [PORTS-1:0][PARTS-1:0][PRIO_W-1:0]  best_prio;
+  logic [PORTS-1:0][PARTS-1:0][PARTS-1:0]   better;
 
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
-      has_first[e]  = 1'b0;
-      first_prio[e] = '0;
-      for (int k = 0; k < PRIOS; k++) begin
-        if (eligible[e][k]) begin
-          has_first[e]  = 1'b1;
-          first_prio[e] = PRIO_W'(k);
+      for (int p = 0; p < PARTS; p++) begin
+        has_part[e][p]  = 1'b0;
+        best_prio[e][p] = '0;
+        for (int k = 0; k < PRIOS; k++) begin
+          if (eligible[e][k] & (part_of[e][k] == PART_W'(p))) begin
+            has_part[e][p]  = 1'b1;
+            best_prio[e][p] = PRIO_W'(k);
+          end
         end
       end
-      first_part[e] = part_of[e][first_prio[e]];
-
-      has_second[e]  = 1'b0;
-      second_prio[e] = '0;
-      for (int k = 0; k < PRIOS; k++) begin
-        if (eligible[e][k] & (part_of[e][k] != first_part[e])) begin
-          has_second[e]  = 1'b1;
-          second_prio[e] = PRIO_W'(k);
+      for (int p = 0; p < PARTS; p++) begin
+        for (int r = 0; r < PARTS; r++) begin
+          if (best_prio[e][p] != best_prio[e][r]) begin
+            better[e][p][r] = best_prio[e][p] > best_prio[e][r];
+          end else begin
+            better[e][p][r] = p < r;
+          end
         end
       end
-      second_part[e] = part_of[e][second_prio[e]];
     end
   end
 
@@ -174,42 +169,48 @@ module tm_scheduler
   end
 
   // ==========================================================================
-  // Two rounds of partition matching
+  // Partition matching in rounds
   // ==========================================================================
 
-  logic [PORTS-1:0] request_first;
-  logic [PORTS-1:0] win_first;
-  logic [PARTS-1:0] taken_first;
-  logic [PORTS-1:0] request_second;
-  logic [PORTS-1:0] win_second;
+  // In every round each unmatched port asks for the free partition that
+  // holds its best candidate, and each partition takes the asking port
+  // with the fewest partitions.
+  localparam int ROUNDS = 3;
+
+  logic [PORTS-1:0][PARTS-1:0] granted_part;
+  logic [PORTS-1:0]            matched;
 
   always_comb begin
-    for (int e = 0; e < PORTS; e++) begin
-      request_first[e] = has_first[e] & ~port_busy[e];
-    end
-
-    taken_first = '0;
-    for (int e = 0; e < PORTS; e++) begin
-      win_first[e] = request_first[e];
-      for (int f = 0; f < PORTS; f++) begin
-        if (request_first[f] & (first_part[f] == first_part[e]) & beats[f][e]) begin
-          win_first[e] = 1'b0;
+    logic [PARTS-1:0]            taken;
+    logic [PORTS-1:0][PARTS-1:0] asks;
+    taken        = '0;
+    matched      = '0;
+    granted_part = '0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int e = 0; e < PORTS; e++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          asks[e][p] = ~port_busy[e] & ~matched[e] & has_part[e][p] & ~taken[p];
+          for (int r = 0; r < PARTS; r++) begin
+            if ((r != p) & has_part[e][r] & ~taken[r] & better[e][r][p]) begin
+              asks[e][p] = 1'b0;
+            end
+          end
         end
       end
-      if (win_first[e]) begin
-        taken_first[first_part[e]] = 1'b1;
-      end
-    end
-
-    for (int e = 0; e < PORTS; e++) begin
-      request_second[e] = request_first[e] & ~win_first[e] & has_second[e] & ~taken_first[second_part[e]];
-    end
-
-    for (int e = 0; e < PORTS; e++) begin
-      win_second[e] = request_second[e];
-      for (int f = 0; f < PORTS; f++) begin
-        if (request_second[f] & (second_part[f] == second_part[e]) & beats[f][e]) begin
-          win_second[e] = 1'b0;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int e = 0; e < PORTS; e++) begin
+          logic wins;
+          wins = asks[e][p];
+          for (int f = 0; f < PORTS; f++) begin
+            if (asks[f][p] & beats[f][e]) begin
+              wins = 1'b0;
+            end
+          end
+          if (wins) begin
+            granted_part[e][p] = 1'b1;
+            matched[e]         = 1'b1;
+            taken[p]           = 1'b1;
+          end
         end
       end
     end
@@ -228,15 +229,12 @@ module tm_scheduler
     next_valid  = '0;
     next_queue  = '0;
     for (int e = 0; e < PORTS; e++) begin
-      if (win_first[e]) begin
-        dequeue[8*e+int'(first_prio[e])] = 1'b1;
-        next_valid[first_part[e]]  = 1'b1;
-        next_queue[first_part[e]]  = {PORT_W'(e), first_prio[e]};
-      end
-      if (win_second[e]) begin
-        dequeue[8*e+int'(second_prio[e])] = 1'b1;
-        next_valid[second_part[e]]  = 1'b1;
-        next_queue[second_part[e]]  = {PORT_W'(e), second_prio[e]};
+      for (int p = 0; p < PARTS; p++) begin
+        if (granted_part[e][p]) begin
+          dequeue[8*e+int'(best_prio[e][p])] = 1'b1;
+          next_valid[p] = 1'b1;
+          next_queue[p] = {PORT_W'(e), best_prio[e][p]};
+        end
       end
       if (port_close[e] & ~(e == 0 & reply_ready)) begin
         close_taken[8*e+int'(close_prio[e])] = 1'b1;
