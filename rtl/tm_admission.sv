@@ -40,9 +40,13 @@ module tm_admission
   // Limits above the buffer size saturate, so every queue length passes.
   logic [PRIOS-1:0][LIMIT_BITS-1:0] limit;
 
+  // The reset value is the limit of an empty buffer with exponent 0, so a
+  // start cell in the first cycle after reset is admitted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      limit <= '0;
+      for (int k = 0; k < PRIOS; k++) begin
+        limit[k] <= LIMIT_BITS'(CELLS);
+      end
     end else begin
       for (int k = 0; k < PRIOS; k++) begin
         logic [COUNT_W+7:0] wide;
