@@ -49,8 +49,15 @@ module tm_allocator
   output logic [PORTS-1:0][QUEUES-1:0]        cell_queue_hot,
   output logic [PORTS-1:0][PORTS-1:0]         same_queue,
   output logic [PORTS-1:0][PORTS-1:0]         prev_same_queue,
+  output logic [PORTS-1:0][QUEUES-1:0]        next_queue_hot,
   output logic [PORTS-1:0]                    cell_epoch
 );
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      next_queue_hot[i] = QUEUES'(1) << req_queue[i];
+    end
+  end
 
   // ==========================================================================
   // Usable sub-banks and partitions
@@ -172,8 +179,10 @@ module tm_allocator
       prev_same_queue <= '0;
       cell_epoch     <= '0;
     end else begin
+      // The two pointers turn at different rates, so the partition that a
+      // port is given moves every cycle even when every port sends.
       port_pointer <= port_pointer + 2'd1;
-      part_pointer <= part_pointer + 2'd1;
+      part_pointer <= part_pointer + 2'd2;
       for (int p = 0; p < PARTS; p++) begin
         bank_pointer[p] <= bank_pointer[p] + 2'd1;
       end

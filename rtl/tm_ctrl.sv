@@ -279,6 +279,7 @@ module tm_ctrl
     .clk              (clk),
     .rst_n            (rst_n),
     .queue_nonempty   (queue_nonempty),
+    .queue_length     (queue_length),
     .queue_blocked    (queue_blocked),
     .queue_close      (queue_close),
     .credit_ok        (credit_ok),

@@ -66,16 +66,22 @@ module tm_link_port
   logic [DEPTH-1:0]               slot_free_push;
   logic [DEPTH-1:0][WORD_W+1:0]   slot_entry_addr;
   logic [DEPTH-1:0][LINK_W-1:0]   slot_data;
+  logic                           write_en;
+  logic [DEPTH-1:0]               write_slot;
 
   // A sub-bank whose recycle FIFO is full reserves a slot for its push,
   // otherwise pushes take only what the cell writes leave.
-  logic [2:0] free_slots;
-  logic [1:0] push_count;
+  logic [2:0]       free_slots;
+  logic [1:0]       push_count;
+  logic [DEPTH-1:0] slot_open;
 
+  // A slot written to the macro in this cycle can take a new write at the
+  // same edge.
   always_comb begin
     free_slots = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_slots = free_slots + {2'b00, ~slot_valid[j]};
+      slot_open[j] = ~slot_valid[j] | write_slot[j];
+      free_slots   = free_slots + {2'b00, slot_open[j]};
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
@@ -163,9 +169,6 @@ module tm_link_port
   // Write port: packet entries first, never the word being read
   // ==========================================================================
 
-  logic              write_en;
-  logic [DEPTH-1:0]  write_slot;
-
   always_comb begin
     logic [DEPTH-1:0] ready;
     for (int j = 0; j < DEPTH; j++) begin
@@ -240,7 +243,7 @@ module tm_link_port
     fill_lane_index = '0;
     below = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      if (~slot_valid[j]) begin
+      if (slot_open[j]) begin
         if (below < 3'(DEPTH)) begin
           fill_lane[j]       = lane_valid[below[1:0]];
           fill_lane_index[j] = below[1:0];
@@ -258,7 +261,7 @@ module tm_link_port
         if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
           taken = 1'b0;
           for (int j = DEPTH-1; j >= 0; j--) begin
-            if (~taken & ~slot_valid[j] & ~fill_lane[j] & ~fill_push[j]) begin
+            if (~taken & slot_open[j] & ~fill_lane[j] & ~fill_push[j]) begin
               fill_push[j]       = 1'b1;
               fill_push_index[j] = 1'(k);
               push_accept[k]     = 1'b1;

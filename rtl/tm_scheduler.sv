@@ -10,6 +10,7 @@ module tm_scheduler
 
   // Queue state
   input  logic [QUEUES-1:0]                 queue_nonempty,
+  input  logic [QUEUES-1:0][COUNT_W-1:0]    queue_length,
   input  logic [QUEUES-1:0]                 queue_blocked,
   input  logic [QUEUES-1:0]                 queue_close,
   input  logic [QUEUES-1:0]                 credit_ok,
@@ -59,9 +60,11 @@ module tm_scheduler
     if (!rst_n) begin
       reply_count <= '0;
       rotate      <= '0;
+      served      <= '0;
     end else begin
       reply_count <= reply_count + REPLY_W'(reply_new) - REPLY_W'(reply_take);
       rotate      <= rotate + 2'd1;
+      served      <= matched;
     end
   end
 
@@ -145,10 +148,33 @@ module tm_scheduler
   end
 
   // ==========================================================================
-  // Port order: fewer partitions first, ties by the rotating pointer
+  // Port order: fewer partitions first, then the port served last cycle
   // ==========================================================================
 
-  logic [PORTS-1:0][PORTS-1:0] beats;
+  // On a tie the port with the longer candidate queue, by powers of two,
+  // then the port served last cycle, goes first. A port that streams one
+  // queue thus keeps its slot, and a port whose only candidate shares the
+  // partition waits one cycle, until the stream has moved on.
+  logic [PORTS-1:0][PORTS-1:0]     beats;
+  logic [PORTS-1:0]                served;
+  logic [PORTS-1:0][COUNT_W-1:0]   backlog;
+  logic [PORTS-1:0][PORTS-1:0]     longer;
+
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      backlog[e] = '0;
+      for (int k = 0; k < PRIOS; k++) begin
+        for (int b = 0; b < COUNT_W; b++) begin
+          backlog[e][b] = backlog[e][b] | (eligible[e][k] & ((queue_length[8*e+k] >> b) != '0));
+        end
+      end
+    end
+    for (int e = 0; e < PORTS; e++) begin
+      for (int f = 0; f < PORTS; f++) begin
+        longer[e][f] = (backlog[e] & ~backlog[f]) != '0;
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
@@ -161,6 +187,10 @@ module tm_scheduler
           beats[e][f] = 1'b0;
         end else if (part_count[e] != part_count[f]) begin
           beats[e][f] = part_count[e] < part_count[f];
+        end else if (longer[e][f] | longer[f][e]) begin
+          beats[e][f] = longer[e][f];
+        end else if (served[e] != served[f]) begin
+          beats[e][f] = served[e];
         end else begin
           beats[e][f] = order_e < order_f;
         end
