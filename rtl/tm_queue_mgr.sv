@@ -147,8 +147,8 @@ module tm_queue_mgr
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_tail;
   logic [PORTS-1:0][CHAINS-1:0]                spliced_cover;
   logic [PORTS-1:0][CHAINS-1:0]                spliced_direct;
-  logic [PORTS-1:0][CHAINS-1:0][1:0]           spliced_chain;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_head;
+  logic [PORTS-1:0][CHAINS-1:0]                spliced_sop;
 
   logic [QUEUES-1:0][CHAINS-1:0]               covered_last;
   logic [QUEUES-1:0]                           pending_valid;
@@ -576,16 +576,22 @@ module tm_queue_mgr
   logic [PARTS-1:0]               chase_valid;
   logic [PARTS-1:0][QUEUE_W-1:0]  chase_queue;
   logic [PARTS-1:0][1:0]          chase_chain;
+  logic [PARTS-1:0][QUEUES-1:0]   chase_hot;
+  logic [PARTS-1:0][CHAINS-1:0]   chase_chain_hot;
 
   // The chase is needed only if the chain still holds a cell once the
   // dequeue is done; otherwise the entry is stale and is not checked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chase_valid <= '0;
-      chase_queue <= '0;
-      chase_chain <= '0;
+      chase_valid     <= '0;
+      chase_queue     <= '0;
+      chase_chain     <= '0;
+      chase_hot       <= '0;
+      chase_chain_hot <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
+        chase_hot[p]       <= QUEUES'(1) << sel_queue[p];
+        chase_chain_hot[p] <= CHAINS'(1) << sel_chain[p];
         chase_valid[p] <= sel_valid[p] & ((length[sel_queue[p]] > COUNT_W'(2)) | covered_last[sel_queue[p]][sel_chain[p]]);
         chase_queue[p] <= sel_queue[p];
         chase_chain[p] <= sel_chain[p];
@@ -652,10 +658,10 @@ module tm_queue_mgr
       snap_source_sop[j]  = head_sop[snap_go_queue][c];
       for (int i = 0; i < PORTS; i++) begin
         for (int k = 0; k < CHAINS; k++) begin
-          if (spliced_valid[i] & spliced_hot[i][snap_go_queue] & spliced_direct[i][k] & (spliced_chain[i][k] == c)) begin
-            snap_source_head[j] = spliced_head[i][k];
+          if (spliced_valid[i] & spliced_hot[i][snap_go_queue] & spliced_direct[i][c] & (k == 0)) begin
+            snap_source_head[j] = spliced_head[i][c];
             snap_source_port[j] = PORT_W'(i);
-            snap_source_sop[j]  = (k == 0);
+            snap_source_sop[j]  = spliced_sop[i][c];
           end
         end
       end
@@ -709,27 +715,37 @@ module tm_queue_mgr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spliced_valid <= '0;
-      spliced_hot   <= '0;
-      spliced_count <= '0;
+      spliced_valid  <= '0;
+      spliced_hot    <= '0;
+      spliced_count  <= '0;
       spliced_direct <= '0;
     end else begin
       for (int i = 0; i < PORTS; i++) begin
-        spliced_valid[i]  <= cell_accept[i] & cell_eop[i];
-        spliced_hot[i]    <= cell_queue_hot[i];
-        spliced_count[i]  <= final_count[i];
-        spliced_direct[i] <= splice_direct[i];
+        spliced_valid[i] <= cell_accept[i] & cell_eop[i];
+        spliced_hot[i]   <= cell_queue_hot[i];
+        spliced_count[i] <= final_count[i];
+        for (int c = 0; c < CHAINS; c++) begin
+          logic direct;
+          direct = 1'b0;
+          for (int k = 0; k < CHAINS; k++) begin
+            direct = direct | (splice_direct[i][k] & (splice_chain[i][k] == 2'(c)));
+          end
+          spliced_direct[i][c] <= direct;
+        end
       end
     end
   end
 
+  // Heads of the chains that a splice fills directly, by queue chain
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
       spliced_append[i] <= view_after[i].append;
       spliced_tail[i]   <= view_after[i].tail;
       spliced_cover[i]  <= splice_cover[i];
-      spliced_chain[i]  <= splice_chain[i];
-      spliced_head[i]   <= final_head[i];
+      for (int k = 0; k < CHAINS; k++) begin
+        spliced_head[i][splice_chain[i][k]] <= final_head[i][k];
+        spliced_sop[i][splice_chain[i][k]]  <= k == 0;
+      end
     end
   end
 
@@ -801,19 +817,17 @@ module tm_queue_mgr
     for (int q = 0; q < QUEUES; q++) begin
       for (int c = 0; c < CHAINS; c++) begin
         for (int p = 0; p < PARTS; p++) begin
-          if (chase_good[p] & (chase_queue[p] == QUEUE_W'(q)) & (chase_chain[p] == 2'(c))) begin
+          if (chase_good[p] & chase_hot[p][q] & chase_chain_hot[p][c]) begin
             head[q][c]      <= chase_link[p].next;
             head_sop[q][c]  <= chase_link[p].next_sop;
             head_port[q][c] <= chase_link[p].ingress;
           end
         end
         for (int i = 0; i < PORTS; i++) begin
-          for (int k = 0; k < CHAINS; k++) begin
-            if (spliced_valid[i] & spliced_direct[i][k] & spliced_hot[i][q] & (spliced_chain[i][k] == 2'(c))) begin
-              head[q][c]      <= spliced_head[i][k];
-              head_sop[q][c]  <= (k == 0);
-              head_port[q][c] <= PORT_W'(i);
-            end
+          if (spliced_valid[i] & spliced_direct[i][c] & spliced_hot[i][q]) begin
+            head[q][c]      <= spliced_head[i][c];
+            head_sop[q][c]  <= spliced_sop[i][c];
+            head_port[q][c] <= PORT_W'(i);
           end
         end
       end
