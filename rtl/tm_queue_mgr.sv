@@ -267,10 +267,9 @@ module tm_queue_mgr
   logic [PORTS-1:0]                           view_long;
   logic [PORTS-1:0][1:0]                      view_chain;
 
-  logic [QUEUES-1:0][1:0]                     append_after;
-  logic [QUEUES-1:0][CHAINS-1:0][ADDR_W-1:0]  tail_after;
   logic [QUEUES-1:0][CHAINS-1:0]              filled_after;
   logic [QUEUES-1:0]                          long_after;
+  logic [QUEUES-1:0]                          snapped;
 
   function automatic logic [2:0] at_most_four(input logic [COUNT_W-1:0] value);
     return (value[COUNT_W-1:2] != '0) ? 3'd4 : {1'b0, value[1:0]};
@@ -280,23 +279,19 @@ module tm_queue_mgr
     for (int q = 0; q < QUEUES; q++) begin
       logic [4:0] short_length;
       short_length = {2'b00, at_most_four(length[q])};
-      append_after[q] = append_chain[q];
-      tail_after[q]   = tail[q];
       for (int i = 0; i < PORTS; i++) begin
         if (spliced_valid[i] & spliced_hot[i][q]) begin
-          short_length           = short_length + {2'b00, at_most_four(spliced_count[i])};
-          append_after[q] = spliced_append[i];
-          tail_after[q]   = spliced_tail[i];
+          short_length = short_length + {2'b00, at_most_four(spliced_count[i])};
         end
       end
       for (int c = 0; c < CHAINS; c++) begin
         filled_after[q][c] = short_length > 5'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
       end
       long_after[q] = short_length > 5'd3;
-      if ((snap_go & (snap_go_queue == QUEUE_W'(q))) | (snap_pick & (snap_pick_queue == QUEUE_W'(q)))) begin
+      snapped[q]    = (snap_go & (snap_go_queue == QUEUE_W'(q))) | (snap_pick & (snap_pick_queue == QUEUE_W'(q)));
+      if (snapped[q]) begin
         filled_after[q] = '0;
         long_after[q]   = 1'b0;
-        append_after[q] = '0;
       end
     end
   end
@@ -315,11 +310,18 @@ module tm_queue_mgr
       chain_value  = '0;
       for (int q = 0; q < QUEUES; q++) begin
         if (next_queue_hot[i][q]) begin
-          append_value = append_value | append_after[q];
-          tail_value   = tail_value | tail_after[q];
+          append_value = append_value | (snapped[q] ? 2'd0 : append_chain[q]);
+          tail_value   = tail_value | tail[q];
           filled_value = filled_value | filled_after[q];
           long_value   = long_value | long_after[q];
           chain_value  = chain_value | next_chain[q];
+        end
+      end
+      // Splices registered in this cycle reach the queue state at this edge
+      for (int j = 0; j < PORTS; j++) begin
+        if (spliced_valid[j] & ((spliced_hot[j] & next_queue_hot[i]) != '0) & ((spliced_hot[j] & next_queue_hot[i] & snapped) == '0)) begin
+          append_value = spliced_append[j];
+          tail_value   = spliced_tail[j];
         end
       end
       view_append[i] <= append_value;
