@@ -66,6 +66,7 @@ export SCAN_CHAINS           = 8
 # Clock tree
 # ============================================================================
 
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 

@@ -91,14 +91,15 @@ place_edge $east [expr {$die_width - $pin_depth / 2}] [expr {$arm_bottom + $edge
 # North edge: clock and reset
 # ============================================================================
 
-# The clock enters on M7 at the north end of the vertical arm, at its west
-# side, as near the north-west corner as the router allows. Over a partition
-# the router finds no access to a pin (DRT-0073), because the partition
-# blocks every layer below M7.
+# The clock enters on M7 at the north-west corner, over u_part0, and its
+# trunk runs south over the partition on M7. The pin must be one track wide
+# and on an M7 track: a wider pin breaks the layer's width table and one off
+# the tracks has no access point (DRT-0073). The column chosen lies between
+# the M7 straps and clear of the M9 straps above.
 set arm_centre [expr {($arm_west + $arm_east) / 2}]
-set clock_x [expr {0.016 + 0.064 * ceil(($arm_west + 1.0 - 0.016) / 0.064)}]
+set clock_x    [expr {0.016 + 0.064 * 110}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $pin_depth / 2}]] \
-  -pin_size [list 0.064 $pin_depth]
+  -pin_size [list 0.032 $pin_depth]
 
 # Reset enters at the north end of the vertical arm, next to its register
 place_pin -pin_name rst_n -layer M5 \
