@@ -26,6 +26,7 @@ module tm_credit
 
   logic [QUEUES-1:0]                 returned;
   logic [QUEUES-1:0][CREDIT_W-1:0]   base;
+  logic [QUEUES-1:0][CREDIT_W-1:0]   base_less;
   logic [QUEUES-1:0]                 base_above_zero;
   logic [QUEUES-1:0]                 base_above_one;
 
@@ -40,6 +41,7 @@ module tm_credit
       if (adjust_valid & (adjust_queue == QUEUE_W'(q))) begin
         base[q] = base[q] + adjust_delta;
       end
+      base_less[q]       = base[q] - CREDIT_W'(1);
       base_above_zero[q] = $signed(base[q]) > $signed(CREDIT_W'(0));
       base_above_one[q]  = $signed(base[q]) > $signed(CREDIT_W'(1));
     end
@@ -59,7 +61,7 @@ module tm_credit
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        credit_count[q] <= base[q] - CREDIT_W'(credit_spent[q]);
+        credit_count[q] <= credit_spent[q] ? base_less[q] : base[q];
         credit_ok[q]    <= credit_spent[q] ? base_above_one[q] : base_above_zero[q];
       end
     end

@@ -100,6 +100,10 @@ module tm_free_list
   assign push_urgent   = fifo_count == 3'(DEPTH);
   assign push_cell     = {PLACE, push_row};
 
+  // At most three cells arrive in a cycle, so a walker free is taken only
+  // while the FIFO holds one cell or none.
+  assign walk_room     = fifo_count <= 3'd1;
+
   always_comb begin
     link_t entry;
     entry.next     = {PLACE, chain_head};
@@ -183,9 +187,7 @@ module tm_free_list
       successor_valid <= 1'b0;
       fetch_pending   <= 1'b0;
       fetch_row       <= '0;
-      walk_room       <= 1'b1;
     end else begin
-      walk_room <= (fifo_count + 3'(added) - 3'(removed)) <= 3'd1;
 
       if (take) begin
         offer_valid <= from_fifo | from_fresh | from_chain;

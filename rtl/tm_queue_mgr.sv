@@ -156,9 +156,16 @@ module tm_queue_mgr
   logic [QUEUES-1:0][PORTS-1:0][COUNT_W-1:0]   pending_part;
   logic [QUEUES-1:0][COUNT_W-1:0]              length_sum;
   logic [QUEUES-1:0][COUNT_W-1:0]              length_less;
+  logic [QUEUES-1:0][COUNT_W-1:0]              added;
+  logic [QUEUES-1:0][COUNT_W-1:0]              added_sum;
+  logic [QUEUES-1:0][2:0]                      short_total;
 
+  // The spliced cells are summed into added first and into length at the
+  // next edge, so that no adder follows another. Chain occupancy reads
+  // both through short_total.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
+      logic [3:0] short_sum;
       covered_last[q]  = '0;
       pending_valid[q] = 1'b0;
       pending_port[q]  = '0;
@@ -171,8 +178,11 @@ module tm_queue_mgr
           pending_port[q]    = 2'(i);
         end
       end
-      length_sum[q]  = length[q] + pending_part[q][0] + pending_part[q][1] + pending_part[q][2] + pending_part[q][3];
+      added_sum[q]   = pending_part[q][0] + pending_part[q][1] + pending_part[q][2] + pending_part[q][3];
+      length_sum[q]  = length[q] + added[q];
       length_less[q] = length_sum[q] - COUNT_W'(1);
+      short_sum      = {1'b0, at_most_four(length[q])} + {1'b0, at_most_four(added[q])};
+      short_total[q] = (short_sum > 4'd4) ? 3'd4 : short_sum[2:0];
     end
   end
 
@@ -191,7 +201,7 @@ module tm_queue_mgr
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       queue_length[q]   = length[q];
-      queue_nonempty[q] = length[q] != '0;
+      queue_nonempty[q] = (length[q] != '0) | (added[q] != '0);
       queue_blocked[q]  = hold[q];
       queue_close[q]    = close_owed[q];
       head_cell[q]      = head[q][next_chain[q]];
@@ -266,6 +276,7 @@ module tm_queue_mgr
   logic [PORTS-1:0][CHAINS-1:0]               view_filled;
   logic [PORTS-1:0]                           view_long;
   logic [PORTS-1:0][1:0]                      view_chain;
+  logic [PORTS-1:0]                           snap_block;
 
   logic [QUEUES-1:0][CHAINS-1:0]              filled_after;
   logic [QUEUES-1:0]                          long_after;
@@ -278,7 +289,7 @@ module tm_queue_mgr
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [4:0] short_length;
-      short_length = {2'b00, at_most_four(length[q])};
+      short_length = {2'b00, short_total[q]};
       for (int i = 0; i < PORTS; i++) begin
         if (spliced_valid[i] & spliced_hot[i][q]) begin
           short_length = short_length + {2'b00, at_most_four(spliced_count[i])};
@@ -324,6 +335,7 @@ module tm_queue_mgr
           tail_value   = spliced_tail[j];
         end
       end
+      snap_block[i]  <= snap_pick & next_queue_hot[i][snap_pick_queue];
       view_append[i] <= append_value;
       view_tail[i]   <= tail_value;
       view_filled[i] <= filled_value;
@@ -362,7 +374,7 @@ module tm_queue_mgr
         view_before[i].filled[view_chain[i]] = view_long[i];
       end
       for (int j = 0; j < PORTS; j++) begin
-        if (spliced_valid[j] & prev_same_queue[j][i] & ~(snap_go & (snap_go_queue == queue_now[i]))) begin
+        if (spliced_valid[j] & prev_same_queue[j][i] & ~snap_block[i]) begin
           view_before[i].append = spliced_append[j];
           view_before[i].tail   = spliced_tail[j];
           view_before[i].filled = view_before[i].filled | spliced_cover[j];
@@ -594,7 +606,7 @@ module tm_queue_mgr
       for (int p = 0; p < PARTS; p++) begin
         chase_hot[p]       <= QUEUES'(1) << sel_queue[p];
         chase_chain_hot[p] <= CHAINS'(1) << sel_chain[p];
-        chase_valid[p] <= sel_valid[p] & ((length[sel_queue[p]] > COUNT_W'(2)) | covered_last[sel_queue[p]][sel_chain[p]]);
+        chase_valid[p] <= sel_valid[p] & ((short_total[sel_queue[p]] > 3'd2) | covered_last[sel_queue[p]][sel_chain[p]]);
         chase_queue[p] <= sel_queue[p];
         chase_chain[p] <= sel_chain[p];
       end
@@ -698,7 +710,7 @@ module tm_queue_mgr
       if (snap_go) begin
         snap_flush  <= flush_pending[snap_go_queue];
         snap_queue  <= snap_go_queue;
-        snap_length <= length[snap_go_queue];
+        snap_length <= length_sum[snap_go_queue];
         for (int i = 0; i < PORTS; i++) begin
           snap_added[i] <= (spliced_valid[i] & spliced_hot[i][snap_go_queue]) ? spliced_count[i] : '0;
         end
@@ -754,6 +766,7 @@ module tm_queue_mgr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       length        <= '0;
+      added         <= '0;
       next_chain    <= '0;
       append_chain  <= '0;
       hold          <= '0;
@@ -786,13 +799,14 @@ module tm_queue_mgr
           next_chain[q] <= mod3_add(next_chain[q], 2'd1);
         end
         length[q] <= base_length;
+        added[q]  <= snap_here ? '0 : added_sum[q];
 
         // Hold, flush and closing cell
         if (snap_here) begin
           hold[q]          <= 1'b0;
           flush_pending[q] <= 1'b0;
           broken[q]        <= '0;
-          if ((length_sum[q] != '0) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
+          if (((length_sum[q] != '0) | (added_sum[q] != '0)) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
             close_owed[q] <= 1'b1;
           end
         end else begin
