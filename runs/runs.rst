@@ -27,6 +27,9 @@ parasitics and propagated clocks, hold at FF.
    5a     tm_slice        placement    -882      -3,398,473  --         0.099     --     18,962       005-slice-first-placement
    5b     tm_slice        placement    -1,249    -3,849,650  -3.3       0.099     --     19,137       005-slice-first-placement
    7      tm_slice        global rt.   -928      -3,931,108  --         160,979   --     --           007-slice-route-attempt
+   40a    tm_slice        placement    -827      -3,138,589  --         0.099     --     19,037       040-slice-clock-pin-and-trunk
+   40b    tm_slice        global rt.   -853      -3,500,031  --         178,903   --     --           040-slice-clock-pin-and-trunk
+   41     tm_slice        placement    -744      -1,811,675  --         0.100     --     19,875       041-slice-placement-953c0f7
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
