@@ -48,7 +48,6 @@ module tm_allocator
   output logic [PORTS-1:0][QUEUE_W-1:0]       cell_queue,
   output logic [PORTS-1:0][QUEUES-1:0]        cell_queue_hot,
   output logic [PORTS-1:0][PORTS-1:0]         same_queue,
-  output logic [PORTS-1:0][PORTS-1:0]         prev_same_queue,
   output logic [PORTS-1:0][QUEUES-1:0]        next_queue_hot,
   output logic [PORTS-1:0]                    cell_epoch
 );
@@ -176,7 +175,6 @@ module tm_allocator
       cell_queue     <= '0;
       cell_queue_hot <= '0;
       same_queue     <= '0;
-      prev_same_queue <= '0;
       cell_epoch     <= '0;
     end else begin
       // The two pointers turn at different rates, so the partition that a
@@ -215,8 +213,7 @@ module tm_allocator
       for (int i = 0; i < PORTS; i++) begin
         cell_queue_hot[i] <= QUEUES'(1) << req_queue[i];
         for (int j = 0; j < PORTS; j++) begin
-          same_queue[j][i]      <= req_queue[j] == req_queue[i];
-          prev_same_queue[j][i] <= cell_queue[j] == req_queue[i];
+          same_queue[j][i] <= req_queue[j] == req_queue[i];
         end
       end
       cell_epoch <= req_epoch;

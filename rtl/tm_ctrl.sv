@@ -114,7 +114,6 @@ module tm_ctrl
   logic [PORTS-1:0][QUEUE_W-1:0]  cell_queue;
   logic [PORTS-1:0][QUEUES-1:0]   cell_queue_hot;
   logic [PORTS-1:0][PORTS-1:0]    same_queue;
-  logic [PORTS-1:0][PORTS-1:0]    prev_same_queue;
   logic [PORTS-1:0][QUEUES-1:0]   next_queue_hot;
   logic [PORTS-1:0]               cell_epoch;
 
@@ -151,7 +150,6 @@ module tm_ctrl
     .cell_queue        (cell_queue),
     .cell_queue_hot    (cell_queue_hot),
     .same_queue        (same_queue),
-    .prev_same_queue   (prev_same_queue),
     .next_queue_hot    (next_queue_hot),
     .cell_epoch        (cell_epoch)
   );
@@ -217,7 +215,6 @@ module tm_ctrl
     .cell_queue          (cell_queue),
     .cell_queue_hot      (cell_queue_hot),
     .same_queue          (same_queue),
-    .prev_same_queue     (prev_same_queue),
     .next_queue_hot      (next_queue_hot),
     .cell_epoch          (cell_epoch),
     .drop_state          (drop_state),

@@ -17,7 +17,6 @@ module tm_queue_mgr
   input  logic [PORTS-1:0][QUEUE_W-1:0]         cell_queue,
   input  logic [PORTS-1:0][QUEUES-1:0]          cell_queue_hot,
   input  logic [PORTS-1:0][PORTS-1:0]           same_queue,
-  input  logic [PORTS-1:0][PORTS-1:0]           prev_same_queue,
   input  logic [PORTS-1:0][QUEUES-1:0]          next_queue_hot,
   input  logic [PORTS-1:0]                      cell_epoch,
 
@@ -276,10 +275,12 @@ module tm_queue_mgr
   logic [PORTS-1:0][CHAINS-1:0]               view_filled;
   logic [PORTS-1:0]                           view_long;
   logic [PORTS-1:0][1:0]                      view_chain;
-  logic [PORTS-1:0]                           snap_block;
+  logic [PORTS-1:0]                           view_assumed;
+  logic [PORTS-1:0][1:0]                      view_assumed_port;
+  logic [PORTS-1:0]                           refused_last;
 
   logic [QUEUES-1:0][CHAINS-1:0]              filled_after;
-  logic [QUEUES-1:0]                          long_after;
+  logic [QUEUES-1:0][2:0]                     short_after;
   logic [QUEUES-1:0]                          snapped;
 
   function automatic logic [2:0] at_most_four(input logic [COUNT_W-1:0] value);
@@ -298,11 +299,11 @@ module tm_queue_mgr
       for (int c = 0; c < CHAINS; c++) begin
         filled_after[q][c] = short_length > 5'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
       end
-      long_after[q] = short_length > 5'd3;
+      short_after[q] = (short_length > 5'd4) ? 3'd4 : short_length[2:0];
       snapped[q]    = (snap_go & (snap_go_queue == QUEUE_W'(q))) | (snap_pick & (snap_pick_queue == QUEUE_W'(q)));
       if (snapped[q]) begin
         filled_after[q] = '0;
-        long_after[q]   = 1'b0;
+        short_after[q]  = '0;
       end
     end
   end
@@ -312,19 +313,20 @@ module tm_queue_mgr
       logic [1:0]                    append_value;
       logic [CHAINS-1:0][ADDR_W-1:0] tail_value;
       logic [CHAINS-1:0]             filled_value;
-      logic                          long_value;
       logic [1:0]                    chain_value;
+      logic                          assumed_value;
+      logic [1:0]                    assumed_port;
+      logic [4:0]                    short_value;
+      logic [CHAINS-1:0]             cover_value;
       append_value = '0;
       tail_value   = '0;
       filled_value = '0;
-      long_value   = 1'b0;
       chain_value  = '0;
       for (int q = 0; q < QUEUES; q++) begin
         if (next_queue_hot[i][q]) begin
           append_value = append_value | (snapped[q] ? 2'd0 : append_chain[q]);
           tail_value   = tail_value | tail[q];
           filled_value = filled_value | filled_after[q];
-          long_value   = long_value | long_after[q];
           chain_value  = chain_value | next_chain[q];
         end
       end
@@ -335,11 +337,34 @@ module tm_queue_mgr
           tail_value   = spliced_tail[j];
         end
       end
-      snap_block[i]  <= snap_pick & next_queue_hot[i][snap_pick_queue];
+      // Splices planned in this cycle are taken as accepted. A refusal among
+      // them is found in the next cycle, which then refuses the splices
+      // planned on top of it.
+      assumed_value = 1'b0;
+      assumed_port  = '0;
+      short_value   = '0;
+      cover_value   = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (next_queue_hot[i][q]) begin
+          short_value = short_value | {2'b00, short_after[q]};
+        end
+      end
+      for (int j = 0; j < PORTS; j++) begin
+        if (splicing[j] & ~cascade[j] & ((cell_queue_hot[j] & next_queue_hot[i]) != '0) & ~(snap_pick & next_queue_hot[i][snap_pick_queue])) begin
+          assumed_value = 1'b1;
+          assumed_port  = 2'(j);
+          append_value  = view_after[j].append;
+          tail_value    = view_after[j].tail;
+          cover_value   = cover_value | splice_cover[j];
+          short_value   = short_value + {2'b00, at_most_four(final_count[j])};
+        end
+      end
+      view_assumed[i]      <= assumed_value;
+      view_assumed_port[i] <= assumed_port;
       view_append[i] <= append_value;
       view_tail[i]   <= tail_value;
-      view_filled[i] <= filled_value;
-      view_long[i]   <= long_value;
+      view_filled[i] <= filled_value | cover_value;
+      view_long[i]   <= short_value > 5'd3;
       view_chain[i]  <= chain_value;
     end
   end
@@ -372,13 +397,6 @@ module tm_queue_mgr
       view_before[i].filled = view_filled[i];
       if (deq_hit) begin
         view_before[i].filled[view_chain[i]] = view_long[i];
-      end
-      for (int j = 0; j < PORTS; j++) begin
-        if (spliced_valid[j] & prev_same_queue[j][i] & ~snap_block[i]) begin
-          view_before[i].append = spliced_append[j];
-          view_before[i].tail   = spliced_tail[j];
-          view_before[i].filled = view_before[i].filled | spliced_cover[j];
-        end
       end
       for (int j = 0; j < i; j++) begin
         if (splicing[j] & same_queue[j][i]) begin
@@ -463,13 +481,15 @@ module tm_queue_mgr
   // too, because its plan assumed the earlier packet in front of it.
   logic [PORTS-1:0] writes_fit;
   logic [PORTS-1:0] cell_accept;
+  logic [PORTS-1:0] cascade;
   logic [PORTS-1:0] refuse_no_cell;
   logic [PORTS-1:0] refuse_link;
 
   always_comb begin
     cell_accept = '0;
     for (int i = 0; i < PORTS; i++) begin
-      writes_fit[i] = 1'b1;
+      cascade[i]    = splicing[i] & view_assumed[i] & refused_last[view_assumed_port[i]];
+      writes_fit[i] = ~cascade[i];
       for (int s = 4*i; s < 4*i+4; s++) begin
         if (source_request[s] & ~source_fits[s]) begin
           writes_fit[i] = 1'b0;
@@ -774,8 +794,10 @@ module tm_queue_mgr
       broken        <= '0;
       close_owed    <= '0;
       dequeued_last <= '0;
+      refused_last  <= '0;
     end else begin
       dequeued_last <= dequeue;
+      refused_last  <= splicing & ~cell_accept;
       for (int q = 0; q < QUEUES; q++) begin
         logic               snap_here;
         logic [COUNT_W-1:0] base_length;
