@@ -30,6 +30,7 @@ parasitics and propagated clocks, hold at FF.
    40a    tm_slice        placement    -827      -3,138,589  --         0.099     --     19,037       040-slice-clock-pin-and-trunk
    40b    tm_slice        global rt.   -853      -3,500,031  --         178,903   --     --           040-slice-clock-pin-and-trunk
    41     tm_slice        placement    -744      -1,811,675  --         0.100     --     19,875       041-slice-placement-953c0f7
+   42     tm_slice        placement    -617      -1,558,919  --         0.099     --     20,188       041-slice-placement-953c0f7
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
