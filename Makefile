@@ -108,6 +108,7 @@ $(foreach level,$(LEVELS),$(eval $(call flow_inputs,$(level))))
 
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(call flow_results,$(level))/1_2_yosys.v))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(call flow_results,$(level))/1_2_yosys.v))
+$(foreach level,$(LEVELS),$(foreach stage,cts route final,$(eval $(stage)-$(level): $(call flow_results,$(level))/1_2_yosys.v)))
 
 floorplan-%:
 	$(call flow_make,$*) floorplan
