@@ -141,16 +141,25 @@ kit_corner_libs = $(foreach vt,$(KIT_VT),$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$
                   $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 VIEW_DIR := $(BUILD)/tm_partition/views
 
-# The abstract and timing views come from the placed partition, so that the
-# top can be placed before the partition is routed. Figures that rest on
-# them are estimates.
+# The abstract and timing views come from the routed partition and its
+# parasitics. VIEW_STAGE=place writes them from the placed partition, so that
+# the top can be placed before the partition is routed, and figures that rest
+# on such views are estimates.
+VIEW_STAGE ?= final
+ifeq ($(VIEW_STAGE),final)
+VIEW_LAYOUT := LAYOUT_DB=$(call flow_results,tm_partition)/6_final.odb \
+               LAYOUT_SPEF=$(call flow_results,tm_partition)/6_final.spef
+else
+VIEW_LAYOUT := LAYOUT_DB=$(call flow_results,tm_partition)/3_place.odb
+endif
+
 views-tm_partition:
 	mkdir -p $(VIEW_DIR)
 	$(foreach corner,slow:SS typical:TT fast:FF, \
 	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) \
 	  VIEW_LIBS="$(call kit_corner_libs,$(word 2,$(subst :, ,$(corner))))" \
 	  VIEW_SDC=constraints/tm_partition.sdc VIEW_RC=$(KIT_DIR)/setRC.tcl VIEW_DIR=$(VIEW_DIR) \
-	  LAYOUT_DB=$(call flow_results,tm_partition)/3_place.odb \
+	  $(VIEW_LAYOUT) \
 	  $(call run_layout,scripts/write_views.tcl,$(VIEW_DIR)/$(word 1,$(subst :, ,$(corner))).log) &&) true
 	ls -l $(VIEW_DIR)
 

@@ -14,7 +14,14 @@ read_db $::env(LAYOUT_DB)
 set ::env(SDC_MODE) view
 read_sdc $::env(VIEW_SDC)
 source $::env(VIEW_RC)
-estimate_parasitics -placement
+
+# A routed partition is read with its parasitics and its built clock tree
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  read_spef $::env(LAYOUT_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # Latency outside the partition belongs to the top
 set_clock_latency -source 0 [all_clocks]
