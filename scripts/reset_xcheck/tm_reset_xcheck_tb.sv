@@ -117,6 +117,9 @@ module tm_reset_xcheck_tb;
   // ==========================================================================
 
   // eg_data and rsp_data are left out, because wide data banks have no reset.
+  // scan_out is left out too. Once the chains are stitched it shows the last
+  // flop of each chain, which may be a data register without reset, and it
+  // is read only while the chains shift.
   int slice_errors;
   int part_errors;
 
@@ -129,12 +132,10 @@ module tm_reset_xcheck_tb;
     if ($isunknown(eg_err))            report("slice", "eg_err", cycle, eg_err);
     if ($isunknown(eg_bytes))          report("slice", "eg_bytes", cycle, eg_bytes);
     if ($isunknown(eg_prio))           report("slice", "eg_prio", cycle, eg_prio);
-    if ($isunknown(scan_out))          report("slice", "scan_out", cycle, scan_out);
     if ($isunknown(rsp_valid))         report("partition", "rsp_valid", cycle, rsp_valid);
     if ($isunknown(rsp_meta))          report("partition", "rsp_meta", cycle, rsp_meta);
     if ($isunknown(rsp_corrected))     report("partition", "rsp_corrected", cycle, rsp_corrected);
     if ($isunknown(rsp_uncorrectable)) report("partition", "rsp_uncorrectable", cycle, rsp_uncorrectable);
-    if ($isunknown(part_scan_out))     report("partition", "scan_out", cycle, part_scan_out);
   endtask
 
   task automatic report(input string level, input string name, input int cycle, input logic [63:0] value);
