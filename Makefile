@@ -202,6 +202,10 @@ def-%:
 picture-%: def-%
 	PICTURE_LEFS="$(PICTURE_LEFS)" $(call run_picture,$(BUILD)/$*/3_place.def,$(BUILD)/$*/3_place.png)
 
+# Picture of the finished level, from its final DEF
+picture-final-%:
+	PICTURE_LEFS="$(PICTURE_LEFS)" $(call run_picture,$(BUILD)/$*/final/$*.def,$(BUILD)/$*/final/$*.png)
+
 clean-%:
 	rm -rf $(addprefix $(BUILD)/$*/,results logs reports objects)
 
