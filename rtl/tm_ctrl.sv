@@ -582,28 +582,32 @@ module tm_ctrl
   // ==========================================================================
 
   // Freed, allocated and lost cells are counted first and added a cycle
-  // later, which keeps the late acceptance out of the adder.
-  logic [3:0]         freed_step;
-  logic [2:0]         allocated_step;
-  logic [COUNT_W-1:0] lost_step;
+  // later, which keeps the late acceptance and the link read data out of
+  // the adder.
+  logic [3:0]                freed_step;
+  logic [2:0]                allocated_step;
+  logic [LISTS-1:0][ROW_W:0] lost_part;
+  logic [COUNT_W-1:0]        lost_step;
+
+  always_comb begin
+    lost_step = '0;
+    for (int g = 0; g < LISTS; g++) begin
+      lost_step = lost_step + COUNT_W'(lost_part[g]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count     <= COUNT_W'(CELLS);
       freed_step     <= '0;
       allocated_step <= '0;
-      lost_step      <= '0;
+      lost_part      <= '0;
     end else begin
-      logic [COUNT_W-1:0] lost;
-      lost = '0;
       for (int g = 0; g < LISTS; g++) begin
-        if (list_parity[g]) begin
-          lost = lost + COUNT_W'(list_lost[g]);
-        end
+        lost_part[g] <= list_parity[g] ? list_lost[g] : '0;
       end
       freed_step     <= 4'($countones(released)) + 4'($countones(direct_free)) + 4'(walk_free);
       allocated_step <= 3'($countones(alloc_valid));
-      lost_step      <= lost;
       free_count     <= free_count + COUNT_W'(freed_step) - COUNT_W'(allocated_step) - lost_step;
     end
   end
