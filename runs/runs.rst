@@ -12,7 +12,9 @@ with the clock tree. Area is the placed standard-cell area, taps included.
 Overflow is the global placer's final density overflow, or the global
 router's overflow in tracks where the run reached routing. Run 6 gives the
 sign-off command's slacks on the routed partition, with extracted
-parasitics and propagated clocks, hold at FF.
+parasitics and propagated clocks, hold at FF, and run 60 those of its whole
+sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
+``--record``, and later runs are held to it.
 
 .. table:: Runs
 
@@ -31,6 +33,7 @@ parasitics and propagated clocks, hold at FF.
    40b    tm_slice        global rt.   -853      -3,500,031  --         178,903   --     --           040-slice-clock-pin-and-trunk
    41     tm_slice        placement    -744      -1,811,675  --         0.100     --     19,875       041-slice-placement-953c0f7
    42     tm_slice        placement    -617      -1,558,919  --         0.099     --     20,188       041-slice-placement-953c0f7
+   60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
