@@ -393,8 +393,9 @@ youngest waiting write. A write to the word that is read in the same
 cycle waits one cycle. Two writes to one entry leave the newest, and an
 older write still waiting is cancelled.
 
-A link write that finds its link write queue (4 entries) full, counting
-every write of the cycle, is never lost. The cell that needs it is
+A link write that finds no room in its link write queue (5 entries, of
+which at most 4 are taken in one cycle), counting every write of the
+cycle, is never lost. The cell that needs it is
 refused and its packet is discarded whole (section 6.1).
 
 7.2 Buffer memory

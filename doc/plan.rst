@@ -327,22 +327,28 @@ or none.
 
 Both ports of every link macro are arbitrated each cycle. On the read
 port dequeue chases come first, then free-chain successor fetches (lower
-sub-bank first), then the walker. On the write port the oldest packet
-link or splice goes first, then a free-chain push. A waiting write to the word that is read
-in the same cycle is skipped for one cycle, because the read cannot see
-the lanes that the write does not change. A younger write to another
-word may go in its place.
+sub-bank first), then the walker.
 
-A link write that loses arbitration waits in a queue of 4 entries at its
-macro. When a write enters the queue, every older waiting write to the
-same entry is removed, so the newest write wins. The queue then holds at
+A link write waits in a queue of 5 entries at its macro. In each cycle
+one waiting write moves to an issue register, the oldest packet link or
+splice first, then a free-chain push, and the issue register writes the
+macro in the next cycle. An issue register whose word is read in that
+cycle keeps its write for one more cycle, because the read cannot see
+the lanes that the write does not change. Both the slot choice and the
+macro write thus start from registers.
+
+When a write enters the queue, every older waiting write to the same
+entry is removed, so the newest write wins. The queue then holds at
 most one write per entry, and issuing writes out of order is safe.
 Without this rule a free-chain push of a cell, waiting at low priority,
 could land after the same cell had been popped and linked into a packet.
+The issue register is not searched by this rule. Its write is older than
+any queue entry for the same entry and reaches the macro first.
 
-Every link read is compared with every waiting write of its macro in the
-cycle in which its address is presented, entry by entry, and takes the
-youngest match, or else the macro word.
+Every link read is compared with every waiting write of its macro and
+with the issue register in the cycle in which its address is presented,
+entry by entry. It takes the matching queue entry, else the issue
+register, else the macro word.
 
 5.5 Link write space
 ====================
@@ -356,12 +362,18 @@ queue refuses its cell, and the packet is discarded whole. The writes of
 a refused cell still count for the later ones of the cycle, which errs
 on the safe side.
 
+The free space of a queue is the number of its entries that are empty
+at the start of the cycle, at most 4. An entry that moves to the issue
+register in the cycle is free from the next cycle on. The space
+therefore comes from registers alone.
+
 A cell writes one packet link from the fourth cell of its packet on
 (the first three start the three chains) and, for an end cell, one link
 per non-empty queue chain that its splice extends. Free-chain pushes use
-only the space left by packet links and splices. When the FIFO of a free
-list is full, one entry is reserved for its push ahead of the packet
-links.
+only the empty entries left by the packet links and splices requested in
+the cycle, whether their cells are accepted or not. When the FIFO of a
+free list is full, one entry is reserved for its push ahead of the
+packet links.
 
 5.6 Drains, flushes and discards
 ================================

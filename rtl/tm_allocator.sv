@@ -49,6 +49,7 @@ module tm_allocator
   output logic [PORTS-1:0][QUEUES-1:0]        cell_queue_hot,
   output logic [PORTS-1:0][PORTS-1:0]         same_queue,
   output logic [PORTS-1:0][QUEUES-1:0]        next_queue_hot,
+  output logic [PORTS-1:0]                    next_first,
   output logic [PORTS-1:0]                    cell_epoch
 );
 
@@ -56,6 +57,7 @@ module tm_allocator
     for (int i = 0; i < PORTS; i++) begin
       next_queue_hot[i] = QUEUES'(1) << req_queue[i];
     end
+    next_first = req_first;
   end
 
   // ==========================================================================

@@ -115,6 +115,7 @@ module tm_ctrl
   logic [PORTS-1:0][QUEUES-1:0]   cell_queue_hot;
   logic [PORTS-1:0][PORTS-1:0]    same_queue;
   logic [PORTS-1:0][QUEUES-1:0]   next_queue_hot;
+  logic [PORTS-1:0]               next_first;
   logic [PORTS-1:0]               cell_epoch;
 
   tm_allocator u_allocator (
@@ -151,6 +152,7 @@ module tm_ctrl
     .cell_queue_hot    (cell_queue_hot),
     .same_queue        (same_queue),
     .next_queue_hot    (next_queue_hot),
+    .next_first        (next_first),
     .cell_epoch        (cell_epoch)
   );
 
@@ -158,11 +160,14 @@ module tm_ctrl
   // Queue manager
   // ==========================================================================
 
+  logic [SOURCES-1:0]                 source_placed;
   logic [SOURCES-1:0]                 source_enqueue;
+  logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro;
   logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
   logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
   logic [SOURCES-1:0][1:0]            source_rank;
   logic [LINK_RAMS-1:0][2:0]          link_space;
+  logic [LINK_RAMS-1:0][2:0]          link_requested;
 
   logic [PORTS-1:0]                   direct_free;
   logic [PORTS-1:0]                   accepted;
@@ -216,14 +221,18 @@ module tm_ctrl
     .cell_queue_hot      (cell_queue_hot),
     .same_queue          (same_queue),
     .next_queue_hot      (next_queue_hot),
+    .next_first          (next_first),
     .cell_epoch          (cell_epoch),
     .drop_state          (drop_state),
     .drop_epoch          (drop_epoch),
+    .source_placed       (source_placed),
     .source_enqueue      (source_enqueue),
+    .source_macro        (source_macro),
     .source_cell         (source_cell),
     .source_entry        (source_entry),
     .source_rank         (source_rank),
     .link_space          (link_space),
+    .link_requested      (link_requested),
     .inject_link         (cfg.inject_link),
     .inject_link_taken   (status.inject_link_taken),
     .direct_free         (direct_free),
@@ -401,6 +410,21 @@ module tm_ctrl
     end
   end
 
+  // Cells refused at the link stage return to their lists one edge later,
+  // which keeps the acceptance away from the FIFO writes.
+  logic [PORTS-1:0]               refused_free;
+  logic [PORTS-1:0][ADDR_W-1:0]   refused_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_free <= '0;
+      refused_cell <= '0;
+    end else begin
+      refused_free <= direct_free;
+      refused_cell <= cell_addr;
+    end
+  end
+
   logic [LISTS-1:0]               push_request;
   logic [LISTS-1:0]               push_urgent;
   logic [LISTS-1:0][ADDR_W-1:0]   push_cell;
@@ -427,9 +451,9 @@ module tm_ctrl
       free_valid[1] = 1'b0;
       free_row[1]   = '0;
       for (int i = 0; i < PORTS; i++) begin
-        if (direct_free[i] & (cell_addr[i][ADDR_W-1:ROW_W] == (PART_W+BANK_W)'(P * 4 + S))) begin
+        if (refused_free[i] & (refused_cell[i][ADDR_W-1:ROW_W] == (PART_W+BANK_W)'(P * 4 + S))) begin
           free_valid[1] = 1'b1;
-          free_row[1]   = cell_addr[i][ROW_W-1:0];
+          free_row[1]   = refused_cell[i][ROW_W-1:0];
         end
       end
       free_valid[2] = walk_free & (walk_free_cell[ADDR_W-1:ROW_W] == (PART_W+BANK_W)'(P * 4 + S));
@@ -519,11 +543,14 @@ module tm_ctrl
       .return_fetch   (port_fetch_return),
       .return_walk    (walk_returns[m]),
       .return_entry   (return_entry[m]),
+      .source_request (source_placed),
       .source_enqueue (source_enqueue),
+      .source_macro   (source_macro),
       .source_cell    (source_cell),
       .source_entry   (source_entry),
       .source_rank    (source_rank),
       .space          (link_space[m]),
+      .requested      (link_requested[m]),
       .push_request   (port_push_request),
       .push_urgent    (port_push_urgent),
       .push_cell      (port_push_cell),
@@ -606,7 +633,7 @@ module tm_ctrl
       for (int g = 0; g < LISTS; g++) begin
         lost_part[g] <= list_parity[g] ? list_lost[g] : '0;
       end
-      freed_step     <= 4'($countones(released)) + 4'($countones(direct_free)) + 4'(walk_free);
+      freed_step     <= 4'($countones(released)) + 4'($countones(refused_free)) + 4'(walk_free);
       allocated_step <= 3'($countones(alloc_valid));
       free_count     <= free_count + COUNT_W'(freed_step) - COUNT_W'(allocated_step) - lost_step;
     end
@@ -615,6 +642,20 @@ module tm_ctrl
   // ==========================================================================
   // Status
   // ==========================================================================
+
+  // Drops at the link stage are counted one edge late
+  logic [2:0]        link_no_cell_step;
+  logic [2:0]        link_full_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_no_cell_step <= '0;
+      link_full_step    <= '0;
+    end else begin
+      link_no_cell_step <= drop_no_cell_step;
+      link_full_step    <= drop_link_full_step;
+    end
+  end
 
   logic [STAT_W-1:0] drop_admit;
   logic [STAT_W-1:0] drop_no_cell;
@@ -632,14 +673,14 @@ module tm_ctrl
   tm_stat_counter u_drop_no_cell (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (drop_no_cell_step + 3'(walk_no_cell)),
+    .step  (link_no_cell_step + 3'(walk_no_cell)),
     .count (drop_no_cell)
   );
 
   tm_stat_counter u_drop_link_full (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (drop_link_full_step + 3'(walk_link_full)),
+    .step  (link_full_step + 3'(walk_link_full)),
     .count (drop_link_full)
   );
 

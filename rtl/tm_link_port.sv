@@ -33,11 +33,14 @@ module tm_link_port
   output logic [LINK_W-1:0]                  return_entry,
 
   // Packet links and splices
+  input  logic [SOURCES-1:0]                 source_request,
   input  logic [SOURCES-1:0]                 source_enqueue,
+  input  logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro,
   input  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell,
   input  logic [SOURCES-1:0][LINK_W-1:0]     source_entry,
   input  logic [SOURCES-1:0][1:0]            source_rank,
   output logic [2:0]                         space,
+  input  logic [2:0]                         requested,
 
   // Free-chain pushes
   input  logic [LISTS-1:0]                   push_request,
@@ -47,7 +50,8 @@ module tm_link_port
   output logic [LISTS-1:0]                   push_accept
 );
 
-  localparam int DEPTH  = 4;
+  localparam int DEPTH  = 5;
+  localparam int LANES  = 4;
   localparam int WORD_W = 7;
 
   function automatic logic [2:0] macro_of(input logic [ADDR_W-1:0] address);
@@ -69,29 +73,32 @@ module tm_link_port
   logic                           write_en;
   logic [DEPTH-1:0]               write_slot;
 
-  // A sub-bank whose recycle FIFO is full reserves a slot for its push,
-  // otherwise pushes take only what the cell writes leave.
+  // The space counts the slots empty at the start of the cycle, so it comes
+  // from registers and not from this cycle's read and write arbitration. A
+  // slot written to the macro in this cycle is taken again from the next
+  // edge on. A sub-bank whose recycle FIFO is full reserves a slot for its
+  // push, otherwise pushes take only what the requested cell writes leave.
   logic [2:0]       free_slots;
   logic [1:0]       push_count;
-  logic [DEPTH-1:0] slot_open;
+  logic [2:0]       reserved;
 
-  // A slot written to the macro in this cycle can take a new write at the
-  // same edge.
   always_comb begin
     free_slots = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      slot_open[j] = ~slot_valid[j] | write_slot[j];
-      free_slots   = free_slots + {2'b00, slot_open[j]};
+      free_slots = free_slots + {2'b00, ~slot_valid[j]};
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
       push_count = push_count + {1'b0, push_request[k] & push_urgent[k]};
     end
-    if (free_slots > 3'(push_count)) begin
+    if (free_slots > 3'(push_count) + 3'(LANES)) begin
+      space = 3'(LANES);
+    end else if (free_slots > 3'(push_count)) begin
       space = free_slots - 3'(push_count);
     end else begin
       space = '0;
     end
+    reserved = (requested < space) ? requested : space;
   end
 
   // ==========================================================================
@@ -130,8 +137,8 @@ module tm_link_port
   logic [LINK_W-1:0] forward_data;
 
   always_comb begin
-    forward_hit  = 1'b0;
-    forward_data = '0;
+    forward_hit  = issue_valid & (issue_entry_addr == entry_of(read_cell));
+    forward_data = issue_data;
     for (int j = 0; j < DEPTH; j++) begin
       if (slot_valid[j] & (slot_entry_addr[j] == entry_of(read_cell))) begin
         forward_hit  = 1'b1;
@@ -169,42 +176,67 @@ module tm_link_port
   // Write port: packet entries first, never the word being read
   // ==========================================================================
 
+  // A write leaves its slot for an issue register, which drives the macro
+  // in the next cycle. The register is forwarded like a slot but ranks
+  // below the slots, since a slot with the same entry is younger. A write
+  // that meets a read of its word waits there for a cycle, because the read
+  // cannot see the lanes that the write leaves alone.
+  logic              issue_valid;
+  logic [WORD_W+1:0] issue_entry_addr;
+  logic [LINK_W-1:0] issue_data;
+  logic [3:0]        issue_lane;
+  logic              issue_free;
+  logic              choose_valid;
+  logic [DEPTH-1:0]  choose_slot;
+  logic [WORD_W+1:0] choose_entry_addr;
+  logic [LINK_W-1:0] choose_data;
+
   always_comb begin
-    logic [DEPTH-1:0] ready;
-    for (int j = 0; j < DEPTH; j++) begin
-      ready[j] = slot_valid[j] & ~(read_en & (slot_entry_addr[j][WORD_W+1:2] == entry_of(read_cell)[WORD_W+1:2]));
-    end
-    write_slot = '0;
-    write_en   = 1'b0;
+    choose_slot  = '0;
+    choose_valid = 1'b0;
     for (int j = DEPTH-1; j >= 0; j--) begin
-      if (ready[j] & ~slot_free_push[j]) begin
-        write_slot = '0;
-        write_slot[j] = 1'b1;
-        write_en   = 1'b1;
+      if (slot_valid[j] & ~slot_free_push[j]) begin
+        choose_slot    = '0;
+        choose_slot[j] = 1'b1;
+        choose_valid   = 1'b1;
       end
     end
-    if (~write_en) begin
+    if (~choose_valid) begin
       for (int j = DEPTH-1; j >= 0; j--) begin
-        if (ready[j]) begin
-          write_slot = '0;
-          write_slot[j] = 1'b1;
-          write_en   = 1'b1;
+        if (slot_valid[j]) begin
+          choose_slot    = '0;
+          choose_slot[j] = 1'b1;
+          choose_valid   = 1'b1;
         end
       end
     end
+    choose_entry_addr = '0;
+    choose_data       = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      if (choose_slot[j]) begin
+        choose_entry_addr = slot_entry_addr[j];
+        choose_data       = slot_data[j];
+      end
+    end
+
+    write_en   = issue_valid & ~(read_en & (issue_entry_addr[WORD_W+1:2] == entry_of(read_cell)[WORD_W+1:2]));
+    issue_free = ~issue_valid | write_en;
+    write_slot = issue_free ? choose_slot : '0;
   end
 
-  logic [WORD_W+1:0] write_entry_addr;
-  logic [LINK_W-1:0] write_data_entry;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (issue_free) begin
+      issue_valid <= choose_valid;
+    end
+  end
 
-  always_comb begin
-    write_entry_addr = '0;
-    write_data_entry = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      if (write_slot[j]) begin
-        write_entry_addr = slot_entry_addr[j];
-        write_data_entry = slot_data[j];
-      end
+  always_ff @(posedge clk) begin
+    if (issue_free & choose_valid) begin
+      issue_entry_addr <= choose_entry_addr;
+      issue_data       <= choose_data;
+      issue_lane       <= 4'(1) << choose_entry_addr[1:0];
     end
   end
 
@@ -212,27 +244,31 @@ module tm_link_port
   // New writes of this cycle
   // ==========================================================================
 
-  logic [DEPTH-1:0]              lane_valid;
-  logic [DEPTH-1:0][WORD_W+1:0]  lane_entry_addr;
-  logic [DEPTH-1:0][LINK_W-1:0]  lane_data;
+  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0][WORD_W+1:0]  lane_entry_addr;
+  logic [LANES-1:0][LINK_W-1:0]  lane_data;
 
   always_comb begin
     lane_valid      = '0;
     lane_entry_addr = '0;
     lane_data       = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (source_enqueue[s] & (macro_of(source_cell[s]) == 3'(MACRO))) begin
-        lane_valid[source_rank[s]]      = 1'b1;
-        lane_entry_addr[source_rank[s]] = entry_of(source_cell[s]);
-        lane_data[source_rank[s]]       = source_entry[s];
+      for (int r = 0; r < LANES; r++) begin
+        if (source_rank[s] == 2'(r)) begin
+          lane_valid[r]      = lane_valid[r] | (source_enqueue[s] & source_macro[s][MACRO]);
+          lane_entry_addr[r] = lane_entry_addr[r] | ({(WORD_W+2){source_request[s] & source_macro[s][MACRO]}} & entry_of(source_cell[s]));
+          lane_data[r]       = lane_data[r] | ({LINK_W{source_request[s] & source_macro[s][MACRO]}} & source_entry[s]);
+        end
       end
     end
   end
 
-  // Lanes fill the lowest free slots in rank order, and pushes take the
-  // highest slots left, urgent ones first.
+  // Lanes fill the lowest empty slots in rank order, and the requested
+  // lanes keep theirs whether or not their cells are accepted. Pushes take
+  // the highest slots left, urgent ones first.
   logic [DEPTH-1:0]        fill_lane;
   logic [DEPTH-1:0][1:0]   fill_lane_index;
+  logic [DEPTH-1:0]        lane_slot;
   logic [DEPTH-1:0]        fill_push;
   logic [DEPTH-1:0][0:0]   fill_push_index;
 
@@ -241,13 +277,15 @@ module tm_link_port
     logic       taken;
     fill_lane       = '0;
     fill_lane_index = '0;
+    lane_slot       = '0;
     below = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      if (slot_open[j]) begin
-        if (below < 3'(DEPTH)) begin
+      if (~slot_valid[j]) begin
+        if (below < 3'(LANES)) begin
           fill_lane[j]       = lane_valid[below[1:0]];
           fill_lane_index[j] = below[1:0];
         end
+        lane_slot[j] = below < reserved;
         below = below + 3'd1;
       end
     end
@@ -261,7 +299,7 @@ module tm_link_port
         if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
           taken = 1'b0;
           for (int j = DEPTH-1; j >= 0; j--) begin
-            if (~taken & slot_open[j] & ~fill_lane[j] & ~fill_push[j]) begin
+            if (~taken & ~slot_valid[j] & ~lane_slot[j] & ~fill_push[j]) begin
               fill_push[j]       = 1'b1;
               fill_push_index[j] = 1'(k);
               push_accept[k]     = 1'b1;
@@ -284,7 +322,7 @@ module tm_link_port
       for (int j = 0; j < DEPTH; j++) begin
         logic cancel;
         cancel = 1'b0;
-        for (int r = 0; r < DEPTH; r++) begin
+        for (int r = 0; r < LANES; r++) begin
           if (lane_valid[r] & (lane_entry_addr[r] == slot_entry_addr[j])) begin
             cancel = 1'b1;
           end
@@ -303,16 +341,18 @@ module tm_link_port
     end
   end
 
+  // An empty slot loads its lane whether or not the lane is valid, which
+  // keeps the acceptance off the data registers. Only slot_valid tells.
   always_ff @(posedge clk) begin
     for (int j = 0; j < DEPTH; j++) begin
-      if (fill_lane[j]) begin
-        slot_entry_addr[j] <= lane_entry_addr[fill_lane_index[j]];
-        slot_data[j]       <= lane_data[fill_lane_index[j]];
-        slot_free_push[j]  <= 1'b0;
-      end else if (fill_push[j]) begin
+      if (fill_push[j]) begin
         slot_entry_addr[j] <= entry_of(push_cell[fill_push_index[j]]);
         slot_data[j]       <= push_entry[fill_push_index[j]];
         slot_free_push[j]  <= 1'b1;
+      end else if (~slot_valid[j]) begin
+        slot_entry_addr[j] <= lane_entry_addr[fill_lane_index[j]];
+        slot_data[j]       <= lane_data[fill_lane_index[j]];
+        slot_free_push[j]  <= 1'b0;
       end
     end
   end
@@ -325,11 +365,12 @@ module tm_link_port
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
+  // Every lane gets the data, and the mask picks one
   always_comb begin
-    write_data = '0;
-    write_mask = '0;
-    write_data[LINK_W*write_entry_addr[1:0] +: LINK_W] = write_data_entry;
-    write_mask[LINK_W*write_entry_addr[1:0] +: LINK_W] = '1;
+    for (int l = 0; l < 4; l++) begin
+      write_data[LINK_W*l +: LINK_W] = issue_data;
+      write_mask[LINK_W*l +: LINK_W] = {LINK_W{issue_lane[l]}};
+    end
   end
 
   tm_link_ram u_ram (
@@ -338,7 +379,7 @@ module tm_link_port
     .read_addr  (entry_of(read_cell)[WORD_W+1:2]),
     .read_data  (read_data),
     .write_en   (write_en),
-    .write_addr (write_entry_addr[WORD_W+1:2]),
+    .write_addr (issue_entry_addr[WORD_W+1:2]),
     .write_data (write_data),
     .write_mask (write_mask)
   );

@@ -34,6 +34,22 @@ module tm_pfc
 
   logic [PORTS-1:0][PRIOS-1:0][COUNT_W-1:0] count;
 
+  // Accepted cells are counted one edge late, which keeps the acceptance
+  // out of the counters. A cell leaves three edges after its acceptance at
+  // the earliest, so it is always counted before it is taken off.
+  logic [PORTS-1:0]              added_valid;
+  logic [PORTS-1:0][PRIO_W-1:0]  added_prio;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      added_valid <= '0;
+      added_prio  <= '0;
+    end else begin
+      added_valid <= add_valid;
+      added_prio  <= add_prio;
+    end
+  end
+
   // ==========================================================================
   // Counters
   // ==========================================================================
@@ -51,7 +67,7 @@ module tm_pfc
             removed = removed + {2'b00, sent_valid[p] & (sent_ingress[p] == PORT_W'(i)) & (sent_prio[p] == PRIO_W'(k))};
           end
           removed = removed + {2'b00, walk_valid & (walk_ingress == PORT_W'(i)) & (walk_prio == PRIO_W'(k))};
-          total   = {1'b0, count[i][k]} + (COUNT_W+1)'(add_valid[i] & (add_prio[i] == PRIO_W'(k)));
+          total   = {1'b0, count[i][k]} + (COUNT_W+1)'(added_valid[i] & (added_prio[i] == PRIO_W'(k)));
           if (clear_valid & (clear_prio == PRIO_W'(k))) begin
             count[i][k] <= '0;
           end else if (total < (COUNT_W+1)'(removed)) begin

@@ -18,6 +18,7 @@ module tm_queue_mgr
   input  logic [PORTS-1:0][QUEUES-1:0]          cell_queue_hot,
   input  logic [PORTS-1:0][PORTS-1:0]           same_queue,
   input  logic [PORTS-1:0][QUEUES-1:0]          next_queue_hot,
+  input  logic [PORTS-1:0]                      next_first,
   input  logic [PORTS-1:0]                      cell_epoch,
 
   // Discard state for the allocator
@@ -25,11 +26,14 @@ module tm_queue_mgr
   output logic [PORTS-1:0]                      drop_epoch,
 
   // Link writes of the cycle, four per ingress port
+  output logic [4*PORTS-1:0]                    source_placed,
   output logic [4*PORTS-1:0]                    source_enqueue,
+  output logic [4*PORTS-1:0][LINK_RAMS-1:0]     source_macro,
   output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
   output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
   output logic [4*PORTS-1:0][1:0]               source_rank,
   input  logic [LINK_RAMS-1:0][2:0]             link_space,
+  output logic [LINK_RAMS-1:0][2:0]             link_requested,
   input  logic                                  inject_link,
   output logic                                  inject_link_taken,
 
@@ -100,6 +104,26 @@ module tm_queue_mgr
     return sum[1:0];
   endfunction
 
+  // Chain numbers as one-hot vectors, so that sums modulo 3 are rotations
+  function automatic logic [CHAINS-1:0] chain_hot(input logic [1:0] chain);
+    return CHAINS'(1) << chain;
+  endfunction
+
+  function automatic logic [1:0] chain_number(input logic [CHAINS-1:0] hot);
+    return {hot[2], hot[1]};
+  endfunction
+
+  function automatic logic [CHAINS-1:0] hot_add(input logic [CHAINS-1:0] x, input logic [CHAINS-1:0] y);
+    logic [CHAINS-1:0] sum;
+    for (int c = 0; c < CHAINS; c++) begin
+      sum[c] = 1'b0;
+      for (int k = 0; k < CHAINS; k++) begin
+        sum[c] = sum[c] | (x[(c - k + CHAINS) % CHAINS] & y[k]);
+      end
+    end
+    return sum;
+  endfunction
+
   function automatic logic [LINK_W-1:0] make_entry(input logic next_sop, input logic [PORT_W-1:0] ingress, input logic [ADDR_W-1:0] next);
     link_t entry;
     entry.next     = next;
@@ -110,7 +134,7 @@ module tm_queue_mgr
   endfunction
 
   typedef struct packed {
-    logic [1:0]                     append;
+    logic [CHAINS-1:0]              append;
     logic [CHAINS-1:0]              filled;
     logic [CHAINS-1:0][ADDR_W-1:0]  tail;
   } view_t;
@@ -142,7 +166,7 @@ module tm_queue_mgr
   logic [PORTS-1:0]                            spliced_valid;
   logic [PORTS-1:0][QUEUES-1:0]                spliced_hot;
   logic [PORTS-1:0][COUNT_W-1:0]               spliced_count;
-  logic [PORTS-1:0][1:0]                       spliced_append;
+  logic [PORTS-1:0][CHAINS-1:0]                spliced_append;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    spliced_tail;
   logic [PORTS-1:0][CHAINS-1:0]                spliced_cover;
   logic [PORTS-1:0][CHAINS-1:0]                spliced_direct;
@@ -217,7 +241,8 @@ module tm_queue_mgr
   logic [PORTS-1:0]                            dropping;
   logic [PORTS-1:0]                            drop_link_full;
   logic [PORTS-1:0][COUNT_W-1:0]               packet_count;
-  logic [PORTS-1:0][1:0]                       packet_next;
+  logic [PORTS-1:0][3:1]                       packet_least;
+  logic [PORTS-1:0][CHAINS-1:0]                packet_next;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_head;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_tail;
 
@@ -231,12 +256,43 @@ module tm_queue_mgr
   logic [PORTS-1:0]                            linking;
   logic [PORTS-1:0]                            splicing;
   logic [PORTS-1:0][COUNT_W-1:0]               count_before;
-  logic [PORTS-1:0][1:0]                       chain_now;
+  logic [PORTS-1:0][3:1]                       least_before;
+  logic [PORTS-1:0][CHAINS-1:0]                chain_now;
   logic [PORTS-1:0][QUEUE_W-1:0]               queue_now;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    final_head;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    final_tail;
   logic [PORTS-1:0][COUNT_W-1:0]               final_count;
-  logic [PORTS-1:0][1:0]                       final_mod;
+  logic [PORTS-1:0][CHAINS-1:0]                final_mod;
+  logic [PORTS-1:0][CHAINS-1:0]                final_holds;
+  logic [PORTS-1:0][2:0]                       final_short;
+
+  // The count is also kept as flags (at least 1, 2 and 3 cells) and the
+  // chain as a one-hot vector, both worked out a cycle ahead for the next
+  // cell of each port, so that the splice plan starts from registers. They
+  // take this cycle's cell as linked, because a refused cell leaves its
+  // port without a packet.
+  logic [PORTS-1:0][3:1]                       least_next;
+  logic [PORTS-1:0][CHAINS-1:0]                chain_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      least_next <= '0;
+      chain_next <= CHAINS'(1);
+    end else begin
+      for (int i = 0; i < PORTS; i++) begin
+        if (next_first[i]) begin
+          least_next[i] <= '0;
+          chain_next[i] <= CHAINS'(1);
+        end else if (linking[i]) begin
+          least_next[i] <= {least_before[i][2], least_before[i][1], 1'b1};
+          chain_next[i] <= final_mod[i];
+        end else begin
+          least_next[i] <= packet_least[i];
+          chain_next[i] <= packet_next[i];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
@@ -244,19 +300,18 @@ module tm_queue_mgr
       linking[i]      = in_packet[i] & cell_ok[i];
       splicing[i]     = linking[i] & cell_eop[i];
       count_before[i] = cell_first[i] ? '0 : packet_count[i];
-      chain_now[i]    = cell_first[i] ? 2'd0 : packet_next[i];
+      least_before[i] = least_next[i];
+      chain_now[i]    = chain_next[i];
       queue_now[i]    = cell_queue[i];
       final_count[i]  = count_before[i] + COUNT_W'(1);
-      final_mod[i]    = mod3_add(chain_now[i], 2'd1);
+      final_mod[i]    = {chain_now[i][1:0], chain_now[i][2]};
+      final_holds[i]  = {least_before[i][2], least_before[i][1], 1'b1};
+      final_short[i]  = least_before[i][3] ? 3'd4 : 3'd1 + 3'(least_before[i][1]) + 3'(least_before[i][2]);
       for (int k = 0; k < CHAINS; k++) begin
-        final_head[i][k] = packet_head[i][k];
-        final_tail[i][k] = packet_tail[i][k];
-        if (count_before[i] == COUNT_W'(k)) begin
-          final_head[i][k] = cell_addr[i];
-        end
-        if (chain_now[i] == 2'(k)) begin
-          final_tail[i][k] = cell_addr[i];
-        end
+        logic at_count;
+        at_count = (k == 0) ? ~least_before[i][1] : (least_before[i][k] & ~least_before[i][k+1]);
+        final_head[i][k] = at_count ? cell_addr[i] : packet_head[i][k];
+        final_tail[i][k] = chain_now[i][k] ? cell_addr[i] : packet_tail[i][k];
       end
     end
   end
@@ -270,11 +325,11 @@ module tm_queue_mgr
   // at this edge only changes the dequeued chain, so both outcomes are kept
   // and the next cycle picks one. Splices of this cycle come in through the
   // splice register.
-  logic [PORTS-1:0][1:0]                      view_append;
+  logic [PORTS-1:0][CHAINS-1:0]               view_append;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]   view_tail;
   logic [PORTS-1:0][CHAINS-1:0]               view_filled;
   logic [PORTS-1:0]                           view_long;
-  logic [PORTS-1:0][1:0]                      view_chain;
+  logic [PORTS-1:0][CHAINS-1:0]               view_chain;
   logic [PORTS-1:0]                           view_assumed;
   logic [PORTS-1:0][1:0]                      view_assumed_port;
   logic [PORTS-1:0]                           refused_last;
@@ -310,10 +365,10 @@ module tm_queue_mgr
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
-      logic [1:0]                    append_value;
+      logic [CHAINS-1:0]             append_value;
       logic [CHAINS-1:0][ADDR_W-1:0] tail_value;
       logic [CHAINS-1:0]             filled_value;
-      logic [1:0]                    chain_value;
+      logic [CHAINS-1:0]             chain_value;
       logic                          assumed_value;
       logic [1:0]                    assumed_port;
       logic [4:0]                    short_value;
@@ -324,10 +379,10 @@ module tm_queue_mgr
       chain_value  = '0;
       for (int q = 0; q < QUEUES; q++) begin
         if (next_queue_hot[i][q]) begin
-          append_value = append_value | (snapped[q] ? 2'd0 : append_chain[q]);
+          append_value = append_value | chain_hot(snapped[q] ? 2'd0 : append_chain[q]);
           tail_value   = tail_value | tail[q];
           filled_value = filled_value | filled_after[q];
-          chain_value  = chain_value | next_chain[q];
+          chain_value  = chain_value | chain_hot(next_chain[q]);
         end
       end
       // Splices registered in this cycle reach the queue state at this edge
@@ -356,7 +411,7 @@ module tm_queue_mgr
           append_value  = view_after[j].append;
           tail_value    = view_after[j].tail;
           cover_value   = cover_value | splice_cover[j];
-          short_value   = short_value + {2'b00, at_most_four(final_count[j])};
+          short_value   = short_value + {2'b00, final_short[j]};
         end
       end
       view_assumed[i]      <= assumed_value;
@@ -378,16 +433,17 @@ module tm_queue_mgr
   logic  [PORTS-1:0][CHAINS-1:0]            splice_write;
   logic  [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0] splice_target;
   logic  [PORTS-1:0][CHAINS-1:0]            splice_direct;
-  logic  [PORTS-1:0][CHAINS-1:0][1:0]       splice_chain;
+  logic  [PORTS-1:0][CHAINS-1:0][CHAINS-1:0] splice_place;
   logic  [PORTS-1:0][CHAINS-1:0]            splice_cover;
 
+  // splice_place[i][c][k]: queue chain c takes packet chain k of port i
   always_comb begin
     view_before   = '0;
     view_after    = '0;
     splice_write  = '0;
     splice_direct = '0;
     splice_target = '0;
-    splice_chain  = '0;
+    splice_place  = '0;
     splice_cover  = '0;
     for (int i = 0; i < PORTS; i++) begin
       logic deq_hit;
@@ -396,7 +452,7 @@ module tm_queue_mgr
       view_before[i].tail   = view_tail[i];
       view_before[i].filled = view_filled[i];
       if (deq_hit) begin
-        view_before[i].filled[view_chain[i]] = view_long[i];
+        view_before[i].filled = (view_filled[i] & ~view_chain[i]) | (view_chain[i] & {CHAINS{view_long[i]}});
       end
       for (int j = 0; j < i; j++) begin
         if (splicing[j] & same_queue[j][i]) begin
@@ -405,19 +461,29 @@ module tm_queue_mgr
       end
 
       view_after[i] = view_before[i];
-      view_after[i].append = mod3_add(view_before[i].append, final_mod[i]);
-      for (int k = 0; k < CHAINS; k++) begin
-        logic [1:0] c;
-        c = mod3_add(view_before[i].append, 2'(k));
-        splice_chain[i][k] = c;
-        splice_write[i][k]  = splicing[i] & (final_count[i] > COUNT_W'(k)) & view_before[i].filled[c];
-        splice_direct[i][k] = splicing[i] & (final_count[i] > COUNT_W'(k)) & ~view_before[i].filled[c];
-        splice_target[i][k] = view_before[i].tail[c];
-        if (final_count[i] > COUNT_W'(k)) begin
-          view_after[i].tail[c]   = final_tail[i][k];
-          view_after[i].filled[c] = 1'b1;
-          splice_cover[i][c]      = 1'b1;
+      view_after[i].append = hot_add(view_before[i].append, final_mod[i]);
+      for (int c = 0; c < CHAINS; c++) begin
+        logic [ADDR_W-1:0] new_tail;
+        new_tail = '0;
+        for (int k = 0; k < CHAINS; k++) begin
+          splice_place[i][c][k] = view_before[i].append[(c - k + CHAINS) % CHAINS];
+          splice_cover[i][c]    = splice_cover[i][c] | (splice_place[i][c][k] & final_holds[i][k]);
+          new_tail              = new_tail | ({ADDR_W{splice_place[i][c][k]}} & final_tail[i][k]);
         end
+        if (splice_cover[i][c]) begin
+          view_after[i].tail[c]   = new_tail;
+          view_after[i].filled[c] = 1'b1;
+        end
+      end
+      for (int k = 0; k < CHAINS; k++) begin
+        logic filled;
+        filled = 1'b0;
+        for (int c = 0; c < CHAINS; c++) begin
+          filled              = filled | (splice_place[i][c][k] & view_before[i].filled[c]);
+          splice_target[i][k] = splice_target[i][k] | ({ADDR_W{splice_place[i][c][k]}} & view_before[i].tail[c]);
+        end
+        splice_write[i][k]  = splicing[i] & final_holds[i][k] & filled;
+        splice_direct[i][k] = splicing[i] & final_holds[i][k] & ~filled;
       end
     end
   end
@@ -426,16 +492,19 @@ module tm_queue_mgr
   // Link write sources and their space
   // ==========================================================================
 
-  logic [SOURCES-1:0]              source_request;
-  logic [SOURCES-1:0][2:0]         source_macro;
-  logic [SOURCES-1:0][2:0]         rank_full;
-  logic [SOURCES-1:0]              source_fits;
-  logic [SOURCES-1:0]              inject_here;
+  logic [SOURCES-1:0]                      source_request;
+  logic [SOURCES-1:0]                      inject_here;
+  logic [PORTS-1:0][LINK_RAMS-1:0][2:0]    port_writes;
+  logic [PORTS-1:0][LINK_RAMS-1:0][4:0]    writes_before;
+  logic [PORTS-1:0]                        port_fits;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      source_request[4*i] = linking[i] & (count_before[i] >= COUNT_W'(3));
-      source_cell[4*i]    = packet_tail[i][chain_now[i]];
+      source_request[4*i] = linking[i] & least_before[i][3];
+      source_cell[4*i]    = '0;
+      for (int k = 0; k < CHAINS; k++) begin
+        source_cell[4*i] = source_cell[4*i] | ({ADDR_W{chain_now[i][k]}} & packet_tail[i][k]);
+      end
       source_entry[4*i]   = make_entry(1'b0, PORT_W'(i), cell_addr[i]);
       for (int k = 0; k < CHAINS; k++) begin
         source_request[4*i+1+k] = splice_write[i][k];
@@ -459,17 +528,53 @@ module tm_queue_mgr
     end
 
     for (int s = 0; s < SOURCES; s++) begin
-      source_macro[s] = macro_of(source_cell[s]);
+      source_macro[s] = LINK_RAMS'(1) << macro_of(source_cell[s]);
     end
-    for (int s = 0; s < SOURCES; s++) begin
-      logic [SOURCES-1:0] earlier;
-      earlier = '0;
-      for (int t = 0; t < s; t++) begin
-        earlier[t] = source_request[t] & (source_macro[t] == source_macro[s]);
+  end
+
+  // Writes are ranked per macro in source order. Every write of a port fits
+  // when the writes at each of its macros, counted up to and including its
+  // own, do not exceed the space there, so the ports are judged whole and
+  // the ranks serve only to place the writes in their queue.
+  always_comb begin
+    logic [4:0] requested;
+    for (int m = 0; m < LINK_RAMS; m++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        port_writes[i][m] = '0;
+        for (int s = 4*i; s < 4*i+4; s++) begin
+          port_writes[i][m] = port_writes[i][m] + 3'(source_request[s] & source_macro[s][m]);
+        end
       end
-      rank_full[s]   = 3'($countones(earlier));
-      source_rank[s] = rank_full[s][1:0];
-      source_fits[s] = rank_full[s] < link_space[source_macro[s]];
+      writes_before[0][m] = '0;
+      writes_before[1][m] = 5'(port_writes[0][m]);
+      writes_before[2][m] = 5'(port_writes[0][m]) + 5'(port_writes[1][m]);
+      writes_before[3][m] = 5'(port_writes[0][m]) + 5'(port_writes[1][m]) + 5'(port_writes[2][m]);
+      requested           = writes_before[3][m] + 5'(port_writes[3][m]);
+      link_requested[m]   = (requested > 5'd4) ? 3'd4 : requested[2:0];
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      port_fits[i] = 1'b1;
+      for (int m = 0; m < LINK_RAMS; m++) begin
+        if ((port_writes[i][m] != '0) & (writes_before[i][m] + 5'(port_writes[i][m]) > 5'(link_space[m]))) begin
+          port_fits[i] = 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [4:0] rank;
+        rank = '0;
+        for (int m = 0; m < LINK_RAMS; m++) begin
+          if (source_macro[4*i+k][m]) begin
+            rank = writes_before[i][m];
+          end
+        end
+        for (int t = 0; t < k; t++) begin
+          rank = rank + 5'(source_request[4*i+t] & (source_macro[4*i+t] == source_macro[4*i+k]));
+        end
+        source_rank[4*i+k]   = rank[1:0];
+        source_placed[4*i+k] = source_request[4*i+k] & (rank[4:2] == '0);
+      end
     end
   end
 
@@ -478,25 +583,25 @@ module tm_queue_mgr
   // ==========================================================================
 
   // A splice planned after a refused splice of the same queue is refused
-  // too, because its plan assumed the earlier packet in front of it.
+  // too, because its plan assumed the earlier packet in front of it. The
+  // splices of one queue in one cycle are judged together, each behind
+  // every earlier one.
   logic [PORTS-1:0] writes_fit;
+  logic [PORTS-1:0] own_fit;
   logic [PORTS-1:0] cell_accept;
   logic [PORTS-1:0] cascade;
   logic [PORTS-1:0] refuse_no_cell;
   logic [PORTS-1:0] refuse_link;
 
   always_comb begin
-    cell_accept = '0;
     for (int i = 0; i < PORTS; i++) begin
-      cascade[i]    = splicing[i] & view_assumed[i] & refused_last[view_assumed_port[i]];
-      writes_fit[i] = ~cascade[i];
-      for (int s = 4*i; s < 4*i+4; s++) begin
-        if (source_request[s] & ~source_fits[s]) begin
-          writes_fit[i] = 1'b0;
-        end
-      end
+      cascade[i] = splicing[i] & view_assumed[i] & refused_last[view_assumed_port[i]];
+      own_fit[i] = port_fits[i] & ~cascade[i];
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      writes_fit[i] = own_fit[i];
       for (int j = 0; j < i; j++) begin
-        if (splicing[i] & splicing[j] & same_queue[j][i] & ~cell_accept[j]) begin
+        if (splicing[i] & splicing[j] & same_queue[j][i] & ~own_fit[j]) begin
           writes_fit[i] = 1'b0;
         end
       end
@@ -551,7 +656,8 @@ module tm_queue_mgr
       drop_link_full <= '0;
       drop_epoch     <= '0;
       packet_count   <= '0;
-      packet_next    <= '0;
+      packet_least   <= '0;
+      packet_next    <= CHAINS'(1);
       job_valid      <= '0;
       job_count      <= '0;
       job_link_full  <= '0;
@@ -562,17 +668,23 @@ module tm_queue_mgr
           job_valid[i] <= 1'b0;
         end
 
+        // The packet chains follow every linking cell. A refused cell ends
+        // its packet, so what it leaves there is never used.
+        if (linking[i]) begin
+          packet_count[i] <= final_count[i];
+          packet_least[i] <= {least_before[i][2], least_before[i][1], 1'b1};
+          packet_next[i]  <= final_mod[i];
+        end
+
         if (cell_accept[i]) begin
           building[i]     <= ~cell_eop[i];
           dropping[i]     <= 1'b0;
-          packet_count[i] <= final_count[i];
-          packet_next[i]  <= final_mod[i];
         end else if (refuse_no_cell[i] | refuse_link[i]) begin
           building[i]       <= 1'b0;
           dropping[i]       <= ~cell_eop[i];
           drop_link_full[i] <= refuse_link[i];
           drop_epoch[i]     <= cell_epoch[i];
-          if (count_before[i] != '0) begin
+          if (least_before[i][1]) begin
             job_valid[i]     <= 1'b1;
             job_count[i]     <= count_before[i];
             job_link_full[i] <= refuse_link[i];
@@ -593,11 +705,11 @@ module tm_queue_mgr
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
-      if (cell_accept[i]) begin
+      if (linking[i]) begin
         packet_head[i] <= final_head[i];
         packet_tail[i] <= final_tail[i];
       end
-      if ((refuse_no_cell[i] | refuse_link[i]) & (count_before[i] != '0)) begin
+      if ((refuse_no_cell[i] | refuse_link[i]) & least_before[i][1]) begin
         job_head[i] <= packet_head[i];
       end
     end
@@ -762,7 +874,7 @@ module tm_queue_mgr
           logic direct;
           direct = 1'b0;
           for (int k = 0; k < CHAINS; k++) begin
-            direct = direct | (splice_direct[i][k] & (splice_chain[i][k] == 2'(c)));
+            direct = direct | (splice_direct[i][k] & splice_place[i][c][k]);
           end
           spliced_direct[i][c] <= direct;
         end
@@ -776,9 +888,14 @@ module tm_queue_mgr
       spliced_append[i] <= view_after[i].append;
       spliced_tail[i]   <= view_after[i].tail;
       spliced_cover[i]  <= splice_cover[i];
-      for (int k = 0; k < CHAINS; k++) begin
-        spliced_head[i][splice_chain[i][k]] <= final_head[i][k];
-        spliced_sop[i][splice_chain[i][k]]  <= k == 0;
+      for (int c = 0; c < CHAINS; c++) begin
+        logic [ADDR_W-1:0] head_value;
+        head_value = '0;
+        for (int k = 0; k < CHAINS; k++) begin
+          head_value = head_value | ({ADDR_W{splice_place[i][c][k]}} & final_head[i][k]);
+        end
+        spliced_head[i][c] <= head_value;
+        spliced_sop[i][c]  <= splice_place[i][c][0];
       end
     end
   end
@@ -809,7 +926,7 @@ module tm_queue_mgr
           base_length     = '0;
         end else begin
           if (pending_valid[q]) begin
-            append_chain[q] <= spliced_append[pending_port[q]];
+            append_chain[q] <= chain_number(spliced_append[pending_port[q]]);
             tail[q]         <= spliced_tail[pending_port[q]];
           end
           base_length = dequeue[q] ? length_less[q] : length_sum[q];

@@ -80,9 +80,10 @@ module tm_walker
   logic              step_lost;
   logic [ADDR_W-1:0] walk_head;
 
+  // The head under the position is kept in a register of its own, because
+  // it fans out to the read ports of every link macro.
   always_comb begin
     logic [BANK_W-1:0] bank;
-    walk_head = head[position];
     bank      = walk_head[ROW_W +: BANK_W];
     room      = free_room[int'(walk_head[ADDR_W-1 -: PART_W]) * SUB_BANKS + int'(bank)];
     busy      = active & (remaining != '0);
@@ -138,6 +139,80 @@ module tm_walker
     job_take = (idle & ~snap_valid) ? port_pick : '0;
   end
 
+  logic                            active_next;
+  logic [1:0]                      kind_next;
+  logic                            link_full_next;
+  logic [PRIO_W-1:0]               prio_next;
+  logic [CHAINS-1:0][ADDR_W-1:0]   head_next;
+  logic [CHAINS-1:0][PORT_W-1:0]   port_next;
+  logic [CHAINS-1:0]               pending_next;
+  logic [CHAINS-1:0]               broken_next;
+  logic [COUNT_W-1:0]              remaining_next;
+  logic [1:0]                      position_next;
+  logic [1:0]                      read_chain_next;
+
+  always_comb begin
+    active_next     = active;
+    kind_next       = kind;
+    link_full_next  = link_full;
+    prio_next       = prio;
+    head_next       = head;
+    port_next       = port;
+    pending_next    = pending;
+    broken_next     = broken;
+    remaining_next  = remaining;
+    position_next   = position;
+    read_chain_next = read_chain;
+    if (snap_take) begin
+      active_next    = 1'b1;
+      kind_next      = snap_flush ? KIND_FLUSH : KIND_DRAIN;
+      link_full_next = 1'b0;
+      prio_next      = snap_queue[PRIO_W-1:0];
+      head_next      = snap_head;
+      port_next      = snap_ingress;
+      pending_next   = '0;
+      broken_next    = snap_broken;
+      remaining_next = snap_count;
+      position_next  = '0;
+    end else if (job_take != '0) begin
+      active_next   = 1'b1;
+      kind_next     = KIND_DISCARD;
+      pending_next  = '0;
+      broken_next   = '0;
+      position_next = '0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (job_take[i]) begin
+          link_full_next = job_link_full[i];
+          prio_next      = job_prio[i];
+          head_next      = job_head[i];
+          port_next      = {CHAINS{PORT_W'(i)}};
+          remaining_next = job_count[i];
+        end
+      end
+    end else begin
+      if (idle) begin
+        active_next = 1'b0;
+      end
+      if (step | step_lost) begin
+        remaining_next = remaining - COUNT_W'(1);
+        position_next  = (position == 2'd2) ? 2'd0 : position + 2'd1;
+      end
+      if (walk_request & walk_grant & room) begin
+        pending_next[position] = 1'b1;
+        read_chain_next        = position;
+      end
+      if (return_good) begin
+        head_next[read_chain]    = returned.next;
+        port_next[read_chain]    = returned.ingress;
+        pending_next[read_chain] = 1'b0;
+      end
+      if (parity_event) begin
+        broken_next[read_chain]  = 1'b1;
+        pending_next[read_chain] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active     <= 1'b0;
@@ -151,53 +226,20 @@ module tm_walker
       remaining  <= '0;
       position   <= '0;
       read_chain <= '0;
-    end else if (snap_take) begin
-      active    <= 1'b1;
-      kind      <= snap_flush ? KIND_FLUSH : KIND_DRAIN;
-      link_full <= 1'b0;
-      prio      <= snap_queue[PRIO_W-1:0];
-      head      <= snap_head;
-      port      <= snap_ingress;
-      pending   <= '0;
-      broken    <= snap_broken;
-      remaining <= snap_count;
-      position  <= '0;
-    end else if (job_take != '0) begin
-      active    <= 1'b1;
-      kind      <= KIND_DISCARD;
-      pending   <= '0;
-      broken    <= '0;
-      position  <= '0;
-      for (int i = 0; i < PORTS; i++) begin
-        if (job_take[i]) begin
-          link_full <= job_link_full[i];
-          prio      <= job_prio[i];
-          head      <= job_head[i];
-          port      <= {CHAINS{PORT_W'(i)}};
-          remaining <= job_count[i];
-        end
-      end
+      walk_head  <= '0;
     end else begin
-      if (idle) begin
-        active <= 1'b0;
-      end
-      if (step | step_lost) begin
-        remaining <= remaining - COUNT_W'(1);
-        position  <= (position == 2'd2) ? 2'd0 : position + 2'd1;
-      end
-      if (walk_request & walk_grant & room) begin
-        pending[position] <= 1'b1;
-        read_chain        <= position;
-      end
-      if (return_good) begin
-        head[read_chain]    <= returned.next;
-        port[read_chain]    <= returned.ingress;
-        pending[read_chain] <= 1'b0;
-      end
-      if (parity_event) begin
-        broken[read_chain]  <= 1'b1;
-        pending[read_chain] <= 1'b0;
-      end
+      active     <= active_next;
+      kind       <= kind_next;
+      link_full  <= link_full_next;
+      prio       <= prio_next;
+      head       <= head_next;
+      port       <= port_next;
+      pending    <= pending_next;
+      broken     <= broken_next;
+      remaining  <= remaining_next;
+      position   <= position_next;
+      read_chain <= read_chain_next;
+      walk_head  <= head_next[position_next];
     end
   end
 
