@@ -33,6 +33,12 @@ sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
    40b    tm_slice        global rt.   -853      -3,500,031  --         178,903   --     --           040-slice-clock-pin-and-trunk
    41     tm_slice        placement    -744      -1,811,675  --         0.100     --     19,875       041-slice-placement-953c0f7
    42     tm_slice        placement    -617      -1,558,919  --         0.099     --     20,188       041-slice-placement-953c0f7
+   50a    tm_slice        global rt.   -314      -924,310    --         245,875   --     22,207       050-slice-spine-size
+   50b    tm_slice        global rt.   -312      -906,394    --         24,362    --     22,217       050-slice-spine-size
+   50c    tm_slice        global rt.   -333      -933,539    +1.2       206       --     22,629       050-slice-spine-size
+   50d    tm_slice        global rt.   -322      -1,052,405  +2.2       74        --     22,519       050-slice-spine-size
+   50e    tm_slice        global rt.   -327      -1,001,169  +2.2       17        --     22,519       050-slice-spine-size
+   50f    tm_slice        global rt.   -347      -1,018,914  +2.0       57        --     22,519       050-slice-spine-size
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 

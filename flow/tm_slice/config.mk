@@ -34,12 +34,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_DIR)/
 # Floorplan
 # ============================================================================
 
-# The slice is square: two partitions and a 27.4 um vertical arm across,
-# two partitions and a 74.5 um horizontal arm down. Its side is a whole
+# The slice is square: two partitions and a 57.7 um vertical arm across,
+# two partitions and a 104.8 um horizontal arm down. Its side is a whole
 # number of rows and sites, and an odd number of half M5 pitches, so the
 # mirrored partitions' pins land on tracks.
-export DIE_AREA  = 0 0 344.52 344.52
-export CORE_AREA = 0 0 344.52 344.52
+export DIE_AREA  = 0 0 374.76 374.76
+export CORE_AREA = 0 0 374.76 374.76
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -48,10 +48,17 @@ export MACRO_ROWS_HALO_X   = 0.216
 export MACRO_ROWS_HALO_Y   = 0.27
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/common/streets.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/slice_layout.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
+# The last overflow still fell by a few tracks a round when the stock 30
+# rounds ended
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # ============================================================================
 # Placement
