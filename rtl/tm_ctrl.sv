@@ -161,7 +161,6 @@ module tm_ctrl
   // ==========================================================================
 
   logic [SOURCES-1:0]                 source_placed;
-  logic [SOURCES-1:0]                 source_enqueue;
   logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro;
   logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
   logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
@@ -226,7 +225,6 @@ module tm_ctrl
     .drop_state          (drop_state),
     .drop_epoch          (drop_epoch),
     .source_placed       (source_placed),
-    .source_enqueue      (source_enqueue),
     .source_macro        (source_macro),
     .source_cell         (source_cell),
     .source_entry        (source_entry),
@@ -491,6 +489,17 @@ module tm_ctrl
   // Link macros, each with its write queue
   // ==========================================================================
 
+  // The write queues learn a cycle late which cells were accepted
+  logic [PORTS-1:0] accepted_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_last <= '0;
+    end else begin
+      accepted_last <= accepted;
+    end
+  end
+
   logic [LINK_RAMS-1:0]              walk_grants;
   logic [LINK_RAMS-1:0]              walk_returns;
   logic [LINK_RAMS-1:0]              deq_returns;
@@ -544,7 +553,7 @@ module tm_ctrl
       .return_walk    (walk_returns[m]),
       .return_entry   (return_entry[m]),
       .source_request (source_placed),
-      .source_enqueue (source_enqueue),
+      .accepted_last  (accepted_last),
       .source_macro   (source_macro),
       .source_cell    (source_cell),
       .source_entry   (source_entry),

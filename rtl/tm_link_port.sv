@@ -34,7 +34,7 @@ module tm_link_port
 
   // Packet links and splices
   input  logic [SOURCES-1:0]                 source_request,
-  input  logic [SOURCES-1:0]                 source_enqueue,
+  input  logic [SOURCES/4-1:0]               accepted_last,
   input  logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro,
   input  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell,
   input  logic [SOURCES-1:0][LINK_W-1:0]     source_entry,
@@ -67,11 +67,37 @@ module tm_link_port
   // ==========================================================================
 
   logic [DEPTH-1:0]               slot_valid;
+  logic [DEPTH-1:0]               slot_pending;
+  logic [DEPTH-1:0][SOURCES/4-1:0] slot_port;
   logic [DEPTH-1:0]               slot_free_push;
   logic [DEPTH-1:0][WORD_W+1:0]   slot_entry_addr;
   logic [DEPTH-1:0][LINK_W-1:0]   slot_data;
+  logic [DEPTH-1:0]               slot_live;
   logic                           write_en;
   logic [DEPTH-1:0]               write_slot;
+
+  // A cell write enters its slot at the edge that judges its cell, before
+  // the judgement is known. The slot keeps the port of the cell and holds
+  // a write from the next cycle on only if that cell was accepted, so the
+  // acceptance reaches the slots through one register. The newest-wins
+  // rule for such a write is applied in that cycle too: an older slot with
+  // the same entry no longer counts.
+  always_comb begin
+    logic [DEPTH-1:0] fresh;
+    for (int j = 0; j < DEPTH; j++) begin
+      fresh[j] = slot_pending[j] & ((slot_port[j] & accepted_last) != '0);
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      logic superseded;
+      superseded = 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        if ((k != j) & fresh[k] & (slot_entry_addr[k] == slot_entry_addr[j])) begin
+          superseded = 1'b1;
+        end
+      end
+      slot_live[j] = (slot_valid[j] & ~superseded) | fresh[j];
+    end
+  end
 
   // The space counts the slots empty at the start of the cycle, so it comes
   // from registers and not from this cycle's read and write arbitration. A
@@ -85,7 +111,7 @@ module tm_link_port
   always_comb begin
     free_slots = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_slots = free_slots + {2'b00, ~slot_valid[j]};
+      free_slots = free_slots + {2'b00, ~slot_live[j]};
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
@@ -140,7 +166,7 @@ module tm_link_port
     forward_hit  = issue_valid & (issue_entry_addr == entry_of(read_cell));
     forward_data = issue_data;
     for (int j = 0; j < DEPTH; j++) begin
-      if (slot_valid[j] & (slot_entry_addr[j] == entry_of(read_cell))) begin
+      if (slot_live[j] & (slot_entry_addr[j] == entry_of(read_cell))) begin
         forward_hit  = 1'b1;
         forward_data = slot_data[j];
       end
@@ -195,7 +221,7 @@ module tm_link_port
     choose_slot  = '0;
     choose_valid = 1'b0;
     for (int j = DEPTH-1; j >= 0; j--) begin
-      if (slot_valid[j] & ~slot_free_push[j]) begin
+      if (slot_live[j] & ~slot_free_push[j]) begin
         choose_slot    = '0;
         choose_slot[j] = 1'b1;
         choose_valid   = 1'b1;
@@ -203,7 +229,7 @@ module tm_link_port
     end
     if (~choose_valid) begin
       for (int j = DEPTH-1; j >= 0; j--) begin
-        if (slot_valid[j]) begin
+        if (slot_live[j]) begin
           choose_slot    = '0;
           choose_slot[j] = 1'b1;
           choose_valid   = 1'b1;
@@ -244,28 +270,35 @@ module tm_link_port
   // New writes of this cycle
   // ==========================================================================
 
-  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0]              lane_request;
   logic [LANES-1:0][WORD_W+1:0]  lane_entry_addr;
   logic [LANES-1:0][LINK_W-1:0]  lane_data;
 
+  // Lanes are filled whether or not their cells are accepted, and a lane
+  // is valid when the cell of its port is. Sources come four to a port.
+  logic [LANES-1:0][SOURCES/4-1:0] lane_port;
+
   always_comb begin
-    lane_valid      = '0;
+    lane_port       = '0;
     lane_entry_addr = '0;
     lane_data       = '0;
     for (int s = 0; s < SOURCES; s++) begin
       for (int r = 0; r < LANES; r++) begin
-        if (source_rank[s] == 2'(r)) begin
-          lane_valid[r]      = lane_valid[r] | (source_enqueue[s] & source_macro[s][MACRO]);
-          lane_entry_addr[r] = lane_entry_addr[r] | ({(WORD_W+2){source_request[s] & source_macro[s][MACRO]}} & entry_of(source_cell[s]));
-          lane_data[r]       = lane_data[r] | ({LINK_W{source_request[s] & source_macro[s][MACRO]}} & source_entry[s]);
+        if ((source_rank[s] == 2'(r)) & source_request[s] & source_macro[s][MACRO]) begin
+          lane_port[r][s/4]  = 1'b1;
+          lane_entry_addr[r] = lane_entry_addr[r] | entry_of(source_cell[s]);
+          lane_data[r]       = lane_data[r] | source_entry[s];
         end
       end
     end
+    for (int r = 0; r < LANES; r++) begin
+      lane_request[r] = lane_port[r] != '0;
+    end
   end
 
-  // Lanes fill the lowest empty slots in rank order, and the requested
-  // lanes keep theirs whether or not their cells are accepted. Pushes take
-  // the highest slots left, urgent ones first.
+  // Lanes fill the lowest empty slots in rank order, whether or not their
+  // cells are accepted. Pushes take the highest slots left, urgent ones
+  // first.
   logic [DEPTH-1:0]        fill_lane;
   logic [DEPTH-1:0][1:0]   fill_lane_index;
   logic [DEPTH-1:0]        lane_slot;
@@ -280,12 +313,12 @@ module tm_link_port
     lane_slot       = '0;
     below = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      if (~slot_valid[j]) begin
+      if (~slot_live[j]) begin
+        lane_slot[j] = below < reserved;
         if (below < 3'(LANES)) begin
-          fill_lane[j]       = lane_valid[below[1:0]];
+          fill_lane[j]       = lane_slot[j] & lane_request[below[1:0]];
           fill_lane_index[j] = below[1:0];
         end
-        lane_slot[j] = below < reserved;
         below = below + 3'd1;
       end
     end
@@ -299,7 +332,7 @@ module tm_link_port
         if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
           taken = 1'b0;
           for (int j = DEPTH-1; j >= 0; j--) begin
-            if (~taken & ~slot_valid[j] & ~lane_slot[j] & ~fill_push[j]) begin
+            if (~taken & ~slot_live[j] & ~lane_slot[j] & ~fill_push[j]) begin
               fill_push[j]       = 1'b1;
               fill_push_index[j] = 1'(k);
               push_accept[k]     = 1'b1;
@@ -317,41 +350,34 @@ module tm_link_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
+      slot_valid   <= '0;
+      slot_pending <= '0;
     end else begin
       for (int j = 0; j < DEPTH; j++) begin
         logic cancel;
         cancel = 1'b0;
-        for (int r = 0; r < LANES; r++) begin
-          if (lane_valid[r] & (lane_entry_addr[r] == slot_entry_addr[j])) begin
-            cancel = 1'b1;
-          end
-        end
         for (int k = 0; k < LISTS; k++) begin
           if (push_accept[k] & (entry_of(push_cell[k]) == slot_entry_addr[j])) begin
             cancel = 1'b1;
           end
         end
-        if (fill_lane[j] | fill_push[j]) begin
-          slot_valid[j] <= 1'b1;
-        end else if (write_slot[j] | cancel) begin
-          slot_valid[j] <= 1'b0;
-        end
+        slot_valid[j]   <= fill_push[j] | (slot_live[j] & ~write_slot[j] & ~cancel);
+        slot_pending[j] <= fill_lane[j];
       end
     end
   end
 
-  // An empty slot loads its lane whether or not the lane is valid, which
-  // keeps the acceptance off the data registers. Only slot_valid tells.
+  // An empty slot loads its lane whether or not there is one
   always_ff @(posedge clk) begin
     for (int j = 0; j < DEPTH; j++) begin
       if (fill_push[j]) begin
         slot_entry_addr[j] <= entry_of(push_cell[fill_push_index[j]]);
         slot_data[j]       <= push_entry[fill_push_index[j]];
         slot_free_push[j]  <= 1'b1;
-      end else if (~slot_valid[j]) begin
+      end else if (~slot_live[j]) begin
         slot_entry_addr[j] <= lane_entry_addr[fill_lane_index[j]];
         slot_data[j]       <= lane_data[fill_lane_index[j]];
+        slot_port[j]       <= lane_port[fill_lane_index[j]];
         slot_free_push[j]  <= 1'b0;
       end
     end

@@ -27,7 +27,6 @@ module tm_queue_mgr
 
   // Link writes of the cycle, four per ingress port
   output logic [4*PORTS-1:0]                    source_placed,
-  output logic [4*PORTS-1:0]                    source_enqueue,
   output logic [4*PORTS-1:0][LINK_RAMS-1:0]     source_macro,
   output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
   output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
@@ -586,6 +585,7 @@ module tm_queue_mgr
   // too, because its plan assumed the earlier packet in front of it. The
   // splices of one queue in one cycle are judged together, each behind
   // every earlier one.
+  logic [SOURCES-1:0] source_enqueue;
   logic [PORTS-1:0] writes_fit;
   logic [PORTS-1:0] own_fit;
   logic [PORTS-1:0] cell_accept;

@@ -119,19 +119,30 @@ module tm_scheduler
   // Best candidate of every port in every partition
   // ==========================================================================
 
+  // The head of each best candidate is picked while the matching runs,
+  // so that only a choice among ports follows it.
   logic [PORTS-1:0][PARTS-1:0]              has_part;
   logic [PORTS-1:0][PARTS-1:0][PRIO_W-1:0]  best_prio;
+  logic [PORTS-1:0][PARTS-1:0][ADDR_W-1:0]  best_cell;
+  logic [PORTS-1:0][PARTS-1:0][PORT_W-1:0]  best_ingress;
+  logic [PORTS-1:0][PARTS-1:0][1:0]         best_chain;
   logic [PORTS-1:0][PARTS-1:0][PARTS-1:0]   better;
 
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       for (int p = 0; p < PARTS; p++) begin
-        has_part[e][p]  = 1'b0;
-        best_prio[e][p] = '0;
+        has_part[e][p]     = 1'b0;
+        best_prio[e][p]    = '0;
+        best_cell[e][p]    = '0;
+        best_ingress[e][p] = '0;
+        best_chain[e][p]   = '0;
         for (int k = 0; k < PRIOS; k++) begin
           if (eligible[e][k] & (part_of[e][k] == PART_W'(p))) begin
-            has_part[e][p]  = 1'b1;
-            best_prio[e][p] = PRIO_W'(k);
+            has_part[e][p]     = 1'b1;
+            best_prio[e][p]    = PRIO_W'(k);
+            best_cell[e][p]    = head_cell[8*e+k];
+            best_ingress[e][p] = head_ingress[8*e+k];
+            best_chain[e][p]   = head_chain[8*e+k];
           end
         end
       end
@@ -300,10 +311,21 @@ module tm_scheduler
         sel_close[e] <= port_close[e] & ~(e == 0 & reply_ready);
       end
       for (int p = 0; p < PARTS; p++) begin
+        logic [ADDR_W-1:0] head;
+        logic [PORT_W-1:0] ingress;
+        logic [1:0]        chain;
+        head    = '0;
+        ingress = '0;
+        chain   = '0;
+        for (int e = 0; e < PORTS; e++) begin
+          head    = head | ({ADDR_W{granted_part[e][p]}} & best_cell[e][p]);
+          ingress = ingress | ({PORT_W{granted_part[e][p]}} & best_ingress[e][p]);
+          chain   = chain | ({2{granted_part[e][p]}} & best_chain[e][p]);
+        end
         sel_queue[p]   <= next_queue[p];
-        sel_cell[p]    <= head_cell[next_queue[p]];
-        sel_ingress[p] <= head_ingress[next_queue[p]];
-        sel_chain[p]   <= head_chain[next_queue[p]];
+        sel_cell[p]    <= head;
+        sel_ingress[p] <= ingress;
+        sel_chain[p]   <= chain;
       end
     end
   end
