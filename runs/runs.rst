@@ -39,6 +39,7 @@ sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
    50d    tm_slice        global rt.   -322      -1,052,405  +2.2       74        --     22,519       050-slice-spine-size
    50e    tm_slice        global rt.   -327      -1,001,169  +2.2       17        --     22,519       050-slice-spine-size
    50f    tm_slice        global rt.   -347      -1,018,914  +2.0       57        --     22,519       050-slice-spine-size
+   51     tm_slice        route        -326      -962,393    +1.8       17        0      22,621       051-slice-route-c7722f7
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
