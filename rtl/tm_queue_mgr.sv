@@ -270,24 +270,36 @@ module tm_queue_mgr
   // cell of each port, so that the splice plan starts from registers. They
   // take this cycle's cell as linked, because a refused cell leaves its
   // port without a packet.
+  // The packet link of the next cell goes to the tail of its chain, which
+  // this cycle's cell never changes, so its target is registered too.
   logic [PORTS-1:0][3:1]                       least_next;
   logic [PORTS-1:0][CHAINS-1:0]                chain_next;
+  logic [PORTS-1:0][ADDR_W-1:0]                link_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       least_next <= '0;
       chain_next <= CHAINS'(1);
+      link_next  <= '0;
     end else begin
       for (int i = 0; i < PORTS; i++) begin
+        logic [CHAINS-1:0] chain;
         if (next_first[i]) begin
           least_next[i] <= '0;
-          chain_next[i] <= CHAINS'(1);
+          chain = CHAINS'(1);
         end else if (linking[i]) begin
           least_next[i] <= {least_before[i][2], least_before[i][1], 1'b1};
-          chain_next[i] <= final_mod[i];
+          chain = final_mod[i];
         end else begin
           least_next[i] <= packet_least[i];
-          chain_next[i] <= packet_next[i];
+          chain = packet_next[i];
+        end
+        chain_next[i] <= chain;
+        link_next[i]  <= '0;
+        for (int k = 0; k < CHAINS; k++) begin
+          if (chain[k]) begin
+            link_next[i] <= packet_tail[i][k];
+          end
         end
       end
     end
@@ -500,10 +512,7 @@ module tm_queue_mgr
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       source_request[4*i] = linking[i] & least_before[i][3];
-      source_cell[4*i]    = '0;
-      for (int k = 0; k < CHAINS; k++) begin
-        source_cell[4*i] = source_cell[4*i] | ({ADDR_W{chain_now[i][k]}} & packet_tail[i][k]);
-      end
+      source_cell[4*i]    = link_next[i];
       source_entry[4*i]   = make_entry(1'b0, PORT_W'(i), cell_addr[i]);
       for (int k = 0; k < CHAINS; k++) begin
         source_request[4*i+1+k] = splice_write[i][k];
