@@ -160,11 +160,9 @@ module tm_ctrl
   // Queue manager
   // ==========================================================================
 
-  logic [SOURCES-1:0]                 source_placed;
-  logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro;
+  logic [LINK_RAMS-1:0][SOURCES-1:0][3:0] source_lane;
   logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
   logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
-  logic [SOURCES-1:0][1:0]            source_rank;
   logic [LINK_RAMS-1:0][2:0]          link_space;
   logic [LINK_RAMS-1:0][2:0]          link_requested;
 
@@ -224,11 +222,9 @@ module tm_ctrl
     .cell_epoch          (cell_epoch),
     .drop_state          (drop_state),
     .drop_epoch          (drop_epoch),
-    .source_placed       (source_placed),
-    .source_macro        (source_macro),
+    .source_lane         (source_lane),
     .source_cell         (source_cell),
     .source_entry        (source_entry),
-    .source_rank         (source_rank),
     .link_space          (link_space),
     .link_requested      (link_requested),
     .inject_link         (cfg.inject_link),
@@ -552,12 +548,10 @@ module tm_ctrl
       .return_fetch   (port_fetch_return),
       .return_walk    (walk_returns[m]),
       .return_entry   (return_entry[m]),
-      .source_request (source_placed),
+      .source_lane    (source_lane[m]),
       .accepted_last  (accepted_last),
-      .source_macro   (source_macro),
       .source_cell    (source_cell),
       .source_entry   (source_entry),
-      .source_rank    (source_rank),
       .space          (link_space[m]),
       .requested      (link_requested[m]),
       .push_request   (port_push_request),

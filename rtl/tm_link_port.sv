@@ -33,12 +33,10 @@ module tm_link_port
   output logic [LINK_W-1:0]                  return_entry,
 
   // Packet links and splices
-  input  logic [SOURCES-1:0]                 source_request,
+  input  logic [SOURCES-1:0][3:0]            source_lane,
   input  logic [SOURCES/4-1:0]               accepted_last,
-  input  logic [SOURCES-1:0][LINK_RAMS-1:0]  source_macro,
   input  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell,
   input  logic [SOURCES-1:0][LINK_W-1:0]     source_entry,
-  input  logic [SOURCES-1:0][1:0]            source_rank,
   output logic [2:0]                         space,
   input  logic [2:0]                         requested,
 
@@ -284,7 +282,7 @@ module tm_link_port
     lane_data       = '0;
     for (int s = 0; s < SOURCES; s++) begin
       for (int r = 0; r < LANES; r++) begin
-        if ((source_rank[s] == 2'(r)) & source_request[s] & source_macro[s][MACRO]) begin
+        if (source_lane[s][r]) begin
           lane_port[r][s/4]  = 1'b1;
           lane_entry_addr[r] = lane_entry_addr[r] | entry_of(source_cell[s]);
           lane_data[r]       = lane_data[r] | source_entry[s];

@@ -26,11 +26,9 @@ module tm_queue_mgr
   output logic [PORTS-1:0]                      drop_epoch,
 
   // Link writes of the cycle, four per ingress port
-  output logic [4*PORTS-1:0]                    source_placed,
-  output logic [4*PORTS-1:0][LINK_RAMS-1:0]     source_macro,
+  output logic [LINK_RAMS-1:0][4*PORTS-1:0][3:0] source_lane,
   output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
   output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
-  output logic [4*PORTS-1:0][1:0]               source_rank,
   input  logic [LINK_RAMS-1:0][2:0]             link_space,
   output logic [LINK_RAMS-1:0][2:0]             link_requested,
   input  logic                                  inject_link,
@@ -505,8 +503,8 @@ module tm_queue_mgr
 
   logic [SOURCES-1:0]                      source_request;
   logic [SOURCES-1:0]                      inject_here;
-  logic [PORTS-1:0][LINK_RAMS-1:0][2:0]    port_writes;
-  logic [PORTS-1:0][LINK_RAMS-1:0][4:0]    writes_before;
+  logic [SOURCES-1:0][LINK_RAMS-1:0]       source_macro;
+  logic [PORTS-1:0][LINK_RAMS-1:0]         macro_fits;
   logic [PORTS-1:0]                        port_fits;
 
   always_comb begin
@@ -543,46 +541,76 @@ module tm_queue_mgr
   // Writes are ranked per macro in source order. Every write of a port fits
   // when the writes at each of its macros, counted up to and including its
   // own, do not exceed the space there, so the ports are judged whole and
-  // the ranks serve only to place the writes in their queue.
+  // the ranks serve only to place the writes in their queue. Counts are
+  // thermometer codes (at least 1 to 5 writes), which add without carries.
+  function automatic logic [5:1] count_add(input logic [5:1] x, input logic [5:1] y);
+    logic [5:1] sum;
+    for (int k = 1; k <= 5; k++) begin
+      sum[k] = x[k] | y[k];
+      for (int j = 1; j < k; j++) begin
+        sum[k] = sum[k] | (x[j] & y[k-j]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [5:1] count_of(input logic [3:0] bits);
+    logic [5:1] count;
+    count = '0;
+    for (int k = 0; k < 4; k++) begin
+      count = count_add(count, {4'b0000, bits[k]});
+    end
+    return count;
+  endfunction
+
   always_comb begin
-    logic [4:0] requested;
     for (int m = 0; m < LINK_RAMS; m++) begin
+      logic [PORTS-1:0][3:0] here;
+      logic [PORTS-1:0][5:1] own;
+      logic [PORTS-1:0][5:1] prior;
+      logic [5:1]            total;
+      logic [5:1]            space_over;
       for (int i = 0; i < PORTS; i++) begin
-        port_writes[i][m] = '0;
-        for (int s = 4*i; s < 4*i+4; s++) begin
-          port_writes[i][m] = port_writes[i][m] + 3'(source_request[s] & source_macro[s][m]);
+        for (int k = 0; k < 4; k++) begin
+          here[i][k] = source_request[4*i+k] & source_macro[4*i+k][m];
         end
+        own[i] = count_of(here[i]);
       end
-      writes_before[0][m] = '0;
-      writes_before[1][m] = 5'(port_writes[0][m]);
-      writes_before[2][m] = 5'(port_writes[0][m]) + 5'(port_writes[1][m]);
-      writes_before[3][m] = 5'(port_writes[0][m]) + 5'(port_writes[1][m]) + 5'(port_writes[2][m]);
-      requested           = writes_before[3][m] + 5'(port_writes[3][m]);
-      link_requested[m]   = (requested > 5'd4) ? 3'd4 : requested[2:0];
-    end
-    for (int i = 0; i < PORTS; i++) begin
-      port_fits[i] = 1'b1;
-      for (int m = 0; m < LINK_RAMS; m++) begin
-        if ((port_writes[i][m] != '0) & (writes_before[i][m] + 5'(port_writes[i][m]) > 5'(link_space[m]))) begin
-          port_fits[i] = 1'b0;
-        end
+      prior[0] = '0;
+      prior[1] = own[0];
+      prior[2] = count_add(own[0], own[1]);
+      prior[3] = count_add(count_add(own[0], own[1]), own[2]);
+      total     = count_add(count_add(own[0], own[1]), count_add(own[2], own[3]));
+      link_requested[m] = total[4] ? 3'd4 : total[3] ? 3'd3 : total[2] ? 3'd2 : total[1] ? 3'd1 : 3'd0;
+
+      // space_over[k]: a count of k writes does not fit
+      for (int k = 1; k <= 5; k++) begin
+        space_over[k] = link_space[m] < 3'(k);
       end
-    end
-    for (int i = 0; i < PORTS; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        logic [4:0] rank;
-        rank = '0;
-        for (int m = 0; m < LINK_RAMS; m++) begin
-          if (source_macro[4*i+k][m]) begin
-            rank = writes_before[i][m];
+      for (int i = 0; i < PORTS; i++) begin
+        logic [5:1] upto;
+        upto = count_add(prior[i], own[i]);
+        macro_fits[i][m] = ~here[i][0] & ~here[i][1] & ~here[i][2] & ~here[i][3];
+        macro_fits[i][m] = macro_fits[i][m] | ((upto & space_over) == '0);
+      end
+
+      // Lane of each write: the writes prior it at this macro
+      for (int i = 0; i < PORTS; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [5:1] rank;
+          rank = prior[i];
+          for (int t = 0; t < k; t++) begin
+            rank = count_add(rank, {4'b0000, here[i][t]});
           end
+          source_lane[m][4*i+k][0] = here[i][k] & ~rank[1];
+          source_lane[m][4*i+k][1] = here[i][k] & rank[1] & ~rank[2];
+          source_lane[m][4*i+k][2] = here[i][k] & rank[2] & ~rank[3];
+          source_lane[m][4*i+k][3] = here[i][k] & rank[3] & ~rank[4];
         end
-        for (int t = 0; t < k; t++) begin
-          rank = rank + 5'(source_request[4*i+t] & (source_macro[4*i+t] == source_macro[4*i+k]));
-        end
-        source_rank[4*i+k]   = rank[1:0];
-        source_placed[4*i+k] = source_request[4*i+k] & (rank[4:2] == '0);
       end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      port_fits[i] = &macro_fits[i];
     end
   end
 
