@@ -364,8 +364,9 @@ on the safe side.
 
 The free space of a queue is the number of its entries that are empty
 at the start of the cycle, at most 4. An entry that moves to the issue
-register in the cycle is free from the next cycle on. The space
-therefore comes from registers alone.
+register in the cycle, or whose write is overtaken by a newer write to
+the same entry, is free from the next cycle on. The space therefore
+comes from registers alone.
 
 A cell writes one packet link from the fourth cell of its packet on
 (the first three start the three chains) and, for an end cell, one link

@@ -71,6 +71,7 @@ module tm_link_port
   logic [DEPTH-1:0][WORD_W+1:0]   slot_entry_addr;
   logic [DEPTH-1:0][LINK_W-1:0]   slot_data;
   logic [DEPTH-1:0]               slot_live;
+  logic [DEPTH-1:0]               slot_held;
   logic                           write_en;
   logic [DEPTH-1:0]               write_slot;
 
@@ -79,11 +80,13 @@ module tm_link_port
   // a write from the next cycle on only if that cell was accepted, so the
   // acceptance reaches the slots through one register. The newest-wins
   // rule for such a write is applied in that cycle too: an older slot with
-  // the same entry no longer counts.
+  // the same entry no longer counts. That slot is taken again only from the
+  // next cycle on, which keeps the address compares out of the space.
   always_comb begin
     logic [DEPTH-1:0] fresh;
     for (int j = 0; j < DEPTH; j++) begin
-      fresh[j] = slot_pending[j] & ((slot_port[j] & accepted_last) != '0);
+      fresh[j]     = slot_pending[j] & ((slot_port[j] & accepted_last) != '0);
+      slot_held[j] = slot_valid[j] | fresh[j];
     end
     for (int j = 0; j < DEPTH; j++) begin
       logic superseded;
@@ -109,7 +112,7 @@ module tm_link_port
   always_comb begin
     free_slots = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_slots = free_slots + {2'b00, ~slot_live[j]};
+      free_slots = free_slots + {2'b00, ~slot_held[j]};
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
@@ -311,7 +314,7 @@ module tm_link_port
     lane_slot       = '0;
     below = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      if (~slot_live[j]) begin
+      if (~slot_held[j]) begin
         lane_slot[j] = below < reserved;
         if (below < 3'(LANES)) begin
           fill_lane[j]       = lane_slot[j] & lane_request[below[1:0]];
@@ -330,7 +333,7 @@ module tm_link_port
         if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
           taken = 1'b0;
           for (int j = DEPTH-1; j >= 0; j--) begin
-            if (~taken & ~slot_live[j] & ~lane_slot[j] & ~fill_push[j]) begin
+            if (~taken & ~slot_held[j] & ~lane_slot[j] & ~fill_push[j]) begin
               fill_push[j]       = 1'b1;
               fill_push_index[j] = 1'(k);
               push_accept[k]     = 1'b1;
@@ -372,7 +375,7 @@ module tm_link_port
         slot_entry_addr[j] <= entry_of(push_cell[fill_push_index[j]]);
         slot_data[j]       <= push_entry[fill_push_index[j]];
         slot_free_push[j]  <= 1'b1;
-      end else if (~slot_live[j]) begin
+      end else if (~slot_held[j]) begin
         slot_entry_addr[j] <= lane_entry_addr[fill_lane_index[j]];
         slot_data[j]       <= lane_data[fill_lane_index[j]];
         slot_port[j]       <= lane_port[fill_lane_index[j]];

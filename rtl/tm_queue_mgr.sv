@@ -152,6 +152,7 @@ module tm_queue_mgr
   logic [QUEUES-1:0][CHAINS-1:0]               broken;
   logic [QUEUES-1:0]                           close_owed;
   logic [QUEUES-1:0]                           dequeued_last;
+  logic [QUEUES-1:0]                           nonempty;
   // ==========================================================================
   // Splice register
   // ==========================================================================
@@ -221,7 +222,7 @@ module tm_queue_mgr
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       queue_length[q]   = length[q];
-      queue_nonempty[q] = (length[q] != '0) | (added[q] != '0);
+      queue_nonempty[q] = nonempty[q];
       queue_blocked[q]  = hold[q];
       queue_close[q]    = close_owed[q];
       head_cell[q]      = head[q][next_chain[q]];
@@ -949,6 +950,7 @@ module tm_queue_mgr
       close_owed    <= '0;
       dequeued_last <= '0;
       refused_last  <= '0;
+      nonempty      <= '0;
     end else begin
       dequeued_last <= dequeue;
       refused_last  <= splicing & ~cell_accept;
@@ -976,6 +978,17 @@ module tm_queue_mgr
         end
         length[q] <= base_length;
         added[q]  <= snap_here ? '0 : added_sum[q];
+
+        // The same outcome as a test of the new length and added count,
+        // worked out beside the adders so that the scheduler starts from
+        // a register. Every splice adds one cell or more.
+        begin
+          logic sum_zero;
+          logic sum_one;
+          sum_zero = (length[q] == '0) & (added[q] == '0);
+          sum_one  = ((length[q] == COUNT_W'(1)) & (added[q] == '0)) | ((length[q] == '0) & (added[q] == COUNT_W'(1)));
+          nonempty[q] <= ~snap_here & ((dequeue[q] ? ~sum_one : ~sum_zero) | pending_valid[q]);
+        end
 
         // Hold, flush and closing cell
         if (snap_here) begin
