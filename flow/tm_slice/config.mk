@@ -34,12 +34,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_DIR)/
 # Floorplan
 # ============================================================================
 
-# The slice is square: two partitions and a 57.7 um vertical arm across,
-# two partitions and a 104.8 um horizontal arm down. Its side is a whole
+# The slice is square: two partitions and a 66.3 um vertical arm across,
+# two partitions and a 113.4 um horizontal arm down. Its side is a whole
 # number of rows and sites, and an odd number of half M5 pitches, so the
 # mirrored partitions' pins land on tracks.
-export DIE_AREA  = 0 0 374.76 374.76
-export CORE_AREA = 0 0 374.76 374.76
+export DIE_AREA  = 0 0 383.4 383.4
+export CORE_AREA = 0 0 383.4 383.4
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -65,6 +65,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # ============================================================================
 
 export PLACE_DENSITY         = 0.70
+
+# The router's last violations were end-of-line rules on M2 and M4 at the
+# pins of a dense group of queue manager cells and repair buffers. A site
+# on each side of every cell leaves room to reach the pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_gate.tcl
 export SCAN_CHAINS           = 8

@@ -5,8 +5,8 @@
 # Ingress and flow control sit on the west edge and egress and credits on
 # the east edge, inside the horizontal arm, because the top routes over a
 # partition only on M7. Each port's pins stay together, port 0 at the north
-# end. Pins alternate between every second track of M4 and of M6, which the
-# 75 um arm needs for some 1,100 pins an edge.
+# end. Pins alternate between every second track of M4 and of M6, so that
+# some 1,100 pins an edge spread over the arm's height.
 
 set block       [ord::get_db_block]
 set die         [$block getDieArea]
