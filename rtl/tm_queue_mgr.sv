@@ -445,9 +445,17 @@ module tm_queue_mgr
   logic  [PORTS-1:0][CHAINS-1:0]            splice_direct;
   logic  [PORTS-1:0][CHAINS-1:0][CHAINS-1:0] splice_place;
   logic  [PORTS-1:0][CHAINS-1:0]            splice_cover;
+  logic  [PORTS-1:0][CHAINS-1:0]            chain_write;
+  logic  [PORTS-1:0][CHAINS-1:0][LINK_RAMS-1:0] chain_macro;
 
-  // splice_place[i][c][k]: queue chain c takes packet chain k of port i
+  // splice_place[i][c][k]: queue chain c takes packet chain k of port i.
+  // The earlier splices of the same queue in the cycle act on one view, so
+  // the view of each port is built from that view and those splices side
+  // by side, not through the views of the ports in between.
   always_comb begin
+    logic [PORTS-1:0][CHAINS-1:0]              base_filled;
+    logic [PORTS-1:0][PORTS-1:0]               ahead;
+    logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]  new_tail;
     view_before   = '0;
     view_after    = '0;
     splice_write  = '0;
@@ -455,35 +463,59 @@ module tm_queue_mgr
     splice_target = '0;
     splice_place  = '0;
     splice_cover  = '0;
+    new_tail      = '0;
+
+    // Queue view and the earlier splices of the same queue
     for (int i = 0; i < PORTS; i++) begin
       logic deq_hit;
-      deq_hit = |(cell_queue_hot[i] & dequeued_last);
-      view_before[i].append = view_append[i];
-      view_before[i].tail   = view_tail[i];
-      view_before[i].filled = view_filled[i];
+      deq_hit        = |(cell_queue_hot[i] & dequeued_last);
+      base_filled[i] = view_filled[i];
       if (deq_hit) begin
-        view_before[i].filled = (view_filled[i] & ~view_chain[i]) | (view_chain[i] & {CHAINS{view_long[i]}});
+        base_filled[i] = (view_filled[i] & ~view_chain[i]) | (view_chain[i] & {CHAINS{view_long[i]}});
       end
-      for (int j = 0; j < i; j++) begin
-        if (splicing[j] & same_queue[j][i]) begin
-          view_before[i] = view_after[j];
-        end
+      for (int j = 0; j < PORTS; j++) begin
+        ahead[i][j] = (j < i) & splicing[j] & same_queue[j][i];
       end
+    end
 
-      view_after[i] = view_before[i];
-      view_after[i].append = hot_add(view_before[i].append, final_mod[i]);
+    // Append chain of each port: the view's, turned by the earlier splices
+    for (int i = 0; i < PORTS; i++) begin
+      logic [PORTS-1:0][CHAINS-1:0] turn;
+      for (int j = 0; j < PORTS; j++) begin
+        turn[j] = ahead[i][j] ? final_mod[j] : CHAINS'(1);
+      end
+      view_before[i].append = hot_add(view_append[i], hot_add(hot_add(turn[0], turn[1]), turn[2]));
+      view_after[i].append  = hot_add(view_before[i].append, final_mod[i]);
+    end
+
+    // Chains that each packet covers, and its tails by queue chain
+    for (int i = 0; i < PORTS; i++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        logic [ADDR_W-1:0] new_tail;
-        new_tail = '0;
         for (int k = 0; k < CHAINS; k++) begin
           splice_place[i][c][k] = view_before[i].append[(c - k + CHAINS) % CHAINS];
           splice_cover[i][c]    = splice_cover[i][c] | (splice_place[i][c][k] & final_holds[i][k]);
-          new_tail              = new_tail | ({ADDR_W{splice_place[i][c][k]}} & final_tail[i][k]);
+          new_tail[i][c]        = new_tail[i][c] | ({ADDR_W{splice_place[i][c][k]}} & final_tail[i][k]);
         end
-        if (splice_cover[i][c]) begin
-          view_after[i].tail[c]   = new_tail;
-          view_after[i].filled[c] = 1'b1;
+      end
+    end
+
+    // Tails and filled chains each port finds, the latest splice first
+    for (int i = 0; i < PORTS; i++) begin
+      view_before[i].tail   = view_tail[i];
+      view_before[i].filled = base_filled[i];
+      for (int j = 0; j < PORTS; j++) begin
+        for (int c = 0; c < CHAINS; c++) begin
+          if (ahead[i][j] & splice_cover[j][c]) begin
+            view_before[i].tail[c]   = new_tail[j][c];
+            view_before[i].filled[c] = 1'b1;
+          end
         end
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        view_after[i].tail[c]   = splice_cover[i][c] ? new_tail[i][c] : view_before[i].tail[c];
+        view_after[i].filled[c] = view_before[i].filled[c] | splice_cover[i][c];
+        chain_write[i][c]       = splicing[i] & splice_cover[i][c] & view_before[i].filled[c];
+        chain_macro[i][c]       = LINK_RAMS'(1) << macro_of(view_before[i].tail[c]);
       end
       for (int k = 0; k < CHAINS; k++) begin
         logic filled;
@@ -571,11 +603,18 @@ module tm_queue_mgr
       logic [PORTS-1:0][5:1] prior;
       logic [5:1]            total;
       logic [5:1]            space_over;
+      // A port's own count takes its splice writes by queue chain, which
+      // needs no turn of the queue view. Ranks take them by packet chain.
       for (int i = 0; i < PORTS; i++) begin
+        logic [3:0] by_chain;
+        by_chain[0] = source_request[4*i] & source_macro[4*i][m];
+        for (int c = 0; c < CHAINS; c++) begin
+          by_chain[1+c] = chain_write[i][c] & chain_macro[i][c][m];
+        end
         for (int k = 0; k < 4; k++) begin
           here[i][k] = source_request[4*i+k] & source_macro[4*i+k][m];
         end
-        own[i] = count_of(here[i]);
+        own[i] = count_of(by_chain);
       end
       prior[0] = '0;
       prior[1] = own[0];
@@ -591,8 +630,7 @@ module tm_queue_mgr
       for (int i = 0; i < PORTS; i++) begin
         logic [5:1] upto;
         upto = count_add(prior[i], own[i]);
-        macro_fits[i][m] = ~here[i][0] & ~here[i][1] & ~here[i][2] & ~here[i][3];
-        macro_fits[i][m] = macro_fits[i][m] | ((upto & space_over) == '0);
+        macro_fits[i][m] = ~own[i][1] | ((upto & space_over) == '0);
       end
 
       // Lane of each write: the writes prior it at this macro
