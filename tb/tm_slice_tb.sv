@@ -168,6 +168,12 @@ module tm_slice_tb;
     int when;
   } credit_t;
 
+  // Cells owed an eg_err, in the order of their queue
+  typedef struct {
+    int id;
+    int index;
+  } cell_t;
+
   int      credit      [QUEUES];
   int      limit       [QUEUES];
   bit      mac_hold    [QUEUES];
@@ -182,8 +188,9 @@ module tm_slice_tb;
   bit      stray_close [QUEUES];
   int      stray_cells;
   bit      strict;
-  int      error_id;
-  bit      error_seen;
+  cell_t   error_cells [$];
+  int      ecc_corrected_expect;
+  int      ecc_uncorrect_expect;
   int      credit_cycle;
   int      credit_queue;
   int      credit_answer;
@@ -300,7 +307,9 @@ module tm_slice_tb;
     end
     m_wait.delete();
     m_out.delete();
-    error_id = 0;
+    error_cells.delete();
+    ecc_corrected_expect = 0;
+    ecc_uncorrect_expect = 0;
     stray_cells = 0;
   endfunction
 
@@ -658,16 +667,20 @@ module tm_slice_tb;
     id    = int'(data[31:0]);
     index = int'(data[47:32]);
     if (eg_err[e]) begin
-      if (error_id != 0 && model.pkt[error_id].egress == e && model.pkt[error_id].prio == p && !error_seen) begin
-        id = error_id;
-        index = 0;
-        error_seen = 1;
+      if (error_cells.size() > 0 && model.pkt[error_cells[0].id].egress == e && model.pkt[error_cells[0].id].prio == p) begin
+        id    = error_cells[0].id;
+        index = error_cells[0].index;
+        void'(error_cells.pop_front());
       end else begin
         fail($sformatf("unexpected eg_err on egress %0d priority %0d", e, p));
         return;
       end
-    end else if (id == error_id && error_id != 0) begin
-      fail($sformatf("cell of packet %0d left without the eg_err of its double-bit error", id));
+    end else begin
+      foreach (error_cells[k]) begin
+        if (error_cells[k].id == id && error_cells[k].index == index) begin
+          fail($sformatf("cell %0d of packet %0d left without the eg_err of its uncorrectable error", index, id));
+        end
+      end
     end
     if (id <= 0 || id >= model.next_id) begin
       fail($sformatf("egress %0d delivered an unknown cell (word 0 %h)", e, data[31:0]));
@@ -1015,6 +1028,8 @@ module tm_slice_tb;
     int unsigned drained;
     int unsigned link_lost;
     int unsigned free_count;
+    int unsigned ecc_corrected;
+    int unsigned ecc_uncorrect;
     int undelivered;
     int counted;
 
@@ -1039,6 +1054,15 @@ module tm_slice_tb;
     mgmt_read(REG_DRAINED, drained);
     mgmt_read(REG_LINK_LOST, link_lost);
     mgmt_read(REG_FREE_COUNT, free_count);
+    mgmt_read(REG_ECC_CORRECTED, ecc_corrected);
+    mgmt_read(REG_ECC_UNCORRECT, ecc_uncorrect);
+    if (int'(ecc_corrected) != ecc_corrected_expect || int'(ecc_uncorrect) != ecc_uncorrect_expect) begin
+      fail($sformatf("ECC_CORRECTED %0d and ECC_UNCORRECTABLE %0d, expected %0d and %0d",
+                     ecc_corrected, ecc_uncorrect, ecc_corrected_expect, ecc_uncorrect_expect));
+    end
+    if (error_cells.size() > 0) begin
+      fail($sformatf("%0d cells with uncorrectable errors never left with eg_err", error_cells.size()));
+    end
     if (free_count != CELLS - link_lost) begin
       fail($sformatf("FREE_COUNT %0d after the drain, expected %0d", free_count, CELLS - link_lost));
     end
@@ -1604,6 +1628,126 @@ module tm_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stored-bit errors planted through the SRAM models
+  // --------------------------------------------------------------------------
+
+  // Offer one single-cell packet a cycle, each written with its own flips.
+  // Nothing else may write the buffer meanwhile, so the bench waits for quiet.
+  task automatic offer_planted(int port, int q, tm_sram_fault::flip_t flips[$], bit uncorrectable[$]);
+    int first;
+    int start;
+    wait_quiet(20);
+    first = model.next_id;
+    start = cycle + 2;
+    foreach (flips[k]) begin
+      tm_sram_fault::queued.push_back(flips[k]);
+      offer_at(port, q, 1, start + k);
+      if (uncorrectable[k]) begin
+        error_cells.push_back('{first + k, 0});
+        ecc_uncorrect_expect++;
+      end else begin
+        ecc_corrected_expect++;
+      end
+    end
+    wait_quiet(40);
+    if (model.next_id != first + flips.size()) begin
+      fail($sformatf("%0d planted cells offered, expected %0d", model.next_id - first, flips.size()));
+    end
+    if (tm_sram_fault::queued.size() > 0) begin
+      fail($sformatf("%0d planted errors never written", tm_sram_fault::queued.size()));
+      tm_sram_fault::queued.delete();
+    end
+  endtask
+
+  // Three columns whose syndrome is neither a column nor a check bit, so
+  // the decoder must report the word uncorrectable
+  function automatic bit [63:0] miss_triple(int check_bits, int columns);
+    logic [7:0] column[64];
+    logic [7:0] syndrome;
+    bit         used;
+    for (int i = 0; i < columns; i++) begin
+      column[i] = tm_ecc_pkg::ecc_column(check_bits, i);
+    end
+    for (int a = 0; a < columns; a++) begin
+      for (int b = a + 1; b < columns; b++) begin
+        for (int c = b + 1; c < columns; c++) begin
+          syndrome = column[a] ^ column[b] ^ column[c];
+          used = $countones(syndrome) < 3;
+          for (int i = 0; i < columns; i++) begin
+            used |= syndrome == column[i];
+          end
+          if (!used) begin
+            return (64'(1) << a) | (64'(1) << b) | (64'(1) << c);
+          end
+        end
+      end
+    end
+    fail("no three columns give an unused syndrome");
+    return '0;
+  endfunction
+
+  // Data flips land in both data macros, so bit k of the mask hits lane
+  // k / 64 and lane k / 64 + 2. The side word holds the lane check bytes
+  // (bits 31:0), the metadata (45:32) and its check bits (51:46).
+  task automatic plant_every_position(int q);
+    tm_sram_fault::flip_t flips[$];
+    bit                   uncorrectable[$];
+    tm_sram_fault::flip_t flip;
+    bit [63:0]            triple;
+
+    // One error in every lane and the metadata, every data column
+    for (int k = 0; k < 64; k++) begin
+      flip      = '0;
+      flip.data = (128'(1) << k) | (128'(1) << (64 + k));
+      if (k < META_W) begin
+        flip.side = 64'(1) << (32 + k);
+      end else if (k < META_W + 6) begin
+        flip.side = 64'(1) << (46 + k - META_W);
+      end
+      flips.push_back(flip);
+      uncorrectable.push_back(1'b0);
+    end
+
+    // Check bit c of every lane
+    for (int c = 0; c < 8; c++) begin
+      flip      = '0;
+      flip.side = (64'(1) << c) | (64'(1) << (8 + c)) | (64'(1) << (16 + c)) | (64'(1) << (24 + c));
+      flips.push_back(flip);
+      uncorrectable.push_back(1'b0);
+    end
+
+    // Double errors: data, data with a check bit, metadata (its ingress
+    // field, which no port shows)
+    flip      = '0;
+    flip.data = (128'(1) << 3) | (128'(1) << 40);
+    flips.push_back(flip);
+    flip      = '0;
+    flip.data = (128'(1) << 69) | (128'(1) << 127);
+    flips.push_back(flip);
+    flip      = '0;
+    flip.data = 128'(1) << 10;
+    flip.side = (64'(1) << 3) | (64'(1) << 19);
+    flips.push_back(flip);
+    flip      = '0;
+    flip.side = 64'(3) << 32;
+    flips.push_back(flip);
+
+    // Triple errors with an unused syndrome
+    triple    = miss_triple(8, 64);
+    flip      = '0;
+    flip.data = {triple, 64'(0)};
+    flips.push_back(flip);
+    flip      = '0;
+    flip.data = {64'(0), triple};
+    flips.push_back(flip);
+    repeat (6) begin
+      uncorrectable.push_back(1'b1);
+    end
+
+    offer_planted(2, q, flips, uncorrectable);
+  endtask
+
+  // --------------------------------------------------------------------------
   // errors: data ECC and link parity injection
   // --------------------------------------------------------------------------
 
@@ -1627,17 +1771,18 @@ module tm_slice_tb;
     mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
     offer(3, q, 3, 30);
     mgmt_expect(REG_ECC_CORRECTED, 2);
+    ecc_corrected_expect = 2;
 
     // Double-bit error, sent with eg_err
     mgmt_write_expect(REG_ERROR_INJECT, 2, 2);
-    error_id = model.next_id;
-    error_seen = 0;
+    error_cells.push_back('{model.next_id, 0});
     offer(2, q, 1, 30);
-    if (!error_seen) begin
+    if (error_cells.size() > 0) begin
       fail("no eg_err on the cell with a double-bit error");
+      error_cells.delete();
     end
-    error_id = 0;
     mgmt_expect(REG_ECC_UNCORRECT, 1);
+    ecc_uncorrect_expect = 1;
     mgmt_expect(REG_ERROR_STATUS, 12);
     offer(2, q, 2, 30);
     mgmt_expect(REG_ECC_UNCORRECT, 1);
@@ -1651,6 +1796,22 @@ module tm_slice_tb;
     offer(3, queue_of(1, 1), 0, 20);
     mgmt_expect(REG_DROP_ADMIT, 1);
     offer(3, queue_of(1, 1), 2, 30);
+
+    // Stored errors in every position, then one from each sub-bank alone
+    plant_every_position(queue_of(3, 2));
+    mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+    mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+    for (int bank = 0; bank < PARTS * SUB_BANKS; bank++) begin
+      tm_sram_fault::flip_t flip;
+      flip      = '0;
+      flip.data = 128'(1) << (4 * bank + 2);
+      mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
+      offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0});
+      mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_expect(REG_ERROR_STATUS, 12);
+    mgmt_write_expect(REG_ERROR_STATUS, 12, 0);
 
     // Link parity: flush, closing cell, PFC of the priority released
     model.exact = 0;
@@ -1911,8 +2072,8 @@ module tm_slice_tb;
     gen_stop        = 0;
     mark_first      = 0;
     strict          = 0;
-    error_id        = 0;
-    error_seen      = 0;
+    ecc_corrected_expect = 0;
+    ecc_uncorrect_expect = 0;
     credit_queue    = -1;
     order_port      = -1;
     credit_cycle    = -1;

@@ -2,6 +2,8 @@
 // fakeram_256x64.sv -- simulation model of the 256x64 SRAM macro
 // ============================================================================
 
+`include "tb/models/tm_sram_fault.svh"
+
 module fakeram_256x64 (
   input  logic         clk,
   input  logic         ce_in,
@@ -17,7 +19,7 @@ module fakeram_256x64 (
   // must never use it outside the cycle that follows its own read.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      mem[addr_in] <= wd_in;
+      mem[addr_in] <= wd_in ^ tm_sram_fault::take($realtime).side;
       rd_out       <= 'x;
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
