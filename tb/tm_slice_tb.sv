@@ -1282,6 +1282,21 @@ module tm_slice_tb;
     wait_quiet(60);
     check_pfc("after admission");
 
+    // Exponent -8 on every priority in turn
+    for (int k = 0; k < PRIOS; k++) begin
+      q = queue_of(k % 4, k);
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      mgmt_write(REG_ADMIT_EXPONENT + k, 32'h8);
+      for (int n = 0; n < 20; n++) begin
+        offer(n % 4, q, 1, 12);
+      end
+      mgmt_expect(REG_QUEUE_LENGTH + q, model.qlen[q]);
+      mgmt_write(REG_ADMIT_EXPONENT + k, 0);
+      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      wait_quiet(40);
+    end
+    mgmt_expect(REG_DROP_ADMIT, model.drop_admit);
+
     // PFC high 8, low 0
     q = queue_of(1, 2);
     mgmt_write(REG_PFC_HIGH + 2, 8);
@@ -1335,8 +1350,48 @@ module tm_slice_tb;
     mgmt_write(REG_CREDIT_LIMIT + queue_of(0, 6), LIMIT_RESET);
     run(40);
     check_pfc("PFC 0/0 released");
+
+    // Five cells held for every ingress port and priority while the other
+    // ports send the same priorities through every partition. Priority 7
+    // is held on egress 1, because replies spend the credits of queue 7.
+    for (int k = 0; k < PRIOS; k++) begin
+      void'(mgmt_post(REG_PFC_HIGH + k, 1, 3, 0, 0, 0));
+      void'(mgmt_post(REG_PFC_LOW + k, 1, 1, 0, 0, 0));
+      void'(mgmt_post(REG_CREDIT_LIMIT + held_queue(k), 1, 0, 0, 0, 0));
+    end
+    mgmt_drain();
+    for (int i = 0; i < PORTS; i++) begin
+      for (int k = 0; k < PRIOS; k++) begin
+        for (int n = 0; n < 5; n++) begin
+          offer_at(i, held_queue(k), 1, 0);
+        end
+      end
+    end
+    wait_quiet(40);
+    check_pfc("five cells held per port and priority");
+    traffic_uniform(25, 1, 2);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int q2 = 16; q2 < QUEUES; q2++) begin
+        gen_dest[i].push_back(q2);
+      end
+    end
+    run(600);
+    traffic_stop();
+    wait_quiet(40);
+    check_pfc("held cells beside traffic of the same priorities");
+    for (int k = 0; k < PRIOS; k++) begin
+      void'(mgmt_post(REG_CREDIT_LIMIT + held_queue(k), 1, LIMIT_RESET, 0, 0, 0));
+    end
+    mgmt_drain();
+    wait_quiet(40);
+    check_pfc("held cells released");
     final_checks(0);
   endtask
+
+  function automatic int held_queue(int prio);
+    return prio == 7 ? queue_of(1, 7) : queue_of(0, prio);
+  endfunction
 
   // --------------------------------------------------------------------------
   // credits_watchdog: clamp, limit writes and watchdog drains
@@ -1348,6 +1403,7 @@ module tm_slice_tb;
     int qb;
     int delivered;
     int unsigned value;
+    int unsigned drained_before;
     strict = 1;
 
     // Clamp at the limit
@@ -1409,6 +1465,7 @@ module tm_slice_tb;
     mgmt_write(REG_CREDIT_LIMIT + q, 32);
     wait_quiet(40);
     mgmt_expect(REG_CREDIT_COUNT + q, 32);
+
 
     // Watchdog drains beside background traffic
     strict = 0;
@@ -1479,7 +1536,88 @@ module tm_slice_tb;
     offer_at(0, qa, 3, 0);
     offer_at(3, qb, 2, 0);
     run(100);
+
+    traffic_stop();
+    wait_quiet(40);
+
+    // Every queue taken to a count of -3 and back. Replies spend the
+    // credits of queue 7, which keeps its limit.
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        mac_hold[k] = 1;
+        offer_at(k % 4, k, 3, 0);
+      end
+    end
+    wait_quiet(40);
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, 0, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        mgmt_expect_later(REG_CREDIT_COUNT + k, 32'h3FD);
+      end
+    end
+    mgmt_drain();
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
+    for (int k = 0; k < QUEUES; k++) begin
+      mac_hold[k] = 0;
+      return_credits(k, mac_held[k]);
+    end
+    wait_quiet(40);
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        mgmt_expect_later(REG_CREDIT_COUNT + k, 32);
+      end
+    end
+    mgmt_drain();
+
+    // Every queue but queue 7 paused at limit 0 and drained, which brings
+    // every PFC count back to zero
+    mgmt_read(REG_DRAINED, drained_before);
+    for (int k = 0; k < PRIOS; k++) begin
+      void'(mgmt_post(REG_PFC_HIGH + k, 1, 1, 0, 0, 0));
+      void'(mgmt_post(REG_PFC_LOW + k, 1, 0, 0, 0, 0));
+    end
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 40, 0, 0, 0));
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, 0, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        offer_at(k % 4, k, 2, 0);
+      end
+    end
+    value = 0;
+    for (int k = 0; k < 40 && value < drained_before + 62; k++) begin
+      run(20);
+      mgmt_read(REG_DRAINED, value);
+    end
+    if (value != drained_before + 62) begin
+      fail($sformatf("DRAINED rose by %0d, expected 62, one packet of two cells per queue", value - drained_before));
+    end
+    for (int k = 0; k < QUEUES; k++) begin
+      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
     mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    run(20);
+    if (pfc_xoff != '0) begin
+      fail($sformatf("pfc_xoff %h after every queue was drained", pfc_xoff));
+    end
     final_checks(0);
   endtask
 
@@ -1797,10 +1935,16 @@ module tm_slice_tb;
     mgmt_expect(REG_DROP_ADMIT, 1);
     offer(3, queue_of(1, 1), 2, 30);
 
-    // Stored errors in every position, then one from each sub-bank alone
-    plant_every_position(queue_of(3, 2));
+    // Stored errors in every position of every partition's decoders
+    for (int part = 0; part < PARTS; part++) begin
+      mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
+      plant_every_position(queue_of(3, 2));
+    end
     mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
     mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+
+    // One planted and one injected error of each kind from each sub-bank
+    // alone, each counted once
     for (int bank = 0; bank < PARTS * SUB_BANKS; bank++) begin
       tm_sram_fault::flip_t flip;
       flip      = '0;
@@ -1808,8 +1952,21 @@ module tm_slice_tb;
       mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
       offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0});
       mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+      mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
+      offer(2, queue_of(3, 2), 1, 30);
+      ecc_corrected_expect++;
+      mgmt_write_expect(REG_ERROR_INJECT, 2, 2);
+      error_cells.push_back('{model.next_id, 0});
+      ecc_uncorrect_expect++;
+      offer(2, queue_of(3, 2), 1, 30);
+      mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+      mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    if (error_cells.size() > 0) begin
+      fail($sformatf("%0d injected double-bit errors left without eg_err", error_cells.size()));
+      error_cells.delete();
+    end
     mgmt_expect(REG_ERROR_STATUS, 12);
     mgmt_write_expect(REG_ERROR_STATUS, 12, 0);
 
@@ -2055,6 +2212,34 @@ module tm_slice_tb;
       wait_quiet(60);
       mgmt_expect(REG_FREE_COUNT, CELLS);
     end
+
+    // With its free lists in their chain phase, each partition alone takes
+    // exactly its own cells, one offered every other cycle
+    for (int part = 0; part < PARTS; part++) begin
+      int q;
+      int unsigned dropped;
+      int unsigned dropped_before;
+      q = queue_of(part, 3);
+      mgmt_read(REG_DROP_NO_CELL, dropped_before);
+      mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      for (int n = 0; n < SUB_BANKS * ROWS + 16; n++) begin
+        offer_at(2, q, 1, cycle + 2 * n);
+      end
+      traffic_stop();
+      run(20);
+      mgmt_expect(REG_QUEUE_LENGTH + q, SUB_BANKS * ROWS);
+      mgmt_expect(REG_FREE_COUNT, CELLS - SUB_BANKS * ROWS);
+      mgmt_read(REG_DROP_NO_CELL, dropped);
+      if (dropped != dropped_before + 16) begin
+        fail($sformatf("partition %0d alone dropped %0d of %0d cells, expected 16", part,
+                       dropped - dropped_before, SUB_BANKS * ROWS + 16));
+      end
+      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      wait_quiet(60);
+      mgmt_expect(REG_FREE_COUNT, CELLS);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     final_checks(0);
   endtask
 
