@@ -1579,40 +1579,36 @@ module tm_slice_tb;
     end
     mgmt_drain();
 
-    // Every queue but queue 7 paused at limit 0 and drained, which brings
-    // every PFC count back to zero
-    mgmt_read(REG_DRAINED, drained_before);
+    // Every queue but queue 7 paused at limit 0 and drained on its own,
+    // then given a packet, which must leave. The drains bring every PFC
+    // count back to zero.
     for (int k = 0; k < PRIOS; k++) begin
       void'(mgmt_post(REG_PFC_HIGH + k, 1, 1, 0, 0, 0));
       void'(mgmt_post(REG_PFC_LOW + k, 1, 0, 0, 0, 0));
     end
-    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 40, 0, 0, 0));
-    for (int k = 0; k < QUEUES; k++) begin
-      if (k != 7) begin
-        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, 0, 0, 0, 0));
-      end
-    end
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 20, 0, 0, 0));
     mgmt_drain();
     for (int k = 0; k < QUEUES; k++) begin
       if (k != 7) begin
+        mgmt_read(REG_DRAINED, drained_before);
+        mgmt_write(REG_CREDIT_LIMIT + k, 0);
         offer_at(k % 4, k, 2, 0);
+        value = drained_before;
+        for (int n = 0; n < 20 && value < drained_before + 2; n++) begin
+          run(10);
+          mgmt_read(REG_DRAINED, value);
+        end
+        if (value != drained_before + 2) begin
+          fail($sformatf("queue %0d: DRAINED rose by %0d, expected its two cells", k, value - drained_before));
+        end
+        mgmt_write(REG_CREDIT_LIMIT + k, LIMIT_RESET);
+        delivered = seen_queue[k];
+        offer(k % 4, k, 2, 30);
+        if (seen_queue[k] != delivered + 2) begin
+          fail($sformatf("queue %0d sent %0d of its two cells after its drain", k, seen_queue[k] - delivered));
+        end
       end
     end
-    value = 0;
-    for (int k = 0; k < 40 && value < drained_before + 62; k++) begin
-      run(20);
-      mgmt_read(REG_DRAINED, value);
-    end
-    if (value != drained_before + 62) begin
-      fail($sformatf("DRAINED rose by %0d, expected 62, one packet of two cells per queue", value - drained_before));
-    end
-    for (int k = 0; k < QUEUES; k++) begin
-      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
-      if (k != 7) begin
-        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
-      end
-    end
-    mgmt_drain();
     mgmt_write(REG_WATCHDOG_PERIOD, 0);
     run(20);
     if (pfc_xoff != '0) begin
@@ -2194,6 +2190,14 @@ module tm_slice_tb;
     for (int p = 0; p < PRIOS; p++) begin
       mgmt_write(REG_ADMIT_EXPONENT + p, 7);
     end
+
+    // PFC at 1/0, so a count left above zero once the buffer is empty shows
+    // as a pause that never clears
+    for (int p = 0; p < PRIOS; p++) begin
+      void'(mgmt_post(REG_PFC_HIGH + p, 1, 1, 0, 0, 0));
+      void'(mgmt_post(REG_PFC_LOW + p, 1, 0, 0, 0, 0));
+    end
+    mgmt_drain();
     for (int round = 0; round < 2; round++) begin
       // Replies need the priority 7 credits of port 0
       for (int q = 0; q < QUEUES; q++) begin
@@ -2211,6 +2215,9 @@ module tm_slice_tb;
       release_all();
       wait_quiet(60);
       mgmt_expect(REG_FREE_COUNT, CELLS);
+      if (pfc_xoff != '0) begin
+        fail($sformatf("round %0d: pfc_xoff %h with the buffer empty", round, pfc_xoff));
+      end
     end
 
     // With its free lists in their chain phase, each partition alone takes
