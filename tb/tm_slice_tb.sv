@@ -1609,6 +1609,36 @@ module tm_slice_tb;
         end
       end
     end
+
+    // All of them again at once, so that drain snapshots meet splices of
+    // other queues
+    mgmt_read(REG_DRAINED, drained_before);
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, 0, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        offer_at(k % 4, k, 2, 0);
+      end
+    end
+    value = drained_before;
+    for (int n = 0; n < 40 && value < drained_before + 62; n++) begin
+      run(20);
+      mgmt_read(REG_DRAINED, value);
+    end
+    if (value != drained_before + 62) begin
+      fail($sformatf("DRAINED rose by %0d, expected 62, one packet of two cells per queue", value - drained_before));
+    end
+    for (int k = 0; k < QUEUES; k++) begin
+      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
     mgmt_write(REG_WATCHDOG_PERIOD, 0);
     run(20);
     if (pfc_xoff != '0) begin
