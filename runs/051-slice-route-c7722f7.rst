@@ -50,5 +50,5 @@ it in the trunk to the centre buffer.
 ==============
 
 - Clock, IR drop, routing, DRC and the other sign-off groups were not run.
-  The flow's own drop analysis reported 0.219 V on VDD from its own
-  sources, which is no sign-off figure.
+  The flow's own drop analysis, with its own choice of sources, reported
+  0.219 V on VDD, which is no sign-off figure.

@@ -40,11 +40,17 @@ sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
    50e    tm_slice        global rt.   -327      -1,001,169  +2.2       17        --     22,519       050-slice-spine-size
    50f    tm_slice        global rt.   -347      -1,018,914  +2.0       57        --     22,519       050-slice-spine-size
    51     tm_slice        route        -326      -962,393    +1.8       17        0      22,621       051-slice-route-c7722f7
+   52a    tm_slice        detail rt.   -86       -147,933    +1.4       94        950    23,070       052-slice-route-8becbf8
+   52b    tm_slice        detail rt.   -87       -150,027    +14.5      179       435    22,946       052-slice-route-8becbf8
+   52c    tm_slice        detail rt.   -101      -210,989    +7.4       205       886    23,095       052-slice-route-8becbf8
+   52d    tm_slice        detail rt.   -108      -201,190    +7.5       10        656    23,121       052-slice-route-8becbf8
+   52e    tm_slice        route        -69       -59,439     +5.9       24        0      22,909       052-slice-route-8becbf8
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
-routing.
+routing. Where detailed routing did not close, DRC gives the violations
+that the router left.
 
 2. Other records
 ================
