@@ -336,6 +336,7 @@ module tm_queue_mgr
   // and the next cycle picks one. Splices of this cycle come in through the
   // splice register.
   logic [PORTS-1:0][CHAINS-1:0]               view_append;
+  logic [PORTS-1:0][CHAINS-1:0]               view_turn;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]   view_tail;
   logic [PORTS-1:0][CHAINS-1:0]               view_filled;
   logic [PORTS-1:0]                           view_long;
@@ -427,6 +428,7 @@ module tm_queue_mgr
       view_assumed[i]      <= assumed_value;
       view_assumed_port[i] <= assumed_port;
       view_append[i] <= append_value;
+      view_turn[i]   <= append_value;
       view_tail[i]   <= tail_value;
       view_filled[i] <= filled_value | cover_value;
       view_long[i]   <= short_value > 5'd3;
@@ -456,6 +458,7 @@ module tm_queue_mgr
     logic [PORTS-1:0][CHAINS-1:0]              base_filled;
     logic [PORTS-1:0][PORTS-1:0]               ahead;
     logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]  new_tail;
+    logic [PORTS-1:0][CHAINS-1:0]              wide_append;
     view_before   = '0;
     view_after    = '0;
     splice_write  = '0;
@@ -488,13 +491,20 @@ module tm_queue_mgr
       view_after[i].append  = hot_add(view_before[i].append, final_mod[i]);
     end
 
-    // Chains that each packet covers, and its tails by queue chain
+    // Chains that each packet covers, and its tails by queue chain. The
+    // wide turns of the tails take a copy of the append register of their
+    // own, which halves its load.
     for (int i = 0; i < PORTS; i++) begin
+      logic [PORTS-1:0][CHAINS-1:0] turn;
+      for (int j = 0; j < PORTS; j++) begin
+        turn[j] = ahead[i][j] ? final_mod[j] : CHAINS'(1);
+      end
+      wide_append[i] = hot_add(view_turn[i], hot_add(hot_add(turn[0], turn[1]), turn[2]));
       for (int c = 0; c < CHAINS; c++) begin
         for (int k = 0; k < CHAINS; k++) begin
           splice_place[i][c][k] = view_before[i].append[(c - k + CHAINS) % CHAINS];
           splice_cover[i][c]    = splice_cover[i][c] | (splice_place[i][c][k] & final_holds[i][k]);
-          new_tail[i][c]        = new_tail[i][c] | ({ADDR_W{splice_place[i][c][k]}} & final_tail[i][k]);
+          new_tail[i][c]        = new_tail[i][c] | ({ADDR_W{wide_append[i][(c - k + CHAINS) % CHAINS]}} & final_tail[i][k]);
         end
       end
     end
@@ -522,7 +532,7 @@ module tm_queue_mgr
         filled = 1'b0;
         for (int c = 0; c < CHAINS; c++) begin
           filled              = filled | (splice_place[i][c][k] & view_before[i].filled[c]);
-          splice_target[i][k] = splice_target[i][k] | ({ADDR_W{splice_place[i][c][k]}} & view_before[i].tail[c]);
+          splice_target[i][k] = splice_target[i][k] | ({ADDR_W{wide_append[i][(c - k + CHAINS) % CHAINS]}} & view_before[i].tail[c]);
         end
         splice_write[i][k]  = splicing[i] & final_holds[i][k] & filled;
         splice_direct[i][k] = splicing[i] & final_holds[i][k] & ~filled;
