@@ -60,5 +60,24 @@ the corrected and uncorrectable flags and counters with the errors that
 it injects, bit by bit. A stuck read select (``rd_valid_q`` in sub-bank 3)
 also survives. These need sharper checks in the errors and latency runs.
 
+3. Second run
+=============
+
+The bench then planted stored-bit errors through the SRAM models in every
+data, metadata and check-bit position, injected single and double errors
+into each sub-bank alone, and compared the ECC counters at the end of every
+run (commits ec03790 to 44a1c67). On the same routed partition, at main
+commit 44a1c67 with the control block of commit 8b4db53, the whole sign-off
+run with ``--record`` gave::
+
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS tm_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+All 30 mutants were caught (20 of 20 in control logic), and the layout
+figures were unchanged. The bench figures of the top's RTL became 4,000
+accepted, 3,775 delivered and 3,250 with four single-queue ports per 1,000
+cycles.
+
 The LVS check traces metal and vias to the cells' pins, since the kit has
 no LVS deck, and the DRC deck ran on 45 of the die's 224 windows.

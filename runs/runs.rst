@@ -46,6 +46,7 @@ sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
    52d    tm_slice        detail rt.   -108      -201,190    +7.5       10        656    23,121       052-slice-route-8becbf8
    52e    tm_slice        route        -69       -59,439     +5.9       24        0      22,909       052-slice-route-8becbf8
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
+   61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before

@@ -1,7 +1,7 @@
 name,figure,value
-tm_partition,bench_accepted_per_kcycle,3994
-tm_partition,bench_delivered_per_kcycle,3784
-tm_partition,bench_four_single_queues_per_kcycle,3254
+tm_partition,bench_accepted_per_kcycle,4000
+tm_partition,bench_delivered_per_kcycle,3775
+tm_partition,bench_four_single_queues_per_kcycle,3250
 tm_partition,bench_read_latency_cycles,10
 tm_partition,bench_read_latency_spread_cycles,0
 tm_partition,bench_single_queue_per_kcycle,1000
@@ -12,7 +12,7 @@ tm_partition,excepted_endpoints,0
 tm_partition,exceptions,2
 tm_partition,hold_slack_ns,0.012538
 tm_partition,period_ns,1
-tm_partition,power_mw,74.2819
+tm_partition,power_mw,74.259
 tm_partition,setup_slack_ns,0.018825
 tm_partition,synth_cells,8954
 tm_partition,timed_endpoints,18084
