@@ -163,8 +163,8 @@ module tm_ctrl
   logic [LINK_RAMS-1:0][SOURCES-1:0][3:0] source_lane;
   logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
   logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
-  logic [LINK_RAMS-1:0][2:0]          link_space;
-  logic [LINK_RAMS-1:0][2:0]          link_requested;
+  logic [LINK_RAMS-1:0][4:1]          link_space;
+  logic [LINK_RAMS-1:0][4:1]          link_requested;
 
   logic [PORTS-1:0]                   direct_free;
   logic [PORTS-1:0]                   accepted;
@@ -552,8 +552,8 @@ module tm_ctrl
       .accepted_last  (accepted_last),
       .source_cell    (source_cell),
       .source_entry   (source_entry),
-      .space          (link_space[m]),
-      .requested      (link_requested[m]),
+      .space_least    (link_space[m]),
+      .requested_least(link_requested[m]),
       .push_request   (port_push_request),
       .push_urgent    (port_push_urgent),
       .push_cell      (port_push_cell),

@@ -37,8 +37,8 @@ module tm_link_port
   input  logic [SOURCES/4-1:0]               accepted_last,
   input  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell,
   input  logic [SOURCES-1:0][LINK_W-1:0]     source_entry,
-  output logic [2:0]                         space,
-  input  logic [2:0]                         requested,
+  output logic [4:1]                         space_least,
+  input  logic [4:1]                         requested_least,
 
   // Free-chain pushes
   input  logic [LISTS-1:0]                   push_request,
@@ -105,27 +105,26 @@ module tm_link_port
   // slot written to the macro in this cycle is taken again from the next
   // edge on. A sub-bank whose recycle FIFO is full reserves a slot for its
   // push, otherwise pushes take only what the requested cell writes leave.
-  logic [2:0]       free_slots;
+  // Counts are thermometer codes: bit k is set for k or more.
+  logic [DEPTH:1]   empty_least;
   logic [1:0]       push_count;
-  logic [2:0]       reserved;
+  logic [4:1]       reserved_least;
 
   always_comb begin
-    free_slots = '0;
+    empty_least = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_slots = free_slots + {2'b00, ~slot_held[j]};
+      empty_least = ((empty_least << 1) | DEPTH'(1)) & {DEPTH{~slot_held[j]}} | (empty_least & {DEPTH{slot_held[j]}});
     end
     push_count = '0;
     for (int k = 0; k < LISTS; k++) begin
       push_count = push_count + {1'b0, push_request[k] & push_urgent[k]};
     end
-    if (free_slots > 3'(push_count) + 3'(LANES)) begin
-      space = 3'(LANES);
-    end else if (free_slots > 3'(push_count)) begin
-      space = free_slots - 3'(push_count);
-    end else begin
-      space = '0;
+    for (int k = 1; k <= 4; k++) begin
+      logic [DEPTH+2:1] padded;
+      padded         = {2'b00, empty_least};
+      space_least[k] = padded[k + int'(push_count)];
     end
-    reserved = (requested < space) ? requested : space;
+    reserved_least = requested_least & space_least;
   end
 
   // ==========================================================================
@@ -306,17 +305,24 @@ module tm_link_port
   logic [DEPTH-1:0]        fill_push;
   logic [DEPTH-1:0][0:0]   fill_push_index;
 
+  // The lanes take the lowest empty slots and the pushes the highest, so
+  // the slot of every lane and every push is known from the registers, and
+  // the requested writes only decide how many lanes there are. The n-th
+  // push fits when the empty slots exceed the reserved ones by n.
   always_comb begin
-    logic [2:0] below;
-    logic       taken;
+    logic [2:0]             below;
+    logic [2:0]             above;
+    logic [DEPTH-1:0][1:0]  top;
+    logic [DEPTH+4:1]       left_pad;
+    logic [1:0]             order;
     fill_lane       = '0;
     fill_lane_index = '0;
     lane_slot       = '0;
     below = '0;
     for (int j = 0; j < DEPTH; j++) begin
       if (~slot_held[j]) begin
-        lane_slot[j] = below < reserved;
         if (below < 3'(LANES)) begin
+          lane_slot[j]       = reserved_least[int'(below) + 1];
           fill_lane[j]       = lane_slot[j] & lane_request[below[1:0]];
           fill_lane_index[j] = below[1:0];
         end
@@ -324,20 +330,44 @@ module tm_link_port
       end
     end
 
+    // top[j]: slot j is the first (1) or second (2) empty slot from the top
+    top   = '0;
+    above = '0;
+    for (int j = DEPTH-1; j >= 0; j--) begin
+      if (~slot_held[j]) begin
+        if (above < 3'd2) begin
+          top[j] = 2'(above + 3'd1);
+        end
+        above = above + 3'd1;
+      end
+    end
+
+    // left_pad[n]: at least n empty slots beyond the reserved ones
+    left_pad = '0;
+    for (int n = 1; n <= 2; n++) begin
+      left_pad[n] = empty_least[n];
+      for (int r = 1; r <= 4; r++) begin
+        if (r + n <= DEPTH) begin
+          left_pad[n] = left_pad[n] & (~reserved_least[r] | empty_least[r + n]);
+        end else begin
+          left_pad[n] = left_pad[n] & ~reserved_least[r];
+        end
+      end
+    end
+
     fill_push       = '0;
     fill_push_index = '0;
     push_accept     = '0;
-    taken           = 1'b0;
+    order           = '0;
     for (int pass = 0; pass < 2; pass++) begin
       for (int k = 0; k < LISTS; k++) begin
         if (push_request[k] & (push_urgent[k] == (pass == 0))) begin
-          taken = 1'b0;
-          for (int j = DEPTH-1; j >= 0; j--) begin
-            if (~taken & ~slot_held[j] & ~lane_slot[j] & ~fill_push[j]) begin
-              fill_push[j]       = 1'b1;
+          order          = order + 2'd1;
+          push_accept[k] = left_pad[order];
+          for (int j = 0; j < DEPTH; j++) begin
+            if (top[j] == order) begin
+              fill_push[j]       = left_pad[order];
               fill_push_index[j] = 1'(k);
-              push_accept[k]     = 1'b1;
-              taken              = 1'b1;
             end
           end
         end

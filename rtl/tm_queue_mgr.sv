@@ -29,8 +29,8 @@ module tm_queue_mgr
   output logic [LINK_RAMS-1:0][4*PORTS-1:0][3:0] source_lane,
   output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
   output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
-  input  logic [LINK_RAMS-1:0][2:0]             link_space,
-  output logic [LINK_RAMS-1:0][2:0]             link_requested,
+  input  logic [LINK_RAMS-1:0][4:1]             link_space,
+  output logic [LINK_RAMS-1:0][4:1]             link_requested,
   input  logic                                  inject_link,
   output logic                                  inject_link_taken,
 
@@ -631,12 +631,10 @@ module tm_queue_mgr
       prior[2] = count_add(own[0], own[1]);
       prior[3] = count_add(count_add(own[0], own[1]), own[2]);
       total     = count_add(count_add(own[0], own[1]), count_add(own[2], own[3]));
-      link_requested[m] = total[4] ? 3'd4 : total[3] ? 3'd3 : total[2] ? 3'd2 : total[1] ? 3'd1 : 3'd0;
+      link_requested[m] = total[4:1];
 
       // space_over[k]: a count of k writes does not fit
-      for (int k = 1; k <= 5; k++) begin
-        space_over[k] = link_space[m] < 3'(k);
-      end
+      space_over = {1'b1, ~link_space[m]};
       for (int i = 0; i < PORTS; i++) begin
         logic [5:1] upto;
         upto = count_add(prior[i], own[i]);
