@@ -209,13 +209,15 @@ module tm_queue_mgr
 
   logic                                        snap_go;
   logic [QUEUE_W-1:0]                          snap_go_queue;
+  logic [QUEUES-1:0]                           snap_go_hot;
+  logic [QUEUES-1:0]                           snap_pick_hot;
   logic                                        snap_pick;
   logic [QUEUE_W-1:0]                          snap_pick_queue;
 
   // The watchdog request is dropped at the edge that takes the snapshot
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      drain_taken[q] = snap_go & (snap_go_queue == QUEUE_W'(q));
+      drain_taken[q] = snap_go & snap_go_hot[q];
     end
   end
 
@@ -366,7 +368,7 @@ module tm_queue_mgr
         filled_after[q][c] = short_length > 5'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
       end
       short_after[q] = (short_length > 5'd4) ? 3'd4 : short_length[2:0];
-      snapped[q]    = (snap_go & (snap_go_queue == QUEUE_W'(q))) | (snap_pick & (snap_pick_queue == QUEUE_W'(q)));
+      snapped[q]    = (snap_go & snap_go_hot[q]) | (snap_pick & snap_pick_hot[q]);
       if (snapped[q]) begin
         filled_after[q] = '0;
         short_after[q]  = '0;
@@ -416,7 +418,7 @@ module tm_queue_mgr
         end
       end
       for (int j = 0; j < PORTS; j++) begin
-        if (splicing[j] & ~cascade[j] & ((cell_queue_hot[j] & next_queue_hot[i]) != '0) & ~(snap_pick & next_queue_hot[i][snap_pick_queue])) begin
+        if (splicing[j] & ~cascade[j] & ((cell_queue_hot[j] & next_queue_hot[i]) != '0) & ~(snap_pick & ((next_queue_hot[i] & snap_pick_hot) != '0))) begin
           assumed_value = 1'b1;
           assumed_port  = 2'(j);
           append_value  = view_after[j].append;
@@ -852,17 +854,22 @@ module tm_queue_mgr
   // Drain and flush snapshots
   // ==========================================================================
 
+  // The lowest ready queue is taken, also as a one-hot vector. A queue
+  // under snapshot is still held, but no pick is made in that cycle.
   logic [QUEUES-1:0] snap_ready;
 
   always_comb begin
     snap_pick       = 1'b0;
     snap_pick_queue = '0;
     for (int q = QUEUES-1; q >= 0; q--) begin
-      snap_ready[q] = hold[q] & ~dequeued_last[q] & ~(snap_go & (snap_go_queue == QUEUE_W'(q)));
+      snap_ready[q] = hold[q] & ~dequeued_last[q];
       if (snap_ready[q]) begin
         snap_pick       = 1'b1;
         snap_pick_queue = QUEUE_W'(q);
       end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      snap_pick_hot[q] = snap_ready[q] & ((snap_ready & ((QUEUES'(1) << q) - QUEUES'(1))) == '0);
     end
     snap_pick = snap_pick & ~snap_go & ~snap_settle & (~snap_valid | snap_take);
   end
@@ -902,6 +909,7 @@ module tm_queue_mgr
     if (!rst_n) begin
       snap_go       <= 1'b0;
       snap_go_queue <= '0;
+      snap_go_hot   <= '0;
       snap_settle   <= 1'b0;
       snap_length   <= '0;
       snap_added    <= '0;
@@ -915,6 +923,7 @@ module tm_queue_mgr
     end else begin
       snap_go       <= snap_pick;
       snap_go_queue <= snap_pick_queue;
+      snap_go_hot   <= snap_pick_hot;
       if (snap_take) begin
         snap_valid <= 1'b0;
       end
@@ -1003,7 +1012,7 @@ module tm_queue_mgr
       for (int q = 0; q < QUEUES; q++) begin
         logic               snap_here;
         logic [COUNT_W-1:0] base_length;
-        snap_here = snap_go & (snap_go_queue == QUEUE_W'(q));
+        snap_here = snap_go & snap_go_hot[q];
 
         // The splice register of the snapshot cycle is part of the snapshot
         if (snap_here) begin
