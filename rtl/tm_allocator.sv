@@ -198,12 +198,16 @@ module tm_allocator
           meta.prio    = req_queue[i][PRIO_W-1:0];
           meta.egress  = req_queue[i][QUEUE_W-1 -: PORT_W];
           meta.ingress = PORT_W'(i);
-          alloc_valid[granted_part[i]]                   <= 1'b1;
-          alloc_source[PORT_W*granted_part[i] +: PORT_W] <= PORT_W'(i);
-          alloc_bank[BANK_W*granted_part[i] +: BANK_W]   <= part_bank[granted_part[i]];
-          alloc_row[ROW_W*granted_part[i] +: ROW_W]      <= offer_row[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])];
-          alloc_meta[META_W*granted_part[i] +: META_W]   <= meta;
-          alloc_inject[2*granted_part[i] +: 2]           <= inject_here[i] ? inject_data : INJECT_NONE;
+          for (int p = 0; p < PARTS; p++) begin
+            if (granted_part[i] == PART_W'(p)) begin
+              alloc_valid[p]                   <= 1'b1;
+              alloc_source[PORT_W*p +: PORT_W] <= PORT_W'(i);
+              alloc_bank[BANK_W*p +: BANK_W]   <= part_bank[p];
+              alloc_row[ROW_W*p +: ROW_W]      <= offer_row[p * SUB_BANKS + int'(part_bank[p])];
+              alloc_meta[META_W*p +: META_W]   <= meta;
+              alloc_inject[2*p +: 2]           <= inject_here[i] ? inject_data : INJECT_NONE;
+            end
+          end
         end
       end
 
