@@ -65,15 +65,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # ============================================================================
 
 export PLACE_DENSITY         = 0.70
-
-# The router's last violations were end-of-line rules on M2 and M4 at the
-# pins of a dense group of queue manager cells and repair buffers. A site
-# on each side of every cell leaves room to reach the pins.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_gate.tcl
 export SCAN_CHAINS           = 8
+
+# The router's last violations were end-of-line rules on M2 and M4 at the
+# pins of a group of queue manager cells and repair buffers in the east arm.
+# Two sites on each side of every cell leave room to reach the pins, where
+# one was not always enough.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 
 # ============================================================================
 # Clock tree
