@@ -105,6 +105,16 @@ module tm_allocator
     for (int i = 0; i < PORTS; i++) begin
       wants[i] = req_valid[i] & ~(~req_first[i] & drop_state[i] & (drop_epoch[i] == req_epoch[i]));
     end
+
+    // Every rank is cleared before the rotated stores below, so that no rank
+    // reads its own old value, which a reader of the RTL takes for a loop.
+    for (int i = 0; i < PORTS; i++) begin
+      port_rank[i] = '0;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      part_rank[p] = '0;
+    end
+
     seen = '0;
     for (int j = 0; j < PORTS; j++) begin
       int i;
