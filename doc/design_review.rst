@@ -217,7 +217,9 @@ table.
      - serious
      - A cell is accepted only if every macro its link writes need has
        space, counting all writes of the cycle. Otherwise its packet is
-       discarded whole. The queue depth is 4.
+       discarded whole. The queue holds 5 entries and an issue
+       register, and its space is counted from the entries empty at
+       the start of the cycle.
      - fixed
      - link_hazards
    * - D4
