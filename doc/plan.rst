@@ -484,11 +484,11 @@ Instance      Corner    Orientation
 ``u_part3``   SE        R180
 ============  ========  ===========
 
-The horizontal arm is about 75 um high and carries the west-to-east data
+The horizontal arm is 113.4 um high and carries the west-to-east data
 flow. The ingress registers and admission are at its west end, the
 ingress crossbar, scheduler and queue tables at the centre, and the
 egress crossbar and egress registers at its east end. The vertical arms
-are about 28 um wide. Next to the centre each holds four link macros,
+are 66.3 um wide. Next to the centre each holds four link macros,
 two abreast and two high, with their pins facing a logic street between
 them (MY on the west, R0 on the east). The north arm holds the link
 macros of ``u_part0`` and ``u_part1`` (macros 0 to 3), and the south arm
@@ -577,11 +577,18 @@ Core height, 492 rows                                 132.84 um
 Partition height, core plus 1.08 um margins           135.00 um
 Partition width, 135.0 + 23.5, whole M5 pitches       158.544 um
 Utilization, 2,089 / (156.384 x 132.84 - 14,045)      31 %
-Slice side, 2 x 158.544 + 27.432 = 2 x 135.0 + 74.52  344.52 um
+Slice side from the partitions alone                  344.52 um
+Slice side, 2 x 158.544 + 66.312 = 2 x 135.0 + 113.4  383.40 um
 ====================================================  ================
 
-The slice side is a whole number of rows and sites, so the arms come to
-27.4 um and 74.5 um instead of 28 um and 75 um.
+The partitions alone would give a slice side of 344.52 um, with arms of
+27.4 um and 74.5 um. The top holds about 135,000 cells instead of the
+18,000 planned, and on that side global routing overflowed in the arms
+(run record Slice: spine size and global routing), and the detailed
+router left violations in the horizontal arm at 374.76 um (run record
+Slice: route of control commit 8becbf8). The side is therefore 383.40 um
+(355 rows of 1.08 um, which keeps the mirrored partitions' pins on their
+tracks), with a horizontal arm of 113.4 um and vertical arms of 66.3 um.
 
 A sub-bank is 39.1 um wide, of which its two data macros take 33.4 um,
 leaving a street of 5.7 um. The data macros are flush with the outer
@@ -589,21 +596,20 @@ edge of the core. The side macro sits under the east data macro, so the
 port band is 6.5 um deep under that column and 48.8 um deep under the
 other data macro.
 
-The spine has 118,700 - 4 x 21,400 = 33,100 um2, of which the link
-macros take 2,250 um2. The first synthesis of the top gave 123,767 cells
-with about 16,200 um2 of cell area, against 18,000 cells planned. That
-fills the spine to about 53 %, so the top is no longer set by its pins
-alone. The top RTL does not yet meet its clock, and the figure will
-change.
+At a side of 383.40 um the spine has 147,000 - 4 x 21,400 = 61,400 um2,
+of which the link macros take 2,250 um2. The routed top holds about
+22,800 um2 of cells with taps, against 18,000 cells planned, which fills
+the spine to about 39 %. The margin goes to routing, because the top's
+wires cross the arms on fewer layers than the partitions' rows offer.
 
 9.2 Pin edges
 =============
 
 The west edge carries 1,109 pins (1,077 ``in_`` and 32 ``pfc_``) and the
 east edge 1,089 (1,073 ``eg_`` and 16 ``cr_``). They must lie within the
-74.5 um of the horizontal arm, because the top routes over a partition
+113.4 um of the horizontal arm, because the top routes over a partition
 only on M7. On every second track of M4 (48 nm pitch) and M6 (64 nm
-pitch) the arm offers 776 + 582 = 1,358 sites on each edge.
+pitch) the arm offers 1,181 + 886 = 2,067 sites on each edge.
 
 A partition has 578 pins (283 write, 11 read, 273 response and 11 clock,
 reset and scan), all on M5 tracks. Half of its 158.5 um edge gives 1,650
