@@ -9,10 +9,11 @@ The slice top was taken through placement and the clock tree to global
 routing six times, from a netlist of 131,692 cells. A synthesis of the
 RTL of commit c7722f7 gives exactly this netlist. On the plan's side of
 344.52 um global routing failed as in runs 007 and 040. A side of
-374.76 um with a smaller routing reserve on M3 to M7 routes with 17
+374.76 um with a smaller routing reserve on M3 to M7 routes with 19
 gcell edges one track over the reserve, each with free tracks. The
-figures are listed in the following table. Overflow is counted against
-the reserve, after the router's last round.
+figures are listed in the following table. Overflow is counted in tracks
+against the reserve, after the last incremental route that follows the
+repairs (for runs 50a and 50b, after the first route, which failed).
 
 .. table:: Slice global routes
 
@@ -21,10 +22,10 @@ the reserve, after the router's last round.
    ===  ===========  ==========================================  ============  ===========  ==========
    50a  344.52       plan's floorplan, reserve 25 %              245,875       60.9 %       -314
    50b  366.12       larger side, crosstalk cures off            24,362        40.9 %       -312
-   50c  374.76       larger side, reserve 15 % on M3 to M7       206           33.4 %       -333
-   50d  374.76       reserve 10 % on M3 to M7                    74            31.7 %       -322
-   50e  374.76       100 rounds of the router instead of 30      17            31.7 %       -327
-   50f  374.76       reserve 20 % on M2                          57            31.4 %       -347
+   50c  374.76       larger side, reserve 15 % on M3 to M7       202           33.4 %       -333
+   50d  374.76       reserve 10 % on M3 to M7                    69            31.7 %       -322
+   50e  374.76       100 rounds of the router instead of 30      19            31.7 %       -327
+   50f  374.76       reserve 20 % on M2                          55            31.4 %       -347
    ===  ===========  ==========================================  ============  ===========  ==========
 
 WNS is at SS after the repair behind the tree for runs 50a and 50b, whose
@@ -96,12 +97,13 @@ The global route keeps the stock reserve of 25 % on M2, which carries the
 rails and the cells' pins, and 10 % on M3 to M7. The router takes 100
 rounds, because the overflow still fell by a few tracks a round when the
 stock 30 ended. The layout tool's crosstalk cures are off, since no limit
-asks for them.
+asks for them. Run 052 raised the side again, to 383.40 um, for a later
+netlist of the control block.
 
 4. Not checked
 ==============
 
-- The 17 edges over the reserve were left to the detailed router, which
+- The 19 edges over the reserve were left to the detailed router, which
   closed without violations in run 051. A global route without any edge
   over the reserve was not reached, and run 50f shows that a smaller
   reserve on M2 does not reach it either.

@@ -13,7 +13,8 @@ Overflow is the global placer's final density overflow, or the global
 router's overflow in tracks where the run reached routing. Run 6 gives the
 sign-off command's slacks on the routed partition, with extracted
 parasitics and propagated clocks, hold at FF, and run 60 those of its whole
-sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
+sign-off run. Slice rows at the stage sign-off give the slacks of its slack
+and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run with
 ``--record``, and later runs are held to it.
 
 .. table:: Runs
@@ -35,16 +36,19 @@ sign-off run. The sign-off command writes ``runs/signoff.csv`` in a run with
    42     tm_slice        placement    -617      -1,558,919  --         0.099     --     20,188       041-slice-placement-953c0f7
    50a    tm_slice        global rt.   -314      -924,310    --         245,875   --     22,207       050-slice-spine-size
    50b    tm_slice        global rt.   -312      -906,394    --         24,362    --     22,217       050-slice-spine-size
-   50c    tm_slice        global rt.   -333      -933,539    +1.2       206       --     22,629       050-slice-spine-size
-   50d    tm_slice        global rt.   -322      -1,052,405  +2.2       74        --     22,519       050-slice-spine-size
-   50e    tm_slice        global rt.   -327      -1,001,169  +2.2       17        --     22,519       050-slice-spine-size
-   50f    tm_slice        global rt.   -347      -1,018,914  +2.0       57        --     22,519       050-slice-spine-size
-   51     tm_slice        route        -326      -962,393    +1.8       17        0      22,621       051-slice-route-c7722f7
+   50c    tm_slice        global rt.   -333      -933,539    +1.2       202       --     22,629       050-slice-spine-size
+   50d    tm_slice        global rt.   -322      -1,052,405  +2.2       69        --     22,519       050-slice-spine-size
+   50e    tm_slice        global rt.   -327      -1,001,169  +2.2       19        --     22,519       050-slice-spine-size
+   50f    tm_slice        global rt.   -347      -1,018,914  +2.0       55        --     22,519       050-slice-spine-size
+   51     tm_slice        route        -326      -962,393    +1.8       19        0      22,621       051-slice-route-c7722f7
    52a    tm_slice        detail rt.   -86       -147,933    +1.4       94        950    23,070       052-slice-route-8becbf8
    52b    tm_slice        detail rt.   -87       -150,027    +14.5      179       435    22,946       052-slice-route-8becbf8
    52c    tm_slice        detail rt.   -101      -210,989    +7.4       205       886    23,095       052-slice-route-8becbf8
    52d    tm_slice        detail rt.   -108      -201,190    +7.5       10        656    23,121       052-slice-route-8becbf8
    52e    tm_slice        route        -69       -59,439     +5.9       24        0      22,909       052-slice-route-8becbf8
+   53     tm_slice        sign-off     -43.8     -17,810     +4.2       8         0      22,689       053-slice-signoff-8b4db53
+   54a    tm_slice        detail rt.   -20       -7,023      +20.0      6         626    22,547       054-slice-signoff-c97632c
+   54b    tm_slice        sign-off     -11.8     -701        +12.5      35        0      22,788       054-slice-signoff-c97632c
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
