@@ -109,4 +109,3 @@ netlist of the control block.
   reserve on M2 does not reach it either.
 - The effect of the crosstalk cures was not measured apart from the
   change of side.
-- The plan's floorplan sections still give the side of 344.52 um.

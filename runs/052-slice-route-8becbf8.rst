@@ -98,4 +98,3 @@ instead (run 053).
 - Global routing ended with 24 gcell edges one track over the reserve,
   each with free tracks, and the router ends its rounds there.
 - No sign-off group was run on this layout.
-- The plan's floorplan sections still give the side of 344.52 um.

@@ -75,5 +75,3 @@ about 590 ps after the corner pin at SS, and the flow's skew report gives
   but it is far above the 2.5 % budget and was not followed up.
 - The RTL moved on while this run was judged (commits 5f56a7c and
   c97632c), and run 054 lays out commit c97632c.
-- The plan's floorplan sections still give the side of 344.52 um, against
-  383.40 um here.

@@ -95,5 +95,3 @@ the tree clocks them early was not traced.
   This was not followed up.
 - The RTL moved on while this run was judged (commits 0937184, 1825b41,
   12eedbd and c656a1d), and that RTL was not laid out.
-- The plan's floorplan sections still give the side of 344.52 um, against
-  383.40 um here.
