@@ -56,7 +56,8 @@ if {[catch {
   if {[llength $instances]} {
     read_verilog [need_file $::env(FLAT_BLOCK_NETLIST) "partition netlist"]
   }
-  link_design $top
+  # The partition copies stay instances, so that each takes its own SPEF
+  link_design -hier $top
 
   # Before the tree is built the clock port drives every sink on one net,
   # and propagated arrivals would look plausible.

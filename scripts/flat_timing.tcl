@@ -37,7 +37,8 @@ if {[catch {
   if {[llength $instances]} {
     read_verilog [need_file $::env(FLAT_BLOCK_NETLIST) "partition netlist"]
   }
-  link_design $top
+  # The partition copies stay instances, so that each takes its own SPEF
+  link_design -hier $top
 
   foreach instance $instances {
     if {[get_cells -quiet $instance] eq ""} {
