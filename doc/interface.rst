@@ -326,9 +326,13 @@ count of -17, so the queue stays paused until 18 credits have returned.
 Each cycle at most one cell per egress port and one read per partition
 is granted. A port's candidates are its non-empty, unblocked queues with
 a count above 0, highest priority first. Ports with fewer candidates in
-free partitions choose first. The management reply ranks above every
-queue of egress port 0, and a closing cell above every queue of its
-port. Among ports with equal standing the order is free.
+free partitions choose first. Among ports with equally many, the port
+whose longest candidate queue is longer chooses first, with lengths
+compared by their highest set bit (1, 2 to 3, 4 to 7 cells and so on).
+A paused queue is no candidate, so its length does not count. The
+management reply ranks above every queue of egress port 0, and a closing
+cell above every queue of its port. Among ports with equal standing the
+order is free.
 
 6.5 Latency
 ===========

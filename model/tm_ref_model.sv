@@ -120,6 +120,35 @@ package tm_ref_model;
   endfunction
 
   // ==========================================================================
+  // Partition matching order
+  // ==========================================================================
+
+  // Length class of a queue: 0 when empty, else one more than the position
+  // of its highest set bit
+  function automatic int length_class(int cells);
+    int rank;
+    rank = 0;
+    while (cells > 0) begin
+      rank++;
+      cells = cells >> 1;
+    end
+    return rank;
+  endfunction
+
+  // 1 when port a chooses before port b, 0 when after, -1 when the order
+  // is free. Counts are candidate partitions, lengths the longest candidate
+  // queue of each port.
+  function automatic int chooses_first(int parts_a, int longest_a, int parts_b, int longest_b);
+    if (parts_a != parts_b) begin
+      return (parts_a < parts_b) ? 1 : 0;
+    end
+    if (length_class(longest_a) != length_class(longest_b)) begin
+      return (length_class(longest_a) > length_class(longest_b)) ? 1 : 0;
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
   // Model
   // ==========================================================================
 

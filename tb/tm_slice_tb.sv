@@ -75,6 +75,7 @@ module tm_slice_tb;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
   localparam int K_GRANT       = 4;
+  localparam int DRAINED_PAST  = 17000;
 
   real         period_ns;
   string       test_name;
@@ -1151,6 +1152,7 @@ module tm_slice_tb;
 
   task automatic test_single_queue();
     int target;
+    int figure;
     target = queue_of(0, 3);
     traffic_uniform(100, 1, 8);
     for (int i = 0; i < PORTS; i++) begin
@@ -1168,11 +1170,105 @@ module tm_slice_tb;
     window_open();
     run(1000);
     window_close();
-    final_checks(0);
+    figure = per_kcycle(window_port[0]);
     if (window_port[0] < window_cycles) begin
       $display("egress 0 idle in %0d of %0d cycles", window_cycles - window_port[0], window_cycles);
     end
-    $display("FIGURE single_queue_per_kcycle %0d", per_kcycle(window_port[0]));
+    traffic_stop();
+    release_all();
+    wait_quiet(40);
+    shared_partition_order();
+    final_checks(0);
+    $display("FIGURE single_queue_per_kcycle %0d", figure);
+  endtask
+
+  // Two ports whose only candidates lie in one partition, released by
+  // credits returned in one cycle. The port with the longer queue must
+  // leave first. Egress 1 also holds a paused queue of 8 cells, which is
+  // no candidate and must not count.
+  task automatic shared_partition_order();
+    int queue_a;
+    int queue_b;
+    int paused;
+    int length_a;
+    int length_b;
+    int first;
+    int seen_a;
+    int seen_b;
+    int when_a;
+    int when_b;
+    paused = queue_of(1, 7);
+    mgmt_write(REG_BANK_ENABLE, 32'h000F);
+    mgmt_write(REG_CREDIT_LIMIT + paused, 0);
+    for (int k = 0; k < 8; k++) begin
+      offer_at(3, paused, 1, 0);
+    end
+    wait_quiet(30);
+    mgmt_expect(REG_QUEUE_LENGTH + paused, 8);
+    for (int trial = 0; trial < 4; trial++) begin
+      queue_a  = queue_of(0, trial % 2 == 0 ? 3 : 5);
+      queue_b  = queue_of(1, trial % 2 == 0 ? 1 : 2);
+      length_a = trial < 2 ? 3 : 1;
+      length_b = trial < 2 ? 1 : 2;
+
+      // Each queue spends its one credit and holds it
+      mac_hold[queue_a] = 1;
+      mac_hold[queue_b] = 1;
+      mgmt_write(REG_CREDIT_LIMIT + queue_a, 1);
+      mgmt_write(REG_CREDIT_LIMIT + queue_b, 1);
+      // One partition takes one cell a cycle, so the two ports alternate
+      for (int k = 0; k <= length_a; k++) begin
+        offer_at(0, queue_a, 1, cycle + 2 * k + 2);
+      end
+      for (int k = 0; k <= length_b; k++) begin
+        offer_at(2, queue_b, 1, cycle + 2 * k + 3);
+      end
+      wait_quiet(30);
+      mgmt_expect(REG_QUEUE_LENGTH + queue_a, length_a);
+      mgmt_expect(REG_QUEUE_LENGTH + queue_b, length_b);
+
+      // The replies' credits must be back first, since egress 0 returns
+      // one credit a cycle
+      wait_quiet(10);
+
+      seen_a = seen_queue[queue_a];
+      seen_b = seen_queue[queue_b];
+      when_a = -1;
+      when_b = -1;
+      return_credits(queue_a, 1);
+      return_credits(queue_b, 1);
+      for (int n = 0; n < 40; n++) begin
+        step();
+        if (when_a < 0 && seen_queue[queue_a] != seen_a) begin
+          when_a = cycle;
+        end
+        if (when_b < 0 && seen_queue[queue_b] != seen_b) begin
+          when_b = cycle;
+        end
+      end
+      first = chooses_first(1, length_a, 1, length_b);
+      if (when_a < 0 || when_b < 0) begin
+        fail($sformatf("queues of %0d and %0d cells in one partition: %0s never left", length_a, length_b,
+                       when_a < 0 ? "the first" : "the second"));
+      end else if (first == 1 && when_a >= when_b) begin
+        fail($sformatf("%0d cells beside %0d: egress 0 left in cycle %0d and egress 1 in %0d", length_a, length_b,
+                       when_a, when_b));
+      end else if (first == 0 && when_b >= when_a) begin
+        fail($sformatf("%0d cells beside %0d: egress 1 left in cycle %0d and egress 0 in %0d", length_b, length_a,
+                       when_b, when_a));
+      end
+
+      mgmt_write(REG_CREDIT_LIMIT + queue_a, LIMIT_RESET);
+      mgmt_write(REG_CREDIT_LIMIT + queue_b, LIMIT_RESET);
+      mac_hold[queue_a] = 0;
+      mac_hold[queue_b] = 0;
+      return_credits(queue_a, mac_held[queue_a]);
+      return_credits(queue_b, mac_held[queue_b]);
+      wait_quiet(30);
+    end
+    mgmt_write(REG_CREDIT_LIMIT + paused, LIMIT_RESET);
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(30);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1644,6 +1740,55 @@ module tm_slice_tb;
     if (pfc_xoff != '0) begin
       fail($sformatf("pfc_xoff %h after every queue was drained", pfc_xoff));
     end
+
+    // DRAINED past 16,384: every queue but queue 7 at limit 0 under full
+    // load, read back while it climbs
+    for (int k = 0; k < QUEUES; k++) begin
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, 0, 0, 0, 0));
+      end
+    end
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 8, 0, 0, 0));
+    mgmt_drain();
+    traffic_uniform(100, 1, 8);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < QUEUES; k++) begin
+        if (k != 7) begin
+          gen_dest[i].push_back(k);
+        end
+      end
+    end
+    mgmt_read(REG_DRAINED, drained_before);
+    while (drained_before < DRAINED_PAST && cycle < MAX_CYCLES - 4000) begin
+      run(500);
+      mgmt_read(REG_DRAINED, value);
+      if (value < drained_before) begin
+        fail($sformatf("DRAINED fell from %0d to %0d", drained_before, value));
+      end
+      drained_before = value;
+    end
+    $display("DRAINED %0d at cycle %0d", drained_before, cycle);
+    if (drained_before < DRAINED_PAST) begin
+      fail($sformatf("DRAINED reached only %0d", drained_before));
+    end
+    traffic_stop();
+    value = 0;
+    for (int n = 0; n < 60 && value != CELLS; n++) begin
+      run(100);
+      mgmt_read(REG_FREE_COUNT, value);
+    end
+    if (value != CELLS) begin
+      fail($sformatf("FREE_COUNT %0d after the drains, expected %0d", value, CELLS));
+    end
+    for (int k = 0; k < QUEUES; k++) begin
+      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
+    mgmt_drain();
     final_checks(0);
   endtask
 
