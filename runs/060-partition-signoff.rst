@@ -81,3 +81,13 @@ cycles.
 
 The LVS check traces metal and vias to the cells' pins, since the kit has
 no LVS deck, and the DRC deck ran on 45 of the die's 224 windows.
+
+4. Run on the frozen RTL
+========================
+
+After the allocator's stores and ranks were rewritten (commits 12eedbd and
+c656a1d) and the bench gained the scheduler's ranking trials (commit
+4028a58), the whole run was repeated on the same routed partition at main
+commit 0e0d5b5 (run 62). It gave ``SIGNOFF PASS tm_partition: 27 passed``
+with every figure of ``runs/signoff.csv`` unchanged.
+

@@ -51,6 +51,7 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    54b    tm_slice        sign-off     -11.8     -701        +12.5      35        0      22,788       054-slice-signoff-c97632c
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
+   62     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
