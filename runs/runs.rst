@@ -71,4 +71,6 @@ The following records hold decisions that no single layout run shows.
    002-partition-size              partition and slice sizes from the placed area
    003-check-bad-input             floorplan and scan check on a damaged database
    004-slice-synthesis             first synthesis of the slice top
+   070-slice-signoff-groups        the slice judged in groups of sign-off checks, IR
+                                   drop with bump sites, own checks on the routed slice
    ==============================  ==================================================
