@@ -27,7 +27,8 @@ the following table.
    equiv         053         PASS      and on the synthesis of RTL c656a1d
    crossings     053         PASS
    rtl           053         FAIL      read as written, the allocator's rank stores
-                                       formed 24 loops (fixed in c656a1d)
+                                       formed 24 loops
+   rtl           c656a1d     PASS      7 of 7, with the ranks cleared first
    lvs           053         PASS      metal traced to the cells' pins
    macros        053         PASS
    power         053         PASS      427.3 mW, each partition at 74.26 mW
