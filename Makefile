@@ -123,6 +123,17 @@ final-%: $(BUILD)/%/synth/synth.v
 	cp $(call flow_results,$*)/6_final.def $(BUILD)/$*/final/$*.def
 	cp $(call flow_results,$*)/6_final.gds $(BUILD)/$*/final/$*.gds
 
+# Timing repair on the routed slice, finished as a flow variant of its own
+# whose final layout then stands for the slice
+ECO_RESULTS = $(CURDIR)/$(BUILD)/tm_slice/results/asap7/tm_slice/eco
+
+eco-tm_slice: final-tm_slice
+	$(call flow_make,tm_slice) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/tm_slice/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	$(call flow_make,tm_slice) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/tm_slice/final/tm_slice.def
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/tm_slice/final/tm_slice.gds
+
 # A constraint that matches nothing is only a warning to the timer, so the
 # logs are searched for it.
 place-%:

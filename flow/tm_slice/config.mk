@@ -96,3 +96,10 @@ export HOLD_SLACK_MARGIN = 20
 export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/tm_partition/final/tm_partition.gds
 export GDS_ALLOW_EMPTY      = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_rc.tcl
+
+# ============================================================================
+# Timing repair on the routed slice
+# ============================================================================
+
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 20
