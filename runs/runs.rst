@@ -49,6 +49,11 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    53     tm_slice        sign-off     -43.8     -17,810     +4.2       8         0      22,689       053-slice-signoff-8b4db53
    54a    tm_slice        detail rt.   -20       -7,023      +20.0      6         626    22,547       054-slice-signoff-c97632c
    54b    tm_slice        sign-off     -11.8     -701        +12.5      35        0      22,788       054-slice-signoff-c97632c
+   55a    tm_slice        route        -30.7     -7,824      +2.0       8         0      22,521       055-slice-eco-c656a1d
+   55b    tm_slice        sign-off     +6.4      0           +21.1      10        0      22,835       055-slice-eco-c656a1d
+   55c    tm_slice        route        -19.0     -3,435      +10.8      9         0      22,465       055-slice-eco-c656a1d
+   55d    tm_slice        route        -15.3     -1,364      +12.7      2         0      22,596       055-slice-eco-c656a1d
+   55e    tm_slice        detail rt.   -35.8     -20,088     +3.8       --        27     --           055-slice-eco-c656a1d
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    62     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
