@@ -37,6 +37,7 @@ the following table.
    parasitics    053         PASS
    corners       053         PASS
    routing       053         PASS
+   gatesim       053         PASS      24 of 24, synthesis and final netlists
    ir            053         FAIL      block pins as sources: 39.0 % and 37.2 %;
                                        bump sites: 11.2 % and 9.8 % (at most 2.5 %)
    slack         54b         FAIL      setup -11.8 ps at SS, hold +12.5 ps at FF
@@ -44,7 +45,7 @@ the following table.
    mutants       main        PASS      26 of 30 (86.7 %), 16 of 20 in control logic
    ============  ==========  ========  ===============================================
 
-The groups drc, gatesim, clocks, sdc, constrained, exceptions, levels and
+The groups drc, clocks, sdc, constrained, exceptions, levels and
 goals were still running on layout 053 when these records were written,
 and their verdicts are not recorded here.
 
