@@ -889,8 +889,19 @@ module tm_slice_tb;
     end
   endtask
 
+  // Every queue is expected empty, and every limit but queue 7's goes back
+  // to its reset value
+  task automatic expect_empty_and_release();
+    for (int k = 0; k < QUEUES; k++) begin
+      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
+      if (k != 7) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+  endtask
+
   // ==========================================================================
-  // Traffic helpers
+  // Traffic tasks
   // ==========================================================================
 
   function automatic void traffic_off();
@@ -1728,12 +1739,7 @@ module tm_slice_tb;
     if (value != drained_before + 62) begin
       fail($sformatf("DRAINED rose by %0d, expected 62, one packet of two cells per queue", value - drained_before));
     end
-    for (int k = 0; k < QUEUES; k++) begin
-      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
-      if (k != 7) begin
-        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
-      end
-    end
+    expect_empty_and_release();
     mgmt_drain();
     mgmt_write(REG_WATCHDOG_PERIOD, 0);
     run(20);
@@ -1781,12 +1787,7 @@ module tm_slice_tb;
     if (value != CELLS) begin
       fail($sformatf("FREE_COUNT %0d after the drains, expected %0d", value, CELLS));
     end
-    for (int k = 0; k < QUEUES; k++) begin
-      mgmt_expect_later(REG_QUEUE_LENGTH + k, 0);
-      if (k != 7) begin
-        void'(mgmt_post(REG_CREDIT_LIMIT + k, 1, LIMIT_RESET, 0, 0, 0));
-      end
-    end
+    expect_empty_and_release();
     void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
     mgmt_drain();
     final_checks(0);
