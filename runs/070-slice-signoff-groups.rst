@@ -42,6 +42,8 @@ the following table.
                                        bump sites: 11.2 % and 9.8 % (at most 2.5 %)
    slack         54b         FAIL      setup -11.8 ps at SS, hold +12.5 ps at FF
    electrical    54b         PASS      13 of 13
+   slack         55b         PASS      setup +6.4 ps at SS, hold +21.1 ps at FF
+   electrical    55b         PASS      13 of 13
    mutants       main        PASS      26 of 30 (86.7 %), 16 of 20 in control logic
    ============  ==========  ========  ===============================================
 
