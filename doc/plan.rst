@@ -597,7 +597,7 @@ port band is 6.5 um deep under that column and 48.8 um deep under the
 other data macro.
 
 At a side of 383.40 um the spine has 147,000 - 4 x 21,400 = 61,400 um2,
-of which the link macros take 2,250 um2. The routed top holds about
+of which the link macros take 2,250 um2. The routed top of run 54b holds about
 22,800 um2 of cells with taps, against 18,000 cells planned, which fills
 the spine to about 39 %. The margin goes to routing, because the top's
 wires cross the arms on fewer layers than the partitions' rows offer.
