@@ -66,6 +66,9 @@ export SCAN_CHAINS           = 4
 # Clock tree
 # ============================================================================
 
+# LVT clock buffers take about 25 ps off the tree, which the slice's
+# insertion limit needs
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 
