@@ -5,15 +5,15 @@ tm_partition,bench_four_single_queues_per_kcycle,3250
 tm_partition,bench_read_latency_cycles,10
 tm_partition,bench_read_latency_spread_cycles,0
 tm_partition,bench_single_queue_per_kcycle,1000
-tm_partition,cell_area_um2,2327.76
+tm_partition,cell_area_um2,2383.22
 tm_partition,core_area_um2,20774.1
 tm_partition,die_area_um2,21403.4
 tm_partition,excepted_endpoints,0
 tm_partition,exceptions,2
-tm_partition,hold_slack_ns,0.012538
+tm_partition,hold_slack_ns,0.012088
 tm_partition,period_ns,1
-tm_partition,power_mw,74.259
-tm_partition,setup_slack_ns,0.018825
+tm_partition,power_mw,74.2826
+tm_partition,setup_slack_ns,0.04033
 tm_partition,synth_cells,8954
 tm_partition,timed_endpoints,18084
-tm_partition,wire_length_um,271109
+tm_partition,wire_length_um,271016
