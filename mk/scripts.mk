@@ -12,8 +12,9 @@ HANDOFF_DIR   ?= $(BUILD)/handoff
 script_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 PART_NETLIST  ?= $(call script_results,tm_partition)/6_final.v
 PART_SPEF     ?= $(call script_results,tm_partition)/6_final.spef
-SLICE_NETLIST ?= $(call script_results,tm_slice)/6_final.v
-SLICE_SPEF    ?= $(call script_results,tm_slice)/6_final.spef
+SLICE_RESULTS := $(BUILD)/tm_slice/results/asap7/tm_slice/eco
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SLICE_SPEF    ?= $(SLICE_RESULTS)/6_final.spef
 PART_COPIES   := u_part0 u_part1 u_part2 u_part3
 
 .PHONY: reset-xcheck reset-xcheck-tm_partition reset-xcheck-tm_slice \
