@@ -91,8 +91,10 @@ script of the slice, which is not built yet.
 6. Power
 --------------------------------------------------
 
-The slice is fed from bump sites on a 50 um pitch for each rail, about
-seven by seven per rail over its 344.5 um side. The static IR-drop limit
+The slice is fed from bump sites on a 50 um pitch for each rail, eight
+rows over its 383.4 um side, with VDD and VSS sites alternating every
+25 um along a row and the first VDD site 16.7 um from the west and south
+edges. Each site needs a pad of at least 16 um over the slice's M9 straps. The static IR-drop limit
 of 3 % of the supply is counted from the bumps and is shared as 2.5 % in
 the top grid and 0.5 % in the partition grid. The drop in the chip's grid up
 to the bumps is not part of that limit. Signal routing uses M1 to M7, and

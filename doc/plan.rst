@@ -703,6 +703,12 @@ pins, which lie symmetrically near the centre, and the spine's own
 registers and macros. The top sinks are delayed to match the partition
 pin arrival plus the partition's internal insertion delay.
 
+The partition's tree is built from LVT buffers (BUFx4, BUFx8 and
+BUFx12f). With the flow's default buffers its routed insertion was 376 ps
+behind the partition pin and its sinks spread over 95 ps, which left the
+slice at 615 ps of insertion. With LVT buffers the partition takes 281 ps
+and its sinks spread over 63 ps.
+
 Top registers that drive a partition's inputs hang on the branch that
 feeds that partition's clock pin. Their skew to the partition's port
 registers is budgeted at 30 ps, and hold at the partition pins is closed
@@ -766,8 +772,29 @@ enable on ``scan_en``. Every wide register bank is gated by its valid.
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps. M5 straps
 run over the macros to reach their M4 supply pins, and the partition's
-supply pins are on M6. The top adds an M8 and M9 mesh joined to the
-partition M6 pins through M7. The slice is fed from bump sites on a
-50 um pitch for each rail, about seven by seven per rail over 344.5 um,
-which sign-off takes as power sources. Partitions route signals on M1 to
-M6 and the top on M1 to M7.
+supply pins are on M6. The top's straps are listed in the following
+table. M7 straps join the top's M6 straps and the partitions' M6 pins to
+an M8 and M9 mesh, which covers the die because no signal is routed
+above M7. Partitions route signals on M1 to M6 and the top on M1 to M7.
+
+=====  ==========  ============  =========================  ==========
+Layer  Width (um)  Spacing (um)  Pitch of a pair (um)       Direction
+=====  ==========  ============  =========================  ==========
+M5     0.12        0.072         5.4                        vertical
+M6     0.288       0.096         5.4                        horizontal
+M7     0.544       0.32          10.8                       vertical
+M8     2.0         1.0           6.0                        horizontal
+M9     2.0         1.0           6.0                        vertical
+=====  ==========  ============  =========================  ==========
+
+M8 and M9 straps are 2.0 um wide, the deck's widest, with the 1.0 um
+spacing that it asks between wide wires. M9 has the sheet resistance of
+M7 (0.40 ohm a square in sign-off), so a mesh of 1.6 um straps on a 25 um
+pitch dropped 11.2 % on VDD.
+
+The slice is fed from bump sites on a 50 um pitch for each rail, eight
+rows of eight VDD sites and eight rows of seven VSS sites, with each row
+alternating VDD and VSS every 25 um. Each site is a 16 um pad that joins
+the M9 straps of its rail lying under it. Sign-off takes the pads as feed
+points every 2 um along those straps (``signoff/tm_slice.bumps.toml``,
+written by ``scripts/bump_sources.py``).
