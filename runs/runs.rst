@@ -54,9 +54,12 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    55c    tm_slice        route        -19.0     -3,435      +10.8      9         0      22,465       055-slice-eco-c656a1d
    55d    tm_slice        route        -15.3     -1,364      +12.7      2         0      22,596       055-slice-eco-c656a1d
    55e    tm_slice        detail rt.   -35.8     -20,088     +3.8       --        27     --           055-slice-eco-c656a1d
+   56a    tm_slice        route        -28.0     -2,448      +6.8       2         0      --           080-clock-tree-and-grid
+   56b    tm_slice        sign-off     +9.0      0           +20.8      2         0      --           080-clock-tree-and-grid
    60     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    62     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
+   63     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        080-clock-tree-and-grid
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -78,4 +81,6 @@ The following records hold decisions that no single layout run shows.
    004-slice-synthesis             first synthesis of the slice top
    070-slice-signoff-groups        the slice judged in groups of sign-off checks, IR
                                    drop with bump sites, own checks on the routed slice
+   080-clock-tree-and-grid         partition clock tree of LVT buffers, slice M8 and M9
+                                   mesh and bump pads, sign-off groups of run 56b
    ==============================  ==================================================
