@@ -1278,8 +1278,76 @@ module tm_slice_tb;
       wait_quiet(30);
     end
     mgmt_write(REG_CREDIT_LIMIT + paused, LIMIT_RESET);
+    tied_ports_take_turns();
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     wait_quiet(30);
+  endtask
+
+  // Two ports of equal standing, each with one cell in partition 0, are
+  // released in every phase of four cycles, twice. The interface leaves
+  // their order free, and the slice takes such ties in turn, so each port
+  // must leave first at least once.
+  task automatic tied_ports_take_turns();
+    int queue_a;
+    int queue_b;
+    int seen_a;
+    int seen_b;
+    int when_a;
+    int when_b;
+    int wins_b;
+    queue_a = queue_of(0, 4);
+    queue_b = queue_of(1, 4);
+    wins_b  = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      mac_hold[queue_a] = 1;
+      mac_hold[queue_b] = 1;
+      mgmt_write(REG_CREDIT_LIMIT + queue_a, 1);
+      mgmt_write(REG_CREDIT_LIMIT + queue_b, 1);
+      for (int k = 0; k < 2; k++) begin
+        offer_at(0, queue_a, 1, cycle + 2 * k + 2);
+        offer_at(2, queue_b, 1, cycle + 2 * k + 3);
+      end
+      wait_quiet(30);
+      mgmt_expect(REG_QUEUE_LENGTH + queue_a, 1);
+      mgmt_expect(REG_QUEUE_LENGTH + queue_b, 1);
+      wait_quiet(10);
+      while (cycle % 4 != trial % 4) begin
+        step();
+      end
+
+      seen_a = seen_queue[queue_a];
+      seen_b = seen_queue[queue_b];
+      when_a = -1;
+      when_b = -1;
+      return_credits(queue_a, 1);
+      return_credits(queue_b, 1);
+      for (int n = 0; n < 40; n++) begin
+        step();
+        if (when_a < 0 && seen_queue[queue_a] != seen_a) begin
+          when_a = cycle;
+        end
+        if (when_b < 0 && seen_queue[queue_b] != seen_b) begin
+          when_b = cycle;
+        end
+      end
+      if (when_a < 0 || when_b < 0) begin
+        fail($sformatf("tied ports, phase %0d: a released cell never left", trial % 4));
+      end else if (when_b < when_a) begin
+        wins_b++;
+      end
+
+      mgmt_write(REG_CREDIT_LIMIT + queue_a, LIMIT_RESET);
+      mgmt_write(REG_CREDIT_LIMIT + queue_b, LIMIT_RESET);
+      mac_hold[queue_a] = 0;
+      mac_hold[queue_b] = 0;
+      return_credits(queue_a, mac_held[queue_a]);
+      return_credits(queue_b, mac_held[queue_b]);
+      wait_quiet(30);
+    end
+    $display("tied ports: egress 1 left first in %0d of 8 releases", wins_b);
+    if (wins_b == 0 || wins_b == 8) begin
+      fail($sformatf("tied ports: egress %0d left first in all 8 releases", wins_b == 0 ? 0 : 1));
+    end
   endtask
 
   // --------------------------------------------------------------------------
