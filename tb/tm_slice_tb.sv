@@ -2494,6 +2494,97 @@ module tm_slice_tb;
     final_checks(0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // free_chain: a link entry with bad parity at the bottom of a free chain
+  // --------------------------------------------------------------------------
+
+  // One sub-bank alone takes a paused queue of ROWS single cells, so its
+  // never-used cells run out with its FIFO and chain empty. The splice of
+  // cell 5 carries an injected parity error into the entry of cell 2, the
+  // tail of its chain. On release cell 0 goes to the offer register, cell 1
+  // stays in the FIFO and cell 2 starts the free chain without a link
+  // write, so its bad entry stays at the bottom. Its link is never needed,
+  // and a read of it would empty the chain with a free-chain error.
+  task automatic chain_bottom_parity(int bank, ref int unsigned lost_total);
+    int q;
+    int held;
+    int unsigned lost;
+    int unsigned status;
+    int unsigned free_count;
+    int unsigned free_before;
+    q    = queue_of(1, bank % 8);
+    held = queue_of(2, bank % 8);
+    wait_quiet(30);
+    mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int k = 0; k < 5; k++) begin
+      offer(1 + k % 3, q, 1, 4);
+    end
+    mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+    offer(1, q, 1, 4);
+    mgmt_expect(REG_ERROR_INJECT, 0);
+    for (int n = 0; n < ROWS - 6; n++) begin
+      offer_at(1 + n % 3, q, 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    run(20);
+    mgmt_expect(REG_QUEUE_LENGTH + q, ROWS);
+
+    // Release: the queue is flushed at cell 2. The flush frees cells out
+    // of sight of the ports, so FREE_COUNT is read until it settles.
+    stray_close[q] = 1;
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(60);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    free_count = 0;
+    for (int n = 0; n < 40; n++) begin
+      free_before = free_count;
+      run(100);
+      mgmt_read(REG_FREE_COUNT, free_count);
+      if (free_count == free_before) begin
+        break;
+      end
+    end
+    mgmt_read(REG_LINK_LOST, lost);
+    mgmt_read(REG_ERROR_STATUS, status);
+    $display("sub-bank %0d: LINK_LOST %0d after the flush, ERROR_STATUS %h", bank, lost, status);
+    if (status != 1) begin
+      fail($sformatf("sub-bank %0d: ERROR_STATUS %h after a link parity flush, expected 1", bank, status));
+    end
+    if (lost <= lost_total) begin
+      fail($sformatf("sub-bank %0d: the flush lost no cells", bank));
+    end
+    mgmt_write_expect(REG_ERROR_STATUS, 32'hF, 0);
+    mgmt_expect(REG_FREE_COUNT, CELLS - lost);
+
+    // Every free cell of the sub-bank taken again, down to cell 2
+    mgmt_write(REG_CREDIT_LIMIT + held, 0);
+    for (int n = 0; n < ROWS + 8; n++) begin
+      offer_at(1 + n % 3, held, 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    run(20);
+    mgmt_expect(REG_QUEUE_LENGTH + held, ROWS - (lost - lost_total));
+    mgmt_expect(REG_ERROR_STATUS, 0);
+    mgmt_write(REG_CREDIT_LIMIT + held, LIMIT_RESET);
+    wait_quiet(60);
+    mgmt_expect(REG_FREE_COUNT, CELLS - lost);
+    mgmt_expect(REG_ERROR_STATUS, 0);
+    lost_total = lost;
+  endtask
+
+  task automatic test_free_chain();
+    int unsigned lost_total;
+    model.exact = 0;
+    strict = 0;
+    lost_total = 0;
+    for (int bank = 12; bank < PARTS * SUB_BANKS; bank++) begin
+      chain_bottom_parity(bank, lost_total);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    final_checks(1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2581,6 +2672,7 @@ module tm_slice_tb;
       "latency":          test_latency();
       "link_hazards":     test_link_hazards();
       "fill":             test_fill();
+      "free_chain":       test_free_chain();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
