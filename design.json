@@ -65,8 +65,7 @@
       "+test=reset_min +seed=9",
       "+test=latency +seed=10",
       "+test=link_hazards +seed=11",
-      "+test=fill +seed=12",
-      "+test=free_chain +seed=13"
+      "+test=fill +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2495,7 +2495,7 @@ module tm_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // free_chain: a link entry with bad parity at the bottom of a free chain
+  // Free chain: a link entry with bad parity at its bottom
   // --------------------------------------------------------------------------
 
   // One sub-bank alone takes a paused queue of ROWS single cells, so its
@@ -2666,13 +2666,12 @@ module tm_slice_tb;
       "admission_pfc":    test_admission_pfc();
       "credits_watchdog": test_credits_watchdog();
       "mgmt_load":        test_mgmt_load();
-      "errors":           test_errors();
+      "errors":           begin test_errors(); test_free_chain(); end
       "reset":            test_reset();
       "reset_min":        test_reset_min();
       "latency":          test_latency();
       "link_hazards":     test_link_hazards();
       "fill":             test_fill();
-      "free_chain":       test_free_chain();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
