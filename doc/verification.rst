@@ -98,7 +98,7 @@ listed in the following table.
 Bench                        All (of 30)   Control (of 20)   Lines       Branches
 ===========================  ============  ================  ==========  ============
 12 runs, commit b44333e      26 (86.7 %)   16 (80.0 %)       99.40 %     98.68 %
-12 runs, this commit         26 (86.7 %)   19 (95.0 %)       99.40 %     98.68 %
+12 runs, commit d9df968      26 (86.7 %)   19 (95.0 %)       99.40 %     98.68 %
 ===========================  ============  ================  ==========  ============
 
 The bench figures of the uniform, single_queue, four_single and latency
