@@ -138,7 +138,7 @@ table.
    Check         Verdict   Figure or reason
    ============  ========  =====================================================
    lock          PASS
-   size          OPEN      pending row tm_slice:size
+   size          OPEN      134,750 cells (at most 54,000), pending row tm_slice:size
    design        PASS
    structure     PASS
    equiv         PASS
@@ -153,6 +153,19 @@ table.
    electrical    PASS      13 of 13
    power         PASS      426.6 mW
    ir            PASS      1.73 % and 2.16 % (the row still pending failed the run)
+   routing       PASS      6 of 6, no router marker, no open or short
+   parasitics    PASS
+   corners       PASS
+   drc           PASS      305 of 1,521 windows drawn by the check, no judged marker
+   bench         PASS      12 runs, on commit d9df968
+   coverage      PASS      99.40 % of lines, 98.68 % of branches, on d9df968
+   mutants       PASS      26 of 30, 19 of 20 in control logic, on d9df968
+   goals         PASS      5 of 5, with the bench in the same run
+   levels        PASS      the partition's whole run of run 63
+   antenna       N/A       the kit has no antenna rules
+   frozen        N/A       nothing frozen
+   rebuilt       N/A       no rebuilt view listed
+   faults        N/A       no fault listed
    ============  ========  =====================================================
 
 6. Not checked
