@@ -173,3 +173,12 @@ table.
 
 - The first run of the remaining groups was stopped by the kernel when
   memory ran out beside a mutant build, after lvs.
+- The groups clocks, sdc, constrained and exceptions have no verdict on
+  run 56b. Each audits the constraints port by port at SS, about 2,250
+  ports in 2 h 55 min for mode func, and had begun mode shift when the
+  runs were stopped. The project's clock script covers insertion, skew
+  and port registers, and the netlist-stage sdc, constrained and
+  exceptions checks pass in continuous integration (20, 12 and 3 items).
+- DRC ran on 305 of the die's 1,521 windows, as the check draws them.
+- A whole sign-off run of the slice has not been made, so the slice has
+  no verdict of one run.
