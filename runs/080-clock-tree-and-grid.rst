@@ -39,8 +39,8 @@ unrepaired results. They now read the repaired layout (commit 1935a1f).
 The routed partition of run 62 clocked its 12 macros 281 to 300 ps after
 its clock pin and its registers 330 to 376 ps after it. The slice adds
 239 ps up to the partition pins, so its latest sinks were those
-registers, at 615 ps. The flow's tree had nine levels and 167 buffers of
-the base threshold. With ``CTS_BUF_LIST`` set to the LVT BUFx4, BUFx8 and
+registers, at 615 ps. The flow's tree had nine levels and 167 buffers.
+With ``CTS_BUF_LIST`` set to the LVT BUFx4, BUFx8 and
 BUFx12f, the routed partition of run 63 clocks its macros 218 to 233 ps
 and its registers 250 to 281 ps after the pin. The arrivals at the
 registers of the routed partition are listed in the following table, from
@@ -120,10 +120,9 @@ follows that now.
 
 Global routing of run 56a ended with an overflow of 2 and setup at
 -42.5 ps. Detailed routing left no violation, and the flow ended at
--28.0 ps, TNS -2.45 ns. The repair stage resized 1,094 cells for setup
-and 1,511 for hold, added 45 and 4,429 hold buffers, and routed the
-changed nets again without violations (run 56b, +3.3 ps in the flow's
-report).
+-28.0 ps, TNS -2.45 ns. The repair stage resized 2,605 cells, added
+4,474 hold buffers, and routed the changed nets again without violations
+(run 56b, +3.3 ps in the flow's report).
 
 5. Sign-off groups on run 56b
 =============================
@@ -131,6 +130,16 @@ report).
 The slice was judged in groups of checks, because a whole run does not
 fit in memory beside other jobs. The verdicts are listed in the following
 table.
+
+The verdict lines of the timing and DRC groups were::
+
+   PASS  electrical   13 of 13 items passed, 2112 s
+   PASS  slack        36 of 36 items passed, 2114 s
+   PASS  drc          3 of 3 items passed, 5549 s
+         note: the deck ran on 305 of the die's 1521 windows; --seed draws others
+         note: 335383 markers lie in 13 rules that stock blocks break too, and are not judged
+   OPEN  size         1 of 2 items passed, 39 s
+         fail cells: 1.3475e+05 cells (at most 54000), buffers and ties aside; 36000 planned
 
 .. table:: Slice sign-off groups, run 56b
 
