@@ -1204,8 +1204,6 @@ module tm_slice_tb;
     int length_a;
     int length_b;
     int first;
-    int seen_a;
-    int seen_b;
     int when_a;
     int when_b;
     paused = queue_of(1, 7);
@@ -1242,21 +1240,7 @@ module tm_slice_tb;
       // one credit a cycle
       wait_quiet(10);
 
-      seen_a = seen_queue[queue_a];
-      seen_b = seen_queue[queue_b];
-      when_a = -1;
-      when_b = -1;
-      return_credits(queue_a, 1);
-      return_credits(queue_b, 1);
-      for (int n = 0; n < 40; n++) begin
-        step();
-        if (when_a < 0 && seen_queue[queue_a] != seen_a) begin
-          when_a = cycle;
-        end
-        if (when_b < 0 && seen_queue[queue_b] != seen_b) begin
-          when_b = cycle;
-        end
-      end
+      release_pair(queue_a, queue_b, when_a, when_b);
       first = chooses_first(1, length_a, 1, length_b);
       if (when_a < 0 || when_b < 0) begin
         fail($sformatf("queues of %0d and %0d cells in one partition: %0s never left", length_a, length_b,
@@ -1269,17 +1253,43 @@ module tm_slice_tb;
                        when_b, when_a));
       end
 
-      mgmt_write(REG_CREDIT_LIMIT + queue_a, LIMIT_RESET);
-      mgmt_write(REG_CREDIT_LIMIT + queue_b, LIMIT_RESET);
-      mac_hold[queue_a] = 0;
-      mac_hold[queue_b] = 0;
-      return_credits(queue_a, mac_held[queue_a]);
-      return_credits(queue_b, mac_held[queue_b]);
-      wait_quiet(30);
+      restore_pair(queue_a, queue_b);
     end
     mgmt_write(REG_CREDIT_LIMIT + paused, LIMIT_RESET);
     tied_ports_take_turns();
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(30);
+  endtask
+
+  // One credit to each of two held queues in one cycle, and the cycle in
+  // which each queue's cell leaves (-1 if it does not within 40 cycles)
+  task automatic release_pair(int queue_a, int queue_b, output int when_a, output int when_b);
+    int seen_a;
+    int seen_b;
+    seen_a = seen_queue[queue_a];
+    seen_b = seen_queue[queue_b];
+    when_a = -1;
+    when_b = -1;
+    return_credits(queue_a, 1);
+    return_credits(queue_b, 1);
+    for (int n = 0; n < 40; n++) begin
+      step();
+      if (when_a < 0 && seen_queue[queue_a] != seen_a) begin
+        when_a = cycle;
+      end
+      if (when_b < 0 && seen_queue[queue_b] != seen_b) begin
+        when_b = cycle;
+      end
+    end
+  endtask
+
+  task automatic restore_pair(int queue_a, int queue_b);
+    mgmt_write(REG_CREDIT_LIMIT + queue_a, LIMIT_RESET);
+    mgmt_write(REG_CREDIT_LIMIT + queue_b, LIMIT_RESET);
+    mac_hold[queue_a] = 0;
+    mac_hold[queue_b] = 0;
+    return_credits(queue_a, mac_held[queue_a]);
+    return_credits(queue_b, mac_held[queue_b]);
     wait_quiet(30);
   endtask
 
@@ -1290,8 +1300,6 @@ module tm_slice_tb;
   task automatic tied_ports_take_turns();
     int queue_a;
     int queue_b;
-    int seen_a;
-    int seen_b;
     int when_a;
     int when_b;
     int wins_b;
@@ -1315,34 +1323,14 @@ module tm_slice_tb;
         step();
       end
 
-      seen_a = seen_queue[queue_a];
-      seen_b = seen_queue[queue_b];
-      when_a = -1;
-      when_b = -1;
-      return_credits(queue_a, 1);
-      return_credits(queue_b, 1);
-      for (int n = 0; n < 40; n++) begin
-        step();
-        if (when_a < 0 && seen_queue[queue_a] != seen_a) begin
-          when_a = cycle;
-        end
-        if (when_b < 0 && seen_queue[queue_b] != seen_b) begin
-          when_b = cycle;
-        end
-      end
+      release_pair(queue_a, queue_b, when_a, when_b);
       if (when_a < 0 || when_b < 0) begin
         fail($sformatf("tied ports, phase %0d: a released cell never left", trial % 4));
       end else if (when_b < when_a) begin
         wins_b++;
       end
 
-      mgmt_write(REG_CREDIT_LIMIT + queue_a, LIMIT_RESET);
-      mgmt_write(REG_CREDIT_LIMIT + queue_b, LIMIT_RESET);
-      mac_hold[queue_a] = 0;
-      mac_hold[queue_b] = 0;
-      return_credits(queue_a, mac_held[queue_a]);
-      return_credits(queue_b, mac_held[queue_b]);
-      wait_quiet(30);
+      restore_pair(queue_a, queue_b);
     end
     $display("tied ports: egress 1 left first in %0d of 8 releases", wins_b);
     if (wins_b == 0 || wins_b == 8) begin
