@@ -12,13 +12,14 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 # ============================================================================
 
 # The partition is signed off first, because the slice's levels check reads
-# that run's verdict on the same GDS and RTL.
+# that run's verdict on the same GDS and RTL. The slice is judged on the
+# layout of its repair stage, which replaces the flow's final layout.
 signoff: signoff-tm_slice own-checks
 
 signoff-tm_partition: final-tm_partition views-tm_partition
 	signoff run signoff/tm_partition.toml -j $(SIGNOFF_JOBS)
 
-signoff-tm_slice: signoff-tm_partition final-tm_slice
+signoff-tm_slice: signoff-tm_partition eco-tm_slice
 	signoff run signoff/tm_slice.toml -j $(SIGNOFF_JOBS)
 
 # Targets that the sign-off command does not measure
