@@ -2404,11 +2404,102 @@ module tm_slice_tb;
     window_close();
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     run(200);
+
+    // Link write space at macro 5, for two sets of ports
+    traffic_stop();
+    wait_quiet(40);
+    link_space_case(0, 1, 2);
+    link_space_case(1, 2, 3);
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
     if (accepted > 2 * window_cycles + 16 || accepted == 0) begin
       fail($sformatf("%0d cells accepted in %0d cycles into two partitions", accepted, window_cycles));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link write space at one macro
+  // --------------------------------------------------------------------------
+
+  // Four paused queues of three single cells from sub-bank 9 alone. The
+  // tails of all their chains lie in link macro 5, so every splice onto
+  // them writes there.
+  int space_queue[4];
+
+  task automatic tails_in_macro_5();
+    space_queue[0] = queue_of(1, 6);
+    space_queue[1] = queue_of(2, 6);
+    space_queue[2] = queue_of(3, 6);
+    space_queue[3] = queue_of(1, 5);
+    mgmt_write(REG_BANK_ENABLE, 32'h0200);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + space_queue[k], 0);
+    end
+    for (int n = 0; n < 12; n++) begin
+      offer_at(n % 4, space_queue[n / 3], 1, cycle + 2 * n + 2);
+    end
+    wait_quiet(30);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 3);
+    end
+  endtask
+
+  // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
+  // the four queues write to macro 5, whose write queue starts empty. In
+  // cycle c port first ends 3 cells on queue 0 (3 writes) and port refused
+  // ends 2 cells on queue 1 (2 writes), so the fifth write finds 4 entries
+  // empty and refuses its cell. Port middle sends cell 1 of 8 for queue 1
+  // in the same cycle. It needs no link write, so it must be accepted. A
+  // refused cell writes nothing, so in cycle c + 1 the queue holds the 3
+  // writes of port first and has 2 entries empty, and the two single cells
+  // ending then on queues 2 and 3 must both be accepted.
+  task automatic link_space_case(int first, int refused, int middle);
+    int other;
+    int start;
+    int first_id;
+    int unsigned full_before;
+    int unsigned full_after;
+    other  = 6 - first - refused - middle;
+    strict = 0;
+    tails_in_macro_5();
+    mgmt_write(REG_BANK_ENABLE, 32'h1111);
+    mgmt_read(REG_DROP_LINK_FULL, full_before);
+    wait_quiet(20);
+
+    // Cycle c is start + 2
+    first_id = model.next_id;
+    start    = cycle + 10;
+    offer_at(first, space_queue[0], 3, start);
+    offer_at(refused, space_queue[1], 2, start + 1);
+    offer_at(middle, space_queue[1], 8, start + 1);
+    offer_at(first, space_queue[2], 1, start + 3);
+    offer_at(other, space_queue[3], 1, start + 3);
+    wait_quiet(30);
+
+    // Only the 2 cells of port refused are dropped
+    mgmt_read(REG_DROP_LINK_FULL, full_after);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 6);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 11);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 4);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 4);
+    if (full_after != full_before + 2) begin
+      fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected the 2 cells of port %0d",
+                     first, refused, middle, full_after - full_before, refused));
+    end
+
+    // Release, then only the refused packet may be missing
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + space_queue[k], LIMIT_RESET);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(40);
+    for (int id = first_id; id < model.next_id; id++) begin
+      if ((model.pkt[id].state == PKT_DONE) == (model.pkt[id].ingress == refused)) begin
+        fail($sformatf("link space at one macro: packet %0d of ingress %0d (%0d cells) %0s", id,
+                       model.pkt[id].ingress, model.pkt[id].cells,
+                       model.pkt[id].state == PKT_DONE ? "delivered, expected refused" : "not delivered"));
+      end
     end
   endtask
 
