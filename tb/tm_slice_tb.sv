@@ -2410,6 +2410,12 @@ module tm_slice_tb;
     wait_quiet(40);
     link_space_case(0, 1, 2);
     link_space_case(1, 2, 3);
+
+    // Urgent free-chain pushes behind splices on link macro 0 at two
+    // release timings, then every free cell of the macro handed out again
+    push_behind_splices(2);
+    push_behind_splices(6);
+    hand_out_macro_0();
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
@@ -2501,6 +2507,96 @@ module tm_slice_tb;
                        model.pkt[id].state == PKT_DONE ? "delivered, expected refused" : "not delivered"));
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Free-chain pushes on link macro 0
+  // --------------------------------------------------------------------------
+
+  // A paused queue holds 24 cells of sub-banks 0 and 2 of partition 0,
+  // whose free lists push onto link macro 0, and four paused queues hold
+  // three cells each of sub-bank 0, so their splices also write there. The
+  // first queue is released, so its cells are freed one a cycle, and
+  // offset cycles after the release four ports end packets on the other
+  // queues, followed by single cells on two of them. The pushes then wait
+  // behind packet links and splices, and the recycle FIFOs fill. No cell
+  // of partition 0 is allocated meanwhile.
+  task automatic push_behind_splices(int offset);
+    int freed;
+    int spliced[4];
+    int sent;
+    int handle;
+    freed = queue_of(1, 2);
+    for (int k = 0; k < 4; k++) begin
+      spliced[k] = queue_of(2 + k / 2, 4 + k % 2);
+    end
+    wait_quiet(20);
+    mgmt_write(REG_CREDIT_LIMIT + freed, 0);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + spliced[k], 0);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'h0001);
+    for (int n = 0; n < 12; n++) begin
+      offer_at(n % 4, spliced[n / 3], 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    mgmt_write(REG_BANK_ENABLE, 32'h0005);
+    for (int n = 0; n < 24; n++) begin
+      offer_at(n % 4, freed, 1, cycle + n + 2);
+    end
+    traffic_stop();
+    mgmt_write(REG_BANK_ENABLE, 32'hFFF0);
+    wait_quiet(20);
+
+    // Release, timed from the management cell
+    handle = mgmt_post(REG_CREDIT_LIMIT + freed, 1, LIMIT_RESET, 0, 0, 0);
+    while (m_wait.size() > 0) begin
+      step();
+    end
+    sent = cycle;
+    offer_at(0, spliced[0], 1, sent + offset + 2);
+    offer_at(1, spliced[1], 3, sent + offset);
+    offer_at(2, spliced[2], 3, sent + offset);
+    offer_at(3, spliced[3], 3, sent + offset);
+    for (int n = 1; n <= 5; n++) begin
+      offer_at(2, spliced[2], 1, sent + offset + 2 + n);
+      offer_at(3, spliced[3], 1, sent + offset + 2 + n);
+    end
+    mgmt_wait(handle);
+    traffic_stop();
+    wait_quiet(30);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + spliced[k], LIMIT_RESET);
+    end
+    wait_quiet(30);
+  endtask
+
+  // Sub-banks 0 and 2 of partition 0 alone take a paused queue. With the
+  // buffer otherwise empty they must hand out all their cells, each once,
+  // and the bench then checks every cell as it leaves.
+  task automatic hand_out_macro_0();
+    int q;
+    int unsigned dropped_before;
+    int unsigned dropped;
+    q = queue_of(3, 3);
+    wait_quiet(30);
+    mgmt_read(REG_DROP_NO_CELL, dropped_before);
+    mgmt_write(REG_BANK_ENABLE, 32'h0005);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int n = 0; n < 2 * ROWS + 16; n++) begin
+      offer_at(n % 4, q, 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    run(20);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 2 * ROWS);
+    mgmt_read(REG_DROP_NO_CELL, dropped);
+    if (dropped != dropped_before + 16) begin
+      fail($sformatf("sub-banks 0 and 2 alone dropped %0d of %0d cells, expected 16", dropped - dropped_before,
+                     2 * ROWS + 16));
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(60);
   endtask
 
   // --------------------------------------------------------------------------
