@@ -2452,14 +2452,20 @@ module tm_slice_tb;
   endtask
 
   // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
-  // the four queues write to macro 5, whose write queue starts empty. In
-  // cycle c port first ends 3 cells on queue 0 (3 writes) and port refused
-  // ends 2 cells on queue 1 (2 writes), so the fifth write finds 4 entries
-  // empty and refuses its cell. Port middle sends cell 1 of 8 for queue 1
-  // in the same cycle. It needs no link write, so it must be accepted. A
-  // refused cell writes nothing, so in cycle c + 1 the queue holds the 3
-  // writes of port first and has 2 entries empty, and the two single cells
-  // ending then on queues 2 and 3 must both be accepted.
+  // the four queues write to macro 5, whose write queue starts empty and
+  // passes one write a cycle to the macro from cycle c + 1 on.
+  //   c      first ends 3 cells on queue 0 and refused 2 cells on queue 1,
+  //          5 writes against 4 empty entries, so refused is refused.
+  //          middle sends cell 1 of 12 for queue 1, which needs no link
+  //          write and is accepted.
+  //   c + 1  other ends 2 cells on queue 3 (2 writes), accepted, since the
+  //          refused cell wrote nothing and 2 entries are empty.
+  //   c + 2  first ends 2 cells on queue 2 (2 writes) against 1 empty
+  //          entry and is refused.
+  //   c + 3  other ends 2 cells on queue 1 (2 writes) against 2 empty
+  //          entries and is accepted.
+  // A port whose packet was discarded drops its next packet while the
+  // discard is freed, so each refused port gets no further packet.
   task automatic link_space_case(int first, int refused, int middle);
     int other;
     int start;
@@ -2478,20 +2484,22 @@ module tm_slice_tb;
     start    = cycle + 10;
     offer_at(first, space_queue[0], 3, start);
     offer_at(refused, space_queue[1], 2, start + 1);
-    offer_at(middle, space_queue[1], 8, start + 1);
-    offer_at(first, space_queue[2], 1, start + 3);
-    offer_at(other, space_queue[3], 1, start + 3);
+    offer_at(middle, space_queue[1], 12, start + 1);
+    offer_at(other, space_queue[3], 2, start + 2);
+    offer_at(first, space_queue[2], 2, start + 3);
+    offer_at(other, space_queue[1], 2, start + 4);
     wait_quiet(30);
 
-    // Only the 2 cells of port refused are dropped
+    // Only the packet of port refused and the second of port first are
+    // dropped
     mgmt_read(REG_DROP_LINK_FULL, full_after);
     mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 6);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 11);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 4);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 4);
-    if (full_after != full_before + 2) begin
-      fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected the 2 cells of port %0d",
-                     first, refused, middle, full_after - full_before, refused));
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 17);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 3);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 5);
+    if (full_after != full_before + 4) begin
+      fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected 4",
+                     first, refused, middle, full_after - full_before));
     end
 
     // Release, then only the refused packet may be missing
@@ -2501,7 +2509,10 @@ module tm_slice_tb;
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     wait_quiet(40);
     for (int id = first_id; id < model.next_id; id++) begin
-      if ((model.pkt[id].state == PKT_DONE) == (model.pkt[id].ingress == refused)) begin
+      bit dropped;
+      dropped = model.pkt[id].ingress == refused ||
+                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[2]);
+      if ((model.pkt[id].state == PKT_DONE) == dropped) begin
         fail($sformatf("link space at one macro: packet %0d of ingress %0d (%0d cells) %0s", id,
                        model.pkt[id].ingress, model.pkt[id].cells,
                        model.pkt[id].state == PKT_DONE ? "delivered, expected refused" : "not delivered"));
