@@ -2413,8 +2413,8 @@ module tm_slice_tb;
 
     // Urgent free-chain pushes behind splices on link macro 0 at two
     // release timings, then every free cell of the macro handed out again
-    push_behind_splices(2);
-    push_behind_splices(6);
+    push_behind_splices(0);
+    push_behind_splices(5);
     hand_out_macro_0();
     final_checks(0);
     accepted = model.window_accepted();
