@@ -45,7 +45,9 @@ errors             7     data ECC and link parity injection, planted stored-bit 
 reset              8     reset in mid-traffic, twice
 reset_min          9     minimum resets from a random start state
 latency            10    credit to ``eg_valid`` for every sub-bank
-link_hazards       11    packets ending together, dequeues racing splices, link write pressure
+link_hazards       11    packets ending together, dequeues racing splices, link write pressure,
+                         link write space at one macro (section 2.3) and free-chain pushes
+                         behind splices (section 2.4)
 fill               12    buffer filled twice, then each partition filled alone
 =================  ====  ====================================================================
 
@@ -84,40 +86,108 @@ following:
 A free list that read the entry of a lone chain cell would report a
 free-chain parity error and lose the cell.
 
+2.3 Link write space at one macro
+=================================
+
+Near its end the link_hazards run has a case in which every refusal for want
+of link write space follows from the rules of the plan (section 5.5)
+and the interface (section 7.1), cycle by cycle. Four paused queues take
+three single cells each from sub-bank 9 alone, so the tails of all their
+chains lie in link macro 5 and every splice onto them writes there. The
+new cells then go to sub-banks 0, 4, 8 and 12, so no other write, read
+or free-chain push reaches macro 5, and its write queue starts empty.
+The steps are listed in the following table, with four ports named
+first, refused, middle and other.
+
+=========  ==============================================================  ==========================
+Cycle      Cells                                                           Outcome
+=========  ==============================================================  ==========================
+c          first ends 3 cells on queue 0 (3 splice writes)                 accepted
+c          refused ends 2 cells on queue 1 (2 writes)                      refused, its second write
+                                                                           finds 4 entries taken
+c          middle sends cell 1 of 12 for queue 1                           accepted, no link write
+c + 1      other ends 2 cells on queue 3 (2 writes), 2 entries empty       accepted
+c + 2      first ends 2 cells on queue 2 (2 writes), 1 entry empty         refused
+c + 3      other ends 2 cells on queue 1 (2 writes), 2 entries empty       accepted
+c + 10     middle ends its 12 cells on queue 1                             accepted
+=========  ==============================================================  ==========================
+
+The write queue passes one write a cycle to the macro from cycle c + 1
+on. A refused cell writes nothing, because its packet is discarded
+whole, so the entries counted empty in cycles c + 1 and c + 3 include
+those that the refused cells of cycles c and c + 2 would have taken.
+The same-queue rule of the interface refuses later splices of a queue
+in one cycle, and cell 1 of the middle packet is no splice. A port whose
+packet was discarded drops its next packet while the discard is freed
+(interface, section 6.1), so neither refused port sends again in the
+case. The case checks that DROP_LINK_FULL rises by exactly 4, the four
+queue lengths, and that every packet but the two refused ones is
+delivered. It runs for ports 0, 1, 2 and 3 in the roles first, refused,
+middle and other, and again for ports 1, 2, 3 and 0.
+
+2.4 Free-chain pushes behind splices
+====================================
+
+A free-chain push waits in the write queue of its link macro behind
+packet links and splices, and a free list whose FIFO is full pushes
+urgently (plan, section 5.5). The link_hazards run provokes such pushes
+on link macro 0. A paused queue holds 24 cells of sub-banks 0 and 2 of
+partition 0, and four paused queues hold three cells of sub-bank 0 each.
+No cell of partition 0 is allocated meanwhile. The first queue is
+released, so its cells are freed one a cycle, and 0 or 5 cycles after
+the management cell that releases it four ports end packets on the
+other queues, followed by five single cells on two of them. Sub-banks 0
+and 2 then alone take a paused queue, which must hold all 512 of their
+cells with exactly 16 of 528 offered cells dropped, and every cell is
+checked as it leaves. A push whose link is not written leaves a stale
+link in the chain, which hands out a cell twice.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic, and runs the bench on each. Both benches below met the
-same 50 mutants, drawn from the frozen RTL. The results, from
-the bench, coverage and mutant checks of sign-off on each commit, are
-listed in the following table.
+control logic, and runs the bench on each. All benches below met the
+same 50 mutants, drawn from the frozen RTL. The results, from the
+sign-off checks named on each commit, are listed in the following
+table.
 
 ===========================  ============  ================  ==========  ============
 Bench                        All (of 30)   Control (of 20)   Lines       Branches
 ===========================  ============  ================  ==========  ============
 12 runs, commit b44333e      26 (86.7 %)   16 (80.0 %)       99.40 %     98.68 %
 12 runs, commit d9df968      26 (86.7 %)   19 (95.0 %)       99.40 %     98.68 %
+12 runs, commit 48ed064      28 (93.3 %)   19 (95.0 %)       not run     not run
 ===========================  ============  ================  ==========  ============
 
-The bench figures of the uniform, single_queue, four_single and latency
-runs are unchanged by the new checks.
+The first two rows come from the bench, coverage and mutant checks. The
+last comes from the mutant check alone, which was run twice with
+``-j 2``, on commit ce60561 before the cases of sections 2.3 and 2.4 and
+on commit 48ed064 with them. It found mutant 106 still alive, and the
+case of section 2.3 was changed for it in commit 222d61e. The bench of
+commit 319f2b1 had no sign-off run. Instead, mutants 2, 8, 29 and 106
+were applied by hand, each exactly as the check's mutant list states, to
+a copy of the RTL outside the repository, and all 12 runs were made on
+each in the simulator. Mutants 2, 29 and 106 fail the link_hazards run
+and mutant 8 passes every run, so the draw should give 28 of 30 and 20
+of 20 on that commit. The bench figures of the uniform, single_queue,
+four_single and latency runs are unchanged by the new cases, and all 12
+runs take 12.5 s together in the simulator on the RTL (make bench).
 
-The survivors of the draw and their outcome are listed in the
-following table.
+The survivors of the draw before commit 48ed064 and their outcome are
+listed in the following table.
 
 ====  ===============================  ===========================================  ===================
 No.   Line                             Mutation                                     Outcome
 ====  ===============================  ===========================================  ===================
-2     link port, ``fill_push``         an urgent push into slot 3 is not placed     open
+2     link port, ``fill_push``         an urgent push into slot 3 is not placed     link_hazards
 8     free list, ``fetch_pending``     a successor fetch is issued twice            open
 17    ingress crossbar, ``wr_valid``   not reset                                    equivalent
-29    queue manager, ``writes_fit``    same-queue refusal without a splice          open
+29    queue manager, ``writes_fit``    same-queue refusal without a splice          link_hazards
 98    free list, ``fetch_request``     fetch with one chain cell                    errors
 101   scheduler, ``rotate``            tie-break pointer held at 0                  single_queue
 104   free list, ``fetch_request``     fetch with any chain count                   errors
-106   link port, ``slot_held``         write of a refused cell kept                 open
+106   link port, ``slot_held``         write of a refused cell in slot 0 kept       link_hazards
 ====  ===============================  ===========================================  ===================
 
 3.1 Equivalent mutant
@@ -133,32 +203,84 @@ reaches an SRAM. The data registers it loads are loaded again with
 every write. With ``rst_n`` low for at least 2 cycles no port can
 differ, and the interface requires 16.
 
-3.2 Open mutants
-================
+3.2 Link write queue mutants
+============================
 
-Mutants 8, 29 and 106 change only how much link write queue space or
-link read port time is left, never the contents of a link entry that is
-read. Mutant 8 reads the link of a chain head a second time, in the
-cycle after the first read. That result is dropped, but the read can
-delay a walker read or a write to the same word by one cycle. Mutant 29
-refuses a cell behind a refused cell of the same queue even when the
-two are not both packet ends. Mutant 106 keeps the link writes of a cell
-refused at link macro 5. Those writes go to the entry of an earlier cell
-of the discarded packet or of a queue chain's tail. Such an entry is
-written again before it is next read, and the newest write to an entry
-wins. Each mutant can refuse a cell that the RTL accepts, but the
-refusal is counted in DROP_LINK_FULL and its packet is discarded whole,
-as for any other refusal. The bench does not model the link write
-queues cycle by cycle, so it cannot tell these refusals from legal ones.
+Mutants 29 and 106 change only which cells are refused for want of link
+write space. Mutant 29 refuses the cell of ingress port 2 whenever the
+cell of port 1 for the same queue is refused, splice or not. Mutant 106
+keeps the write of a cell refused at link macro 5 in its write queue
+when that write sits in slot 0. Both are counted in DROP_LINK_FULL like
+legal refusals, so only a case that fixes every refusal, as that of
+section 2.3, catches them. In the sign-off run on commit 48ed064 the
+case left its refused write in slot 3, and mutant 106 survived. The
+refused cell of cycle c + 2 places it in slot 0. The first failing lines
+of the link_hazards run are listed in the following table, from the
+sign-off run on commit 48ed064 for mutant 2 and from the hand-applied
+mutants on commit 319f2b1 for all three.
 
-Mutant 2 drops an urgent free-chain push on link macro 0 when it is
-placed in slot 3 of the write queue. The pushed cell's link keeps its
-old value, so the chain follows a stale link once that cell is the head
-with a successor to fetch. A probe of link macro 0 in the RTL, outside
-the bench, found such a placement only once, in the link_hazards run,
-which does not hand out the chains afterwards. A fill of partition 0
-added after that run's pressure phase did not catch the mutant. Full
-load on partition 0 alone before the fill run's partition fills, with
-several sub-bank masks, packet lengths and credit delays, gave up to
-165 urgent pushes on the macro and none in slot 3. Neither addition was
-kept.
+======  ======================================================================================
+Mutant  First failing lines
+======  ======================================================================================
+29      ``register 00000096 read value 00000005, expected 00000011``, ``DROP_LINK_FULL rose by
+        16, expected 4``, ``packet 912 of ingress 2 (12 cells) not delivered``
+106     ``register 00000096 read value 0000000f, expected 00000011``, ``DROP_LINK_FULL rose by
+        6, expected 4``, ``packet 915 of ingress 3 (2 cells) not delivered``
+2       ``packet 1290 left egress 3 priority 3 twice or out of order``, in the handout of
+        section 2.4 (commit 48ed064: ``packet 1277 ...``, the same check)
+======  ======================================================================================
+
+Mutant 2 places no urgent push of the free list of sub-bank 2 in
+partition 0 into slot 3 of the write queue of link macro 0 when the free
+list of sub-bank 0 asks for a push in the same cycle. The list then
+takes the push as made, and its chain later follows the stale link of
+the pushed cell. Slot 3 is the highest empty slot only when a packet
+link or splice has just left it and slot 4 still holds a write, which
+the burst of splices in section 2.4 brings about in one of its two
+releases. A probe in the copy of the RTL found no such cycle in any
+other run. The timing of the releases was found by trying offsets with
+that probe, and it depends on the state that the earlier cases of the
+run leave, so a change ahead of it in the run can lose the mutant again.
+
+3.3 Open mutant
+===============
+
+Mutant 8 keeps the successor fetch of the free list of sub-bank 2 in
+partition 2 from staying pending, so the link of its chain head is read
+again in the cycle after the first read. The second result finds the
+successor register already filled, or after a parity error a new head,
+and is dropped. What remains is one more read on link macro 4. It can
+delay a walker read by a cycle, or hold the macro's issue register for
+a cycle when that register writes the word being read. Drain timing is
+not specified, and whether a held write costs a refusal depends on the
+rows that the free lists hand out, which the ports do not show. No run
+catches the mutant.
+
+3.4 Free-list FIFO overflow
+===========================
+
+While the case of section 2.4 was tuned, a probe in the copy of the RTL
+showed the recycle FIFO of a free list holding more than its 4 cells.
+In the fill run its count reaches 7 in partition 0, sub-bank 3, from
+cycle 9,339. The list's urgent push finds every entry of its link
+macro's write queue held, while dequeues keep freeing cells into it.
+The cells written over are lost to the free list but still counted in
+FREE_COUNT. No run hands those cells out again, so the bench passes.
+Repeating the fill run's per-partition fills once more shows the loss at
+the ports on the current RTL, as listed in the following table.
+
+=========  ======================  ========================
+Partition  Cells taken (of 1,024)  FREE_COUNT read
+=========  ======================  ========================
+0          1,016                   3,080 (3,072 expected)
+1          1,016                   3,080 (3,072 expected)
+2          1,008                   3,088 (3,072 expected)
+3          1,024                   3,072
+=========  ======================  ========================
+
+The plan (section 5.5) reserves an entry for the push of a full FIFO,
+so this is a design fault, and it is left open here. The repeated fills
+are not in the bench, because every run must pass on the RTL. The
+release of the handout queue in section 2.4 also overflows these FIFOs,
+and nothing is allocated from them after it. Once the fault is fixed,
+the repeated fills should be added to the fill run.
