@@ -2404,12 +2404,210 @@ module tm_slice_tb;
     window_close();
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     run(200);
+
+    // Link write space at macro 5, for two sets of ports
+    traffic_stop();
+    wait_quiet(40);
+    link_space_case(0, 1, 2);
+    link_space_case(1, 2, 3);
+
+    // Urgent free-chain pushes behind splices on link macro 0 at two
+    // release timings, then every free cell of the macro handed out again
+    push_behind_splices(0);
+    push_behind_splices(5);
+    hand_out_macro_0();
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
     if (accepted > 2 * window_cycles + 16 || accepted == 0) begin
       fail($sformatf("%0d cells accepted in %0d cycles into two partitions", accepted, window_cycles));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link write space at one macro
+  // --------------------------------------------------------------------------
+
+  // Four paused queues of three single cells from sub-bank 9 alone. The
+  // tails of all their chains lie in link macro 5, so every splice onto
+  // them writes there.
+  int space_queue[4];
+
+  task automatic tails_in_macro_5();
+    space_queue[0] = queue_of(1, 6);
+    space_queue[1] = queue_of(2, 6);
+    space_queue[2] = queue_of(3, 6);
+    space_queue[3] = queue_of(1, 5);
+    mgmt_write(REG_BANK_ENABLE, 32'h0200);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + space_queue[k], 0);
+    end
+    for (int n = 0; n < 12; n++) begin
+      offer_at(n % 4, space_queue[n / 3], 1, cycle + 2 * n + 2);
+    end
+    wait_quiet(30);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 3);
+    end
+  endtask
+
+  // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
+  // the four queues write to macro 5, whose write queue starts empty and
+  // passes one write a cycle to the macro from cycle c + 1 on.
+  //   c      first ends 3 cells on queue 0 and refused 2 cells on queue 1,
+  //          5 writes against 4 empty entries, so refused is refused.
+  //          middle sends cell 1 of 12 for queue 1, which needs no link
+  //          write and is accepted.
+  //   c + 1  other ends 2 cells on queue 3 (2 writes), accepted, since the
+  //          refused cell wrote nothing and 2 entries are empty.
+  //   c + 2  first ends 2 cells on queue 2 (2 writes) against 1 empty
+  //          entry and is refused.
+  //   c + 3  other ends 2 cells on queue 1 (2 writes) against 2 empty
+  //          entries and is accepted.
+  // A port whose packet was discarded drops its next packet while the
+  // discard is freed, so each refused port gets no further packet.
+  task automatic link_space_case(int first, int refused, int middle);
+    int other;
+    int start;
+    int first_id;
+    int unsigned full_before;
+    int unsigned full_after;
+    other  = 6 - first - refused - middle;
+    strict = 0;
+    tails_in_macro_5();
+    mgmt_write(REG_BANK_ENABLE, 32'h1111);
+    mgmt_read(REG_DROP_LINK_FULL, full_before);
+    wait_quiet(20);
+
+    // Cycle c is start + 2
+    first_id = model.next_id;
+    start    = cycle + 10;
+    offer_at(first, space_queue[0], 3, start);
+    offer_at(refused, space_queue[1], 2, start + 1);
+    offer_at(middle, space_queue[1], 12, start + 1);
+    offer_at(other, space_queue[3], 2, start + 2);
+    offer_at(first, space_queue[2], 2, start + 3);
+    offer_at(other, space_queue[1], 2, start + 4);
+    wait_quiet(30);
+
+    // Only the packet of port refused and the second of port first are
+    // dropped
+    mgmt_read(REG_DROP_LINK_FULL, full_after);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 6);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 17);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 3);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 5);
+    if (full_after != full_before + 4) begin
+      fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected 4",
+                     first, refused, middle, full_after - full_before));
+    end
+
+    // Release, then only the refused packet may be missing
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + space_queue[k], LIMIT_RESET);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(40);
+    for (int id = first_id; id < model.next_id; id++) begin
+      bit dropped;
+      dropped = model.pkt[id].ingress == refused ||
+                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[2]);
+      if ((model.pkt[id].state == PKT_DONE) == dropped) begin
+        fail($sformatf("link space at one macro: packet %0d of ingress %0d (%0d cells) %0s", id,
+                       model.pkt[id].ingress, model.pkt[id].cells,
+                       model.pkt[id].state == PKT_DONE ? "delivered, expected refused" : "not delivered"));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Free-chain pushes on link macro 0
+  // --------------------------------------------------------------------------
+
+  // A paused queue holds 24 cells of sub-banks 0 and 2 of partition 0,
+  // whose free lists push onto link macro 0, and four paused queues hold
+  // three cells each of sub-bank 0, so their splices also write there. The
+  // first queue is released, so its cells are freed one a cycle, and
+  // offset cycles after the release four ports end packets on the other
+  // queues, followed by single cells on two of them. The pushes then wait
+  // behind packet links and splices, and the recycle FIFOs fill. No cell
+  // of partition 0 is allocated meanwhile.
+  task automatic push_behind_splices(int offset);
+    int freed;
+    int spliced[4];
+    int sent;
+    int handle;
+    freed = queue_of(1, 2);
+    for (int k = 0; k < 4; k++) begin
+      spliced[k] = queue_of(2 + k / 2, 4 + k % 2);
+    end
+    wait_quiet(20);
+    mgmt_write(REG_CREDIT_LIMIT + freed, 0);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + spliced[k], 0);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'h0001);
+    for (int n = 0; n < 12; n++) begin
+      offer_at(n % 4, spliced[n / 3], 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    mgmt_write(REG_BANK_ENABLE, 32'h0005);
+    for (int n = 0; n < 24; n++) begin
+      offer_at(n % 4, freed, 1, cycle + n + 2);
+    end
+    traffic_stop();
+    mgmt_write(REG_BANK_ENABLE, 32'hFFF0);
+    wait_quiet(20);
+
+    // Release, timed from the management cell
+    handle = mgmt_post(REG_CREDIT_LIMIT + freed, 1, LIMIT_RESET, 0, 0, 0);
+    while (m_wait.size() > 0) begin
+      step();
+    end
+    sent = cycle;
+    offer_at(0, spliced[0], 1, sent + offset + 2);
+    offer_at(1, spliced[1], 3, sent + offset);
+    offer_at(2, spliced[2], 3, sent + offset);
+    offer_at(3, spliced[3], 3, sent + offset);
+    for (int n = 1; n <= 5; n++) begin
+      offer_at(2, spliced[2], 1, sent + offset + 2 + n);
+      offer_at(3, spliced[3], 1, sent + offset + 2 + n);
+    end
+    mgmt_wait(handle);
+    traffic_stop();
+    wait_quiet(30);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + spliced[k], LIMIT_RESET);
+    end
+    wait_quiet(30);
+  endtask
+
+  // Sub-banks 0 and 2 of partition 0 alone take a paused queue. With the
+  // buffer otherwise empty they must hand out all their cells, each once,
+  // and the bench then checks every cell as it leaves.
+  task automatic hand_out_macro_0();
+    int q;
+    int unsigned dropped_before;
+    int unsigned dropped;
+    q = queue_of(3, 3);
+    wait_quiet(30);
+    mgmt_read(REG_DROP_NO_CELL, dropped_before);
+    mgmt_write(REG_BANK_ENABLE, 32'h0005);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    for (int n = 0; n < 2 * ROWS + 16; n++) begin
+      offer_at(n % 4, q, 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    run(20);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 2 * ROWS);
+    mgmt_read(REG_DROP_NO_CELL, dropped);
+    if (dropped != dropped_before + 16) begin
+      fail($sformatf("sub-banks 0 and 2 alone dropped %0d of %0d cells, expected 16", dropped - dropped_before,
+                     2 * ROWS + 16));
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(60);
   endtask
 
   // --------------------------------------------------------------------------
