@@ -2616,6 +2616,7 @@ module tm_slice_tb;
 
   task automatic test_fill();
     int unsigned free_count;
+    int          fill_passes;
     strict = 0;
     for (int p = 0; p < PRIOS; p++) begin
       mgmt_write(REG_ADMIT_EXPONENT + p, 7);
@@ -2651,30 +2652,37 @@ module tm_slice_tb;
     end
 
     // With its free lists in their chain phase, each partition alone takes
-    // exactly its own cells, one offered every other cycle
-    for (int part = 0; part < PARTS; part++) begin
-      int q;
-      int unsigned dropped;
-      int unsigned dropped_before;
-      q = queue_of(part, 3);
-      mgmt_read(REG_DROP_NO_CELL, dropped_before);
-      mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
-      mgmt_write(REG_CREDIT_LIMIT + q, 0);
-      for (int n = 0; n < SUB_BANKS * ROWS + 16; n++) begin
-        offer_at(2, q, 1, cycle + 2 * n);
+    // exactly its own cells, one offered every other cycle. A second pass
+    // (+fill_passes=2) fails on the recycle FIFO overflow, which is open, so
+    // the bench runs one.
+    if (!$value$plusargs("fill_passes=%d", fill_passes)) begin
+      fill_passes = 1;
+    end
+    for (int pass = 0; pass < fill_passes; pass++) begin
+      for (int part = 0; part < PARTS; part++) begin
+        int q;
+        int unsigned dropped;
+        int unsigned dropped_before;
+        q = queue_of(part, 3);
+        mgmt_read(REG_DROP_NO_CELL, dropped_before);
+        mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
+        mgmt_write(REG_CREDIT_LIMIT + q, 0);
+        for (int n = 0; n < SUB_BANKS * ROWS + 16; n++) begin
+          offer_at(2, q, 1, cycle + 2 * n);
+        end
+        traffic_stop();
+        run(20);
+        mgmt_expect(REG_QUEUE_LENGTH + q, SUB_BANKS * ROWS);
+        mgmt_expect(REG_FREE_COUNT, CELLS - SUB_BANKS * ROWS);
+        mgmt_read(REG_DROP_NO_CELL, dropped);
+        if (dropped != dropped_before + 16) begin
+          fail($sformatf("partition %0d alone dropped %0d of %0d cells, expected 16", part,
+                         dropped - dropped_before, SUB_BANKS * ROWS + 16));
+        end
+        mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+        wait_quiet(60);
+        mgmt_expect(REG_FREE_COUNT, CELLS);
       end
-      traffic_stop();
-      run(20);
-      mgmt_expect(REG_QUEUE_LENGTH + q, SUB_BANKS * ROWS);
-      mgmt_expect(REG_FREE_COUNT, CELLS - SUB_BANKS * ROWS);
-      mgmt_read(REG_DROP_NO_CELL, dropped);
-      if (dropped != dropped_before + 16) begin
-        fail($sformatf("partition %0d alone dropped %0d of %0d cells, expected 16", part,
-                       dropped - dropped_before, SUB_BANKS * ROWS + 16));
-      end
-      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
-      wait_quiet(60);
-      mgmt_expect(REG_FREE_COUNT, CELLS);
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     final_checks(0);
