@@ -280,7 +280,9 @@ Partition  Cells taken (of 1,024)  FREE_COUNT read
 
 The plan (section 5.5) reserves an entry for the push of a full FIFO,
 so this is a design fault, and it is left open here. The repeated fills
-are not in the bench, because every run must pass on the RTL. The
+run as ``make bench-open``, which is the fill run with ``+fill_passes=2``
+and fails on the current RTL with nine errors. They are not among the
+twelve bench runs, because those must pass for sign-off. The
 release of the handout queue in section 2.4 also overflows these FIFOs,
 and nothing is allocated from them after it. Once the fault is fixed,
-the repeated fills should be added to the fill run.
+two passes should become the fill run's default.
