@@ -158,21 +158,24 @@ Bench                        All (of 30)   Control (of 20)   Lines       Branche
 12 runs, commit b44333e      26 (86.7 %)   16 (80.0 %)       99.40 %     98.68 %
 12 runs, commit d9df968      26 (86.7 %)   19 (95.0 %)       99.40 %     98.68 %
 12 runs, commit 48ed064      28 (93.3 %)   19 (95.0 %)       not run     not run
+12 runs, commit 8707a5a      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
 ===========================  ============  ================  ==========  ============
 
-The first two rows come from the bench, coverage and mutant checks. The
-last comes from the mutant check alone, which was run twice with
-``-j 2``, on commit ce60561 before the cases of sections 2.3 and 2.4 and
-on commit 48ed064 with them. It found mutant 106 still alive, and the
-case of section 2.3 was changed for it in commit 222d61e. The bench of
-commit 319f2b1 had no sign-off run. Instead, mutants 2, 8, 29 and 106
+The first two rows and the last come from the bench, coverage and mutant
+checks. The third comes from the mutant check alone, which was run twice
+with ``-j 2``, on commit ce60561 before the cases of sections 2.3 and
+2.4 and on commit 48ed064 with them. It found mutant 106 still alive,
+and the case of section 2.3 was changed for it in commit 222d61e. Before
+the bench of commit 319f2b1 had a sign-off run, mutants 2, 8, 29 and 106
 were applied by hand, each exactly as the check's mutant list states, to
 a copy of the RTL outside the repository, and all 12 runs were made on
 each in the simulator. Mutants 2, 29 and 106 fail the link_hazards run
-and mutant 8 passes every run, so the draw should give 28 of 30 and 20
-of 20 on that commit. The bench figures of the uniform, single_queue,
-four_single and latency runs are unchanged by the new cases, and all 12
-runs take 12.5 s together in the simulator on the RTL (make bench).
+and mutant 8 passes every run, which the sign-off run on commit 8707a5a,
+whose bench is that of commit 319f2b1, confirmed with 28 of 30 and 20 of
+20. Its survivors are mutants 8 and 17. The bench figures of the
+uniform, single_queue, four_single and latency runs are unchanged by the
+new cases, and all 12 runs take 12.5 s together in the simulator on the
+RTL (make bench).
 
 The survivors of the draw before commit 48ed064 and their outcome are
 listed in the following table.

@@ -60,6 +60,9 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    61     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    62     tm_partition    sign-off     +18.8     0           +12.5      4,619     0      2,328        060-partition-signoff
    63     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        080-clock-tree-and-grid
+   57a    tm_slice        route        -28.0     -2,448      +6.8       2         0      --           090-slice-whole-signoff
+   57b    tm_slice        sign-off     +9.0      0           +20.8      2         0      --           090-slice-whole-signoff
+   64     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        090-slice-whole-signoff
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -83,4 +86,6 @@ The following records hold decisions that no single layout run shows.
                                    drop with bump sites, own checks on the routed slice
    080-clock-tree-and-grid         partition clock tree of LVT buffers, slice M8 and M9
                                    mesh and bump pads, sign-off groups of run 56b
+   090-slice-whole-signoff         both levels rebuilt from an empty build folder, the
+                                   slice's first whole sign-off run
    ==============================  ==================================================
