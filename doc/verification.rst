@@ -289,3 +289,16 @@ twelve bench runs, because those must pass for sign-off. The
 release of the handout queue in section 2.4 also overflows these FIFOs,
 and nothing is allocated from them after it. Once the fault is fixed,
 two passes should become the fill run's default.
+
+A second probe, a display in every free list and link port of a copy of
+the RTL, ran the fill run with two passes. It reported 42 cycles in
+which an urgent push was refused, at every link macro but macro 0, and
+in all of them the write queue held only free-chain pushes, with no cell
+write waiting. In 41 of them the macro wrote one entry in that cycle.
+At the first overflow (partition 0, sub-bank 3, cycle 9,339) both free
+lists of link macro 1 were urgent and every slot was held. A write queue
+drains one entry a cycle, and the dequeues of a partition can free one
+cell a cycle into the two lists of one macro, so once the queue is full
+of pushes a reserved slot does not keep the FIFO from filling. Once
+the count passes 4, the list no longer marks its push urgent. These
+probes were not kept in the repository.
