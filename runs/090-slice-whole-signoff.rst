@@ -133,6 +133,18 @@ verdicts are listed in the following table.
    mutants       PASS, 28 of 30, 20 of 20          PASS, 100 %
    ============  ================================  ================================
 
+The fill run's optional second pass (commit bc37edf, default one pass)
+came later. On commit 04f822e the design, bench, coverage and mutant
+checks passed again on both levels, with the slice's survivors still
+mutants 8 and 17. Continuous integration on a fresh clone of commit
+9889c30 gave 10 passed and 0 failed in 967 s.
+
+A run with ``--record`` of the bench, size, placement, routing, power,
+slack, constrained and exceptions checks was started to record the
+slice's figures. It began the port-by-port audit for constrained and
+exceptions, so it could not end within this pass, and it was stopped
+after slack had passed. Nothing was recorded.
+
 5. Not checked
 ==============
 
