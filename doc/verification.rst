@@ -159,10 +159,11 @@ Bench                        All (of 30)   Control (of 20)   Lines       Branche
 12 runs, commit d9df968      26 (86.7 %)   19 (95.0 %)       99.40 %     98.68 %
 12 runs, commit 48ed064      28 (93.3 %)   19 (95.0 %)       not run     not run
 12 runs, commit 8707a5a      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
+12 runs, commit 04f822e      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
 ===========================  ============  ================  ==========  ============
 
-The first two rows and the last come from the bench, coverage and mutant
-checks. The third comes from the mutant check alone, which was run twice
+The first two rows and the last two come from the bench, coverage and
+mutant checks. The third comes from the mutant check alone, which was run twice
 with ``-j 2``, on commit ce60561 before the cases of sections 2.3 and
 2.4 and on commit 48ed064 with them. It found mutant 106 still alive,
 and the case of section 2.3 was changed for it in commit 222d61e. Before
