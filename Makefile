@@ -97,12 +97,23 @@ flow_make    = $(MAKE) --no-print-directory -C $(BUILD)/$(1) -f $(FLOW_HOME)/Mak
                  PROJECT_DIR=$(CURDIR) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
                  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
-# The synthesized netlist and the SDC enter the flow as its synthesis results
+# The synthesized netlist and the SDC enter the flow as its synthesis results.
+# Since make is told not to rebuild anything on their account, a netlist or
+# SDC that differs in content from the one that the flow was run with
+# removes every layout result of the level, so that all its stages run
+# again. A netlist that was only rewritten keeps the layout.
+flow_level_dirs = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1))
+
 define flow_inputs
 $(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc
-	mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/synth/synth.v $$@
-	cp constraints/$(1).sdc $$(dir $$@)1_2_yosys.sdc
+	if ! cmp -s $(BUILD)/$(1)/synth/synth.v $$@ || ! cmp -s constraints/$(1).sdc $$(dir $$@)1_2_yosys.sdc; then \
+	  rm -rf $(call flow_level_dirs,$(1)); \
+	  mkdir -p $$(dir $$@); \
+	  cp $(BUILD)/$(1)/synth/synth.v $$@; \
+	  cp constraints/$(1).sdc $$(dir $$@)1_2_yosys.sdc; \
+	else \
+	  touch $$@; \
+	fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_inputs,$(level))))
 
