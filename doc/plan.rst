@@ -314,13 +314,21 @@ dequeues and above drains, and its result is used only if the fetched
 cell is still the head and no push has filled the successor register
 meanwhile.
 
-A freed cell goes to the FIFO of 4 cells. When the FIFO holds two cells
+A freed cell goes to the FIFO of 8 cells. When the FIFO holds two cells
 or more, a cell is pushed onto the chain. The push writes the cell's link to the old head (only when
 the chain is not empty), makes the cell the head and puts the old head
 into the successor register at once, with no read. Each free list takes
 at most one cell per cycle from dequeues and drains. The walker of
 section 5.6 frees a cell only when the FIFO of its list holds one cell
 or none.
+
+The dequeues of one partition can free a cell every cycle into the two
+lists of one link macro, which is all that the macro can write. When
+the FIFO of a list holds 4 cells or more, its partition therefore holds
+its dequeues: the scheduler's matching takes the partition as already
+matched, through a register, so its ports ask for their next best
+partitions. The cells already selected, at most three, still arrive,
+and the FIFO has room for them.
 
 5.4 Link ports
 ==============
@@ -373,8 +381,8 @@ A cell writes one packet link from the fourth cell of its packet on
 per non-empty queue chain that its splice extends. Free-chain pushes use
 only the empty entries left by the packet links and splices requested in
 the cycle, whether their cells are accepted or not. When the FIFO of a
-free list is full, one entry is reserved for its push ahead of the
-packet links.
+free list holds 4 cells or more, one entry is reserved for its push
+ahead of the packet links.
 
 5.6 Drains, flushes and discards
 ================================

@@ -129,8 +129,8 @@ middle and other, and again for ports 1, 2, 3 and 0.
 ====================================
 
 A free-chain push waits in the write queue of its link macro behind
-packet links and splices, and a free list whose FIFO is full pushes
-urgently (plan, section 5.5). The link_hazards run provokes such pushes
+packet links and splices, and a free list whose FIFO holds 4 cells or
+more pushes urgently (plan, section 5.5). The link_hazards run provokes such pushes
 on link macro 0. A paused queue holds 24 cells of sub-banks 0 and 2 of
 partition 0, and four paused queues hold three cells of sub-bank 0 each.
 No cell of partition 0 is allocated meanwhile. The first queue is
@@ -263,15 +263,15 @@ catches the mutant.
 3.4 Free-list FIFO overflow
 ===========================
 
-While the case of section 2.4 was tuned, a probe in the copy of the RTL
-showed the recycle FIFO of a free list holding more than its 4 cells.
-In the fill run its count reaches 7 in partition 0, sub-bank 3, from
-cycle 9,339. The list's urgent push finds every entry of its link
-macro's write queue held, while dequeues keep freeing cells into it.
-The cells written over are lost to the free list but still counted in
-FREE_COUNT. No run hands those cells out again, so the bench passes.
-Repeating the fill run's per-partition fills once more shows the loss at
-the ports on the current RTL, as listed in the following table.
+While the case of section 2.4 was tuned, a probe in a copy of the RTL
+of commit c656a1d showed the recycle FIFO of a free list, then 4 cells
+deep, holding more than 4 cells. In the fill run its count reached 7 in
+partition 0, sub-bank 3, from cycle 9,339, while the list's urgent push
+found every entry of its link macro's write queue held and dequeues kept
+freeing cells into it. The cells written over were lost to the free
+list but still counted in FREE_COUNT. A second pass of the fill run's
+per-partition fills showed the loss at the ports, as listed in the
+following table.
 
 =========  ======================  ========================
 Partition  Cells taken (of 1,024)  FREE_COUNT read
@@ -282,24 +282,35 @@ Partition  Cells taken (of 1,024)  FREE_COUNT read
 3          1,024                   3,072
 =========  ======================  ========================
 
-The plan (section 5.5) reserves an entry for the push of a full FIFO,
-so this is a design fault, and it is left open here. The repeated fills
-run as ``make bench-open``, which is the fill run with ``+fill_passes=2``
-and fails on the current RTL with nine errors. They are not among the
-twelve bench runs, because those must pass for sign-off. The
-release of the handout queue in section 2.4 also overflows these FIFOs,
-and nothing is allocated from them after it. Once the fault is fixed,
-two passes should become the fill run's default.
-
 A second probe, a display in every free list and link port of a copy of
-the RTL, ran the fill run with two passes. It reported 42 cycles in
+that RTL, ran the fill run with two passes. It reported 42 cycles in
 which an urgent push was refused, at every link macro but macro 0, and
 in all of them the write queue held only free-chain pushes, with no cell
 write waiting. In 41 of them the macro wrote one entry in that cycle.
-At the first overflow (partition 0, sub-bank 3, cycle 9,339) both free
-lists of link macro 1 were urgent and every slot was held. A write queue
-drains one entry a cycle, and the dequeues of a partition can free one
-cell a cycle into the two lists of one macro, so once the queue is full
-of pushes a reserved slot does not keep the FIFO from filling. Once
-the count passes 4, the list no longer marks its push urgent. These
-probes were not kept in the repository.
+A write queue drains one entry a cycle, and the dequeues of a partition
+can free one cell a cycle into the two lists of one macro, so a reserved
+slot did not keep the FIFO from filling.
+
+The RTL now holds a partition's dequeues while a FIFO of one of its
+lists holds 4 cells or more, and the FIFO has 8 cells (plan, section
+5.3). The list's push is urgent from 4 cells on. The fill run takes
+each partition's cells three times, so that the cells freed by two
+drains are all taken again; the bench runs three passes by default
+(``+fill_passes=N``), and the run's cycle budget grew from 40,000 to
+50,000 cycles for it. The following runs were made on copies of the RTL
+and the bench, which were not kept.
+
+- RTL of c656a1d, fill with two passes: fails with nine errors (cells
+  missing).
+- Hold in place, the twelve runs with two fill passes and a display of
+  each list's largest count: all pass, and the largest count is 4
+  (uniform, single_queue, link_hazards and fill).
+- Hold removed, FIFO of 8, the same runs of fill and link_hazards: both
+  pass, with counts up to 11 in fill and 15 (the counter's top) in
+  link_hazards, so cells are lost.
+- Hold removed, fill with three passes: fails with 344 errors.
+- Hold in place, fill with three passes: passes (``make bench``).
+
+With the hold removed, the release of the handout queue in section 2.4
+still overflows a FIFO, and nothing is allocated from it after that, so
+link_hazards does not see the loss. Only the fill run does.

@@ -95,6 +95,7 @@ module tm_ctrl
   // ==========================================================================
 
   logic [PARTS-1:0]               sel_valid;
+  logic [PARTS-1:0]               part_hold;
   logic [PARTS-1:0][ADDR_W-1:0]   sel_cell;
   logic [PARTS-1:0][QUEUE_W-1:0]  sel_queue;
   logic [PARTS-1:0][PORT_W-1:0]   sel_ingress;
@@ -287,6 +288,7 @@ module tm_ctrl
     .head_ingress     (head_ingress),
     .head_chain       (head_chain),
     .reply_new        (reply_new),
+    .part_hold        (part_hold),
     .dequeue          (dequeue),
     .close_taken      (close_taken),
     .credit_spent     (credit_spent),
@@ -404,6 +406,19 @@ module tm_ctrl
     end
   end
 
+  // A partition holds its dequeues while a recycle FIFO of one of its
+  // sub-banks is filling faster than its free-chain pushes drain it. The
+  // hold comes through a register, so the matching starts from registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_hold <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        part_hold[p] <= free_hold[p*SUB_BANKS +: SUB_BANKS] != '0;
+      end
+    end
+  end
+
   // Cells refused at the link stage return to their lists one edge later,
   // which keeps the acceptance away from the FIFO writes.
   logic [PORTS-1:0]               refused_free;
@@ -419,6 +434,7 @@ module tm_ctrl
     end
   end
 
+  logic [LISTS-1:0]               free_hold;
   logic [LISTS-1:0]               push_request;
   logic [LISTS-1:0]               push_urgent;
   logic [LISTS-1:0][ADDR_W-1:0]   push_cell;
@@ -466,6 +482,7 @@ module tm_ctrl
       .free_valid    (free_valid),
       .free_row      (free_row),
       .walk_room     (walk_room[g]),
+      .free_hold     (free_hold[g]),
       .push_request  (push_request[g]),
       .push_urgent   (push_urgent[g]),
       .push_cell     (push_cell[g]),

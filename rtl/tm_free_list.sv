@@ -20,6 +20,7 @@ module tm_free_list
   input  logic [2:0]             free_valid,
   input  logic [2:0][ROW_W-1:0]  free_row,
   output logic                   walk_room,
+  output logic                   free_hold,
 
   // Free-chain push, a link write of the chain tail
   output logic                   push_request,
@@ -40,8 +41,13 @@ module tm_free_list
   output logic [ROW_W:0]         lost_count
 );
 
-  localparam int DEPTH    = 4;
+  // A partition's dequeues can free a cell a cycle into the two lists of
+  // one link macro, which is all that the macro can write, so a list whose
+  // pushes fall behind asks its partition to hold its dequeues from
+  // HOLD_AT on. The FIFO has room for the frees still in flight then.
+  localparam int DEPTH    = 8;
   localparam int PUSH_AT  = 2;
+  localparam int HOLD_AT  = 4;
   localparam logic [PART_W+BANK_W-1:0] PLACE = (PART_W+BANK_W)'(PART * 4 + BANK);
 
   // ==========================================================================
@@ -49,9 +55,9 @@ module tm_free_list
   // ==========================================================================
 
   logic [DEPTH-1:0][ROW_W-1:0] fifo;
-  logic [1:0]                  read_ptr;
-  logic [1:0]                  write_ptr;
-  logic [2:0]                  fifo_count;
+  logic [2:0]                  read_ptr;
+  logic [2:0]                  write_ptr;
+  logic [3:0]                  fifo_count;
   logic [ROW_W:0]              fresh;
   logic [ROW_W-1:0]            chain_head;
   logic [ROW_W:0]              chain_count;
@@ -94,15 +100,16 @@ module tm_free_list
   logic             push_to_empty;
   logic [ROW_W-1:0] push_row;
 
-  assign push_row      = fifo[read_ptr + 2'd1];
-  assign push_to_empty = (fifo_count >= 3'(PUSH_AT)) & (chain_count == '0);
-  assign push_request  = (fifo_count >= 3'(PUSH_AT)) & (chain_count != '0);
-  assign push_urgent   = fifo_count == 3'(DEPTH);
+  assign push_row      = fifo[read_ptr + 3'd1];
+  assign push_to_empty = (fifo_count >= 4'(PUSH_AT)) & (chain_count == '0);
+  assign push_request  = (fifo_count >= 4'(PUSH_AT)) & (chain_count != '0);
+  assign push_urgent   = fifo_count >= 4'(HOLD_AT);
+  assign free_hold     = fifo_count >= 4'(HOLD_AT);
   assign push_cell     = {PLACE, push_row};
 
   // At most three cells arrive in a cycle, so a walker free is taken only
   // while the FIFO holds one cell or none.
-  assign walk_room     = fifo_count <= 3'd1;
+  assign walk_room     = fifo_count <= 4'd1;
 
   always_comb begin
     link_t entry;
@@ -152,22 +159,22 @@ module tm_free_list
     end else begin
       read_ptr   <= read_ptr + removed;
       write_ptr  <= write_ptr + added;
-      fifo_count <= fifo_count + 3'(added) - 3'(removed);
+      fifo_count <= fifo_count + 4'(added) - 4'(removed);
     end
   end
 
   // The moved entry is refilled from the oldest when the offer does not
   // take it, so the FIFO stays contiguous.
   always_ff @(posedge clk) begin
-    logic [1:0] slot;
+    logic [2:0] slot;
     if (moved & ~from_fifo) begin
-      fifo[read_ptr + 2'd1] <= fifo[read_ptr];
+      fifo[read_ptr + 3'd1] <= fifo[read_ptr];
     end
     slot = write_ptr;
     for (int k = 0; k < 3; k++) begin
       if (free_valid[k]) begin
         fifo[slot] <= free_row[k];
-        slot = slot + 2'd1;
+        slot = slot + 3'd1;
       end
     end
   end

@@ -21,6 +21,9 @@ module tm_scheduler
   // Management replies announced
   input  logic                              reply_new,
 
+  // Partitions whose dequeues wait for their free lists
+  input  logic [PARTS-1:0]                  part_hold,
+
   // Selection outcome for this edge
   output logic [QUEUES-1:0]                 dequeue,
   output logic [QUEUES-1:0]                 close_taken,
@@ -215,7 +218,8 @@ module tm_scheduler
 
   // In every round each unmatched port asks for the free partition that
   // holds its best candidate, and each partition takes the asking port
-  // with the fewest partitions.
+  // with the fewest partitions. A held partition counts as taken from the
+  // start, so its ports ask for their next best partitions.
   localparam int ROUNDS = 3;
 
   logic [PORTS-1:0][PARTS-1:0] granted_part;
@@ -224,7 +228,7 @@ module tm_scheduler
   always_comb begin
     logic [PARTS-1:0]            taken;
     logic [PORTS-1:0][PARTS-1:0] asks;
-    taken        = '0;
+    taken        = part_hold;
     matched      = '0;
     granted_part = '0;
     for (int round = 0; round < ROUNDS; round++) begin

@@ -70,7 +70,7 @@ module tm_slice_tb;
   // Run control
   // ==========================================================================
 
-  localparam int MAX_CYCLES    = 40000;
+  localparam int MAX_CYCLES    = 50000;
   localparam int MAX_ERRORS    = 30;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
@@ -2652,11 +2652,13 @@ module tm_slice_tb;
     end
 
     // With its free lists in their chain phase, each partition alone takes
-    // exactly its own cells, one offered every other cycle. A second pass
-    // (+fill_passes=2) fails on the recycle FIFO overflow, which is open, so
-    // the bench runs one.
+    // exactly its own cells, one offered every other cycle. Each pass's
+    // queue drains into the lists of one partition at a cell a cycle, so
+    // the next pass gets every cell back only if the recycle FIFOs lost
+    // none of them. Three passes take back the cells of two such drains
+    // (+fill_passes=N sets the number of passes).
     if (!$value$plusargs("fill_passes=%d", fill_passes)) begin
-      fill_passes = 1;
+      fill_passes = 3;
     end
     for (int pass = 0; pass < fill_passes; pass++) begin
       for (int part = 0; part < PARTS; part++) begin
