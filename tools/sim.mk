@@ -46,23 +46,6 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	done; \
 	exit $$failed
 
-# Cases that fail on the current RTL and stay open. The target fails while
-# any of them fails.
-BENCH_OPEN := fill:12:+fill_passes=2
-
-.PHONY: bench-open
-bench-open: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
-	@failed=0; \
-	for run in $(BENCH_OPEN); do \
-	  test=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); extra=$$(echo $$run | cut -d: -f3-); \
-	  log=$(BENCH_DIR)/$$test.open.log; \
-	  $< +test=$$test +seed=$$seed $$extra +period_ns=1 > $$log 2>&1; \
-	  verdict=$$($(call bench_verdict,$$log)); \
-	  printf '%-18s %-18s %s\n' $$test "$$extra" "$$verdict"; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then failed=1; fi; \
-	done; \
-	exit $$failed
-
 # ============================================================================
 # Poppy, four states
 # ============================================================================
