@@ -1,6 +1,6 @@
 name,figure,value
 tm_partition,bench_accepted_per_kcycle,4000
-tm_partition,bench_delivered_per_kcycle,3775
+tm_partition,bench_delivered_per_kcycle,3788
 tm_partition,bench_four_single_queues_per_kcycle,3250
 tm_partition,bench_read_latency_cycles,10
 tm_partition,bench_read_latency_spread_cycles,0
@@ -12,7 +12,7 @@ tm_partition,excepted_endpoints,0
 tm_partition,exceptions,2
 tm_partition,hold_slack_ns,0.012088
 tm_partition,period_ns,1
-tm_partition,power_mw,74.2826
+tm_partition,power_mw,74.3023
 tm_partition,setup_slack_ns,0.04033
 tm_partition,synth_cells,8954
 tm_partition,timed_endpoints,18084
