@@ -17,3 +17,18 @@ tm_partition,setup_slack_ns,0.04033
 tm_partition,synth_cells,8954
 tm_partition,timed_endpoints,18084
 tm_partition,wire_length_um,271016
+tm_slice,bench_accepted_per_kcycle,4000
+tm_slice,bench_delivered_per_kcycle,3788
+tm_slice,bench_four_single_queues_per_kcycle,3250
+tm_slice,bench_read_latency_cycles,10
+tm_slice,bench_read_latency_spread_cycles,0
+tm_slice,bench_single_queue_per_kcycle,1000
+tm_slice,cell_area_um2,23124.2
+tm_slice,core_area_um2,146996
+tm_slice,die_area_um2,146996
+tm_slice,hold_slack_ns,0.02143
+tm_slice,period_ns,1
+tm_slice,power_mw,428.455
+tm_slice,setup_slack_ns,0.017074
+tm_slice,synth_cells,139096
+tm_slice,wire_length_um,1.93723e+06

@@ -4,7 +4,10 @@
 
 include = ["signoff/tm_slice.limits.toml", "signoff/tm_slice.bumps.toml"]
 design  = "design.json"
-patience = 3
+# The constraint audit of the routed slice runs one port at a time in a
+# single thread. It took 2 h 48 min in run 57b and ran past its time-out
+# of 3 h, at a patience of 3, in run 58b.
+patience = 4
 
 [files]
 synth = "build/tm_slice/synth/synth.v"
