@@ -63,6 +63,9 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    57a    tm_slice        route        -28.0     -2,448      +6.8       2         0      --           090-slice-whole-signoff
    57b    tm_slice        sign-off     +9.0      0           +20.8      2         0      --           090-slice-whole-signoff
    64     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        090-slice-whole-signoff
+   58a    tm_slice        route        +1.0      0           +0.9       7         0      --           100-free-list-hold
+   65     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        100-free-list-hold
+   58b    tm_slice        sign-off     +17.1     0           +21.4      7         0      23,124       100-free-list-hold
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -88,4 +91,6 @@ The following records hold decisions that no single layout run shows.
                                    mesh and bump pads, sign-off groups of run 56b
    090-slice-whole-signoff         both levels rebuilt from an empty build folder, the
                                    slice's first whole sign-off run
+   100-free-list-hold              the free-list hold, the slice laid out again from its
+                                   new netlist, and the runs with ``--record``
    ==============================  ==================================================
