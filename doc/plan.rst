@@ -328,7 +328,9 @@ the FIFO of a list holds 4 cells or more, its partition therefore holds
 its dequeues: the scheduler's matching takes the partition as already
 matched, through a register, so its ports ask for their next best
 partitions. The cells already selected, at most three, still arrive,
-and the FIFO has room for them.
+and cells refused at the link stage may return meanwhile. The FIFO's 8
+cells leave room for them in every bench run, whose largest count is 4
+(verification, section 3.4), but no bound of the count is proved.
 
 5.4 Link ports
 ==============

@@ -44,7 +44,9 @@ module tm_free_list
   // A partition's dequeues can free a cell a cycle into the two lists of
   // one link macro, which is all that the macro can write, so a list whose
   // pushes fall behind asks its partition to hold its dequeues from
-  // HOLD_AT on. The FIFO has room for the frees still in flight then.
+  // HOLD_AT on. Up to three selected cells are still in flight then, and
+  // refused cells may return too. No bound of the count is proved; the
+  // bench's runs reach 4 cells at most.
   localparam int DEPTH    = 8;
   localparam int PUSH_AT  = 2;
   localparam int HOLD_AT  = 4;
