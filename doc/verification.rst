@@ -300,9 +300,12 @@ lists holds 4 cells or more, and the FIFO has 8 cells (plan, section
 5.3). The list's push is urgent from 4 cells on. The fill run takes
 each partition's cells three times, so that the cells freed by two
 drains are all taken again; the bench runs three passes by default
-(``+fill_passes=N``), and the run's cycle budget grew from 40,000 to
-50,000 cycles for it. The following runs were made on copies of the RTL
-and the bench, which were not kept.
+(``+fill_passes=N``). For it the bench's cycle budget, one limit for
+every run, grew from 40,000 to 50,000 cycles, so a run that hangs is now
+stopped 10,000 cycles later. No bound of the FIFO count is proved: the
+hold acts on a registered count, up to three selected cells are still in
+flight, and refused cells may return meanwhile. The following runs were
+made on copies of the RTL and the bench, which were not kept.
 
 - RTL of c656a1d, fill with two passes: fails with nine errors (cells
   missing).
