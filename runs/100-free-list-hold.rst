@@ -119,3 +119,48 @@ The surviving mutants are 8 and 17, as on commits 8707a5a and 04f822e
 (``doc/verification.rst``, section 3). Continuous integration on a fresh
 clone of commit 1791920, run on this machine during run 58b, gave 10
 passed and 0 failed in 18 min.
+
+5. Verdict lines of run 58b
+===========================
+
+The verdict lines of the slice's run, in the order in which the checks
+ended, were::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   OPEN  size         1 of 2 items passed, 39 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 100 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  placement    4 of 4 items passed, 139 s
+   PASS  grid         7 of 7 items passed, 235 s
+   PASS  bench        15 of 15 items passed, 920 s
+   PASS  equiv        6 of 6 items passed, 1067 s
+   PASS  coverage     3 of 3 items passed, 1107 s
+   PASS  crossings    2 of 2 items passed, 1309 s
+   PASS  power        3 of 3 items passed, 2072 s
+   PASS  macros       11 of 11 items passed, 2214 s
+   PASS  rtl          7 of 7 items passed, 2336 s
+   PASS  gatesim      24 of 24 items passed, 2634 s
+   PASS  electrical   13 of 13 items passed, 2693 s
+   PASS  parasitics   3 of 3 items passed, 2697 s
+   PASS  slack        36 of 36 items passed, 2703 s
+   PASS  corners      11 of 11 items passed, 2705 s
+   PASS  lvs          7 of 7 items passed, 2754 s
+   PASS  ir           2 of 2 items passed, 2975 s
+   PASS  mutants      2 of 2 items passed, 8781 s
+   PASS  drc          3 of 3 items passed, 10039 s
+   ERROR sdc          0 of 1 items passed, 13735 s
+   ERROR exceptions   0 of 1 items passed, 13735 s
+   ERROR clocks       0 of 1 items passed, 13735 s
+   ERROR constrained  0 of 1 items passed, 13735 s
+   PASS  routing      6 of 6 items passed, 14898 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+
+Each of the four ERROR lines read::
+
+   error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see build/signoff/tm_slice/timing/func/SS/audit.log
