@@ -291,6 +291,11 @@ on that port is dropped whole and counted with the earlier discard's
 cause. This can happen only when two discards on one port follow each
 other closely.
 
+A sub-bank whose never-used and recently freed cells are used up hands
+out the cells of its free chain, one every third cycle at most. Cells
+offered faster than that to such a sub-bank alone can find no free cell
+offered, and are then dropped as above, while free cells remain.
+
 An accepted packet becomes visible to the scheduler when its end cell is
 accepted and the packet is spliced onto its queue. Cells of one queue
 leave in the order of their splices, and cells of one packet in their

@@ -313,6 +313,8 @@ fetches the link of the new head. The fetch reads at a priority below
 dequeues and above drains, and its result is used only if the fetched
 cell is still the head and no push has filled the successor register
 meanwhile.
+The next pop waits for that fetch, so a list that hands out from its
+chain alone gives at most one cell every third cycle.
 
 A freed cell goes to the FIFO of 8 cells. When the FIFO holds two cells
 or more, a cell is pushed onto the chain. The push writes the cell's link to the old head (only when

@@ -46,8 +46,9 @@ reset              8     reset in mid-traffic, twice
 reset_min          9     minimum resets from a random start state
 latency            10    credit to ``eg_valid`` for every sub-bank
 link_hazards       11    packets ending together, dequeues racing splices, link write pressure,
-                         link write space at one macro (section 2.3) and free-chain pushes
-                         behind splices (section 2.4)
+                         link write space at one macro (section 2.3), free-chain pushes
+                         behind splices (section 2.4) and hand-out from a free chain
+                         (section 2.5)
 fill               12    buffer filled twice, then each partition filled alone
 =================  ====  ====================================================================
 
@@ -142,6 +143,23 @@ cells with exactly 16 of 528 offered cells dropped, and every cell is
 checked as it leaves. A push whose link is not written leaves a stale
 link in the chain, which hands out a cell twice.
 
+2.5 Hand-out from a free chain
+==============================
+
+A free list that has handed out its never-used cells serves from its
+FIFO and then from its chain, and a chain pop waits for the link read of
+the new head, so the chain gives at most one cell every third cycle
+(plan, section 5.3). At the end of the link_hazards run sub-bank 10 alone
+is enabled, and a paused queue is offered 272 single cells, two every
+seven cycles. The queue must hold all 256 cells of the sub-bank, with
+exactly 16 cells counted in DROP_NO_CELL. The queue is then released,
+which puts its cells on the free chain, and a second paused queue is
+given the same offer. It is served from the chain and must again hold
+256 cells with 16 dropped. A chain that took a cycle more per pop would
+drop cells while free ones remain. The offered rate lies between one
+cell in three and one in four cycles, so the case has little margin for
+a change of the fetch timing.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
@@ -189,7 +207,7 @@ listed in the following table.
 No.   Line                             Mutation                                     Outcome
 ====  ===============================  ===========================================  ===================
 2     link port, ``fill_push``         an urgent push into slot 3 is not placed     link_hazards
-8     free list, ``fetch_pending``     a successor fetch is issued twice            open
+8     free list, ``fetch_pending``     a successor fetch is issued twice            link_hazards
 17    ingress crossbar, ``wr_valid``   not reset                                    equivalent
 29    queue manager, ``writes_fit``    same-queue refusal without a splice          link_hazards
 98    free list, ``fetch_request``     fetch with one chain cell                    errors
@@ -250,19 +268,29 @@ other run. The timing of the releases was found by trying offsets with
 that probe, and it depends on the state that the earlier cases of the
 run leave, so a change ahead of it in the run can lose the mutant again.
 
-3.3 Open mutant
-===============
+3.3 Repeated free-chain fetch
+=============================
 
 Mutant 8 keeps the successor fetch of the free list of sub-bank 2 in
-partition 2 from staying pending, so the link of its chain head is read
-again in the cycle after the first read. The second result finds the
-successor register already filled, or after a parity error a new head,
-and is dropped. What remains is one more read on link macro 4. It can
-delay a walker read by a cycle, or hold the macro's issue register for
-a cycle when that register writes the word being read. Drain timing is
-not specified, and whether a held write costs a refusal depends on the
-rows that the free lists hand out, which the ports do not show. No run
-catches the mutant.
+partition 2 (list 10) from staying pending, so the link of its chain
+head is read again in the cycle after the first read. The second result
+finds the successor register already filled, or after a parity error a
+new head, and is dropped. The extra read also leaves the fetch pending
+in the cycle after the next pop, so that fetch waits a cycle, and the
+chain hands out a cell every fourth cycle instead of every third. No run
+caught the mutant before the case of section 2.5.
+
+The mutant was applied by hand to a copy of the RTL, to list 10 alone,
+as the flipped select in the check's mutated netlist gives it, and all
+12 runs were made on it in the simulator. Only link_hazards failed, in
+the second round of the case, with the following lines::
+
+   register 0000009a  read value 000000ef, expected 00000100
+   sub-bank 10 alone, round 1: 33 of 272 cells dropped, expected 16
+
+The first round passes on the mutant, because the chain is short then.
+In a probe of that copy the mutant made 546 fetch grants in the case
+against 287 on the RTL.
 
 3.4 Free-list FIFO overflow
 ===========================

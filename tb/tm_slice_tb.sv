@@ -2416,6 +2416,9 @@ module tm_slice_tb;
     push_behind_splices(0);
     push_behind_splices(5);
     hand_out_macro_0();
+
+    // Sub-bank 10 handed out from its free chain alone
+    hand_out_chain(10);
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
@@ -2608,6 +2611,43 @@ module tm_slice_tb;
     mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     wait_quiet(60);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Free-chain hand-out from one sub-bank
+  // --------------------------------------------------------------------------
+
+  // One sub-bank alone takes a paused queue of all its cells, so its free
+  // list has no never-used cell left. The release pushes the cells onto its
+  // free chain, and a second paused queue takes every one of them again.
+  // Cells are offered two every seven cycles. That is close to the rate of
+  // the chain, which hands out a cell every third cycle at best, because
+  // each pop waits for the link read of the next head.
+  task automatic hand_out_chain(int bank);
+    int q;
+    int unsigned dropped_before;
+    int unsigned dropped;
+    wait_quiet(30);
+    mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
+    for (int round = 0; round < 2; round++) begin
+      q = queue_of(2 + round, 2);
+      mgmt_read(REG_DROP_NO_CELL, dropped_before);
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      for (int n = 0; n < ROWS + 16; n++) begin
+        offer_at(n % 4, q, 1, cycle + 3 * n + n / 2 + 2);
+      end
+      traffic_stop();
+      run(20);
+      mgmt_expect(REG_QUEUE_LENGTH + q, ROWS);
+      mgmt_read(REG_DROP_NO_CELL, dropped);
+      if (dropped != dropped_before + 16) begin
+        fail($sformatf("sub-bank %0d alone, round %0d: %0d of %0d cells dropped, expected 16", bank, round,
+                       dropped - dropped_before, ROWS + 16));
+      end
+      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      wait_quiet(60);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
   endtask
 
   // --------------------------------------------------------------------------
