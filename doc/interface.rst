@@ -359,8 +359,14 @@ same timing from the credit or announcement that releases them.
 
 A queue that is paused counts the cycles it stays paused, and the count
 restarts when it is not. When the count reaches WATCHDOG_PERIOD (not 0)
-the queue is drained. It is blocked for two to four cycles, and then
-the cells present at that point are taken from it, freed without being
+the queue is due for a drain. Drains start one at a time, and the due
+queues take turns. A drain starts when no queue is blocked and the
+walker has taken the drain or flush before it, so a due queue can wait
+while earlier drains are walked at about one cell a cycle. It is not
+blocked while it waits. A due queue that stops being paused before its
+drain starts is not drained, and its count restarts. Once its drain has
+started, the queue is blocked for two to four cycles, and then the
+cells present at that point are taken from it, freed without being
 read and counted in DRAINED as they are freed. QUEUE_LENGTH drops to
 the cells spliced since, and those stay in the queue. If the queue's next
 cell does not start a packet, egress has an open packet, so the queue

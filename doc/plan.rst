@@ -392,10 +392,17 @@ ahead of the packet links.
 ================================
 
 A queue is paused while it holds cells and its credit count is at or
-below 0. When it has been paused for WATCHDOG_PERIOD cycles it is
-blocked. Two to four cycles later, when no dequeue of it is in flight,
-its whole content moves to the walker in one cycle, the queue restarts
-empty and is unblocked. QUEUE_LENGTH then counts only the cells spliced
+below 0. When it has been paused for WATCHDOG_PERIOD cycles it is due
+for a drain. Due queues start their drains one at a time and in turn,
+when no queue is blocked and the snapshot register is free or handed to
+the walker in that cycle. A queue that waits for its turn stays
+schedulable, and one that stops being paused meanwhile is not drained.
+Blocking a due queue at once, as the first RTL did, kept it out of the
+scheduler for as long as the walker took for the drains ahead of it, so
+a queue whose credits returned meanwhile could not send. A queue whose
+drain starts is blocked. Two to four cycles later, when no dequeue of
+it is in flight, its whole content moves to the walker in one cycle,
+the queue restarts empty and is unblocked. QUEUE_LENGTH then counts only the cells spliced
 since. A link parity error on a dequeue chase moves the remaining
 content of that queue to the walker in the same way.
 

@@ -38,7 +38,8 @@ uniform            1     full random load, accepted and delivered cells per 1,00
 single_queue       2     one backlogged queue beside busy ports, the port ranking rules
 four_single        3     one active queue on each egress port
 admission_pfc      4     admission exponents and PFC thresholds at their extremes
-credits_watchdog   5     credit clamp, limit writes, watchdog drains, DRAINED past 16,384
+credits_watchdog   5     credit clamp, limit writes, watchdog drains, drains behind a walk
+                         (section 2.6), DRAINED past 16,384
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, planted stored-bit errors, and
                          a bad link entry at the bottom of a free chain (section 2.2)
@@ -159,6 +160,28 @@ given the same offer. It is served from the chain and must again hold
 drop cells while free ones remain. The offered rate lies between one
 cell in three and one in four cycles, so the case has little margin for
 a change of the fetch timing.
+
+2.6 Drains behind a walk
+========================
+
+Only one drain or flush waits for the walker at a time, so a queue that
+falls due while the walker frees a long drain must wait its turn. In the
+credits_watchdog run, with WATCHDOG_PERIOD 100, a paused queue takes 240
+cells on three ports, and two paused queues take 3 cells each on port 1,
+20 cycles apart, so that both fall due while the first drain is walked.
+The limit of the last queue is restored while it waits, and a packet is
+sent to it 20 cycles later. DRAINED must rise by exactly 243, both
+packets of that queue must leave, and all three queues must end empty.
+
+On the RTL of commit 9860b23 a due queue was blocked at once and stayed
+out of the scheduler until its snapshot, which waited for the walk ahead
+of it, so the queue could not send although its credits had returned.
+It was then drained whole, the packet sent after the limit write
+included. The case failed there with the following lines, from the
+simulator with this bench::
+
+   DRAINED rose by 248, expected 243
+   packets 803 and 818 of queue 29, which got its limit back while due, did not both leave
 
 --------------------------------------------------
 3. Mutants

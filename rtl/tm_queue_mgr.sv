@@ -880,6 +880,41 @@ module tm_queue_mgr
   logic [COUNT_W-1:0]            snap_length;
   logic [PORTS-1:0][COUNT_W-1:0] snap_added;
 
+  // A due queue is held only when its snapshot can follow at once, so that
+  // it is never blocked while earlier drains are walked. Drains start one
+  // at a time, when no queue is held and the snapshot register is free or
+  // taken in this cycle, and the due queues take turns.
+  logic                 start_free;
+  logic [QUEUES-1:0]    start_hot;
+  logic [QUEUE_W-1:0]   start_turn;
+  logic [QUEUE_W-1:0]   start_queue;
+  logic                 start_found;
+
+  always_comb begin
+    logic [2*QUEUES-1:0] doubled;
+    logic [QUEUES-1:0]   turned;
+    start_free  = ~snap_go & ~snap_settle & (~snap_valid | snap_take) & (hold == '0);
+    doubled     = {drain_request, drain_request} >> start_turn;
+    turned      = doubled[QUEUES-1:0];
+    start_found = 1'b0;
+    start_queue = '0;
+    for (int k = QUEUES-1; k >= 0; k--) begin
+      if (turned[k]) begin
+        start_found = 1'b1;
+        start_queue = start_turn + QUEUE_W'(k);
+      end
+    end
+    start_hot = (start_free & start_found) ? (QUEUES'(1) << start_queue) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_turn <= '0;
+    end else if (start_free & start_found) begin
+      start_turn <= start_queue + QUEUE_W'(1);
+    end
+  end
+
   // Heads set directly by the registered splices land at the snapshot edge,
   // so the snapshot takes them from the splice register.
   logic [CHAINS-1:0][ADDR_W-1:0] snap_source_head;
@@ -1061,7 +1096,7 @@ module tm_queue_mgr
               broken[q][chase_chain[p]]    <= 1'b1;
             end
           end
-          if (drain_request[q]) begin
+          if (start_hot[q]) begin
             hold[q] <= 1'b1;
           end
         end

@@ -29,6 +29,9 @@ module tm_watchdog
           count[q]         <= '0;
         end else if (drain_request[q]) begin
           count[q] <= '0;
+          if (~queue_nonempty[q] | credit_ok[q]) begin
+            drain_request[q] <= 1'b0;
+          end
         end else if (queue_nonempty[q] & ~credit_ok[q] & (period != '0)) begin
           if (count[q] + 16'd1 >= period) begin
             drain_request[q] <= 1'b1;

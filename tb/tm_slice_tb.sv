@@ -1556,6 +1556,75 @@ module tm_slice_tb;
     return prio == 7 ? queue_of(1, 7) : queue_of(0, prio);
   endfunction
 
+  // Three queues due during one walk. Queue qa takes 240 cells and is
+  // drained first, which keeps the walker busy for about 240 cycles. Queue
+  // qc falls due 20 cycles before qb, both during the walk, so qc waits in
+  // the snapshot register and qb waits unblocked. The limit of qb is
+  // restored while it waits, so qb is not drained, and its packets and one
+  // sent after the limit write must leave.
+  task automatic drains_behind_walk(int qa, int qb, int qc);
+    int start;
+    int early;
+    int late;
+    int unsigned drained_before;
+    int unsigned value;
+    mgmt_read(REG_DRAINED, drained_before);
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 100, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qa, 1, 0, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qb, 1, 0, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qc, 1, 0, 0, 0, 0));
+    mgmt_drain();
+
+    // Long queue on ports 0, 2 and 3, short ones on port 1
+    start = cycle + 2;
+    for (int k = 0; k < 10; k++) begin
+      offer_at(0, qa, 8, start);
+      offer_at(2, qa, 8, start);
+      offer_at(3, qa, 8, start);
+    end
+    offer_at(1, qc, 3, start + 20);
+    offer_at(1, qb, 3, start + 40);
+    early = model.next_id;
+
+    // Queue qb falls due about 105 cycles after its packet
+    while (cycle < start + 170) begin
+      step();
+    end
+    while (early < model.next_id && queue_of(model.pkt[early].egress, model.pkt[early].prio) != qb) begin
+      early++;
+    end
+    void'(mgmt_post(REG_CREDIT_LIMIT + qb, 1, LIMIT_RESET, 0, 0, 0));
+    while (cycle < start + 190) begin
+      step();
+    end
+    late = model.next_id;
+    offer_at(1, qb, 2, 0);
+
+    // Every cell freed or sent
+    wait_quiet(40);
+    value = 0;
+    for (int n = 0; n < 40 && value != CELLS; n++) begin
+      run(20);
+      mgmt_read(REG_FREE_COUNT, value);
+    end
+    mgmt_read(REG_DRAINED, value);
+    if (value != drained_before + 243) begin
+      fail($sformatf("DRAINED rose by %0d, expected 243", value - drained_before));
+    end
+    if (model.pkt[early].state != PKT_DONE || model.pkt[late].state != PKT_DONE) begin
+      fail($sformatf("packets %0d and %0d of queue %0d, which got its limit back while due, did not both leave",
+                     early, late, qb));
+    end
+    void'(mgmt_post(REG_CREDIT_LIMIT + qa, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qc, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
+    mgmt_drain();
+    wait_quiet(40);
+    mgmt_expect(REG_QUEUE_LENGTH + qa, 0);
+    mgmt_expect(REG_QUEUE_LENGTH + qb, 0);
+    mgmt_expect(REG_QUEUE_LENGTH + qc, 0);
+  endtask
+
   // --------------------------------------------------------------------------
   // credits_watchdog: clamp, limit writes and watchdog drains
   // --------------------------------------------------------------------------
@@ -1802,6 +1871,7 @@ module tm_slice_tb;
     if (pfc_xoff != '0) begin
       fail($sformatf("pfc_xoff %h after every queue was drained", pfc_xoff));
     end
+    drains_behind_walk(queue_of(0, 2), queue_of(3, 5), queue_of(1, 4));
 
     // DRAINED past 16,384: every queue but queue 7 at limit 0 under full
     // load, read back while it climbs
