@@ -189,10 +189,10 @@ simulator with this bench::
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and runs the bench on each. All benches below met the
-same 50 mutants, drawn from the frozen RTL. The last row's RTL has the
-free-list hold of section 3.4; its check drew 50 mutants too, and the
-survivors were again numbers 8 and 17 with the same changes. Whether
-the other 48 were the same was not compared. The results, from the
+same 50 mutants, drawn from the frozen RTL. The RTL of the last two
+rows has the free-list hold of section 3.4. Their checks drew 50 mutants
+too, and mutants 8 and 17 were the same changes as before. Whether the
+other 48 were the same was not compared. The results, from the
 sign-off checks named on each commit, are listed in the following
 table.
 
@@ -205,10 +205,14 @@ Bench                        All (of 30)   Control (of 20)   Lines       Branche
 12 runs, commit 8707a5a      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
 12 runs, commit 04f822e      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
 12 runs, commit 1791920      28 (93.3 %)   20 (100 %)        99.40 %     98.68 %
+12 runs, commit e046949      29 (96.7 %)   20 (100 %)        99.40 %     98.68 %
 ===========================  ============  ================  ==========  ============
 
-The first two rows and the last three come from the bench, coverage and
-mutant checks; the last from the slice's whole sign-off run 58b. The third comes from the mutant check alone, which was run twice
+The first two rows and rows four to six come from the bench, coverage
+and mutant checks, the sixth from the slice's whole sign-off run 58b. The
+last row comes from those three checks alone, run with ``--only`` and
+``-j 2`` on a working tree with the content of commit e046949, which adds
+the case of section 2.5. Its only survivor is mutant 17. The third comes from the mutant check alone, which was run twice
 with ``-j 2``, on commit ce60561 before the cases of sections 2.3 and
 2.4 and on commit 48ed064 with them. It found mutant 106 still alive,
 and the case of section 2.3 was changed for it in commit 222d61e. Before

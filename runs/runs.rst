@@ -66,6 +66,10 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    58a    tm_slice        route        +1.0      0           +0.9       7         0      --           100-free-list-hold
    65     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        100-free-list-hold
    58b    tm_slice        sign-off     +17.1     0           +21.4      7         0      23,124       100-free-list-hold
+   58c    tm_slice        sign-off     +17.1     0           +21.4      7         0      23,124       110-watchdog-turns
+   66     tm_partition    sign-off     +40.3     0           +12.1      --        0      2,383        110-watchdog-turns
+   59a    tm_slice        route        -17.2     -6,143      +15.6      4         0      --           110-watchdog-turns
+   59b    tm_slice        sign-off     +16.2     0           +21.2      4         --     23,036       110-watchdog-turns
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -93,4 +97,6 @@ The following records hold decisions that no single layout run shows.
                                    slice's first whole sign-off run
    100-free-list-hold              the free-list hold, the slice laid out again from its
                                    new netlist, and the runs with ``--record``
+   110-watchdog-turns              the slice's constraint audits, the chain hand-out case,
+                                   the drain turns and the slice laid out from them
    ==============================  ==================================================
