@@ -103,3 +103,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_rc.tcl
 
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 20
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10

@@ -44,85 +44,117 @@ report_tns
 report_worst_slack -min
 
 # ============================================================================
-# Repair
+# Placement and routing of changed cells
+# ============================================================================
+
+proc record_layout {} {
+  global old_nets old_cells
+  set old_nets [dict create]
+  foreach net [signal_nets] {
+    dict set old_nets [$net getName] [net_signature $net]
+  }
+  set old_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set old_cells [$inst getName] [cell_signature $inst]
+  }
+}
+
+proc cell_changed {inst} {
+  global old_cells
+  set name [$inst getName]
+  expr {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [cell_signature $inst]}
+}
+
+# Every cell that kept its master is locked, so that only the repair's own
+# cells move into the padding beside them.
+proc place_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![cell_changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco.tcl: [llength $locked] cells locked"
+
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc route_changed {round} {
+  global old_nets
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[cell_changed $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_signature $net]} {
+      dict set touched $name $net
+    }
+  }
+  puts "eco.tcl: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
+  if {![design_is_routed]} {
+    error "eco.tcl: nets left unrouted"
+  }
+}
+
+# ============================================================================
+# Timing repair
 # ============================================================================
 
 remove_fillers
-
-set old_nets [dict create]
-foreach net [signal_nets] {
-  dict set old_nets [$net getName] [net_signature $net]
-}
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [cell_signature $inst]
-}
-
+record_layout
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# ============================================================================
-# Placement of the new and changed cells
-# ============================================================================
-
-# Every cell that kept its master is locked, so that only the repair's own
-# cells move into the padding beside them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [cell_signature $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco.tcl: [llength $locked] cells locked"
-
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_changed
+route_changed timing
 
 # ============================================================================
-# Routing of the touched nets
+# Slew and capacitance repair on extracted wires
 # ============================================================================
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [cell_signature $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [signal_nets] {
-  set name [$net getName]
-  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_signature $net]} {
-    dict set touched $name $net
-  }
-}
-puts "eco.tcl: [dict size $touched] nets routed again"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Hold buffers are sized on estimated wires, and a weak one that drives a
+# macro's far pins can miss the slew limit once routed. The routed slice is
+# extracted again, and only drivers over the limits are resized or buffered.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_timing.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_timing.spef
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco.tcl: nets left unrouted"
-}
+record_layout
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+place_changed
+route_changed electrical
 
 # ============================================================================
 # Fill and results
