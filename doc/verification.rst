@@ -227,8 +227,9 @@ uniform, single_queue, four_single and latency runs are unchanged by the
 new cases, and all 12 runs take 12.5 s together in the simulator on the
 RTL (make bench).
 
-The survivors of the draw before commit 48ed064 and their outcome are
-listed in the following table.
+The survivors of the draw before commit 48ed064, with mutant 96 of the
+draw on the RTL of commit 81f1d77, and their outcome are listed in the
+following table.
 
 ====  ===============================  ===========================================  ===================
 No.   Line                             Mutation                                     Outcome
@@ -237,6 +238,7 @@ No.   Line                             Mutation                                 
 8     free list, ``fetch_pending``     a successor fetch is issued twice            link_hazards
 17    ingress crossbar, ``wr_valid``   not reset                                    equivalent
 29    queue manager, ``writes_fit``    same-queue refusal without a splice          link_hazards
+96    queue manager, ``start_free``    ``~snap_go`` held at 1 (line 896)            equivalent
 98    free list, ``fetch_request``     fetch with one chain cell                    errors
 101   scheduler, ``rotate``            tie-break pointer held at 0                  single_queue
 104   free list, ``fetch_request``     fetch with any chain count                   errors
@@ -376,3 +378,35 @@ made on copies of the RTL and the bench, which were not kept.
 With the hold removed, the release of the handout queue in section 2.4
 still overflows a FIFO, and nothing is allocated from it after that, so
 link_hazards does not see the loss. Only the fill run does.
+
+3.5 Drain start beside a snapshot
+=================================
+
+Mutant 96 of the draw on the RTL of commit 81f1d77 holds ``~snap_go`` at
+1 in ``start_free`` of the queue manager (line 896), the condition under
+which a due queue is held for its drain. The mutant is equivalent. A
+queue is picked for its snapshot only while it is held, and its hold is
+cleared at the edge that ends the ``snap_go`` cycle, so the picked queue
+is still held throughout that cycle. The term ``hold == '0`` then keeps
+``start_free`` low with or without ``~snap_go``. Both registers that
+``start_free`` drives (``hold`` and ``start_turn``) are reset, so no
+port can differ once reset has acted. No test can catch the mutant, and
+no case was added for it.
+
+The following runs were made on copies of the RTL, which were not kept.
+
+- A property check of the queue manager alone, with every input free,
+  proved by PDR (SymbiYosys with ABC, 24 s) that ``hold`` is set for
+  the queue of every ``snap_go`` cycle and that ``start_free`` equals
+  the mutant's expression in every cycle after the first reset. The
+  same check with ``hold == '0`` left out of the mutant's expression
+  fails at step 4.
+- The mutant applied by hand, with a count of the cycles in which the
+  mutant's ``start_free`` differs from the RTL's expression. All 12 runs
+  pass with the bench figures unchanged, and the count is 0 in every
+  run. In 231 cycles of the credits_watchdog run another queue is due
+  in a ``snap_go`` cycle, which is the case the mutant appears to open.
+
+The check's own proof of this mutant gave no answer (its log is empty),
+so the check counts the mutant as a survivor. The draw of run 59b
+caught 19 of 20 in control logic with it.
