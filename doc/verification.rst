@@ -393,19 +393,19 @@ is still held throughout that cycle. The term ``hold == '0`` then keeps
 port can differ once reset has acted. No test can catch the mutant, and
 no case was added for it.
 
-The following runs were made on copies of the RTL, which were not kept.
+A property check of the queue manager alone (``make formal``), with
+every input free, binds two assertions into the RTL: ``hold`` is set for
+the queue of every ``snap_go`` cycle, and ``start_free`` equals the
+mutant's expression in every cycle after the first reset. PDR proves
+both in about 30 s. The same check with ``hold == '0`` left out of the
+mutant's expression must fail, and fails at step 3.
 
-- A property check of the queue manager alone, with every input free,
-  proved by PDR (SymbiYosys with ABC, 24 s) that ``hold`` is set for
-  the queue of every ``snap_go`` cycle and that ``start_free`` equals
-  the mutant's expression in every cycle after the first reset. The
-  same check with ``hold == '0`` left out of the mutant's expression
-  fails at step 4.
-- The mutant applied by hand, with a count of the cycles in which the
-  mutant's ``start_free`` differs from the RTL's expression. All 12 runs
-  pass with the bench figures unchanged, and the count is 0 in every
-  run. In 231 cycles of the credits_watchdog run another queue is due
-  in a ``snap_go`` cycle, which is the case the mutant appears to open.
+The mutant was also applied by hand to a copy of the RTL, which was not
+kept, with a count of the cycles in which the mutant's ``start_free``
+differs from the RTL's expression. All 12 runs pass with the bench
+figures unchanged, and the count is 0 in every run. In 231 cycles of the
+credits_watchdog run another queue is due in a ``snap_go`` cycle, which
+is the case the mutant appears to open.
 
 The check's own proof of this mutant gave no answer (its log is empty),
 so the check counts the mutant as a survivor. The draw of run 59b

@@ -40,3 +40,31 @@ model:
 	    echo "model: $$name=$$value did not give the expected counterexample ($$msg)" >&2; exit 1; fi; \
 	  echo "model: $$name=$$value fails as expected ($$msg)"; \
 	done
+
+# ============================================================================
+# Property check of the drain start
+# ============================================================================
+
+SBY          ?= sby
+FORMAL_DIR   ?= model/formal
+FORMAL_OUT   ?= build/formal
+FORMAL_LIMIT ?= 600
+
+.PHONY: formal
+
+# The task prove must pass, and the task bad, with the hold term dropped
+# from the property, must fail on that assertion.
+formal:
+	@command -v $(SBY) >/dev/null || { echo "formal: $(SBY) not found" >&2; exit 1; }
+	@rm -rf $(FORMAL_OUT) && mkdir -p $(FORMAL_OUT)
+	@timeout $(FORMAL_LIMIT) $(SBY) -f -d $(FORMAL_OUT)/prove $(FORMAL_DIR)/tm_queue_mgr_start.sby prove \
+	  > $(FORMAL_OUT)/prove.log 2>&1; \
+	  grep -q "DONE (PASS, rc=0)" $(FORMAL_OUT)/prove.log \
+	  || { echo "formal: drain start property not proved (see $(FORMAL_OUT)/prove.log)" >&2; exit 1; }
+	@echo "formal: drain start property proved"
+	@timeout $(FORMAL_LIMIT) $(SBY) -f -d $(FORMAL_OUT)/bad $(FORMAL_DIR)/tm_queue_mgr_start.sby bad \
+	  > $(FORMAL_OUT)/bad.log 2>&1; \
+	  grep -q "DONE (FAIL, rc=2)" $(FORMAL_OUT)/bad.log \
+	  && grep -q "failed assertion .*tm_queue_mgr_start_check.sv:32" $(FORMAL_OUT)/bad.log \
+	  || { echo "formal: the property without the hold term did not fail (see $(FORMAL_OUT)/bad.log)" >&2; exit 1; }
+	@echo "formal: the property without the hold term fails as expected"
