@@ -1,0 +1,88 @@
+==================================================
+120 Slew round of the repair stage
+==================================================
+
+1. Slew miss of run 59b
+=======================
+
+In run 59b one output of the slice was over the slew limit at SS::
+
+   fail slew/func/SS: 1 pins over; worst hold109276/Y 0.4812 ns (at most 0.32)
+
+The pin belongs to an HB1xp67 hold buffer that the repair stage added
+in front of a link RAM. It drives four write-data pins of
+``u_ctrl.g_link[5].u_link.u_ram.u_ram`` (``wdata_in[4]``, ``[20]``,
+``[36]`` and ``[52]``). The hold repair chose the buffer on estimated
+wires, and it cannot drive the extracted net within the limit.
+
+2. Repair on extracted wires
+============================
+
+Commit 8c760b1 adds a second round to the repair stage
+(``flow/tm_slice/eco.tcl``). After the timing repair is routed, the
+slice is extracted again, and ``repair_design`` with slew and
+capacitance margins of 10 % mends only the drivers over the limits.
+Their cells are placed with every other cell locked, and their nets are
+routed again. The round found the same pin::
+
+   hold109276/Y                          320.00  483.85 -163.85 (VIOLATED)
+   [INFO RSZ-0039] Resized 1 instances.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   eco.tcl: 3 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The base layout of run 59a was kept, and only the repair stage ran
+again, with 8 threads (run 67a). It took about 2 minutes, and the final
+report and the GDS merge about 1 minute more. The timing round is the
+same as in run 59a, as listed in the following table.
+
+.. table:: Repair stage, runs 59a and 67a
+
+   ====================================  ==========================  ==========================
+   Figure                                Run 59a                     Run 67a
+   ====================================  ==========================  ==========================
+   Cells resized for setup               354                         354
+   Hold buffers added                    5,098                       5,098
+   Slew round, cells resized and added   not run                     1 and 1
+   Worst setup slack, final report, SS   --                          +8.1 ps
+   Pins over the slew limit, final       1 (run 59b)                 0
+   Detailed route violations             0                           0
+   ====================================  ==========================  ==========================
+
+The own checks on the layout of run 67a passed, as listed in the
+following table.
+
+.. table:: Own checks, runs 59a and 67a
+
+   ====================================  ==========================  ==========================
+   Check                                 Run 59a                     Run 67a
+   ====================================  ==========================  ==========================
+   Flat timing, func, setup SS           +8.2 ps                     +8.1 ps
+   Flat timing, func and shift, hold FF  +12.6 ps                    +12.6 ps
+   Clock insertion, all sinks            524.3 ps                    524.3 ps
+   Clock skew, all sinks                 64.9 ps                     64.9 ps
+   Port registers about their mean       14.7 ps                     14.7 ps
+   Scan shift                            24 chains pass              24 chains pass
+   Reset four-state check                0 unknown samples           0 unknown samples
+   Floorplan and scan check              18 of 18                    18 of 18
+   SLVT share, slice top                 9.2 %                       9.2 %
+   ====================================  ==========================  ==========================
+
+The row of run 67a in the runs table gives the final report's setup
+slack and the flat timing's hold slack, both after repair. The row
+``tm_slice:electrical`` was taken out of ``signoff/pending``
+(commit 43cd9f6).
+
+3. Mutant 96
+============
+
+Run 59b left control mutant 96 of the draw alive. It holds ``~snap_go``
+at 1 in the start condition of a drain. Record 110 took it to let a
+drain start in the cycle of another queue's snapshot. That reading was
+wrong. The queue under snapshot is still held through its ``snap_go``
+cycle, so the term ``hold == '0`` already keeps a drain from starting,
+and the mutant is equivalent. ``make formal`` (commit 32d1781) proves
+this on the queue manager in 28 s, and its copy without the hold term
+fails at step 3. The mutant applied by hand to a copy of the RTL, not
+kept, passed all 12 bench runs with the start condition never differing
+(``doc/verification.rst``, section 3.5). No bench case was added.
