@@ -86,3 +86,50 @@ this on the queue manager in 28 s, and its copy without the hold term
 fails at step 3. The mutant applied by hand to a copy of the RTL, not
 kept, passed all 12 bench runs with the start condition never differing
 (``doc/verification.rst``, section 3.5). No bench case was added.
+
+4. Slice sign-off of run 67b
+============================
+
+Run 67b is a whole sign-off run of the slice with ``--record`` at commit
+43cd9f6, on the layout of run 67a (RTL 81f1d77), with ``-j 4`` and a
+patience of 4. It took 4 h 15 min, most of it the constraint audits,
+which ran about 3 h 10 min, against about 2 h 40 min in run 58c. Every
+check passed except size, which is pending. The run ended::
+
+   PASS  electrical   13 of 13 items passed, 3281 s
+   PASS  slack        36 of 36 items passed, 3292 s
+   PASS  mutants      2 of 2 items passed, 10121 s
+   PASS  drc          3 of 3 items passed, 10188 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN tm_slice (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check passed against the partition's run 66. The electrical
+check found no pin over the limits. The worst slew at SS is 0.261 ns
+(load_slew62557/Y), and the resized hold109276 now drives 16.3 fF
+against its limit of 23.0 fF. The mutant check caught 29 of 30 and 19
+of 20 in control logic, with mutants 17 and 96 surviving, both
+equivalent (``doc/verification.rst``, sections 3.1 and 3.5). The record
+check wrote 18 figures to ``runs/signoff.csv``. The main figures are
+listed against run 58c in the following table.
+
+.. table:: Slice sign-off figures, runs 58c and 67b
+
+   ====================================  ==========================  ==========================
+   Figure                                Run 58c (RTL 9860b23)       Run 67b (RTL 81f1d77)
+   ====================================  ==========================  ==========================
+   Verdict                               FAIL, levels; open size     OPEN, size
+   Setup at SS, hold at FF               +17.1 ps, +21.4 ps          +16.2 ps, +21.2 ps
+   Worst slew at SS                      0.272 ns                    0.261 ns
+   IR drop, VSS and VDD                  2.16 %, 1.73 %              2.16 %, 1.73 %
+   Power, uniform run, TT                428.5 mW                    427.5 mW
+   Standard-cell area, top               23,124 um2                  23,036 um2
+   Cells after synthesis                 139,096                     138,969
+   Wire length                           1.937 m                     1.919 m
+   Timed endpoints                       90,410                      90,430
+   Coverage, lines and branches          99.40 %, 98.68 %            99.41 %, 98.71 %
+   Mutants caught                        28 of 30, 20 of 20          29 of 30, 19 of 20
+   DRC on the windows drawn              0 of 305                    0 of 305
+   ====================================  ==========================  ==========================
+
+The size check stays open at 138,350 cells in the top, buffers and ties
+aside, against the 54,000 that it allows.

@@ -71,6 +71,7 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    59a    tm_slice        route        -17.2     -6,143      +15.6      4         0      --           110-watchdog-turns
    59b    tm_slice        sign-off     +16.2     0           +21.2      4         --     23,036       110-watchdog-turns
    67a    tm_slice        route        +8.1      0           +12.6      4         0      --           120-slew-round
+   67b    tm_slice        sign-off     +16.2     0           +21.2      4         0      23,036       120-slew-round
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -100,6 +101,7 @@ The following records hold decisions that no single layout run shows.
                                    new netlist, and the runs with ``--record``
    110-watchdog-turns              the slice's constraint audits, the chain hand-out case,
                                    the drain turns and the slice laid out from them
-   120-slew-round                  the repair stage's slew round on extracted wires, and
-                                   control mutant 96 proved equivalent
+   120-slew-round                  the repair stage's slew round on extracted wires,
+                                   control mutant 96 proved equivalent, and the slice's
+                                   whole sign-off run 67b
    ==============================  ==================================================

@@ -23,15 +23,15 @@ tm_slice,bench_four_single_queues_per_kcycle,3250
 tm_slice,bench_read_latency_cycles,10
 tm_slice,bench_read_latency_spread_cycles,0
 tm_slice,bench_single_queue_per_kcycle,1000
-tm_slice,cell_area_um2,23124.2
+tm_slice,cell_area_um2,23036.3
 tm_slice,core_area_um2,146996
 tm_slice,die_area_um2,146996
 tm_slice,excepted_endpoints,0
 tm_slice,exceptions,2
-tm_slice,hold_slack_ns,0.02143
+tm_slice,hold_slack_ns,0.021165
 tm_slice,period_ns,1
-tm_slice,power_mw,428.455
-tm_slice,setup_slack_ns,0.017074
-tm_slice,synth_cells,139096
-tm_slice,timed_endpoints,90410
-tm_slice,wire_length_um,1.93723e+06
+tm_slice,power_mw,427.473
+tm_slice,setup_slack_ns,0.016185
+tm_slice,synth_cells,138969
+tm_slice,timed_endpoints,90430
+tm_slice,wire_length_um,1.91944e+06
