@@ -31,10 +31,11 @@ routed again. The round found the same pin::
    eco.tcl: 3 nets routed again
    [INFO DRT-0199]   Number of violations = 0.
 
-The base layout of run 59a was kept, and only the repair stage ran
-again, with 8 threads (run 67a). It took about 2 minutes, and the final
-report and the GDS merge about 1 minute more. The timing round is the
-same as in run 59a, as listed in the following table.
+The base layout of run 59a was kept, since synthesis gave the same
+netlist, and only the repair stage, the final report and the GDS merges
+ran again, with 8 threads (run 67a). The make target took under 8
+minutes in all. The timing round is the same as in run 59a, as listed in
+the following table.
 
 .. table:: Repair stage, runs 59a and 67a
 
