@@ -1,7 +1,7 @@
 # Filefish-TM buffer partition: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 42000                    # twice the estimate of 21,000
+cells = 28000                    # twice the estimate of 14,000, corrected from trial synthesis
 
 [limits]
 ir_drop_pct = 0.5                # the partition's share of the 3% limit

@@ -1,7 +1,7 @@
 # Filefish-TM slice top: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 36000                    # twice the estimate of 18,000
+cells = 350000                   # twice the estimate of 175,000, corrected from trial synthesis
 
 [limits]
 ir_drop_pct = 2.5                # the top's share of the 3% limit
@@ -60,6 +60,10 @@ min = 3200
 [[goal]]
 figure = "bench_single_queue_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "bench_four_single_queues_per_kcycle"
+min = 4000
 
 [[goal]]
 figure = "bench_read_latency_cycles"
