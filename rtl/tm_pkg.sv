@@ -16,6 +16,7 @@ package tm_pkg;
   localparam int CELL_BITS   = 256;
   localparam int CELLS       = PARTS * SUB_BANKS * ROWS;
   localparam int LINK_RAMS   = 8;
+  localparam int CHANNELS    = 2 * PARTS;
   localparam int CHAINS      = 3;
 
   // --------------------------------------------------------------------------
