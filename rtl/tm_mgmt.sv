@@ -20,11 +20,11 @@ module tm_mgmt
   output logic [CREDIT_W-1:0]   credit_adjust_delta,
   output logic                  reply_new,
 
-  // ECC events from the egress
-  input  logic [PARTS-1:0]      ecc_corrected,
-  input  logic [PARTS-1:0]      ecc_uncorrectable,
+  // ECC events from the egress, one per read channel
+  input  logic [CHANNELS-1:0]   ecc_corrected,
+  input  logic [CHANNELS-1:0]   ecc_uncorrectable,
 
-  // Reply at the head of the queue, taken by the egress crossbar
+  // Reply at the head of the queue, taken by the egress buffer
   input  logic                  reply_pop,
   output logic [63:0]           reply_data,
   output logic                  reply_err
@@ -261,14 +261,37 @@ module tm_mgmt
     end
   end
 
-  function automatic logic [STAT_W-1:0] saturate_add(input logic [STAT_W-1:0] count, input logic [PARTS-1:0] events);
-    logic [STAT_W:0] sum;
-    sum = {1'b0, count};
-    for (int p = 0; p < PARTS; p++) begin
-      sum = sum + (STAT_W+1)'(events[p]);
+  localparam int EVENT_W = 4;
+
+  logic [EVENT_W-1:0] ecc_corrected_step;
+  logic [EVENT_W-1:0] ecc_uncorrectable_step;
+
+  function automatic logic [EVENT_W-1:0] event_count(input logic [CHANNELS-1:0] events);
+    logic [EVENT_W-1:0] sum;
+    sum = '0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      sum = sum + EVENT_W'(events[ch]);
     end
+    return sum;
+  endfunction
+
+  function automatic logic [STAT_W-1:0] saturate_add(input logic [STAT_W-1:0] count, input logic [EVENT_W-1:0] step);
+    logic [STAT_W:0] sum;
+    sum = {1'b0, count} + (STAT_W+1)'(step);
     return sum[STAT_W] ? '1 : sum[STAT_W-1:0];
   endfunction
+
+  // Events of one cycle are counted first, to keep the adder out of the
+  // counter's own cycle. The counters therefore lag the events by one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected_step     <= '0;
+      ecc_uncorrectable_step <= '0;
+    end else begin
+      ecc_corrected_step     <= event_count(ecc_corrected);
+      ecc_uncorrectable_step <= event_count(ecc_uncorrectable);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,8 +302,8 @@ module tm_mgmt
       if (mgmt_drop && drop_mgmt != '1) begin
         drop_mgmt <= drop_mgmt + 1'b1;
       end
-      ecc_corrected_count     <= saturate_add(ecc_corrected_count, ecc_corrected);
-      ecc_uncorrectable_count <= saturate_add(ecc_uncorrectable_count, ecc_uncorrectable);
+      ecc_corrected_count     <= saturate_add(ecc_corrected_count, ecc_corrected_step);
+      ecc_uncorrectable_count <= saturate_add(ecc_uncorrectable_count, ecc_uncorrectable_step);
     end
   end
 
