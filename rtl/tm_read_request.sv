@@ -5,18 +5,18 @@
 module tm_read_request
   import tm_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  // Grant from the scheduler, cycle 0
-  input  logic              grant_valid,
-  input  logic [BANK_W-1:0] grant_bank,
-  input  logic [ROW_W-1:0]  grant_row,
+  // Grant on one read channel, edge 0
+  input  logic             grant_valid,
+  input  logic             grant_bank,
+  input  logic [ROW_W-1:0] grant_row,
 
-  // Partition read port, cycle 1
-  output logic              rd_valid,
-  output logic [BANK_W-1:0] rd_bank,
-  output logic [ROW_W-1:0]  rd_row
+  // Partition read port of that channel, edge 1
+  output logic             rd_valid,
+  output logic             rd_bank,
+  output logic [ROW_W-1:0] rd_row
 );
 
   always_ff @(posedge clk) begin

@@ -110,26 +110,28 @@ module tm_slice
   // ==========================================================================
   // Control block
   // ==========================================================================
-  logic [PARTS-1:0]        alloc_valid;
-  logic [PARTS*PORT_W-1:0] alloc_source;
-  logic [PARTS*BANK_W-1:0] alloc_bank;
-  logic [PARTS*ROW_W-1:0]  alloc_row;
-  logic [PARTS*META_W-1:0] alloc_meta;
-  logic [PARTS*2-1:0]      alloc_inject;
-  logic [PARTS-1:0]        grant_valid;
-  logic [PARTS*BANK_W-1:0] grant_bank;
-  logic [PARTS*ROW_W-1:0]  grant_row;
-  logic [PARTS*PORT_W-1:0] grant_egress;
-  logic                    grant_reply;
-  logic [PORTS-1:0]        grant_close;
-  logic [PORTS*PRIO_W-1:0] grant_close_prio;
-  logic                    reply_new;
-  logic                    credit_adjust_valid;
-  logic [QUEUE_W-1:0]      credit_adjust_queue;
-  logic [CREDIT_W-1:0]     credit_adjust_delta;
-  cfg_t                    cfg;
-  status_t                 status;
-  logic [PORTS*PRIOS-1:0]  xoff;
+  logic [PARTS-1:0]           alloc_valid;
+  logic [PARTS*PORT_W-1:0]    alloc_source;
+  logic [PARTS*BANK_W-1:0]    alloc_bank;
+  logic [PARTS*ROW_W-1:0]     alloc_row;
+  logic [PARTS*META_W-1:0]    alloc_meta;
+  logic [PARTS*2-1:0]         alloc_inject;
+  logic [CHANNELS-1:0]        grant_valid;
+  logic [CHANNELS-1:0]        grant_bank;
+  logic [CHANNELS*ROW_W-1:0]  grant_row;
+  logic [CHANNELS*PORT_W-1:0] grant_egress;
+  logic [CHANNELS-1:0]        grant_second;
+  logic                       grant_reply;
+  logic [PORTS-1:0]           grant_close;
+  logic [PORTS*PRIO_W-1:0]    grant_close_prio;
+  logic [PORTS-1:0]           eg_sent;
+  logic                       reply_new;
+  logic                       credit_adjust_valid;
+  logic [QUEUE_W-1:0]         credit_adjust_queue;
+  logic [CREDIT_W-1:0]        credit_adjust_delta;
+  cfg_t                       cfg;
+  status_t                    status;
+  logic [PORTS*PRIOS-1:0]     xoff;
 
   tm_ctrl u_ctrl (
     .clk                 (clk),
@@ -153,9 +155,11 @@ module tm_slice
     .grant_bank          (grant_bank),
     .grant_row           (grant_row),
     .grant_egress        (grant_egress),
+    .grant_second        (grant_second),
     .grant_reply         (grant_reply),
     .grant_close         (grant_close),
     .grant_close_prio    (grant_close_prio),
+    .eg_sent             (eg_sent),
     .reply_new           (reply_new),
     .credit_adjust_valid (credit_adjust_valid),
     .credit_adjust_queue (credit_adjust_queue),
@@ -188,9 +192,9 @@ module tm_slice
   logic [PARTS*CELL_BITS-1:0] wr_data;
   logic [PARTS*META_W-1:0]    wr_meta;
   logic [PARTS*2-1:0]         wr_inject;
-  logic [PARTS-1:0]           rd_valid;
-  logic [PARTS*BANK_W-1:0]    rd_bank;
-  logic [PARTS*ROW_W-1:0]     rd_row;
+  logic [CHANNELS-1:0]        rd_valid;
+  logic [CHANNELS-1:0]        rd_bank;
+  logic [CHANNELS*ROW_W-1:0]  rd_row;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     tm_ingress_xbar u_ingress_xbar (
@@ -211,27 +215,32 @@ module tm_slice
       .wr_meta      (wr_meta[p*META_W +: META_W]),
       .wr_inject    (wr_inject[p*2 +: 2])
     );
+  end
 
+  // Channel ch = 2p + k reads partition p, sub-banks with bank[0] = k
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     tm_read_request u_read_request (
       .clk         (clk),
       .rst_n       (rst_reg_n),
-      .grant_valid (grant_valid[p]),
-      .grant_bank  (grant_bank[p*BANK_W +: BANK_W]),
-      .grant_row   (grant_row[p*ROW_W +: ROW_W]),
-      .rd_valid    (rd_valid[p]),
-      .rd_bank     (rd_bank[p*BANK_W +: BANK_W]),
-      .rd_row      (rd_row[p*ROW_W +: ROW_W])
+      .grant_valid (grant_valid[ch]),
+      .grant_bank  (grant_bank[ch]),
+      .grant_row   (grant_row[ch*ROW_W +: ROW_W]),
+      .rd_valid    (rd_valid[ch]),
+      .rd_bank     (rd_bank[ch]),
+      .rd_row      (rd_row[ch*ROW_W +: ROW_W])
     );
   end
 
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  logic [PARTS-1:0]           rsp_valid;
-  logic [PARTS*CELL_BITS-1:0] rsp_data;
-  logic [PARTS*META_W-1:0]    rsp_meta;
-  logic [PARTS-1:0]           rsp_corrected;
-  logic [PARTS-1:0]           rsp_uncorrectable;
+  localparam int READS = CHANNELS / PARTS;
+
+  logic [CHANNELS-1:0]           rsp_valid;
+  logic [CHANNELS*CELL_BITS-1:0] rsp_data;
+  logic [CHANNELS*META_W-1:0]    rsp_meta;
+  logic [CHANNELS-1:0]           rsp_corrected;
+  logic [CHANNELS-1:0]           rsp_uncorrectable;
 
   // Partition 0, NW
   tm_partition u_part0 (
@@ -243,14 +252,14 @@ module tm_slice
     .wr_data           (wr_data[0*CELL_BITS +: CELL_BITS]),
     .wr_meta           (wr_meta[0*META_W +: META_W]),
     .wr_inject         (wr_inject[0*2 +: 2]),
-    .rd_valid          (rd_valid[0]),
-    .rd_bank           (rd_bank[0*BANK_W +: BANK_W]),
-    .rd_row            (rd_row[0*ROW_W +: ROW_W]),
-    .rsp_valid         (rsp_valid[0]),
-    .rsp_data          (rsp_data[0*CELL_BITS +: CELL_BITS]),
-    .rsp_meta          (rsp_meta[0*META_W +: META_W]),
-    .rsp_corrected     (rsp_corrected[0]),
-    .rsp_uncorrectable (rsp_uncorrectable[0]),
+    .rd_valid          (rd_valid[0*READS +: READS]),
+    .rd_bank           (rd_bank[0*READS +: READS]),
+    .rd_row            (rd_row[0*READS*ROW_W +: READS*ROW_W]),
+    .rsp_valid         (rsp_valid[0*READS +: READS]),
+    .rsp_data          (rsp_data[0*READS*CELL_BITS +: READS*CELL_BITS]),
+    .rsp_meta          (rsp_meta[0*READS*META_W +: READS*META_W]),
+    .rsp_corrected     (rsp_corrected[0*READS +: READS]),
+    .rsp_uncorrectable (rsp_uncorrectable[0*READS +: READS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[SCAN_TOP+0*SCAN_PART +: SCAN_PART]),
     .scan_out          (scan_out[SCAN_TOP+0*SCAN_PART +: SCAN_PART])
@@ -266,14 +275,14 @@ module tm_slice
     .wr_data           (wr_data[1*CELL_BITS +: CELL_BITS]),
     .wr_meta           (wr_meta[1*META_W +: META_W]),
     .wr_inject         (wr_inject[1*2 +: 2]),
-    .rd_valid          (rd_valid[1]),
-    .rd_bank           (rd_bank[1*BANK_W +: BANK_W]),
-    .rd_row            (rd_row[1*ROW_W +: ROW_W]),
-    .rsp_valid         (rsp_valid[1]),
-    .rsp_data          (rsp_data[1*CELL_BITS +: CELL_BITS]),
-    .rsp_meta          (rsp_meta[1*META_W +: META_W]),
-    .rsp_corrected     (rsp_corrected[1]),
-    .rsp_uncorrectable (rsp_uncorrectable[1]),
+    .rd_valid          (rd_valid[1*READS +: READS]),
+    .rd_bank           (rd_bank[1*READS +: READS]),
+    .rd_row            (rd_row[1*READS*ROW_W +: READS*ROW_W]),
+    .rsp_valid         (rsp_valid[1*READS +: READS]),
+    .rsp_data          (rsp_data[1*READS*CELL_BITS +: READS*CELL_BITS]),
+    .rsp_meta          (rsp_meta[1*READS*META_W +: READS*META_W]),
+    .rsp_corrected     (rsp_corrected[1*READS +: READS]),
+    .rsp_uncorrectable (rsp_uncorrectable[1*READS +: READS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[SCAN_TOP+1*SCAN_PART +: SCAN_PART]),
     .scan_out          (scan_out[SCAN_TOP+1*SCAN_PART +: SCAN_PART])
@@ -289,14 +298,14 @@ module tm_slice
     .wr_data           (wr_data[2*CELL_BITS +: CELL_BITS]),
     .wr_meta           (wr_meta[2*META_W +: META_W]),
     .wr_inject         (wr_inject[2*2 +: 2]),
-    .rd_valid          (rd_valid[2]),
-    .rd_bank           (rd_bank[2*BANK_W +: BANK_W]),
-    .rd_row            (rd_row[2*ROW_W +: ROW_W]),
-    .rsp_valid         (rsp_valid[2]),
-    .rsp_data          (rsp_data[2*CELL_BITS +: CELL_BITS]),
-    .rsp_meta          (rsp_meta[2*META_W +: META_W]),
-    .rsp_corrected     (rsp_corrected[2]),
-    .rsp_uncorrectable (rsp_uncorrectable[2]),
+    .rd_valid          (rd_valid[2*READS +: READS]),
+    .rd_bank           (rd_bank[2*READS +: READS]),
+    .rd_row            (rd_row[2*READS*ROW_W +: READS*ROW_W]),
+    .rsp_valid         (rsp_valid[2*READS +: READS]),
+    .rsp_data          (rsp_data[2*READS*CELL_BITS +: READS*CELL_BITS]),
+    .rsp_meta          (rsp_meta[2*READS*META_W +: READS*META_W]),
+    .rsp_corrected     (rsp_corrected[2*READS +: READS]),
+    .rsp_uncorrectable (rsp_uncorrectable[2*READS +: READS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[SCAN_TOP+2*SCAN_PART +: SCAN_PART]),
     .scan_out          (scan_out[SCAN_TOP+2*SCAN_PART +: SCAN_PART])
@@ -312,14 +321,14 @@ module tm_slice
     .wr_data           (wr_data[3*CELL_BITS +: CELL_BITS]),
     .wr_meta           (wr_meta[3*META_W +: META_W]),
     .wr_inject         (wr_inject[3*2 +: 2]),
-    .rd_valid          (rd_valid[3]),
-    .rd_bank           (rd_bank[3*BANK_W +: BANK_W]),
-    .rd_row            (rd_row[3*ROW_W +: ROW_W]),
-    .rsp_valid         (rsp_valid[3]),
-    .rsp_data          (rsp_data[3*CELL_BITS +: CELL_BITS]),
-    .rsp_meta          (rsp_meta[3*META_W +: META_W]),
-    .rsp_corrected     (rsp_corrected[3]),
-    .rsp_uncorrectable (rsp_uncorrectable[3]),
+    .rd_valid          (rd_valid[3*READS +: READS]),
+    .rd_bank           (rd_bank[3*READS +: READS]),
+    .rd_row            (rd_row[3*READS*ROW_W +: READS*ROW_W]),
+    .rsp_valid         (rsp_valid[3*READS +: READS]),
+    .rsp_data          (rsp_data[3*READS*CELL_BITS +: READS*CELL_BITS]),
+    .rsp_meta          (rsp_meta[3*READS*META_W +: READS*META_W]),
+    .rsp_corrected     (rsp_corrected[3*READS +: READS]),
+    .rsp_uncorrectable (rsp_uncorrectable[3*READS +: READS]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[SCAN_TOP+3*SCAN_PART +: SCAN_PART]),
     .scan_out          (scan_out[SCAN_TOP+3*SCAN_PART +: SCAN_PART])
@@ -331,11 +340,11 @@ module tm_slice
   // ==========================================================================
   // Management
   // ==========================================================================
-  logic [PARTS-1:0] ecc_corrected;
-  logic [PARTS-1:0] ecc_uncorrectable;
-  logic             reply_pop;
-  logic [63:0]      reply_data;
-  logic             reply_err;
+  logic [CHANNELS-1:0] ecc_corrected;
+  logic [CHANNELS-1:0] ecc_uncorrectable;
+  logic                reply_pop;
+  logic [63:0]         reply_data;
+  logic                reply_err;
 
   tm_mgmt u_mgmt (
     .clk                 (clk),
@@ -365,6 +374,7 @@ module tm_slice
     .scan_en           (scan_en),
     .grant_valid       (grant_valid),
     .grant_egress      (grant_egress),
+    .grant_second      (grant_second),
     .grant_reply       (grant_reply),
     .grant_close       (grant_close),
     .grant_close_prio  (grant_close_prio),
@@ -378,6 +388,7 @@ module tm_slice
     .reply_pop         (reply_pop),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable),
+    .eg_sent           (eg_sent),
     .eg_valid          (eg_valid),
     .eg_sop            (eg_sop),
     .eg_eop            (eg_eop),
