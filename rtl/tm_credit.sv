@@ -10,14 +10,15 @@ module tm_credit
 
   input  logic [PORTS-1:0]                   c0_valid,
   input  logic [PORTS*PRIO_W-1:0]            c0_prio,
-  input  logic [QUEUES-1:0]                  credit_spent,
+  input  logic [QUEUES-1:0][1:0]             credit_spent,
   input  logic                               adjust_valid,
   input  logic [QUEUE_W-1:0]                 adjust_queue,
   input  logic [CREDIT_W-1:0]                adjust_delta,
   input  logic [QUEUES-1:0][LIMIT_W-1:0]     credit_limit,
 
   output logic [QUEUES-1:0][CREDIT_W-1:0]    credit_count,
-  output logic [QUEUES-1:0]                  credit_ok
+  output logic [QUEUES-1:0]                  credit_ok,
+  output logic [QUEUES-1:0]                  credit_two
 );
 
   // ==========================================================================
@@ -26,9 +27,9 @@ module tm_credit
 
   logic [QUEUES-1:0]                 returned;
   logic [QUEUES-1:0][CREDIT_W-1:0]   base;
-  logic [QUEUES-1:0][CREDIT_W-1:0]   base_less;
-  logic [QUEUES-1:0]                 base_above_zero;
-  logic [QUEUES-1:0]                 base_above_one;
+  logic [QUEUES-1:0][CREDIT_W-1:0]   base_less_one;
+  logic [QUEUES-1:0][CREDIT_W-1:0]   base_less_two;
+  logic [QUEUES-1:0][3:0]            base_above;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -41,9 +42,11 @@ module tm_credit
       if (adjust_valid & (adjust_queue == QUEUE_W'(q))) begin
         base[q] = base[q] + adjust_delta;
       end
-      base_less[q]       = base[q] - CREDIT_W'(1);
-      base_above_zero[q] = $signed(base[q]) > $signed(CREDIT_W'(0));
-      base_above_one[q]  = $signed(base[q]) > $signed(CREDIT_W'(1));
+      base_less_one[q] = base[q] - CREDIT_W'(1);
+      base_less_two[q] = base[q] - CREDIT_W'(2);
+      for (int n = 0; n < 4; n++) begin
+        base_above[q][n] = $signed(base[q]) > $signed(CREDIT_W'(n));
+      end
     end
   end
 
@@ -51,18 +54,34 @@ module tm_credit
   // Counters
   // ==========================================================================
 
-  // The grant decision arrives late, so both outcomes of the positive test
-  // are prepared and the grant only steers the final multiplexer.
+  // The grant decision arrives late, so every outcome of the tests is
+  // prepared and the spent count only steers the final multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUES; q++) begin
         credit_count[q] <= CREDIT_W'(credit_limit[q]);
         credit_ok[q]    <= credit_limit[q] != '0;
+        credit_two[q]   <= credit_limit[q] > LIMIT_W'(1);
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        credit_count[q] <= credit_spent[q] ? base_less[q] : base[q];
-        credit_ok[q]    <= credit_spent[q] ? base_above_one[q] : base_above_zero[q];
+        case (credit_spent[q])
+          2'd1: begin
+            credit_count[q] <= base_less_one[q];
+            credit_ok[q]    <= base_above[q][1];
+            credit_two[q]   <= base_above[q][2];
+          end
+          2'd2: begin
+            credit_count[q] <= base_less_two[q];
+            credit_ok[q]    <= base_above[q][2];
+            credit_two[q]   <= base_above[q][3];
+          end
+          default: begin
+            credit_count[q] <= base[q];
+            credit_ok[q]    <= base_above[q][0];
+            credit_two[q]   <= base_above[q][1];
+          end
+        endcase
       end
     end
   end
