@@ -24,8 +24,8 @@ module tm_allocator
   input  logic [PARTS*SUB_BANKS-1:0]          offer_valid,
   input  logic [PARTS*SUB_BANKS-1:0][ROW_W-1:0] offer_row,
   output logic [PARTS*SUB_BANKS-1:0]          pop,
-  input  logic [PARTS-1:0]                    sel_valid,
-  input  logic [PARTS-1:0][ADDR_W-1:0]        sel_cell,
+  input  logic [CHANNELS-1:0]                 sel_valid,
+  input  logic [CHANNELS-1:0][ADDR_W-1:0]     sel_cell,
   input  logic [PARTS*SUB_BANKS-1:0]          bank_enable,
 
   input  logic [1:0]                          inject_data,
@@ -64,27 +64,35 @@ module tm_allocator
   // Usable sub-banks and partitions
   // ==========================================================================
 
+  // A sub-bank is usable when neither read channel of its partition reads
+  // it in this cycle. The best sub-bank is found for each value of bank[0],
+  // so that the port given the partition only picks one of two.
   logic [PARTS-1:0][SUB_BANKS-1:0] usable;
   logic [PARTS-1:0]                part_usable;
-  logic [PARTS-1:0][BANK_W-1:0]    part_bank;
+  logic [PARTS-1:0][1:0]           side_usable;
+  logic [PARTS-1:0][1:0][BANK_W-1:0] side_bank;
   logic [PARTS-1:0][1:0]           bank_pointer;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      part_usable[p] = 1'b0;
-      part_bank[p]   = '0;
       for (int s = 0; s < SUB_BANKS; s++) begin
-        usable[p][s] = offer_valid[p*SUB_BANKS+s] & bank_enable[p*SUB_BANKS+s] & ~(sel_valid[p] & (sel_cell[p][ROW_W +: BANK_W] == BANK_W'(s)));
+        logic read;
+        read = sel_valid[2*p + s%2] & (sel_cell[2*p + s%2][ROW_W +: BANK_W] == BANK_W'(s));
+        usable[p][s] = offer_valid[p*SUB_BANKS+s] & bank_enable[p*SUB_BANKS+s] & ~read;
       end
-      // Rotating choice of sub-bank within the partition
+
+      // Rotating choice of sub-bank on each side of the partition
+      side_usable[p] = '0;
+      side_bank[p]   = '0;
       for (int j = SUB_BANKS-1; j >= 0; j--) begin
         int s;
         s = (int'(bank_pointer[p]) + j) % SUB_BANKS;
         if (usable[p][s]) begin
-          part_usable[p] = 1'b1;
-          part_bank[p]   = BANK_W'(s);
+          side_usable[p][s%2] = 1'b1;
+          side_bank[p][s%2]   = BANK_W'(s);
         end
       end
+      part_usable[p] = side_usable[p] != '0;
     end
   end
 
@@ -142,6 +150,33 @@ module tm_allocator
   end
 
   // ==========================================================================
+  // Sub-bank of every granted cell
+  // ==========================================================================
+
+  // Each ingress port takes the other bank[0] than its last cell where it
+  // can, so that consecutive cells of a queue tend to lie on both read
+  // channels of their partitions.
+  logic [PORTS-1:0]             last_side;
+  logic [PARTS-1:0]             part_side;
+  logic [PARTS-1:0][BANK_W-1:0] part_bank;
+  logic [PORTS-1:0][BANK_W-1:0] granted_bank;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      logic wanted;
+      wanted = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        wanted = wanted | (granted[i] & (granted_part[i] == PART_W'(p)) & ~last_side[i]);
+      end
+      part_side[p] = side_usable[p][1] & (wanted | ~side_usable[p][0]);
+      part_bank[p] = side_bank[p][part_side[p]];
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      granted_bank[i] = part_bank[granted_part[i]];
+    end
+  end
+
+  // ==========================================================================
   // Free-list pops and error injection
   // ==========================================================================
 
@@ -151,7 +186,7 @@ module tm_allocator
     pop = '0;
     for (int i = 0; i < PORTS; i++) begin
       if (granted[i]) begin
-        pop[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])] = 1'b1;
+        pop[int'(granted_part[i]) * SUB_BANKS + int'(granted_bank[i])] = 1'b1;
       end
     end
     inject_here = '0;
@@ -173,6 +208,7 @@ module tm_allocator
       port_pointer <= '0;
       part_pointer <= '0;
       bank_pointer <= '0;
+      last_side    <= '0;
       alloc_valid  <= '0;
       alloc_source <= '0;
       alloc_bank   <= '0;
@@ -195,6 +231,11 @@ module tm_allocator
       part_pointer <= part_pointer + 2'd2;
       for (int p = 0; p < PARTS; p++) begin
         bank_pointer[p] <= bank_pointer[p] + 2'd1;
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        if (granted[i]) begin
+          last_side[i] <= granted_bank[i][0];
+        end
       end
 
       alloc_valid  <= '0;
@@ -234,7 +275,7 @@ module tm_allocator
       end
       cell_epoch <= req_epoch;
       for (int i = 0; i < PORTS; i++) begin
-        cell_addr[i] <= {granted_part[i], part_bank[granted_part[i]], offer_row[int'(granted_part[i]) * SUB_BANKS + int'(part_bank[granted_part[i]])]};
+        cell_addr[i] <= {granted_part[i], granted_bank[i], offer_row[int'(granted_part[i]) * SUB_BANKS + int'(granted_bank[i])]};
       end
     end
   end

@@ -30,13 +30,17 @@ module tm_ctrl
   output logic [PARTS*2-1:0]         alloc_inject,
 
   // Grants, edge 0 of the read path
-  output logic [PARTS-1:0]           grant_valid,
-  output logic [PARTS*BANK_W-1:0]    grant_bank,
-  output logic [PARTS*ROW_W-1:0]     grant_row,
-  output logic [PARTS*PORT_W-1:0]    grant_egress,
+  output logic [CHANNELS-1:0]        grant_valid,
+  output logic [CHANNELS-1:0]        grant_bank,
+  output logic [CHANNELS*ROW_W-1:0]  grant_row,
+  output logic [CHANNELS*PORT_W-1:0] grant_egress,
+  output logic [CHANNELS-1:0]        grant_second,
   output logic                       grant_reply,
   output logic [PORTS-1:0]           grant_close,
   output logic [PORTS*PRIO_W-1:0]    grant_close_prio,
+
+  // Cells loaded into the eg_ registers
+  input  logic [PORTS-1:0]           eg_sent,
 
   // Management
   input  logic                       reply_new,
@@ -94,12 +98,12 @@ module tm_ctrl
   // Allocation, cycle -1
   // ==========================================================================
 
-  logic [PARTS-1:0]               sel_valid;
-  logic [PARTS-1:0]               part_hold;
-  logic [PARTS-1:0][ADDR_W-1:0]   sel_cell;
-  logic [PARTS-1:0][QUEUE_W-1:0]  sel_queue;
-  logic [PARTS-1:0][PORT_W-1:0]   sel_ingress;
-  logic [PARTS-1:0][1:0]          sel_chain;
+  logic [CHANNELS-1:0]               sel_valid;
+  logic [CHANNELS-1:0]               channel_hold;
+  logic [CHANNELS-1:0][ADDR_W-1:0]   sel_cell;
+  logic [CHANNELS-1:0][QUEUE_W-1:0]  sel_queue;
+  logic [CHANNELS-1:0][PORT_W-1:0]   sel_ingress;
+  logic [CHANNELS-1:0][1:0]          sel_chain;
 
   logic [LISTS-1:0]               offer_valid;
   logic [LISTS-1:0][ROW_W-1:0]    offer_row;
@@ -275,21 +279,25 @@ module tm_ctrl
 
   logic [QUEUES-1:0][CREDIT_W-1:0] credit_count;
   logic [QUEUES-1:0]               credit_ok;
+  logic [QUEUES-1:0]               credit_two;
 
   tm_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
     .queue_nonempty   (queue_nonempty),
-    .queue_length     (queue_length),
     .queue_blocked    (queue_blocked),
     .queue_close      (queue_close),
     .credit_ok        (credit_ok),
+    .credit_two       (credit_two),
     .head_cell        (head_cell),
     .head_ingress     (head_ingress),
     .head_chain       (head_chain),
+    .head_ready       (head_ready),
     .reply_new        (reply_new),
-    .part_hold        (part_hold),
+    .channel_hold     (channel_hold),
+    .eg_sent          (eg_sent),
     .dequeue          (dequeue),
+    .dequeue_second   (dequeue_second),
     .close_taken      (close_taken),
     .credit_spent     (credit_spent),
     .sel_valid        (sel_valid),
@@ -301,6 +309,7 @@ module tm_ctrl
     .grant_bank       (grant_bank),
     .grant_row        (grant_row),
     .grant_egress     (grant_egress),
+    .grant_second     (grant_second),
     .grant_reply      (grant_reply),
     .grant_close      (grant_close),
     .grant_close_prio (grant_close_prio)
@@ -317,7 +326,8 @@ module tm_ctrl
     .adjust_delta (credit_adjust_delta),
     .credit_limit (cfg.credit_limit),
     .credit_count (credit_count),
-    .credit_ok    (credit_ok)
+    .credit_ok    (credit_ok),
+    .credit_two   (credit_two)
   );
 
   tm_watchdog u_watchdog (
@@ -393,8 +403,8 @@ module tm_ctrl
   // A dequeued cell is released one edge after its selection, when its own
   // link read is done, so that a free-chain write of that cell can never be
   // forwarded to the read.
-  logic [PARTS-1:0]             released;
-  logic [PARTS-1:0][ADDR_W-1:0] released_cell;
+  logic [CHANNELS-1:0]             released;
+  logic [CHANNELS-1:0][ADDR_W-1:0] released_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,15 +416,21 @@ module tm_ctrl
     end
   end
 
-  // A partition holds its dequeues while a recycle FIFO of one of its
-  // sub-banks is filling faster than its free-chain pushes drain it. The
-  // hold comes through a register, so the matching starts from registers.
+  // A channel holds its dequeues while a recycle FIFO of one of its
+  // sub-banks, counted with the cells already selected for it, nears its
+  // limit. The hold comes through a register, so the scheduler starts from
+  // registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_hold <= '0;
+      channel_hold <= '0;
     end else begin
-      for (int p = 0; p < PARTS; p++) begin
-        part_hold[p] <= free_hold[p*SUB_BANKS +: SUB_BANKS] != '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic hold;
+        hold = 1'b0;
+        for (int s = c % 2; s < SUB_BANKS; s += 2) begin
+          hold = hold | free_hold[(c/2)*SUB_BANKS + s];
+        end
+        channel_hold[c] <= hold;
       end
     end
   end
@@ -451,13 +467,22 @@ module tm_ctrl
   for (genvar g = 0; g < LISTS; g++) begin : g_free
     localparam int P = g / SUB_BANKS;
     localparam int S = g % SUB_BANKS;
+    localparam int C = 2 * P + S % 2;
 
     logic [2:0]            free_valid;
     logic [2:0][ROW_W-1:0] free_row;
+    logic [1:0]            arriving;
+
+    // Cells selected or released for this sub-bank that its FIFO has not
+    // taken yet
+    always_comb begin
+      arriving = 2'(sel_valid[C] & (sel_cell[C][ROW_W +: BANK_W] == BANK_W'(S)))
+               + 2'(released[C] & (released_cell[C][ROW_W +: BANK_W] == BANK_W'(S)));
+    end
 
     always_comb begin
-      free_valid[0] = released[P] & (released_cell[P][ROW_W +: BANK_W] == BANK_W'(S));
-      free_row[0]   = released_cell[P][ROW_W-1:0];
+      free_valid[0] = released[C] & (released_cell[C][ROW_W +: BANK_W] == BANK_W'(S));
+      free_row[0]   = released_cell[C][ROW_W-1:0];
       free_valid[1] = 1'b0;
       free_row[1]   = '0;
       for (int i = 0; i < PORTS; i++) begin
@@ -481,6 +506,7 @@ module tm_ctrl
       .pop           (pop[g]),
       .free_valid    (free_valid),
       .free_row      (free_row),
+      .arriving      (arriving),
       .walk_room     (walk_room[g]),
       .free_hold     (free_hold[g]),
       .push_request  (push_request[g]),
@@ -598,11 +624,11 @@ module tm_ctrl
   // Flow control
   // ==========================================================================
 
-  logic [PARTS-1:0][PRIO_W-1:0] sel_prio;
+  logic [CHANNELS-1:0][PRIO_W-1:0] sel_prio;
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      sel_prio[p] = sel_queue[p][PRIO_W-1:0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      sel_prio[c] = sel_queue[c][PRIO_W-1:0];
     end
   end
 

@@ -19,6 +19,7 @@ module tm_free_list
   // Freed cells: dequeue, link stage, walker
   input  logic [2:0]             free_valid,
   input  logic [2:0][ROW_W-1:0]  free_row,
+  input  logic [1:0]             arriving,
   output logic                   walk_room,
   output logic                   free_hold,
 
@@ -41,12 +42,11 @@ module tm_free_list
   output logic [ROW_W:0]         lost_count
 );
 
-  // A partition's dequeues can free a cell a cycle into the two lists of
-  // one link macro, which is all that the macro can write, so a list whose
-  // pushes fall behind asks its partition to hold its dequeues from
-  // HOLD_AT on. Up to three selected cells are still in flight then, and
-  // refused cells may return too. No bound of the count is proved; the
-  // bench's runs reach 4 cells at most.
+  // A channel's dequeues can free a cell a cycle into the two lists of its
+  // link macro, which is all that the macro can write, so a list whose
+  // pushes fall behind asks its channel to hold its dequeues. The hold
+  // counts the selected and released cells still on their way, so that only
+  // the cell selected while the hold register fills can follow it.
   localparam int DEPTH    = 8;
   localparam int PUSH_AT  = 2;
   localparam int HOLD_AT  = 4;
@@ -106,7 +106,7 @@ module tm_free_list
   assign push_to_empty = (fifo_count >= 4'(PUSH_AT)) & (chain_count == '0);
   assign push_request  = (fifo_count >= 4'(PUSH_AT)) & (chain_count != '0);
   assign push_urgent   = fifo_count >= 4'(HOLD_AT);
-  assign free_hold     = fifo_count >= 4'(HOLD_AT);
+  assign free_hold     = fifo_count + 4'(arriving) >= 4'(HOLD_AT);
   assign push_cell     = {PLACE, push_row};
 
   // At most three cells arrive in a cycle, so a walker free is taken only

@@ -12,10 +12,10 @@ module tm_pfc
   input  logic [PORTS-1:0]                    add_valid,
   input  logic [PORTS-1:0][PRIO_W-1:0]        add_prio,
 
-  // Cells dequeued, one per partition
-  input  logic [PARTS-1:0]                    sent_valid,
-  input  logic [PARTS-1:0][PORT_W-1:0]        sent_ingress,
-  input  logic [PARTS-1:0][PRIO_W-1:0]        sent_prio,
+  // Cells dequeued, one per read channel
+  input  logic [CHANNELS-1:0]                 sent_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0]     sent_ingress,
+  input  logic [CHANNELS-1:0][PRIO_W-1:0]     sent_prio,
 
   // Cells freed by the walker
   input  logic                                walk_valid,
@@ -60,13 +60,13 @@ module tm_pfc
     end else begin
       for (int i = 0; i < PORTS; i++) begin
         for (int k = 0; k < PRIOS; k++) begin
-          logic [2:0]         removed;
+          logic [3:0]         removed;
           logic [COUNT_W:0]   total;
           removed = '0;
-          for (int p = 0; p < PARTS; p++) begin
-            removed = removed + {2'b00, sent_valid[p] & (sent_ingress[p] == PORT_W'(i)) & (sent_prio[p] == PRIO_W'(k))};
+          for (int c = 0; c < CHANNELS; c++) begin
+            removed = removed + {3'b000, sent_valid[c] & (sent_ingress[c] == PORT_W'(i)) & (sent_prio[c] == PRIO_W'(k))};
           end
-          removed = removed + {2'b00, walk_valid & (walk_ingress == PORT_W'(i)) & (walk_prio == PRIO_W'(k))};
+          removed = removed + {3'b000, walk_valid & (walk_ingress == PORT_W'(i)) & (walk_prio == PRIO_W'(k))};
           total   = {1'b0, count[i][k]} + (COUNT_W+1)'(added_valid[i] & (added_prio[i] == PRIO_W'(k)));
           if (clear_valid & (clear_prio == PRIO_W'(k))) begin
             count[i][k] <= '0;
