@@ -63,11 +63,22 @@ module tm_scheduler
   // Cells in flight, pending replies and tie-break pointer
   // ==========================================================================
 
-  logic [PORTS-1:0][FLIGHT_W-1:0] flight;
-  logic [PORTS-1:0][1:0]          granted_count;
-  logic [REPLY_W-1:0]             reply_count;
-  logic                           reply_take;
-  logic [1:0]                     rotate;
+  logic [PORTS-1:0][FLIGHT_W-1:0]      flight;
+  logic [PORTS-1:0][2:0][FLIGHT_W-1:0] flight_after;
+  logic [PORTS-1:0][1:0]               granted_count;
+  logic [REPLY_W-1:0]                  reply_count;
+  logic                                reply_take;
+  logic [1:0]                          rotate;
+
+  // The grants arrive late, so every count that they can give is prepared
+  // and the grants only pick one.
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      for (int n = 0; n < 3; n++) begin
+        flight_after[e][n] = flight[e] + FLIGHT_W'(n) - FLIGHT_W'(eg_sent[e]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +87,7 @@ module tm_scheduler
       rotate      <= '0;
     end else begin
       for (int e = 0; e < PORTS; e++) begin
-        flight[e] <= flight[e] + FLIGHT_W'(granted_count[e]) - FLIGHT_W'(eg_sent[e]);
+        flight[e] <= flight_after[e][granted_count[e]];
       end
       reply_count <= reply_count + REPLY_W'(reply_new) - REPLY_W'(reply_take);
       rotate      <= rotate + 2'd1;
