@@ -68,3 +68,29 @@ formal:
 	  && grep -q "failed assertion .*tm_queue_mgr_start_check.sv:32" $(FORMAL_OUT)/bad.log \
 	  || { echo "formal: the property without the hold term did not fail (see $(FORMAL_OUT)/bad.log)" >&2; exit 1; }
 	@echo "formal: the property without the hold term fails as expected"
+
+# ============================================================================
+# Property check of the recycle FIFO bound
+# ============================================================================
+
+FREE_LIST_OUT ?= $(FORMAL_OUT)-free-list
+
+.PHONY: formal-free-list
+formal: formal-free-list
+
+# The task prove must pass, and the task bad, whose hold ignores the cells
+# on their way, must fail on the bound.
+formal-free-list:
+	@command -v $(SBY) >/dev/null || { echo "formal: $(SBY) not found" >&2; exit 1; }
+	@rm -rf $(FREE_LIST_OUT) && mkdir -p $(FREE_LIST_OUT)
+	@timeout $(FORMAL_LIMIT) $(SBY) -f -d $(FREE_LIST_OUT)/prove $(FORMAL_DIR)/tm_free_list_bound.sby prove \
+	  > $(FREE_LIST_OUT)/prove.log 2>&1; \
+	  grep -q "DONE (PASS, rc=0)" $(FREE_LIST_OUT)/prove.log \
+	  || { echo "formal: recycle FIFO bound not proved (see $(FREE_LIST_OUT)/prove.log)" >&2; exit 1; }
+	@echo "formal: recycle FIFO bound proved"
+	@timeout $(FORMAL_LIMIT) $(SBY) -f -d $(FREE_LIST_OUT)/bad $(FORMAL_DIR)/tm_free_list_bound.sby bad \
+	  > $(FREE_LIST_OUT)/bad.log 2>&1; \
+	  grep -q "DONE (FAIL, rc=2)" $(FREE_LIST_OUT)/bad.log \
+	  && grep -q "failed assertion .*tm_free_list_bound_check.sv" $(FREE_LIST_OUT)/bad.log \
+	  || { echo "formal: the hold without the cells on their way did not fail (see $(FREE_LIST_OUT)/bad.log)" >&2; exit 1; }
+	@echo "formal: the hold without the cells on their way fails as expected"

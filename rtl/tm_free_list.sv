@@ -46,7 +46,9 @@ module tm_free_list
   // link macro, which is all that the macro can write, so a list whose
   // pushes fall behind asks its channel to hold its dequeues. The hold
   // counts the selected and released cells still on their way, so that only
-  // the cell selected while the hold register fills can follow it.
+  // the cell selected while the hold register fills can follow it. With
+  // refused and walked cells on top, the FIFO then holds at most DEPTH
+  // cells (make formal), while a hold on the count alone lets it overflow.
   localparam int DEPTH    = 8;
   localparam int PUSH_AT  = 2;
   localparam int HOLD_AT  = 4;
