@@ -14,11 +14,11 @@ module tm_partition_scan_tb;
   logic                 scan_en;
   logic [SCAN_PART-1:0] scan_in;
   logic [SCAN_PART-1:0] scan_out;
-  logic                 rsp_valid;
-  logic [CELL_BITS-1:0] rsp_data;
-  logic [META_W-1:0]    rsp_meta;
-  logic                 rsp_corrected;
-  logic                 rsp_uncorrectable;
+  logic [1:0]             rsp_valid;
+  logic [2*CELL_BITS-1:0] rsp_data;
+  logic [2*META_W-1:0]    rsp_meta;
+  logic [1:0]             rsp_corrected;
+  logic [1:0]             rsp_uncorrectable;
 
   // Shift clock of 100 MHz
   initial begin
@@ -40,7 +40,7 @@ module tm_partition_scan_tb;
     .wr_data           ('0),
     .wr_meta           ('0),
     .wr_inject         ('0),
-    .rd_valid          (1'b0),
+    .rd_valid          ('0),
     .rd_bank           ('0),
     .rd_row            ('0),
     .rsp_valid         (rsp_valid),
