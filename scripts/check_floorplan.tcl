@@ -18,8 +18,8 @@ set targets {
   tm_partition {
     max_utilization 0.54
     min_street      4.0
-    street_count    4
-    macro_orient    {fakeram_256x128 {R0 MY} fakeram_256x64 {R0}}
+    street_count    5
+    macro_orient    {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY}}
     route_layer     M6
     supply_layer    M6
     pin_layer       M5
@@ -180,10 +180,11 @@ proc check_macros {block rules macros} {
   }
   result [expr {![llength $wrong]}] macro_orientation "wrong: $wrong"
 
-  # Facing pin edges of neighbouring macros leave a street
+  # Facing pin edges of neighbouring macros leave a street. Macros stacked
+  # in one column share their street.
   if {[dict exists $rules min_street]} {
     set narrow {}
-    set streets 0
+    set street_edges {}
     foreach inst $macros {
       if {[$inst getOrient] ne "MY"} {
         continue
@@ -205,8 +206,9 @@ proc check_macros {block rules macros} {
       } elseif {$nearest < [dict get $rules min_street]} {
         lappend narrow "[$inst getName] $nearest um"
       }
-      incr streets
+      dict set street_edges [$box xMax] 1
     }
+    set streets [dict size $street_edges]
     result [expr {![llength $narrow] && $streets == [dict get $rules street_count]}] streets \
       "$streets streets of [dict get $rules street_count], narrow: $narrow"
   }
@@ -354,8 +356,8 @@ proc check_partition_pins {block rules} {
 
   # Groups in order, west to east
   set order {wr_data wr_meta wr_inject wr_row wr_bank wr_valid rd_row rd_bank rd_valid
-             rst_n clk scan_en scan_in scan_out rsp_valid rsp_corrected rsp_uncorrectable
-             rsp_meta rsp_data}
+             rsp_valid rsp_corrected rsp_uncorrectable rsp_meta scan_out scan_in scan_en
+             rst_n clk rsp_data}
   set last -1
   set out_of_order {}
   foreach name $names {

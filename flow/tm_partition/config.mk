@@ -36,10 +36,11 @@ export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # Floorplan
 # ============================================================================
 
-# Sizes are derived in the floorplan run record. Width exceeds height by
-# 23.5 um, half the difference of the spine's arm widths.
-export DIE_AREA  = 0 0 158.544 135.000
-export CORE_AREA = 1.080 1.080 157.464 133.920
+# Sizes are derived in the floorplan run record. The height is the data
+# macro column over a port band, the width gives 54 % utilization, and both
+# are whole rows, sites and M5 pitches.
+export DIE_AREA  = 0 0 193.968 102.060
+export CORE_AREA = 1.080 1.080 192.888 100.980
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

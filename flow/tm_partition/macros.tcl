@@ -2,12 +2,14 @@
 # macros.tcl -- sub-bank macro columns facing their logic streets
 # ============================================================================
 
-# Each sub-bank is two columns with a logic street between them: the low
-# data macro on the west (MY, pins facing east) and the high data macro over
-# the side macro on the east (R0, pins facing west). Sub-bank 0 is nearest
-# the pins at the east end, sub-bank 3 at the outer corner. The data macros
-# are flush with the top of the core, so the space under the low data macro
-# joins the port band.
+# Every sub-bank has a street between its two data macros: the low one on
+# the west (MY, pins facing east) and the high one on the east (R0, pins
+# facing west). The side macros stand two high in a street of their own in
+# the middle, the west half's on the west (MY) and the east half's on the
+# east (R0), the lower sub-bank of each pair at the bottom. Sub-bank 0 is
+# nearest the pins at the east end, the last sub-bank at the outer corner.
+# All columns are flush with the top of the core, so the port band runs
+# under them along the pin edge.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -18,7 +20,7 @@ set core_top    [ord::dbu_to_microns [$core yMax]]
 set site_width  0.054
 set row_height  0.27
 set min_street  4.0
-set bank_gap    0.432
+set column_gap  0.432
 
 proc snap_down {value origin step} {
   expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}
@@ -36,33 +38,64 @@ foreach inst [$block getInsts] {
   dict set banks $bank $role $inst
 }
 set bank_count [dict size $banks]
+set west_half  [expr {$bank_count / 2}]
 
-# Column geometry
-set any_data   [dict get $banks 0 data_low]
-set data_width [ord::dbu_to_microns [[$any_data getMaster] getWidth]]
-set data_height [ord::dbu_to_microns [[$any_data getMaster] getHeight]]
-set side_height [ord::dbu_to_microns [[[dict get $banks 0 side] getMaster] getHeight]]
-set bank_width  [expr {($core_right - $core_left) / $bank_count}]
-set street      [expr {$bank_width - 2 * $data_width - $bank_gap}]
+# Streets west to east: each holds a west column (MY) and an east column
+# (R0), and each column a list of macros from the bottom up.
+set streets {}
+for {set bank [expr {$bank_count - 1}]} {$bank >= $west_half} {incr bank -1} {
+  lappend streets [list [list [dict get $banks $bank data_low]] [list [dict get $banks $bank data_high]]]
+}
+set west_sides {}
+set east_sides {}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+  if {$bank < $west_half} {
+    lappend east_sides [dict get $banks $bank side]
+  } else {
+    lappend west_sides [dict get $banks $bank side]
+  }
+}
+lappend streets [list $west_sides $east_sides]
+for {set bank [expr {$west_half - 1}]} {$bank >= 0} {incr bank -1} {
+  lappend streets [list [list [dict get $banks $bank data_low]] [list [dict get $banks $bank data_high]]]
+}
+
+# Street width from the core
+set column_width [ord::dbu_to_microns [[[dict get $banks 0 data_low] getMaster] getWidth]]
+set street_count [llength $streets]
+set unit_width   [expr {($core_right - $core_left) / $street_count}]
+set street       [expr {$unit_width - 2 * $column_width - $column_gap}]
 if {$street < $min_street} {
   error "macros.tcl: street of $street um is under $min_street um"
 }
 
-set data_y [snap_down [expr {$core_top - $data_height}] $core_bottom $row_height]
-set side_y [snap_down [expr {$data_y - $side_height}] $core_bottom $row_height]
-
-# Place sub-bank s counting from the east edge. Neighbouring sub-banks keep
+# Place each column from the top of the core down. Neighbouring units keep
 # a gap that the row halos cover, because their macros' M4 shapes break the
 # spacing rule when they abut.
-dict for {bank roles} $banks {
-  set bank_left [expr {$core_right - ($bank + 1) * $bank_width}]
-  set low_x  [snap_down [expr {$bank_left + $bank_gap / 2}] $core_left $site_width]
-  set high_x [snap_down [expr {$bank_left + $bank_width - $bank_gap / 2 - $data_width}] $core_left $site_width]
-
-  place_macro -macro_name [[dict get $roles data_low] getName]  -location [list $low_x $data_y]  -orientation MY
-  place_macro -macro_name [[dict get $roles data_high] getName] -location [list $high_x $data_y] -orientation R0
-  place_macro -macro_name [[dict get $roles side] getName]      -location [list $high_x $side_y] -orientation R0
+proc place_column {macros x orientation top bottom row_height} {
+  set y $top
+  foreach inst [lreverse $macros] {
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set y [snap_down [expr {$y - $height}] $bottom $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
+  return $y
 }
 
-puts [format "macros.tcl: %d sub-banks, street %.2f um, data at y %.2f, side at y %.2f" \
-  $bank_count $street $data_y $side_y]
+set lowest $core_top
+set index 0
+foreach unit $streets {
+  lassign $unit west_column east_column
+  set unit_left [expr {$core_left + $index * $unit_width}]
+  set west_x [snap_down [expr {$unit_left + $column_gap / 2}] $core_left $site_width]
+  set east_x [snap_down [expr {$unit_left + $unit_width - $column_gap / 2 - $column_width}] $core_left $site_width]
+
+  foreach column [list $west_column $east_column] x [list $west_x $east_x] orientation {MY R0} {
+    set bottom [place_column $column $x $orientation $core_top $core_bottom $row_height]
+    set lowest [expr {min($lowest, $bottom)}]
+  }
+  incr index
+}
+
+puts [format "macros.tcl: %d sub-banks in %d streets of %.2f um, port band %.2f um high" \
+  $bank_count $street_count $street [expr {$lowest - $core_bottom}]]

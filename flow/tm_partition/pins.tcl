@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The pins sit on the south edge, in the east half that faces the vertical
-# arm, with clk in the middle of the group. Every pin lies on an M5 track,
+# arm, with clk near the middle of the group. Every pin lies on an M5 track,
 # and the die width is a whole number of M5 pitches, so the mirrored copies
 # at the top land on tracks too.
 
@@ -15,27 +15,29 @@ set pin_pitch  0.096
 set pin_depth  0.384
 set track_zero 0.012
 
-# Pin order, west to east
+# Pin order, west to east. The response flags and metadata, scan and reset
+# stand west of clk and the response data east of it, which brings clk
+# within 10 % of the middle of the group.
 set groups {
-  {wr_data  descending}
-  {wr_meta  descending}
-  {wr_inject descending}
-  {wr_row   descending}
-  {wr_bank  descending}
-  {wr_valid descending}
-  {rd_row   descending}
-  {rd_bank  descending}
-  {rd_valid descending}
-  {rst_n    descending}
-  {clk      descending}
-  {scan_en  descending}
-  {scan_in  descending}
-  {scan_out ascending}
-  {rsp_valid ascending}
-  {rsp_corrected ascending}
+  {wr_data           descending}
+  {wr_meta           descending}
+  {wr_inject         descending}
+  {wr_row            descending}
+  {wr_bank           descending}
+  {wr_valid          descending}
+  {rd_row            descending}
+  {rd_bank           descending}
+  {rd_valid          descending}
+  {rsp_valid         ascending}
+  {rsp_corrected     ascending}
   {rsp_uncorrectable ascending}
-  {rsp_meta ascending}
-  {rsp_data ascending}
+  {rsp_meta          ascending}
+  {scan_out          ascending}
+  {scan_in           descending}
+  {scan_en           descending}
+  {rst_n             descending}
+  {clk               descending}
+  {rsp_data          ascending}
 }
 
 proc bit_index {name} {
