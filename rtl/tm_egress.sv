@@ -169,6 +169,7 @@ module tm_egress
     logic [ENTRIES-1:0]               write_next;
     logic [ENTRIES-1:0]               head_ptr;
     logic [ENTRIES-1:0]               entry_full;
+    logic [ENTRIES-1:0]               full_next;
     logic [ENTRIES-1:0]               write_enable;
     logic [ENTRIES-1:0]               read_select;
     logic                             empty;
@@ -205,9 +206,6 @@ module tm_egress
     // Arrivals of this cycle
     assign first_here  = (|select_first[e]) | select_close[e] | reply_here;
     assign second_here = |select_second[e];
-
-    // Buffer state
-    assign empty = ~|entry_full;
 
     always_comb begin
       odd = 1'b0;
@@ -313,11 +311,17 @@ module tm_egress
       end
     end
 
+    assign full_next = (entry_full & ~read_select) | write_enable;
+
+    // empty is a register of its own, not decoded from entry_full, because
+    // it selects every lane and output bit and must start from a flop.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_full <= '0;
+        empty      <= 1'b1;
       end else begin
-        entry_full <= (entry_full & ~read_select) | write_enable;
+        entry_full <= full_next;
+        empty      <= ~|full_next;
       end
     end
 
