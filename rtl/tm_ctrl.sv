@@ -52,7 +52,7 @@ module tm_ctrl
 
   localparam int LISTS      = PARTS * SUB_BANKS;
   localparam int PORT_LISTS = (SUB_BANKS + 1) / 2;
-  localparam int SOURCES    = 4 * PORTS;
+  localparam int SOURCES    = PORTS * LINK_WRITES;
 
   // ==========================================================================
   // Admission, cycles -3 and -2
@@ -161,11 +161,11 @@ module tm_ctrl
   // Queue manager
   // ==========================================================================
 
-  logic [LINK_RAMS-1:0][SOURCES-1:0][3:0] source_lane;
-  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
-  logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
-  logic [LINK_RAMS-1:0][4:1]          link_space;
-  logic [LINK_RAMS-1:0][4:1]          link_requested;
+  logic [LINK_RAMS-1:0][SOURCES-1:0][LINK_WRITES-1:0] source_lane;
+  logic [SOURCES-1:0][ADDR_W-1:0]      source_cell;
+  logic [SOURCES-1:0][LINK_W-1:0]      source_entry;
+  logic [LINK_RAMS-1:0][LINK_WRITES:1] link_space;
+  logic [LINK_RAMS-1:0][LINK_WRITES:1] link_requested;
 
   logic [PORTS-1:0]                   direct_free;
   logic [PORTS-1:0]                   accepted;
@@ -174,17 +174,19 @@ module tm_ctrl
   logic [2:0]                         drop_link_full_step;
 
   logic [QUEUES-1:0]                  dequeue;
+  logic [QUEUES-1:0]                  dequeue_second;
   logic [QUEUES-1:0]                  close_taken;
   logic [QUEUES-1:0]                  credit_spent;
   logic [QUEUES-1:0]                  queue_nonempty;
   logic [QUEUES-1:0]                  queue_blocked;
   logic [QUEUES-1:0]                  queue_close;
-  logic [QUEUES-1:0][ADDR_W-1:0]      head_cell;
-  logic [QUEUES-1:0][PORT_W-1:0]      head_ingress;
+  logic [QUEUES-1:0][1:0][ADDR_W-1:0] head_cell;
+  logic [QUEUES-1:0][1:0][PORT_W-1:0] head_ingress;
   logic [QUEUES-1:0][1:0]             head_chain;
+  logic [QUEUES-1:0][1:0]             head_ready;
 
-  logic [PARTS-1:0]                   chase_return;
-  logic [PARTS-1:0][LINK_W-1:0]       chase_entry;
+  logic [CHANNELS-1:0]                chase_return;
+  logic [CHANNELS-1:0][LINK_W-1:0]    chase_entry;
 
   logic [QUEUES-1:0]                  drain_request;
   logic [QUEUES-1:0]                  drain_taken;
@@ -236,6 +238,7 @@ module tm_ctrl
     .drop_no_cell_step   (drop_no_cell_step),
     .drop_link_full_step (drop_link_full_step),
     .dequeue             (dequeue),
+    .dequeue_second      (dequeue_second),
     .close_taken         (close_taken),
     .sel_valid           (sel_valid),
     .sel_queue           (sel_queue),
@@ -247,6 +250,7 @@ module tm_ctrl
     .head_cell           (head_cell),
     .head_ingress        (head_ingress),
     .head_chain          (head_chain),
+    .head_ready          (head_ready),
     .chase_return        (chase_return),
     .chase_entry         (chase_entry),
     .drain_request       (drain_request),
@@ -553,8 +557,8 @@ module tm_ctrl
     ) u_link (
       .clk            (clk),
       .rst_n          (rst_n),
-      .deq_valid      (sel_valid[P] & (sel_cell[P][ROW_W] == 1'(S0))),
-      .deq_cell       (sel_cell[P]),
+      .deq_valid      (sel_valid[m]),
+      .deq_cell       (sel_cell[m]),
       .fetch_request  (port_fetch_request),
       .fetch_cell     (port_fetch_cell),
       .fetch_grant    (port_fetch_grant),
@@ -588,10 +592,8 @@ module tm_ctrl
         walk_entry = return_entry[m];
       end
     end
-    for (int p = 0; p < PARTS; p++) begin
-      chase_return[p] = deq_returns[2*p] | deq_returns[2*p+1];
-      chase_entry[p]  = deq_returns[2*p+1] ? return_entry[2*p+1] : return_entry[2*p];
-    end
+    chase_return = deq_returns;
+    chase_entry  = return_entry;
   end
 
   // ==========================================================================

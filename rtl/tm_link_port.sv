@@ -6,7 +6,7 @@ module tm_link_port
   import tm_pkg::*;
 #(
   parameter int MACRO   = 0,
-  parameter int SOURCES = 16,
+  parameter int SOURCES = PORTS * LINK_WRITES,
   parameter int LISTS   = 2
 ) (
   input  logic                               clk,
@@ -33,12 +33,12 @@ module tm_link_port
   output logic [LINK_W-1:0]                  return_entry,
 
   // Packet links and splices
-  input  logic [SOURCES-1:0][3:0]            source_lane,
-  input  logic [SOURCES/4-1:0]               accepted_last,
+  input  logic [SOURCES-1:0][LINK_WRITES-1:0] source_lane,
+  input  logic [PORTS-1:0]                   accepted_last,
   input  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell,
   input  logic [SOURCES-1:0][LINK_W-1:0]     source_entry,
-  output logic [4:1]                         space_least,
-  input  logic [4:1]                         requested_least,
+  output logic [LINK_WRITES:1]               space_least,
+  input  logic [LINK_WRITES:1]               requested_least,
 
   // Free-chain pushes
   input  logic [LISTS-1:0]                   push_request,
@@ -48,8 +48,8 @@ module tm_link_port
   output logic [LISTS-1:0]                   push_accept
 );
 
-  localparam int DEPTH  = 5;
-  localparam int LANES  = 4;
+  localparam int DEPTH  = LINK_WRITES + 1;
+  localparam int LANES  = LINK_WRITES;
   localparam int WORD_W = 7;
 
   function automatic logic [2:0] macro_of(input logic [ADDR_W-1:0] address);
@@ -66,7 +66,7 @@ module tm_link_port
 
   logic [DEPTH-1:0]               slot_valid;
   logic [DEPTH-1:0]               slot_pending;
-  logic [DEPTH-1:0][SOURCES/4-1:0] slot_port;
+  logic [DEPTH-1:0][PORTS-1:0]    slot_port;
   logic [DEPTH-1:0]               slot_free_push;
   logic [DEPTH-1:0][WORD_W+1:0]   slot_entry_addr;
   logic [DEPTH-1:0][LINK_W-1:0]   slot_data;
@@ -108,7 +108,7 @@ module tm_link_port
   // Counts are thermometer codes: bit k is set for k or more.
   logic [DEPTH:1]   empty_least;
   logic [1:0]       push_count;
-  logic [4:1]       reserved_least;
+  logic [LANES:1]   reserved_least;
 
   always_comb begin
     empty_least = '0;
@@ -119,7 +119,7 @@ module tm_link_port
     for (int k = 0; k < LISTS; k++) begin
       push_count = push_count + {1'b0, push_request[k] & push_urgent[k]};
     end
-    for (int k = 1; k <= 4; k++) begin
+    for (int k = 1; k <= LANES; k++) begin
       logic [DEPTH+2:1] padded;
       padded         = {2'b00, empty_least};
       space_least[k] = padded[k + int'(push_count)];
@@ -275,8 +275,8 @@ module tm_link_port
   logic [LANES-1:0][LINK_W-1:0]  lane_data;
 
   // Lanes are filled whether or not their cells are accepted, and a lane
-  // is valid when the cell of its port is. Sources come four to a port.
-  logic [LANES-1:0][SOURCES/4-1:0] lane_port;
+  // is valid when the cell of its port is. Sources come five to a port.
+  logic [LANES-1:0][PORTS-1:0]   lane_port;
 
   always_comb begin
     lane_port       = '0;
@@ -285,7 +285,7 @@ module tm_link_port
     for (int s = 0; s < SOURCES; s++) begin
       for (int r = 0; r < LANES; r++) begin
         if (source_lane[s][r]) begin
-          lane_port[r][s/4]  = 1'b1;
+          lane_port[r][s/LINK_WRITES] = 1'b1;
           lane_entry_addr[r] = lane_entry_addr[r] | entry_of(source_cell[s]);
           lane_data[r]       = lane_data[r] | source_entry[s];
         end
@@ -300,7 +300,7 @@ module tm_link_port
   // cells are accepted. Pushes take the highest slots left, urgent ones
   // first.
   logic [DEPTH-1:0]        fill_lane;
-  logic [DEPTH-1:0][1:0]   fill_lane_index;
+  logic [DEPTH-1:0][2:0]   fill_lane_index;
   logic [DEPTH-1:0]        lane_slot;
   logic [DEPTH-1:0]        fill_push;
   logic [DEPTH-1:0][0:0]   fill_push_index;
@@ -313,7 +313,7 @@ module tm_link_port
     logic [2:0]             below;
     logic [2:0]             above;
     logic [DEPTH-1:0][1:0]  top;
-    logic [DEPTH+4:1]       left_pad;
+    logic [2:1]             left_pad;
     logic [1:0]             order;
     fill_lane       = '0;
     fill_lane_index = '0;
@@ -323,8 +323,8 @@ module tm_link_port
       if (~slot_held[j]) begin
         if (below < 3'(LANES)) begin
           lane_slot[j]       = reserved_least[int'(below) + 1];
-          fill_lane[j]       = lane_slot[j] & lane_request[below[1:0]];
-          fill_lane_index[j] = below[1:0];
+          fill_lane[j]       = lane_slot[j] & lane_request[below];
+          fill_lane_index[j] = below;
         end
         below = below + 3'd1;
       end
@@ -346,7 +346,7 @@ module tm_link_port
     left_pad = '0;
     for (int n = 1; n <= 2; n++) begin
       left_pad[n] = empty_least[n];
-      for (int r = 1; r <= 4; r++) begin
+      for (int r = 1; r <= LANES; r++) begin
         if (r + n <= DEPTH) begin
           left_pad[n] = left_pad[n] & (~reserved_least[r] | empty_least[r + n]);
         end else begin

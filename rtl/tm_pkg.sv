@@ -17,7 +17,8 @@ package tm_pkg;
   localparam int CELLS       = PARTS * SUB_BANKS * ROWS;
   localparam int LINK_RAMS   = 8;
   localparam int CHANNELS    = 2 * PARTS;
-  localparam int CHAINS      = 3;
+  localparam int CHAINS      = 4;
+  localparam int LINK_WRITES = CHAINS + 1;
 
   // --------------------------------------------------------------------------
   // Widths

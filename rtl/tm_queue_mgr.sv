@@ -25,12 +25,12 @@ module tm_queue_mgr
   output logic [PORTS-1:0]                      drop_state,
   output logic [PORTS-1:0]                      drop_epoch,
 
-  // Link writes of the cycle, four per ingress port
-  output logic [LINK_RAMS-1:0][4*PORTS-1:0][3:0] source_lane,
-  output logic [4*PORTS-1:0][ADDR_W-1:0]        source_cell,
-  output logic [4*PORTS-1:0][LINK_W-1:0]        source_entry,
-  input  logic [LINK_RAMS-1:0][4:1]             link_space,
-  output logic [LINK_RAMS-1:0][4:1]             link_requested,
+  // Link writes of the cycle, a packet link and four splices per ingress port
+  output logic [LINK_RAMS-1:0][PORTS*LINK_WRITES-1:0][LINK_WRITES-1:0] source_lane,
+  output logic [PORTS*LINK_WRITES-1:0][ADDR_W-1:0] source_cell,
+  output logic [PORTS*LINK_WRITES-1:0][LINK_W-1:0] source_entry,
+  input  logic [LINK_RAMS-1:0][LINK_WRITES:1]   link_space,
+  output logic [LINK_RAMS-1:0][LINK_WRITES:1]   link_requested,
   input  logic                                  inject_link,
   output logic                                  inject_link_taken,
 
@@ -43,21 +43,23 @@ module tm_queue_mgr
 
   // Scheduler
   input  logic [QUEUES-1:0]                     dequeue,
+  input  logic [QUEUES-1:0]                     dequeue_second,
   input  logic [QUEUES-1:0]                     close_taken,
-  input  logic [PARTS-1:0]                      sel_valid,
-  input  logic [PARTS-1:0][QUEUE_W-1:0]         sel_queue,
-  input  logic [PARTS-1:0][1:0]                 sel_chain,
+  input  logic [CHANNELS-1:0]                   sel_valid,
+  input  logic [CHANNELS-1:0][QUEUE_W-1:0]      sel_queue,
+  input  logic [CHANNELS-1:0][1:0]              sel_chain,
   output logic [QUEUES-1:0][COUNT_W-1:0]        queue_length,
   output logic [QUEUES-1:0]                     queue_nonempty,
   output logic [QUEUES-1:0]                     queue_blocked,
   output logic [QUEUES-1:0]                     queue_close,
-  output logic [QUEUES-1:0][ADDR_W-1:0]         head_cell,
-  output logic [QUEUES-1:0][PORT_W-1:0]         head_ingress,
+  output logic [QUEUES-1:0][1:0][ADDR_W-1:0]    head_cell,
+  output logic [QUEUES-1:0][1:0][PORT_W-1:0]    head_ingress,
   output logic [QUEUES-1:0][1:0]                head_chain,
+  output logic [QUEUES-1:0][1:0]                head_ready,
 
   // Chase results, the cycle after the read
-  input  logic [PARTS-1:0]                      chase_return,
-  input  logic [PARTS-1:0][LINK_W-1:0]          chase_entry,
+  input  logic [CHANNELS-1:0]                   chase_return,
+  input  logic [CHANNELS-1:0][LINK_W-1:0]       chase_entry,
 
   // Watchdog
   input  logic [QUEUES-1:0]                     drain_request,
@@ -86,28 +88,28 @@ module tm_queue_mgr
   input  logic                                  snap_take
 );
 
-  localparam int SOURCES = 4 * PORTS;
+  localparam int SOURCES = PORTS * LINK_WRITES;
 
   function automatic logic [2:0] macro_of(input logic [ADDR_W-1:0] address);
     return {address[ADDR_W-1 -: PART_W], address[ROW_W]};
   endfunction
 
-  function automatic logic [1:0] mod3_add(input logic [1:0] x, input logic [1:0] y);
-    logic [2:0] sum;
-    sum = 3'(x) + 3'(y);
-    if (sum >= 3'd3) begin
-      sum = sum - 3'd3;
-    end
-    return sum[1:0];
-  endfunction
-
-  // Chain numbers as one-hot vectors, so that sums modulo 3 are rotations
+  // Chain numbers as one-hot vectors, so that sums modulo 4 are rotations
   function automatic logic [CHAINS-1:0] chain_hot(input logic [1:0] chain);
     return CHAINS'(1) << chain;
   endfunction
 
   function automatic logic [1:0] chain_number(input logic [CHAINS-1:0] hot);
-    return {hot[2], hot[1]};
+    return {hot[3] | hot[2], hot[3] | hot[1]};
+  endfunction
+
+  // Short counts saturate at 7, which decides every test of a chain
+  function automatic logic [2:0] short_of(input logic [COUNT_W-1:0] value);
+    return (value[COUNT_W-1:3] != '0) ? 3'd7 : value[2:0];
+  endfunction
+
+  function automatic logic [2:0] short_sum(input logic [5:0] value);
+    return (value > 6'd7) ? 3'd7 : value[2:0];
   endfunction
 
   function automatic logic [CHAINS-1:0] hot_add(input logic [CHAINS-1:0] x, input logic [CHAINS-1:0] y);
@@ -142,6 +144,7 @@ module tm_queue_mgr
 
   logic [QUEUES-1:0][COUNT_W-1:0]              length;
   logic [QUEUES-1:0][1:0]                      next_chain;
+  logic [QUEUES-1:0][CHAINS-1:0]               next_hot;
   logic [QUEUES-1:0][1:0]                      append_chain;
   logic [QUEUES-1:0][CHAINS-1:0][ADDR_W-1:0]   head;
   logic [QUEUES-1:0][CHAINS-1:0]               head_sop;
@@ -152,7 +155,11 @@ module tm_queue_mgr
   logic [QUEUES-1:0][CHAINS-1:0]               broken;
   logic [QUEUES-1:0]                           close_owed;
   logic [QUEUES-1:0]                           dequeued_last;
+  logic [QUEUES-1:0]                           dequeued_two_last;
+  logic [QUEUES-1:0][CHAINS-1:0]               chase_wait;
   logic [QUEUES-1:0]                           nonempty;
+  logic [QUEUES-1:0][1:0]                      ready;
+
   // ==========================================================================
   // Splice register
   // ==========================================================================
@@ -177,6 +184,7 @@ module tm_queue_mgr
   logic [QUEUES-1:0][PORTS-1:0][COUNT_W-1:0]   pending_part;
   logic [QUEUES-1:0][COUNT_W-1:0]              length_sum;
   logic [QUEUES-1:0][COUNT_W-1:0]              length_less;
+  logic [QUEUES-1:0][COUNT_W-1:0]              length_less_two;
   logic [QUEUES-1:0][COUNT_W-1:0]              added;
   logic [QUEUES-1:0][COUNT_W-1:0]              added_sum;
   logic [QUEUES-1:0][2:0]                      short_total;
@@ -186,7 +194,6 @@ module tm_queue_mgr
   // both through short_total.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [3:0] short_sum;
       covered_last[q]  = '0;
       pending_valid[q] = 1'b0;
       pending_port[q]  = '0;
@@ -202,8 +209,8 @@ module tm_queue_mgr
       added_sum[q]   = pending_part[q][0] + pending_part[q][1] + pending_part[q][2] + pending_part[q][3];
       length_sum[q]  = length[q] + added[q];
       length_less[q] = length_sum[q] - COUNT_W'(1);
-      short_sum      = {1'b0, at_most_four(length[q])} + {1'b0, at_most_four(added[q])};
-      short_total[q] = (short_sum > 4'd4) ? 3'd4 : short_sum[2:0];
+      length_less_two[q] = length_sum[q] - COUNT_W'(2);
+      short_total[q] = short_sum(6'(short_of(length[q])) + 6'(short_of(added[q])));
     end
   end
 
@@ -227,9 +234,16 @@ module tm_queue_mgr
       queue_nonempty[q] = nonempty[q];
       queue_blocked[q]  = hold[q];
       queue_close[q]    = close_owed[q];
-      head_cell[q]      = head[q][next_chain[q]];
-      head_ingress[q]   = head_port[q][next_chain[q]];
       head_chain[q]     = next_chain[q];
+      head_ready[q]     = ready[q];
+      head_cell[q]      = '0;
+      head_ingress[q]   = '0;
+      for (int c = 0; c < CHAINS; c++) begin
+        head_cell[q][0]    = head_cell[q][0] | ({ADDR_W{next_hot[q][c]}} & head[q][c]);
+        head_ingress[q][0] = head_ingress[q][0] | ({PORT_W{next_hot[q][c]}} & head_port[q][c]);
+        head_cell[q][1]    = head_cell[q][1] | ({ADDR_W{next_hot[q][c]}} & head[q][(c + 1) % CHAINS]);
+        head_ingress[q][1] = head_ingress[q][1] | ({PORT_W{next_hot[q][c]}} & head_port[q][(c + 1) % CHAINS]);
+      end
     end
   end
 
@@ -241,7 +255,7 @@ module tm_queue_mgr
   logic [PORTS-1:0]                            dropping;
   logic [PORTS-1:0]                            drop_link_full;
   logic [PORTS-1:0][COUNT_W-1:0]               packet_count;
-  logic [PORTS-1:0][3:1]                       packet_least;
+  logic [PORTS-1:0][CHAINS+1:1]                packet_least;
   logic [PORTS-1:0][CHAINS-1:0]                packet_next;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_head;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    packet_tail;
@@ -256,7 +270,7 @@ module tm_queue_mgr
   logic [PORTS-1:0]                            linking;
   logic [PORTS-1:0]                            splicing;
   logic [PORTS-1:0][COUNT_W-1:0]               count_before;
-  logic [PORTS-1:0][3:1]                       least_before;
+  logic [PORTS-1:0][CHAINS+1:1]                least_before;
   logic [PORTS-1:0][CHAINS-1:0]                chain_now;
   logic [PORTS-1:0][QUEUE_W-1:0]               queue_now;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]    final_head;
@@ -266,21 +280,21 @@ module tm_queue_mgr
   logic [PORTS-1:0][CHAINS-1:0]                final_holds;
   logic [PORTS-1:0][2:0]                       final_short;
 
-  // The count is also kept as flags (at least 1, 2 and 3 cells) and the
+  // The count is also kept as flags (at least 1 to 5 cells) and the
   // chain as a one-hot vector, both worked out a cycle ahead for the next
   // cell of each port, so that the splice plan starts from registers. They
   // take this cycle's cell as linked, because a refused cell leaves its
   // port without a packet.
   // The packet link of the next cell goes to the tail of its chain, which
   // this cycle's cell never changes, so its target is registered too.
-  logic [PORTS-1:0][3:1]                       least_next;
+  logic [PORTS-1:0][CHAINS+1:1]                least_next;
   logic [PORTS-1:0][CHAINS-1:0]                chain_next;
   logic [PORTS-1:0][ADDR_W-1:0]                link_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       least_next <= '0;
-      chain_next <= CHAINS'(1);
+      chain_next <= {PORTS{CHAINS'(1)}};
       link_next  <= '0;
     end else begin
       for (int i = 0; i < PORTS; i++) begin
@@ -289,7 +303,7 @@ module tm_queue_mgr
           least_next[i] <= '0;
           chain = CHAINS'(1);
         end else if (linking[i]) begin
-          least_next[i] <= {least_before[i][2], least_before[i][1], 1'b1};
+          least_next[i] <= {least_before[i][CHAINS:1], 1'b1};
           chain = final_mod[i];
         end else begin
           least_next[i] <= packet_least[i];
@@ -316,9 +330,9 @@ module tm_queue_mgr
       chain_now[i]    = chain_next[i];
       queue_now[i]    = cell_queue[i];
       final_count[i]  = count_before[i] + COUNT_W'(1);
-      final_mod[i]    = {chain_now[i][1:0], chain_now[i][2]};
-      final_holds[i]  = {least_before[i][2], least_before[i][1], 1'b1};
-      final_short[i]  = least_before[i][3] ? 3'd4 : 3'd1 + 3'(least_before[i][1]) + 3'(least_before[i][2]);
+      final_mod[i]    = {chain_now[i][CHAINS-2:0], chain_now[i][CHAINS-1]};
+      final_holds[i]  = {least_before[i][CHAINS-1:1], 1'b1};
+      final_short[i]  = 3'd1 + 3'(least_before[i][1]) + 3'(least_before[i][2]) + 3'(least_before[i][3]) + 3'(least_before[i][4]) + 3'(least_before[i][5]);
       for (int k = 0; k < CHAINS; k++) begin
         logic at_count;
         at_count = (k == 0) ? ~least_before[i][1] : (least_before[i][k] & ~least_before[i][k+1]);
@@ -335,39 +349,38 @@ module tm_queue_mgr
   // The queue of every cell is known a cycle ahead, so its state is read
   // and registered then, as it stands after this edge's updates. A dequeue
   // at this edge only changes the dequeued chain, so both outcomes are kept
-  // and the next cycle picks one. Splices of this cycle come in through the
+  // and the next cycle picks the outcome of its one or two dequeues. Splices
+  // of this cycle come in through the
   // splice register.
   logic [PORTS-1:0][CHAINS-1:0]               view_append;
   logic [PORTS-1:0][CHAINS-1:0]               view_turn;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0]   view_tail;
   logic [PORTS-1:0][CHAINS-1:0]               view_filled;
-  logic [PORTS-1:0]                           view_long;
+  logic [PORTS-1:0][1:0]                      view_long;
   logic [PORTS-1:0][CHAINS-1:0]               view_chain;
   logic [PORTS-1:0]                           view_assumed;
   logic [PORTS-1:0][1:0]                      view_assumed_port;
   logic [PORTS-1:0]                           refused_last;
 
   logic [QUEUES-1:0][CHAINS-1:0]              filled_after;
+  logic [QUEUES-1:0][5:0]                     short_length;
   logic [QUEUES-1:0][2:0]                     short_after;
   logic [QUEUES-1:0]                          snapped;
 
-  function automatic logic [2:0] at_most_four(input logic [COUNT_W-1:0] value);
-    return (value[COUNT_W-1:2] != '0) ? 3'd4 : {1'b0, value[1:0]};
-  endfunction
-
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [4:0] short_length;
-      short_length = {2'b00, short_total[q]};
+      short_length[q] = 6'(short_total[q]);
       for (int i = 0; i < PORTS; i++) begin
         if (spliced_valid[i] & spliced_hot[i][q]) begin
-          short_length = short_length + {2'b00, at_most_four(spliced_count[i])};
+          short_length[q] = short_length[q] + 6'(short_of(spliced_count[i]));
         end
       end
       for (int c = 0; c < CHAINS; c++) begin
-        filled_after[q][c] = short_length > 5'(mod3_add(2'(c), (next_chain[q] == 2'd0) ? 2'd0 : 2'd3 - next_chain[q]));
+        logic [1:0] place;
+        place              = 2'(c) - next_chain[q];
+        filled_after[q][c] = short_length[q] > 6'(place);
       end
-      short_after[q] = (short_length > 5'd4) ? 3'd4 : short_length[2:0];
+      short_after[q] = short_sum(short_length[q]);
       snapped[q]    = (snap_go & snap_go_hot[q]) | (snap_pick & snap_pick_hot[q]);
       if (snapped[q]) begin
         filled_after[q] = '0;
@@ -384,7 +397,7 @@ module tm_queue_mgr
       logic [CHAINS-1:0]             chain_value;
       logic                          assumed_value;
       logic [1:0]                    assumed_port;
-      logic [4:0]                    short_value;
+      logic [5:0]                    short_value;
       logic [CHAINS-1:0]             cover_value;
       append_value = '0;
       tail_value   = '0;
@@ -414,7 +427,7 @@ module tm_queue_mgr
       cover_value   = '0;
       for (int q = 0; q < QUEUES; q++) begin
         if (next_queue_hot[i][q]) begin
-          short_value = short_value | {2'b00, short_after[q]};
+          short_value = short_value | 6'(short_after[q]);
         end
       end
       for (int j = 0; j < PORTS; j++) begin
@@ -424,7 +437,7 @@ module tm_queue_mgr
           append_value  = view_after[j].append;
           tail_value    = view_after[j].tail;
           cover_value   = cover_value | splice_cover[j];
-          short_value   = short_value + {2'b00, final_short[j]};
+          short_value   = short_value + 6'(final_short[j]);
         end
       end
       view_assumed[i]      <= assumed_value;
@@ -433,7 +446,7 @@ module tm_queue_mgr
       view_turn[i]   <= append_value;
       view_tail[i]   <= tail_value;
       view_filled[i] <= filled_value | cover_value;
-      view_long[i]   <= short_value > 5'd3;
+      view_long[i]   <= {short_value > 6'd5, short_value > 6'd4};
       view_chain[i]  <= chain_value;
     end
   end
@@ -472,11 +485,14 @@ module tm_queue_mgr
 
     // Queue view and the earlier splices of the same queue
     for (int i = 0; i < PORTS; i++) begin
-      logic deq_hit;
-      deq_hit        = |(cell_queue_hot[i] & dequeued_last);
+      logic [CHAINS-1:0] second_chain;
+      second_chain   = {view_chain[i][CHAINS-2:0], view_chain[i][CHAINS-1]};
       base_filled[i] = view_filled[i];
-      if (deq_hit) begin
-        base_filled[i] = (view_filled[i] & ~view_chain[i]) | (view_chain[i] & {CHAINS{view_long[i]}});
+      if ((cell_queue_hot[i] & dequeued_last) != '0) begin
+        base_filled[i] = (base_filled[i] & ~view_chain[i]) | (view_chain[i] & {CHAINS{view_long[i][0]}});
+      end
+      if ((cell_queue_hot[i] & dequeued_two_last) != '0) begin
+        base_filled[i] = (base_filled[i] & ~second_chain) | (second_chain & {CHAINS{view_long[i][1]}});
       end
       for (int j = 0; j < PORTS; j++) begin
         ahead[i][j] = (j < i) & splicing[j] & same_queue[j][i];
@@ -554,13 +570,13 @@ module tm_queue_mgr
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      source_request[4*i] = linking[i] & least_before[i][3];
-      source_cell[4*i]    = link_next[i];
-      source_entry[4*i]   = make_entry(1'b0, PORT_W'(i), cell_addr[i]);
+      source_request[LINK_WRITES*i] = linking[i] & least_before[i][CHAINS];
+      source_cell[LINK_WRITES*i]    = link_next[i];
+      source_entry[LINK_WRITES*i]   = make_entry(1'b0, PORT_W'(i), cell_addr[i]);
       for (int k = 0; k < CHAINS; k++) begin
-        source_request[4*i+1+k] = splice_write[i][k];
-        source_cell[4*i+1+k]    = splice_target[i][k];
-        source_entry[4*i+1+k]   = make_entry(k == 0, PORT_W'(i), final_head[i][k]);
+        source_request[LINK_WRITES*i+1+k] = splice_write[i][k];
+        source_cell[LINK_WRITES*i+1+k]    = splice_target[i][k];
+        source_entry[LINK_WRITES*i+1+k]   = make_entry(k == 0, PORT_W'(i), final_head[i][k]);
       end
     end
 
@@ -587,10 +603,10 @@ module tm_queue_mgr
   // when the writes at each of its macros, counted up to and including its
   // own, do not exceed the space there, so the ports are judged whole and
   // the ranks serve only to place the writes in their queue. Counts are
-  // thermometer codes (at least 1 to 5 writes), which add without carries.
-  function automatic logic [5:1] count_add(input logic [5:1] x, input logic [5:1] y);
-    logic [5:1] sum;
-    for (int k = 1; k <= 5; k++) begin
+  // thermometer codes (at least 1 to 6 writes), which add without carries.
+  function automatic logic [LINK_WRITES+1:1] count_add(input logic [LINK_WRITES+1:1] x, input logic [LINK_WRITES+1:1] y);
+    logic [LINK_WRITES+1:1] sum;
+    for (int k = 1; k <= LINK_WRITES + 1; k++) begin
       sum[k] = x[k] | y[k];
       for (int j = 1; j < k; j++) begin
         sum[k] = sum[k] | (x[j] & y[k-j]);
@@ -599,32 +615,32 @@ module tm_queue_mgr
     return sum;
   endfunction
 
-  function automatic logic [5:1] count_of(input logic [3:0] bits);
-    logic [5:1] count;
+  function automatic logic [LINK_WRITES+1:1] count_of(input logic [LINK_WRITES-1:0] bits);
+    logic [LINK_WRITES+1:1] count;
     count = '0;
-    for (int k = 0; k < 4; k++) begin
-      count = count_add(count, {4'b0000, bits[k]});
+    for (int k = 0; k < LINK_WRITES; k++) begin
+      count = count_add(count, (LINK_WRITES+1)'(bits[k]));
     end
     return count;
   endfunction
 
   always_comb begin
     for (int m = 0; m < LINK_RAMS; m++) begin
-      logic [PORTS-1:0][3:0] here;
-      logic [PORTS-1:0][5:1] own;
-      logic [PORTS-1:0][5:1] prior;
-      logic [5:1]            total;
-      logic [5:1]            space_over;
+      logic [PORTS-1:0][LINK_WRITES-1:0] here;
+      logic [PORTS-1:0][LINK_WRITES+1:1] own;
+      logic [PORTS-1:0][LINK_WRITES+1:1] prior;
+      logic [LINK_WRITES+1:1]            total;
+      logic [LINK_WRITES+1:1]            space_over;
       // A port's own count takes its splice writes by queue chain, which
       // needs no turn of the queue view. Ranks take them by packet chain.
       for (int i = 0; i < PORTS; i++) begin
-        logic [3:0] by_chain;
-        by_chain[0] = source_request[4*i] & source_macro[4*i][m];
+        logic [LINK_WRITES-1:0] by_chain;
+        by_chain[0] = source_request[LINK_WRITES*i] & source_macro[LINK_WRITES*i][m];
         for (int c = 0; c < CHAINS; c++) begin
           by_chain[1+c] = chain_write[i][c] & chain_macro[i][c][m];
         end
-        for (int k = 0; k < 4; k++) begin
-          here[i][k] = source_request[4*i+k] & source_macro[4*i+k][m];
+        for (int k = 0; k < LINK_WRITES; k++) begin
+          here[i][k] = source_request[LINK_WRITES*i+k] & source_macro[LINK_WRITES*i+k][m];
         end
         own[i] = count_of(by_chain);
       end
@@ -633,28 +649,28 @@ module tm_queue_mgr
       prior[2] = count_add(own[0], own[1]);
       prior[3] = count_add(count_add(own[0], own[1]), own[2]);
       total     = count_add(count_add(own[0], own[1]), count_add(own[2], own[3]));
-      link_requested[m] = total[4:1];
+      link_requested[m] = total[LINK_WRITES:1];
 
       // space_over[k]: a count of k writes does not fit
       space_over = {1'b1, ~link_space[m]};
       for (int i = 0; i < PORTS; i++) begin
-        logic [5:1] upto;
+        logic [LINK_WRITES+1:1] upto;
         upto = count_add(prior[i], own[i]);
         macro_fits[i][m] = ~own[i][1] | ((upto & space_over) == '0);
       end
 
       // Lane of each write: the writes prior it at this macro
       for (int i = 0; i < PORTS; i++) begin
-        for (int k = 0; k < 4; k++) begin
-          logic [5:1] rank;
+        for (int k = 0; k < LINK_WRITES; k++) begin
+          logic [LINK_WRITES+1:1] rank;
           rank = prior[i];
           for (int t = 0; t < k; t++) begin
-            rank = count_add(rank, {4'b0000, here[i][t]});
+            rank = count_add(rank, (LINK_WRITES+1)'(here[i][t]));
           end
-          source_lane[m][4*i+k][0] = here[i][k] & ~rank[1];
-          source_lane[m][4*i+k][1] = here[i][k] & rank[1] & ~rank[2];
-          source_lane[m][4*i+k][2] = here[i][k] & rank[2] & ~rank[3];
-          source_lane[m][4*i+k][3] = here[i][k] & rank[3] & ~rank[4];
+          source_lane[m][LINK_WRITES*i+k][0] = here[i][k] & ~rank[1];
+          for (int r = 1; r < LINK_WRITES; r++) begin
+            source_lane[m][LINK_WRITES*i+k][r] = here[i][k] & rank[r] & ~rank[r+1];
+          end
         end
       end
     end
@@ -697,7 +713,7 @@ module tm_queue_mgr
     end
 
     for (int s = 0; s < SOURCES; s++) begin
-      source_enqueue[s] = source_request[s] & cell_accept[s/4];
+      source_enqueue[s] = source_request[s] & cell_accept[s/LINK_WRITES];
     end
     inject_link_taken = |(inject_here & source_enqueue);
   end
@@ -743,7 +759,7 @@ module tm_queue_mgr
       drop_epoch     <= '0;
       packet_count   <= '0;
       packet_least   <= '0;
-      packet_next    <= CHAINS'(1);
+      packet_next    <= {PORTS{CHAINS'(1)}};
       job_valid      <= '0;
       job_count      <= '0;
       job_link_full  <= '0;
@@ -758,7 +774,7 @@ module tm_queue_mgr
         // its packet, so what it leaves there is never used.
         if (linking[i]) begin
           packet_count[i] <= final_count[i];
-          packet_least[i] <= {least_before[i][2], least_before[i][1], 1'b1};
+          packet_least[i] <= {least_before[i][CHAINS:1], 1'b1};
           packet_next[i]  <= final_mod[i];
         end
 
@@ -805,14 +821,18 @@ module tm_queue_mgr
   // Chase pipeline
   // ==========================================================================
 
-  logic [PARTS-1:0]               chase_valid;
-  logic [PARTS-1:0][QUEUE_W-1:0]  chase_queue;
-  logic [PARTS-1:0][1:0]          chase_chain;
-  logic [PARTS-1:0][QUEUES-1:0]   chase_hot;
-  logic [PARTS-1:0][CHAINS-1:0]   chase_chain_hot;
+  logic [CHANNELS-1:0]               chase_valid;
+  logic [CHANNELS-1:0][QUEUE_W-1:0]  chase_queue;
+  logic [CHANNELS-1:0][1:0]          chase_chain;
+  logic [CHANNELS-1:0][QUEUES-1:0]   chase_hot;
+  logic [CHANNELS-1:0][CHAINS-1:0]   chase_chain_hot;
 
   // The chase is needed only if the chain still holds a cell once the
-  // dequeue is done; otherwise the entry is stale and is not checked.
+  // dequeue is done, otherwise the entry is stale and is not checked. The
+  // queue has already moved past the cells dequeued with this one, so its
+  // distance from the new head (1 or 2) says how many of them to count
+  // back in: the chain goes on when those and the remaining cells reach
+  // five.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chase_valid     <= '0;
@@ -821,31 +841,35 @@ module tm_queue_mgr
       chase_hot       <= '0;
       chase_chain_hot <= '0;
     end else begin
-      for (int p = 0; p < PARTS; p++) begin
-        chase_hot[p]       <= QUEUES'(1) << sel_queue[p];
-        chase_chain_hot[p] <= CHAINS'(1) << sel_chain[p];
-        chase_valid[p] <= sel_valid[p] & ((short_total[sel_queue[p]] > 3'd2) | covered_last[sel_queue[p]][sel_chain[p]]);
-        chase_queue[p] <= sel_queue[p];
-        chase_chain[p] <= sel_chain[p];
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        logic [1:0] distance;
+        logic [2:0] remaining;
+        distance  = next_chain[sel_queue[ch]] - sel_chain[ch];
+        remaining = short_total[sel_queue[ch]];
+        chase_hot[ch]       <= QUEUES'(1) << sel_queue[ch];
+        chase_chain_hot[ch] <= CHAINS'(1) << sel_chain[ch];
+        chase_valid[ch]     <= sel_valid[ch] & ((remaining > 3'd3) | ((remaining == 3'd3) & distance[1]) | covered_last[sel_queue[ch]][sel_chain[ch]]);
+        chase_queue[ch]     <= sel_queue[ch];
+        chase_chain[ch]     <= sel_chain[ch];
       end
     end
   end
 
-  logic [PARTS-1:0] chase_good;
-  logic [PARTS-1:0] chase_bad;
-  link_t [PARTS-1:0] chase_link;
+  logic  [CHANNELS-1:0] chase_good;
+  logic  [CHANNELS-1:0] chase_bad;
+  link_t [CHANNELS-1:0] chase_link;
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      chase_link[p] = chase_entry[p];
-      chase_good[p] = chase_valid[p] & chase_return[p] & ~(^chase_entry[p]);
-      chase_bad[p]  = chase_valid[p] & chase_return[p] & (^chase_entry[p]);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      chase_link[ch] = chase_entry[ch];
+      chase_good[ch] = chase_valid[ch] & chase_return[ch] & ~(^chase_entry[ch]);
+      chase_bad[ch]  = chase_valid[ch] & chase_return[ch] & (^chase_entry[ch]);
     end
     flush_event = |chase_bad;
     flush_prio  = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      if (chase_bad[p]) begin
-        flush_prio = chase_queue[p][PRIO_W-1:0];
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (chase_bad[ch]) begin
+        flush_prio = chase_queue[ch][PRIO_W-1:0];
       end
     end
   end
@@ -924,17 +948,15 @@ module tm_queue_mgr
   always_comb begin
     for (int j = 0; j < CHAINS; j++) begin
       logic [1:0] c;
-      c = mod3_add(next_chain[snap_go_queue], 2'(j));
+      c = next_chain[snap_go_queue] + 2'(j);
       snap_source_head[j] = head[snap_go_queue][c];
       snap_source_port[j] = head_port[snap_go_queue][c];
       snap_source_sop[j]  = head_sop[snap_go_queue][c];
       for (int i = 0; i < PORTS; i++) begin
-        for (int k = 0; k < CHAINS; k++) begin
-          if (spliced_valid[i] & spliced_hot[i][snap_go_queue] & spliced_direct[i][c] & (k == 0)) begin
-            snap_source_head[j] = spliced_head[i][c];
-            snap_source_port[j] = PORT_W'(i);
-            snap_source_sop[j]  = spliced_sop[i][c];
-          end
+        if (spliced_valid[i] & spliced_hot[i][snap_go_queue] & spliced_direct[i][c]) begin
+          snap_source_head[j] = spliced_head[i][c];
+          snap_source_port[j] = PORT_W'(i);
+          snap_source_sop[j]  = spliced_sop[i][c];
         end
       end
     end
@@ -977,7 +999,7 @@ module tm_queue_mgr
         for (int j = 0; j < CHAINS; j++) begin
           snap_head[j]    <= snap_source_head[j];
           snap_ingress[j] <= snap_source_port[j];
-          snap_broken[j]  <= broken[snap_go_queue][mod3_add(next_chain[snap_go_queue], 2'(j))];
+          snap_broken[j]  <= broken[snap_go_queue][next_chain[snap_go_queue] + 2'(j)];
         end
       end
     end
@@ -1033,21 +1055,28 @@ module tm_queue_mgr
       length        <= '0;
       added         <= '0;
       next_chain    <= '0;
+      next_hot      <= {QUEUES{CHAINS'(1)}};
       append_chain  <= '0;
       hold          <= '0;
       flush_pending <= '0;
       broken        <= '0;
       close_owed    <= '0;
       dequeued_last <= '0;
+      dequeued_two_last <= '0;
+      chase_wait    <= '0;
       refused_last  <= '0;
       nonempty      <= '0;
+      ready         <= '0;
     end else begin
-      dequeued_last <= dequeue;
-      refused_last  <= splicing & ~cell_accept;
+      dequeued_last     <= dequeue;
+      dequeued_two_last <= dequeue & dequeue_second;
+      refused_last      <= splicing & ~cell_accept;
       for (int q = 0; q < QUEUES; q++) begin
         logic               snap_here;
+        logic               two;
         logic [COUNT_W-1:0] base_length;
         snap_here = snap_go & snap_go_hot[q];
+        two       = dequeue[q] & dequeue_second[q];
 
         // The splice register of the snapshot cycle is part of the snapshot
         if (snap_here) begin
@@ -1058,26 +1087,61 @@ module tm_queue_mgr
             append_chain[q] <= chain_number(spliced_append[pending_port[q]]);
             tail[q]         <= spliced_tail[pending_port[q]];
           end
-          base_length = dequeue[q] ? length_less[q] : length_sum[q];
+          base_length = dequeue[q] ? (two ? length_less_two[q] : length_less[q]) : length_sum[q];
         end
 
         if (snap_here) begin
           next_chain[q] <= '0;
+          next_hot[q]   <= CHAINS'(1);
+        end else if (two) begin
+          next_chain[q] <= next_chain[q] + 2'd2;
+          next_hot[q]   <= {next_hot[q][CHAINS-3:0], next_hot[q][CHAINS-1:CHAINS-2]};
         end else if (dequeue[q]) begin
-          next_chain[q] <= mod3_add(next_chain[q], 2'd1);
+          next_chain[q] <= next_chain[q] + 2'd1;
+          next_hot[q]   <= {next_hot[q][CHAINS-2:0], next_hot[q][CHAINS-1]};
         end
         length[q] <= base_length;
         added[q]  <= snap_here ? '0 : added_sum[q];
 
-        // The same outcome as a test of the new length and added count,
-        // worked out beside the adders so that the scheduler starts from
-        // a register. Every splice adds one cell or more.
+        // The same outcomes as tests of the new counts, worked out for no,
+        // one and two dequeues beside the adders, so that the scheduler
+        // starts from registers. Every splice adds one cell or more. A
+        // chain dequeued in this cycle has its next head registered three
+        // edges later, so it is marked for the next cycle, and none of the
+        // two head slots after this edge can be a chain dequeued now.
         begin
-          logic sum_zero;
-          logic sum_one;
-          sum_zero = (length[q] == '0) & (added[q] == '0);
-          sum_one  = ((length[q] == COUNT_W'(1)) & (added[q] == '0)) | ((length[q] == '0) & (added[q] == COUNT_W'(1)));
-          nonempty[q] <= ~snap_here & ((dequeue[q] ? ~sum_one : ~sum_zero) | pending_valid[q]);
+          logic [CHAINS-1:0] waiting;
+          logic [2:0]        stays;
+          logic [2:0]        first;
+          logic [2:0]        second;
+          for (int o = 0; o < CHAINS; o++) begin
+            waiting[o] = 1'b0;
+            for (int c = 0; c < CHAINS; c++) begin
+              waiting[o] = waiting[o] | (next_hot[q][c] & chase_wait[q][(c + o) % CHAINS]);
+            end
+          end
+          for (int n = 0; n < 3; n++) begin
+            stays[n]  = (short_total[q] > 3'(n)) | pending_valid[q];
+            first[n]  = (short_length[q] > 6'(n)) & ~waiting[n];
+            second[n] = first[n] & (short_length[q] > 6'(n + 1)) & ~waiting[n + 1];
+          end
+          if (snap_here) begin
+            nonempty[q]   <= 1'b0;
+            ready[q]      <= '0;
+            chase_wait[q] <= '0;
+          end else if (two) begin
+            nonempty[q]   <= stays[2];
+            ready[q]      <= {second[2], first[2]};
+            chase_wait[q] <= next_hot[q] | {next_hot[q][CHAINS-2:0], next_hot[q][CHAINS-1]};
+          end else if (dequeue[q]) begin
+            nonempty[q]   <= stays[1];
+            ready[q]      <= {second[1], first[1]};
+            chase_wait[q] <= next_hot[q];
+          end else begin
+            nonempty[q]   <= stays[0];
+            ready[q]      <= {second[0], first[0]};
+            chase_wait[q] <= '0;
+          end
         end
 
         // Hold, flush and closing cell
@@ -1089,11 +1153,11 @@ module tm_queue_mgr
             close_owed[q] <= 1'b1;
           end
         end else begin
-          for (int p = 0; p < PARTS; p++) begin
-            if (chase_bad[p] & (chase_queue[p] == QUEUE_W'(q))) begin
-              hold[q]                      <= 1'b1;
-              flush_pending[q]             <= 1'b1;
-              broken[q][chase_chain[p]]    <= 1'b1;
+          for (int ch = 0; ch < CHANNELS; ch++) begin
+            if (chase_bad[ch] & chase_hot[ch][q]) begin
+              hold[q]                    <= 1'b1;
+              flush_pending[q]           <= 1'b1;
+              broken[q][chase_chain[ch]] <= 1'b1;
             end
           end
           if (start_hot[q]) begin
@@ -1111,11 +1175,11 @@ module tm_queue_mgr
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        for (int p = 0; p < PARTS; p++) begin
-          if (chase_good[p] & chase_hot[p][q] & chase_chain_hot[p][c]) begin
-            head[q][c]      <= chase_link[p].next;
-            head_sop[q][c]  <= chase_link[p].next_sop;
-            head_port[q][c] <= chase_link[p].ingress;
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (chase_good[ch] & chase_hot[ch][q] & chase_chain_hot[ch][c]) begin
+            head[q][c]      <= chase_link[ch].next;
+            head_sop[q][c]  <= chase_link[ch].next_sop;
+            head_port[q][c] <= chase_link[ch].ingress;
           end
         end
         for (int i = 0; i < PORTS; i++) begin

@@ -87,7 +87,7 @@ module tm_walker
     bank      = walk_head[ROW_W +: BANK_W];
     room      = free_room[int'(walk_head[ADDR_W-1 -: PART_W]) * SUB_BANKS + int'(bank)];
     busy      = active & (remaining != '0);
-    need_read = remaining > COUNT_W'(3);
+    need_read = remaining > COUNT_W'(CHAINS);
   end
 
   assign walk_request = busy & ~pending[position] & ~broken[position] & need_read & room;
@@ -195,7 +195,7 @@ module tm_walker
       end
       if (step | step_lost) begin
         remaining_next = remaining - COUNT_W'(1);
-        position_next  = (position == 2'd2) ? 2'd0 : position + 2'd1;
+        position_next  = position + 2'd1;
       end
       if (walk_request & walk_grant & room) begin
         pending_next[position] = 1'b1;
