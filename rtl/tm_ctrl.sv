@@ -56,7 +56,7 @@ module tm_ctrl
 
   localparam int LISTS      = PARTS * SUB_BANKS;
   localparam int PORT_LISTS = (SUB_BANKS + 1) / 2;
-  localparam int SOURCES    = 4 * PORTS;
+  localparam int SOURCES    = PORTS * LINK_WRITES;
 
   // ==========================================================================
   // Admission, cycles -3 and -2
@@ -165,11 +165,11 @@ module tm_ctrl
   // Queue manager
   // ==========================================================================
 
-  logic [LINK_RAMS-1:0][SOURCES-1:0][3:0] source_lane;
-  logic [SOURCES-1:0][ADDR_W-1:0]     source_cell;
-  logic [SOURCES-1:0][LINK_W-1:0]     source_entry;
-  logic [LINK_RAMS-1:0][4:1]          link_space;
-  logic [LINK_RAMS-1:0][4:1]          link_requested;
+  logic [LINK_RAMS-1:0][SOURCES-1:0][LINK_WRITES-1:0] source_lane;
+  logic [SOURCES-1:0][ADDR_W-1:0]      source_cell;
+  logic [SOURCES-1:0][LINK_W-1:0]      source_entry;
+  logic [LINK_RAMS-1:0][LINK_WRITES:1] link_space;
+  logic [LINK_RAMS-1:0][LINK_WRITES:1] link_requested;
 
   logic [PORTS-1:0]                   direct_free;
   logic [PORTS-1:0]                   accepted;
