@@ -120,32 +120,25 @@ package tm_ref_model;
   endfunction
 
   // ==========================================================================
-  // Partition matching order
+  // Read path timing
   // ==========================================================================
 
-  // Length class of a queue: 0 when empty, else one more than the position
-  // of its highest set bit
-  function automatic int length_class(int cells);
-    int rank;
-    rank = 0;
-    while (cells > 0) begin
-      rank++;
-      cells = cells >> 1;
-    end
-    return rank;
+  localparam int K_GRANT     = 4;
+  localparam int READ_CYCLES = 10;
+  localparam int FLIGHT_CAP  = 20;
+
+  // Cycle in which the cell released by a credit on cr_ in cycle t reaches
+  // eg_valid, when nothing else competes for its port or channel. Cells
+  // released by credits in consecutive cycles follow one a cycle.
+  function automatic int release_arrival(int credit_cycle, int index);
+    return credit_cycle + K_GRANT + READ_CYCLES + index;
   endfunction
 
-  // 1 when port a chooses before port b, 0 when after, -1 when the order
-  // is free. Counts are candidate partitions, lengths the longest candidate
-  // queue of each port.
-  function automatic int chooses_first(int parts_a, int longest_a, int parts_b, int longest_b);
-    if (parts_a != parts_b) begin
-      return (parts_a < parts_b) ? 1 : 0;
-    end
-    if (length_class(longest_a) != length_class(longest_b)) begin
-      return (length_class(longest_a) > length_class(longest_b)) ? 1 : 0;
-    end
-    return -1;
+  // Smallest credit limit per queue with which a port can hold FLIGHT_CAP
+  // cells granted and not yet in eg_, for a MAC that returns a credit
+  // mac_delay cycles after it sees the cell
+  function automatic int min_credit_limit(int mac_delay);
+    return FLIGHT_CAP + mac_delay + K_GRANT;
   endfunction
 
   // ==========================================================================

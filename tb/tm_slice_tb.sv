@@ -74,7 +74,6 @@ module tm_slice_tb;
   localparam int MAX_ERRORS    = 30;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
-  localparam int K_GRANT       = 4;
   localparam int DRAINED_PAST  = 17000;
 
   real         period_ns;
@@ -115,6 +114,16 @@ module tm_slice_tb;
 
   function automatic int queue_of(int egress, int prio);
     return 8 * egress + prio;
+  endfunction
+
+  // First packet from number first on that goes to queue q
+  function automatic int find_packet(int first, int q);
+    for (int id = first; id < model.next_id; id++) begin
+      if (queue_of(model.pkt[id].egress, model.pkt[id].prio) == q) begin
+        return id;
+      end
+    end
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -232,8 +241,23 @@ module tm_slice_tb;
   int window_start;
   int window_cycles;
   int window_port[PORTS];
+  int window_idle[PORTS];
+  int window_idle_first[PORTS];
   int delivered_cells;
   int replies_seen;
+
+  // Arrival cycles of the cells of one queue
+  int stream_queue;
+  int stream_seen[$];
+
+  // One pfc_xoff bit, watched for its first rise and the fall after it
+  int watch_bit;
+  int watch_set;
+  int watch_clear;
+
+  // Drain waits, in cycles from the due cycle to the fall of pfc_xoff
+  int wait_alone;
+  int wait_behind_walk;
 
   initial begin
     in_valid = '0;
@@ -647,6 +671,9 @@ module tm_slice_tb;
     take_credit(e, p);
     seen_queue[q]++;
     delivered_cells++;
+    if (q == stream_queue) begin
+      stream_seen.push_back(cycle);
+    end
     if (in_window) begin
       window_port[e]++;
     end
@@ -778,6 +805,17 @@ module tm_slice_tb;
       fail("eg_cfg high without eg_valid[0]");
     end
     check_pfc_bound();
+    watch_pfc();
+    if (in_window) begin
+      for (int e = 0; e < PORTS; e++) begin
+        if (!eg_valid[e]) begin
+          window_idle[e]++;
+          if (window_idle_first[e] < 0) begin
+            window_idle_first[e] = cycle;
+          end
+        end
+      end
+    end
     if (credit_queue >= 0 && credit_cycle >= 0 && credit_answer < 0 && eg_valid[credit_queue / 8]) begin
       credit_answer = cycle;
     end
@@ -1020,6 +1058,24 @@ module tm_slice_tb;
     end
   endfunction
 
+  function automatic void watch_pfc();
+    if (watch_bit < 0) begin
+      return;
+    end
+    if (pfc_xoff[watch_bit] && watch_set < 0) begin
+      watch_set = cycle;
+    end
+    if (!pfc_xoff[watch_bit] && watch_set >= 0 && watch_clear < 0) begin
+      watch_clear = cycle;
+    end
+  endfunction
+
+  function automatic void watch_start(int bit_index);
+    watch_bit   = bit_index;
+    watch_set   = -1;
+    watch_clear = -1;
+  endfunction
+
   function automatic void check_pfc(string where);
     logic [PORTS*PRIOS-1:0] expect_xoff;
     expect_xoff = model.xoff_vector();
@@ -1119,7 +1175,9 @@ module tm_slice_tb;
     in_window = 1;
     window_start = cycle;
     for (int e = 0; e < PORTS; e++) begin
-      window_port[e] = 0;
+      window_port[e]       = 0;
+      window_idle[e]       = 0;
+      window_idle_first[e] = -1;
     end
   endfunction
 
@@ -1182,82 +1240,86 @@ module tm_slice_tb;
     run(1000);
     window_close();
     figure = per_kcycle(window_port[0]);
-    if (window_port[0] < window_cycles) begin
-      $display("egress 0 idle in %0d of %0d cycles", window_cycles - window_port[0], window_cycles);
+    if (window_idle[0] > 0) begin
+      fail($sformatf("egress 0 idle in %0d of %0d cycles with its queue backlogged, first in cycle %0d",
+                     window_idle[0], window_cycles, window_idle_first[0]));
     end
     traffic_stop();
     release_all();
     wait_quiet(40);
-    shared_partition_order();
+    fewest_in_flight_first();
+    tied_ports_take_turns();
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(30);
     final_checks(0);
     $display("FIGURE single_queue_per_kcycle %0d", figure);
   endtask
 
-  // Two ports whose only candidates lie in one partition, released by
-  // credits returned in one cycle. The port with the longer queue must
-  // leave first. Egress 1 also holds a paused queue of 8 cells, which is
-  // no candidate and must not count.
-  task automatic shared_partition_order();
-    int queue_a;
-    int queue_b;
+  // Egress 2 streams a queue from sub-bank 0 alone, so it keeps about ten
+  // cells in flight on read channel 0, when one credit releases a held cell
+  // of egress 1 in the same sub-bank. Egress 1 has no cell in flight, so it
+  // ranks first, and its cell must leave K + 10 cycles after the credit.
+  // The paused queue of egress 3 holds cells in the same sub-bank and must
+  // not count.
+  task automatic fewest_in_flight_first();
+    int streamed;
+    int released;
     int paused;
-    int length_a;
-    int length_b;
-    int first;
-    int when_a;
-    int when_b;
-    paused = queue_of(1, 7);
-    mgmt_write(REG_BANK_ENABLE, 32'h000F);
+    int expected;
+    int start;
+    int seen;
+    int streamed_out;
+    streamed = queue_of(2, 3);
+    released = queue_of(1, 1);
+    paused   = queue_of(3, 6);
+    mgmt_write(REG_BANK_ENABLE, 32'h0001);
+    mgmt_write(REG_CREDIT_LIMIT + streamed, 0);
     mgmt_write(REG_CREDIT_LIMIT + paused, 0);
-    for (int k = 0; k < 8; k++) begin
-      offer_at(3, paused, 1, 0);
+    mgmt_write(REG_CREDIT_LIMIT + released, 1);
+    mac_hold[released] = 1;
+    start = cycle + 2;
+    for (int n = 0; n < 40; n++) begin
+      offer_at(n % 4, streamed, 1, start + 2 * n);
     end
+    for (int n = 0; n < 8; n++) begin
+      offer_at(1 + n % 3, paused, 1, start + 81 + 2 * n);
+    end
+    offer_at(0, released, 1, start + 100);
+    offer_at(0, released, 1, start + 102);
+    traffic_stop();
     wait_quiet(30);
+    mgmt_expect(REG_QUEUE_LENGTH + streamed, 40);
     mgmt_expect(REG_QUEUE_LENGTH + paused, 8);
-    for (int trial = 0; trial < 4; trial++) begin
-      queue_a  = queue_of(0, trial % 2 == 0 ? 3 : 5);
-      queue_b  = queue_of(1, trial % 2 == 0 ? 1 : 2);
-      length_a = trial < 2 ? 3 : 1;
-      length_b = trial < 2 ? 1 : 2;
+    mgmt_expect(REG_QUEUE_LENGTH + released, 1);
 
-      // Each queue spends its one credit and holds it
-      mac_hold[queue_a] = 1;
-      mac_hold[queue_b] = 1;
-      mgmt_write(REG_CREDIT_LIMIT + queue_a, 1);
-      mgmt_write(REG_CREDIT_LIMIT + queue_b, 1);
-      // One partition takes one cell a cycle, so the two ports alternate
-      for (int k = 0; k <= length_a; k++) begin
-        offer_at(0, queue_a, 1, cycle + 2 * k + 2);
-      end
-      for (int k = 0; k <= length_b; k++) begin
-        offer_at(2, queue_b, 1, cycle + 2 * k + 3);
-      end
-      wait_quiet(30);
-      mgmt_expect(REG_QUEUE_LENGTH + queue_a, length_a);
-      mgmt_expect(REG_QUEUE_LENGTH + queue_b, length_b);
-
-      // The replies' credits must be back first, since egress 0 returns
-      // one credit a cycle
-      wait_quiet(10);
-
-      release_pair(queue_a, queue_b, when_a, when_b);
-      first = chooses_first(1, length_a, 1, length_b);
-      if (when_a < 0 || when_b < 0) begin
-        fail($sformatf("queues of %0d and %0d cells in one partition: %0s never left", length_a, length_b,
-                       when_a < 0 ? "the first" : "the second"));
-      end else if (first == 1 && when_a >= when_b) begin
-        fail($sformatf("%0d cells beside %0d: egress 0 left in cycle %0d and egress 1 in %0d", length_a, length_b,
-                       when_a, when_b));
-      end else if (first == 0 && when_b >= when_a) begin
-        fail($sformatf("%0d cells beside %0d: egress 1 left in cycle %0d and egress 0 in %0d", length_b, length_a,
-                       when_b, when_a));
-      end
-
-      restore_pair(queue_a, queue_b);
+    // Release the stream, then the held cell a few cycles into it
+    seen = seen_queue[streamed];
+    mgmt_write(REG_CREDIT_LIMIT + streamed, LIMIT_RESET);
+    start = cycle;
+    while (seen_queue[streamed] == seen && cycle - start < 100) begin
+      step();
     end
+    run(5);
+    credit_queue  = released;
+    credit_cycle  = -1;
+    credit_answer = -1;
+    return_credits(released, 1);
+    step();
+    streamed_out = seen_queue[streamed] - seen;
+    run(40);
+    credit_queue = -1;
+    expected = release_arrival(credit_cycle, 0);
+    $display("fewest in flight: credit in cycle %0d, eg_valid in cycle %0d, %0d of 40 streamed cells out by then",
+             credit_cycle, credit_answer, streamed_out);
+    if (credit_answer != expected) begin
+      fail($sformatf("egress 1 with no cell in flight left in cycle %0d beside a stream on its channel, expected %0d",
+                     credit_answer, expected));
+    end
+
     mgmt_write(REG_CREDIT_LIMIT + paused, LIMIT_RESET);
-    tied_ports_take_turns();
-    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_write(REG_CREDIT_LIMIT + released, LIMIT_RESET);
+    mac_hold[released] = 0;
+    return_credits(released, mac_held[released]);
     wait_quiet(30);
   endtask
 
@@ -1293,10 +1355,11 @@ module tm_slice_tb;
     wait_quiet(30);
   endtask
 
-  // Two ports of equal standing, each with one cell in partition 0, are
-  // released in every phase of four cycles, twice. The interface leaves
-  // their order free, and the slice takes such ties in turn, so each port
-  // must leave first at least once.
+  // Two ports with no cell in flight, each with one cell in sub-bank 0, are
+  // released in every phase of four cycles, twice. Their order is free, and
+  // the slice takes such ties in turn, so each port must leave first at
+  // least once. Both cells need read channel 0, so they cannot leave in one
+  // cycle.
   task automatic tied_ports_take_turns();
     int queue_a;
     int queue_b;
@@ -1326,6 +1389,8 @@ module tm_slice_tb;
       release_pair(queue_a, queue_b, when_a, when_b);
       if (when_a < 0 || when_b < 0) begin
         fail($sformatf("tied ports, phase %0d: a released cell never left", trial % 4));
+      end else if (when_a == when_b) begin
+        fail($sformatf("tied ports, phase %0d: two cells of sub-bank 0 left in one cycle", trial % 4));
       end else if (when_b < when_a) begin
         wins_b++;
       end
@@ -1342,27 +1407,150 @@ module tm_slice_tb;
   // four_single: one active queue on each egress port
   // --------------------------------------------------------------------------
 
+  function automatic int single_of(int egress);
+    return queue_of(egress, (2 * egress + 1) % PRIOS);
+  endfunction
+
+  // Every port must send a cell in every cycle of the window
+  function automatic void check_every_port(string where);
+    for (int e = 0; e < PORTS; e++) begin
+      if (window_idle[e] > 0) begin
+        fail($sformatf("%s: egress %0d idle in %0d of %0d cycles with its queue backlogged, first in cycle %0d",
+                       where, e, window_idle[e], window_cycles, window_idle_first[e]));
+      end
+    end
+  endfunction
+
+  function automatic int window_total();
+    int total;
+    total = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      total += window_port[e];
+    end
+    return total;
+  endfunction
+
+  task automatic set_single_limits(int value);
+    for (int e = 0; e < PORTS; e++) begin
+      void'(mgmt_post(REG_CREDIT_LIMIT + single_of(e), 1, value, 0, 0, 0));
+    end
+    mgmt_drain();
+  endtask
+
+  // Two 16-cell packets end together in two queues of egress 1, which has
+  // full credits and nothing in flight. Every cell must leave, in order,
+  // and a port alone on the slice sends them in 32 consecutive cycles.
+  // Beside three streams the port may take two grants a cycle and fill its
+  // run-ahead buffer.
+  task automatic burst_into_idle_port(bit alone);
+    int high;
+    int low;
+    int seen_high;
+    int seen_low;
+    int start;
+    int first;
+    int last;
+    string where;
+    where = alone ? "burst into egress 1 alone" : "burst into egress 1 beside three streams";
+    high  = queue_of(1, 6);
+    low   = queue_of(1, 2);
+    seen_high = seen_queue[high];
+    seen_low  = seen_queue[low];
+    first = -1;
+    last  = -1;
+    start = cycle + 4;
+    offer_at(0, low, 16, start);
+    offer_at(2, high, 16, start);
+    while (cycle < start + 300 && seen_queue[high] + seen_queue[low] < seen_high + seen_low + 32) begin
+      step();
+      if (eg_valid[1]) begin
+        first = first < 0 ? cycle : first;
+        last  = cycle;
+      end
+    end
+    $display("%s: cells out in cycles %0d to %0d", where, first, last);
+    if (seen_queue[high] != seen_high + 16 || seen_queue[low] != seen_low + 16) begin
+      fail($sformatf("%s: %0d and %0d of 16 cells left in 300 cycles", where,
+                     seen_queue[high] - seen_high, seen_queue[low] - seen_low));
+    end else if (alone && last - first + 1 != 32) begin
+      fail($sformatf("%s: 32 cells took %0d cycles", where, last - first + 1));
+    end
+  endtask
+
   task automatic test_four_single();
-    int delivered;
-    traffic_uniform(100, 1, 8);
-    // Every ingress port spreads its packets over the four queues, so their
-    // head cells fall in random partitions
+    int per_port[PORTS];
+    int figure;
+    int figure_min;
+    int lowest;
+    int start;
+
+    // Build a backlog of about 150 cells a queue
+    set_single_limits(0);
+    traffic_uniform(100, 1, 3);
     for (int i = 0; i < PORTS; i++) begin
       gen_dest[i].delete();
       for (int e = 0; e < PORTS; e++) begin
-        gen_dest[i].push_back(queue_of(e, (2 * e + 1) % PRIOS));
+        gen_dest[i].push_back(single_of(e));
       end
     end
-    run(500);
+    run(150);
+
+    // Window at the reset limit
+    set_single_limits(LIMIT_RESET);
+    run(100);
+    window_open();
+    run(2000);
+    window_close();
+    check_every_port("four_single");
+    figure = per_kcycle(window_total());
+    for (int e = 0; e < PORTS; e++) begin
+      per_port[e] = per_kcycle(window_port[e]);
+    end
+
+    // Window at the smallest limit that lets a port fill its flight cap
+    lowest = min_credit_limit(cr_delay_max);
+    set_single_limits(lowest);
+    run(100);
     window_open();
     run(1000);
     window_close();
-    delivered = 0;
-    for (int e = 0; e < PORTS; e++) begin
-      delivered += window_port[e];
+    check_every_port($sformatf("four_single at limit %0d", lowest));
+    figure_min = per_kcycle(window_total());
+
+    // Burst into an idle egress 1 beside the other three streams
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int e = 0; e < PORTS; e++) begin
+        if (e != 1) begin
+          gen_dest[i].push_back(single_of(e));
+        end
+      end
     end
+    run(20);
+    start = cycle;
+    while (cycle - start < 1000 && (model.order[single_of(1)].size() > 0 || open_id[single_of(1)] != 0)) begin
+      step();
+    end
+    gen_load[0] = 0;
+    gen_load[2] = 0;
+    while (cur_id[0] != 0 || cur_id[2] != 0) begin
+      step();
+    end
+    run(30);
+    burst_into_idle_port(0);
+
+    // The same burst with every other port idle
+    traffic_stop();
+    set_single_limits(LIMIT_RESET);
+    wait_quiet(40);
+    burst_into_idle_port(1);
     final_checks(0);
-    $display("FIGURE four_single_queues_per_kcycle %0d", per_kcycle(delivered));
+
+    $display("FIGURE four_single_queues_per_kcycle %0d", figure);
+    for (int e = 0; e < PORTS; e++) begin
+      $display("FIGURE four_single_port%0d_per_kcycle %0d", e, per_port[e]);
+    end
+    $display("FIGURE four_single_min_limit_per_kcycle %0d", figure_min);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1562,10 +1750,17 @@ module tm_slice_tb;
   // the snapshot register and qb waits unblocked. The limit of qb is
   // restored while it waits, so qb is not drained, and its packets and one
   // sent after the limit write must leave.
+  //
+  // The wait of qc is measured from its due cycle, the cycle of its last
+  // cell plus the period, to the fall of its pfc_xoff bit when its drain
+  // frees the cells. It is the only queue of ingress 1 and its priority,
+  // and PFC_HIGH of 1 sets the bit.
   task automatic drains_behind_walk(int qa, int qb, int qc);
     int start;
     int early;
     int late;
+    int first;
+    int due;
     int unsigned drained_before;
     int unsigned value;
     mgmt_read(REG_DRAINED, drained_before);
@@ -1574,6 +1769,7 @@ module tm_slice_tb;
     void'(mgmt_post(REG_CREDIT_LIMIT + qb, 1, 0, 0, 0, 0));
     void'(mgmt_post(REG_CREDIT_LIMIT + qc, 1, 0, 0, 0, 0));
     mgmt_drain();
+    watch_start(PRIOS * 1 + qc % PRIOS);
 
     // Long queue on ports 0, 2 and 3, short ones on port 1
     start = cycle + 2;
@@ -1585,6 +1781,7 @@ module tm_slice_tb;
     offer_at(1, qc, 3, start + 20);
     offer_at(1, qb, 3, start + 40);
     early = model.next_id;
+    first = early;
 
     // Queue qb falls due about 105 cycles after its packet
     while (cycle < start + 170) begin
@@ -1611,6 +1808,14 @@ module tm_slice_tb;
     if (value != drained_before + 243) begin
       fail($sformatf("DRAINED rose by %0d, expected 243", value - drained_before));
     end
+    due = model.pkt[find_packet(first, qc)].eop_cycle + 100;
+    if (watch_set < 0 || watch_clear < 0) begin
+      fail($sformatf("pfc_xoff bit %0d did not rise and fall around the drain of queue %0d", watch_bit, qc));
+    end else begin
+      wait_behind_walk = watch_clear - due;
+      $display("queue %0d due in cycle %0d behind a walk, pfc_xoff fell in cycle %0d", qc, due, watch_clear);
+    end
+    watch_bit = -1;
     if (model.pkt[early].state != PKT_DONE || model.pkt[late].state != PKT_DONE) begin
       fail($sformatf("packets %0d and %0d of queue %0d, which got its limit back while due, did not both leave",
                      early, late, qb));
@@ -1625,6 +1830,62 @@ module tm_slice_tb;
     mgmt_expect(REG_QUEUE_LENGTH + qc, 0);
   endtask
 
+  // A queue of egress 3 at priority 0 takes a 20-cell packet on ingress 3
+  // while the other ports carry traffic, with a watchdog period of one
+  // cycle. Limits from 6 to 24 let the queue pause early, briefly or not at
+  // all, so its drain, if any, meets granted cells in flight and credits on
+  // their way back. The cells that leave must be the first of the packet, a
+  // closing cell must follow them if the packet was cut, and the rest must
+  // be drained.
+  task automatic drain_behind_granted(int q);
+    int limits[7] = '{6, 10, 14, 16, 18, 20, 24};
+    int first;
+    int id;
+    int sent;
+    int closed;
+    int unsigned drained_before;
+    int unsigned drained;
+    traffic_uniform(40, 1, 4);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < QUEUES; k++) begin
+        if (k != q && k != 7) begin
+          gen_dest[i].push_back(k);
+        end
+      end
+    end
+    gen_load[3] = 0;
+    mgmt_write(REG_WATCHDOG_PERIOD, 1);
+    foreach (limits[trial]) begin
+      mgmt_write(REG_CREDIT_LIMIT + q, limits[trial]);
+      mgmt_read(REG_DRAINED, drained_before);
+      closed = closings[q];
+      first  = model.next_id;
+      offer_at(3, q, 20, cycle + 2);
+      run(150);
+      mgmt_read(REG_DRAINED, drained);
+      id   = find_packet(first, q);
+      sent = model.pkt[id].delivered;
+      $display("limit %0d: %0d of 20 cells sent, %0d closing cells, DRAINED rose by %0d", limits[trial], sent,
+               closings[q] - closed, drained - drained_before);
+      if (closings[q] == closed && sent != 20) begin
+        fail($sformatf("limit %0d: %0d of 20 cells sent and no closing cell", limits[trial], sent));
+      end else if (closings[q] > closed + 1) begin
+        fail($sformatf("limit %0d: %0d closing cells for one packet", limits[trial], closings[q] - closed));
+      end else if (closings[q] == closed + 1 && int'(drained - drained_before) != 20 - sent) begin
+        fail($sformatf("limit %0d: %0d cells sent before the closing cell, but DRAINED rose by %0d",
+                       limits[trial], sent, drained - drained_before));
+      end
+      if (open_id[q] != 0) begin
+        fail($sformatf("limit %0d: packet %0d still open", limits[trial], open_id[q]));
+      end
+    end
+    mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    traffic_stop();
+    wait_quiet(40);
+  endtask
+
   // --------------------------------------------------------------------------
   // credits_watchdog: clamp, limit writes and watchdog drains
   // --------------------------------------------------------------------------
@@ -1633,6 +1894,8 @@ module tm_slice_tb;
     int q;
     int qa;
     int qb;
+    int first;
+    int due;
     int delivered;
     int unsigned value;
     int unsigned drained_before;
@@ -1824,6 +2087,8 @@ module tm_slice_tb;
       if (k != 7) begin
         mgmt_read(REG_DRAINED, drained_before);
         mgmt_write(REG_CREDIT_LIMIT + k, 0);
+        watch_start(PRIOS * (k % 4) + k % PRIOS);
+        first = model.next_id;
         offer_at(k % 4, k, 2, 0);
         value = drained_before;
         for (int n = 0; n < 20 && value < drained_before + 2; n++) begin
@@ -1833,6 +2098,16 @@ module tm_slice_tb;
         if (value != drained_before + 2) begin
           fail($sformatf("queue %0d: DRAINED rose by %0d, expected its two cells", k, value - drained_before));
         end
+        for (int n = 0; n < 20 && watch_clear < 0; n++) begin
+          step();
+        end
+        if (watch_set < 0 || watch_clear < 0) begin
+          fail($sformatf("queue %0d: pfc_xoff bit %0d did not rise and fall around its drain", k, watch_bit));
+        end else begin
+          due = model.pkt[find_packet(first, k)].eop_cycle + 20;
+          wait_alone = watch_clear - due > wait_alone ? watch_clear - due : wait_alone;
+        end
+        watch_bit = -1;
         mgmt_write(REG_CREDIT_LIMIT + k, LIMIT_RESET);
         delivered = seen_queue[k];
         offer(k % 4, k, 2, 30);
@@ -1872,6 +2147,7 @@ module tm_slice_tb;
       fail($sformatf("pfc_xoff %h after every queue was drained", pfc_xoff));
     end
     drains_behind_walk(queue_of(0, 2), queue_of(3, 5), queue_of(1, 4));
+    drain_behind_granted(queue_of(3, 0));
 
     // DRAINED past 16,384: every queue but queue 7 at limit 0 under full
     // load, read back while it climbs
@@ -1917,6 +2193,8 @@ module tm_slice_tb;
     void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
     mgmt_drain();
     final_checks(0);
+    $display("FIGURE watchdog_wait_alone_cycles %0d", wait_alone);
+    $display("FIGURE watchdog_wait_behind_walk_cycles %0d", wait_behind_walk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2189,6 +2467,7 @@ module tm_slice_tb;
 
   task automatic test_errors();
     int q;
+    int held;
     int unsigned lost;
     int unsigned status;
     int first;
@@ -2268,13 +2547,27 @@ module tm_slice_tb;
     mgmt_expect(REG_ERROR_STATUS, 12);
     mgmt_write_expect(REG_ERROR_STATUS, 12, 0);
 
-    // Link parity: flush, closing cell, PFC of the priority released
+    // Link parity: flush, closing cell, PFC of the priority released. A
+    // second queue of priority 5 holds three cells of every ingress port,
+    // so every port's pfc_xoff bit of the priority is set when the flush
+    // clears the counters.
     model.exact = 0;
     strict = 0;
     q = queue_of(2, 5);
+    held = queue_of(3, 5);
     mgmt_write(REG_PFC_HIGH + 5, 2);
     mgmt_write(REG_PFC_LOW + 5, 0);
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_CREDIT_LIMIT + held, 0);
+    for (int n = 0; n < 3 * PORTS; n++) begin
+      offer_at(n % PORTS, held, 1, cycle + 2 * n + 2);
+    end
+    wait_quiet(30);
+    for (int i = 0; i < PORTS; i++) begin
+      if (!pfc_xoff[PRIOS * i + 5]) begin
+        fail($sformatf("pfc_xoff of ingress %0d priority 5 low with 3 cells held", i));
+      end
+    end
     mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
     first = model.next_id;
     offer(1, q, 4, 4);
@@ -2304,11 +2597,20 @@ module tm_slice_tb;
       fail($sformatf("%0d cells of the flushed queue undelivered, LINK_LOST %0d", flushed_cells, lost));
     end
     if (pfc_xoff != '0) begin
-      fail($sformatf("pfc_xoff %h after the flush, expected 0", pfc_xoff));
+      fail($sformatf("pfc_xoff %h after the flush, with 12 cells of priority 5 still held, expected 0", pfc_xoff));
     end
     mgmt_expect(REG_QUEUE_LENGTH + q, 0);
-    mgmt_expect(REG_FREE_COUNT, CELLS - lost);
+    mgmt_expect(REG_QUEUE_LENGTH + held, 12);
+    mgmt_expect(REG_FREE_COUNT, CELLS - lost - 12);
     mgmt_write_expect(REG_ERROR_STATUS, 1, 0);
+
+    // The held cells leave and their counters clamp at zero
+    mgmt_write(REG_CREDIT_LIMIT + held, LIMIT_RESET);
+    wait_quiet(40);
+    if (pfc_xoff != '0) begin
+      fail($sformatf("pfc_xoff %h after the held cells left, expected 0", pfc_xoff));
+    end
+    mgmt_expect(REG_FREE_COUNT, CELLS - lost);
 
     // Other queues still work
     offer(0, queue_of(3, 5), 4, 30);
@@ -2421,11 +2723,116 @@ module tm_slice_tb;
     if (worst != best) begin
       fail($sformatf("read latency spread %0d cycles over the sub-banks", worst - best));
     end
-    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
-    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    lone_queue_stream(q);
+    lone_port_passes_through();
     final_checks(0);
     $display("FIGURE read_latency_cycles %0d", worst);
     $display("FIGURE read_latency_spread_cycles %0d", worst - best);
+  endtask
+
+  // The held queue takes 20 single cells, one in each sub-bank and then four
+  // in sub-bank 6, so that consecutive cells change read channel within
+  // every partition and the last four share one. It first sends 31 cells
+  // under the reset limit, which the MAC holds, so that credits returned in
+  // consecutive cycles are not clamped. Credits in 20 consecutive cycles
+  // from cycle t must then bring cell n to eg_valid in cycle t + K + 10 + n.
+  task automatic lone_queue_stream(int q);
+    int bank;
+    int expected;
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    for (int n = 0; n < LIMIT_RESET - 1; n++) begin
+      offer_at(n % 4, q, 1, cycle + n + 2);
+    end
+    traffic_stop();
+    wait_quiet(30);
+    for (int n = 0; n < 20; n++) begin
+      bank = n < PARTS * SUB_BANKS ? n : 6;
+      mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
+      offer(2, q, 1, 10);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 20);
+
+    stream_queue = q;
+    stream_seen.delete();
+    credit_queue = q;
+    credit_cycle = -1;
+    return_credits(q, 20);
+    run(60);
+    credit_queue = -1;
+    stream_queue = -1;
+    for (int n = 0; n < 20; n++) begin
+      expected = release_arrival(credit_cycle, n);
+      if (n >= stream_seen.size()) begin
+        fail($sformatf("lone queue: cell %0d of 20 never left", n));
+        break;
+      end
+      if (stream_seen[n] != expected) begin
+        fail($sformatf("lone queue: cell %0d reached eg_valid in cycle %0d, expected %0d (credits from cycle %0d)",
+                       n, stream_seen[n], expected, credit_cycle));
+        break;
+      end
+    end
+    $display("lone queue: credits from cycle %0d, 20 cells out in cycles %0d to %0d", credit_cycle,
+             stream_seen.size() > 0 ? stream_seen[0] : -1,
+             stream_seen.size() > 0 ? stream_seen[stream_seen.size() - 1] : -1);
+  endtask
+
+  // Egress 1 streams 60 cells of priority 2 with full credits, alone on the
+  // slice, when one credit releases a held cell of priority 5. A lone port
+  // takes one cell a cycle and holds none in its run-ahead buffer, so the
+  // cell must reach eg_valid exactly K + 10 cycles after the credit.
+  task automatic lone_port_passes_through();
+    int streamed;
+    int released;
+    int start;
+    int expected;
+    int seen;
+    int streamed_out;
+    streamed = queue_of(1, 2);
+    released = queue_of(1, 5);
+    mgmt_write(REG_CREDIT_LIMIT + streamed, 0);
+    mgmt_write(REG_CREDIT_LIMIT + released, 1);
+    mac_hold[released] = 1;
+    offer(0, released, 1, 20);
+    offer(0, released, 1, 20);
+    for (int k = 0; k < 15; k++) begin
+      offer_at(k % 4, streamed, 4, 0);
+    end
+    traffic_stop();
+    wait_quiet(30);
+    mgmt_expect(REG_QUEUE_LENGTH + streamed, 60);
+    mgmt_expect(REG_QUEUE_LENGTH + released, 1);
+
+    seen = seen_queue[streamed];
+    mgmt_write(REG_CREDIT_LIMIT + streamed, LIMIT_RESET);
+    start = cycle;
+    while (seen_queue[streamed] == seen && cycle - start < 100) begin
+      step();
+    end
+    run(20);
+    stream_queue = released;
+    stream_seen.delete();
+    credit_queue = released;
+    credit_cycle = -1;
+    return_credits(released, 1);
+    step();
+    streamed_out = seen_queue[streamed] - seen;
+    run(40);
+    credit_queue = -1;
+    stream_queue = -1;
+    expected = release_arrival(credit_cycle, 0);
+    $display("lone port: credit in cycle %0d, eg_valid in cycle %0d, %0d of 60 streamed cells out by then",
+             credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    if (stream_seen.size() != 1 || stream_seen[0] != expected) begin
+      fail($sformatf("lone port: the released cell did not reach eg_valid in cycle %0d alone", expected));
+    end
+
+    mgmt_write(REG_CREDIT_LIMIT + released, LIMIT_RESET);
+    mac_hold[released] = 0;
+    return_credits(released, mac_held[released]);
+    wait_quiet(30);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2923,6 +3330,12 @@ module tm_slice_tb;
     delivered_cells = 0;
     replies_seen    = 0;
     stray_cells     = 0;
+    stream_queue    = -1;
+    watch_bit       = -1;
+    watch_set       = -1;
+    watch_clear     = -1;
+    wait_alone      = -1;
+    wait_behind_walk = -1;
     for (int i = 0; i < PORTS; i++) begin
       gen_load[i]    = 0;
       gen_len_min[i] = 1;
@@ -2931,6 +3344,8 @@ module tm_slice_tb;
       cur_index[i]   = 0;
       cr_last[i]     = 0;
       window_port[i] = 0;
+      window_idle[i] = 0;
+      window_idle_first[i] = -1;
     end
     for (int q = 0; q < QUEUES; q++) begin
       credit[q]     = LIMIT_RESET;
