@@ -24,6 +24,18 @@ The same bench runs on the RTL, on the synthesized and final netlists,
 and on the mutants of the sign-off mutant check. It reaches the SRAM
 models only to plant stored-bit errors in the errors run.
 
+The MAC model of each egress port returns the credit of a cell 1 to 4
+cycles after it sees the cell, at most one credit a cycle, and never
+earlier than the credit before it. At one cell a cycle every credit
+therefore comes back 4 cycles after its cell. A credit then takes K = 4
+cycles to a grant (Filefish-TM Interface Specification, section 6.5),
+so the credits of the cells that a port sent in the last 8 cycles are
+not yet usable. A port may have up to 20 cells granted and not yet
+in its ``eg_`` register, so with this MAC model a queue needs a credit
+limit of at least 20 + 4 + 4 = 28 cells to run ahead by the whole cap.
+The reference model holds these timing constants and derives the
+release cycles and the minimum limit from them.
+
 --------------------------------------------------
 2. Runs
 --------------------------------------------------
@@ -35,17 +47,23 @@ the following table.
 Run                Seed  Stimulus and checks
 =================  ====  ====================================================================
 uniform            1     full random load, accepted and delivered cells per 1,000 cycles
-single_queue       2     one backlogged queue beside busy ports, the port ranking rules
-four_single        3     one active queue on each egress port
+single_queue       2     one backlogged queue beside busy ports, one cell a cycle on its port,
+                         the port ranking (section 2.1)
+four_single        3     one backlogged queue on each egress port at the reset and the
+                         minimum credit limit (section 2.7), bursts into an idle port
+                         (section 2.8)
 admission_pfc      4     admission exponents and PFC thresholds at their extremes
 credits_watchdog   5     credit clamp, limit writes, watchdog drains, drains behind a walk
-                         (section 2.6), DRAINED past 16,384
+                         (section 2.6), drains against granted cells (section 2.10), drain
+                         waits (section 2.12), DRAINED past 16,384
 mgmt_load          6     register reset values and widths, replies under full load on port 0
-errors             7     data ECC and link parity injection, planted stored-bit errors, and
-                         a bad link entry at the bottom of a free chain (section 2.2)
+errors             7     data ECC and link parity injection, PFC after a flush (section
+                         2.11), planted stored-bit errors, and a bad link entry at the bottom
+                         of a free chain (section 2.2)
 reset              8     reset in mid-traffic, twice
 reset_min          9     minimum resets from a random start state
-latency            10    credit to ``eg_valid`` for every sub-bank
+latency            10    credit to ``eg_valid`` for every sub-bank, a lone queue and a lone
+                         port (section 2.9)
 link_hazards       11    packets ending together, dequeues racing splices, link write pressure,
                          link write space at one macro (section 2.3), free-chain pushes
                          behind splices (section 2.4) and hand-out from a free chain
@@ -53,17 +71,28 @@ link_hazards       11    packets ending together, dequeues racing splices, link 
 fill               12    buffer filled twice, then each partition filled alone
 =================  ====  ====================================================================
 
-2.1 Tied ports
-==============
+2.1 Port ranking
+================
 
-The interface leaves the order of ports of equal standing free. The
-single_queue run checks only that such ties do not always go to the
-same port. Egress ports 0 and 1 each hold one cell of equal length in
-partition 0, and both are released by credits returned in one cycle.
-The release is repeated in each phase of a four-cycle period, twice.
-Each port must leave first at least once in the eight releases. In the
-sign-off bench check egress port 1 leaves first in 2
-of 8.
+The scheduler ranks the ports by their cells granted and not yet in
+their ``eg_`` registers, fewest first, and takes ties in turn. After its
+measured window the single_queue run checks both rules with every cell
+steered into sub-bank 0, so that all requests meet on read channel 0.
+
+In the first case egress port 2 streams a queue of 40 cells at one cell
+a cycle, so it keeps about ten cells in flight. Five cycles after its
+first cell leaves, one credit releases a held cell of egress port 1,
+which has none in flight. Egress port 1 must win the channel, and its
+cell must reach ``eg_valid`` exactly K + 10 cycles after the credit. A
+paused queue of egress port 3 in the same sub-bank must not change the
+outcome.
+
+In the second case egress ports 0 and 1, both with nothing in flight,
+each hold one cell, and both are released by credits returned in one
+cycle. Their order is free, so the run checks only that ties do not
+always go to the same port. The release is repeated in each phase of a
+four-cycle period, twice, and each port must leave first at least once.
+The two cells may never leave in one cycle, since they share a channel.
 
 2.2 Bottom of a free chain
 ==========================
@@ -183,12 +212,157 @@ simulator with this bench::
    DRAINED rose by 248, expected 243
    packets 803 and 818 of queue 29, which got its limit back while due, did not both leave
 
+2.7 Four single queues
+======================
+
+Every egress port must sustain one cell a cycle with a single active
+queue, also when all four ports do so at once. The four_single run gives
+each egress port one queue (priorities 1, 3, 5 and 7), and every ingress
+port sends packets of 1 to 3 cells to the four queues at random, a cell
+every cycle, so the head cells of the queues lie in random partitions
+and on both channels. The steps of the run are listed in the following
+table.
+
+==========  ==============================================================
+Cycles      Step
+==========  ==============================================================
+150         the four queues are paused at CREDIT_LIMIT 0 and take about
+            150 cells each
+100         the limits return to 32 and the ports settle
+2,000       window at limit 32
+100         the limits fall to 28 (section 1) and the ports settle
+1,000       window at limit 28
+==========  ==============================================================
+
+Cells arrive at four a cycle and can leave at four a cycle at most, so
+the queues stay backlogged through both windows. Every egress port must
+send a cell in every cycle of each window, and the first idle cycle of a
+port fails the run. The single_queue run checks the same rule for one
+port beside busy ports. After 500 cycles of traffic, egress port 0 must
+send a cell of its one queue in every cycle of a 1,000-cycle window. The run prints the figures listed in the following
+table, in cells per 1,000 cycles.
+
+===================================  =====================================
+Figure                               Window
+===================================  =====================================
+four_single_queues_per_kcycle        four ports, limit 32
+four_single_portN_per_kcycle         port N, limit 32
+four_single_min_limit_per_kcycle     four ports, limit 28
+===================================  =====================================
+
+Every figure must be 4,000 for the four ports and 1,000 for one port.
+Dropped packets are counted and checked against the drop counters at the
+end of the run like those of every other run, and any other lost or
+misordered cell fails it.
+
+2.8 Burst into an idle port
+===========================
+
+A port that starts from idle with two grants a cycle must not overflow
+its run-ahead buffer. After the windows of section 2.7 the four_single
+run stops feeding the queue of egress port 1 and waits until it is
+empty. Ingress ports 0 and 2 then end 16-cell packets in one cycle on
+two queues of egress port 1 (priorities 2 and 6), which has full
+credits, while ingress ports 1 and 3 keep the other three ports
+streaming. All 32 cells must leave within 300 cycles, in order, with
+none lost. The same burst is then sent with every other port idle and
+every channel free. A port alone takes one cell a cycle, so the 32
+cells must leave in 32 consecutive cycles.
+
+2.9 Read latency and a lone queue
+=================================
+
+The latency run steers one cell into each of the 16 sub-banks in turn
+with BANK_ENABLE, so both read channels of every partition are measured,
+and releases it with one credit on ``cr_`` in cycle t. It reports
+``read_latency_cycles`` as the ``eg_valid`` cycle minus t minus K, which
+must be at most 10, and ``read_latency_spread_cycles`` over the
+sub-banks, which must be 0.
+
+Two cases follow. In the first, one held queue on an otherwise idle
+slice takes 20 single cells, one in each sub-bank in order and then four
+in sub-bank 6, so that consecutive cells change channel within every
+partition and the last four share one. The queue first sends 31 cells
+under the reset limit, which the MAC model holds, so that its count is
+0 with a limit of 32 and no returned credit is clamped. Credits in 20
+consecutive cycles from cycle t must then bring cell n to ``eg_valid``
+in cycle t + K + 10 + n, which is one cell a cycle with no gap and
+exactly 10 cycles from every grant.
+
+In the second, egress port 1 streams 60 cells of priority 2 with full
+credits, alone on the slice, and 20 cycles after its first cell one
+credit releases a held cell of priority 5 on the same port. A lone port
+takes one grant a cycle and buffers nothing, so that cell must reach
+``eg_valid`` exactly in cycle t + K + 10. A port that ran ahead alone
+would hold the cell behind up to ten buffered cells.
+
+2.10 Drains against granted cells
+=================================
+
+A drain or flush acts only on cells not yet granted, and a closing cell
+follows the granted cells of its queue. Near the end of the
+credits_watchdog run a queue of egress port 3 at priority 0 takes a
+20-cell packet on ingress port 3 with WATCHDOG_PERIOD 1, while the other
+ports carry traffic at 40 % load. The MAC model returns credits as
+usual. The case is repeated at credit limits of 6, 10, 14, 16, 18, 20
+and 24, so that the queue pauses early, briefly or not at all, and a
+drain meets granted cells still in flight and credits on their way
+back. The order of these events is free, and each outcome is checked as
+follows:
+
+- The cells that leave are the first k of the packet, in order.
+- If the packet was cut, exactly one closing cell follows all k cells,
+  and no cell of the packet comes after it.
+- DRAINED rises by exactly 20 minus k, or k is 20 with no closing cell.
+
+The credit counts at the end of the run must also equal the limits, so
+no granted cell is lost.
+
+2.11 PFC after a link parity flush
+==================================
+
+A link parity flush clears the PFC counters of its priority at all four
+ingress ports. In the errors run, with PFC_HIGH 2 and PFC_LOW 0 at
+priority 5, a paused queue of egress port 3 first takes three single
+cells of priority 5 from every ingress port, so the ``pfc_xoff`` bit of
+priority 5 is set on all four ports. The flushed queue of egress port 2
+then takes the three packets of ingress port 1 with the injected link
+parity error. After the flush every ``pfc_xoff`` bit must be clear
+while the other queue still holds its 12 cells, and it must stay clear
+when those cells leave, since the counters clamp at zero.
+
+2.12 Drain waits
+================
+
+A queue due for a drain waits for the walks ahead of it. The
+credits_watchdog run measures that wait at the ports with ``pfc_xoff``.
+A drained queue is the only queue of its ingress port and priority, and
+PFC_HIGH 1 sets its bit, so the bit falls when the drain frees the
+cells. The wait is counted from the due cycle, the cycle of the
+packet's last cell plus WATCHDOG_PERIOD, to the first cycle in which
+the bit is seen clear. It therefore includes the splice, the drain's
+start and the lag of ``pfc_xoff`` of up to 8 cycles. The figures are
+listed in the following table.
+
+====================================  ===================================================
+Figure                                Case
+====================================  ===================================================
+watchdog_wait_alone_cycles            largest wait of 31 queues drained one at a time
+                                      (2 cells, WATCHDOG_PERIOD 20)
+watchdog_wait_behind_walk_cycles      wait of the queue that falls due during the
+                                      240-cell drain of section 2.6 (3 cells,
+                                      WATCHDOG_PERIOD 100)
+====================================  ===================================================
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic, and runs the bench on each. All benches below met the
+control logic, and runs the bench on each. The results below were made
+with the bench before the cases of sections 2.7 to 2.12 and the port
+ranking case of section 2.1. The mutant and coverage checks have not
+been run with the present bench. All benches below met the
 same 50 mutants, drawn from the frozen RTL. The RTL of the last two
 rows has the free-list hold of section 3.4. Their checks drew 50 mutants
 too, and mutants 8 and 17 were the same changes as before. Whether the
@@ -410,3 +584,45 @@ is the case the mutant appears to open.
 The check's own proof of this mutant gave no answer (its log is empty),
 so the check counts the mutant as a survivor. The draw of run 59b
 caught 19 of 20 in control logic with it.
+
+--------------------------------------------------
+4. Results on One Read Channel
+--------------------------------------------------
+
+The present bench was run with ``make bench`` on the RTL of commit
+69936c7, which still has one read channel per partition, one grant per
+port and no run-ahead buffers. Ten runs pass, and the two that check
+the rules of the read channels fail, as expected. The results are
+listed in the following table.
+
+=================  =========  ====================================================================
+Run                Verdict    Figures and first failing lines
+=================  =========  ====================================================================
+uniform            pass       accepted 4,000, delivered 3,788 cells per 1,000 cycles
+single_queue       fail       single_queue_per_kcycle 1,000. ``egress 1 with no cell in flight
+                              left in cycle 2247 beside a stream on its channel, expected 2227``
+four_single        fail       2,926 cells per 1,000 cycles (ports 773, 732, 698, 722), 2,895 at
+                              limit 28. ``four_single: egress 2 idle in 603 of 2000 cycles with
+                              its queue backlogged, first in cycle 317``
+admission_pfc      pass
+credits_watchdog   pass       drain waits 15 cycles alone and 243 behind a walk
+mgmt_load          pass
+errors             pass
+reset              pass
+reset_min          pass
+latency            pass       read latency 10, spread 0
+link_hazards       pass
+fill               pass
+=================  =========  ====================================================================
+
+The old scheduler lets the port with the longer queue choose first, so
+the released cell of section 2.1 waits until the stream on its channel
+has ended. With one read per partition and no way to catch up after a
+conflict, each of the four single queues loses 23 to 30 % of its cycles,
+and admission drops 2,230 cells as their queues grow. In the burst
+beside three streams the 32 cells took 178 cycles, and alone they took
+32 consecutive cycles. The lone queue and the lone port of section 2.9
+met their cycles exactly, since the old RTL grants one cell a cycle. At
+the limits of section 2.10 the queue sent 7, 14 and 16 cells before its
+closing cell at limits 6, 10 and 14, and all 20 cells at the higher
+limits. The twelve runs took 17.4 s together in the simulator.
