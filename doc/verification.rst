@@ -226,8 +226,8 @@ table.
 ==========  ==============================================================
 Cycles      Step
 ==========  ==============================================================
-150         the four queues are paused at CREDIT_LIMIT 0 and take about
-            150 cells each
+400         the four queues are paused at CREDIT_LIMIT 0 and take about
+            400 cells each
 100         the limits return to 32 and the ports settle
 2,000       window at limit 32
 100         the limits fall to 28 (section 1) and the ports settle
@@ -235,7 +235,12 @@ Cycles      Step
 ==========  ==============================================================
 
 Cells arrive at four a cycle and can leave at four a cycle at most, so
-the queues stay backlogged through both windows. Every egress port must
+the backlog as a whole stays. The share of each queue wanders at random,
+by about 80 cells over the two windows (one standard deviation), so the
+backlog of 400 cells keeps every queue from running empty. The bench
+records the fewest packets waiting in any of the four queues during each
+window, and a queue that runs empty fails the run as a fault of the
+stimulus. Every egress port must
 send a cell in every cycle of each window, and the first idle cycle of a
 port fails the run. The single_queue run checks the same rule for one
 port beside busy ports. After 500 cycles of traffic, egress port 0 must
@@ -601,9 +606,9 @@ Run                Verdict    Figures and first failing lines
 uniform            pass       accepted 4,000, delivered 3,788 cells per 1,000 cycles
 single_queue       fail       single_queue_per_kcycle 1,000. ``egress 1 with no cell in flight
                               left in cycle 2247 beside a stream on its channel, expected 2227``
-four_single        fail       2,926 cells per 1,000 cycles (ports 773, 732, 698, 722), 2,895 at
-                              limit 28. ``four_single: egress 2 idle in 603 of 2000 cycles with
-                              its queue backlogged, first in cycle 317``
+four_single        fail       2,901 cells per 1,000 cycles (ports 769, 715, 695, 722), 2,784 at
+                              limit 28. ``four_single: egress 2 idle in 610 of 2000 cycles with
+                              its queue backlogged, first in cycle 571``
 admission_pfc      pass
 credits_watchdog   pass       drain waits 15 cycles alone and 243 behind a walk
 mgmt_load          pass
@@ -618,11 +623,12 @@ fill               pass
 The old scheduler lets the port with the longer queue choose first, so
 the released cell of section 2.1 waits until the stream on its channel
 has ended. With one read per partition and no way to catch up after a
-conflict, each of the four single queues loses 23 to 30 % of its cycles,
-and admission drops 2,230 cells as their queues grow. In the burst
-beside three streams the 32 cells took 178 cycles, and alone they took
-32 consecutive cycles. The lone queue and the lone port of section 2.9
+conflict, each of the four single queues loses 23 to 31 % of its cycles,
+and admission drops 4,783 cells as their queues grow. No queue ran
+empty, with at least 211 packets waiting in each throughout. In the
+burst beside three streams the 32 cells took 58 cycles, and alone they
+took 32 consecutive cycles. The lone queue and the lone port of section 2.9
 met their cycles exactly, since the old RTL grants one cell a cycle. At
 the limits of section 2.10 the queue sent 7, 14 and 16 cells before its
 closing cell at limits 6, 10 and 14, and all 20 cells at the higher
-limits. The twelve runs took 17.4 s together in the simulator.
+limits. The twelve runs took 14.7 s together in the simulator.

@@ -1430,6 +1430,25 @@ module tm_slice_tb;
     return total;
   endfunction
 
+  // A window in which the four queues must stay backlogged. The fewest
+  // packets seen waiting in any of them is kept, so that an idle port with
+  // an empty queue shows as a fault of the bench.
+  task automatic single_window(int cycles, output int fewest);
+    fewest = MAX_PACKETS;
+    window_open();
+    repeat (cycles) begin
+      step();
+      for (int e = 0; e < PORTS; e++) begin
+        fewest = model.order[single_of(e)].size() < fewest ? model.order[single_of(e)].size() : fewest;
+      end
+    end
+    window_close();
+    $display("fewest packets waiting in a queue during the window: %0d", fewest);
+    if (fewest == 0) begin
+      fail("a queue of the four ran empty during the window");
+    end
+  endtask
+
   task automatic set_single_limits(int value);
     for (int e = 0; e < PORTS; e++) begin
       void'(mgmt_post(REG_CREDIT_LIMIT + single_of(e), 1, value, 0, 0, 0));
@@ -1483,8 +1502,10 @@ module tm_slice_tb;
     int figure_min;
     int lowest;
     int start;
+    int fewest;
 
-    // Build a backlog of about 150 cells a queue
+    // Build a backlog of about 400 cells a queue, well above the random
+    // walk of each queue's share of four cells a cycle
     set_single_limits(0);
     traffic_uniform(100, 1, 3);
     for (int i = 0; i < PORTS; i++) begin
@@ -1493,14 +1514,12 @@ module tm_slice_tb;
         gen_dest[i].push_back(single_of(e));
       end
     end
-    run(150);
+    run(400);
 
     // Window at the reset limit
     set_single_limits(LIMIT_RESET);
     run(100);
-    window_open();
-    run(2000);
-    window_close();
+    single_window(2000, fewest);
     check_every_port("four_single");
     figure = per_kcycle(window_total());
     for (int e = 0; e < PORTS; e++) begin
@@ -1511,9 +1530,7 @@ module tm_slice_tb;
     lowest = min_credit_limit(cr_delay_max);
     set_single_limits(lowest);
     run(100);
-    window_open();
-    run(1000);
-    window_close();
+    single_window(1000, fewest);
     check_every_port($sformatf("four_single at limit %0d", lowest));
     figure_min = per_kcycle(window_total());
 
@@ -1528,7 +1545,7 @@ module tm_slice_tb;
     end
     run(20);
     start = cycle;
-    while (cycle - start < 1000 && (model.order[single_of(1)].size() > 0 || open_id[single_of(1)] != 0)) begin
+    while (cycle - start < 2000 && (model.order[single_of(1)].size() > 0 || open_id[single_of(1)] != 0)) begin
       step();
     end
     gen_load[0] = 0;
