@@ -369,12 +369,11 @@ module tm_queue_mgr
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      short_length[q] = 6'(short_total[q]);
+      logic [PORTS-1:0][5:0] part;
       for (int i = 0; i < PORTS; i++) begin
-        if (spliced_valid[i] & spliced_hot[i][q]) begin
-          short_length[q] = short_length[q] + 6'(short_of(spliced_count[i]));
-        end
+        part[i] = (spliced_valid[i] & spliced_hot[i][q]) ? 6'(short_of(spliced_count[i])) : '0;
       end
+      short_length[q] = 6'(short_total[q]) + part[0] + part[1] + part[2] + part[3];
       for (int c = 0; c < CHAINS; c++) begin
         logic [1:0] place;
         place              = 2'(c) - next_chain[q];
@@ -398,6 +397,7 @@ module tm_queue_mgr
       logic                          assumed_value;
       logic [1:0]                    assumed_port;
       logic [5:0]                    short_value;
+      logic [PORTS-1:0][5:0]         short_part;
       logic [CHAINS-1:0]             cover_value;
       append_value = '0;
       tail_value   = '0;
@@ -424,6 +424,7 @@ module tm_queue_mgr
       assumed_value = 1'b0;
       assumed_port  = '0;
       short_value   = '0;
+      short_part    = '0;
       cover_value   = '0;
       for (int q = 0; q < QUEUES; q++) begin
         if (next_queue_hot[i][q]) begin
@@ -437,9 +438,10 @@ module tm_queue_mgr
           append_value  = view_after[j].append;
           tail_value    = view_after[j].tail;
           cover_value   = cover_value | splice_cover[j];
-          short_value   = short_value + 6'(final_short[j]);
+          short_part[j] = 6'(final_short[j]);
         end
       end
+      short_value = short_value + short_part[0] + short_part[1] + short_part[2] + short_part[3];
       view_assumed[i]      <= assumed_value;
       view_assumed_port[i] <= assumed_port;
       view_append[i] <= append_value;
@@ -616,12 +618,11 @@ module tm_queue_mgr
   endfunction
 
   function automatic logic [LINK_WRITES+1:1] count_of(input logic [LINK_WRITES-1:0] bits);
-    logic [LINK_WRITES+1:1] count;
-    count = '0;
-    for (int k = 0; k < LINK_WRITES; k++) begin
-      count = count_add(count, (LINK_WRITES+1)'(bits[k]));
-    end
-    return count;
+    logic [LINK_WRITES+1:1] low;
+    logic [LINK_WRITES+1:1] high;
+    low  = count_add((LINK_WRITES+1)'(bits[0]), (LINK_WRITES+1)'(bits[1]));
+    high = count_add((LINK_WRITES+1)'(bits[2]), (LINK_WRITES+1)'(bits[3]));
+    return count_add(count_add(low, high), (LINK_WRITES+1)'(bits[4]));
   endfunction
 
   always_comb begin
@@ -629,7 +630,7 @@ module tm_queue_mgr
       logic [PORTS-1:0][LINK_WRITES-1:0] here;
       logic [PORTS-1:0][LINK_WRITES+1:1] own;
       logic [PORTS-1:0][LINK_WRITES+1:1] prior;
-      logic [LINK_WRITES+1:1]            total;
+      logic [PORTS-1:0][LINK_WRITES+1:1] upto;
       logic [LINK_WRITES+1:1]            space_over;
       // A port's own count takes its splice writes by queue chain, which
       // needs no turn of the queue view. Ranks take them by packet chain.
@@ -647,16 +648,17 @@ module tm_queue_mgr
       prior[0] = '0;
       prior[1] = own[0];
       prior[2] = count_add(own[0], own[1]);
-      prior[3] = count_add(count_add(own[0], own[1]), own[2]);
-      total     = count_add(count_add(own[0], own[1]), count_add(own[2], own[3]));
-      link_requested[m] = total[LINK_WRITES:1];
+      prior[3] = count_add(prior[2], own[2]);
+      upto[0]  = own[0];
+      upto[1]  = prior[2];
+      upto[2]  = prior[3];
+      upto[3]  = count_add(prior[2], count_add(own[2], own[3]));
+      link_requested[m] = upto[3][LINK_WRITES:1];
 
       // space_over[k]: a count of k writes does not fit
       space_over = {1'b1, ~link_space[m]};
       for (int i = 0; i < PORTS; i++) begin
-        logic [LINK_WRITES+1:1] upto;
-        upto = count_add(prior[i], own[i]);
-        macro_fits[i][m] = ~own[i][1] | ((upto & space_over) == '0);
+        macro_fits[i][m] = ~own[i][1] | ((upto[i] & space_over) == '0);
       end
 
       // Lane of each write: the writes prior it at this macro
@@ -855,15 +857,19 @@ module tm_queue_mgr
     end
   end
 
-  logic  [CHANNELS-1:0] chase_good;
+  logic  [CHANNELS-1:0] chase_live;
   logic  [CHANNELS-1:0] chase_bad;
   link_t [CHANNELS-1:0] chase_link;
 
+  // A head is loaded whatever its parity, which keeps the parity tree out
+  // of the head registers' enables. A bad entry holds its queue at the
+  // same edge and marks the chain broken, so that head is never granted
+  // and the walker skips it.
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       chase_link[ch] = chase_entry[ch];
-      chase_good[ch] = chase_valid[ch] & chase_return[ch] & ~(^chase_entry[ch]);
-      chase_bad[ch]  = chase_valid[ch] & chase_return[ch] & (^chase_entry[ch]);
+      chase_live[ch] = chase_valid[ch] & chase_return[ch];
+      chase_bad[ch]  = chase_live[ch] & (^chase_entry[ch]);
     end
     flush_event = |chase_bad;
     flush_prio  = '0;
@@ -902,6 +908,7 @@ module tm_queue_mgr
   // job offered to the walker.
   logic                          snap_settle;
   logic [COUNT_W-1:0]            snap_length;
+  logic [COUNT_W-1:0]            snap_length_added;
   logic [PORTS-1:0][COUNT_W-1:0] snap_added;
 
   // A due queue is held only when its snapshot can follow at once, so that
@@ -969,6 +976,7 @@ module tm_queue_mgr
       snap_go_hot   <= '0;
       snap_settle   <= 1'b0;
       snap_length   <= '0;
+      snap_length_added <= '0;
       snap_added    <= '0;
       snap_valid    <= 1'b0;
       snap_flush    <= 1'b0;
@@ -987,12 +995,13 @@ module tm_queue_mgr
       snap_settle <= snap_go;
       if (snap_settle) begin
         snap_valid <= 1'b1;
-        snap_count <= snap_length + snap_added[0] + snap_added[1] + snap_added[2] + snap_added[3];
+        snap_count <= snap_length + snap_length_added + snap_added[0] + snap_added[1] + snap_added[2] + snap_added[3];
       end
       if (snap_go) begin
         snap_flush  <= flush_pending[snap_go_queue];
         snap_queue  <= snap_go_queue;
-        snap_length <= length_sum[snap_go_queue];
+        snap_length       <= length[snap_go_queue];
+        snap_length_added <= added[snap_go_queue];
         for (int i = 0; i < PORTS; i++) begin
           snap_added[i] <= (spliced_valid[i] & spliced_hot[i][snap_go_queue]) ? spliced_count[i] : '0;
         end
@@ -1171,16 +1180,25 @@ module tm_queue_mgr
     end
   end
 
-  // Heads: direct set by a splice into an empty chain, or a chase result
+  // Heads: direct set by a splice into an empty chain, or a chase result.
+  // A chain has one chase in flight at most, so the channels are ORed.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int c = 0; c < CHAINS; c++) begin
+        logic  chased;
+        link_t chased_link;
+        chased      = 1'b0;
+        chased_link = '0;
         for (int ch = 0; ch < CHANNELS; ch++) begin
-          if (chase_good[ch] & chase_hot[ch][q] & chase_chain_hot[ch][c]) begin
-            head[q][c]      <= chase_link[ch].next;
-            head_sop[q][c]  <= chase_link[ch].next_sop;
-            head_port[q][c] <= chase_link[ch].ingress;
-          end
+          logic hit;
+          hit         = chase_live[ch] & chase_hot[ch][q] & chase_chain_hot[ch][c];
+          chased      = chased | hit;
+          chased_link = chased_link | ({LINK_W{hit}} & chase_link[ch]);
+        end
+        if (chased) begin
+          head[q][c]      <= chased_link.next;
+          head_sop[q][c]  <= chased_link.next_sop;
+          head_port[q][c] <= chased_link.ingress;
         end
         for (int i = 0; i < PORTS; i++) begin
           if (spliced_valid[i] & spliced_direct[i][c] & spliced_hot[i][q]) begin
