@@ -1158,7 +1158,7 @@ module tm_queue_mgr
           hold[q]          <= 1'b0;
           flush_pending[q] <= 1'b0;
           broken[q]        <= '0;
-          if (((length_sum[q] != '0) | (added_sum[q] != '0)) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
+          if (((length[q] != '0) | (added[q] != '0) | pending_valid[q]) & (broken[q][next_chain[q]] | ~snap_source_sop[0])) begin
             close_owed[q] <= 1'b1;
           end
         end else begin
