@@ -59,6 +59,10 @@ module tm_scheduler
   // register, which is what its run-ahead buffer of ten entries absorbs.
   localparam int CAP      = 20;
 
+  // A cell counts in flight for PIPE cycles, from the edge that registers
+  // its selection to the edge that loads it into eg_.
+  localparam int PIPE     = 11;
+
   // ==========================================================================
   // Cells in flight, pending replies and tie-break pointer
   // ==========================================================================
@@ -97,12 +101,14 @@ module tm_scheduler
   // Port limits and ranking, all from registers
   logic [PORTS-1:0]            below_cap;
   logic [PORTS-1:0]            below_cap_two;
+  logic [PORTS-1:0]            below_pipe;
   logic [PORTS-1:0][PORTS-1:0] beats;
 
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       below_cap[e]     = flight[e] < FLIGHT_W'(CAP);
       below_cap_two[e] = flight[e] < FLIGHT_W'(CAP - 1);
+      below_pipe[e]    = flight[e] <= FLIGHT_W'(PIPE);
     end
     for (int e = 0; e < PORTS; e++) begin
       for (int f = 0; f < PORTS; f++) begin
@@ -226,7 +232,10 @@ module tm_scheduler
       request_chain[e][1] = request_chain[e][0] + 2'd1;
 
       second_ok[e]  = two_ready & below_cap_two[e] & others_active[e] & ((first_channel & second_channel) == '0);
-      request[e][0] = first_channel & ~channel_hold & {CHANNELS{~port_busy[e] & below_cap[e]}};
+      // A port left alone with cells in its run-ahead buffer skips grants
+      // until the buffer is empty, so that its latency returns to ten
+      // cycles. The buffer keeps eg_ busy meanwhile.
+      request[e][0] = first_channel & ~channel_hold & {CHANNELS{~port_busy[e] & below_cap[e] & (others_active[e] | below_pipe[e])}};
       request[e][1] = second_channel & ~channel_hold & {CHANNELS{second_ok[e]}};
     end
   end
