@@ -631,4 +631,7 @@ took 32 consecutive cycles. The lone queue and the lone port of section 2.9
 met their cycles exactly, since the old RTL grants one cell a cycle. At
 the limits of section 2.10 the queue sent 7, 14 and 16 cells before its
 closing cell at limits 6, 10 and 14, and all 20 cells at the higher
-limits. The twelve runs took 14.7 s together in the simulator.
+limits. The twelve runs took 14.7 s together in the simulator. The
+sign-off design and bench checks on the same bench and RTL gave the same
+outcome: the design check passed, and the bench check failed on
+single_queue and four_single with the lines above.
