@@ -112,7 +112,9 @@ following:
 - ERROR_STATUS is 1 after the flush, with no free-chain error.
 - FREE_COUNT settles at 4,096 minus LINK_LOST.
 - A second paused queue takes every free cell of the sub-bank, 256
-  minus the cells lost by the flush, and ERROR_STATUS stays 0.
+  minus the cells lost by the flush, and ERROR_STATUS stays 0. Its
+  cells are offered two every seven cycles, below the rate of a free
+  chain, so that none may be dropped while free cells remain.
 
 A free list that read the entry of a lone chain cell would report a
 free-chain parity error and lose the cell.
@@ -299,7 +301,11 @@ credits, alone on the slice, and 20 cycles after its first cell one
 credit releases a held cell of priority 5 on the same port. A lone port
 takes one grant a cycle and buffers nothing, so that cell must reach
 ``eg_valid`` exactly in cycle t + K + 10. A port that ran ahead alone
-would hold the cell behind up to ten buffered cells.
+would hold the cell behind up to ten buffered cells. The stream starts
+from the splices of its packets and not from a CREDIT_LIMIT write,
+because the reply to that write is in flight on egress port 0 for ten
+cycles, and meanwhile egress port 1 may take second grants and keep the
+cells it ran ahead by.
 
 2.10 Drains against granted cells
 =================================
@@ -631,7 +637,78 @@ took 32 consecutive cycles. The lone queue and the lone port of section 2.9
 met their cycles exactly, since the old RTL grants one cell a cycle. At
 the limits of section 2.10 the queue sent 7, 14 and 16 cells before its
 closing cell at limits 6, 10 and 14, and all 20 cells at the higher
-limits. The twelve runs took 14.7 s together in the simulator. The
+limits. The twelve runs took 15.3 s together in the simulator. The
 sign-off design and bench checks on the same bench and RTL gave the same
 outcome: the design check passed, and the bench check failed on
 single_queue and four_single with the lines above.
+
+--------------------------------------------------
+5. Results on Two Read Channels
+--------------------------------------------------
+
+The bench was also run with ``make bench`` on a merge of itself with
+the RTL of commits 67cbe3d and 76239a9, which has two read channels per
+partition, four chains per queue, two grants per port and run-ahead
+buffers. Eleven runs pass and link_hazards fails. The results are listed
+in the following table.
+
+=================  =========  ====================================================================
+Run                Verdict    Figures and first failing lines
+=================  =========  ====================================================================
+uniform            pass       accepted 3,995, delivered 3,984 cells per 1,000 cycles
+single_queue       pass       single_queue_per_kcycle 1,000
+four_single        pass       4,000 cells per 1,000 cycles (1,000 on every port), 4,000 at
+                              limit 28
+admission_pfc      pass
+credits_watchdog   pass       drain waits 15 cycles alone and 243 behind a walk
+mgmt_load          pass
+errors             pass
+reset              pass
+reset_min          pass
+latency            pass       read latency 10, spread 0
+link_hazards       fail       ``register 00000096 read value 00000013, expected 00000011``,
+                              ``link space at one macro, ports 0 1 2: DROP_LINK_FULL rose by 0,
+                              expected 4``
+fill               pass
+=================  =========  ====================================================================
+
+Every egress port sent a cell in every cycle of both four_single
+windows, with at least 125 and 94 packets waiting in each queue. The
+released cell of section 2.1 reached ``eg_valid`` exactly K + 10 cycles
+after its credit beside the stream, and ties went to egress port 1 in
+2 of 8 releases. The bursts of section 2.8 left in 32 consecutive cycles
+both beside three streams and alone. The lone queue of section 2.9 met
+every cycle from t + 14 to t + 33. At the limits of section 2.10 the
+queue sent 6, 10, 14, 17 and 19 cells before its closing cell at limits
+6 to 18, and all 20 cells at limits 20 and 24. The twelve runs took
+22.4 s together.
+
+The four_single run counted 22 cells in DROP_NO_CELL and 11 in
+DROP_LINK_FULL, where the RTL with one read channel counted none for
+want of a cell. Every partition held free cells at the time, and the
+plan (section 7) expects four writes a cycle while it does. The bench
+accounts for counted drops and does not fail on them.
+
+The link space case of section 2.3 was derived cycle by cycle from a
+link write queue of 5 entries that takes at most 4 writes a cycle
+(Filefish-TM Interface Specification, section 7.1), with packets of
+three chains. The RTL of commit 76239a9 splices a packet with up to four
+chain writes and its packet link into a write queue of 6 entries, so
+none of the case's packets is refused. The case must be derived again
+from the interface once it states the new sizes, and until then it is a
+listed miss. It is also the case that catches mutants 29 and 106.
+
+Two cases were changed for this RTL, both faults of the bench. The
+stream of the lone port in section 2.9 was first started by a
+CREDIT_LIMIT write, and the released cell then came 4 cycles late (cycle
+2666 against 2662), because the write's reply let the port run ahead.
+The second paused queue of section 2.2 was first offered a cell every
+other cycle, faster than a free chain hands out, and took 177 of the
+193 free cells of each sub-bank (``register 00000094 read value
+000000b1, expected 000000c1``) with FREE_COUNT correct. Both changes
+pass on the RTL with one read channel as well.
+
+With four chains the link parity error of section 2.2 is written into
+the entry of cell 1, not cell 2, and each flush lost 63 cells, against
+84 with three chains. The run's checks pass, but whether the bad entry
+still ends at the bottom of the free chain was not examined.

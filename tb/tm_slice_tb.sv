@@ -2799,7 +2799,9 @@ module tm_slice_tb;
   // Egress 1 streams 60 cells of priority 2 with full credits, alone on the
   // slice, when one credit releases a held cell of priority 5. A lone port
   // takes one cell a cycle and holds none in its run-ahead buffer, so the
-  // cell must reach eg_valid exactly K + 10 cycles after the credit.
+  // cell must reach eg_valid exactly K + 10 cycles after the credit. The
+  // stream starts from its packets' splices, because a management reply in
+  // flight on egress 0 would let egress 1 take second grants and run ahead.
   task automatic lone_port_passes_through();
     int streamed;
     int released;
@@ -2809,22 +2811,18 @@ module tm_slice_tb;
     int streamed_out;
     streamed = queue_of(1, 2);
     released = queue_of(1, 5);
-    mgmt_write(REG_CREDIT_LIMIT + streamed, 0);
     mgmt_write(REG_CREDIT_LIMIT + released, 1);
     mac_hold[released] = 1;
     offer(0, released, 1, 20);
     offer(0, released, 1, 20);
-    for (int k = 0; k < 15; k++) begin
-      offer_at(k % 4, streamed, 4, 0);
-    end
-    traffic_stop();
-    wait_quiet(30);
-    mgmt_expect(REG_QUEUE_LENGTH + streamed, 60);
     mgmt_expect(REG_QUEUE_LENGTH + released, 1);
+    wait_quiet(30);
 
-    seen = seen_queue[streamed];
-    mgmt_write(REG_CREDIT_LIMIT + streamed, LIMIT_RESET);
-    start = cycle;
+    seen  = seen_queue[streamed];
+    start = cycle + 2;
+    for (int k = 0; k < 15; k++) begin
+      offer_at(k % 4, streamed, 4, start);
+    end
     while (seen_queue[streamed] == seen && cycle - start < 100) begin
       step();
     end
@@ -2846,6 +2844,7 @@ module tm_slice_tb;
       fail($sformatf("lone port: the released cell did not reach eg_valid in cycle %0d alone", expected));
     end
 
+    wait_quiet(30);
     mgmt_write(REG_CREDIT_LIMIT + released, LIMIT_RESET);
     mac_hold[released] = 0;
     return_credits(released, mac_held[released]);
@@ -3289,8 +3288,10 @@ module tm_slice_tb;
 
     // Every free cell of the sub-bank taken again, down to cell 2
     mgmt_write(REG_CREDIT_LIMIT + held, 0);
+    // Two cells every seven cycles, below the rate of a free chain, so that
+    // no cell is dropped while free ones remain
     for (int n = 0; n < ROWS + 8; n++) begin
-      offer_at(1 + n % 3, held, 1, cycle + 2 * n + 2);
+      offer_at(1 + n % 3, held, 1, cycle + 3 * n + n / 2 + 2);
     end
     traffic_stop();
     run(20);
