@@ -685,8 +685,9 @@ queue sent 6, 10, 14, 17 and 19 cells before its closing cell at limits
 
 The four_single run counted 22 cells in DROP_NO_CELL and 11 in
 DROP_LINK_FULL, where the RTL with one read channel counted none for
-want of a cell. Every partition held free cells at the time, and the
-plan (section 7) expects four writes a cycle while it does. The bench
+want of a cell. The plan (section 7) expects four writes a cycle while
+every partition has free cells, and whether a partition had run out of
+free cells when these cells were dropped was not examined. The bench
 accounts for counted drops and does not fail on them.
 
 The link space case of section 2.3 was derived cycle by cycle from a
