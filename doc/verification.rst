@@ -238,16 +238,20 @@ Cycles      Step
 
 Cells arrive at four a cycle and can leave at four a cycle at most, so
 the backlog as a whole stays. The share of each queue wanders at random,
-by about 80 cells over the two windows (one standard deviation), so the
-backlog of 400 cells keeps every queue from running empty. The bench
-records the fewest packets waiting in any of the four queues during each
-window, and a queue that runs empty fails the run as a fault of the
-stimulus. Every egress port must
-send a cell in every cycle of each window, and the first idle cycle of a
-port fails the run. The single_queue run checks the same rule for one
-port beside busy ports. After 500 cycles of traffic, egress port 0 must
-send a cell of its one queue in every cycle of a 1,000-cycle window. The run prints the figures listed in the following
-table, in cells per 1,000 cycles.
+and an estimate from the packet lengths puts its standard deviation at
+about 80 cells over the two windows, so the backlog of 400 cells keeps
+every queue from running empty. The bench records the fewest packets
+waiting in any of the four queues during each window, and a queue that
+runs empty fails the run as a fault of the stimulus. Every egress port
+must send a cell in every cycle of each window, and the first idle cycle
+of a port fails the run.
+
+The single_queue run checks the same rule for one port beside busy
+ports. After 500 cycles of traffic, egress port 0 must send a cell of
+its one queue in every cycle of a 1,000-cycle window.
+
+The four_single run prints the figures listed in the following table,
+in cells per 1,000 cycles.
 
 ===================================  =====================================
 Figure                               Window
