@@ -9,11 +9,28 @@ MODEL_LIMIT   ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc -O2 -mcx16
 
-MODEL_PASS    := tm_qm_messages tm_qm_pipeline
+MODEL_PASS    := tm_qm_messages
 
-# Switched copies of the pipeline model that must fail with the named error
-MODEL_FAIL    := FORWARDING=false:dequeue_chase_returned_a_stale_link \
-                 EAGER_POP=true:free_chain_push_while_its_head_is_unknown
+# Runs of the pipeline model, each a name and the constants it changes
+MODEL_RUNS    := queue: \
+                 ports:CELLS=4,PORTS=2 \
+                 free_list:CELLS=4,FREE_CHAIN=true
+
+# Switched runs that must fail with the named error
+MODEL_FAIL    := queue:FORWARDING=false:dequeue_chase_returned_a_stale_link \
+                 queue:SPLIT_PAIR=false:two_dequeue_reads_on_one_channel \
+                 free_list:EAGER_POP=true:free_chain_push_while_its_head_is_unknown
+
+# Copy of the pipeline model with the given constants: $(call model_copy,NAME,SETTINGS)
+model_copy = cp $(MODEL_DIR)/tm_qm_pipeline.m $(MODEL_OUT)/$(1).m; \
+  for kv in $$(echo "$(2)" | tr , ' '); do \
+    k=$${kv%%=*}; v=$$(echo $$kv | cut -d= -f2); \
+    sed -i "s/^  $$k *: [^;]*;/  $$k : $$v;/" $(MODEL_OUT)/$(1).m; \
+    grep -q "^  $$k : $$v;" $(MODEL_OUT)/$(1).m || { echo "model: constant $$k not found" >&2; exit 1; }; \
+  done
+
+model_build = $(RUMUR) --threads $(MODEL_THREADS) -q --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m \
+  && $(MODEL_CC) -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
 
 .PHONY: model
 
@@ -21,24 +38,33 @@ model:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the rumur package" >&2; exit 1; }
 	@mkdir -p $(MODEL_OUT)
 	@for m in $(MODEL_PASS); do \
-	  $(RUMUR) --threads $(MODEL_THREADS) -q --output $(MODEL_OUT)/$$m.c $(MODEL_DIR)/$$m.m || exit 1; \
-	  $(MODEL_CC) -o $(MODEL_OUT)/$$m $(MODEL_OUT)/$$m.c -lpthread || exit 1; \
+	  cp $(MODEL_DIR)/$$m.m $(MODEL_OUT)/$$m.m; \
+	  $(call model_build,$$m) || exit 1; \
+	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$m > $(MODEL_OUT)/$$m.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$$m.log; then \
+	    echo "model: $$m FAILED (exit $$rc, see $(MODEL_OUT)/$$m.log)" >&2; exit 1; fi; \
+	  echo "model: $$m passed, $$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_OUT)/$$m.log | sed 's/^[[:space:]]*//')"; \
+	done
+	@for r in $(MODEL_RUNS); do \
+	  name=$${r%%:*}; m=tm_qm_pipeline_$$name; \
+	  $(call model_copy,$$m,$${r#*:}); \
+	  $(call model_build,$$m) || exit 1; \
 	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$m > $(MODEL_OUT)/$$m.log 2>&1; rc=$$?; \
 	  if [ $$rc -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$$m.log; then \
 	    echo "model: $$m FAILED (exit $$rc, see $(MODEL_OUT)/$$m.log)" >&2; exit 1; fi; \
 	  echo "model: $$m passed, $$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_OUT)/$$m.log | sed 's/^[[:space:]]*//')"; \
 	done
 	@for v in $(MODEL_FAIL); do \
-	  sw=$${v%%:*}; name=$${sw%%=*}; value=$${sw##*=}; msg=$$(echo $${v##*:} | tr _ ' '); \
-	  m=tm_qm_pipeline_$$name; \
-	  sed "s/^  $$name *: [a-z]*;/  $$name : $$value;/" $(MODEL_DIR)/tm_qm_pipeline.m > $(MODEL_OUT)/$$m.m; \
-	  grep -q "^  $$name : $$value;" $(MODEL_OUT)/$$m.m || { echo "model: switch $$name not found" >&2; exit 1; }; \
-	  $(RUMUR) --threads $(MODEL_THREADS) -q --output $(MODEL_OUT)/$$m.c $(MODEL_OUT)/$$m.m || exit 1; \
-	  $(MODEL_CC) -o $(MODEL_OUT)/$$m $(MODEL_OUT)/$$m.c -lpthread || exit 1; \
+	  run=$${v%%:*}; rest=$${v#*:}; sw=$${rest%%:*}; msg=$$(echo $${rest#*:} | tr _ ' '); \
+	  base=$$(for r in $(MODEL_RUNS); do [ "$${r%%:*}" = "$$run" ] && echo $${r#*:}; done); \
+	  m=tm_qm_pipeline_$${run}_$${sw%%=*}; \
+	  settings="$$base,$$sw"; \
+	  $(call model_copy,$$m,$$settings); \
+	  $(call model_build,$$m) || exit 1; \
 	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$m > $(MODEL_OUT)/$$m.log 2>&1; \
 	  if ! grep -q "$$msg" $(MODEL_OUT)/$$m.log; then \
-	    echo "model: $$name=$$value did not give the expected counterexample ($$msg)" >&2; exit 1; fi; \
-	  echo "model: $$name=$$value fails as expected ($$msg)"; \
+	    echo "model: $$run with $$sw did not give the expected counterexample ($$msg)" >&2; exit 1; fi; \
+	  echo "model: $$run with $$sw fails as expected ($$msg)"; \
 	done
 
 # ============================================================================

@@ -6,30 +6,38 @@
 -- Sizes and switches
 -- ----------------------------------------------------------------------------
 
--- One link macro of two words with two lanes each, so four cells fill it.
+-- Two link macros (the two read channels of one partition) of two words
+-- with two lanes each. Cell c lies in macro c % MACROS.
 const
-  CELLS       : 4;
+  CELLS       : 5;
   LANES       : 2;
-  PORTS       : 2;
-  CHAINS      : 3;
+  MACROS      : 2;
+  PORTS       : 1;
+  CHAINS      : 4;
+  GRANTS      : 2;
   WQ_DEPTH    : 2;
   FIFO_DEPTH  : 1;
 
   NEWEST_WINS : true;
   FORWARDING  : true;
   EAGER_POP   : false;
+  SPLIT_PAIR  : true;
+  FREE_CHAIN  : false;
 
 type
   cell_t   : 0..CELLS-1;
   ptr_t    : 0..CELLS;
+  macro_t  : 0..MACROS-1;
   chain_t  : 0..CHAINS-1;
   port_t   : 0..PORTS-1;
+  grant_t  : 0..GRANTS-1;
   count_t  : 0..CELLS;
   seq_t    : 0..CELLS-1;
   slot_t   : 0..WQ_DEPTH-1;
   fslot_t  : 0..FIFO_DEPTH-1;
   input_t  : enum { IDLE, CELL, LAST };
   owner_t  : enum { FREE, BUILDING, QUEUED, LEAVING };
+  reader_t : enum { NOBODY, DEQUEUE, FETCH, WALKER };
 
   write_t : record
     valid : boolean;
@@ -66,9 +74,9 @@ type
 -- ----------------------------------------------------------------------------
 
 var
-  -- link macro and its write queue, oldest first
+  -- link macros and their write queues, oldest first
   link_mem   : array [cell_t] of ptr_t;
-  wq         : array [slot_t] of write_t;
+  wq         : array [macro_t] of array [slot_t] of write_t;
 
   -- queue chains
   q_head     : array [chain_t] of cell_t;
@@ -82,8 +90,8 @@ var
   drain_left : count_t;
 
   -- dequeue and drain reads
-  sel        : read_t;
-  sel_rsp    : resp_t;
+  sel        : array [grant_t] of read_t;
+  sel_rsp    : array [grant_t] of resp_t;
   dsel       : read_t;
   dsel_rsp   : resp_t;
 
@@ -107,23 +115,28 @@ var
   pos        : array [cell_t] of 0..CELLS-1;
   builder    : array [cell_t] of port_t;
   succ       : array [cell_t] of ptr_t;
-  releases   : 0..2;
+  releases   : 0..GRANTS + 1;
 
 -- ----------------------------------------------------------------------------
 -- Link memory
 -- ----------------------------------------------------------------------------
 
-function word (c : cell_t) : count_t;
+function macro (c : cell_t) : macro_t;
 begin
-  return c / LANES;
+  return c % MACROS;
 end;
 
-function wq_count () : 0..WQ_DEPTH;
+function word (c : cell_t) : count_t;
+begin
+  return (c / MACROS) / LANES;
+end;
+
+function wq_count (m : macro_t) : 0..WQ_DEPTH;
 var n : 0..WQ_DEPTH;
 begin
   n := 0;
   for i : slot_t do
-    if wq[i].valid then n := n + 1; endif;
+    if wq[m][i].valid then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -135,41 +148,45 @@ begin
   v := link_mem[c];
   if FORWARDING then
     for i : slot_t do
-      if wq[i].valid & wq[i].entry = c then v := wq[i].next; endif;
+      if wq[macro(c)][i].valid & wq[macro(c)][i].entry = c then
+        v := wq[macro(c)][i].next;
+      endif;
     endfor;
   endif;
   return v;
 end;
 
-procedure wq_remove (k : slot_t);
+procedure wq_remove (m : macro_t; k : slot_t);
 begin
   for i : slot_t do
-    if i >= k & i < WQ_DEPTH - 1 then wq[i] := wq[i + 1]; endif;
+    if i >= k & i < WQ_DEPTH - 1 then wq[m][i] := wq[m][i + 1]; endif;
   endfor;
-  wq[WQ_DEPTH - 1].valid := false;
-  undefine wq[WQ_DEPTH - 1].entry;
-  undefine wq[WQ_DEPTH - 1].next;
-  undefine wq[WQ_DEPTH - 1].push;
+  wq[m][WQ_DEPTH - 1].valid := false;
+  undefine wq[m][WQ_DEPTH - 1].entry;
+  undefine wq[m][WQ_DEPTH - 1].next;
+  undefine wq[m][WQ_DEPTH - 1].push;
 end;
 
 procedure wq_issue (c : cell_t; n : ptr_t; is_push : boolean);
 var k : 0..WQ_DEPTH;
+    m : macro_t;
 begin
+  m := macro(c);
   if NEWEST_WINS then
     for i : slot_t do
-      if wq[WQ_DEPTH - 1 - i].valid & wq[WQ_DEPTH - 1 - i].entry = c then
-        wq_remove(WQ_DEPTH - 1 - i);
+      if wq[m][WQ_DEPTH - 1 - i].valid & wq[m][WQ_DEPTH - 1 - i].entry = c then
+        wq_remove(m, WQ_DEPTH - 1 - i);
       endif;
     endfor;
   endif;
-  k := wq_count();
+  k := wq_count(m);
   if k = WQ_DEPTH then
     error "link write queue overflow";
   endif;
-  wq[k].valid := true;
-  wq[k].entry := c;
-  wq[k].next := n;
-  wq[k].push := is_push;
+  wq[m][k].valid := true;
+  wq[m][k].entry := c;
+  wq[m][k].next := n;
+  wq[m][k].push := is_push;
   succ[c] := n;
 end;
 
@@ -187,7 +204,9 @@ begin
   undefine succ[c];
   link_mem[c] := CELLS;
   releases := releases + 1;
-  if fifo_n < FIFO_DEPTH then
+  if !FREE_CHAIN then
+    -- pool only, the lowest free cell is handed out next
+  elsif fifo_n < FIFO_DEPTH then
     fifo[fifo_n] := c;
     fifo_n := fifo_n + 1;
   else
@@ -215,47 +234,132 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Queue head selection, shared by dequeue and drain
+-- ----------------------------------------------------------------------------
+
+-- The tail check sees this cycle's splices, the used flags do not.
+procedure take (k : chain_t; tail_before : cell_t; was_spliced : boolean;
+                var r : read_t);
+var c : cell_t;
+    tail_hit : boolean;
+begin
+  c := q_head[k];
+  assert owner[c] = QUEUED "selection of a cell that is not queued";
+  assert seq[c] = 0 "selection out of append order";
+  tail_hit := tail_before = c & !was_spliced;
+  r.valid := true;
+  r.cell := c;
+  r.chain := k;
+  r.tail := tail_hit;
+  owner[c] := LEAVING;
+  undefine seq[c];
+  for y : cell_t do
+    if owner[y] = QUEUED & y != c then seq[y] := seq[y] - 1; endif;
+  endfor;
+  q_len := q_len - 1;
+  q_rot := (q_rot + 1) % CHAINS;
+  if tail_hit then
+    q_used[k] := false;
+    undefine q_head[k];
+    undefine q_tail[k];
+  else
+    q_busy[k] := true;
+  endif;
+end;
+
+procedure clear_read (var r : read_t);
+begin
+  r.valid := false;
+  undefine r.cell;
+  undefine r.chain;
+  undefine r.tail;
+end;
+
+procedure clear_resp (var r : resp_t);
+begin
+  r.valid := false;
+  undefine r.cell;
+  undefine r.chain;
+  undefine r.tail;
+  undefine r.next;
+end;
+
+procedure load_resp (var r : resp_t; s : read_t; v : ptr_t);
+begin
+  r.valid := true;
+  r.cell := s.cell;
+  r.chain := s.chain;
+  r.tail := s.tail;
+  r.next := v;
+end;
+
+-- Choices that change nothing are left out to save rule firings.
+function pair_ready () : boolean;
+var k : chain_t;
+begin
+  k := (q_rot + 1) % CHAINS;
+  if q_len < 2 | q_busy[k] then return false; endif;
+  if SPLIT_PAIR then return macro(q_head[q_rot]) != macro(q_head[k]); endif;
+  return true;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Clock edge
 -- ----------------------------------------------------------------------------
 
-ruleset in0 : input_t; in1 : input_t; deq : boolean; wd : boolean do
+ruleset in0 : input_t; in1 : input_t; deq : 0..GRANTS; wd : boolean do
 rule "clock"
-  !(deq & wd)
+  !(deq > 0 & wd)
+  & (wd -> !draining & q_len > 0)
+  & (deq > 0 -> !draining & q_len > 0 & !q_busy[q_rot])
+  & (deq = 2 -> pair_ready())
+  & (in0 != IDLE -> !pkt[0].discard)
+  & (in1 != IDLE -> PORTS = 2 & !pkt[PORTS - 1].discard)
 ==>
 var
   inp        : array [port_t] of input_t;
-  occupied   : 0..WQ_DEPTH;
-  reserve    : 0..1;
-  taken      : 0..2 * WQ_DEPTH;
-  need       : 0..4;
-  rd_valid   : boolean;
-  rd_word    : count_t;
-  rd_value   : ptr_t;
-  rd_who     : 0..2;
+  occupied   : array [macro_t] of 0..WQ_DEPTH;
+  reserve    : array [macro_t] of 0..GRANTS + 1;
+  taken      : array [macro_t] of 0..4 * CHAINS;
+  need       : array [macro_t] of 0..CHAINS + 1;
+  fits       : boolean;
+  reader     : array [macro_t] of reader_t;
+  rd_word    : array [macro_t] of count_t;
+  sel_value  : array [grant_t] of ptr_t;
+  fetch_read : boolean;
+  fetch_value : ptr_t;
+  walk_read  : boolean;
+  walk_value : ptr_t;
   wr_slot    : 0..WQ_DEPTH;
   used_fifo  : boolean;
   used_other : boolean;
   c          : cell_t;
   n          : count_t;
+  f          : 0..FIFO_DEPTH + GRANTS + 1;
   j          : chain_t;
   k          : chain_t;
   got        : boolean;
+  second     : boolean;
   spliced    : array [chain_t] of boolean;
   old_used   : array [chain_t] of boolean;
   old_tail   : array [chain_t] of cell_t;
   old_len    : count_t;
-  old_sel    : resp_t;
+  old_sel    : array [grant_t] of resp_t;
   old_dsel   : resp_t;
   old_fetch  : resp_t;
   old_drain  : boolean;
   old_left   : count_t;
-  sel_free   : boolean;
-  tail_hit   : boolean;
 begin
-  inp[0] := in0;
-  inp[1] := in1;
+  for p : port_t do
+    if p = 0 then inp[p] := in0; else inp[p] := in1; endif;
+  endfor;
   releases := 0;
-  occupied := wq_count();
+  for m : macro_t do
+    occupied[m] := wq_count(m);
+    reserve[m] := 0;
+    taken[m] := 0;
+    reader[m] := NOBODY;
+  endfor;
   old_sel := sel_rsp;
   old_dsel := dsel_rsp;
   old_fetch := fetch_rsp;
@@ -268,91 +372,94 @@ begin
     if q_used[x] then old_tail[x] := q_tail[x]; endif;
   endfor;
 
-  -- read port: dequeue, then free chain fetch, then drain
-  rd_valid := true;
-  if sel.valid then
-    rd_who := 0;
-    c := sel.cell;
-  elsif fetch.valid then
-    rd_who := 1;
-    c := fetch.cell;
-  elsif dsel.valid then
-    rd_who := 2;
-    c := dsel.cell;
-  else
-    rd_valid := false;
+  -- read ports: dequeues, then free chain fetch, then drain
+  for g : grant_t do
+    if sel[g].valid then
+      assert reader[macro(sel[g].cell)] = NOBODY "two dequeue reads on one channel";
+      reader[macro(sel[g].cell)] := DEQUEUE;
+      rd_word[macro(sel[g].cell)] := word(sel[g].cell);
+      sel_value[g] := link_read(sel[g].cell);
+    endif;
+  endfor;
+  fetch_read := false;
+  if fetch.valid then
+    if reader[macro(fetch.cell)] = NOBODY then
+      reader[macro(fetch.cell)] := FETCH;
+      rd_word[macro(fetch.cell)] := word(fetch.cell);
+      fetch_value := link_read(fetch.cell);
+      fetch_read := true;
+    endif;
   endif;
-  if rd_valid then
-    rd_word := word(c);
-    rd_value := link_read(c);
+  walk_read := false;
+  if dsel.valid then
+    if reader[macro(dsel.cell)] = NOBODY then
+      reader[macro(dsel.cell)] := WALKER;
+      rd_word[macro(dsel.cell)] := word(dsel.cell);
+      walk_value := link_read(dsel.cell);
+      walk_read := true;
+    endif;
   endif;
 
-  -- write port: links first, then pushes, never the word being read
-  wr_slot := WQ_DEPTH;
-  for i : slot_t do
-    if wr_slot = WQ_DEPTH & wq[i].valid & !wq[i].push then
-      if !rd_valid | word(wq[i].entry) != rd_word then wr_slot := i; endif;
+  -- write ports: links first, then pushes, never the word being read
+  for m : macro_t do
+    wr_slot := WQ_DEPTH;
+    for i : slot_t do
+      if wr_slot = WQ_DEPTH & wq[m][i].valid & !wq[m][i].push then
+        if reader[m] = NOBODY | word(wq[m][i].entry) != rd_word[m] then wr_slot := i; endif;
+      endif;
+    endfor;
+    for i : slot_t do
+      if wr_slot = WQ_DEPTH & wq[m][i].valid & wq[m][i].push then
+        if reader[m] = NOBODY | word(wq[m][i].entry) != rd_word[m] then wr_slot := i; endif;
+      endif;
+    endfor;
+    if wr_slot != WQ_DEPTH then
+      link_mem[wq[m][wr_slot].entry] := wq[m][wr_slot].next;
+      wq_remove(m, wr_slot);
     endif;
   endfor;
-  for i : slot_t do
-    if wr_slot = WQ_DEPTH & wq[i].valid & wq[i].push then
-      if !rd_valid | word(wq[i].entry) != rd_word then wr_slot := i; endif;
-    endif;
-  endfor;
-  if wr_slot != WQ_DEPTH then
-    link_mem[wq[wr_slot].entry] := wq[wr_slot].next;
-    wq_remove(wr_slot);
-  endif;
 
   -- read responses move on
-  sel_rsp.valid := false;
-  undefine sel_rsp.cell;
-  undefine sel_rsp.chain;
-  undefine sel_rsp.tail;
-  undefine sel_rsp.next;
-  if sel.valid then
-    sel_rsp.valid := true;
-    sel_rsp.cell := sel.cell;
-    sel_rsp.chain := sel.chain;
-    sel_rsp.tail := sel.tail;
-    sel_rsp.next := rd_value;
-    sel.valid := false;
-    undefine sel.cell;
-    undefine sel.chain;
-    undefine sel.tail;
-  endif;
-  fetch_rsp.valid := false;
-  undefine fetch_rsp.cell;
-  undefine fetch_rsp.next;
-  if rd_valid & rd_who = 1 then
+  for g : grant_t do
+    clear_resp(sel_rsp[g]);
+    if sel[g].valid then
+      load_resp(sel_rsp[g], sel[g], sel_value[g]);
+      clear_read(sel[g]);
+    endif;
+  endfor;
+  clear_resp(fetch_rsp);
+  if fetch_read then
     fetch_rsp.valid := true;
     fetch_rsp.cell := fetch.cell;
-    fetch_rsp.next := rd_value;
-    fetch.valid := false;
-    undefine fetch.cell;
+    fetch_rsp.next := fetch_value;
+    clear_read(fetch);
   endif;
-  dsel_rsp.valid := false;
-  undefine dsel_rsp.cell;
-  undefine dsel_rsp.chain;
-  undefine dsel_rsp.tail;
-  undefine dsel_rsp.next;
-  if rd_valid & rd_who = 2 then
-    dsel_rsp.valid := true;
-    dsel_rsp.cell := dsel.cell;
-    dsel_rsp.chain := dsel.chain;
-    dsel_rsp.tail := dsel.tail;
-    dsel_rsp.next := rd_value;
-    dsel.valid := false;
-    undefine dsel.cell;
-    undefine dsel.chain;
-    undefine dsel.tail;
+  clear_resp(dsel_rsp);
+  if walk_read then
+    load_resp(dsel_rsp, dsel, walk_value);
+    clear_read(dsel);
   endif;
 
-  -- space kept for a free chain push this cycle
-  sel_free := old_sel.valid | old_dsel.valid;
-  reserve := 0;
-  if sel_free & fifo_n = FIFO_DEPTH then reserve := 1; endif;
-  taken := 0;
+  -- space kept for the free chain pushes of this cycle
+  if FREE_CHAIN then
+    f := fifo_n;
+    for g : grant_t do
+      if old_sel[g].valid then
+        if f < FIFO_DEPTH then
+          f := f + 1;
+        else
+          reserve[macro(old_sel[g].cell)] := reserve[macro(old_sel[g].cell)] + 1;
+        endif;
+      endif;
+    endfor;
+    if old_dsel.valid then
+      if f < FIFO_DEPTH then
+        f := f + 1;
+      else
+        reserve[macro(old_dsel.cell)] := reserve[macro(old_dsel.cell)] + 1;
+      endif;
+    endif;
+  endif;
 
   -- allocation, packet links and splices, port 0 first
   used_fifo := false;
@@ -361,17 +468,30 @@ begin
     if inp[p] != IDLE & !pkt[p].discard then
       n := pkt[p].count;
       j := n % CHAINS;
-      need := 0;
-      if pkt[p].open & n >= CHAINS then need := 1; endif;
+      for m : macro_t do need[m] := 0; endfor;
+      if pkt[p].open & n >= CHAINS then
+        need[macro(pkt[p].tail[j])] := need[macro(pkt[p].tail[j])] + 1;
+      endif;
       if inp[p] = LAST then
         for x : chain_t do
           k := (q_app + x) % CHAINS;
-          if x <= n & q_used[k] then need := need + 1; endif;
+          if x <= n & q_used[k] then need[macro(q_tail[k])] := need[macro(q_tail[k])] + 1; endif;
         endfor;
       endif;
+      fits := true;
+      for m : macro_t do
+        if occupied[m] + taken[m] + need[m] + reserve[m] > WQ_DEPTH then fits := false; endif;
+      endfor;
 
       got := false;
-      if occupied + taken + need + reserve <= WQ_DEPTH then
+      if fits & !FREE_CHAIN then
+        for y : cell_t do
+          if !got & owner[y] = FREE then
+            c := y;
+            got := true;
+          endif;
+        endfor;
+      elsif fits then
         if !used_fifo & fifo_n > 0 then
           c := fifo[0];
           for i : fslot_t do
@@ -395,6 +515,7 @@ begin
               fetch.valid := true;
               fetch.cell := c;
             endif;
+            fc_succ := CELLS;
           else
             if fc_len >= 1 then fc_head := fc_succ; endif;
             fc_succ := CELLS;
@@ -406,7 +527,7 @@ begin
 
       if got then
         assert owner[c] = FREE "cell handed out twice";
-        taken := taken + need;
+        for m : macro_t do taken[m] := taken[m] + need[m]; endfor;
         owner[c] := BUILDING;
         builder[c] := p;
         if !pkt[p].open then
@@ -458,32 +579,21 @@ begin
     endif;
   endfor;
 
-  -- dequeue selection, the tail check sees this cycle's splice
-  if deq & !old_drain & old_len > 0 then
+  -- dequeue selection, up to two cells of the queue in order
+  if deq > 0 & !old_drain & old_len > 0 then
     k := q_rot;
     assert old_used[k] "queue length and chains disagree";
     if !q_busy[k] then
-      c := q_head[k];
-      assert owner[c] = QUEUED "dequeue of a cell that is not queued";
-      assert seq[c] = 0 "dequeue out of append order";
-      tail_hit := old_tail[k] = c & !spliced[k];
-      sel.valid := true;
-      sel.cell := c;
-      sel.chain := k;
-      sel.tail := tail_hit;
-      owner[c] := LEAVING;
-      undefine seq[c];
-      for y : cell_t do
-        if owner[y] = QUEUED & y != c then seq[y] := seq[y] - 1; endif;
-      endfor;
-      q_len := q_len - 1;
-      q_rot := (q_rot + 1) % CHAINS;
-      if tail_hit then
-        q_used[k] := false;
-        undefine q_head[k];
-        undefine q_tail[k];
-      else
-        q_busy[k] := true;
+      second := false;
+      if deq = 2 & old_len >= 2 then
+        j := (k + 1) % CHAINS;
+        assert old_used[j] "queue length and chains disagree";
+        second := !q_busy[j];
+        if second & SPLIT_PAIR then second := macro(q_head[k]) != macro(q_head[j]); endif;
+      endif;
+      take(k, old_tail[k], spliced[k], sel[0]);
+      if second then
+        take(j, old_tail[j], spliced[j], sel[1]);
       endif;
     endif;
   endif;
@@ -497,29 +607,8 @@ begin
     k := q_rot;
     assert old_used[k] "drain finds an empty chain";
     if !q_busy[k] then
-      c := q_head[k];
-      assert owner[c] = QUEUED "drain of a cell that is not queued";
-      assert seq[c] = 0 "drain out of append order";
-      tail_hit := old_tail[k] = c & !spliced[k];
-      dsel.valid := true;
-      dsel.cell := c;
-      dsel.chain := k;
-      dsel.tail := tail_hit;
-      owner[c] := LEAVING;
-      undefine seq[c];
-      for y : cell_t do
-        if owner[y] = QUEUED & y != c then seq[y] := seq[y] - 1; endif;
-      endfor;
-      q_len := q_len - 1;
+      take(k, old_tail[k], spliced[k], dsel);
       drain_left := drain_left - 1;
-      q_rot := (q_rot + 1) % CHAINS;
-      if tail_hit then
-        q_used[k] := false;
-        undefine q_head[k];
-        undefine q_tail[k];
-      else
-        q_busy[k] := true;
-      endif;
     endif;
   endif;
   if old_drain & old_left = 0 & !dsel.valid & !old_dsel.valid then
@@ -528,19 +617,17 @@ begin
   endif;
 
   -- next heads two edges after the selection
-  if old_sel.valid then
-    if !old_sel.tail then
-      assert old_sel.next = succ[old_sel.cell] "dequeue chase returned a stale link";
-      q_head[old_sel.chain] := old_sel.next;
-      q_busy[old_sel.chain] := false;
+  for g : grant_t do
+    if old_sel[g].valid & !old_sel[g].tail then
+      assert old_sel[g].next = succ[old_sel[g].cell] "dequeue chase returned a stale link";
+      q_head[old_sel[g].chain] := old_sel[g].next;
+      q_busy[old_sel[g].chain] := false;
     endif;
-  endif;
-  if old_dsel.valid then
-    if !old_dsel.tail then
-      assert old_dsel.next = succ[old_dsel.cell] "drain chase returned a stale link";
-      q_head[old_dsel.chain] := old_dsel.next;
-      q_busy[old_dsel.chain] := false;
-    endif;
+  endfor;
+  if old_dsel.valid & !old_dsel.tail then
+    assert old_dsel.next = succ[old_dsel.cell] "drain chase returned a stale link";
+    q_head[old_dsel.chain] := old_dsel.next;
+    q_busy[old_dsel.chain] := false;
   endif;
 
   -- free chain successor
@@ -557,28 +644,30 @@ begin
   endif;
 
   -- cells leave
-  if old_sel.valid then release(old_sel.cell); endif;
+  for g : grant_t do
+    if old_sel[g].valid then release(old_sel[g].cell); endif;
+  endfor;
   if old_dsel.valid then release(old_dsel.cell); endif;
-  assert releases <= 1 "two dequeue frees in one cycle";
 
   -- discarded packets, one cell a cycle when the free list can take it
   for p : port_t do
     if pkt[p].discard & releases = 0 then
-      if fifo_n < FIFO_DEPTH | wq_count() < WQ_DEPTH then
-        got := false;
-        for y : cell_t do
-          if !got & owner[y] = BUILDING & builder[y] = p then
-            got := true;
-            release(y);
-          endif;
-        endfor;
-        if !exists y : cell_t do owner[y] = BUILDING & builder[y] = p endexists then
-          pkt[p].discard := false;
-          pkt[p].open := false;
-          pkt[p].count := 0;
-          undefine pkt[p].head;
-          undefine pkt[p].tail;
+      got := false;
+      for y : cell_t do
+        if !got & owner[y] = BUILDING & builder[y] = p then
+          got := true;
+          c := y;
         endif;
+      endfor;
+      if got & (fifo_n < FIFO_DEPTH | wq_count(macro(c)) < WQ_DEPTH) then
+        release(c);
+      endif;
+      if !exists y : cell_t do owner[y] = BUILDING & builder[y] = p endexists then
+        pkt[p].discard := false;
+        pkt[p].open := false;
+        pkt[p].count := 0;
+        undefine pkt[p].head;
+        undefine pkt[p].tail;
       endif;
     endif;
   endfor;
@@ -613,15 +702,17 @@ function in_flight () : count_t;
 var n : count_t;
 begin
   n := 0;
-  if sel.valid then n := n + 1; endif;
-  if sel_rsp.valid then n := n + 1; endif;
+  for g : grant_t do
+    if sel[g].valid then n := n + 1; endif;
+    if sel_rsp[g].valid then n := n + 1; endif;
+  endfor;
   if dsel.valid then n := n + 1; endif;
   if dsel_rsp.valid then n := n + 1; endif;
   return n;
 end;
 
 invariant "free cells are held by the free list"
-  owned(FREE) = fifo_n + (CELLS - fresh) + fc_len;
+  FREE_CHAIN -> owned(FREE) = fifo_n + (CELLS - fresh) + fc_len;
 
 invariant "queued cells match the queue length"
   owned(QUEUED) = q_len;
@@ -658,8 +749,10 @@ begin
     owner[c] := FREE;
     succ[c] := CELLS;
   endfor;
-  for i : slot_t do
-    wq[i].valid := false;
+  for m : macro_t do
+    for i : slot_t do
+      wq[m][i].valid := false;
+    endfor;
   endfor;
   for k : chain_t do
     q_used[k] := false;
@@ -670,8 +763,10 @@ begin
   q_len := 0;
   draining := false;
   drain_left := 0;
-  sel.valid := false;
-  sel_rsp.valid := false;
+  for g : grant_t do
+    sel[g].valid := false;
+    sel_rsp[g].valid := false;
+  endfor;
   dsel.valid := false;
   dsel_rsp.valid := false;
   fetch.valid := false;
@@ -683,6 +778,7 @@ begin
   endfor;
   fifo_n := 0;
   fresh := 0;
+  if !FREE_CHAIN then fresh := CELLS; endif;
   fc_len := 0;
   fc_succ := CELLS;
   fc_wait := false;
