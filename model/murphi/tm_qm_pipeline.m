@@ -7,7 +7,8 @@
 -- ----------------------------------------------------------------------------
 
 -- Two link macros (the two read channels of one partition) of two words
--- with two lanes each. Cell c lies in macro c % MACROS.
+-- with two lanes each. Cell c lies in macro c % MACROS. Without
+-- FREE_CHAIN the lowest free cell is handed out, with no link writes.
 const
   CELLS       : 5;
   LANES       : 2;
@@ -204,22 +205,22 @@ begin
   undefine succ[c];
   link_mem[c] := CELLS;
   releases := releases + 1;
-  if !FREE_CHAIN then
-    -- pool only, the lowest free cell is handed out next
-  elsif fifo_n < FIFO_DEPTH then
-    fifo[fifo_n] := c;
-    fifo_n := fifo_n + 1;
-  else
-    assert !fc_wait "free chain push while its head is unknown";
-    if fc_len > 0 then
-      wq_issue(c, fc_head, true);
-      fc_succ := fc_head;
+  if FREE_CHAIN then
+    if fifo_n < FIFO_DEPTH then
+      fifo[fifo_n] := c;
+      fifo_n := fifo_n + 1;
     else
-      succ[c] := CELLS;
-      fc_succ := CELLS;
+      assert !fc_wait "free chain push while its head is unknown";
+      if fc_len > 0 then
+        wq_issue(c, fc_head, true);
+        fc_succ := fc_head;
+      else
+        succ[c] := CELLS;
+        fc_succ := CELLS;
+      endif;
+      fc_head := c;
+      fc_len := fc_len + 1;
     endif;
-    fc_head := c;
-    fc_len := fc_len + 1;
   endif;
 end;
 
