@@ -31,16 +31,38 @@ counts are estimates until placement.
 ===========  ================  ==========================  ==========  ==============================================
 Level        Module            Instances                   Cells       Macros per instance
 ===========  ================  ==========================  ==========  ==============================================
-Top          ``tm_slice``      1                           18,000      8 ``fakeregfile_128x64``
-Partition    ``tm_partition``  ``u_part0`` .. ``u_part3``  21,000      8 ``fakeram_256x128``, 4 ``fakeram_256x64``
+Top          ``tm_slice``      1                           175,000     8 ``fakeregfile_128x64``
+Partition    ``tm_partition``  ``u_part0`` .. ``u_part3``  14,000      8 ``fakeram_256x128``, 4 ``fakeram_256x64``
 ===========  ================  ==========================  ==========  ==============================================
 
 With four sub-banks per partition (``SUB_BANKS`` = 4) the slice has about
-102,000 cells and 56 macros. The first synthesis gave 8,472 cells for
-the partition and 123,767 for the top (section 9.1). ``SUB_BANKS`` may be lowered to 2 or 3 after
-trial synthesis, and capacity and conflict-free throughput scale with it.
-Every port, format and register that can be seen from outside is
-specified in the Filefish-TM Interface Specification.
+231,000 cells and 56 macros. The first estimate was 18,000 top cells and
+21,000 partition cells, 102,000 in all. Trial synthesis at ``SUB_BANKS``
+= 4 gave 138,969 top cells and 8,954 partition cells, because the queue
+manager and the 1,024-bit pipelines at 1 GHz need far more logic than
+estimated, while the partition holds little beyond its port registers
+and ECC. The estimates above are corrected from those counts and include
+the second read channel of each partition and the egress run-ahead
+buffers (section 6). Most of the top's growth over trial synthesis is in
+the run-ahead buffers (about 10,900 flops with their write and read
+selection), the egress selection from eight channels and the fourth
+chain of every queue. ``SUB_BANKS`` may be lowered to 2 or 3, and
+capacity and conflict-free throughput scale with it. Every port, format
+and register that can be seen from outside is specified in the
+Filefish-TM Interface Specification.
+
+The cell counts of the changed RTL per module are listed in the
+following table. They will be filled in from the synthesis and
+placement runs of the changed RTL.
+
+==================================  ===========  ===========  ==========
+Module                              Synthesis    Placement    Run
+==================================  ===========  ===========  ==========
+``tm_partition``                    (open)       (open)       (open)
+``tm_ctrl``                         (open)       (open)       (open)
+``tm_egress``                       (open)       (open)       (open)
+``tm_slice``, top only              (open)       (open)       (open)
+==================================  ===========  ===========  ==========
 
 --------------------------------------------------
 2. Function
@@ -68,6 +90,10 @@ cell. Cells of a packet are chained per ingress port while they arrive,
 and the packet is appended to its queue when its end cell is accepted.
 Packets from different ingress ports therefore never interleave in a
 queue.
+
+The buffer has eight read channels, two per partition. Channel k of
+partition p reads only the sub-banks whose bank[0] equals k, and it
+serves at most one read per cycle. The slice numbers it 2p + k.
 
 2.3 Admission
 =============
@@ -151,7 +177,9 @@ done inside the partition.
 The link entry of a cell in partition p, sub-bank s and row r lies in
 link macro 2p + s[0], word {s[1], r[7:2]}, lane r[1:0]. Every link macro
 is therefore used at any ``SUB_BANKS``, and the link reads of one
-partition never contend with those of another. Writes use the bit mask,
+partition never contend with those of another. Link macro 2p + k holds
+exactly the entries of the cells of read channel k of partition p, so a
+dequeue's data read and its link read use the same channel. Writes use the bit mask,
 so one entry is written without a read of its word. Each link macro has
 one read and one write per cycle.
 
@@ -185,23 +213,29 @@ Cycle  Register                                 Place
 6      return bus register                      partition port band
 7      ECC syndrome                             partition port band
 8      ``rsp_`` port register, corrected        partition port band
-9      egress crossbar register                 spine centre, east
+9      run-ahead buffer entry                   spine centre, east of
+                                                the vertical arm
 10     ``eg_`` port register                    east edge
 =====  =======================================  ==========================
 
-The grant, the reply grant and the closing-cell grant travel beside the
-data in a delay line from cycle 0 to cycle 8. At edge 9 each egress port
-is loaded from the partition whose delayed grant names it, or with the
-management reply (port 0), or with a closing cell.
+Each of the eight read channels has this pipeline, and a partition's two
+channels have the same depth. The grants, the reply grant and the
+closing-cell grant travel beside the data in a delay line from cycle 0
+to cycle 8. At edge 9 the responses of up to two grants of an egress
+port, or its reply or closing cell, are written into the port's
+run-ahead buffer (section 6.3). The buffer's head is loaded into the
+``eg_`` register at edge 10. A cell that reaches an empty buffer in its
+turn passes straight on, so a cell without contention reaches ``eg_``
+ten cycles after its grant.
 
 4.2 Write pipeline
 ==================
 
 The write pipeline mirrors the read pipeline, as listed in the following
 table. Allocation in cycle 0 and a grant in cycle 0 reach the SRAMs in
-the same cycle 4, so the allocator never picks the sub-bank that the
-same-cycle grant reads in that partition. A sub-bank therefore never
-sees a read and a write in one cycle.
+the same cycle 4, so the allocator never picks a sub-bank that either
+read channel of that partition reads in the same cycle. A sub-bank
+therefore never sees a read and a write in one cycle.
 
 =====  ==========================================================
 Cycle  Register
@@ -225,8 +259,8 @@ register in cycle e + 4.
 A credit driven on ``cr_`` in cycle t is registered at the east edge in
 cycle t + 1 and reaches the credit counter in t + 2. The scheduler
 selects in t + 3 and grants in t + 4, so K = 4, and the cell is at the
-egress port in cycle t + 14. The management reply and the closing cell
-take the same path.
+egress port in cycle t + 14 when nothing else competes for its port or
+channel. The management reply and the closing cell take the same path.
 
 --------------------------------------------------
 5. Queue Manager
@@ -235,10 +269,13 @@ take the same path.
 5.1 Chains and dequeue
 ======================
 
-Each queue is kept as three interleaved chains, so consecutive cells of
-a queue lie on chains 0, 1, 2, 0 and so on. A rotation pointer names
-the chain that holds the queue's next cell, and it advances at every
-selection, whether for a dequeue or a drain.
+Each queue is kept as four interleaved chains, so consecutive cells of
+a queue lie on chains 0, 1, 2, 3, 0 and so on. A rotation pointer names
+the chain that holds the queue's next cell, and it advances by one for
+every cell selected, whether for a dequeue or a drain. A queue can give
+up to two cells in one cycle, its next cell from the chain under the
+rotation pointer and the cell after it from the following chain. The
+second cell is taken only together with the first.
 
 When the selection register is loaded at edge e with the head of chain
 k, that register is the link read address in cycle e. The read data,
@@ -246,14 +283,18 @@ with forwarding from the link write queue, is registered at edge e + 1,
 and the new head of chain k is loaded at edge e + 2. Chain k is busy
 from edge e to edge e + 2 and cannot be selected meanwhile. If the
 chain under the rotation pointer is busy the queue waits, because
-taking another chain would break the order of the queue. The three
-chains together give one cell per cycle from a single queue with no
-unregistered path through the link macros.
+taking another chain would break the order of the queue. A chain whose
+cell is selected at edge e can therefore be selected again at edge
+e + 3, and the four chains together give up to 4/3 cells per cycle from
+a single queue with no unregistered path through the link macros. The
+third above one cell per cycle is the slack with which a port catches
+up after losing a read channel to another port. With three chains a
+lost cycle would be lost for good.
 
 A link read is needed only while the chain still holds a cell after
-the dequeue, which is while the queue holds more than two cells after
-that edge. Otherwise the entry is not used and its parity is not
-checked.
+the dequeue, which is while at least four cells follow the dequeued
+cell in the queue. Otherwise the entry is not used and its parity is
+not checked.
 
 A dequeued cell is released to its free list at the selection edge e. A
 free-chain write of that cell can enter a write queue at edge e + 1 at
@@ -267,9 +308,9 @@ edge e + 2, and does not cover the earlier release.
 5.2 Splices and the tail rule
 =============================
 
-A packet under construction is built as three chains per ingress port,
-with cell j of the packet on packet chain j mod 3. When its end cell is
-accepted it is spliced onto its queue with up to three link writes, one
+A packet under construction is built as four chains per ingress port,
+with cell j of the packet on packet chain j mod 4. When its end cell is
+accepted it is spliced onto its queue with up to four link writes, one
 for each non-empty queue chain that it extends. The packet chains are
 rotated at the splice so that the packet's first cell lands on the
 queue's next append chain.
@@ -284,8 +325,9 @@ that queue in that cycle are refused too, because their splices assumed
 it.
 
 The tail of a chain may be selected in the same cycle in which a splice
-extends that chain. The outcome depends on whether the splice extends
-chain k in that cycle:
+extends that chain, as the first or the second cell of the queue in
+that cycle. The outcome depends on whether the splice extends chain k
+in that cycle:
 
 - If it does not, the selected cell was the last of chain k. The chain
   becomes empty at edge e, its link read result is discarded, and the
@@ -324,12 +366,12 @@ at most one cell per cycle from dequeues and drains. The walker of
 section 5.6 frees a cell only when the FIFO of its list holds one cell
 or none.
 
-The dequeues of one partition can free a cell every cycle into the two
-lists of one link macro, which is all that the macro can write. When
-the FIFO of a list holds 4 cells or more, its partition therefore holds
-its dequeues: the scheduler's matching takes the partition as already
-matched, through a register, so its ports ask for their next best
-partitions. The cells already selected, at most three, still arrive,
+The dequeues of one read channel can free a cell every cycle into the
+two lists of its link macro, which is all that the macro can write.
+When the FIFO of a list holds 4 cells or more, its channel therefore
+holds its dequeues: the scheduler takes the channel as already granted,
+through a register. The cells already selected, at most three, still
+arrive,
 and cells refused at the link stage may return meanwhile. The FIFO's 8
 cells leave room for them in every bench run, whose largest count is 4
 (verification, section 3.4), but no bound of the count is proved.
@@ -341,7 +383,7 @@ Both ports of every link macro are arbitrated each cycle. On the read
 port dequeue chases come first, then free-chain successor fetches (lower
 sub-bank first), then the walker.
 
-A link write waits in a queue of 5 entries at its macro. In each cycle
+A link write waits in a queue of 6 entries at its macro. In each cycle
 one waiting write moves to an issue register, the oldest packet link or
 splice first, then a free-chain push, and the issue register writes the
 macro in the next cycle. An issue register whose word is read in that
@@ -368,21 +410,26 @@ register, else the macro word.
 Ingress cannot stall, so link write space is checked when a cell is
 accepted, in the link stage. The link writes requested in a cycle are
 ranked per macro in this order: the packet link of port 0, the splice
-writes of port 0 on chains 0 to 2, then the same for ports 1 to 3. A
+writes of port 0 on chains 0 to 3, then the same for ports 1 to 3. A
 write whose rank at its macro is not below the free space of that
 queue refuses its cell, and the packet is discarded whole. The writes of
 a refused cell still count for the later ones of the cycle, which errs
 on the safe side.
 
 The free space of a queue is the number of its entries that are empty
-at the start of the cycle, at most 4. An entry that moves to the issue
+at the start of the cycle, at most 5. An entry that moves to the issue
 register in the cycle, or whose write is overtaken by a newer write to
 the same entry, is free from the next cycle on. The space therefore
 comes from registers alone.
 
-A cell writes one packet link from the fourth cell of its packet on
-(the first three start the three chains) and, for an end cell, one link
-per non-empty queue chain that its splice extends. Free-chain pushes use
+A cell writes one packet link from the fifth cell of its packet on
+(the first four start the four chains) and, for an end cell, one link
+per non-empty queue chain that its splice extends. An end cell can
+therefore need five writes at one macro when the tails of its queue and
+of its own packet chain all lie in one read channel, which is the case
+whenever BANK_ENABLE leaves only that channel's sub-banks. The space of
+a queue therefore counts up to 5, or such a cell would always be
+refused. Free-chain pushes use
 only the empty entries left by the packet links and splices requested in
 the cycle, whether their cells are accepted or not. When the FIFO of a
 free list holds 4 cells or more, one entry is reserved for its push
@@ -406,11 +453,15 @@ the queue restarts empty and is unblocked. QUEUE_LENGTH then counts only the cel
 since. A link parity error on a dequeue chase moves the remaining
 content of that queue to the walker in the same way.
 
+A drain or a flush acts only on cells that are not yet granted. Cells
+already granted, whether in the read pipeline or in a run-ahead buffer,
+leave first, and a closing cell that the queue owes follows them.
+
 One walker frees the cells of drains, flushes and discarded packets, one
 job at a time, with queue jobs first and then discards in ingress port
-order. It follows the three chains in turn and reads one link entry per
+order. It follows the four chains in turn and reads one link entry per
 cycle at the lowest link-read priority, with the same two-edge chase as
-a dequeue. The last three cells are the chain heads already held, so
+a dequeue. The last four cells are the chain heads already held, so
 they need no read. DRAINED counts a cell when the walker frees it. On a
 flush, the cells of a chain behind the entry with the parity error
 cannot be reached, and the walker counts them as lost instead of
@@ -425,31 +476,104 @@ pipeline model of the Queue Manager Protocol Model Checks, with two
 differences. The RTL releases a dequeued cell at its selection
 (section 5.1), and it drains a queue by moving its content to the walker
 at once, where the pipeline model walks the queue in place with the
-dequeue's rotation pointer. The models check cell ownership, link data,
-queue order and deadlock at the smallest sizes at which requests
-collide, and that document records their results and what they leave
-out. At the pipeline model's size two writes to one link entry never
-wait together, so the newest-wins rule of section 5.4 is kept but not
-checked there. Removing forwarding, or handing out a free-chain cell
-before its successor is held, each gives a counterexample, and both
-cases are bench cases of the link_hazards and fill runs.
+dequeue's rotation pointer. The pipeline model has four chains, two
+grants per cycle and two link macros for the two channels of a
+partition. The models check cell ownership, link data, queue order and
+deadlock at the smallest sizes at which requests collide, and that
+document records their results and what they leave out. Five cells are
+the fewest at which four chains wrap, so the model reaches splices of one
+queue link write, and splices of up to four rest on the same per-chain
+rules. At the model's sizes two writes to one link entry never wait
+together, so the newest-wins rule of section 5.4 is kept but not checked
+there. Removing forwarding, or handing out a free-chain cell before its
+successor is held, each gives a counterexample, and both cases are bench
+cases of the link_hazards and fill runs.
 
 --------------------------------------------------
 6. Scheduler
 --------------------------------------------------
 
-In each cycle the scheduler grants at most one cell per egress port and
-at most one read per partition. A port's candidates are its non-empty,
-unblocked queues with credit, highest priority first. Ports with fewer
-candidates in free partitions choose first, so a port with one active
-queue gets its partition whenever no other port's only candidate lies
-there.
+6.1 Grants
+==========
+
+In each cycle the scheduler grants up to two cells per egress port, in
+queue order, and at most one read per read channel. A cell is read on
+the channel of its address, which is 2p + bank[0], so both the data
+read and the link read of a grant use that channel. The second grant of
+a port in a cycle is the cell after its first grant in the same queue,
+and it lies on another channel.
+
+Each port forms one request per grant slot before arbitration. The
+request of slot 0 is the next cell, and that of slot 1 the cell after
+it, of the port's highest-priority queue that holds cells, is not
+blocked and has credit. A port whose request loses its channel does not
+fall back to another queue in that cycle, so arbitration is two rounds
+decided in parallel per channel. Every port's first grant is decided
+before any second grant, and a second grant is given only together with
+the first.
+
+A grant spends one credit of its queue, so a second grant needs a count
+of 2 or more. The credit count, the hold of a queue and its closing cell
+are checked by the scheduler, and the queue manager states only whether
+its head cells are ready.
+
+6.2 Ranking and cap
+===================
+
+Ports are ranked by their cells granted and not yet in their ``eg_``
+register, fewest first, with a rotating order among ports that tie.
+Management replies and closing cells count as cells. A port is granted
+only while that count is below 20. It takes a second grant only while
+another port holds a candidate or cells in flight. A port alone on the
+buffer therefore takes one cell per cycle, meets no conflict, and every
+cell of a backlogged queue reaches its ``eg_`` register ten cycles
+after its grant.
+
+The count is the grants of the port, replies and closing cells
+included, less the cells loaded into its ``eg_`` register. A count that
+lags by a register only overstates the cells in flight, which is safe
+for the buffer bound of section 6.3.
+
+6.3 Run-ahead buffers
+=====================
+
+Each egress port has a run-ahead buffer of 10 cells with two write
+ports, placed in the spine centre east of the vertical arm, beside the
+partitions' pin groups. The responses of a port's grants are written at
+edge 9, and cells leave one per cycle in grant order, slot 0 before
+slot 1 of a grant cycle. The wire from the buffer to the ``eg_``
+register at the east edge has the last cycle of the read pipeline to
+itself. A reply or closing cell enters the buffer like a cell, at the
+depth of its grant.
+
+With a cap of 20 the buffer holds at most 10 cells, both when a port
+starts from idle with two grants per cycle and in steady run-ahead. A
+port that lost a cycle to a channel conflict takes two cells in a later
+cycle, and the fourth chain of its queue supplies them. The buffer
+cannot push back on the read pipeline, so an overflow would lose
+cells, and the RTL asserts that none occurs. The credit limit of each
+queue must cover the cap and the credit loop through the MAC, or the
+port can never run ahead. The minimum is given in the Filefish-TM
+Integration Notes.
+
+6.4 Replies and closing cells
+=============================
 
 The management reply ranks above every queue of egress port 0. It takes
-the grant slot with no partition read and spends one credit of port 0,
-priority 7. A closing cell ranks above every queue of its port, below
-the reply on port 0, and also needs no partition read. It spends one
-credit of its queue.
+the port's whole grant cycle with no partition read and spends one
+credit of port 0, priority 7. A closing cell ranks above every queue of
+its port, below the reply on port 0, and also takes the port's whole
+grant cycle with no partition read. It spends one credit of its queue.
+
+6.5 Allocation
+==============
+
+In each cycle the allocator gives the accepted cells distinct
+partitions and, in each partition, a sub-bank that neither read channel
+reads in the same cycle. Along each ingress port's cells it alternates
+bank[0] where it can, so that consecutive cells of a queue tend to lie
+on both channels of a partition and a port's two grants of a cycle
+find two channels.
 
 --------------------------------------------------
 7. Throughput
@@ -457,31 +581,38 @@ credit of its queue.
 
 Under uniform random traffic every ingress port offers a cell every
 cycle, with egress port and priority drawn uniformly. Writes reach four
-per cycle while every partition has free cells, and with several
-backlogged priorities per port the partition matching serves close to
-four reads per cycle. At 3.2 cells per cycle each link macro sees about
-0.4 reads and 0.4 writes per cycle, one of each per cell spread over 8
-macros.
+per cycle while every partition has free cells. At 3.2 cells per cycle
+each link macro sees about 0.4 reads and 0.4 writes per cycle, one of
+each per cell spread over 8 macros.
 
-The throughput figures are listed in the following table. The bench run
-names are those of the Filefish-TM Design Review.
+Every egress port must sustain one cell per cycle with a single active
+queue, also when all four ports do so at once. With one read per
+partition and one grant per port, four single-queue ports gave about
+2.6 cells per cycle in a cycle model of the grant loop with random cell
+placement, and 3.25 in the bench (run 67b). A port that lost a conflict
+kept its head cell and could not catch up. With eight channels, four
+chains, the ranking of section 6.2 and a cap of 20, the same model
+loses about 1 cell in 20,000 cycles at random placement, and none in
+360,000 cycles when bank[0] alternates within packets of two cells and
+is random between them. If the bench's four-single-queue run loses a
+cell, the cap and the buffer are raised together.
 
-================================================  =====================  ====================
-Traffic                                           Cells per cycle        Bench run
-================================================  =====================  ====================
-Uniform random, in and out                        at least 3.2           uniform
-One active queue on one port, others busy         1.0 for that port      single_queue
-Four ports, one active queue each                 about 2.6 in total     four_single
-================================================  =====================  ====================
+The throughput targets are listed in the following table. The bench run
+names are those of the Filefish-TM Design Review. The measured figures
+of the changed RTL will be entered from its bench runs.
 
-The last row is a known limit of one read per partition per cycle. The
-head cells of the four queues lie in random partitions, and four heads
-fall in about 2.7 distinct partitions on average. A port that loses a
-conflict keeps its head cell and cannot catch up later, so each port
-gets about 0.65 cell per cycle. The target that each egress port
-sustain one cell per cycle with only one of its queues active is
-therefore met only while other ports carry several priorities. The
-case is listed as open in the Filefish-TM Design Review.
+================================================  =====================  ====================  ==========
+Traffic                                           Cells per cycle        Bench run             Measured
+================================================  =====================  ====================  ==========
+Uniform random, in and out                        at least 3.2           uniform               (open)
+One active queue on one port, others busy         1.0 for that port      single_queue          (open)
+Four ports, one active queue each                 1.0 for every port     four_single           (open)
+================================================  =====================  ====================  ==========
+
+The four-single-queue run feeds every queue from all four ingress ports
+with short packets of odd and even length, so bank[0] alternates within
+a packet but not across packet boundaries. Its goal is 4,000 cells per
+1,000 cycles.
 
 --------------------------------------------------
 8. Floorplan
@@ -503,11 +634,14 @@ Instance      Corner    Orientation
 ``u_part3``   SE        R180
 ============  ========  ===========
 
-The horizontal arm is 113.4 um high and carries the west-to-east data
-flow. The ingress registers and admission are at its west end, the
-ingress crossbar, scheduler and queue tables at the centre, and the
-egress crossbar and egress registers at its east end. The vertical arms
-are 66.3 um wide. Next to the centre each holds four link macros,
+The horizontal arm carries the west-to-east data flow. The ingress
+registers and admission are at its west end, the ingress crossbar,
+scheduler and queue tables at the centre, the run-ahead buffers at the
+centre east of the vertical arm, beside the partitions' pin groups, and
+the egress registers at its east end. The eight response channels end
+at the run-ahead buffers, so only the four selected cells cross the
+east half of the arm. The arm widths are derived in section 9.1. Next
+to the centre each vertical arm holds four link macros,
 two abreast and two high, with their pins facing a logic street between
 them (MY on the west, R0 on the east). The north arm holds the link
 macros of ``u_part0`` and ``u_part1`` (macros 0 to 3), and the south arm
@@ -535,20 +669,23 @@ Pins                                        Edge
 ==========================================  ==============================
 
 The partition pins lie on its edge facing the horizontal arm, in the half
-next to the vertical arm, with ``clk`` in the middle of the group. They
-are placed symmetrically on the routing grid so that the mirrored copies
-land on tracks.
+next to the vertical arm, with ``clk`` in the middle of the group. The
+pins of the second read channel lie in the same group on that edge,
+next to the vertical arm, so that both response channels end at the
+run-ahead buffers. The pins are placed symmetrically on the routing
+grid so that the mirrored copies land on tracks.
 
 8.3 Partition
 =============
 
 Inside the partition a port band along the pin edge holds the port
-registers, ECC, the return bus and the balance registers. Above it the
-sub-banks stand in columns, sub-bank 0 nearest the pins and sub-bank 3
-at the outer corner. A sub-bank has its two data macros side by side
-with their pins facing a vertical logic street (MY on the west, R0 on
-the east) and its side macro below the east data macro, next to the
-port band. Macros keep R0 or MY orientation.
+registers, ECC, the return buses of both channels and the balance
+registers. Above it the data macros stand in columns facing vertical
+logic streets (MY on the west, R0 on the east), sub-bank 0 nearest the
+pins and sub-bank 3 at the outer corner. A sub-bank column of a data
+macro over its side macro is 126 um high. When the height derived in
+section 9.1 leaves too little room for the port band, the side macros
+move to columns of their own. Macros keep R0 or MY orientation.
 
 --------------------------------------------------
 9. Sizes and Margins
@@ -558,81 +695,78 @@ port band. Macros keep R0 or MY orientation.
 =======================
 
 Partition utilization is the standard-cell area, taps included, over the
-core area less the macro area. The partition core was planned from the
-placed cell area at 54 % and the macro area, with its width exceeding
-its height by half the difference of the arm widths, so that the slice
-comes out square. The derivation is shown in the following table, first
-with the planned cell area and then with the area of the first partition
-placement, as recorded in the run record Partition: size from the placed
-area.
+core area less the macro area, and its target is 54 %. The partition
+outline is derived at RTL freeze from the placed cell area, not from a
+per-cell estimate. Its height is set by the macro column and a port band
+deep enough for the port registers, ECC and return buses. Its width then
+follows from the core area at 54 %. The macro arrangement is changed
+where the columns would leave more room than that.
+
+The derivation is shown in the following table. The estimate takes the
+second read channel into account. The first placement of the unchanged
+partition took about 2,100 um2 of cells in an outline of 158.5 by
+135 um, set by its macro columns, at 31 %.
 
 ====================================================  ================  ================
-Quantity                                              Planned           First placement
+Quantity                                              Estimate          Placed
 ====================================================  ================  ================
 Data macros, 8 x 16.72 x 84.0                         11,236 um2        11,236 um2
 Side macros, 4 x 16.72 x 42.0                         2,809 um2         2,809 um2
-Placed cell area                                      5,100 um2         2,089 um2
-Cell region at 54 %                                   9,444 um2         3,868 um2
-Core area at 54 %                                     23,489 um2        17,913 um2
-Width minus height, (75 - 28) / 2                     23.5 um           23.5 um
-Core height h from h (h + 23.5) = core area           142.0 um          122.5 um
-Core width                                            165.5 um          146.0 um
+Placed cell area with taps                            3,000 um2         (open)
+Cell region at 54 %                                   5,556 um2         (open)
+Core area at 54 %                                     19,600 um2        (open)
+Core height, macro column and port band               (open)            (open)
+Core width, core area over height                     (open)            (open)
 ====================================================  ================  ================
 
-With the placed cell area the core at 54 % would be shorter than a
-sub-bank column of a data macro over a side macro (126 um). The macro
-columns therefore set the partition size, as listed in the following
-table. The utilization comes to about 31 %, which misses the 54 %
-target. The miss is open. Moving the side macros to columns of their own
-lowers the columns to 84 um, but twelve columns need 201 um of width,
-and with the width tied to the height the core would grow further.
+The placed column and the outline will be filled in from the placement
+run of the changed partition.
+
+The slice is square, and its side follows from two partitions and one
+arm in each direction. With a partition of width W and height H, a
+horizontal arm of height A and vertical arms of width B, the side is
+2 W + B = 2 H + A, so the arms must differ by A - B = 2 (W - H). The
+slice is kept square by the arm widths, not by the partition's shape.
+
+Each arm is sized so that the wires crossing any cut of it take at most
+70 % of its M4 and M6 tracks. M4 has a pitch of 48 nm and M6 of 64 nm,
+so an arm offers 36.5 tracks per um on the two layers, and 25.5 at
+70 %. The busiest cut of the horizontal arm lies west of the centre. It
+is crossed by the ingress cells going east (1,080 wires), the write
+ports of the west partitions (562) and their read requests (40), 1,682
+wires in all, which need at least 66 um. The responses end at the
+run-ahead buffers by the centre, and east of the centre the four
+selected cells (about 1,100 wires) need at least 43 um. The outline of
+the changed slice will be filled in from its placement run.
 
 ====================================================  ================
 Quantity                                              Value
 ====================================================  ================
-Column height, 84.0 + 42.0                            126.0 um
-Port band under the column, 24 rows                   6.5 um
-Core height, 492 rows                                 132.84 um
-Partition height, core plus 1.08 um margins           135.00 um
-Partition width, 135.0 + 23.5, whole M5 pitches       158.544 um
-Utilization, 2,089 / (156.384 x 132.84 - 14,045)      31 %
-Slice side from the partitions alone                  344.52 um
-Slice side, 2 x 158.544 + 66.312 = 2 x 135.0 + 113.4  383.40 um
+Partition width W                                     (open)
+Partition height H                                    (open)
+Horizontal arm A, at least 66 um                      (open)
+Vertical arm B, A - 2 (W - H)                         (open)
+Slice side                                            (open)
 ====================================================  ================
 
-The partitions alone would give a slice side of 344.52 um, with arms of
-27.4 um and 74.5 um. The top holds about 135,000 cells instead of the
-18,000 planned, and on that side global routing overflowed in the arms
-(run record Slice: spine size and global routing), and the detailed
-router left violations in the horizontal arm at 374.76 um (run record
-Slice: route of control commit 8becbf8). The side is therefore 383.40 um
-(355 rows of 1.08 um, which keeps the mirrored partitions' pins on their
-tracks), with a horizontal arm of 113.4 um and vertical arms of 66.3 um.
-
-A sub-bank is 39.1 um wide, of which its two data macros take 33.4 um,
-leaving a street of 5.7 um. The data macros are flush with the outer
-edge of the core. The side macro sits under the east data macro, so the
-port band is 6.5 um deep under that column and 48.8 um deep under the
-other data macro.
-
-At a side of 383.40 um the spine has 147,000 - 4 x 21,400 = 61,400 um2,
-of which the link macros take 2,250 um2. The routed top of run 54b holds about
-22,800 um2 of cells with taps, against 18,000 cells planned, which fills
-the spine to about 39 %. The margin goes to routing, because the top's
-wires cross the arms on fewer layers than the partitions' rows offer.
+The built slice of the unchanged design is 383.40 um square, with a
+horizontal arm of 113.4 um and vertical arms of 66.3 um. It routed about
+139,000 top cells (run 67a), and the corrected top of 175,000 cells needs
+its arms sized again at placement.
 
 9.2 Pin edges
 =============
 
 The west edge carries 1,109 pins (1,077 ``in_`` and 32 ``pfc_``) and the
 east edge 1,089 (1,073 ``eg_`` and 16 ``cr_``). They must lie within the
-113.4 um of the horizontal arm, because the top routes over a partition
-only on M7. On every second track of M4 (48 nm pitch) and M6 (64 nm
-pitch) the arm offers 1,181 + 886 = 2,067 sites on each edge.
+horizontal arm, because the top routes over a partition only on M7. On
+every second track of M4 (48 nm pitch) and M6 (64 nm pitch) an edge
+offers 18.2 sites per um, so the west pins need at least 61 um of arm.
 
-A partition has 578 pins (283 write, 11 read, 273 response and 11 clock,
-reset and scan), all on M5 tracks. Half of its 158.5 um edge gives 1,650
-tracks at the 48 nm pitch.
+A partition has 860 pins (283 write, 20 read, 546 response and 11 clock,
+reset and scan), all on M5 tracks. At every second track (0.096 um) the
+group is about 83 um long, and it must fit in the half of the pin edge
+next to the vertical arm.
 
 9.3 Long wires
 ==============
@@ -758,8 +892,8 @@ slice.
 Reset clears every queue and every packet under construction, restarts
 the free lists at their never-used counters (free count 4,096), sets the
 credit counts to their limits, clears the PFC counters, watchdog timers,
-reply FIFO and link write queues, and returns every register to its reset
-value. The contents of the data, side and link macros are kept but never
+reply FIFO, link write queues, run-ahead buffers and the counts of cells
+in flight, and returns every register to its reset value. The contents of the data, side and link macros are kept but never
 read before they are written again.
 
 While reset is asserted no port accepts a transfer, credits are ignored,
