@@ -15,7 +15,8 @@ cases were worked through it step by step: area and pin counts against
 the floorplan, timing budgets across the boundaries and corners, the
 clock and power plans, and the queue manager's own hazards. Only faults
 that a failing case could show were kept. The specification was then
-fixed, and its revised form was reviewed again for the changes.
+fixed, and its revised form was reviewed again for the changes. The
+read-slack change of section 4 was reviewed in the same way.
 
 Severity is serious where the case loses or corrupts cells, breaks a
 stated target or cannot be verified, and minor where it costs margin or
@@ -50,9 +51,13 @@ table.
        partition free with probability (4 - k) / 4 in position k, so it
        gets about 0.63 cell per cycle.
      - serious
-     - Ports with fewer candidates in free partitions choose first. With
-       four single-queue ports at once the slice serves about 2.6 cells
-       per cycle. That case has no fix (section 3, row D1).
+     - Ports with fewer candidates in free partitions chose first, and
+       the case of four single-queue ports at once was stated as a
+       limit of about 2.6 cells per cycle. That fix was wrong, because
+       it put a figure in place of the requirement that every egress
+       port sustain one cell per cycle with one active queue, also all
+       four at once. The built design gave 3.25 cells per cycle in that
+       case. The read-slack change (section 4) replaces the fix.
      - uniform, single_queue, four_single
    * - R2
      - Four packets end together for a short queue that is draining. The
@@ -195,12 +200,11 @@ table.
      - Four egress ports, each with one active queue, get about 0.65
        cell per cycle each.
      - serious
-     - No fix. One read per partition per cycle and placement fixed at
-       write time leave a port that loses a conflict unable to catch
-       up. The figure is stated as a limit against the target
-       that each egress port sustain one cell per cycle with one of its
-       queues active.
-     - open
+     - One read per partition per cycle and placement fixed at write
+       time left a port that loses a conflict unable to catch up. The
+       read-slack change (section 4) gives every port the slack to
+       catch up.
+     - fixed
      - four_single (``four_single_queues_per_kcycle``)
    * - D2
      - A watchdog drain or link parity flush frees the rest of a packet
@@ -248,3 +252,141 @@ table.
        to buffer at least 32 cells per priority.
      - fixed
      - credits_watchdog, reset
+
+--------------------------------------------------
+4. Findings on the Read-Slack Change
+--------------------------------------------------
+
+The read-slack change gives every egress port one cell per cycle with
+four single-queue ports at once. Each partition has two read channels
+split by bank[0], each queue four chains, and each egress port up to
+two grants a cycle with a ranking, a cap of 20 cells and a run-ahead
+buffer of 10 cells. The allocator alternates bank[0] along each ingress
+port's cells. The changed specification was reviewed again, and the
+cases were checked against a cycle model of the grant loop. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 8 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Status
+     - Covered by
+   * - R16
+     - An idle port with full credits gets two 16-cell packets in two
+       queues. It takes two grants a cycle up to a cap of 18, the cells
+       arrive two a cycle from edge 10 and leave one a cycle, so 10 are
+       held at edge 18 against 8 entries, and two are lost because the
+       read pipeline cannot stall.
+     - serious
+     - A cap of 20 cells granted and not yet in ``eg_`` (replies and
+       closing cells included) and 10 buffer entries with two write
+       ports. The ramp from idle and steady run-ahead both hold at most
+       10.
+     - fixed
+     - single_queue (burst into two queues of an idle port), buffer
+       overflow assertion
+   * - R17
+     - With the run-ahead buffers at the east end, all eight response
+       channels (about 2,184 wires) cross the east half of the
+       horizontal arm, 84 % of its M4 and M6 tracks in a 75 um arm.
+     - serious
+     - The buffers sit in the spine centre, east of the vertical arm,
+       beside the partitions' pin groups. Only the four selected cells
+       (about 1,100 wires) cross the east half, and the wire from the
+       buffer to ``eg_`` has the last cycle to itself.
+     - fixed
+     - slice global route overflow, flat timing of the last read stage
+   * - R18
+     - Ingress 2 has 60 priority-5 cells queued above a high threshold
+       of 48. A link parity flush loses about 56 of them, which are
+       never walked, so ``pfc_xoff[21]`` stays asserted until reset.
+     - serious
+     - The flush clears the PFC counters of its priority at all four
+       ingress ports. They undercount that priority's cells in other
+       queues until it empties, and clamping at zero makes them exact
+       again.
+     - fixed
+     - errors (flush with ``pfc_xoff`` asserted)
+   * - R19
+     - One port has one backlogged queue on an otherwise idle slice. Four
+       chains drive it to its cap, and every later cell waits 7 cycles
+       in the buffer, so grant to ``eg_`` takes 17 cycles without
+       contention.
+     - serious
+     - A port takes a second grant only while another port holds a
+       candidate or cells in flight. A lone port takes one cell per
+       cycle, and every cell takes ten cycles.
+     - fixed
+     - latency (one backlogged queue on an idle slice, every cell on
+       both channels of every partition)
+   * - R20
+     - Four ingress ports send 2-cell packets in turn to the four egress
+       ports. bank[0] alternates inside a packet but is random at every
+       packet boundary, where the plan had shown no loss only under full
+       alternation.
+     - serious
+     - The cycle model lost no cell in 360,000 cycles with alternation
+       inside 2-cell packets, and about 1 in 20,000 cycles with random
+       placement. The cap and buffer are raised together if the bench
+       loses a cell. Out-of-order grants of any ready chain head with a
+       reorder buffer are kept in reserve.
+     - fixed
+     - four_single (every queue fed from all four ingress ports with
+       short packets of odd and even length, 4,000 cells per 1,000
+       cycles)
+   * - R21
+     - A credit limit of about 10 plus the MAC round trip lets a port
+       hold no more cells than its pipeline, so nothing is buffered and
+       the change gains nothing.
+     - minor
+     - The integration notes state the minimum limit per queue, the cap
+       plus the credit loop through the MAC, and the reset limit of 32
+       covers it.
+     - fixed
+     - four_single at the minimum limit
+   * - R22
+     - An estimate of 165,000 top cells left out the egress selection
+       from eight channels (about 5,400), the fourth chain (about
+       1,800) and the larger buffers.
+     - minor
+     - The top estimate is 175,000 cells.
+     - fixed
+     - hierarchical cell count at synthesis
+   * - R23
+     - A port whose request loses its channel falls back to its next
+       queue in the same cycle, so the grants become eight dependent
+       steps, about 70 gate levels in one cycle.
+     - minor
+     - Each port forms one request per slot from its highest-priority
+       queue with credit, with no fallback in the cycle, so arbitration
+       is two parallel rounds per channel.
+     - fixed
+     - slice placed timing on the scheduler paths
+   * - R24
+     - At a cut near the centre of a 75 um horizontal arm, ingress cells
+       going east (1,080 wires), the west partitions' write ports (562),
+       their read requests (40) and their responses (1,092) come to
+       2,774 wires against 2,734 tracks on M4 and M6.
+     - serious
+     - The arm is 113.4 um as built, and the responses end at the
+       centre. The arms are sized at placement so that the wires
+       crossing any cut take at most 70 % of the M4 and M6 tracks.
+     - fixed
+     - slice global route overflow and congestion map
+   * - R25
+     - The planned 5,100 um2 of partition cells is 0.36 um2 a cell at
+       the corrected count, more than a flop. At the density of the
+       built partition the cells take about 3,000 to 3,400 um2, about
+       36 % of the planned outline, and the fixed width-to-height rule
+       leaves a port band of 5 um.
+     - serious
+     - The height comes from the macro column and a real port band, the
+       width from 54 % of the placed cell area, and the slice is kept
+       square by the arm widths.
+     - fixed
+     - utilization check on the placed partition, slice floorplan check
