@@ -93,25 +93,32 @@ Port                     Bits   Dir     Meaning
 ``wr_data``              256    in      cell data
 ``wr_meta``              14     in      cell metadata (section 4.2)
 ``wr_inject``            2      in      error injection into the written codewords
-``rd_valid``             1      in      read a cell
-``rd_bank``              2      in      sub-bank
-``rd_row``               8      in      row
-``rsp_valid``            1      out     read response
-``rsp_data``             256    out     cell data, corrected
-``rsp_meta``             14     out     cell metadata, corrected
-``rsp_corrected``        1      out     a single-bit error was corrected
-``rsp_uncorrectable``    1      out     an uncorrectable error was found
+``rd_valid``             2      in      read a cell, one bit per read channel
+``rd_bank``              2      in      bank[1] of the read sub-bank, one bit per channel
+``rd_row``               16     in      row, 8 bits per channel
+``rsp_valid``            2      out     read response, one bit per channel
+``rsp_data``             512    out     cell data, corrected, 256 bits per channel
+``rsp_meta``             28     out     cell metadata, corrected, 14 bits per channel
+``rsp_corrected``        2      out     a single-bit error was corrected
+``rsp_uncorrectable``    2      out     an uncorrectable error was found
 ``scan_en``              1      in      scan shift enable
 ``scan_in``              4      in      scan chain inputs
 ``scan_out``             4      out     scan chain outputs
 =======================  =====  ======  ==================================================
 
-A read with ``rd_valid`` high in cycle n gives ``rsp_valid`` high in
-cycle n + 7, for every sub-bank. A write with ``wr_valid`` high in cycle
-n reaches the SRAM at edge n + 3. A read of the same row issued in cycle
-n + 1 or later returns the new data. ``wr_bank`` and ``rd_bank`` must
-never name the same sub-bank in one cycle, and the testbench asserts
-that they do not.
+A partition has two read channels. Channel k reads only the sub-banks
+whose bank[0] equals k, so ``rd_bank[k]`` carries bank[1] of its read,
+and channel k occupies field k of ``rd_row``, ``rsp_data`` and
+``rsp_meta`` (for example ``rsp_data[256 k + 255 : 256 k]``). The slice
+numbers channel k of partition p as channel 2p + k, which is also the
+link macro of the cells that it reads.
+
+A read with ``rd_valid[k]`` high in cycle n gives ``rsp_valid[k]`` high
+in cycle n + 7, for every sub-bank and both channels. A write with
+``wr_valid`` high in cycle n reaches the SRAM at edge n + 3. A read of the
+same row issued in cycle n + 1 or later returns the new data. A write
+and the two reads must never name the same sub-bank in one cycle, and
+the partition asserts that they do not.
 
 ``wr_inject`` values are listed in the following table. The bits are
 flipped after ECC encoding, so the read of the cell reports the error.
@@ -328,16 +335,35 @@ count of -17, so the queue stays paused until 18 credits have returned.
 6.4 Scheduler
 =============
 
-Each cycle at most one cell per egress port and one read per partition
-is granted. A port's candidates are its non-empty, unblocked queues with
-a count above 0, highest priority first. Ports with fewer candidates in
-free partitions choose first. Among ports with equally many, the port
-whose longest candidate queue is longer chooses first, with lengths
-compared by their highest set bit (1, 2 to 3, 4 to 7 cells and so on).
-A paused queue is no candidate, so its length does not count. The
-management reply ranks above every queue of egress port 0, and a closing
-cell above every queue of its port. Among ports with equal standing the
-order is free.
+Each cycle up to two cells per egress port and one read per read
+channel are granted. A cell is read on channel 2p + bank[0] of its
+address. The rules that can be seen at the ports are the following.
+
+- A port's request is the next cell, and for its second grant the cell
+  after it, of its highest-priority queue that holds cells, is not
+  blocked and has a credit count above 0 (2 or more for two cells). A
+  port whose request loses its channel to another port gets no cell of
+  another queue in that cycle.
+- Cells of one queue are granted in queue order. A second grant in a
+  cycle is given only with the first, to the next cell of the same
+  queue, on another channel.
+- Ports are ranked by their cells granted and not yet in their ``eg_``
+  register, fewest first, and every port's first grant is decided before
+  any second grant. Among ports with equal counts the order is free.
+- A port is granted only while that count, management replies and
+  closing cells included, is below 20. It takes a second grant only
+  while another port has a candidate or cells in flight.
+- A queue gives at most two cells in a cycle and at most four in any
+  three consecutive cycles, because each of its four chains can give a
+  cell every third cycle.
+- The management reply ranks above every queue of egress port 0, and a
+  closing cell above every queue of its port. Either takes the port's
+  whole grant cycle.
+
+Cells leave each egress port one per cycle in grant order, the first
+grant of a cycle before the second. A paused queue is no candidate.
+The credit limit that lets a port use the cap is given in the
+Filefish-TM Integration Notes, section 4.
 
 6.5 Latency
 ===========
@@ -345,7 +371,7 @@ order is free.
 A credit that makes a paused queue eligible, driven on ``cr_`` in cycle
 t, gives the grant in cycle t + K with K = 4, and ``eg_valid`` of the
 cell in cycle t + 14, when nothing else competes for the port or the
-partition. This holds for every one of the 16 sub-banks, with no spread.
+read channel. This holds for every one of the 16 sub-banks, with no spread.
 The testbench steers the queue's cells into one sub-bank with
 BANK_ENABLE, pauses the queue at a count of 0 (for example with
 CREDIT_LIMIT 1 and one cell sent), queues one cell and returns one
@@ -353,6 +379,12 @@ credit. The bench reports ``read_latency_cycles`` as the ``eg_valid``
 cycle minus t minus K, which must be at most 10, and
 ``read_latency_spread_cycles`` over the sub-banks, which must be 0. The reply and the closing cell follow the
 same timing from the credit or announcement that releases them.
+
+When one port alone has cells in the slice and no other port has cells
+in flight, it is granted one cell per cycle, so every cell keeps the
+latency above and none waits in the run-ahead buffer. A backlogged queue
+on an idle slice therefore sends one cell per cycle without a gap, from
+both channels of every partition alike.
 
 6.6 Watchdog
 ============
@@ -363,11 +395,13 @@ the queue is due for a drain. Drains start one at a time, and the due
 queues take turns. A drain starts when no queue is blocked and the
 walker has taken the drain or flush before it, so a due queue can wait
 while earlier drains are walked at about one cell a cycle. It is not
-blocked while it waits. A due queue that stops being paused before its
+blocked while it waits. The bound of that wait will be stated here once
+the scheduler's turn order is fixed. A due queue that stops being paused before its
 drain starts is not drained, and its count restarts. Once its drain has
 started, the queue is blocked for two to four cycles, and then the
-cells present at that point are taken from it, freed without being
-read and counted in DRAINED as they are freed. QUEUE_LENGTH drops to
+cells present at that point and not yet granted are taken from it,
+freed without being read and counted in DRAINED as they are freed.
+Cells already granted are sent as usual. QUEUE_LENGTH drops to
 the cells spliced since, and those stay in the queue. If the queue's next
 cell does not start a packet, egress has an open packet, so the queue
 owes a closing cell. It is sent with the next credit of that queue,
@@ -392,10 +426,10 @@ listed below.
 7.1 Queue and link memory
 =========================
 
-A splice and a dequeue of one queue in one cycle are both carried out.
-The dequeue works on the queue as it was before the splice, so the
-spliced cells are first eligible in the next cycle and are sent after
-every cell that was in the queue.
+A splice and one or two dequeues of one queue in one cycle are all
+carried out. The dequeues work on the queue as it was before the
+splice, so the spliced cells are first eligible in the next cycle and
+are sent after every cell that was in the queue.
 
 When several packets for one queue end in one cycle, they are spliced in
 ingress port order, lower port first, and leave in that order. If one
@@ -408,24 +442,28 @@ youngest waiting write. A write to the word that is read in the same
 cycle waits one cycle. Two writes to one entry leave the newest, and an
 older write still waiting is cancelled.
 
-A link write that finds no room in its link write queue (5 entries, of
-which at most 4 are taken in one cycle), counting every write of the
+A link write that finds no room in its link write queue (6 entries, of
+which at most 5 are taken in one cycle), counting every write of the
 cycle, is never lost. The cell that needs it is
 refused and its packet is discarded whole (section 6.1).
 
 7.2 Buffer memory
 =================
 
-The allocator never picks the sub-bank that the same-cycle grant reads in
-that partition, so a sub-bank never sees a read and a write in one cycle.
-Cells in one cycle are written to distinct partitions.
+The allocator never picks a sub-bank that either read channel of the
+partition reads in the same cycle, so a sub-bank never sees a read and a
+write in one cycle. The two channels of a partition read sub-banks of
+different bank[0], so they never meet. Cells in one cycle are written to
+distinct partitions. Along the cells of each ingress port the allocator
+alternates bank[0] where a sub-bank of the other value is free and
+enabled.
 
 7.3 Egress port 0
 =================
 
 Under full load on egress port 0 a management reply takes the port's
-grant slot ahead of every queue. The queue cell is delayed by one cycle,
-and no cell is lost or reordered. Management cells under full load on
+grant cycle ahead of every queue. The queue's cells are delayed by one
+cycle, and no cell is lost or reordered. Management cells under full load on
 ingress port 0 take the port's slot, and the traffic cell that the MAC
 would have sent there waits at the MAC.
 
@@ -454,9 +492,10 @@ cycle sets it again.
 The ``pfc_xoff`` outcome at the thresholds is given in section 6.2,
 including thresholds of 0 and 8191 and a high threshold below the low
 one. A credit at the limit is ignored. A limit write adds the difference
-once, whatever the count. A credit and a grant of one queue that reach
-the count in the same cycle cancel. If the count was at the limit before
-them, the credit is ignored and the count ends one below the limit.
+once, whatever the count. A credit and one or two grants of one queue
+that reach the count in the same cycle all take effect. If the count was
+at the limit before them, the credit is ignored and the count ends one
+or two below the limit.
 
 A credit that arrives for a queue while it is drained raises the count
 as usual. The closing cell, if one is owed, is the first use of that
@@ -490,6 +529,26 @@ all ones. A cell sampled at the first edge after
 value of CREDIT_LIMIT, so each MAC partner must buffer at least 32
 cells per priority.
 
+7.8 Two grants, buffered cells and drains
+=========================================
+
+Two grants of one port in a cycle leave ``eg_`` in consecutive cycles,
+the first grant's cell first. A grant that a port wins while its earlier
+cells wait in its run-ahead buffer leaves after them. A management reply
+or a closing cell takes the port's whole grant cycle, so no cell of a
+queue is granted to that port in that cycle, and it leaves in its grant
+order like a cell.
+
+A watchdog drain or link parity flush acts only on cells that are not
+yet granted. Cells already granted, in the read pipeline or in a
+run-ahead buffer, are sent first, and a closing cell owed by the queue
+follows them. A grant and a drain start of one queue in the same cycle
+leave the granted cells to be sent and the rest to the drain.
+
+A port with 20 cells granted and not in ``eg_`` gets no grant until one
+leaves. No cell is lost to a full run-ahead buffer, and the RTL asserts
+that none overflows.
+
 --------------------------------------------------
 8. Errors
 --------------------------------------------------
@@ -505,7 +564,9 @@ Corrected data error              2                    ECC_CORRECTED          ce
 Uncorrectable data error          3                    ECC_UNCORRECTABLE      cell sent with ``eg_err``
 ================================  ===================  =====================  ==================================
 
-Cells lost by a flush or an emptied free chain return only at reset.
+The ECC counters count every event of a cycle, up to one per read
+channel. Cells lost by a flush or an emptied free chain return only at
+reset.
 
 --------------------------------------------------
 9. Reset
