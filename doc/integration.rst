@@ -59,6 +59,31 @@ credit. Each MAC partner must buffer at least 32 cells per priority.
 A later limit write changes the count by the new limit minus the old
 one, so a limit may be lowered while cells are in flight.
 
+An egress port runs ahead of read conflicts by holding up to 20 cells
+granted and not yet sent, and only a queue with enough credits can keep
+them in flight. Let R be the MAC's credit turnaround, the cycles from a
+cell's ``eg_valid`` to the ``cr_valid`` of its credit when the MAC can
+pass the cell on at once. A credit on ``cr_`` in cycle t allows a grant
+in cycle t + 4, so a cell's credit is spent again R + 4 cycles after the
+cell leaves, and a cell granted with the port at its cap leaves 20
+cycles after its grant. The minimum limit per queue is derived in the
+following table.
+
+=====================================================  ===============
+Quantity                                               Cycles
+=====================================================  ===============
+Grant to ``eg_valid``, port at its cap of 20           20
+``eg_valid`` to ``cr_valid``, MAC turnaround           R
+``cr_valid`` to the next grant (K)                     4
+Minimum CREDIT_LIMIT per queue                         24 + R
+=====================================================  ===============
+
+With a limit below 24 + R a single-queue port cannot hold its cap, and
+it loses throughput after read conflicts. The reset value of 32 covers
+a turnaround R of up to 8 cycles. A MAC with a longer turnaround must
+have the limits of its queues raised to at least 24 + R, and must buffer
+that many cells per priority.
+
 A closing cell (``eg_sop`` low, ``eg_eop`` and ``eg_err`` high, no
 bytes) ends a packet that a watchdog drain or a link parity flush cut
 short. After a link parity error the slice cannot tell whether a packet
@@ -71,8 +96,9 @@ egress MAC must accept it then as an empty packet in error.
 
 The pin edges are listed in the following table. On the west and east
 edges the pins are grouped by port, port 0 at the north end, which is the
-port order of the neighbouring MACs. All of them lie within the 75 um of
-the horizontal arm in the middle of each edge.
+port order of the neighbouring MACs. All of them lie within the
+horizontal arm in the middle of each edge, whose height is set at the
+slice's placement (Filefish-TM Slice Specification, section 9.1).
 
 ==========================================  ==========  =====================
 Pins                                        Edge        Layers
