@@ -345,8 +345,8 @@ findings are listed in the following table.
        the change gains nothing.
      - minor
      - The integration notes state the minimum limit per queue, the cap
-       plus the credit loop through the MAC, and the reset limit of 32
-       covers it.
+       plus the credit loop through the MAC, 24 + R cycles for a MAC
+       turnaround of R. The reset limit of 32 covers R up to 8.
      - fixed
      - four_single at the minimum limit
    * - R22
