@@ -37,6 +37,25 @@ define run_synthesis
 	grep -E "^(cells|registers|area|wns|tns)" $(2)/synth_results.txt || true
 endef
 
+# $(call run_size,TOP,OUT_DIR,SOURCES,SDC,BLACKBOXES): the same build with
+# every module kept, for cell counts by module
+define run_size
+	mkdir -p $(2)
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TECH_LEF="$(KIT_TECH_LEF)" \
+	SYNTH_CELL_LEFS="$(KIT_CELL_LEFS)" \
+	SYNTH_SOURCES="$(3)" \
+	SYNTH_SDC="$(4)" \
+	SYNTH_BLACKBOXES="$(5)" \
+	SIGNOFF_HOME=$(SIGNOFF_HOME) \
+	$(SYNTH_EXE) --run-record $(2)/size.record tools/size.tcl $(1) $(2) > $(2)/size.log 2>&1 \
+	  || (tail -30 $(2)/size.log; exit 1)
+	grep -E "^(cells|registers|area)" $(2)/size_results.txt || true
+endef
+
 # ============================================================================
 # Layout
 # ============================================================================
