@@ -12,8 +12,8 @@
 
 # The partition's utilization is the specification's. The top's is a limit
 # for routing, since the specification gives the top none. The slice's
-# clock pin stands at the west side of the north arm, the nearest place to
-# the north-west corner that the router can reach.
+# clock pin stands over u_part0 near the north-west corner. Wires across a
+# cut of an arm may take 70 % of the tracks of its two upper routing layers.
 set targets {
   tm_partition {
     max_utilization 0.54
@@ -33,7 +33,9 @@ set targets {
     part_orient     {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
     route_layer     M7
     supply_layer    M9
-    clock_max_x     161.0
+    clock_max_x     12.0
+    max_track_share 0.70
+    arm_layers      {horizontal {M4 0.048 M6 0.064} vertical {M5 0.048 M7 0.064}}
   }
 }
 
@@ -430,6 +432,155 @@ proc check_slice_pins {block rules} {
 }
 
 # ============================================================================
+# Slice floorplan
+# ============================================================================
+
+# Partitions flush with the corners of a square die, link macros in the
+# vertical arms and the run-ahead buffers in their region east of the
+# vertical arm
+proc check_slice_floorplan {block rules} {
+  set die [$block getDieArea]
+  result [expr {[$die dx] == [$die dy]}] square \
+    [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+
+  set corners {u_part0 {xMin yMax} u_part1 {xMax yMax} u_part2 {xMin yMin} u_part3 {xMax yMin}}
+  set loose {}
+  dict for {name edges} $corners {
+    set box [[$block findInst $name] getBBox]
+    foreach edge $edges {
+      if {[$box $edge] != [$die $edge]} {
+        lappend loose "$name $edge"
+      }
+    }
+  }
+  result [expr {![llength $loose]}] partition_corners "off the die edge: $loose"
+
+  # Arms between the partitions
+  set west_edge  [[[$block findInst u_part0] getBBox] xMax]
+  set east_edge  [[[$block findInst u_part1] getBBox] xMin]
+  set south_edge [[[$block findInst u_part2] getBBox] yMax]
+  set north_edge [[[$block findInst u_part0] getBBox] yMin]
+
+  set stray {}
+  set links 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    incr links
+    set box [$inst getBBox]
+    if {[$box xMin] < $west_edge || [$box xMax] > $east_edge ||
+        ([$box yMin] < $north_edge && [$box yMax] > $south_edge)} {
+      lappend stray [$inst getName]
+    }
+  }
+  result [expr {$links == 8 && ![llength $stray]}] link_macros \
+    "$links link macros, outside the vertical arms: $stray"
+
+  # Every member of the run-ahead region inside its box, east of the arm
+  set region [$block findRegion run_ahead]
+  if {$region eq "NULL"} {
+    result 0 run_ahead "no region run_ahead"
+  } else {
+    set boxes [$region getBoundaries]
+    set members 0
+    set outside 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        incr members
+        set box [$inst getBBox]
+        set inside 0
+        foreach area $boxes {
+          if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
+              [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          incr outside
+        }
+      }
+    }
+    set west_of_arm 0
+    foreach area $boxes {
+      if {[$area xMin] < $east_edge || [$area yMin] < $south_edge || [$area yMax] > $north_edge} {
+        incr west_of_arm
+      }
+    }
+    result [expr {$members > 0 && $outside == 0 && $west_of_arm == 0}] run_ahead \
+      "$members cells, $outside outside the region, [llength $boxes] boxes of which $west_of_arm lie outside the centre east of the vertical arm"
+  }
+
+  check_arm_cuts $block $rules $west_edge $east_edge $south_edge $north_edge
+}
+
+# Nets across lines through the arms against the tracks of the arm's upper
+# layers. A net crosses where it has pins on both sides of the line and its
+# span along the line meets the arm.
+proc check_arm_cuts {block rules west_edge east_edge south_edge north_edge} {
+  set die [$block getDieArea]
+  set side [$die xMax]
+  set cuts {}
+  foreach x [list [expr {$west_edge / 2}] $west_edge [expr {$side / 2}] $east_edge \
+               [expr {($east_edge + $side) / 2}]] {
+    lappend cuts [list x $x $south_edge $north_edge horizontal]
+  }
+  foreach y [list [expr {$north_edge + 1000}] [expr {($north_edge + $side) / 2}] \
+               [expr {$south_edge - 1000}] [expr {$south_edge / 2}]] {
+    lappend cuts [list y $y $west_edge $east_edge vertical]
+  }
+
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] > 1} {
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+                          [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+
+  set full {}
+  foreach cut $cuts {
+    lassign $cut axis position low high direction
+    set crossing 0
+    foreach span $spans {
+      lassign $span x_min x_max y_min y_max
+      if {$axis eq "x"} {
+        set across [expr {$x_min < $position && $x_max > $position && $y_max >= $low && $y_min <= $high}]
+      } else {
+        set across [expr {$y_min < $position && $y_max > $position && $x_max >= $low && $x_min <= $high}]
+      }
+      incr crossing $across
+    }
+    set tracks 0
+    foreach {layer pitch} [dict get $rules arm_layers $direction] {
+      set tracks [expr {$tracks + int([um [expr {$high - $low}]] / $pitch)}]
+    }
+    set share [expr {double($crossing) / $tracks}]
+    puts [format "  cut %s = %.1f um: %d nets, %d tracks, %.1f %%" $axis [um $position] $crossing $tracks [expr {100 * $share}]]
+    if {$share > [dict get $rules max_track_share]} {
+      lappend full [format "%s = %.1f um %.1f %%" $axis [um $position] [expr {100 * $share}]]
+    }
+  }
+  result [expr {![llength $full]}] arm_tracks \
+    "[llength $cuts] cuts, over [expr {100 * [dict get $rules max_track_share]}] % of the tracks: $full"
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -588,6 +739,7 @@ if {[catch {
     check_partition_pins $block $rules
   } else {
     check_slice_pins $block $rules
+    check_slice_floorplan $block $rules
   }
   check_chains $block [config_value $config SCAN_CHAINS]
   check_layers $block $rules $config

@@ -34,22 +34,26 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_DIR)/
 # Floorplan
 # ============================================================================
 
-# The slice is square: two partitions and a 66.3 um vertical arm across,
-# two partitions and a 113.4 um horizontal arm down. Its side is a whole
-# number of rows and sites, and an odd number of half M5 pitches, so the
-# mirrored partitions' pins land on tracks.
-export DIE_AREA  = 0 0 383.4 383.4
-export CORE_AREA = 0 0 383.4 383.4
+# The slice is square: two partitions and a 45.1 um vertical arm across,
+# two partitions and a 229.0 um horizontal arm down. The vertical arm is
+# sized for the wires between the centre and its link ports and free lists,
+# and the horizontal arm follows from the partition, which is 91.9 um wider
+# than high. The side is 1.08 um times an odd number, so it is a whole number
+# of rows and sites and an odd number of half M5 pitches, and the mirrored
+# partitions' pins land on tracks.
+export DIE_AREA  = 0 0 433.08 433.08
+export CORE_AREA = 0 0 433.08 433.08
 
-export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export MACRO_PLACE_HALO    = 0.5 0.5
-export MACRO_ROWS_HALO_X   = 0.216
-export MACRO_ROWS_HALO_Y   = 0.27
-export POST_TAPCELL_TCL    = $(FLOW_DIR)/common/streets.tcl
-export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/slice_layout.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+export FOOTPRINT_TCL        = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 0.5 0.5
+export MACRO_ROWS_HALO_X    = 0.216
+export MACRO_ROWS_HALO_Y    = 0.27
+export POST_TAPCELL_TCL     = $(FLOW_DIR)/common/streets.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/tools/slice_layout.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7

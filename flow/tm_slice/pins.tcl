@@ -12,10 +12,11 @@ set block       [ord::get_db_block]
 set die         [$block getDieArea]
 set die_width   [ord::dbu_to_microns [$die dx]]
 set die_height  [ord::dbu_to_microns [$die dy]]
-set arm_bottom  135.000
-set arm_top     [expr {$die_height - 135.000}]
-set arm_west    158.544
-set arm_east    [expr {$die_width - 158.544}]
+set part_master [[$block findInst u_part0] getMaster]
+set arm_bottom  [ord::dbu_to_microns [$part_master getHeight]]
+set arm_top     [expr {$die_height - $arm_bottom}]
+set arm_west    [ord::dbu_to_microns [$part_master getWidth]]
+set arm_east    [expr {$die_width - $arm_west}]
 set pin_depth   0.5
 set edge_margin 1.0
 
