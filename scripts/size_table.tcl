@@ -26,11 +26,13 @@ proc is_macro {cell} {
   regexp {^fake} $cell
 }
 
-# Register name of a flop: the variable, without bit index and mapping suffix
+# Register name of a flop: the variable, without bit index and mapping
+# suffix, with the copies of a generate loop taken together
 proc register_of {name} {
   set name [string trimleft $name \\]
   regsub {\$_.*$} $name {} name
   regsub {(\[\d+\])+$} $name {} name
+  regsub -all {\[\d+\]} $name {[*]} name
   return $name
 }
 
