@@ -104,4 +104,5 @@ The following records hold decisions that no single layout run shows.
    120-slew-round                  the repair stage's slew round on extracted wires,
                                    control mutant 96 proved equivalent, and the slice's
                                    whole sign-off run 67b
+   150-size-count                  cells, flops and registers by module at synthesis
    ==============================  ==================================================
