@@ -6,7 +6,7 @@
 import sys
 
 # Bump array
-DIE_SIDE   = 383.4
+DIE_SIDE   = 433.08
 BUMP_PITCH = 50.0
 FIRST_BUMP = 16.7
 PAD_SIDE   = 16.0
@@ -28,7 +28,11 @@ def strap_centres(first):
 
 
 def bump_sites(x_first):
-    rows = [FIRST_BUMP + BUMP_PITCH * j for j in range(8)]
+    rows = []
+    y = FIRST_BUMP
+    while y + PAD_SIDE / 2 <= DIE_SIDE:
+        rows.append(y)
+        y += BUMP_PITCH
     columns = []
     x = x_first
     while x + PAD_SIDE / 2 <= DIE_SIDE:
