@@ -10,8 +10,10 @@
 set block [ord::get_db_block]
 set band  [ord::microns_to_dbu 10.0]
 
-# Entry registers, their clock gates and the output registers of each port
-set pattern {^u_egress\.g_port\\?\[\d\\?\]\.(g_entry\\?\[\d+\\?\]\.|out_)}
+# Entry registers and their clock gates. The output registers stay free:
+# fenced with them, the cells that drive the east edge crowd the region's
+# east side, where a trial placement had every overflowed gcell edge.
+set pattern {^u_egress\.g_port\\?\[\d\\?\]\.g_entry\\?\[\d+\\?\]\.}
 if {[info exists ::env(RUN_AHEAD_PATTERN)]} {
   set pattern $::env(RUN_AHEAD_PATTERN)
 }
