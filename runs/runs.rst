@@ -72,6 +72,8 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    59b    tm_slice        sign-off     +16.2     0           +21.2      4         --     23,036       110-watchdog-turns
    67a    tm_slice        route        +8.1      0           +12.6      4         0      --           120-slew-round
    67b    tm_slice        sign-off     +16.2     0           +21.2      4         0      23,036       120-slew-round
+   70a    tm_slice        placement    -119.5    -58,789     --         0.100     --     21,835       160-slice-floorplan
+   70b    tm_slice        global rt.   -9.0      -669        +20.0      79        --     23,752       160-slice-floorplan
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
