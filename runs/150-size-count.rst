@@ -112,9 +112,70 @@ data. In the two-channel partition the three 512-bit response stages
 hold 1,536 of the partition's own 2,086 flops, and ``wr_data_q`` 256.
 The sub-banks are registers around the macros, with 106 logic cells.
 
-4. Not run
+4. Slice top, two-channel RTL
+=============================
+
+The slice top of the two-channel RTL (commit 1af0fbd, which merges the
+read channel changes of the control block, the run-ahead buffers and the
+partition) is listed in the following table against the base RTL.
+
+.. table:: Slice top by module, commit 1af0fbd
+
+   ==================  =========  ========  =======  =======  =========
+   Module              Instances  Cells     Flops    Share    Change
+   ==================  =========  ========  =======  =======  =========
+   tm_queue_mgr        1          68,442    7,327    34.4 %   +20,597
+   tm_egress           1          33,341    13,400   16.8 %   +27,022
+   tm_link_port        8          27,494    1,960    13.8 %   +8,272
+   tm_free_list        16         12,372    2,032    6.2 %    +732
+   tm_ctrl             1          10,172    322      5.1 %    -496
+   tm_slice            1          9,579     48       4.8 %    +804
+   tm_ingress          1          7,204     4,157    3.6 %    +3
+   tm_pfc              1          5,403     464      2.7 %    +741
+   tm_mgmt             1          4,946     1,228    2.5 %    +650
+   tm_credit           1          4,880     384      2.5 %    +481
+   tm_scheduler        1          3,363     332      1.7 %    +844
+   tm_ingress_xbar     4          3,232     1,132    1.6 %    -5
+   tm_watchdog         1          3,084     544      1.6 %    -81
+   tm_admission        1          2,595     259      1.3 %    -70
+   tm_allocator        1          1,397     346      0.7 %    +97
+   tm_walker           1          560       100      0.3 %    +77
+   tm_stat_counter     5          372       80       0.2 %    -1
+   tm_read_request     8          152       80       0.1 %    +68
+   tm_clock_gate       68         72        0        0.0 %    +40
+   tm_link_ram         8          43        0        0.0 %    -52
+   tm_reset            1          1         1        0.0 %    0
+   Total                          198,704   34,196   100 %    +59,723
+   ==================  =========  ========  =======  =======  =========
+
+The top grows by 43 %, to 198,704 cells against the estimate of 175,000,
+and its cell area at synthesis from 20,640 um2 to 30,036 um2. Three
+modules make 93 % of the growth. The five largest modules spend their
+cells as listed in the following table.
+
+.. table:: Largest modules of the top, commit 1af0fbd
+
+   ==============  ==========  ===========  =======================================================
+   Module          Flops       Logic cells  Largest registers (flops)
+   ==============  ==========  ===========  =======================================================
+   tm_queue_mgr    7,327       61,115       head 1,536, tail 1,536, length 416, added 416,
+                                            chase_hot 256, head_port 256
+   tm_egress       13,400      19,941       run-ahead entries (``g_port[*].g_entry[*].value``)
+                                            10,680, port_data 1,024, out_data 1,024
+   tm_link_port    1,960       25,534       slot_data 768, slot_entry_addr 432, slot_port 192,
+                                            held_data 128, issue_data 128
+   tm_free_list    2,032       10,340       fifo 1,024, chain_count 144, fresh 144
+   tm_ctrl         322         9,850        lost_part 144, released_cell 80, refused_cell 48
+   ==============  ==========  ===========  =======================================================
+
+The queue manager's pointers grow by a third with the fourth chain, and
+its logic by 44 %, to 8.3 cells a flop. The egress block is mostly the
+run-ahead entries, 40 of 267 bits for each port, with 1.5 logic cells a
+flop for the lanes and the head selection. Each link port gains a sixth
+write slot.
+
+5. Not run
 ==========
 
-The slice top of the two-channel RTL was not counted. Its control block
-does not yet build, since the queue manager's second dequeue and head
-readiness ports are still missing.
+The partition was counted on its own RTL only, and no count was made of
+the layout's repair buffers.
