@@ -43,9 +43,16 @@ insert_buffer -net [[[$corner findITerm Y] getNet] getName] -buffer_cell $trunk_
   -location [list [expr {$die_width / 2}] [expr {$die_height / 2}]]
 set centre [find_buffer clk_centre]
 
-set arm_net  [[$corner findITerm Y] getNet]
+# A buffer halfway along the leg, since one buffer driving the whole leg of
+# some 320 um gave slews of 290 ps at the centre
+insert_buffer -net [[[$corner findITerm Y] getNet] getName] -buffer_cell $trunk_cell \
+  -buffer_name clk_midway -net_name clk_arm_east \
+  -location [list [expr {($clock_x + $die_width / 2) / 2}] [expr {($arm_top - 1.0 + $die_height / 2) / 2}]]
+set midway [find_buffer clk_midway]
+
+set arm_nets [list [[$corner findITerm Y] getNet] [[$midway findITerm Y] getNet]]
 set root_net [[$centre findITerm Y] getNet]
-puts "clock.tcl: trunk [$arm_net getName], root [$root_net getName]"
+puts "clock.tcl: trunk [lmap net $arm_nets {$net getName}], root [$root_net getName]"
 
 # ============================================================================
 # Trunk wiring
@@ -54,14 +61,15 @@ puts "clock.tcl: trunk [$arm_net getName], root [$root_net getName]"
 # The trunk keeps the least width and takes twice the spacing. M6 and M7
 # allow only the widths of a table (0.032, 0.160, 0.288 um and up), and a
 # 0.160 um wire breaks RECTONLY where it narrows into the one-track pin.
+set arm_names [lmap net $arm_nets {$net getName}]
 create_ndr -name clock_trunk -spacing {M6:M7 0.064}
-foreach net [list clk [$arm_net getName]] {
+foreach net [list clk {*}$arm_names] {
   assign_ndr -ndr clock_trunk -net $net
 }
 set_net_routing -layers M7    [get_nets clk]
-set_net_routing -layers M6-M7 [get_nets [$arm_net getName]]
-set_dont_touch [get_cells [list [$corner getName] [$centre getName]]]
-set_dont_touch [get_nets [list clk [$arm_net getName]]]
+set_net_routing -layers M6-M7 [get_nets $arm_names]
+set_dont_touch [get_cells [list [$corner getName] [$midway getName] [$centre getName]]]
+set_dont_touch [get_nets [list clk {*}$arm_names]]
 
 # ============================================================================
 # Tree
