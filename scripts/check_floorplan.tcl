@@ -36,6 +36,7 @@ set targets {
     clock_max_x     12.0
     max_track_share 0.70
     arm_layers      {horizontal {M4 0.048 M6 0.064} vertical {M5 0.048 M7 0.064}}
+    run_ahead_cells {^u_egress\.g_port\\?\[\d\\?\]\.g_entry\\?\[\d+\\?\]\.}
   }
 }
 
@@ -438,8 +439,7 @@ proc check_slice_pins {block rules} {
 # ============================================================================
 
 # Partitions flush with the corners of a square die, link macros in the
-# vertical arms and the run-ahead buffers in their region east of the
-# vertical arm
+# vertical arms and the run-ahead buffers east of the vertical arm
 proc check_slice_floorplan {block rules} {
   set die [$block getDieArea]
   result [expr {[$die dx] == [$die dy]}] square \
@@ -479,39 +479,26 @@ proc check_slice_floorplan {block rules} {
   result [expr {$links == 8 && ![llength $stray]}] link_macros \
     "$links link macros, outside the vertical arms: $stray"
 
-  # Every member of the run-ahead region inside its box, east of the arm
-  set region [$block findRegion run_ahead]
-  if {$region eq "NULL"} {
-    result 0 run_ahead "no region run_ahead"
-  } else {
-    set boxes [$region getBoundaries]
-    set members 0
-    set outside 0
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        incr members
-        set box [$inst getBBox]
-        set inside 0
-        foreach area $boxes {
-          if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
-              [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-            set inside 1
-          }
-        }
-        if {!$inside} {
-          incr outside
-        }
-      }
+  # Run-ahead entries in the horizontal arm east of the vertical arm. The
+  # flow leaves them unfenced, because a region around them walled them in
+  # and the routes along its sides overflowed.
+  set entries 0
+  set outside 0
+  set x_sum 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp [dict get $rules run_ahead_cells] [$inst getName]]} {
+      continue
     }
-    set west_of_arm 0
-    foreach area $boxes {
-      if {[$area xMin] < $east_edge || [$area yMin] < $south_edge || [$area yMax] > $north_edge} {
-        incr west_of_arm
-      }
+    incr entries
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + [um [$box xMin]]}]
+    if {[$box xMin] < $east_edge || [$box yMin] < $south_edge || [$box yMax] > $north_edge} {
+      incr outside
     }
-    result [expr {$members > 0 && $outside == 0 && $west_of_arm == 0}] run_ahead \
-      "$members cells, $outside outside the region, [llength $boxes] boxes of which $west_of_arm lie outside the centre east of the vertical arm"
   }
+  result [expr {$entries > 0 && $outside == 0}] run_ahead \
+    [format "%d entry cells, %d outside the arm east of the vertical arm, mean x %.1f um" \
+       $entries $outside [expr {$entries ? $x_sum / $entries : 0}]]
 
   check_arm_cuts $block $rules $west_edge $east_edge $south_edge $north_edge
 }

@@ -44,16 +44,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_DIR)/
 export DIE_AREA  = 0 0 433.08 433.08
 export CORE_AREA = 0 0 433.08 433.08
 
-export FOOTPRINT_TCL        = $(LEVEL_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
-export MACRO_PLACE_HALO     = 0.5 0.5
-export MACRO_ROWS_HALO_X    = 0.216
-export MACRO_ROWS_HALO_Y    = 0.27
-export POST_TAPCELL_TCL     = $(FLOW_DIR)/common/streets.tcl
-export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
-export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
-export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/tools/slice_layout.tcl
-export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 0.5 0.5
+export MACRO_ROWS_HALO_X   = 0.216
+export MACRO_ROWS_HALO_Y   = 0.27
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/common/streets.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/slice_layout.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
