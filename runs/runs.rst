@@ -74,6 +74,11 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    67b    tm_slice        sign-off     +16.2     0           +21.2      4         0      23,036       120-slew-round
    70a    tm_slice        placement    -119.5    -58,789     --         0.100     --     21,835       160-slice-floorplan
    70b    tm_slice        global rt.   -9.0      -669        +20.0      79        --     23,752       160-slice-floorplan
+   71a    tm_slice        global rt.   -417.2    -944,932    --         192,367   --     33,383       160-slice-floorplan
+   71b    tm_slice        global rt.   -630.4    -2,325,260  --         193,371   --     34,099       160-slice-floorplan
+   71c    tm_slice        global rt.   -18.4     -3,998      +20.0      5         --     36,474       160-slice-floorplan
+   71d    tm_slice        global rt.   -624.8    --          --         861       --     33,645       160-slice-floorplan
+   71e    tm_slice        global rt.   -18.4     -3,998      +20.0      5         --     36,474       160-slice-floorplan
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
