@@ -72,6 +72,10 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    59b    tm_slice        sign-off     +16.2     0           +21.2      4         --     23,036       110-watchdog-turns
    67a    tm_slice        route        +8.1      0           +12.6      4         0      --           120-slew-round
    67b    tm_slice        sign-off     +16.2     0           +21.2      4         0      23,036       120-slew-round
+   68a    tm_partition    placement    +24.6     0           --         0.100     --     2,701        130-partition-read-channels
+   68b    tm_partition    placement    +56.0     0           --         0.098     --     2,710        130-partition-read-channels
+   68c    tm_partition    route        +26.6     0           --         10,909    0      --           130-partition-read-channels
+   68d    tm_partition    sign-off     +28.6     0           +12.3      --        0      3,092        130-partition-read-channels
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
