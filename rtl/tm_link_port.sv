@@ -48,7 +48,7 @@ module tm_link_port
   output logic [LISTS-1:0]                   push_accept
 );
 
-  localparam int DEPTH  = LINK_WRITES + 1;
+  localparam int DEPTH  = LINK_WRITES + 3;
   localparam int LANES  = LINK_WRITES;
   localparam int WORD_W = 7;
 
