@@ -1180,25 +1180,41 @@ module tm_queue_mgr
     end
   end
 
-  // Heads: direct set by a splice into an empty chain, or a chase result.
-  // A chain has one chase in flight at most, so the channels are ORed.
+  // Chase results by egress port and chain parity. The two cells that a
+  // port is granted in one cycle lie on neighbouring chains, so each
+  // route carries one result at most and every head has a single source.
+  logic  [PORTS-1:0][1:0]             route_valid;
+  logic  [PORTS-1:0][1:0][QUEUES-1:0] route_hot;
+  logic  [PORTS-1:0][1:0][CHAINS-1:0] route_chain_hot;
+  link_t [PORTS-1:0][1:0]             route_link;
+
+  always_comb begin
+    route_valid     = '0;
+    route_hot       = '0;
+    route_chain_hot = '0;
+    route_link      = '0;
+    for (int e = 0; e < PORTS; e++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          logic hit;
+          hit = chase_live[ch] & (chase_queue[ch][QUEUE_W-1 -: PORT_W] == PORT_W'(e)) & (chase_chain[ch][0] == 1'(parity));
+          route_valid[e][parity]     = route_valid[e][parity] | hit;
+          route_hot[e][parity]       = route_hot[e][parity] | ({QUEUES{hit}} & chase_hot[ch]);
+          route_chain_hot[e][parity] = route_chain_hot[e][parity] | ({CHAINS{hit}} & chase_chain_hot[ch]);
+          route_link[e][parity]      = route_link[e][parity] | ({LINK_W{hit}} & chase_link[ch]);
+        end
+      end
+    end
+  end
+
+  // Heads: direct set by a splice into an empty chain, or a chase result
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        logic  chased;
-        link_t chased_link;
-        chased      = 1'b0;
-        chased_link = '0;
-        for (int ch = 0; ch < CHANNELS; ch++) begin
-          logic hit;
-          hit         = chase_live[ch] & chase_hot[ch][q] & chase_chain_hot[ch][c];
-          chased      = chased | hit;
-          chased_link = chased_link | ({LINK_W{hit}} & chase_link[ch]);
-        end
-        if (chased) begin
-          head[q][c]      <= chased_link.next;
-          head_sop[q][c]  <= chased_link.next_sop;
-          head_port[q][c] <= chased_link.ingress;
+        if (route_valid[q / PRIOS][c % 2] & route_hot[q / PRIOS][c % 2][q] & route_chain_hot[q / PRIOS][c % 2][c]) begin
+          head[q][c]      <= route_link[q / PRIOS][c % 2].next;
+          head_sop[q][c]  <= route_link[q / PRIOS][c % 2].next_sop;
+          head_port[q][c] <= route_link[q / PRIOS][c % 2].ingress;
         end
         for (int i = 0; i < PORTS; i++) begin
           if (spliced_valid[i] & spliced_direct[i][c] & spliced_hot[i][q]) begin
