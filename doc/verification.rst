@@ -124,39 +124,45 @@ free-chain parity error and lose the cell.
 
 Near its end the link_hazards run has a case in which every refusal for want
 of link write space follows from the rules of the plan (section 5.5)
-and the interface (section 7.1), cycle by cycle. Four paused queues take
-three single cells each from sub-bank 9 alone, so the tails of all their
-chains lie in link macro 5 and every splice onto them writes there. The
-new cells then go to sub-banks 0, 4, 8 and 12, so no other write, read
-or free-chain push reaches macro 5, and its write queue starts empty.
-The steps are listed in the following table, with four ports named
-first, refused, middle and other.
+and the interface (section 7.1), cycle by cycle. A link write queue has
+6 entries and takes at most 5 writes in one cycle, and it passes one
+write a cycle to its macro from the cycle after the write on. Four
+paused queues take four single cells each from sub-bank 9 alone, so
+every chain of every queue ends in link macro 5, and every splice onto a
+chain writes there until a splice moves that chain's tail. The new
+cells then go to sub-banks 0, 4, 8 and 12, so no other write, read or
+free-chain push reaches macro 5, and its write queue starts empty. The
+steps are listed in the following table, with four ports named first,
+refused, middle and other.
 
 =========  ==============================================================  ==========================
 Cycle      Cells                                                           Outcome
 =========  ==============================================================  ==========================
-c          first ends 3 cells on queue 0 (3 splice writes)                 accepted
-c          refused ends 2 cells on queue 1 (2 writes)                      refused, its second write
-                                                                           finds 4 entries taken
+c          first ends 4 cells on queue 0 (4 splice writes)                 accepted
+c          refused ends 2 cells on queue 1 (2 writes)                      refused, 6 writes in one
+                                                                           cycle with 6 entries empty
 c          middle sends cell 1 of 12 for queue 1                           accepted, no link write
-c + 1      other ends 2 cells on queue 3 (2 writes), 2 entries empty       accepted
-c + 2      first ends 2 cells on queue 2 (2 writes), 1 entry empty         refused
+c + 1      other ends 2 cells on queue 2 (2 writes), 2 entries empty       accepted
+c + 2      first ends 2 cells on queue 3 (2 writes), 1 entry empty         refused
 c + 3      other ends 2 cells on queue 1 (2 writes), 2 entries empty       accepted
 c + 10     middle ends its 12 cells on queue 1                             accepted
 =========  ==============================================================  ==========================
 
-The write queue passes one write a cycle to the macro from cycle c + 1
-on. A refused cell writes nothing, because its packet is discarded
-whole, so the entries counted empty in cycles c + 1 and c + 3 include
-those that the refused cells of cycles c and c + 2 would have taken.
-The same-queue rule of the interface refuses later splices of a queue
-in one cycle, and cell 1 of the middle packet is no splice. A port whose
-packet was discarded drops its next packet while the discard is freed
-(interface, section 6.1), so neither refused port sends again in the
-case. The case checks that DROP_LINK_FULL rises by exactly 4, the four
-queue lengths, and that every packet but the two refused ones is
-delivered. It runs for ports 0, 1, 2 and 3 in the roles first, refused,
-middle and other, and again for ports 1, 2, 3 and 0.
+The write queue holds 4, 5, 4 and 5 writes at the start of cycles c + 1
+to c + 4. The refusal in cycle c shows the limit of 5 writes in one
+cycle, since all 6 entries are empty. A refused cell writes nothing,
+because its packet is discarded whole, so the cells of cycles c + 1 and
+c + 3 fit only if the entries that the refused writes of cycles c and
+c + 2 would have taken are free again in the next cycle. The cell of
+cycle c + 1 also needs the sixth entry. The same-queue rule of the
+interface refuses later splices of a queue in one cycle, and cell 1 of
+the middle packet is no splice. A port whose packet was discarded drops
+its next packet while the discard is freed (interface, section 6.1), so
+neither refused port sends again in the case. The case checks that
+DROP_LINK_FULL rises by exactly 4, the four queue lengths (8, 18, 6 and
+4), and that every packet but the two refused ones is delivered. It runs
+for ports 0, 1, 2 and 3 in the roles first, refused, middle and other,
+and again for ports 1, 2, 3 and 0.
 
 2.4 Free-chain pushes behind splices
 ====================================

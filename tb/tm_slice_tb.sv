@@ -2924,9 +2924,9 @@ module tm_slice_tb;
   // Link write space at one macro
   // --------------------------------------------------------------------------
 
-  // Four paused queues of three single cells from sub-bank 9 alone. The
-  // tails of all their chains lie in link macro 5, so every splice onto
-  // them writes there.
+  // Four paused queues of four single cells from sub-bank 9 alone. Every
+  // chain of them ends in link macro 5, so every splice onto them writes
+  // there until a splice moves the chain's tail.
   int space_queue[4];
 
   task automatic tails_in_macro_5();
@@ -2938,28 +2938,30 @@ module tm_slice_tb;
     for (int k = 0; k < 4; k++) begin
       mgmt_write(REG_CREDIT_LIMIT + space_queue[k], 0);
     end
-    for (int n = 0; n < 12; n++) begin
-      offer_at(n % 4, space_queue[n / 3], 1, cycle + 2 * n + 2);
+    for (int n = 0; n < 16; n++) begin
+      offer_at(n % 4, space_queue[n / 4], 1, cycle + 2 * n + 2);
     end
     wait_quiet(30);
     for (int k = 0; k < 4; k++) begin
-      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 3);
+      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 4);
     end
   endtask
 
   // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
-  // the four queues write to macro 5, whose write queue starts empty and
-  // passes one write a cycle to the macro from cycle c + 1 on.
-  //   c      first ends 3 cells on queue 0 and refused 2 cells on queue 1,
-  //          5 writes against 4 empty entries, so refused is refused.
-  //          middle sends cell 1 of 12 for queue 1, which needs no link
-  //          write and is accepted.
-  //   c + 1  other ends 2 cells on queue 3 (2 writes), accepted, since the
-  //          refused cell wrote nothing and 2 entries are empty.
-  //   c + 2  first ends 2 cells on queue 2 (2 writes) against 1 empty
-  //          entry and is refused.
-  //   c + 3  other ends 2 cells on queue 1 (2 writes) against 2 empty
-  //          entries and is accepted.
+  // the four queues write to macro 5. Its write queue of 6 entries starts
+  // empty, takes at most 5 writes a cycle, and passes one write a cycle to
+  // the macro from the cycle after the write on.
+  //   c      first ends 4 cells on queue 0 (4 writes) and refused 2 cells
+  //          on queue 1. That is 6 writes against 6 empty entries, more
+  //          than one cycle may take, so refused is refused. middle sends
+  //          cell 1 of 12 for queue 1, which needs no link write and is
+  //          accepted.
+  //   c + 1  other ends 2 cells on queue 2 against 2 empty entries and is
+  //          accepted, because the refused writes hold no entry.
+  //   c + 2  first ends 2 cells on queue 3 against 1 empty entry and is
+  //          refused.
+  //   c + 3  other ends 2 cells on queue 1 against 2 empty entries and is
+  //          accepted, again only if the refused writes are gone.
   // A port whose packet was discarded drops its next packet while the
   // discard is freed, so each refused port gets no further packet.
   task automatic link_space_case(int first, int refused, int middle);
@@ -2975,30 +2977,30 @@ module tm_slice_tb;
     mgmt_read(REG_DROP_LINK_FULL, full_before);
     wait_quiet(20);
 
-    // Cycle c is start + 2
+    // Cycle c is start + 3
     first_id = model.next_id;
     start    = cycle + 10;
-    offer_at(first, space_queue[0], 3, start);
-    offer_at(refused, space_queue[1], 2, start + 1);
-    offer_at(middle, space_queue[1], 12, start + 1);
-    offer_at(other, space_queue[3], 2, start + 2);
-    offer_at(first, space_queue[2], 2, start + 3);
-    offer_at(other, space_queue[1], 2, start + 4);
+    offer_at(first, space_queue[0], 4, start);
+    offer_at(refused, space_queue[1], 2, start + 2);
+    offer_at(middle, space_queue[1], 12, start + 2);
+    offer_at(other, space_queue[2], 2, start + 3);
+    offer_at(first, space_queue[3], 2, start + 4);
+    offer_at(other, space_queue[1], 2, start + 5);
     wait_quiet(30);
 
     // Only the packet of port refused and the second of port first are
     // dropped
     mgmt_read(REG_DROP_LINK_FULL, full_after);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 6);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 17);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 3);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 5);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 8);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 18);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 6);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 4);
     if (full_after != full_before + 4) begin
       fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected 4",
                      first, refused, middle, full_after - full_before));
     end
 
-    // Release, then only the refused packet may be missing
+    // Release, then only the refused packets may be missing
     for (int k = 0; k < 4; k++) begin
       mgmt_write(REG_CREDIT_LIMIT + space_queue[k], LIMIT_RESET);
     end
@@ -3007,7 +3009,7 @@ module tm_slice_tb;
     for (int id = first_id; id < model.next_id; id++) begin
       bit dropped;
       dropped = model.pkt[id].ingress == refused ||
-                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[2]);
+                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[3]);
       if ((model.pkt[id].state == PKT_DONE) == dropped) begin
         fail($sformatf("link space at one macro: packet %0d of ingress %0d (%0d cells) %0s", id,
                        model.pkt[id].ingress, model.pkt[id].cells,
