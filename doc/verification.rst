@@ -312,10 +312,19 @@ credit releases a held cell of priority 5 on the same port. A lone port
 takes one grant a cycle and buffers nothing, so that cell must reach
 ``eg_valid`` exactly in cycle t + K + 10. A port that ran ahead alone
 would hold the cell behind up to ten buffered cells. The stream starts
-from the splices of its packets and not from a CREDIT_LIMIT write,
-because the reply to that write is in flight on egress port 0 for ten
-cycles, and meanwhile egress port 1 may take second grants and keep the
-cells it ran ahead by.
+from the splices of its packets.
+
+The third case starts a stream of 100 cells of priority 2 with a
+CREDIT_LIMIT write that raises the queue's limit from 0 to 32. The
+reply to that write is in flight on egress port 0 while egress port 1
+starts, so egress port 1 may take second grants and fill its run-ahead
+buffer. Once alone, it must skip grants until the buffer is empty. The
+credit that releases the cell of priority 5 is returned 30 cycles after
+the reply has left ``eg_``. The port then holds at most 20 cells granted
+and not in ``eg_``, which leave one a cycle, so 30 cycles cover the
+emptying of its buffer. The interface states no such settling time, and
+the 30 cycles were not reduced to find the least that passes. The cell
+must again reach ``eg_valid`` exactly in cycle t + K + 10.
 
 2.10 Drains against granted cells
 =================================

@@ -2741,7 +2741,8 @@ module tm_slice_tb;
       fail($sformatf("read latency spread %0d cycles over the sub-banks", worst - best));
     end
     lone_queue_stream(q);
-    lone_port_passes_through();
+    lone_port_passes_through(0);
+    lone_port_passes_through(1);
     final_checks(0);
     $display("FIGURE read_latency_cycles %0d", worst);
     $display("FIGURE read_latency_spread_cycles %0d", worst - best);
@@ -2796,18 +2797,25 @@ module tm_slice_tb;
              stream_seen.size() > 0 ? stream_seen[stream_seen.size() - 1] : -1);
   endtask
 
-  // Egress 1 streams 60 cells of priority 2 with full credits, alone on the
+  // Egress 1 streams cells of priority 2 with full credits, alone on the
   // slice, when one credit releases a held cell of priority 5. A lone port
   // takes one cell a cycle and holds none in its run-ahead buffer, so the
   // cell must reach eg_valid exactly K + 10 cycles after the credit. The
-  // stream starts from its packets' splices, because a management reply in
-  // flight on egress 0 would let egress 1 take second grants and run ahead.
-  task automatic lone_port_passes_through();
+  // stream starts either from its packets' splices or from a CREDIT_LIMIT
+  // write. In the second case the write's reply is in flight on egress 0
+  // while egress 1 starts, so egress 1 may take second grants and fill its
+  // buffer, which it must empty once it is alone.
+  localparam int REPLY_SETTLE = 30;
+
+  task automatic lone_port_passes_through(bit after_reply);
     int streamed;
     int released;
     int start;
     int expected;
     int seen;
+    int handle;
+    int reply_cycle;
+    int reply_out;
     int streamed_out;
     streamed = queue_of(1, 2);
     released = queue_of(1, 5);
@@ -2818,15 +2826,39 @@ module tm_slice_tb;
     mgmt_expect(REG_QUEUE_LENGTH + released, 1);
     wait_quiet(30);
 
-    seen  = seen_queue[streamed];
-    start = cycle + 2;
-    for (int k = 0; k < 15; k++) begin
-      offer_at(k % 4, streamed, 4, start);
+    // Stream from splices
+    seen = seen_queue[streamed];
+    if (!after_reply) begin
+      start = cycle + 2;
+      for (int k = 0; k < 15; k++) begin
+        offer_at(k % 4, streamed, 4, start);
+      end
+      while (seen_queue[streamed] == seen && cycle - start < 100) begin
+        step();
+      end
+      run(20);
     end
-    while (seen_queue[streamed] == seen && cycle - start < 100) begin
-      step();
+
+    // Stream from a limit write. The credit follows the reply by
+    // REPLY_SETTLE cycles, which covers the 20 cells that the cap lets
+    // egress 1 hold granted when it is left alone.
+    if (after_reply) begin
+      mgmt_write(REG_CREDIT_LIMIT + streamed, 0);
+      for (int k = 0; k < 25; k++) begin
+        offer_at(k % 4, streamed, 4, 0);
+      end
+      traffic_stop();
+      wait_quiet(30);
+      mgmt_expect(REG_QUEUE_LENGTH + streamed, 100);
+      seen   = seen_queue[streamed];
+      handle = mgmt_post(REG_CREDIT_LIMIT + streamed, 1, LIMIT_RESET, 0, 0, 0);
+      mgmt_wait(handle);
+      reply_cycle = cycle;
+      reply_out   = seen_queue[streamed] - seen;
+      run(REPLY_SETTLE);
     end
-    run(20);
+
+    // Release
     stream_queue = released;
     stream_seen.delete();
     credit_queue = released;
@@ -2838,10 +2870,16 @@ module tm_slice_tb;
     credit_queue = -1;
     stream_queue = -1;
     expected = release_arrival(credit_cycle, 0);
-    $display("lone port: credit in cycle %0d, eg_valid in cycle %0d, %0d of 60 streamed cells out by then",
-             credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    if (after_reply) begin
+      $display("lone port after a reply: reply in cycle %0d with %0d streamed cells out, credit in cycle %0d, eg_valid in cycle %0d, %0d of 100 streamed cells out by then",
+               reply_cycle, reply_out, credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    end else begin
+      $display("lone port: credit in cycle %0d, eg_valid in cycle %0d, %0d of 60 streamed cells out by then",
+               credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    end
     if (stream_seen.size() != 1 || stream_seen[0] != expected) begin
-      fail($sformatf("lone port: the released cell did not reach eg_valid in cycle %0d alone", expected));
+      fail($sformatf("lone port%0s: the released cell did not reach eg_valid in cycle %0d alone",
+                     after_reply ? " after a reply" : "", expected));
     end
 
     wait_quiet(30);
