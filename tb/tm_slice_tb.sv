@@ -2741,7 +2741,8 @@ module tm_slice_tb;
       fail($sformatf("read latency spread %0d cycles over the sub-banks", worst - best));
     end
     lone_queue_stream(q);
-    lone_port_passes_through();
+    lone_port_passes_through(0);
+    lone_port_passes_through(1);
     final_checks(0);
     $display("FIGURE read_latency_cycles %0d", worst);
     $display("FIGURE read_latency_spread_cycles %0d", worst - best);
@@ -2796,18 +2797,25 @@ module tm_slice_tb;
              stream_seen.size() > 0 ? stream_seen[stream_seen.size() - 1] : -1);
   endtask
 
-  // Egress 1 streams 60 cells of priority 2 with full credits, alone on the
+  // Egress 1 streams cells of priority 2 with full credits, alone on the
   // slice, when one credit releases a held cell of priority 5. A lone port
   // takes one cell a cycle and holds none in its run-ahead buffer, so the
   // cell must reach eg_valid exactly K + 10 cycles after the credit. The
-  // stream starts from its packets' splices, because a management reply in
-  // flight on egress 0 would let egress 1 take second grants and run ahead.
-  task automatic lone_port_passes_through();
+  // stream starts either from its packets' splices or from a CREDIT_LIMIT
+  // write. In the second case the write's reply is in flight on egress 0
+  // while egress 1 starts, so egress 1 may take second grants and fill its
+  // buffer, which it must empty once it is alone.
+  localparam int REPLY_SETTLE = 30;
+
+  task automatic lone_port_passes_through(bit after_reply);
     int streamed;
     int released;
     int start;
     int expected;
     int seen;
+    int handle;
+    int reply_cycle;
+    int reply_out;
     int streamed_out;
     streamed = queue_of(1, 2);
     released = queue_of(1, 5);
@@ -2818,15 +2826,39 @@ module tm_slice_tb;
     mgmt_expect(REG_QUEUE_LENGTH + released, 1);
     wait_quiet(30);
 
-    seen  = seen_queue[streamed];
-    start = cycle + 2;
-    for (int k = 0; k < 15; k++) begin
-      offer_at(k % 4, streamed, 4, start);
+    // Stream from splices
+    seen = seen_queue[streamed];
+    if (!after_reply) begin
+      start = cycle + 2;
+      for (int k = 0; k < 15; k++) begin
+        offer_at(k % 4, streamed, 4, start);
+      end
+      while (seen_queue[streamed] == seen && cycle - start < 100) begin
+        step();
+      end
+      run(20);
     end
-    while (seen_queue[streamed] == seen && cycle - start < 100) begin
-      step();
+
+    // Stream from a limit write. The credit follows the reply by
+    // REPLY_SETTLE cycles, which covers the 20 cells that the cap lets
+    // egress 1 hold granted when it is left alone.
+    if (after_reply) begin
+      mgmt_write(REG_CREDIT_LIMIT + streamed, 0);
+      for (int k = 0; k < 25; k++) begin
+        offer_at(k % 4, streamed, 4, 0);
+      end
+      traffic_stop();
+      wait_quiet(30);
+      mgmt_expect(REG_QUEUE_LENGTH + streamed, 100);
+      seen   = seen_queue[streamed];
+      handle = mgmt_post(REG_CREDIT_LIMIT + streamed, 1, LIMIT_RESET, 0, 0, 0);
+      mgmt_wait(handle);
+      reply_cycle = cycle;
+      reply_out   = seen_queue[streamed] - seen;
+      run(REPLY_SETTLE);
     end
-    run(20);
+
+    // Release
     stream_queue = released;
     stream_seen.delete();
     credit_queue = released;
@@ -2838,10 +2870,16 @@ module tm_slice_tb;
     credit_queue = -1;
     stream_queue = -1;
     expected = release_arrival(credit_cycle, 0);
-    $display("lone port: credit in cycle %0d, eg_valid in cycle %0d, %0d of 60 streamed cells out by then",
-             credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    if (after_reply) begin
+      $display("lone port after a reply: reply in cycle %0d with %0d streamed cells out, credit in cycle %0d, eg_valid in cycle %0d, %0d of 100 streamed cells out by then",
+               reply_cycle, reply_out, credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    end else begin
+      $display("lone port: credit in cycle %0d, eg_valid in cycle %0d, %0d of 60 streamed cells out by then",
+               credit_cycle, stream_seen.size() > 0 ? stream_seen[0] : -1, streamed_out);
+    end
     if (stream_seen.size() != 1 || stream_seen[0] != expected) begin
-      fail($sformatf("lone port: the released cell did not reach eg_valid in cycle %0d alone", expected));
+      fail($sformatf("lone port%0s: the released cell did not reach eg_valid in cycle %0d alone",
+                     after_reply ? " after a reply" : "", expected));
     end
 
     wait_quiet(30);
@@ -2924,9 +2962,9 @@ module tm_slice_tb;
   // Link write space at one macro
   // --------------------------------------------------------------------------
 
-  // Four paused queues of three single cells from sub-bank 9 alone. The
-  // tails of all their chains lie in link macro 5, so every splice onto
-  // them writes there.
+  // Four paused queues of four single cells from sub-bank 9 alone. Every
+  // chain of them ends in link macro 5, so every splice onto them writes
+  // there until a splice moves the chain's tail.
   int space_queue[4];
 
   task automatic tails_in_macro_5();
@@ -2938,28 +2976,30 @@ module tm_slice_tb;
     for (int k = 0; k < 4; k++) begin
       mgmt_write(REG_CREDIT_LIMIT + space_queue[k], 0);
     end
-    for (int n = 0; n < 12; n++) begin
-      offer_at(n % 4, space_queue[n / 3], 1, cycle + 2 * n + 2);
+    for (int n = 0; n < 16; n++) begin
+      offer_at(n % 4, space_queue[n / 4], 1, cycle + 2 * n + 2);
     end
     wait_quiet(30);
     for (int k = 0; k < 4; k++) begin
-      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 3);
+      mgmt_expect(REG_QUEUE_LENGTH + space_queue[k], 4);
     end
   endtask
 
   // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
-  // the four queues write to macro 5, whose write queue starts empty and
-  // passes one write a cycle to the macro from cycle c + 1 on.
-  //   c      first ends 3 cells on queue 0 and refused 2 cells on queue 1,
-  //          5 writes against 4 empty entries, so refused is refused.
-  //          middle sends cell 1 of 12 for queue 1, which needs no link
-  //          write and is accepted.
-  //   c + 1  other ends 2 cells on queue 3 (2 writes), accepted, since the
-  //          refused cell wrote nothing and 2 entries are empty.
-  //   c + 2  first ends 2 cells on queue 2 (2 writes) against 1 empty
-  //          entry and is refused.
-  //   c + 3  other ends 2 cells on queue 1 (2 writes) against 2 empty
-  //          entries and is accepted.
+  // the four queues write to macro 5. Its write queue of 6 entries starts
+  // empty, takes at most 5 writes a cycle, and passes one write a cycle to
+  // the macro from the cycle after the write on.
+  //   c      first ends 4 cells on queue 0 (4 writes) and refused 2 cells
+  //          on queue 1. That is 6 writes against 6 empty entries, more
+  //          than one cycle may take, so refused is refused. middle sends
+  //          cell 1 of 12 for queue 1, which needs no link write and is
+  //          accepted.
+  //   c + 1  other ends 2 cells on queue 2 against 2 empty entries and is
+  //          accepted, because the refused writes hold no entry.
+  //   c + 2  first ends 2 cells on queue 3 against 1 empty entry and is
+  //          refused.
+  //   c + 3  other ends 2 cells on queue 1 against 2 empty entries and is
+  //          accepted, again only if the refused writes are gone.
   // A port whose packet was discarded drops its next packet while the
   // discard is freed, so each refused port gets no further packet.
   task automatic link_space_case(int first, int refused, int middle);
@@ -2975,30 +3015,30 @@ module tm_slice_tb;
     mgmt_read(REG_DROP_LINK_FULL, full_before);
     wait_quiet(20);
 
-    // Cycle c is start + 2
+    // Cycle c is start + 3
     first_id = model.next_id;
     start    = cycle + 10;
-    offer_at(first, space_queue[0], 3, start);
-    offer_at(refused, space_queue[1], 2, start + 1);
-    offer_at(middle, space_queue[1], 12, start + 1);
-    offer_at(other, space_queue[3], 2, start + 2);
-    offer_at(first, space_queue[2], 2, start + 3);
-    offer_at(other, space_queue[1], 2, start + 4);
+    offer_at(first, space_queue[0], 4, start);
+    offer_at(refused, space_queue[1], 2, start + 2);
+    offer_at(middle, space_queue[1], 12, start + 2);
+    offer_at(other, space_queue[2], 2, start + 3);
+    offer_at(first, space_queue[3], 2, start + 4);
+    offer_at(other, space_queue[1], 2, start + 5);
     wait_quiet(30);
 
     // Only the packet of port refused and the second of port first are
     // dropped
     mgmt_read(REG_DROP_LINK_FULL, full_after);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 6);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 17);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 3);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 5);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 8);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 18);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 6);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 4);
     if (full_after != full_before + 4) begin
       fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected 4",
                      first, refused, middle, full_after - full_before));
     end
 
-    // Release, then only the refused packet may be missing
+    // Release, then only the refused packets may be missing
     for (int k = 0; k < 4; k++) begin
       mgmt_write(REG_CREDIT_LIMIT + space_queue[k], LIMIT_RESET);
     end
@@ -3007,7 +3047,7 @@ module tm_slice_tb;
     for (int id = first_id; id < model.next_id; id++) begin
       bit dropped;
       dropped = model.pkt[id].ingress == refused ||
-                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[2]);
+                (model.pkt[id].ingress == first && queue_of(model.pkt[id].egress, model.pkt[id].prio) == space_queue[3]);
       if ((model.pkt[id].state == PKT_DONE) == dropped) begin
         fail($sformatf("link space at one macro: packet %0d of ingress %0d (%0d cells) %0s", id,
                        model.pkt[id].ingress, model.pkt[id].cells,
