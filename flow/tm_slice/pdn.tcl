@@ -9,7 +9,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Spine grid and the mesh above it. The M6 to M7 and M8 to M9 cut pitches
+# Spine grid and the mesh above it. The M5 straps stand 3.08 um inside the
+# west and east edges, because their via stacks met the M4 pins there on
+# the 433.08 um die. The M6 to M7 and M8 to M9 cut pitches
 # keep the vias apart as the deck wants. M8 and M9 carry no signals, so they
 # are covered by straps of the deck's widest M8 and M9 with its least spacing
 # between wide wires, since M9 has the same sheet resistance as M7 and the
@@ -17,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.084
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
