@@ -395,8 +395,29 @@ the queue is due for a drain. Drains start one at a time, and the due
 queues take turns. A drain starts when no queue is blocked and the
 walker has taken the drain or flush before it, so a due queue can wait
 while earlier drains are walked at about one cell a cycle. It is not
-blocked while it waits. The bound of that wait will be stated here once
-the scheduler's turn order is fixed. A due queue that stops being paused before its
+blocked while it waits.
+
+The wait is bounded as follows. Let the queue fall due in cycle d, let R
+be what is left at d of the walk under way, A the number of due queues
+ahead of it in turn, and W the longest walk among theirs. A walk of n
+cells takes n + 1 cycles while its link reads are granted. The turn
+passes every due queue once before it comes back, so A is at most 31. A
+drain starts when the walker has taken the snapshot before it, and the
+next snapshot is offered four cycles after the previous one was taken, so
+the queue's drain starts by cycle d + R + A x (W + 4). A drain or flush
+of a queue ahead of it in turn that fell due later than it does not start
+before it. The walker's link reads have the lowest priority, so under full
+read load W has no fixed bound, and each link parity flush adds one walk
+to the wait. A discard walk starts only while no snapshot waits.
+
+The testbench measures the wait from the due cycle to the fall of the
+queue's ``pfc_xoff`` bit, which follows when its cells are freed. A
+two-cell queue drained alone waits ``watchdog_wait_alone_cycles``. A
+three-cell queue that falls due while a 240-cell drain is walked, with no
+other due queue ahead of it, waits ``watchdog_wait_behind_walk_cycles``, and the
+bench fails the run if that wait exceeds 241 cycles of the walk ahead
+plus the wait alone and one cycle for the third cell. The bound with due
+queues ahead in turn is not tested. A due queue that stops being paused before its
 drain starts is not drained, and its count restarts. Once its drain has
 started, the queue is blocked for two to four cycles, and then the
 cells present at that point and not yet granted are taken from it,
@@ -442,7 +463,7 @@ youngest waiting write. A write to the word that is read in the same
 cycle waits one cycle. Two writes to one entry leave the newest, and an
 older write still waiting is cancelled.
 
-A link write that finds no room in its link write queue (6 entries, of
+A link write that finds no room in its link write queue (8 entries, of
 which at most 5 are taken in one cycle), counting every write of the
 cycle, is never lost. The cell that needs it is
 refused and its packet is discarded whole (section 6.1).

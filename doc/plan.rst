@@ -383,7 +383,7 @@ Both ports of every link macro are arbitrated each cycle. On the read
 port dequeue chases come first, then free-chain successor fetches (lower
 sub-bank first), then the walker.
 
-A link write waits in a queue of 6 entries at its macro. In each cycle
+A link write waits in a queue of 8 entries at its macro. In each cycle
 one waiting write moves to an issue register, the oldest packet link or
 splice first, then a free-chain push, and the issue register writes the
 macro in the next cycle. An issue register whose word is read in that

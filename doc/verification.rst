@@ -125,7 +125,7 @@ free-chain parity error and lose the cell.
 Near its end the link_hazards run has a case in which every refusal for want
 of link write space follows from the rules of the plan (section 5.5)
 and the interface (section 7.1), cycle by cycle. A link write queue has
-6 entries and takes at most 5 writes in one cycle, and it passes one
+8 entries and takes at most 5 writes in one cycle, and it passes one
 write a cycle to its macro from the cycle after the write on. Four
 paused queues take four single cells each from sub-bank 9 alone, so
 every chain of every queue ends in link macro 5, and every splice onto a
@@ -140,26 +140,26 @@ Cycle      Cells                                                           Outco
 =========  ==============================================================  ==========================
 c          first ends 4 cells on queue 0 (4 splice writes)                 accepted
 c          refused ends 2 cells on queue 1 (2 writes)                      refused, 6 writes in one
-                                                                           cycle with 6 entries empty
+                                                                           cycle with 8 entries empty
 c          middle sends cell 1 of 12 for queue 1                           accepted, no link write
-c + 1      other ends 2 cells on queue 2 (2 writes), 2 entries empty       accepted
+c + 1      other ends 4 cells on queue 2 (4 writes), 4 entries empty       accepted
 c + 2      first ends 2 cells on queue 3 (2 writes), 1 entry empty         refused
 c + 3      other ends 2 cells on queue 1 (2 writes), 2 entries empty       accepted
 c + 10     middle ends its 12 cells on queue 1                             accepted
 =========  ==============================================================  ==========================
 
-The write queue holds 4, 5, 4 and 5 writes at the start of cycles c + 1
+The write queue holds 4, 7, 6 and 7 writes at the start of cycles c + 1
 to c + 4. The refusal in cycle c shows the limit of 5 writes in one
-cycle, since all 6 entries are empty. A refused cell writes nothing,
+cycle, since all 8 entries are empty. A refused cell writes nothing,
 because its packet is discarded whole, so the cells of cycles c + 1 and
 c + 3 fit only if the entries that the refused writes of cycles c and
 c + 2 would have taken are free again in the next cycle. The cell of
-cycle c + 1 also needs the sixth entry. The same-queue rule of the
+cycle c + 1 also needs the seventh and eighth entries. The same-queue rule of the
 interface refuses later splices of a queue in one cycle, and cell 1 of
 the middle packet is no splice. A port whose packet was discarded drops
 its next packet while the discard is freed (interface, section 6.1), so
 neither refused port sends again in the case. The case checks that
-DROP_LINK_FULL rises by exactly 4, the four queue lengths (8, 18, 6 and
+DROP_LINK_FULL rises by exactly 4, the four queue lengths (8, 18, 8 and
 4), and that every packet but the two refused ones is delivered. It runs
 for ports 0, 1, 2 and 3 in the roles first, refused, middle and other,
 and again for ports 1, 2, 3 and 0.
@@ -709,14 +709,14 @@ every partition has free cells, and whether a partition had run out of
 free cells when these cells were dropped was not examined. The bench
 accounts for counted drops and does not fail on them.
 
-The link space case of section 2.3 was derived cycle by cycle from a
-link write queue of 5 entries that takes at most 4 writes a cycle
-(Filefish-TM Interface Specification, section 7.1), with packets of
-three chains. The RTL of commit 76239a9 splices a packet with up to four
-chain writes and its packet link into a write queue of 6 entries, so
-none of the case's packets is refused. The case must be derived again
-from the interface once it states the new sizes, and until then it is a
-listed miss. It is also the case that catches mutants 29 and 106.
+The link space case of section 2.3 was first derived from a link write
+queue of 5 entries and then of 6, and is now derived from the queue of 8
+entries that the interface states (section 7.1). At commit 1b3f087 the
+case for 6 entries failed on the RTL with 8 entries as expected
+(``DROP_LINK_FULL rose by 2, expected 4``, and packets 918 and 940 were
+delivered where the case expected them refused). With the case for 8
+entries all twelve runs pass. It is also the case that catches mutants
+29 and 106.
 
 Two cases were changed for this RTL, both faults of the bench. The
 stream of the lone port in section 2.9 was first started by a

@@ -1831,6 +1831,14 @@ module tm_slice_tb;
     end else begin
       wait_behind_walk = watch_clear - due;
       $display("queue %0d due in cycle %0d behind a walk, pfc_xoff fell in cycle %0d", qc, due, watch_clear);
+      // The bound of the interface description with one due queue ahead
+      // in turn: the rest of the walk of qa (240 cells, at most 241
+      // cycles), then the wait of a queue alone, measured earlier on
+      // two-cell queues, and one cycle for the third cell of qc.
+      if (wait_alone < 0 || wait_behind_walk > 241 + wait_alone + 1) begin
+        fail($sformatf("queue %0d waited %0d cycles behind one walk, above the bound of 241 + %0d + 1",
+                       qc, wait_behind_walk, wait_alone));
+      end
     end
     watch_bit = -1;
     if (model.pkt[early].state != PKT_DONE || model.pkt[late].state != PKT_DONE) begin
@@ -2986,15 +2994,15 @@ module tm_slice_tb;
   endtask
 
   // The new cells go to sub-banks 0, 4, 8 and 12, so only the splices onto
-  // the four queues write to macro 5. Its write queue of 6 entries starts
+  // the four queues write to macro 5. Its write queue of 8 entries starts
   // empty, takes at most 5 writes a cycle, and passes one write a cycle to
   // the macro from the cycle after the write on.
   //   c      first ends 4 cells on queue 0 (4 writes) and refused 2 cells
-  //          on queue 1. That is 6 writes against 6 empty entries, more
-  //          than one cycle may take, so refused is refused. middle sends
-  //          cell 1 of 12 for queue 1, which needs no link write and is
-  //          accepted.
-  //   c + 1  other ends 2 cells on queue 2 against 2 empty entries and is
+  //          on queue 1. That is 6 writes, more than one cycle may take,
+  //          though 8 entries are empty, so refused is refused. middle
+  //          sends cell 1 of 12 for queue 1, which needs no link write and
+  //          is accepted.
+  //   c + 1  other ends 4 cells on queue 2 against 4 empty entries and is
   //          accepted, because the refused writes hold no entry.
   //   c + 2  first ends 2 cells on queue 3 against 1 empty entry and is
   //          refused.
@@ -3021,7 +3029,7 @@ module tm_slice_tb;
     offer_at(first, space_queue[0], 4, start);
     offer_at(refused, space_queue[1], 2, start + 2);
     offer_at(middle, space_queue[1], 12, start + 2);
-    offer_at(other, space_queue[2], 2, start + 3);
+    offer_at(other, space_queue[2], 4, start + 1);
     offer_at(first, space_queue[3], 2, start + 4);
     offer_at(other, space_queue[1], 2, start + 5);
     wait_quiet(30);
@@ -3031,7 +3039,7 @@ module tm_slice_tb;
     mgmt_read(REG_DROP_LINK_FULL, full_after);
     mgmt_expect(REG_QUEUE_LENGTH + space_queue[0], 8);
     mgmt_expect(REG_QUEUE_LENGTH + space_queue[1], 18);
-    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 6);
+    mgmt_expect(REG_QUEUE_LENGTH + space_queue[2], 8);
     mgmt_expect(REG_QUEUE_LENGTH + space_queue[3], 4);
     if (full_after != full_before + 4) begin
       fail($sformatf("link space at one macro, ports %0d %0d %0d: DROP_LINK_FULL rose by %0d, expected 4",
