@@ -3437,7 +3437,11 @@ module tm_slice_tb;
     mac_state = rng_state ^ 32'h2545F491;
 
     // Reset from the start state the simulator gives. For reset_min rst_n
-    // is high at the first edge, so that exactly 16 edges see it low.
+    // is high at the first edge, so that exactly 16 edges see it low. The
+    // design's assertions are off until then, because a random start state,
+    // as in gate-level runs, breaks them before the reset reaches their
+    // registers through its synchronizer.
+    $assertoff(0, dut);
     if (test_name == "reset_min") begin
       rst_n = 1'b1;
       apply_reset(16);
@@ -3445,6 +3449,7 @@ module tm_slice_tb;
       rst_n = 1'b0;
       apply_reset(20);
     end
+    $asserton(0, dut);
 
     case (test_name)
       "uniform":          test_uniform();
