@@ -264,7 +264,10 @@ two grants a cycle with a ranking, a cap of 20 cells and a run-ahead
 buffer of 10 cells. The allocator alternates bank[0] along each ingress
 port's cells. The changed specification was reviewed again, and the
 cases were checked against a cycle model of the grant loop. The
-findings are listed in the following table.
+findings are listed in the following table. The results in its last
+column come from the partition layout of run 69 and the slice layout
+and bench runs of run 72b, both on commit ed14f99, unless another run is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +291,11 @@ findings are listed in the following table.
        ports. The ramp from idle and steady run-ahead both hold at most
        10.
      - fixed
-     - single_queue (burst into two queues of an idle port), buffer
-       overflow assertion
+     - four_single, burst into an idle port (two 16-cell packets into
+       two queues of egress port 1), and the RTL's buffer overflow
+       assertion. Run 72b: all 32 cells left in 32 consecutive cycles,
+       both beside three streaming ports and alone, and the assertion
+       did not fire in any of the 12 runs.
    * - R17
      - With the run-ahead buffers at the east end, all eight response
        channels (about 2,184 wires) cross the east half of the
@@ -300,7 +306,11 @@ findings are listed in the following table.
        (about 1,100 wires) cross the east half, and the wire from the
        buffer to ``eg_`` has the last cycle to itself.
      - fixed
-     - slice global route overflow, flat timing of the last read stage
+     - floorplan check and global route of the slice, flat timing.
+       Run 72b: the run-ahead entries all lie east of the vertical arm,
+       2,655 nets cross the arm among them (x = 336.1 um, 31.8 % of the
+       tracks), global route left 3 tracks of overflow on 3 edges,
+       detailed route DRC 0, and flat setup over both levels +9.4 ps.
    * - R18
      - Ingress 2 has 60 priority-5 cells queued above a high threshold
        of 48. A link parity flush loses about 56 of them, which are
@@ -311,7 +321,9 @@ findings are listed in the following table.
        queues until it empties, and clamping at zero makes them exact
        again.
      - fixed
-     - errors (flush with ``pfc_xoff`` asserted)
+     - errors, PFC after a link parity flush (every ``pfc_xoff`` bit
+       clear after the flush and after the remaining 12 cells leave).
+       Passed in run 72b.
    * - R19
      - One port has one backlogged queue on an otherwise idle slice. Four
        chains drive it to its cap, and every later cell waits 7 cycles
@@ -322,8 +334,12 @@ findings are listed in the following table.
        candidate or cells in flight. A lone port takes one cell per
        cycle, and every cell takes ten cycles.
      - fixed
-     - latency (one backlogged queue on an idle slice, every cell on
-       both channels of every partition)
+     - latency, lone queue and lone port cases. Run 72b: the 20 cells
+       of the lone queue left one a cycle from K + 10 cycles after the
+       first credit (cycles 2400 to 2419), and the held cell of the lone
+       port reached ``eg_valid`` exactly K + 10 cycles after its credit,
+       also after a reply. Read latency 10 cycles with spread 0 over the
+       16 sub-banks.
    * - R20
      - Four ingress ports send 2-cell packets in turn to the four egress
        ports. bank[0] alternates inside a packet but is random at every
@@ -336,9 +352,9 @@ findings are listed in the following table.
        loses a cell. Out-of-order grants of any ready chain head with a
        reorder buffer are kept in reserve.
      - fixed
-     - four_single (every queue fed from all four ingress ports with
-       short packets of odd and even length, 4,000 cells per 1,000
-       cycles)
+     - four_single, window at limit 32 (every queue fed from all four
+       ingress ports with packets of 1 to 3 cells). Run 72b: 4,000
+       cells per 1,000 cycles, 1,000 on every port, no cell lost.
    * - R21
      - A credit limit of about 10 plus the MAC round trip lets a port
        hold no more cells than its pipeline, so nothing is buffered and
@@ -348,7 +364,9 @@ findings are listed in the following table.
        plus the credit loop through the MAC, 24 + R cycles for a MAC
        turnaround of R. The reset limit of 32 covers R up to 8.
      - fixed
-     - four_single at the minimum limit
+     - four_single, window at limit 28, which is 24 + R for the
+       bench's MAC model (R = 4). Run 72b: 4,000 cells per 1,000
+       cycles.
    * - R22
      - An estimate of 165,000 top cells left out the egress selection
        from eight channels (about 5,400), the fourth chain (about
@@ -356,7 +374,10 @@ findings are listed in the following table.
      - minor
      - The top estimate is 175,000 cells.
      - fixed
-     - hierarchical cell count at synthesis
+     - cell count by module at synthesis (run 150) and synthesis of
+       the slice. Run 150: 198,704 top cells on commit 1af0fbd. Run
+       72b: 195,518 top cells on commit ed14f99, 12 % above the
+       estimate and below the 350,000 cells of the slice's limits.
    * - R23
      - A port whose request loses its channel falls back to its next
        queue in the same cycle, so the grants become eight dependent
@@ -366,18 +387,24 @@ findings are listed in the following table.
        queue with credit, with no fallback in the cycle, so arbitration
        is two parallel rounds per channel.
      - fixed
-     - slice placed timing on the scheduler paths
+     - timing of the routed slice. Run 72b: setup +9.37 ps in the
+       flow's final report and +9.4 ps flat over both levels, so every
+       scheduler path meets. The worst path runs from admission to the
+       queue manager.
    * - R24
      - At a cut near the centre of a 75 um horizontal arm, ingress cells
        going east (1,080 wires), the west partitions' write ports (562),
        their read requests (40) and their responses (1,092) come to
        2,774 wires against 2,734 tracks on M4 and M6.
      - serious
-     - The arm is 113.4 um as built, and the responses end at the
-       centre. The arms are sized at placement so that the wires
+     - The horizontal arm is 228.96 um as built, and the responses end
+       at the centre. The arms are sized at placement so that the wires
        crossing any cut take at most 70 % of the M4 and M6 tracks.
      - fixed
-     - slice global route overflow and congestion map
+     - floorplan check (cuts against 70 % of the tracks) and global
+       route of the slice. Run 72b: fullest cuts 63.4 % of the
+       horizontal arm and 43.8 % of a vertical arm, 3 tracks over on 3
+       edges after repair, DRC 0.
    * - R25
      - The planned 5,100 um2 of partition cells is 0.36 um2 a cell at
        the corrected count, more than a flop. At the density of the
@@ -389,4 +416,8 @@ findings are listed in the following table.
        width from 54 % of the placed cell area, and the slice is kept
        square by the arm widths.
      - fixed
-     - utilization check on the placed partition, slice floorplan check
+     - utilization check on the placed partition and the slice
+       floorplan check. Run 69: 53.0 % of 5,117 um2 of free core
+       (limit 54 %) in an outline of 193.968 by 102.06 um. Run 72b:
+       square die of 433.08 um and every partition flush with its
+       corner, 23 checks passed.

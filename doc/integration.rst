@@ -23,30 +23,75 @@ in the Filefish-TM Slice Specification.
 2. Clock and Port Budgets
 --------------------------------------------------
 
-The clock enters at the NW corner from the chip clock spine tap that the
-slice shares with its neighbour. The chip balances the slice's clock
-tree with its neighbour's from that tap, so the slice's own insertion
-delay (at most 600 ps) is not seen at its ports.
+``clk`` enters on M7 at the north edge, 7.04 um from the NW corner,
+from the chip clock spine tap that the slice shares with its
+neighbour. The chip balances the slice's clock tree with its
+neighbour's from that tap, so the slice's own insertion delay is not
+seen at its ports. The measured arrivals are listed in the following
+table, from the project's clock script on the routed slice of run 72b
+at SS.
 
-The port budgets therefore count from the mean clock arrival at the
-slice's port registers, and every port register arrives within 30 ps of
-that mean. The budgets and pin edges are listed in the Filefish-TM
-Interface Specification, section 2. The chip must launch and capture the
-neighbouring MAC registers against the same mean arrival.
+=============================================  ====================  ==========
+Figure                                         Run 72b               Limit
+=============================================  ====================  ==========
+Insertion, corner pin to every sink            615.6 to 715.1 ps     600 ps
+Mean arrival at the 2,199 port registers       690.3 ps
+Port registers about that mean                 20.6 ps               30 ps
+Skew over all 53,185 sinks, both levels        99.4 ps               100 ps
+=============================================  ====================  ==========
+
+The insertion limit is missed by 115 ps on the slice of 433.08 um.
+Until it is met, the chip tree must be balanced against the arrivals in
+this table rather than against the limit.
+
+The port budgets (Filefish-TM Interface Specification, section 2) count
+from the mean clock arrival at the slice's port registers, because the
+chip balances the slice's tree with its neighbour's. The constraints of
+both levels refer every input and output delay to the register clock pin
+nearest that mean, and every port register must arrive within 30 ps of
+it. The chip must therefore launch and capture the neighbouring MAC
+registers against the same mean arrival, which was 690.3 ps behind the
+corner pin in run 72b. Counted from the corner pin instead, the
+``pfc_`` and ``eg_`` budgets could not be met. Minimum delays are 0 ps
+on every port, so hold at the MAC registers rests on the same balance.
+
+The partition ports are budgeted in the same way, against the mean clock
+arrival at the partition's own registers. Every partition data port is
+registered at its pin, so the partition keeps 320 ps of each cycle
+(1,000 ps less 650 ps and 30 ps of uncertainty) and the top the rest.
+The budgets are listed in the following table. Inputs are driven by a
+BUFx4 of the kit and outputs load 2 fF.
+
+=================================  ======  ================  ==========
+Ports                              Mode    Max delay         Min delay
+=================================  ======  ================  ==========
+``wr_``, ``rd_``, ``rst_n``        func    650 ps input      0 ps
+``rsp_``                           func    650 ps output     0 ps
+``scan_en``, ``scan_in``           func    200 ps input      0 ps
+``scan_out``                       func    200 ps output     0 ps
+Every port                         shift   4,000 ps          0 ps
+=================================  ======  ================  ==========
 
 --------------------------------------------------
 3. Reset
 --------------------------------------------------
 
 ``rst_n`` must be driven by the chip reset, synchronous to ``clk`` and
-held low for at least 16 cycles. The slice must be reset together with
-its MAC partners, so that no cell or credit is in flight between them
-when reset ends. The slice ignores credits while reset is asserted and
-restarts every credit count at its reset limit, so a credit that a MAC
-returns across the end of reset would let the slice overrun that MAC.
+held low for at least 16 cycles. Its pin lies on M5 on the north edge at
+the middle of the vertical arm, and its input budget is 500 ps. It is
+registered next to its pin and again inside each partition, and every
+valid bit is cleared in the first cycle in which reset arrives, so the
+16 cycles leave a wide margin for the chip reset tree.
 
-During reset the egress outputs are idle and every ``pfc_xoff`` bit is
-asserted. A cell offered in the first cycle after reset is accepted.
+The slice must be reset together with its MAC partners, so that no cell
+or credit is in flight between them when reset ends. The slice ignores
+credits while reset is asserted and restarts every credit count at its
+reset limit, so a credit that a MAC returns across the end of reset
+would let the slice overrun that MAC.
+
+While reset is asserted no port accepts a transfer, the egress outputs
+are idle and every ``pfc_xoff`` bit is asserted. A cell offered in the
+first cycle after reset is accepted.
 
 --------------------------------------------------
 4. Egress MACs
@@ -55,7 +100,8 @@ asserted. A cell offered in the first cycle after reset is accepted.
 Every credit count starts at 32 after reset, the reset value of its
 CREDIT_LIMIT. Until the limits are programmed the slice may therefore
 send 32 cells of each priority to an egress MAC without a returned
-credit. Each MAC partner must buffer at least 32 cells per priority.
+credit. Each MAC partner must buffer at least 32 cells per priority, and
+in general as many cells per priority as the CREDIT_LIMIT of that queue.
 A later limit write changes the count by the new limit minus the old
 one, so a limit may be lowered while cells are in flight.
 
@@ -82,7 +128,13 @@ With a limit below 24 + R a single-queue port cannot hold its cap, and
 it loses throughput after read conflicts. The reset value of 32 covers
 a turnaround R of up to 8 cycles. A MAC with a longer turnaround must
 have the limits of its queues raised to at least 24 + R, and must buffer
-that many cells per priority.
+that many cells per priority. The testbench's MAC model returns credits
+with R = 4, and at a limit of 28 its four single-queue ports still sent
+4,000 cells per 1,000 cycles (four_single, run 72b).
+
+The management replies of egress port 0 (``eg_cfg`` high) spend credits
+of priority 7 like cells of that priority, so the MAC of egress port 0
+must return a credit for every reply it takes.
 
 A closing cell (``eg_sop`` low, ``eg_eop`` and ``eg_err`` high, no
 bytes) ends a packet that a watchdog drain or a link parity flush cut
@@ -91,53 +143,186 @@ was open, so a closing cell may also arrive with no packet open. Each
 egress MAC must accept it then as an empty packet in error.
 
 --------------------------------------------------
-5. Pins
+5. Ingress MACs and Flow Control
 --------------------------------------------------
 
-The pin edges are listed in the following table. On the west and east
+Ingress never stalls. A cell that admission refuses, or that finds no
+free cell or link write space, is dropped with its packet and counted.
+``pfc_xoff`` bit 8 i + p asks ingress MAC i to pause priority p. It is
+driven by a register with a budget of 550 ps, and it follows a change of
+the cell count of its port and priority, or of its thresholds, within 8
+cycles. The slice itself keeps accepting cells of a paused priority
+under the admission rule, so the pause is only as good as the MAC's
+reaction.
+
+For a priority that must not drop, PFC_HIGH must leave room below the
+admission limit of its queues for the cells that arrive after the count
+crosses it, which are the 8 cycles of the slice plus the MAC's own
+reaction time, one cell a cycle. The reset thresholds (PFC_HIGH 1,024
+and PFC_LOW 768 cells per port and priority) are meant to be programmed.
+A link parity flush clears the four counters of its priority, which
+then undercount that priority until its cells have left, so a pause
+can come late after a link parity error.
+
+--------------------------------------------------
+6. Management Cells
+--------------------------------------------------
+
+Configuration and status travel as cells on ingress and egress port 0,
+in the format of the Filefish-TM Interface Specification, section 4.3.
+The MAC of ingress port 0 marks a management cell with ``in_cfg`` and
+sends it in place of a traffic cell, also between the cells of a packet.
+The MAC of egress port 0 must pass every cell with ``eg_cfg`` high to
+the management agent rather than to the line, and returns its credit
+(section 4).
+
+Every management cell gets one reply, in the order of the cells, and
+the tag in bits 31:24 comes back unchanged. Replies wait in a FIFO of 8
+entries, and a management cell that finds it full is dropped without a
+reply and counted in DROP_MGMT. An agent that keeps at most 8 requests
+unanswered therefore never loses one. A write reaches every use of its
+register within 4 cycles after the cell is sampled.
+
+--------------------------------------------------
+7. Placement and Pins
+--------------------------------------------------
+
+The slice is a square hard macro of 433.08 um. Its four partitions sit
+at the corners, flush with the slice edges, with a horizontal arm of
+228.96 um between the north and south pairs and a vertical arm of
+45.144 um between the west and east pairs. The partition is one
+abstract of 193.968 by 102.06 um, placed as listed in the following
+table. In its own frame its 860 pins lie on M5 along the south edge in
+the east half, from x = 104.268 to 186.732 um at a pitch of 0.096 um,
+with ``clk`` at x = 137.58 um. Its width is a whole number of M5
+pitches, so the pins of the mirrored copies land on tracks. Every pin
+group therefore faces the horizontal arm next to the vertical arm.
+
+============  ========  ===========  =====================================
+Instance      Corner    Orientation  Pin group in the slice
+============  ========  ===========  =====================================
+``u_part0``   NW        R0           south edge, east half
+``u_part1``   NE        MY           south edge, west half
+``u_part2``   SW        MX           north edge, east half
+``u_part3``   SE        R180         north edge, west half
+============  ========  ===========  =====================================
+
+The partitions route signals on M1 to M6 and have their supply pins on
+M6. The top routes signals on M2 to M7, crosses a partition only on M7,
+and keeps M8 and M9 for its power mesh.
+
+The slice pins are listed in the following table. On the west and east
 edges the pins are grouped by port, port 0 at the north end, which is the
-port order of the neighbouring MACs. All of them lie within the
-horizontal arm in the middle of each edge, whose height is set at the
-slice's placement (Filefish-TM Slice Specification, section 9.1).
+port order of the neighbouring MACs. The management flag of each edge
+(``in_cfg``, ``eg_cfg``) comes first, north of port 0. The pins of each
+edge are spread over the horizontal arm, from 1 um inside its north
+boundary (y = 331.02 um) to 1 um inside its south boundary
+(y = 102.06 um), alternating between every second track of M4 and of M6.
 
-==========================================  ==========  =====================
-Pins                                        Edge        Layers
-==========================================  ==========  =====================
-``in_``, ``pfc_``                           west        M4, M6
-``eg_``, ``cr_``                            east        M4, M6
-``clk``                                     north       at the NW corner
-``rst_n``                                   north
-``scan_en``, ``scan_in``, ``scan_out``      south
-==========================================  ==========  =====================
+==========================================  ==========  ====================================
+Pins                                        Edge        Place and layer
+==========================================  ==========  ====================================
+``in_``, ``pfc_``                           west        horizontal arm, M4 and M6
+``eg_``, ``cr_``                            east        horizontal arm, M4 and M6
+``clk``                                     north       7.04 um from the NW corner, M7
+``rst_n``                                   north       middle of the vertical arm, M5
+``scan_en``, ``scan_in``, ``scan_out``      south       middle of the vertical arm, M5
+==========================================  ==========  ====================================
 
-The order of the pins inside a port group is set by the pin placement
-script of the slice, which is not built yet.
-
---------------------------------------------------
-6. Power
---------------------------------------------------
-
-The slice is fed from bump sites on a 50 um pitch for each rail, eight
-rows over its 383.4 um side, with VDD and VSS sites alternating every
-25 um along a row and the first VDD site 16.7 um from the west and south
-edges. Each site needs a pad of at least 16 um over the slice's M9 straps. The static IR-drop limit
-of 3 % of the supply is counted from the bumps and is shared as 2.5 % in
-the top grid and 0.5 % in the partition grid. The drop in the chip's grid up
-to the bumps is not part of that limit. Signal routing uses M1 to M7, and
-M8 and M9 carry the top's power mesh.
+Within a port the ingress pins run ``in_valid``, ``in_sop``,
+``in_eop``, ``in_bytes``, ``in_prio``, ``in_dest``, ``in_data`` and
+``pfc_xoff``, and the egress pins ``eg_valid``, ``eg_sop``, ``eg_eop``,
+``eg_bytes``, ``eg_prio``, ``eg_err``, ``eg_data``, ``cr_valid`` and
+``cr_prio``, each bus from its lowest bit, north to south.
 
 --------------------------------------------------
-7. Scan
+8. Power
+--------------------------------------------------
+
+The slice assumes a bump site on a 50 um pitch for each rail, nine rows
+of nine VDD sites and nine rows of eight VSS sites over its side. The
+first VDD site lies 16.7 um from the west and south edges, and each VSS
+site 25 um east of a VDD site. Each site needs a pad of at least 16 um
+over the slice's M9 straps (2.0 um wide on a 6.0 um pitch), and sign-off
+feeds each rail at points every 2 um along the straps of that rail
+lying under a pad. A chip bump map with fewer sites, or sites offset from
+these, is not covered by the slice's IR-drop results. The drop in the
+chip's grid and package up to the bumps is not part of the limit.
+
+The static IR-drop limit of 3 % of the supply is shared as 2.5 % in the
+top grid and 0.5 % in the partition grid, since the drops add at a
+partition cell. The macro power assumed is 3 mW per
+``fakeram_256x128`` and 1.5 mW per other macro. The figures of each
+level at the present outlines are listed in the following table. They
+will come from the whole sign-off runs 74 (partition) and 75 (slice),
+which were still running when these notes were written.
+
+================  =========  ====================================  ====================================
+Level             Share      Present outline                       Earlier outline
+================  =========  ====================================  ====================================
+``tm_partition``  0.5 %      run 74, pending                       0.286 % VDD, 0.196 % VSS (run 60)
+``tm_slice``      2.5 %      run 75, pending                       1.73 % VDD, 2.16 % VSS (run 56b)
+================  =========  ====================================  ====================================
+
+The earlier figures are those of the partition with one read channel and
+of the slice of 383.4 um, and they do not hold for the present outlines.
+
+--------------------------------------------------
+9. Scan
 --------------------------------------------------
 
 The slice has 24 scan chains, eight in the top and four in each
 partition, with one pin pair a chain. Scan shift runs at 100 MHz with
-``scan_en`` high. The chip must hold ``scan_en`` low in functional
-mode, because it also forces every clock gate on. The scan outputs are
-held low until the chains are stitched.
+``scan_en`` high, and every scan port has a budget of 4,000 ps in that
+mode. The chip must hold ``scan_en`` low in functional mode, because it
+also forces every clock gate on. The chains are stitched in the layout,
+so the scan outputs are held low in the RTL only. In the netlists of
+runs 69 and 72b the top chains hold 4,342 or 4,343 flops and the
+partition chains 1,149 or 1,150 flops, 53,129 flops in all.
 
 --------------------------------------------------
-8. Hand-off Views
+10. Results
+--------------------------------------------------
+
+The checks run on commit ed14f99 are listed in the following table, for
+the partition layout of run 69 and the slice layout of run 72b.
+
+==============================================  ================================================  ==========
+Check                                           Result                                            Run
+==============================================  ================================================  ==========
+Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        69
+Partition route, flow's final report            setup +26.55 ps, DRC 0                            69
+Partition scan shift                            4 chains, 4,598 flops, pass                       69
+Slice floorplan and scan check                  23 passed, SLVT on 10.4 % of the cells            72b
+Slice route, flow's final report                setup +9.37 ps, hold +22.39 ps, DRC 0, no slew,   72b
+                                                capacitance or fanout violation
+Flat timing over both levels                    func setup +9.4 ps at SS, func hold +13.7 ps      72b
+                                                at FF, shift setup +5,206.2 ps at SS
+Clock insertion and skew                        715.1 ps (limit 600 ps, failed), skew 99.4 ps     72b
+Slice scan shift                                24 chains, 53,129 flops, pass                     72b
+Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         69, 72b
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        72b
+                                                section 7)
+==============================================  ================================================  ==========
+
+The slice is not signed off. The following were not run, or have no
+result yet:
+
+- The whole sign-off runs of both levels, runs 74 (partition) and 75
+  (slice), which cover the testbench on the netlists, coverage,
+  mutants, equivalence, clock-domain crossings, setup and hold in every
+  mode and corner with extracted parasitics, port budgets, antennas,
+  the power grid, IR drop, DRC and LVS. Their figures are to be entered
+  here when they finish.
+- Hold in shift mode over both levels at FF, which had no result in
+  the build of run 72b.
+- The slice's clock insertion limit, which run 72b misses (section 2).
+
+The timing of every macro rests on the kit's typical-only models with a
+10 % derate, so every timing figure above is an estimate.
+
+--------------------------------------------------
+11. Hand-off Views
 --------------------------------------------------
 
 The views delivered for each level are listed in the following table.

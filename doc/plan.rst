@@ -51,18 +51,34 @@ capacity and conflict-free throughput scale with it. Every port, format
 and register that can be seen from outside is specified in the
 Filefish-TM Interface Specification.
 
-The cell counts of the changed RTL per module are listed in the
-following table. They will be filled in from the synthesis and
-placement runs of the changed RTL.
+Synthesis of commit ed14f99 gives 195,518 top cells (34,737 flops) in
+the build of run 72b and 11,726 cells (4,598 flops) per partition in run
+69, so the slice holds 242,422 synthesized cells, 5 % above the estimate
+of 231,000. The top exceeds its estimate by 20,518 cells (12 %).
 
-==================================  ===========  ===========  ==========
-Module                              Synthesis    Placement    Run
-==================================  ===========  ===========  ==========
-``tm_partition``                    (open)       (open)       (open)
-``tm_ctrl``                         (open)       (open)       (open)
-``tm_egress``                       (open)       (open)       (open)
-``tm_slice``, top only              (open)       (open)       (open)
-==================================  ===========  ===========  ==========
+The cell counts by unit are listed in the following table. No count by
+module has been made since run 150, so the unit counts of the top come
+from that run (commit 1af0fbd, before the link write queue grew to 8
+entries). Its top totals 198,704 cells, 3,186 more than synthesis of
+commit ed14f99. A unit holds the modules below it, and the clock gates
+are counted with the rest of the top.
+
+==========================================  ===========  ==========  ============  ==========
+Unit                                        Synthesis    Run         Placement     Run
+==========================================  ===========  ==========  ============  ==========
+``tm_partition``, one instance              11,726       69          18,696        69
+``tm_ctrl``, control block                  140,177      150         not counted
+``tm_egress``, egress and run-ahead         33,341       150         not counted
+Rest of the top                             25,186       150         not counted
+``tm_slice`` top, partitions excluded       198,704      150         not counted
+``tm_slice`` top, partitions excluded       195,518      72b         239,984       72b
+==========================================  ===========  ==========  ============  ==========
+
+The placed counts include the tap cells and the buffers that placement
+adds in its repair. The rest of the top is the ingress pipeline (7,204
+cells), the ingress crossbars (3,232), the management block (4,946), the
+read requests (152), the clock gates (72), the reset register (1) and
+the top's own logic (9,579). No placed count by unit was made.
 
 --------------------------------------------------
 2. Function
@@ -597,22 +613,26 @@ loses about 1 cell in 20,000 cycles at random placement, and none in
 is random between them. If the bench's four-single-queue run loses a
 cell, the cap and the buffer are raised together.
 
-The throughput targets are listed in the following table. The bench run
-names are those of the Filefish-TM Design Review. The measured figures
-of the changed RTL will be entered from its bench runs.
+The throughput targets are listed in the following table with the
+bench results on the RTL of commit ed14f99 (run 72b), in cells per
+cycle. The bench run names are those of the Filefish-TM Design Review.
 
-================================================  =====================  ====================  ==========
-Traffic                                           Cells per cycle        Bench run             Measured
-================================================  =====================  ====================  ==========
-Uniform random, in and out                        at least 3.2           uniform               (open)
-One active queue on one port, others busy         1.0 for that port      single_queue          (open)
-Four ports, one active queue each                 1.0 for every port     four_single           (open)
-================================================  =====================  ====================  ==========
+================================================  =====================  ====================  ====================
+Traffic                                           Target                 Bench run             Measured
+================================================  =====================  ====================  ====================
+Uniform random, in and out                        at least 3.2           uniform               3.995 in,
+                                                                                               3.984 out
+One active queue on one port, others busy         1.0 for that port      single_queue          1.000
+Four ports, one active queue each                 1.0 for every port     four_single           4.000, 1.000 on
+                                                                                               every port
+================================================  =====================  ====================  ====================
 
 The four-single-queue run feeds every queue from all four ingress ports
 with short packets of odd and even length, so bank[0] alternates within
 a packet but not across packet boundaries. Its goal is 4,000 cells per
-1,000 cycles.
+1,000 cycles, which it also meets at the minimum credit limit of 28 that
+the bench's MAC model allows (Filefish-TM Integration Notes, section 4).
+No cell was lost, so the cap and the buffer were not raised.
 
 --------------------------------------------------
 8. Floorplan
@@ -673,7 +693,10 @@ next to the vertical arm, with ``clk`` in the middle of the group. The
 pins of the second read channel lie in the same group on that edge,
 next to the vertical arm, so that both response channels end at the
 run-ahead buffers. The pins are placed symmetrically on the routing
-grid so that the mirrored copies land on tracks.
+grid so that the mirrored copies land on tracks. In the partition's
+own frame the 860 pins lie on M5 along the south edge at a pitch of
+0.096 um, from x = 104.268 to 186.732 um in the east half, with ``clk``
+at x = 137.58 um.
 
 8.3 Partition
 =============
@@ -683,9 +706,11 @@ registers, ECC, the return buses of both channels and the balance
 registers. Above it the data macros stand in columns facing vertical
 logic streets (MY on the west, R0 on the east), sub-bank 0 nearest the
 pins and sub-bank 3 at the outer corner. A sub-bank column of a data
-macro over its side macro is 126 um high. When the height derived in
-section 9.1 leaves too little room for the port band, the side macros
-move to columns of their own. Macros keep R0 or MY orientation.
+macro over its side macro would be 126 um high, far more than the height
+that section 9.1 derives, so the four side macros stand two high in a
+street of their own in the middle of the partition. Every column is
+then one data macro high, and the port band runs under all of them.
+Macros keep R0 or MY orientation.
 
 --------------------------------------------------
 9. Sizes and Margins
@@ -703,24 +728,45 @@ follows from the core area at 54 %. The macro arrangement is changed
 where the columns would leave more room than that.
 
 The derivation is shown in the following table. The estimate takes the
-second read channel into account. The first placement of the unchanged
-partition took about 2,100 um2 of cells in an outline of 158.5 by
-135 um, set by its macro columns, at 31 %.
+second read channel into account, and the placed column is that of the
+partition of commit ed14f99 (run 69). The first placement of the
+partition with one read channel took about 2,100 um2 of cells in an
+outline of 158.5 by 135 um, set by its macro columns, at 31 %.
 
 ====================================================  ================  ================
 Quantity                                              Estimate          Placed
 ====================================================  ================  ================
 Data macros, 8 x 16.72 x 84.0                         11,236 um2        11,236 um2
 Side macros, 4 x 16.72 x 42.0                         2,809 um2         2,809 um2
-Placed cell area with taps                            3,000 um2         (open)
-Cell region at 54 %                                   5,556 um2         (open)
-Core area at 54 %                                     19,600 um2        (open)
-Core height, macro column and port band               (open)            (open)
-Core width, core area over height                     (open)            (open)
+Placed cell area with taps                            3,000 um2         2,710 um2
+Cell region at 54 %                                   5,556 um2         5,019 um2
+Core area at 54 %                                     19,600 um2        19,064 um2
 ====================================================  ================  ================
 
-The placed column and the outline will be filled in from the placement
-run of the changed partition.
+The outline follows from the placed column as listed in the following
+table. Rows are 0.27 um high. The port band of 58 rows (3,004 um2 at
+the final width) holds the 1,657 um2 of cells that the first placement
+of the two-channel netlist put in it (run 68a), 55 % of its area. The
+width is taken at 53 % rather than 54 %, so that the cells
+that the later repair steps add stay under the limit, and it is rounded
+up to whole steps of 0.432 um, which are whole sites and M5 pitches.
+
+====================================================  ================
+Quantity                                              Value
+====================================================  ================
+Data macro column, 312 rows                           84.24 um
+Port band, 58 rows                                    15.66 um
+Core height, 370 rows                                 99.90 um
+Core width at 54 %, 19,064 um2 over 99.90 um          190.83 um
+Core width at 53 %, in steps of 0.432 um              191.808 um
+Free core, 191.808 x 99.90 less 14,045 um2            5,117 um2
+Utilization, 2,710 over 5,117 um2                     53.0 %
+Die, core plus 1.08 um on each side                   193.968 x 102.06 um
+====================================================  ================
+
+The partition is therefore 193.968 um wide and 102.06 um high. Its width
+exceeds its height by 91.908 um, because the macros stand in one row of
+columns.
 
 The slice is square, and its side follows from two partitions and one
 arm in each direction. With a partition of width W and height H, a
@@ -729,30 +775,44 @@ horizontal arm of height A and vertical arms of width B, the side is
 slice is kept square by the arm widths, not by the partition's shape.
 
 Each arm is sized so that the wires crossing any cut of it take at most
-70 % of its M4 and M6 tracks. M4 has a pitch of 48 nm and M6 of 64 nm,
-so an arm offers 36.5 tracks per um on the two layers, and 25.5 at
-70 %. The busiest cut of the horizontal arm lies west of the centre. It
-is crossed by the ingress cells going east (1,080 wires), the write
-ports of the west partitions (562) and their read requests (40), 1,682
-wires in all, which need at least 66 um. The responses end at the
-run-ahead buffers by the centre, and east of the centre the four
-selected cells (about 1,100 wires) need at least 43 um. The outline of
-the changed slice will be filled in from its placement run.
+70 % of the tracks of its two upper routing layers, M4 and M6 across the
+horizontal arm and M5 and M7 across a vertical arm. Each pair has
+pitches of 48 and 64 nm, so an arm offers 36.5 tracks per um, and 25.5
+at 70 %. The busiest cut of the horizontal arm lies at the east end of
+the west partitions' pin groups. It is crossed by the ingress cells going
+east (1,080 wires), the write ports of the west partitions (566), their
+read requests (40) and their responses on the way to the run-ahead
+buffers (1,092), 2,778 wires in all, which need at least 108.9 um. The
+busiest cut of a vertical arm, next to the horizontal arm, is crossed by
+the link write sources shared by the four link ports of that arm, their
+dequeue, walk and return buses and the buses of its free lists to the
+centre, 1,144 wires, which need at least 44.8 um. Because A - B is
+183.8 um, the vertical arm sets the side, and the horizontal arm is far
+wider than its wires need.
+
+The side is a whole number of rows and sites and an odd multiple of half
+an M5 pitch, so that the mirrored partitions' pins land on tracks. Both
+conditions hold for odd multiples of 1.08 um, and the least one above
+2 W + 44.8 = 432.74 um is 401 x 1.08 = 433.08 um. The outline of the
+slice is derived in the following table.
 
 ====================================================  ================
 Quantity                                              Value
 ====================================================  ================
-Partition width W                                     (open)
-Partition height H                                    (open)
-Horizontal arm A, at least 66 um                      (open)
-Vertical arm B, A - 2 (W - H)                         (open)
-Slice side                                            (open)
+Partition width W                                     193.968 um
+Partition height H                                    102.06 um
+Slice side, least odd multiple of 1.08 um             433.08 um
+Vertical arm B, side less 2 W, at least 44.8 um       45.144 um
+Horizontal arm A, side less 2 H, at least 108.9 um    228.96 um
+Difference A - B, equal to 2 (W - H)                  183.816 um
 ====================================================  ================
 
-The built slice of the unchanged design is 383.40 um square, with a
-horizontal arm of 113.4 um and vertical arms of 66.3 um. It routed about
-139,000 top cells (run 67a), and the corrected top of 175,000 cells needs
-its arms sized again at placement.
+The slice is therefore 433.08 um square. The placed slice of run 72b has
+this outline, and its fullest cuts take 63.4 % of the tracks of the
+horizontal arm (x = 239.1 um) and 43.8 % of those of a vertical arm
+(y = 101.1 um). Its cells take 30.8 % of the 106,126 um2 of free core.
+The slice with one read channel per partition was 383.40 um square, with
+a horizontal arm of 113.4 um and vertical arms of 66.3 um (run 67a).
 
 9.2 Pin edges
 =============
@@ -761,12 +821,13 @@ The west edge carries 1,109 pins (1,077 ``in_`` and 32 ``pfc_``) and the
 east edge 1,089 (1,073 ``eg_`` and 16 ``cr_``). They must lie within the
 horizontal arm, because the top routes over a partition only on M7. On
 every second track of M4 (48 nm pitch) and M6 (64 nm pitch) an edge
-offers 18.2 sites per um, so the west pins need at least 61 um of arm.
+offers 18.2 sites per um, so the west pins need at least 61 um of arm,
+well inside the 228.96 um of section 9.1.
 
 A partition has 860 pins (283 write, 20 read, 546 response and 11 clock,
 reset and scan), all on M5 tracks. At every second track (0.096 um) the
-group is about 83 um long, and it must fit in the half of the pin edge
-next to the vertical arm.
+group is 82.464 um long, and it fits in the half of the pin edge next to
+the vertical arm, which is 96.984 um long.
 
 9.3 Long wires
 ==============
@@ -848,13 +909,14 @@ SLVT on at most 35 % of the cells of each level.
 --------------------------------------------------
 
 The clock pin is on the north edge at the NW corner, where the chip's
-spine tap shared with the neighbouring slice enters. A trunk with double
-width and spacing runs south on M7 over ``u_part0`` to the horizontal
-arm, about 170 um, and east on M6 along the arm to the centre, another
-170 um. From the centre a balanced tree reaches the four partition clock
-pins, which lie symmetrically near the centre, and the spine's own
-registers and macros. The top sinks are delayed to match the partition
-pin arrival plus the partition's internal insertion delay.
+spine tap shared with the neighbouring slice enters, 7.04 um from the
+west edge. A trunk with double spacing runs south on M7 over ``u_part0``
+to the horizontal arm, about 102 um, and east on M6 along the arm to the
+centre, about 210 um, with a buffer halfway along that leg. From the
+centre a balanced tree reaches the four partition clock pins, which lie
+symmetrically near the centre, and the spine's own registers and
+macros. The top sinks are delayed to match the partition pin arrival
+plus the partition's internal insertion delay.
 
 The partition's tree is built from LVT buffers (BUFx4, BUFx8 and
 BUFx12f). With the flow's default buffers its routed insertion was 376 ps
@@ -867,16 +929,23 @@ feeds that partition's clock pin. Their skew to the partition's port
 registers is budgeted at 30 ps, and hold at the partition pins is closed
 with a counted number of buffers.
 
-The clock targets are listed in the following table. Both are measured
+The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels.
+levels, and the figures are those of the routed slice of run 72b at SS.
 
-===============================================  ==========
-Target                                           Limit
-===============================================  ==========
-Insertion delay to every flop and macro clock    600 ps
-Skew over partitions and top                     100 ps
-===============================================  ==========
+===============================================  ==========  ====================
+Target                                           Limit       Run 72b
+===============================================  ==========  ====================
+Insertion delay to every flop and macro clock    600 ps      715.1 ps, missed
+Skew over partitions and top                     100 ps      99.4 ps
+Port registers about their mean arrival          30 ps       20.6 ps
+===============================================  ==========  ====================
+
+The slice of 433.08 um misses the insertion limit by 115 ps. Its top
+sinks arrive 680.1 to 715.1 ps after the corner pin and the partitions'
+sinks 615.6 to 696.9 ps, against 524.3 ps at most on the slice of
+383.4 um (run 67a). How the increase divides between the longer trunk
+and the tree below the centre has not been examined.
 
 --------------------------------------------------
 11. Reset
@@ -945,9 +1014,9 @@ spacing that it asks between wide wires. M9 has the sheet resistance of
 M7 (0.40 ohm a square in sign-off), so a mesh of 1.6 um straps on a 25 um
 pitch dropped 11.2 % on VDD.
 
-The slice is fed from bump sites on a 50 um pitch for each rail, eight
-rows of eight VDD sites and eight rows of seven VSS sites, with each row
-alternating VDD and VSS every 25 um. Each site is a 16 um pad that joins
-the M9 straps of its rail lying under it. Sign-off takes the pads as feed
+The slice is fed from bump sites on a 50 um pitch for each rail, nine
+rows of nine VDD sites and nine rows of eight VSS sites over its
+433.08 um side, with each row alternating VDD and VSS every 25 um. Each
+site is a 16 um pad that joins the M9 straps of its rail lying under it. Sign-off takes the pads as feed
 points every 2 um along those straps (``signoff/tm_slice.bumps.toml``,
 written by ``scripts/bump_sources.py``).
