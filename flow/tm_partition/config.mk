@@ -67,9 +67,13 @@ export SCAN_CHAINS           = 4
 # Clock tree
 # ============================================================================
 
-# LVT clock buffers take about 25 ps off the tree, which the slice's
-# insertion limit needs
+# LVT clock buffers take about 25 ps off the tree, and a BUFx16f root
+# with BUFx12f trunks takes a few more, which the slice's insertion limit
+# needs. The list is repeated in CTS_ARGS, which replaces it.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L \
+                                -tree_buf BUFx12f_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 
