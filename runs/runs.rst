@@ -83,6 +83,15 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    71c    tm_slice        global rt.   -18.4     -3,998      +20.0      5         --     36,474       160-slice-floorplan
    71d    tm_slice        global rt.   -624.8    --          --         861       --     33,645       160-slice-floorplan
    71e    tm_slice        global rt.   -18.4     -3,998      +20.0      5         --     36,474       160-slice-floorplan
+   69     tm_partition    route        +26.6     0           --         --        0      2,710        170-closure-two-channels
+   72a    tm_slice        route        +10.4     0           +21.6      --        319    --           170-closure-two-channels
+   72b    tm_slice        route        +9.4      0           +22.4      --        0      32,699       170-closure-two-channels
+   74     tm_partition    sign-off     +28.6     0           +12.3      --        0      3,092        170-closure-two-channels
+   76c    tm_slice        route        +16.5     0           --         --        0      --           170-closure-two-channels
+   76d    tm_slice        route        -18.3     -59         --         --        0      --           170-closure-two-channels
+   77     tm_slice        route        +9.3      0           --         --        0      --           170-closure-two-channels
+   78     tm_partition    route        +60.3     0           --         --        0      2,710        170-closure-two-channels
+   78     tm_slice        route        +16.5     0           --         --        0      32,697       170-closure-two-channels
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -116,4 +125,7 @@ The following records hold decisions that no single layout run shows.
                                    control mutant 96 proved equivalent, and the slice's
                                    whole sign-off run 67b
    150-size-count                  cells, flops and registers by module at synthesis
+   170-closure-two-channels        DRC at the slice's east pins, clock tree variants,
+                                   gate-level runs from random states, and the sign-off
+                                   runs of both levels
    ==============================  ==================================================

@@ -1,0 +1,146 @@
+==================================================
+170 Closure of both levels with two read channels
+==================================================
+
+1. Layouts
+==========
+
+Both levels were laid out from the RTL with eight read channels, the
+two-grant scheduler and the link write queue of eight entries (commit
+ed14f99). The partition's RTL is the same as in record 130. Run 69 is the
+partition and runs 72a and 72b are the slice, all at eight threads. The
+figures are listed in the following table, from the flow's final report
+at SS and the floorplan check.
+
+.. table:: Layouts of commit ed14f99
+
+   ====================================  ==================  ==================
+   Figure                                Run 69, partition   Run 72b, slice
+   ====================================  ==================  ==================
+   Cells at synthesis                    11,726              195,518 (top)
+   Cells placed, fill aside              18,696              239,984
+   Utilization of the free core          53.0 %              30.8 %
+   SLVT share                            1.0 %               10.4 %
+   Setup, flow's final report            +26.6 ps            +9.4 ps
+   Hold, flow's final report             --                  +22.4 ps
+   DRC after routing                     0                   0
+   ====================================  ==================  ==================
+
+Run 72a, at commit df605c0, left 319 router violations on the slice,
+all at its east edge::
+
+   Lef58EolKeepOut 203, Corner Spacing 62, Lef58SpacingEndOfLine 54
+
+Each lay between an M4 pin of the egress and credit ports (``eg_*``,
+``cr_prio``) and VDD at x = 432.54 um. The M5 core straps started 0.3 um
+inside the die on a 5.4 um pitch, so on the 433.08 um die the last strap
+stood at x = 432.3 um, and its via stack down to the rails met the pins.
+The straps now start 3.084 um inside (commit 6cbd6a9), which leaves the pins' tracks clear, and run 72b routed with no
+violation. Setup and hold stayed within about 1 ps of run 72a (+10.4 ps and
++21.6 ps).
+
+2. Clock insertion
+==================
+
+On run 72b the project's clock script failed::
+
+   FAIL insertion: 715.1 ps at most, limit 600 ps
+   PASS skew: 99.4 ps over 53185 sinks, limit 100 ps
+
+Arrivals along the tree were read from the timer at SS on the routed
+slice. The trunk reached the output of the centre buffer at 200.1 ps
+(36.2 ps to the corner buffer, 131.7 ps out of the midway buffer). The
+partitions' clock pins came at 383 to 396 ps, 190 ps after the root,
+and the partitions' registers 300 ps after their pins. The tree's first
+level below the root was two BUFx2 and one BUFx24 of RVT. The slice's
+tree script sets CTS_ARGS, which replaces the flow's arguments, so the
+tree took the default cells and not the LVT list that the partition
+uses.
+
+The variants that were tried are listed in the following table. Runs
+76a to 76e were made in a separate build folder at six threads, runs 77
+and 78 in the project's at eight. Insertion and skew come from the clock
+script on the routed layouts, or from the tree builder's estimate
+(CTS-0901) where the run stopped after the tree.
+
+.. table:: Clock tree variants
+
+   =====  =================================================  ==================  =========  =======
+   Run    Variant                                            Insertion (ps)      Skew (ps)  Setup
+   =====  =================================================  ==================  =========  =======
+   72b    default tree cells                                 715.1               99.4       +9.4
+   76a    slice tree of LVT BUFx4 to BUFx16f, BUFx16f root   595.5, estimate     --         --
+   76b    as 76a, and the same cells in the partition        582.4, estimate     --         --
+   76c    as 76b, routed                                     596.0               101.6      +16.5
+   76d    as 76c, trunk legs 0.160 um wide, partition        636.8               114.8      -18.3
+          skew limit 45 ps
+   77     as 76c, slice skew limit 25 ps                     617.9               104.1      +9.3
+   76e    as 76c, two BUFx4 before each partition SRAM       459.9, partition    200.4      -110
+          clock pin                                          alone
+   78     as 76c                                             596.0               101.6      +16.5
+   =====  =================================================  ==================  =========  =======
+
+The LVT cells took 94 ps off the slice's estimate (run 76a). The
+partition's root and trunk cells took 8 ps off its latest register and
+left its spread of SRAMs against registers in place (run 76b). The
+wider trunk legs lowered their wire delay from 22 and 26 ps to 12 and
+14 ps, but their capacitance slowed the trunk buffers from 37 to 44 ps,
+so the root came only 9 ps earlier. The partition's tree built with a
+skew limit of 45 ps then reached its registers 343 ps after the pin,
+against 296 ps (run 76d). Delaying the SRAM clocks inside the partition
+packed buffers beside the SRAM pins, where the router still had 1,102
+violations in its fifth iteration and cleared them only in its ninth,
+and the partition's latest sink came at 460 ps (run 76e). Runs 76c and 78 gave the same figures, and run
+78 is the layout of the sign-off runs (commit 03ae247). Its clock script
+gives::
+
+   level            sinks    min ps   mean ps    max ps
+   top              34745     555.5     570.4     596.0
+   u_part0           4610     499.9     551.4     581.8
+   all              53185     494.3     562.7     596.0
+   port registers    2199     555.5     564.6     583.0
+   PASS insertion: 596.0 ps at most, limit 600 ps
+   FAIL skew: 101.6 ps over 53185 sinks, limit 100 ps
+   PASS port_registers: 2199 registers within 18.4 ps of their mean 564.6 ps, limit 30 ps
+
+The skew is open by 1.6 ps. Its earliest sinks are the partitions' SRAMs,
+which the partition's tree clocks 214 to 220 ps after its pin against
+251 to 296 ps for its registers, and its latest are top registers, which
+the slice's tree places 14 ps after the partitions' latest registers.
+The partition alone reads 214.2 to 296.0 ps (81.8 ps of skew) on its
+layout of run 78. A tree that clocks the SRAMs with the registers, or a
+root with dedicated branches to the partition pins and a delayed root
+for the top's registers, was not tried.
+
+3. Gate-level runs
+==================
+
+The partition's whole sign-off run 74 (commit ed14f99) failed only in
+gatesim, 0 of 24 items::
+
+   fail synth/test=uniform,seed=1: fails from seed1, seed3, ones: %Error: tm_egress.sv:331:
+   Assertion failed in tm_slice_tb.dut.u_egress.g_port[0].buffer_overflow
+
+The gate-level runs start from random states (seeds 1 and 3, all ones).
+The run-ahead buffer's assertion is disabled while the slice's reset is
+low, but that reset comes from a synchronizer that itself starts random
+and high, so the assertion judged random buffer contents at the first
+edge. The slice's run 75 on layout 72b failed gatesim the same way on the
+partition's ``one_request`` assertion (seeds 3 and ones), and it was
+stopped once the layout was to change. The testbench now holds the
+design's assertions off until its first reset has ended (commit
+3244959). A gatesim check of the partition alone then passed 24 of 24
+items, and the twelve bench runs pass.
+
+4. Sign-off runs
+================
+
+The whole sign-off runs with ``--record`` on the layouts of run 78 are
+runs 79 (partition) and 80 (slice), at commit 03ae247.
+
+5. Not checked
+==============
+
+- The clock variants 76a to 76e were judged in a separate build folder
+  and were not taken through sign-off.
+- The wider trunk legs of run 76d were not checked for DRC at sign-off.
