@@ -28,21 +28,21 @@ from the chip clock spine tap that the slice shares with its
 neighbour. The chip balances the slice's clock tree with its
 neighbour's from that tap, so the slice's own insertion delay is not
 seen at its ports. The measured arrivals are listed in the following
-table, from the project's clock script on the routed slice of run 72b
+table, from the project's clock script on the routed slice of run 78
 at SS.
 
 =============================================  ====================  ==========
-Figure                                         Run 72b               Limit
+Figure                                         Run 78                Limit
 =============================================  ====================  ==========
-Insertion, corner pin to every sink            615.6 to 715.1 ps     600 ps
-Mean arrival at the 2,199 port registers       690.3 ps
-Port registers about that mean                 20.6 ps               30 ps
-Skew over all 53,185 sinks, both levels        99.4 ps               100 ps
+Insertion, corner pin to every sink            494.3 to 596.0 ps     600 ps
+Mean arrival at the 2,199 port registers       564.6 ps
+Port registers about that mean                 18.4 ps               30 ps
+Skew over all 53,185 sinks, both levels        101.6 ps              100 ps
 =============================================  ====================  ==========
 
-The insertion limit is missed by 115 ps on the slice of 433.08 um.
-Until it is met, the chip tree must be balanced against the arrivals in
-this table rather than against the limit.
+The skew limit is missed by 1.6 ps, between the partitions' SRAM clock
+pins (earliest) and top registers (latest). Until it is met, the chip
+tree must be balanced against the arrivals in this table.
 
 The port budgets (Filefish-TM Interface Specification, section 2) count
 from the mean clock arrival at the slice's port registers, because the
@@ -50,8 +50,8 @@ chip balances the slice's tree with its neighbour's. The constraints of
 both levels refer every input and output delay to the register clock pin
 nearest that mean, and every port register must arrive within 30 ps of
 it. The chip must therefore launch and capture the neighbouring MAC
-registers against the same mean arrival, which was 690.3 ps behind the
-corner pin in run 72b. Counted from the corner pin instead, the
+registers against the same mean arrival, which was 564.6 ps behind the
+corner pin in run 78. Counted from the corner pin instead, the
 ``pfc_`` and ``eg_`` budgets could not be met. Minimum delays are 0 ps
 on every port, so hold at the MAC registers rests on the same balance.
 
@@ -325,23 +325,75 @@ The timing of every macro rests on the kit's typical-only models with a
 11. Hand-off Views
 --------------------------------------------------
 
-The views delivered for each level are listed in the following table.
-The Makefile target that builds them and the folder it writes them to
-are not built yet. The constraints of both levels are kept in the
-repository and cover the functional and scan shift modes in one file a
-level. No other view has been delivered.
+The hand-off views are built by ``make handoff`` into ``build/handoff``
+after both levels are laid out and signed off, and after the flat timing
+runs and the testbench. The target copies every view by name, stops when
+one is missing, and writes a ``README.txt`` that lists every file. The
+views of the partition are listed in the following table.
 
-==============  ==============================================  =================
-View            Content                                         Status
-==============  ==============================================  =================
-GDS             partition, and the assembled slice              not built yet
-LEF             abstract of the partition and of the slice      not built yet
-Liberty         timing of the partition and of the slice        not built yet
-Netlist         routed Verilog netlist of each level            not built yet
-SPEF            extracted parasitics of each level              not built yet
-SDC             constraints of each level, both modes           in the repository
-==============  ==============================================  =================
+======================================  ==================================================
+File                                    Content
+======================================  ==================================================
+``tm_partition.lef``                    abstract of the routed partition
+``tm_partition.gds``                    layout of the routed partition
+``tm_partition.v``                      routed netlist, as exported by sign-off
+``tm_partition.SS.spef`` (TT, FF)       extracted parasitics of each corner, from sign-off
+``tm_partition_slow.lib`` (typical,     timing model at SS, TT and FF, an estimate
+fast)
+======================================  ==================================================
 
-The slice is not signed off. Until it is, every figure in the views is
-an estimate, and the timing of the memories rests on the kit's
-typical-only models.
+The Liberty views are estimates. The data and side macros of the
+partition have typical-only models in the kit, so the SS and FF views
+carry typical timing on every arc through a macro.
+
+The views of the slice are listed in the following table.
+
+======================================  ==================================================
+File                                    Content
+======================================  ==================================================
+``tm_slice.gds``                        assembled slice with the four partition layouts
+                                        merged
+``tm_slice.v``                          routed netlist of the top, the partitions as
+                                        instances of ``tm_partition``
+``tm_slice.SS.spef`` (TT, FF)           extracted parasitics of each corner, from sign-off
+``tm_slice.func.sdc``                   constraints of mode func (``clk`` at 1.0 ns,
+                                        ``scan_en`` held at 0)
+``tm_slice.shift.sdc``                  constraints of mode shift (``clk`` at 10 ns,
+                                        ``scan_en`` held at 1)
+======================================  ==================================================
+
+The committed constraints hold both modes in one file, which takes its
+mode from the sign-off environment and measures the mean clock arrival
+with procedures of the sign-off tool. Each hand-off SDC is therefore the
+timer's reading of that file for one mode, on the routed netlist with
+the SS parasitics, written out as plain SDC. Every port delay names the
+slice register nearest the mean clock arrival as its reference pin, so
+the budgets count from that arrival as section 2 states. Times are in
+ps and loads in fF.
+
+The reports are listed in the following table.
+
+======================================  ==================================================
+File                                    Content
+======================================  ==================================================
+``tm_partition_budgets.txt``            input and output budget of every partition port,
+                                        modes func and shift
+``flat_timing.txt``                     worst slack of the four flat timing runs
+``flat_func_slow.setup.rpt``            flat setup paths of mode func at SS
+``flat_func_fast.hold.rpt``             flat hold paths of mode func at FF
+``flat_shift_slow.setup.rpt``           flat setup paths of mode shift at SS
+``flat_shift_fast.hold.rpt``            flat hold paths of mode shift at FF
+``latency.txt``                         read latency of each of the 16 sub-banks
+======================================  ==================================================
+
+The flat timing runs link the four partition copies as instances of the
+routed partition netlist, each with the partition's parasitics. The
+latency table gives the partition, sub-bank and read channel of each
+sub-bank number, and the credit and ``eg_valid`` cycles of the
+testbench's latency run. The latency is the ``eg_valid`` cycle minus
+the credit cycle minus K, with K = 4 (Filefish-TM Interface
+Specification, section 6.5).
+
+No LEF or Liberty view of the whole slice is delivered. The views were
+not yet built from the layouts of run 78, so their sizes and the run
+that made them are not listed.
