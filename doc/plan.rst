@@ -931,21 +931,24 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 72b at SS.
+levels, and the figures are those of the routed slice of run 78 at SS.
 
 ===============================================  ==========  ====================
-Target                                           Limit       Run 72b
+Target                                           Limit       Run 78
 ===============================================  ==========  ====================
-Insertion delay to every flop and macro clock    600 ps      715.1 ps, missed
-Skew over partitions and top                     100 ps      99.4 ps
-Port registers about their mean arrival          30 ps       20.6 ps
+Insertion delay to every flop and macro clock    600 ps      596.0 ps
+Skew over partitions and top                     100 ps      101.6 ps, missed
+Port registers about their mean arrival          30 ps       18.4 ps
 ===============================================  ==========  ====================
 
-The slice of 433.08 um misses the insertion limit by 115 ps. Its top
-sinks arrive 680.1 to 715.1 ps after the corner pin and the partitions'
-sinks 615.6 to 696.9 ps, against 524.3 ps at most on the slice of
-383.4 um (run 67a). How the increase divides between the longer trunk
-and the tree below the centre has not been examined.
+The trunk reaches the centre buffer's output 197.9 ps after the corner
+pin. Both trees are built of LVT buffers from BUFx4 to BUFx16f, and the
+partition pins are reached 279.1 to 284.4 ps after the corner pin. Inside a
+partition the SRAMs are clocked 214 to 220 ps after its pin and the
+registers up to 296 ps. The skew limit is missed by 1.6 ps between the
+partitions' SRAMs and the latest top registers. With the stock tree
+cells (run 72b) the insertion was 715.1 ps, and the variants tried are
+given in the run record of the slice's closure (run 78).
 
 --------------------------------------------------
 11. Reset
