@@ -387,8 +387,8 @@ named.
        queue with credit, with no fallback in the cycle, so arbitration
        is two parallel rounds per channel.
      - fixed
-     - timing of the routed slice. Run 72b: setup +9.37 ps in the
-       flow's final report and +9.4 ps flat over both levels, so every
+     - timing of the routed slice. Run 78: setup +16.5 ps in the
+       flow's final report and flat over both levels, so every
        scheduler path meets. The worst path runs from admission to the
        queue manager.
    * - R24
