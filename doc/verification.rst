@@ -732,3 +732,51 @@ With four chains the link parity error of section 2.2 is written into
 the entry of cell 1, not cell 2, and each flush lost 63 cells, against
 84 with three chains. The run's checks pass, but whether the bad entry
 still ends at the bottom of the free chain was not examined.
+
+--------------------------------------------------
+6. Results on the Frozen RTL
+--------------------------------------------------
+
+The RTL was frozen at commit ed14f99. The bench of commit 3244959, which
+holds the design's assertions off until the first reset has ended, was
+run with ``make bench``, and all twelve runs pass in 20.3 s together.
+Their figures are listed in the following table.
+
+=================  ====================================================================
+Run                Figures
+=================  ====================================================================
+uniform            accepted 3,995, delivered 3,984 cells per 1,000 cycles
+single_queue       1,000 cells per 1,000 cycles
+four_single        4,000 cells per 1,000 cycles (1,000 on every port), 4,000 at limit 28
+credits_watchdog   drain waits 15 cycles alone and 243 behind a walk (bound 257)
+latency            read latency 10, spread 0 over the 16 sub-banks
+=================  ====================================================================
+
+In the four_single run 12 cells were dropped for want of a free cell and
+none for link write space. The partition's whole sign-off run 79 on
+commit 03ae247 ran the same bench in its bench, gatesim, coverage and
+mutant checks. The bench check passed 15 of 15 items, the gate-level
+runs 24 of 24 from every start state, and coverage reached 100 % of the
+partition's lines and branches. The mutant check caught 27 of 30
+mutants (90 %) and 19 of 20 in control logic (95 %). Its survivors are
+listed in the following table. None of them has a catching case yet.
+
+=========  =================================================================================
+Survivor   Mutation
+=========  =================================================================================
+0          ``flip[29]`` of the decoder of word 3 on read channel 1 stuck at 0
+9          bit 0 of the syndrome inverted in the column match of word 1 on read channel 0
+25         bit 3 of a column constant inverted in the match of word 1 on read channel 1
+102        the reset of ``return_valid`` of read channel 0 left out
+=========  =================================================================================
+
+The first three show that single-bit correction is not exercised on
+every bit of every word on both read channels, and the fourth that no
+case resets the partition while a read response is in flight.
+
+Before commit 3244959 the gate-level runs of both levels failed at the
+first clock edge from random start states, in the run-ahead buffer's
+overflow assertion (partition run 74) and in the partition's
+``one_request`` assertion (slice run 75). Both assertions are disabled
+while the reset inside the design is low, but that reset comes from a
+synchronizer that itself starts random.
