@@ -739,7 +739,7 @@ still ends at the bottom of the free chain was not examined.
 
 The RTL was frozen at commit ed14f99. The bench of commit 3244959, which
 holds the design's assertions off until the first reset has ended, was
-run with ``make bench``, and all twelve runs pass in 20.3 s together.
+run with ``make bench``, and all twelve runs pass in 21.6 s together.
 Their figures are listed in the following table.
 
 =================  ====================================================================
