@@ -56,29 +56,42 @@ the build of run 72b and 11,726 cells (4,598 flops) per partition in run
 69, so the slice holds 242,422 synthesized cells, 5 % above the estimate
 of 231,000. The top exceeds its estimate by 20,518 cells (12 %).
 
-The cell counts by unit are listed in the following table. No count by
-module has been made since run 150, so the unit counts of the top come
-from that run (commit 1af0fbd, before the link write queue grew to 8
-entries). Its top totals 198,704 cells, 3,186 more than synthesis of
-commit ed14f99. A unit holds the modules below it, and the clock gates
-are counted with the rest of the top.
+The cell counts by unit are listed in the following table, from a
+synthesis that keeps every module (``make size``, run 81, on the RTL of
+commit ed14f99). Its totals equal those of the flat synthesis. A unit
+holds the modules below it only where the table says so.
 
 ==========================================  ===========  ==========  ============  ==========
-Unit                                        Synthesis    Run         Placement     Run
+Unit                                        Synthesis    Flops       Placement     Run
 ==========================================  ===========  ==========  ============  ==========
-``tm_partition``, one instance              11,726       69          18,696        69
-``tm_ctrl``, control block                  140,177      150         not counted
-``tm_egress``, egress and run-ahead         33,341       150         not counted
-Rest of the top                             25,186       150         not counted
-``tm_slice`` top, partitions excluded       198,704      150         not counted
-``tm_slice`` top, partitions excluded       195,518      72b         239,984       72b
+``tm_partition``, one instance              11,726       4,598       18,696        81, 78
+``tm_queue_mgr``, queue state and splices   57,355       7,356       not counted   81
+``tm_link_port``, eight instances           34,990       2,472       not counted   81
+``tm_egress``, egress and run-ahead         33,542       13,400      not counted   81
+``tm_free_list``, sixteen instances         12,231       2,032       not counted   81
+Rest of the top                             57,400       9,477       not counted   81
+``tm_slice`` top, partitions excluded       195,518      34,737      239,773       81, 78
 ==========================================  ===========  ==========  ============  ==========
 
-The placed counts include the tap cells and the buffers that placement
-adds in its repair. The rest of the top is the ingress pipeline (7,204
-cells), the ingress crossbars (3,232), the management block (4,946), the
-read requests (152), the clock gates (72), the reset register (1) and
-the top's own logic (9,579). No placed count by unit was made.
+The five largest units spend their cells as follows. The queue manager
+holds the head and tail of four chains for each of the 32 queues (3,072
+flops), the lengths and the splice sums, and the selection of eight
+chase results into the heads. Each link port holds a write queue of
+eight entries (1,024 data and 576 address flops a port) with its
+comparators for reads that meet waiting writes. The egress holds the
+run-ahead buffers (10,680 flops of cell entries) and the selection from
+eight read channels. A free list holds its recycle FIFO of 8 cells and
+its chain state. In the partition, the response, check and return
+registers of both read channels take 1,536 flops, and the sub-banks
+register their SRAM inputs and outputs (2,512 flops). The rest of the
+top is the ingress pipeline (7,205 cells), the top's own logic (10,319),
+the control block's own logic (9,695), PFC (5,387), credit (5,124),
+management (4,862), the scheduler (3,335), the ingress crossbars (3,219),
+the watchdog (3,143), admission (2,574), the allocator (1,351), the
+walker (532), the statistics counters (376), the read requests (152),
+the clock gates (72), the link macro wrappers (53) and the reset
+register (1). The placed counts include the tap cells and the buffers
+that placement and timing repair add. No placed count by unit was made.
 
 --------------------------------------------------
 2. Function

@@ -144,3 +144,32 @@ runs 79 (partition) and 80 (slice), at commit 03ae247.
 - The clock variants 76a to 76e were judged in a separate build folder
   and were not taken through sign-off.
 - The wider trunk legs of run 76d were not checked for DRC at sign-off.
+
+6. Cells by module
+==================
+
+Run 81 is the synthesis that keeps every module (``make size``), on the
+RTL of commit ed14f99. Its totals equal the flat synthesis: 195,518 top
+cells with 34,737 flops, and 11,726 partition cells with 4,598 flops.
+The largest units against run 150 (commit 1af0fbd) are listed in the
+following table.
+
+.. table:: Top cells by module, runs 150 and 81
+
+   ======================  ===========  ===========
+   Module                  Run 150      Run 81
+   ======================  ===========  ===========
+   tm_queue_mgr            68,442       57,355
+   tm_link_port, 8         27,494       34,990
+   tm_egress               33,341       33,542
+   tm_free_list, 16        12,372       12,231
+   tm_slice, own logic     9,579        10,319
+   tm_ctrl, own logic      10,172       9,695
+   tm_ingress              7,204        7,205
+   ======================  ===========  ===========
+
+The link ports grew by 7,496 cells with the write queue of eight
+entries (1,024 data flops a port, and comparators for each entry). The
+queue manager shrank by 11,087 cells once each head register took its
+chase result from one source, selected by egress port and chain parity,
+in place of eight.
