@@ -27,11 +27,8 @@ at SS and the floorplan check.
    ====================================  ==================  ==================
 
 Run 72a, at commit df605c0, left 319 router violations on the slice,
-all at its east edge::
-
-   Lef58EolKeepOut 203, Corner Spacing 62, Lef58SpacingEndOfLine 54
-
-Each lay between an M4 pin of the egress and credit ports (``eg_*``,
+all at its east edge: 203 of end-of-line keep-out, 62 of corner spacing
+and 54 of end-of-line spacing. Each lay between an M4 pin of the egress and credit ports (``eg_*``,
 ``cr_prio``) and VDD at x = 432.54 um. The M5 core straps started 0.3 um
 inside the die on a 5.4 um pitch, so on the 433.08 um die the last strap
 stood at x = 432.3 um, and its via stack down to the rails met the pins.
@@ -60,8 +57,8 @@ uses.
 The variants that were tried are listed in the following table. Runs
 76a to 76e were made in a separate build folder at six threads, runs 77
 and 78 in the project's at eight. Insertion and skew come from the clock
-script on the routed layouts, or from the tree builder's estimate
-(CTS-0901) where the run stopped after the tree.
+script on the routed layouts, or from the tree builder's own estimate
+where the run stopped after the tree.
 
 .. table:: Clock tree variants
 
