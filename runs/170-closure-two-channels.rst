@@ -74,6 +74,8 @@ where the run stopped after the tree.
    77     as 76c, slice skew limit 25 ps                     617.9               104.1      +9.3
    76e    as 76c, two BUFx4 before each partition SRAM       459.9, partition    200.4      -110
           clock pin                                          alone
+   76f    as 76c, partition SRAM clock pins off the tree,    256.5, estimate,    --         --
+          then on the nearest free-running leaves            partition alone
    78     as 76c                                             596.0               101.6      +16.5
    =====  =================================================  ==================  =========  =======
 
@@ -87,7 +89,12 @@ skew limit of 45 ps then reached its registers 343 ps after the pin,
 against 296 ps (run 76d). Delaying the SRAM clocks inside the partition
 packed buffers beside the SRAM pins, where the router still had 1,102
 violations in its fifth iteration and cleared them only in its ninth,
-and the partition's latest sink came at 460 ps (run 76e). Runs 76c and 78 gave the same figures, and run
+and the partition's latest sink came at 460 ps (run 76e). Taking the SRAM clock pins off the net during the tree build and hanging
+them on the nearest leaf of the free-running clock afterwards let the
+partition's register tree reach 232.9 to 256.5 ps in the tree builder's
+estimate, but the SRAM pins lay up to 81 um from such a leaf, and the
+partition's global route then failed on congestion (run 76f), so the
+variant was not taken further. Runs 76c and 78 gave the same figures, and run
 78 is the layout of the sign-off runs (commit 03ae247). Its clock script
 gives::
 
