@@ -354,7 +354,10 @@ named.
      - fixed
      - four_single, window at limit 32 (every queue fed from all four
        ingress ports with packets of 1 to 3 cells). Run 72b: 4,000
-       cells per 1,000 cycles, 1,000 on every port, no cell lost.
+       cells per 1,000 cycles, 1,000 on every port, with a cell on
+       every port in every cycle of the window. Twelve cells were
+       dropped at ingress for want of a free cell, which the bench
+       counts and does not fail on.
    * - R21
      - A credit limit of about 10 plus the MAC round trip lets a port
        hold no more cells than its pipeline, so nothing is buffered and
