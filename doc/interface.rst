@@ -398,15 +398,14 @@ while earlier drains are walked at about one cell a cycle. It is not
 blocked while it waits.
 
 The wait is bounded as follows. Let the queue fall due in cycle d, let R
-be what is left at d of the walk under way, A the number of due queues
-ahead of it in turn, and W the longest walk among theirs. A walk of n
-cells takes n + 1 cycles while its link reads are granted. The turn
-passes every due queue once before it comes back, so A is at most 31. A
+be what is left at d of the walk under way, A the number of drains
+started before its own, and W the longest walk among them. A walk of n
+cells takes n + 1 cycles while its link reads are granted. After each
+start the turn moves past the queue it started, so it reaches the
+waiting queue after at most 31 other starts, and A is at most 31. A
 drain starts when the walker has taken the snapshot before it, and the
 next snapshot is offered four cycles after the previous one was taken, so
-the queue's drain starts by cycle d + R + A x (W + 4). A drain or flush
-of a queue ahead of it in turn that fell due later than it does not start
-before it. The walker's link reads have the lowest priority, so under full
+the queue's drain starts by cycle d + R + A x (W + 4). The walker's link reads have the lowest priority, so under full
 read load W has no fixed bound, and each link parity flush adds one walk
 to the wait. A discard walk starts only while no snapshot waits.
 
