@@ -284,42 +284,33 @@ partition chains 1,149 or 1,150 flops, 53,129 flops in all.
 10. Results
 --------------------------------------------------
 
-The checks run on commit ed14f99 are listed in the following table, for
-the partition layout of run 69 and the slice layout of run 72b.
+Both levels were laid out in run 78 at commit 03ae247, from the RTL
+frozen at commit ed14f99, and a fresh clone of that commit rebuilt both
+layouts identically. The checks run on them are listed in the following
+table.
 
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        69
-Partition route, flow's final report            setup +26.55 ps, DRC 0                            69
-Partition scan shift                            4 chains, 4,598 flops, pass                       69
-Slice floorplan and scan check                  23 passed, SLVT on 10.4 % of the cells            72b
-Slice route, flow's final report                setup +9.37 ps, hold +22.39 ps, DRC 0, no slew,   72b
-                                                capacitance or fanout violation
-Flat timing over both levels                    func setup +9.4 ps at SS, func hold +13.7 ps      72b
-                                                at FF, shift setup +5,206.2 ps at SS
-Clock insertion and skew                        715.1 ps (limit 600 ps, failed), skew 99.4 ps     72b
-Slice scan shift                                24 chains, 53,129 flops, pass                     72b
-Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         69, 72b
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        72b
-                                                section 7)
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    79
+                                                hold +13.4 ps at FF, IR drop 0.214 %
+Slice whole sign-off, ``--record``              no verdict when this was written                  80
+Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
+Slice floorplan and scan check                  23 passed, SLVT on 10.5 % of the cells            78
+Flat timing over both levels                    func setup +16.5 ps at SS, hold +15.9 ps at FF,   78
+                                                shift setup +5,147.8 ps, hold +15.9 ps
+Clock insertion, skew and port registers        596.0 ps (limit 600 ps), 101.6 ps (limit 100 ps,  78
+                                                missed), 18.4 ps (limit 30 ps)
+Scan shift, both levels                         24 chains, 53,129 flops, pass                     78
+Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         78
+Partition port budgets                          every port of both modes                          78
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        commit
+                                                section 7)                                        3244959
 ==============================================  ================================================  ==========
 
-The slice is not signed off. The following were not run, or have no
-result yet:
-
-- The whole sign-off runs of both levels, runs 74 (partition) and 75
-  (slice), which cover the testbench on the netlists, coverage,
-  mutants, equivalence, clock-domain crossings, setup and hold in every
-  mode and corner with extracted parasitics, port budgets, antennas,
-  the power grid, IR drop, DRC and LVS. Their figures are to be entered
-  here when they finish.
-- Hold in shift mode over both levels at FF, which had no result in
-  the build of run 72b.
-- The slice's clock insertion limit, which run 72b misses (section 2).
-
 The timing of every macro rests on the kit's typical-only models with a
-10 % derate, so every timing figure above is an estimate.
+10 % derate, so every timing figure above is an estimate. The clock skew
+over both levels is the one target that is missed (section 2).
 
 --------------------------------------------------
 11. Hand-off Views
