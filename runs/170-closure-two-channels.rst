@@ -142,27 +142,7 @@ items, and the twelve bench runs pass.
 The whole sign-off runs with ``--record`` on the layouts of run 78 are
 runs 79 (partition) and 80 (slice), at commit 03ae247.
 
-5. Rebuild from a fresh clone
-=============================
-
-A fresh clone of commit dbf4f36, whose flow and RTL are those of commit
-03ae247, was built with an empty build folder by following the README:
-``make synth-tm_partition``, ``make final-tm_partition
-views-tm_partition`` and ``make check-tm_partition`` at two threads,
-``make bench`` with three, and ``make eco-tm_slice`` at four. The
-partition's and the slice's final DEF were identical to those of run 78
-but for their header lines, the floorplan check passed 18 items, and all
-twelve bench runs passed. Threads from two to eight therefore give the
-same layouts. The fresh clone's sign-off runs were not made.
-
-6. Not checked
-==============
-
-- The clock variants 76a to 76e were judged in a separate build folder
-  and were not taken through sign-off.
-- The wider trunk legs of run 76d were not checked for DRC at sign-off.
-
-7. Cells by module
+5. Cells by module
 ==================
 
 Run 81 is the synthesis that keeps every module (``make size``), on the
@@ -190,3 +170,23 @@ entries (1,024 data flops a port, and comparators for each entry). The
 queue manager shrank by 11,087 cells once each head register took its
 chase result from one source, selected by egress port and chain parity,
 in place of eight.
+
+6. Rebuild from a fresh clone
+=============================
+
+A fresh clone of commit dbf4f36, whose flow and RTL are those of commit
+03ae247, was built with an empty build folder by following the README:
+``make synth-tm_partition``, ``make final-tm_partition
+views-tm_partition`` and ``make check-tm_partition`` at two threads,
+``make bench`` with three, and ``make eco-tm_slice`` at four. The
+partition's and the slice's final DEF were identical to those of run 78
+but for their header lines, the floorplan check passed 18 items, and all
+twelve bench runs passed. Threads from two to eight therefore give the
+same layouts. The fresh clone's sign-off runs were not made.
+
+7. Not checked
+==============
+
+- The clock variants 76a to 76e were judged in a separate build folder
+  and were not taken through sign-off.
+- The wider trunk legs of run 76d were not checked for DRC at sign-off.
