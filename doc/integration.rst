@@ -386,5 +386,31 @@ the credit cycle minus K, with K = 4 (Filefish-TM Interface
 Specification, section 6.5).
 
 No LEF or Liberty view of the whole slice is delivered. The views were
-not yet built from the layouts of run 78, so their sizes and the run
-that made them are not listed.
+built by ``make handoff`` from the layouts of run 78, the partition's
+sign-off run 79 and the slice's sign-off run 80, at commit a35244c, whose
+design and flow are those of commit 03ae247. Their sizes are listed in
+the following table.
+
+======================================  ==============
+File                                    Bytes
+======================================  ==============
+``tm_partition.lef``                    132,975
+``tm_partition.gds``                    38,525,876
+``tm_partition.v``                      2,223,070
+``tm_partition.SS.spef``, each corner   46,665,425
+``tm_partition_slow.lib``               2,349,159
+``tm_partition_typical.lib``            2,298,439
+``tm_partition_fast.lib``               2,347,037
+``tm_slice.gds``                        467,837,214
+``tm_slice.v``                          34,292,123
+``tm_slice.SS.spef``, each corner       597,762,923
+``tm_slice.func.sdc``                   990,844
+``tm_slice.shift.sdc``                  993,143
+======================================  ==============
+
+The three SPEF files of a level are identical, because sign-off extracts
+with the kit's one set of RC rules and the corners differ in their
+Liberty alone. The short reports (port budgets, flat timing and the
+latency table) are also kept in ``doc/handoff``, each with its generator
+named in its first line. The GDS, netlists, SPEF and logs are not kept
+in the repository.
