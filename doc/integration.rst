@@ -408,9 +408,8 @@ File                                    Bytes
 ``tm_slice.shift.sdc``                  993,143
 ======================================  ==============
 
-The three SPEF files of a level are identical, because sign-off extracts
-with the kit's one set of RC rules and the corners differ in their
-Liberty alone. The short reports (port budgets, flat timing and the
+The three SPEF files of a level are identical as sign-off wrote them,
+so the corners differ in their Liberty views alone. The short reports (port budgets, flat timing and the
 latency table) are also kept in ``doc/handoff``, each with its generator
 named in its first line. The GDS, netlists, SPEF and logs are not kept
 in the repository.
