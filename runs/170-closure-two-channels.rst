@@ -140,7 +140,30 @@ items, and the twelve bench runs pass.
 ================
 
 The whole sign-off runs with ``--record`` on the layouts of run 78 are
-runs 79 (partition) and 80 (slice), at commit 03ae247.
+runs 79 (partition) and 80 (slice), at commit 03ae247, each with ``-j 4``
+beside the other. The partition's run took 19 minutes and ended::
+
+   SIGNOFF PASS tm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are setup +62.5 ps at SS, hold +13.4 ps at FF, IR drop
+0.214 % on VSS, 76.2 mW in the uniform run at TT, 11,714 cells at
+synthesis and 22,238 timed endpoints. Its mutant check caught 27 of 30
+and 19 of 20 in control logic, and coverage reached 100 % of lines and
+branches.
+
+The slice's run failed its mutant check, 25 of 30 caught in the draw
+over all modules against the bar of 85 %::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The survivors of the draw over all modules are mutants 1 (a link port's
+push ordering), 3 (the second grant of queue 30), 12 (the allocator's
+error injection), 15 (the credit comparison of queue 31) and 17 (argued
+equivalent in the testbench description, section 3.1), and of the
+control draw mutants 98 (proved equivalent by ``make formal``), 100 and
+109 (a free list's fetch at the bottom of its chain) and 106 (a link
+port's slot choice), which the link space case caught when the write
+queue held fewer entries.
 
 5. Cells by module
 ==================
@@ -187,6 +210,6 @@ same layouts. The fresh clone's sign-off runs were not made.
 7. Not checked
 ==============
 
-- The clock variants 76a to 76e were judged in a separate build folder
+- The clock variants 76a to 76f were judged in a separate build folder
   and were not taken through sign-off.
 - The wider trunk legs of run 76d were not checked for DRC at sign-off.
