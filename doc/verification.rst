@@ -58,8 +58,9 @@ credits_watchdog   5     credit clamp, limit writes, watchdog drains, drains beh
                          waits (section 2.12), DRAINED past 16,384
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, PFC after a flush (section
-                         2.11), planted stored-bit errors, and a bad link entry at the bottom
-                         of a free chain (section 2.2)
+                         2.11), planted stored-bit errors on every read channel (section
+                         2.13), and a bad link entry at the bottom of a free chain (section
+                         2.2)
 reset              8     reset in mid-traffic, twice
 reset_min          9     minimum resets from a random start state
 latency            10    credit to ``eg_valid`` for every sub-bank, a lone queue and a lone
@@ -384,6 +385,38 @@ watchdog_wait_behind_walk_cycles      wait of the queue that falls due during th
                                       WATCHDOG_PERIOD 100)
 ====================================  ===================================================
 
+2.13 Stored errors on every read channel
+========================================
+
+Each read channel of a partition has its own decoders, one for each
+64-bit word of the cell and one for the metadata. The errors run plants
+stored-bit errors through the SRAM models in eight passes, one for each
+channel of each partition. A pass enables with BANK_ENABLE only the two
+sub-banks that its channel reads (bank[0] equal to the channel) and
+offers 78 single-cell packets on ingress port 2, one every other cycle.
+A cell a cycle into the sub-banks of one channel fills the link write
+queue of its link macro, and a refused cell would shift the planted
+errors onto the next cell. The cells of a pass are listed in the
+following table.
+
+=====  ==================================================================  ==============
+Cells  Planted errors                                                      Read reports
+=====  ==================================================================  ==============
+64     data bit k of all four words (k = 0 to 63), with metadata bit k     corrected
+       (k below 14) or metadata check bit k - 14 (k from 14 to 19)
+8      check bit c of all four words (c = 0 to 7)                          corrected
+4      two data bits, a data and a check bit, or two metadata bits         uncorrectable
+2      three data bits in each of two words, with a syndrome that matches  uncorrectable
+       no column
+=====  ==================================================================  ==============
+
+Every planted cell must be delivered, a corrected one with its data
+intact and an uncorrectable one with ``eg_err``, and ECC_CORRECTED and
+ECC_UNCORRECTABLE are read after every pass. A pass with all four
+sub-banks of a partition enabled, as the run had before, leaves the
+sub-bank of each cell to the allocator, so some positions were never
+corrected on one of the channels.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
@@ -614,6 +647,80 @@ is the case the mutant appears to open.
 The check's own proof of this mutant gave no answer (its log is empty),
 so the check counts the mutant as a survivor. The draw of run 59b
 caught 19 of 20 in control logic with it.
+
+3.6 Decoder and return bus mutants
+==================================
+
+The partition's mutant check on commit 03ae247 (run 79), with this
+bench and the partition's RTL, met its thresholds and left the survivors
+listed in the following table. Their outcome is that of the bench with
+the passes of section 2.13.
+
+====  ================================  ==================================================  ==========
+No.   Line                              Mutation                                            Outcome
+====  ================================  ==================================================  ==========
+0     ECC decode, ``flip`` (line 26)    bit 29 of word 3 on channel 1 stuck at 0            errors
+9     ECC decode, ``flip`` (line 26)    syndrome bit 0 inverted in a column match of word   errors
+                                        1 on channel 0
+25    ECC decode, ``flip`` (line 26)    bit 3 of a 4-bit column constant inverted, word 1   errors
+                                        on channel 1
+102   partition, ``return_valid``       channel 0 register not reset (line 239)             equivalent
+====  ================================  ==================================================  ==========
+
+Mutants 0, 9 and 25 each stop the correction of one bit position of one
+word on one channel. The earlier passes enabled all four sub-banks of a
+partition, and the cells with those positions were read on the other
+channel. The mutants were applied by hand to a copy of the RTL outside
+the repository, selected at run time, with the decoder instance as its
+parameter. The check names no bit for mutants 9 and 25, so mutant 9 was
+run on each of the 64 column matches and mutant 25 on the four whose
+constant is 4 bits wide after width reduction (bits 0 to 3). All 69
+runs of the errors run failed. The planted cell of the mutated position
+leaves with ``eg_err``, and the run reports it as not delivered in all
+four passes of the mutated channel. For mutant 9 at bit 63 that
+``eg_err`` is taken for the next uncorrectable cell of the first pass,
+and the cells after it fail as out of order. The first failing lines
+are listed in the following table. The same copy
+with no mutant selected passes the errors and reset runs.
+
+======  ===================  ==================================================================
+Mutant  Position             First failing line
+======  ===================  ==================================================================
+0       bit 29               ``unexpected eg_err on egress 3 priority 2`` (cycle 878), then
+                             ``planted cell 29 of 78 (packet 113) not delivered``
+9       bit 29               ``unexpected eg_err on egress 3 priority 2`` (cycle 586)
+9       bit 63               ``byte count of cell 0 of packet 78 changed`` (cycle 654)
+25      bits 0 to 3          ``unexpected eg_err on egress 3 priority 2`` (cycles 820 to 826)
+======  ===================  ==================================================================
+
+Mutant 102 is equivalent. It lets the channel 0 ``return_valid``
+follow ``select_valid`` during reset. Every term of ``select_valid`` is
+a sub-bank's ``read_valid``, which is reset by the same ``reset_n``, so
+``select_valid`` is low from the second edge of a reset on and the
+mutant's register is low again from the third. The register differs
+only after the first edge of a reset with a read in flight, while
+``check_valid`` is still held low by reset. It feeds ``check_valid``
+and the clock gate of the syndrome register, and the extra load of that
+register is never seen, since ``response_data`` and ``response_meta``
+load only with ``check_valid``. A difference at the ports needs
+``reset_n`` low for exactly one edge, so ``rst_n`` low for one cycle,
+against the 16 cycles that the interface requires (section 9).
+
+Two checks support the argument. A property check of a copy of the
+partition, with its SRAMs and clock gates replaced by stubs and every
+input free, proves that after a first reset of two edges the mutant's
+register equals the real one whenever ``reset_n`` is high, if every
+reset at ``rst_n`` lasts at least two cycles. The same check without that
+assumption fails at step 7. All 12 runs pass on the mutant applied by
+hand, and a count of the cycles in which the mutant's register differs
+from the real one found 3 such cycles in the reset run (partitions 2
+and 3) and 2 in the reset_min run (partitions 0 and 1), all with
+``reset_n`` low, and none in the other runs. Reads were therefore in
+flight on channel 0 when those resets began.
+
+With the passes of section 2.13 all 12 runs pass on the RTL with the
+bench figures unchanged, and take 22.0 s together in the simulator
+(make bench), 3.1 s of it in the errors run. No case was added for the mutant.
 
 --------------------------------------------------
 4. Results on One Read Channel

@@ -2370,9 +2370,11 @@ module tm_slice_tb;
   // Stored-bit errors planted through the SRAM models
   // --------------------------------------------------------------------------
 
-  // Offer one single-cell packet a cycle, each written with its own flips.
-  // Nothing else may write the buffer meanwhile, so the bench waits for quiet.
-  task automatic offer_planted(int port, int q, tm_sram_fault::flip_t flips[$], bit uncorrectable[$]);
+  // Offer one single-cell packet every gap cycles, each written with its own
+  // flips. Nothing else may write the buffer meanwhile, so the bench waits
+  // for quiet, and no cell may be refused, or the flips would shift.
+  task automatic offer_planted(int port, int q, tm_sram_fault::flip_t flips[$], bit uncorrectable[$],
+                               int gap);
     int first;
     int start;
     wait_quiet(20);
@@ -2380,7 +2382,7 @@ module tm_slice_tb;
     start = cycle + 2;
     foreach (flips[k]) begin
       tm_sram_fault::queued.push_back(flips[k]);
-      offer_at(port, q, 1, start + k);
+      offer_at(port, q, 1, start + gap * k);
       if (uncorrectable[k]) begin
         error_cells.push_back('{first + k, 0});
         ecc_uncorrect_expect++;
@@ -2389,6 +2391,11 @@ module tm_slice_tb;
       end
     end
     wait_quiet(40);
+    for (int id = first; id < model.next_id; id++) begin
+      if (model.pkt[id].state != PKT_DONE) begin
+        fail($sformatf("planted cell %0d of %0d (packet %0d) not delivered", id - first, flips.size(), id));
+      end
+    end
     if (model.next_id != first + flips.size()) begin
       fail($sformatf("%0d planted cells offered, expected %0d", model.next_id - first, flips.size()));
     end
@@ -2425,10 +2432,20 @@ module tm_slice_tb;
     return '0;
   endfunction
 
+  // BANK_ENABLE mask of the sub-banks read by one channel of a partition
+  function automatic int unsigned channel_banks(int part, int channel);
+    int unsigned mask;
+    mask = 0;
+    for (int s = channel; s < SUB_BANKS; s += CHANNELS / PARTS) begin
+      mask |= 32'(1) << (SUB_BANKS * part + s);
+    end
+    return mask;
+  endfunction
+
   // Data flips land in both data macros, so bit k of the mask hits lane
   // k / 64 and lane k / 64 + 2. The side word holds the lane check bytes
   // (bits 31:0), the metadata (45:32) and its check bits (51:46).
-  task automatic plant_every_position(int q);
+  task automatic plant_every_position(int q, int gap);
     tm_sram_fault::flip_t flips[$];
     bit                   uncorrectable[$];
     tm_sram_fault::flip_t flip;
@@ -2483,7 +2500,7 @@ module tm_slice_tb;
       uncorrectable.push_back(1'b1);
     end
 
-    offer_planted(2, q, flips, uncorrectable);
+    offer_planted(2, q, flips, uncorrectable, gap);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2537,13 +2554,19 @@ module tm_slice_tb;
     mgmt_expect(REG_DROP_ADMIT, 1);
     offer(3, queue_of(1, 1), 2, 30);
 
-    // Stored errors in every position of every partition's decoders
+    // Stored errors in every position of every decoder. Each pass enables
+    // only the sub-banks of one read channel, because the allocator would
+    // otherwise leave some bit positions untried on a channel. The cells
+    // come every other cycle, because a cell a cycle into one link macro
+    // fills its write queue.
     for (int part = 0; part < PARTS; part++) begin
-      mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
-      plant_every_position(queue_of(3, 2));
+      for (int channel = 0; channel < CHANNELS / PARTS; channel++) begin
+        mgmt_write(REG_BANK_ENABLE, channel_banks(part, channel));
+        plant_every_position(queue_of(3, 2), 2);
+        mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+        mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+      end
     end
-    mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
-    mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
 
     // One planted and one injected error of each kind from each sub-bank
     // alone, each counted once
@@ -2552,7 +2575,7 @@ module tm_slice_tb;
       flip      = '0;
       flip.data = 128'(1) << (4 * bank + 2);
       mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
-      offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0});
+      offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0}, 1);
       mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
       mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
       offer(2, queue_of(3, 2), 1, 30);
