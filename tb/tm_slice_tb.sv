@@ -1831,8 +1831,8 @@ module tm_slice_tb;
     end else begin
       wait_behind_walk = watch_clear - due;
       $display("queue %0d due in cycle %0d behind a walk, pfc_xoff fell in cycle %0d", qc, due, watch_clear);
-      // The bound of the interface description with one due queue ahead
-      // in turn: the rest of the walk of qa (240 cells, at most 241
+      // The bound of the interface description with no drain started
+      // ahead of qc: the rest of the walk of qa (240 cells, at most 241
       // cycles), then the wait of a queue alone, measured earlier on
       // two-cell queues, and one cycle for the third cell of qc.
       if (wait_alone < 0 || wait_behind_walk > 241 + wait_alone + 1) begin
