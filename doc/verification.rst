@@ -53,9 +53,10 @@ four_single        3     one backlogged queue on each egress port at the reset a
                          minimum credit limit (section 2.7), bursts into an idle port
                          (section 2.8)
 admission_pfc      4     admission exponents and PFC thresholds at their extremes
-credits_watchdog   5     credit clamp, limit writes, watchdog drains, drains behind a walk
-                         (section 2.6), drains against granted cells (section 2.10), drain
-                         waits (section 2.12), DRAINED past 16,384
+credits_watchdog   5     credit clamp, limit writes, last credits of a queue (section 2.14),
+                         watchdog drains, drains behind a walk (section 2.6), drains against
+                         granted cells (section 2.10), drain waits (section 2.12), DRAINED
+                         past 16,384
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, PFC after a flush (section
                          2.11), planted stored-bit errors on every read channel (section
@@ -116,9 +117,14 @@ following:
   minus the cells lost by the flush, and ERROR_STATUS stays 0. Its
   cells are offered two every seven cycles, below the rate of a free
   chain, so that none may be dropped while free cells remain.
+- The offer stops for 40 cycles when two free cells are left, one in
+  the offer register and cell 2 alone on the chain, and ERROR_STATUS
+  must still be 0 after the pause.
 
 A free list that read the entry of a lone chain cell would report a
-free-chain parity error and lose the cell.
+free-chain parity error and lose the cell. Without the pause such a
+read can be discarded unseen, because the pop of cell 2 may come before
+the read returns, and the list then drops the returned entry as stale.
 
 2.3 Link write space at one macro
 =================================
@@ -226,7 +232,7 @@ simulator with this bench::
 
 Every egress port must sustain one cell a cycle with a single active
 queue, also when all four ports do so at once. The four_single run gives
-each egress port one queue (priorities 1, 3, 5 and 7), and every ingress
+each egress port one queue (priorities 1, 3, 5 and 6), and every ingress
 port sends packets of 1 to 3 cells to the four queues at random, a cell
 every cycle, so the head cells of the queues lie in random partitions
 and on both channels. The steps of the run are listed in the following
@@ -416,6 +422,23 @@ ECC_UNCORRECTABLE are read after every pass. A pass with all four
 sub-banks of a partition enabled, as the run had before, leaves the
 sub-bank of each cell to the allocator, so some positions were never
 corrected on one of the channels.
+
+2.14 Last credits of a queue
+============================
+
+A queue may send exactly as many cells as it holds credits, whether its
+port takes one grant a cycle or two. In the credits_watchdog run the
+queue of egress port 3 at priority 7 is paused at CREDIT_LIMIT 0 with
+its MAC model holding every credit, while ingress traffic at 40 % load
+keeps egress ports 0 and 1 busy, so egress port 3 may take second
+grants. In each of six rounds every ingress port adds a 3-cell packet
+to the queue, and 30 cycles later the limit is raised from 0 to L, for
+L from 3 to 8. The queue must send exactly L cells within 60 cycles,
+and CREDIT_COUNT must then read 0. The limit then returns to 0 and the
+held credits are returned, which brings the count back to 0 with the
+remaining cells still queued. With both parities of L the count reaches
+zero from 1 and from 2, by one grant and by two. After the last round
+the limit is restored to 32 and the queue must empty.
 
 --------------------------------------------------
 3. Mutants

@@ -1407,8 +1407,9 @@ module tm_slice_tb;
   // four_single: one active queue on each egress port
   // --------------------------------------------------------------------------
 
+  // Priorities 1, 3, 5 and 6 on egress 0 to 3
   function automatic int single_of(int egress);
-    return queue_of(egress, (2 * egress + 1) % PRIOS);
+    return queue_of(egress, egress == 3 ? 6 : 2 * egress + 1);
   endfunction
 
   // Every port must send a cell in every cycle of the window
@@ -1986,6 +1987,41 @@ module tm_slice_tb;
     wait_quiet(40);
     mgmt_expect(REG_CREDIT_COUNT + q, 32);
 
+    // Limits of 3 to 8 on a backlogged queue beside traffic to egress 0
+    // and 1, so that egress 3 spends its last credits one and two at a time
+    strict = 0;
+    q = queue_of(3, 7);
+    traffic_uniform(40, 1, 4);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < 2 * PRIOS; k++) begin
+        gen_dest[i].push_back(k);
+      end
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mac_hold[q] = 1;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        offer_at(i, q, 3, 0);
+      end
+      run(30);
+      delivered = seen_queue[q];
+      mgmt_write(REG_CREDIT_LIMIT + q, 3 + round);
+      run(60);
+      if (seen_queue[q] != delivered + 3 + round) begin
+        fail($sformatf("queue %0d sent %0d cells on %0d credits", q, seen_queue[q] - delivered, 3 + round));
+      end
+      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      return_credits(q, mac_held[q]);
+      run(20);
+    end
+    mac_hold[q] = 0;
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    traffic_stop();
+    wait_quiet(40);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
 
     // Watchdog drains beside background traffic
     strict = 0;
@@ -3312,6 +3348,7 @@ module tm_slice_tb;
     int unsigned status;
     int unsigned free_count;
     int unsigned free_before;
+    int          free_cells;
     q    = queue_of(1, bank % 8);
     held = queue_of(2, bank % 8);
     wait_quiet(30);
@@ -3359,14 +3396,25 @@ module tm_slice_tb;
 
     // Every free cell of the sub-bank taken again, down to cell 2
     mgmt_write(REG_CREDIT_LIMIT + held, 0);
+    free_cells = ROWS - (lost - lost_total);
     // Two cells every seven cycles, below the rate of a free chain, so that
     // no cell is dropped while free ones remain
-    for (int n = 0; n < ROWS + 8; n++) begin
+    for (int n = 0; n < free_cells - 2; n++) begin
+      offer_at(1 + n % 3, held, 1, cycle + 3 * n + n / 2 + 2);
+    end
+    traffic_stop();
+
+    // Cell 2 alone on the chain, behind a full offer register. The pause
+    // leaves time for a link read of it, which must not be made, since a
+    // pop close behind would discard its return unseen.
+    run(40);
+    mgmt_expect(REG_ERROR_STATUS, 0);
+    for (int n = 0; n < ROWS + 8 - (free_cells - 2); n++) begin
       offer_at(1 + n % 3, held, 1, cycle + 3 * n + n / 2 + 2);
     end
     traffic_stop();
     run(20);
-    mgmt_expect(REG_QUEUE_LENGTH + held, ROWS - (lost - lost_total));
+    mgmt_expect(REG_QUEUE_LENGTH + held, free_cells);
     mgmt_expect(REG_ERROR_STATUS, 0);
     mgmt_write(REG_CREDIT_LIMIT + held, LIMIT_RESET);
     wait_quiet(60);
