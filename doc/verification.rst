@@ -125,6 +125,8 @@ A free list that read the entry of a lone chain cell would report a
 free-chain parity error and lose the cell. Without the pause such a
 read can be discarded unseen, because the pop of cell 2 may come before
 the read returns, and the list then drops the returned entry as stale.
+In sub-banks 14 and 15 the injected entry does not reach the bottom of
+the chain (section 3.7), so there the case checks the hand-out only.
 
 2.3 Link write space at one macro
 =================================
@@ -430,15 +432,18 @@ A queue may send exactly as many cells as it holds credits, whether its
 port takes one grant a cycle or two. In the credits_watchdog run the
 queue of egress port 3 at priority 7 is paused at CREDIT_LIMIT 0 with
 its MAC model holding every credit, while ingress traffic at 40 % load
-keeps egress ports 0 and 1 busy, so egress port 3 may take second
-grants. In each of six rounds every ingress port adds a 3-cell packet
-to the queue, and 30 cycles later the limit is raised from 0 to L, for
-L from 3 to 8. The queue must send exactly L cells within 60 cycles,
-and CREDIT_COUNT must then read 0. The limit then returns to 0 and the
-held credits are returned, which brings the count back to 0 with the
-remaining cells still queued. With both parities of L the count reaches
-zero from 1 and from 2, by one grant and by two. After the last round
-the limit is restored to 32 and the queue must empty.
+keeps egress ports 0 to 2 busy, so egress port 3 may take second
+grants. The queue of egress port 2 at priority 3 gets none of that
+traffic, because the watchdog case that follows counts its cells. In
+each of twelve rounds every ingress port adds a 3-cell packet to the
+queue, and 30 cycles later the limit is raised from 0 to L, for L from
+3 to 8 and again from 3 to 8. The queue must send exactly L cells
+within 60 cycles, and CREDIT_COUNT must then read 0. The limit then
+returns to 0 and the held credits are returned, which brings the count
+back to 0 with the remaining cells still queued. After the last round
+the limit is restored to 32 and the queue must empty. Whether the count
+reaches 1 after two grants in one cycle depends on the placement of the
+cells and was not measured.
 
 --------------------------------------------------
 3. Mutants
@@ -744,6 +749,48 @@ flight on channel 0 when those resets began.
 With the passes of section 2.13 all 12 runs pass on the RTL with the
 bench figures unchanged, and take 22.0 s together in the simulator
 (make bench), 3.1 s of it in the errors run. No case was added for the mutant.
+
+3.7 Slice survivors of run 80
+=============================
+
+The slice's whole sign-off run 80 on commit 03ae247 caught 25 of 30
+mutants, below its threshold of 85 %. Four of its survivors were
+examined with the cases of sections 2.2, 2.7 and 2.14, and their outcome
+is listed in the following table.
+
+====  ===============================  ==============================================  ===================
+No.   Line                             Mutation                                        Outcome
+====  ===============================  ==============================================  ===================
+3     scheduler, ``second_ok``         no second grant from queue 30 (line 224)        four_single
+15    credit, ``base_above``           bit 4 of queue 31's count inverted (line 48)    credits_watchdog
+100   free list, ``fetch_request``     list 14 fetches with one chain cell (line 127)  not caught
+109   free list, ``fetch_request``     list 15 fetches with any chain count            not caught
+====  ===============================  ==============================================  ===================
+
+The mutants were applied by hand to a copy of the RTL outside the
+repository, selected at run time. Queue 30 is egress port 3 at priority
+6, which no run streamed, so mutant 3 was never seen to withhold a
+second grant. With egress port 3 streaming queue 30 in the four_single
+run every port loses cycles, egress port 3 41 of the 2,000 in the first
+window, and the run fails with ``four_single: egress 0 idle in 2 of 2000
+cycles with its queue backlogged, first in cycle 2467``. The check names
+no comparison for mutant 15, so the bit was inverted in each of the
+four tests of ``base_above`` alone and in all four together. The
+earlier credit cases never left queue 31 with cells waiting and a count
+near zero. With the rounds of section 2.14 the mutant fails the run with
+``egress 3 priority 7 sent a cell without a credit``, first in cycle 718
+for the test against 0 and for all four together.
+
+Mutants 100 and 109 survive. A display in the copy showed that both
+read the link of the lone chain cell during the pause of section 2.2
+in sub-banks 14 and 15, and that the read returned row 2 with good
+parity and a link to row 6. The injected error therefore lies on another
+cell of the flushed queue there, and a read of a good entry at the
+bottom of the chain changes nothing at the ports. A case that places the
+bad entry at the bottom in these two sub-banks was not written.
+
+With these cases all 12 runs pass on the RTL with the bench figures
+unchanged, and take 17.3 s together in the simulator (make bench).
 
 --------------------------------------------------
 4. Results on One Read Channel

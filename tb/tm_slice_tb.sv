@@ -1987,29 +1987,32 @@ module tm_slice_tb;
     wait_quiet(40);
     mgmt_expect(REG_CREDIT_COUNT + q, 32);
 
-    // Limits of 3 to 8 on a backlogged queue beside traffic to egress 0
-    // and 1, so that egress 3 spends its last credits one and two at a time
+    // Limits of 3 to 8, twice, on a backlogged queue beside traffic to
+    // egress 0 to 2, so that egress 3 spends its last credits one and two
+    // at a time. The queue of the watchdog case below gets no traffic.
     strict = 0;
     q = queue_of(3, 7);
     traffic_uniform(40, 1, 4);
     for (int i = 0; i < PORTS; i++) begin
       gen_dest[i].delete();
-      for (int k = 0; k < 2 * PRIOS; k++) begin
-        gen_dest[i].push_back(k);
+      for (int k = 0; k < 3 * PRIOS; k++) begin
+        if (k != queue_of(2, 3)) begin
+          gen_dest[i].push_back(k);
+        end
       end
     end
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
     mac_hold[q] = 1;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       for (int i = 0; i < PORTS; i++) begin
         offer_at(i, q, 3, 0);
       end
       run(30);
       delivered = seen_queue[q];
-      mgmt_write(REG_CREDIT_LIMIT + q, 3 + round);
+      mgmt_write(REG_CREDIT_LIMIT + q, 3 + round % 6);
       run(60);
-      if (seen_queue[q] != delivered + 3 + round) begin
-        fail($sformatf("queue %0d sent %0d cells on %0d credits", q, seen_queue[q] - delivered, 3 + round));
+      if (seen_queue[q] != delivered + 3 + round % 6) begin
+        fail($sformatf("queue %0d sent %0d cells on %0d credits", q, seen_queue[q] - delivered, 3 + round % 6));
       end
       mgmt_expect(REG_CREDIT_COUNT + q, 0);
       mgmt_write(REG_CREDIT_LIMIT + q, 0);
