@@ -778,8 +778,12 @@ no comparison for mutant 15, so the bit was inverted in each of the
 four tests of ``base_above`` alone and in all four together. The
 earlier credit cases never left queue 31 with cells waiting and a count
 near zero. With the rounds of section 2.14 the mutant fails the run with
-``egress 3 priority 7 sent a cell without a credit``, first in cycle 718
-for the test against 0 and for all four together.
+``egress 3 priority 7 sent a cell without a credit`` in every variant,
+first in cycle 718 for the test against 0 and for all four together,
+and in cycles 1,104, 748 and 1,793 for the tests against 1, 2 and 3.
+With the six rounds of an earlier draft, beside traffic to egress ports
+0 and 1 only, the test against 3 passed. The same copy with no mutant
+selected passes the four_single and credits_watchdog runs.
 
 Mutants 100 and 109 survive. A display in the copy showed that both
 read the link of the lone chain cell during the pause of section 2.2
