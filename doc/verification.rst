@@ -59,8 +59,8 @@ credits_watchdog   5     credit clamp, limit writes, watchdog drains, drains beh
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, PFC after a flush (section
                          2.11), planted stored-bit errors on every read channel (section
-                         2.13), and a bad link entry at the bottom of a free chain (section
-                         2.2)
+                         2.13), data injection on every ingress port (section 2.14), and
+                         a bad link entry at the bottom of a free chain (section 2.2)
 reset              8     reset in mid-traffic, twice
 reset_min          9     minimum resets from a random start state
 latency            10    credit to ``eg_valid`` for every sub-bank, a lone queue and a lone
@@ -417,6 +417,19 @@ sub-banks of a partition enabled, as the run had before, leaves the
 sub-bank of each cell to the allocator, so some positions were never
 corrected on one of the channels.
 
+2.14 Data injection on every ingress port
+=========================================
+
+A data injection written to ERROR_INJECT is applied by the allocator to
+the lowest-numbered ingress port granted in a cycle, and each port has
+its own term in that choice. The errors run therefore sends, after the
+per-sub-bank errors, one single-cell packet with a single-bit injection
+and one with a double-bit injection from each ingress port in turn, with
+no other cell in flight. After each pair ERROR_INJECT must read 0,
+ECC_CORRECTED and ECC_UNCORRECTABLE must each have risen by 1, and the
+double-bit cell must leave with ``eg_err``. Before this case every
+injection came from ingress ports 2 and 3.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
@@ -721,6 +734,92 @@ flight on channel 0 when those resets began.
 With the passes of section 2.13 all 12 runs pass on the RTL with the
 bench figures unchanged, and take 22.0 s together in the simulator
 (make bench), 3.1 s of it in the errors run. No case was added for the mutant.
+
+3.7 Allocator and link port survivors of run 80
+===============================================
+
+The slice's whole sign-off run 80 on commit 03ae247 caught 25 of 30
+mutants (83.3 %). Three of its survivors lie in the allocator and the
+link ports. The check names the line of a mutant but not the pass of
+the loop that holds the changed term, so each mutant was applied by hand
+to a copy of the RTL outside the repository, selected at run time,
+once for every pass that it could be in. Their outcomes are listed in
+the following table.
+
+====  ===================================  ===================================================  ===========
+No.   Line                                 Mutation                                             Outcome
+====  ===================================  ===================================================  ===========
+12    allocator, ``inject_here``           bit 1 of the injection field inverted in the test    errors
+      (line 196)                           for an injection, for one ingress port
+1     link port 0, ``fill_push``           bit 1 of ``order`` stuck at 0 in the slot match of   not caught
+      (line 368)                           one push pass
+106   link port 2, ``choose_slot``         a free-chain push in one slot ranked with the        not caught
+      (line 224)                           packet links
+====  ===================================  ===================================================  ===========
+
+Mutant 12 makes the allocator see no injection while ERROR_INJECT holds
+2, for cells of the ingress port whose pass holds the term, so no
+double-bit error is written. Every double-bit injection of the errors
+run came from ingress port 2, so the mutant survives on ports 0, 1 and
+3. With the case of section 2.14 the errors run fails on every port, and
+the copy with no mutant selected passes. The first failing lines are
+listed in the following table.
+
+====  ==========================================================================================
+Port  First failing line
+====  ==========================================================================================
+0     ``cycle 6951: cell 0 of packet 679 left without the eg_err of its uncorrectable error``
+1     ``cycle 7103: cell 0 of packet 681 left without the eg_err of its uncorrectable error``
+2     ``cycle 247: cell 0 of packet 3 left without the eg_err of its uncorrectable error``
+3     ``cycle 7407: cell 0 of packet 685 left without the eg_err of its uncorrectable error``
+====  ==========================================================================================
+
+In ``fill_push`` the count ``order`` numbers the pushes placed in one
+cycle, in four passes: the urgent push of list 0, that of list 1, then
+the other push of list 0 and that of list 1. Mutant 1 drops bit 1 of
+the count in the slot match of one pass. A second push placed in that
+pass then misses the second slot from the top and is written into every
+held slot and every lower empty slot, so waiting link writes are lost.
+In the first pass the count never exceeds 1, so the mutant is
+equivalent there. A probe in the copy found 9 cycles of the
+link_hazards run and 25 of the credits_watchdog run in which link macro
+0 placed two pushes, all in the fourth pass. The mutant in that pass,
+and in all four at once, fails link_hazards, with cells handed out
+twice at the end of the case of section 2.4, so the survivor lies in
+the second or third pass. Both need a push of list 1 that is urgent while a second push is
+placed in the same cycle. Random traffic on sub-banks 0 and 2 alone,
+and with other partitions enabled, at loads from 15 to 100 % and
+packets of 1 to 12 cells, gave 6 to 17 more such cycles in six trials,
+again all in the fourth pass. A write queue held full by link writes
+drains one entry a cycle, and the first urgent push takes each entry as
+it empties, so two pushes with an urgent one fit in one cycle only when
+two entries come free at once, by refused link writes, while both lists
+wait. No case was built for this. One trial, with sub-banks 0, 2, 4 and
+6 at 100 % load, made the case of section 2.3 fail on the RTL, because
+that case depends on the state left by the traffic before it, so such
+traffic must not precede it.
+
+Mutant 106 lets a free-chain push in one slot of link macro 2's write
+queue be chosen for the issue register as if it were a packet link.
+Lanes take the lowest empty slots and pushes the highest, so the choice
+differs only for a push placed below waiting links. The order of the
+writes is otherwise free: every read is forwarded from the waiting
+writes, a slot that a younger write of the same entry supersedes no
+longer counts, and the issue register is always older than any slot.
+The occupancy of the queue, and with it the link write space, changes
+only when the chosen write waits a cycle for a read of its word, or when
+a push cancels a waiting link write of the same entry. The mutant is
+therefore not equivalent, but only a case that fixes every refusal at
+macro 2 cycle by cycle, as section 2.3 does at macro 5, with such a read
+at the deciding cycle, can catch it. A probe counted the cycles in which
+the mutant's choice would differ in any slot. There were none in the
+uniform, credits_watchdog, errors, link_hazards and fill runs and 3 in
+four_single, and link_hazards passes with the mutant in each of the
+eight slots. No case was built for it.
+
+With the case of section 2.14 all 12 runs pass on the RTL with the
+bench figures of section 6 unchanged, and take 21.2 s together in the
+simulator (make bench), 2.4 s of it in the errors run.
 
 --------------------------------------------------
 4. Results on One Read Channel

@@ -2588,6 +2588,21 @@ module tm_slice_tb;
       mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+
+    // Each ingress port alone takes each kind of injection, since the
+    // allocator hands it to the lowest granted port
+    for (int port = 0; port < PORTS; port++) begin
+      mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
+      offer(port, queue_of(2, 3), 1, 30);
+      ecc_corrected_expect++;
+      mgmt_write_expect(REG_ERROR_INJECT, 2, 2);
+      error_cells.push_back('{model.next_id, 0});
+      ecc_uncorrect_expect++;
+      offer(port, queue_of(2, 3), 1, 30);
+      mgmt_expect(REG_ERROR_INJECT, 0);
+      mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+      mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+    end
     if (error_cells.size() > 0) begin
       fail($sformatf("%0d injected double-bit errors left without eg_err", error_cells.size()));
       error_cells.delete();
