@@ -1407,8 +1407,9 @@ module tm_slice_tb;
   // four_single: one active queue on each egress port
   // --------------------------------------------------------------------------
 
+  // Priorities 1, 3, 5 and 6 on egress 0 to 3
   function automatic int single_of(int egress);
-    return queue_of(egress, (2 * egress + 1) % PRIOS);
+    return queue_of(egress, egress == 3 ? 6 : 2 * egress + 1);
   endfunction
 
   // Every port must send a cell in every cycle of the window
@@ -1831,8 +1832,8 @@ module tm_slice_tb;
     end else begin
       wait_behind_walk = watch_clear - due;
       $display("queue %0d due in cycle %0d behind a walk, pfc_xoff fell in cycle %0d", qc, due, watch_clear);
-      // The bound of the interface description with one due queue ahead
-      // in turn: the rest of the walk of qa (240 cells, at most 241
+      // The bound of the interface description with no drain started
+      // ahead of qc: the rest of the walk of qa (240 cells, at most 241
       // cycles), then the wait of a queue alone, measured earlier on
       // two-cell queues, and one cycle for the third cell of qc.
       if (wait_alone < 0 || wait_behind_walk > 241 + wait_alone + 1) begin
@@ -1986,6 +1987,44 @@ module tm_slice_tb;
     wait_quiet(40);
     mgmt_expect(REG_CREDIT_COUNT + q, 32);
 
+    // Limits of 3 to 8, twice, on a backlogged queue beside traffic to
+    // egress 0 to 2, so that egress 3 spends its last credits one and two
+    // at a time. The queue of the watchdog case below gets no traffic.
+    strict = 0;
+    q = queue_of(3, 7);
+    traffic_uniform(40, 1, 4);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < 3 * PRIOS; k++) begin
+        if (k != queue_of(2, 3)) begin
+          gen_dest[i].push_back(k);
+        end
+      end
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mac_hold[q] = 1;
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        offer_at(i, q, 3, 0);
+      end
+      run(30);
+      delivered = seen_queue[q];
+      mgmt_write(REG_CREDIT_LIMIT + q, 3 + round % 6);
+      run(60);
+      if (seen_queue[q] != delivered + 3 + round % 6) begin
+        fail($sformatf("queue %0d sent %0d cells on %0d credits", q, seen_queue[q] - delivered, 3 + round % 6));
+      end
+      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      return_credits(q, mac_held[q]);
+      run(20);
+    end
+    mac_hold[q] = 0;
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    traffic_stop();
+    wait_quiet(40);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
 
     // Watchdog drains beside background traffic
     strict = 0;
@@ -2370,9 +2409,11 @@ module tm_slice_tb;
   // Stored-bit errors planted through the SRAM models
   // --------------------------------------------------------------------------
 
-  // Offer one single-cell packet a cycle, each written with its own flips.
-  // Nothing else may write the buffer meanwhile, so the bench waits for quiet.
-  task automatic offer_planted(int port, int q, tm_sram_fault::flip_t flips[$], bit uncorrectable[$]);
+  // Offer one single-cell packet every gap cycles, each written with its own
+  // flips. Nothing else may write the buffer meanwhile, so the bench waits
+  // for quiet, and no cell may be refused, or the flips would shift.
+  task automatic offer_planted(int port, int q, tm_sram_fault::flip_t flips[$], bit uncorrectable[$],
+                               int gap);
     int first;
     int start;
     wait_quiet(20);
@@ -2380,7 +2421,7 @@ module tm_slice_tb;
     start = cycle + 2;
     foreach (flips[k]) begin
       tm_sram_fault::queued.push_back(flips[k]);
-      offer_at(port, q, 1, start + k);
+      offer_at(port, q, 1, start + gap * k);
       if (uncorrectable[k]) begin
         error_cells.push_back('{first + k, 0});
         ecc_uncorrect_expect++;
@@ -2389,6 +2430,11 @@ module tm_slice_tb;
       end
     end
     wait_quiet(40);
+    for (int id = first; id < model.next_id; id++) begin
+      if (model.pkt[id].state != PKT_DONE) begin
+        fail($sformatf("planted cell %0d of %0d (packet %0d) not delivered", id - first, flips.size(), id));
+      end
+    end
     if (model.next_id != first + flips.size()) begin
       fail($sformatf("%0d planted cells offered, expected %0d", model.next_id - first, flips.size()));
     end
@@ -2425,10 +2471,20 @@ module tm_slice_tb;
     return '0;
   endfunction
 
+  // BANK_ENABLE mask of the sub-banks read by one channel of a partition
+  function automatic int unsigned channel_banks(int part, int channel);
+    int unsigned mask;
+    mask = 0;
+    for (int s = channel; s < SUB_BANKS; s += CHANNELS / PARTS) begin
+      mask |= 32'(1) << (SUB_BANKS * part + s);
+    end
+    return mask;
+  endfunction
+
   // Data flips land in both data macros, so bit k of the mask hits lane
   // k / 64 and lane k / 64 + 2. The side word holds the lane check bytes
   // (bits 31:0), the metadata (45:32) and its check bits (51:46).
-  task automatic plant_every_position(int q);
+  task automatic plant_every_position(int q, int gap);
     tm_sram_fault::flip_t flips[$];
     bit                   uncorrectable[$];
     tm_sram_fault::flip_t flip;
@@ -2483,7 +2539,7 @@ module tm_slice_tb;
       uncorrectable.push_back(1'b1);
     end
 
-    offer_planted(2, q, flips, uncorrectable);
+    offer_planted(2, q, flips, uncorrectable, gap);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2537,13 +2593,19 @@ module tm_slice_tb;
     mgmt_expect(REG_DROP_ADMIT, 1);
     offer(3, queue_of(1, 1), 2, 30);
 
-    // Stored errors in every position of every partition's decoders
+    // Stored errors in every position of every decoder. Each pass enables
+    // only the sub-banks of one read channel, because the allocator would
+    // otherwise leave some bit positions untried on a channel. The cells
+    // come every other cycle, because a cell a cycle into one link macro
+    // fills its write queue.
     for (int part = 0; part < PARTS; part++) begin
-      mgmt_write(REG_BANK_ENABLE, 32'hF << (4 * part));
-      plant_every_position(queue_of(3, 2));
+      for (int channel = 0; channel < CHANNELS / PARTS; channel++) begin
+        mgmt_write(REG_BANK_ENABLE, channel_banks(part, channel));
+        plant_every_position(queue_of(3, 2), 2);
+        mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+        mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+      end
     end
-    mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
-    mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
 
     // One planted and one injected error of each kind from each sub-bank
     // alone, each counted once
@@ -2552,7 +2614,7 @@ module tm_slice_tb;
       flip      = '0;
       flip.data = 128'(1) << (4 * bank + 2);
       mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
-      offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0});
+      offer_planted(2, queue_of(3, 2), '{flip}, '{1'b0}, 1);
       mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
       mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
       offer(2, queue_of(3, 2), 1, 30);
@@ -2565,6 +2627,21 @@ module tm_slice_tb;
       mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+
+    // Each ingress port alone takes each kind of injection, since the
+    // allocator hands it to the lowest granted port
+    for (int port = 0; port < PORTS; port++) begin
+      mgmt_write_expect(REG_ERROR_INJECT, 1, 1);
+      offer(port, queue_of(2, 3), 1, 30);
+      ecc_corrected_expect++;
+      mgmt_write_expect(REG_ERROR_INJECT, 2, 2);
+      error_cells.push_back('{model.next_id, 0});
+      ecc_uncorrect_expect++;
+      offer(port, queue_of(2, 3), 1, 30);
+      mgmt_expect(REG_ERROR_INJECT, 0);
+      mgmt_expect(REG_ECC_CORRECTED, 32'(ecc_corrected_expect));
+      mgmt_expect(REG_ECC_UNCORRECT, 32'(ecc_uncorrect_expect));
+    end
     if (error_cells.size() > 0) begin
       fail($sformatf("%0d injected double-bit errors left without eg_err", error_cells.size()));
       error_cells.delete();
@@ -3289,6 +3366,7 @@ module tm_slice_tb;
     int unsigned status;
     int unsigned free_count;
     int unsigned free_before;
+    int          free_cells;
     q    = queue_of(1, bank % 8);
     held = queue_of(2, bank % 8);
     wait_quiet(30);
@@ -3336,14 +3414,25 @@ module tm_slice_tb;
 
     // Every free cell of the sub-bank taken again, down to cell 2
     mgmt_write(REG_CREDIT_LIMIT + held, 0);
+    free_cells = ROWS - (lost - lost_total);
     // Two cells every seven cycles, below the rate of a free chain, so that
     // no cell is dropped while free ones remain
-    for (int n = 0; n < ROWS + 8; n++) begin
+    for (int n = 0; n < free_cells - 2; n++) begin
+      offer_at(1 + n % 3, held, 1, cycle + 3 * n + n / 2 + 2);
+    end
+    traffic_stop();
+
+    // Cell 2 alone on the chain, behind a full offer register. The pause
+    // leaves time for a link read of it, which must not be made, since a
+    // pop close behind would discard its return unseen.
+    run(40);
+    mgmt_expect(REG_ERROR_STATUS, 0);
+    for (int n = 0; n < ROWS + 8 - (free_cells - 2); n++) begin
       offer_at(1 + n % 3, held, 1, cycle + 3 * n + n / 2 + 2);
     end
     traffic_stop();
     run(20);
-    mgmt_expect(REG_QUEUE_LENGTH + held, ROWS - (lost - lost_total));
+    mgmt_expect(REG_QUEUE_LENGTH + held, free_cells);
     mgmt_expect(REG_ERROR_STATUS, 0);
     mgmt_write(REG_CREDIT_LIMIT + held, LIMIT_RESET);
     wait_quiet(60);
