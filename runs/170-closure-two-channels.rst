@@ -165,6 +165,29 @@ control draw mutants 98 (proved equivalent by ``make formal``), 100 and
 port's slot choice), which the link space case caught when the write
 queue held fewer entries.
 
+Cases for the survivors were added to the bench after these runs
+(Slice Testbench, sections 2.13 to 2.15 and 3.6 to 3.8), and the mutant,
+bench and coverage checks alone were run again with it, each with its
+own output folder. Run 82 is the partition's, on the bench of commit
+3c6b6ce, and run 83 the slice's, on the bench of commit 3fe193e. Their
+verdicts are listed in the following table.
+
+.. table:: Mutant checks with the new bench
+
+   ======  =============  ======================  ======================  ==========================
+   Run     Level          Draw over all modules   Control draw            Survivors
+   ======  =============  ======================  ======================  ==========================
+   79      tm_partition   27 of 30 (90 %)         19 of 20 (95 %)         0, 9, 25, 102
+   82      tm_partition   30 of 30 (100 %)        19 of 20 (95 %)         102
+   80      tm_slice       25 of 30 (83.3 %)       16 of 20 (80 %)         1, 3, 12, 15, 17, 98, 100,
+                                                                          106, 109
+   83      tm_slice       28 of 30 (93.3 %)       16 of 20 (80 %)         1, 17, 98, 100, 106, 109
+   ======  =============  ======================  ======================  ==========================
+
+Both bars (85 % and 70 %) are met in runs 82 and 83, and the bench,
+coverage and mutant checks passed in both. They are not whole sign-off
+runs.
+
 5. Cells by module
 ==================
 
