@@ -294,7 +294,11 @@ Check                                           Result                          
 ==============================================  ================================================  ==========
 Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    79
                                                 hold +13.4 ps at FF, IR drop 0.214 %
-Slice whole sign-off, ``--record``              no verdict when this was written                  80
+Slice whole sign-off, ``--record``              failed its mutant check, 25 of 30 against 85 %;   80
+                                                setup +26.1 ps at SS, hold +20.9 ps at FF, DRC,
+                                                LVS and gate-level runs passed
+Mutant checks with the present bench            partition 30 of 30 and 19 of 20, slice 28 of 30   82, 83
+                                                and 16 of 20
 Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
 Slice floorplan and scan check                  23 passed, SLVT on 10.5 % of the cells            78
 Flat timing over both levels                    func setup +16.5 ps at SS, hold +15.9 ps at FF,   78
