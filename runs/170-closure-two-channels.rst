@@ -151,8 +151,17 @@ synthesis and 22,238 timed endpoints. Its mutant check caught 27 of 30
 and 19 of 20 in control logic, and coverage reached 100 % of lines and
 branches.
 
-The slice's run failed its mutant check, 25 of 30 caught in the draw
-over all modules against the bar of 85 %::
+The slice's run was stopped after 4 h 20 min, when every check but the
+constraint audits of the clocks, sdc, constrained and exceptions checks
+had ended. The audit of mode shift had run for 1 h 32 min, and that of
+mode func had not started, so the run could not end within the time
+left. It wrote no verdict and recorded no figures. Of the checks that
+ended, all passed but the mutant check (lock, size, design, structure,
+equiv, bench, coverage, rtl, grid, placement, gatesim with 24 of 24
+items, crossings, electrical, parasitics, slack with setup +26.1 ps at SS
+and hold +20.9 ps at FF, corners, drc and lvs). The macros, routing,
+power and ir checks had not reported. The mutant check failed, 25 of 30
+caught in the draw over all modules against the bar of 85 %::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
