@@ -296,7 +296,8 @@ Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +
                                                 hold +13.4 ps at FF, IR drop 0.214 %
 Slice whole sign-off, ``--record``              failed its mutant check, 25 of 30 against 85 %;   80
                                                 setup +26.1 ps at SS, hold +20.9 ps at FF, DRC,
-                                                LVS and gate-level runs passed
+                                                LVS and gate-level runs passed; stopped during
+                                                the constraint audits, no verdict
 Mutant checks with the present bench            partition 30 of 30 and 19 of 20, slice 28 of 30   82, 83
                                                 and 16 of 20
 Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
