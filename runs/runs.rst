@@ -92,6 +92,9 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    77     tm_slice        route        +9.3      0           --         --        0      --           170-closure-two-channels
    78     tm_partition    route        +60.3     0           --         --        0      2,710        170-closure-two-channels
    78     tm_slice        route        +16.5     0           --         --        0      32,697       170-closure-two-channels
+   75     tm_slice        sign-off     --        --          --         --        --     --           170-closure-two-channels
+   79     tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        170-closure-two-channels
+   80     tm_slice        sign-off     +26.1     0           +20.9      --        0      --           170-closure-two-channels
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before

@@ -37,7 +37,8 @@ if {[catch {
   # ==========================================================================
 
   # The budgets then name the register nearest the mean clock arrival as
-  # their reference pin, so the written file needs no helper procs.
+  # their reference pin, so the written file needs no procedure of the
+  # sign-off tool.
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc [need_file $source "SDC"]
