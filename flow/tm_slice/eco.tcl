@@ -120,6 +120,59 @@ proc route_changed {round} {
 }
 
 # ============================================================================
+# Partition clock taps
+# ============================================================================
+
+# Each partition's tree clocks its SRAMs about 35 ps ahead of its earliest
+# registers, and those SRAMs are the earliest sinks of both levels: 494 ps
+# against the top's latest registers at 596 ps, 102 ps of skew (clock script,
+# run 78). The leaf buffer that drives a partition's clock pin is swapped
+# for its RVT twin, which has the same footprint and pins, so that neither
+# placement nor routing changes, and every sink of that partition is clocked
+# about 11 ps later at SS. The partitions' latest registers stay below the
+# top's. Timing repair below sees the new arrivals.
+proc slower_twin {master_name} {
+  if {![regsub {_ASAP7_75t_(L|SL)$} $master_name {_ASAP7_75t_R} twin]} {
+    return ""
+  }
+  return $twin
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tm_partition"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2} {
+    error "eco.tcl: the clock pin of [$inst getName] has no buffer of its own"
+  }
+  set driver [lindex $drivers 0]
+  set twin [slower_twin [[$driver getMaster] getName]]
+  if {$twin eq ""} {
+    error "eco.tcl: no slower twin of [[$driver getMaster] getName] at [$inst getName]"
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} {
+    error "eco.tcl: no master $twin"
+  }
+  puts "eco.tcl: [$driver getName] [[$driver getMaster] getName] -> $twin for [$inst getName]"
+  $driver swapMaster $master
+  incr swapped
+}
+if {$swapped != 4} {
+  error "eco.tcl: $swapped partition clock buffers swapped, expected 4"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
