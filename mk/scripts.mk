@@ -14,6 +14,7 @@ PART_SPEF     ?= $(call script_results,tm_partition)/6_final.spef
 SLICE_RESULTS := $(BUILD)/tm_slice/results/asap7/tm_slice/eco
 SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 SLICE_SPEF    ?= $(SLICE_RESULTS)/6_final.spef
+PART_SDC      ?= constraints/tm_partition.sdc
 PART_COPIES   := u_part0 u_part1 u_part2 u_part3
 
 .PHONY: reset-xcheck reset-xcheck-tm_partition reset-xcheck-tm_slice \
@@ -91,7 +92,7 @@ flat_design_tm_slice     = FLAT_TOP=tm_slice FLAT_TOP_NETLIST=$(SLICE_NETLIST) F
                            FLAT_BLOCK_INSTANCES="$(PART_COPIES)" FLAT_SDC=constraints/tm_slice.sdc
 flat_design_tm_partition = FLAT_TOP=tm_partition FLAT_TOP_NETLIST=$(PART_NETLIST) FLAT_TOP_SPEF=$(PART_SPEF) \
                            FLAT_BLOCK_NETLIST= FLAT_BLOCK_SPEF= FLAT_BLOCK_INSTANCES= \
-                           FLAT_SDC=constraints/tm_partition.sdc
+                           FLAT_SDC=$(PART_SDC)
 
 clock-tree: clock-tree-tm_slice
 flat-timing: flat-timing-tm_slice
@@ -159,7 +160,7 @@ define expect_failure
 endef
 
 # Every check must fail on one bad input: no reset at all, a chain cut at its
-# first flop, a netlist without a clock tree, a missing SPEF, a port left
+# first flop, a netlist without a clock tree, a missing SPEF, an input without a delay, a port left
 # without a budget, a latency log without one sub-bank.
 scripts-selftest: $(PART_NETLIST) $(BUDGET_NETLIST)
 	mkdir -p $(SELFTEST_DIR)
@@ -171,6 +172,7 @@ scripts-selftest: $(PART_NETLIST) $(BUDGET_NETLIST)
 	$(call expect_failure,scan_shift,scan-shift-tm_partition PART_NETLIST=$(SELFTEST_DIR)/cut_chain.v,SCAN SHIFT FAIL)
 	$(call expect_failure,clock_tree,clock-tree-tm_partition PART_NETLIST=$(BUDGET_NETLIST),no clock tree is built)
 	$(call expect_failure,flat_timing,flat-timing-tm_partition PART_SPEF=$(SELFTEST_DIR)/absent.spef,SPEF is missing)
+	$(call expect_failure,flat_coverage,flat-timing-tm_partition PART_SDC=$(SELFTEST_DIR)/no_inject_budget.sdc SCRIPT_OUT=$(SELFTEST_DIR),unconstrained items)
 	$(call expect_failure,port_budgets,port-budgets BUDGET_SDC=$(SELFTEST_DIR)/no_inject_budget.sdc BUDGET_DIR=$(SELFTEST_DIR)/budgets,without a budget)
 	grep -v '^sub-bank 7:' $(LATENCY_LOG) > $(SELFTEST_DIR)/latency_no_bank.log
 	@if python3 scripts/latency_table.py $(SELFTEST_DIR)/latency_no_bank.log $(SELFTEST_DIR)/latency.txt \

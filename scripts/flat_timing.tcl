@@ -100,6 +100,43 @@ if {[catch {
   set_propagated_clock [all_clocks]
 
   # ==========================================================================
+  # Constraint coverage
+  # ==========================================================================
+
+  # Every port has a delay, every register a clock, every endpoint a check,
+  # and there is no combinational loop. The timer prints a count line for
+  # each kind it finds, and the objects after it.
+  with_output_to_variable coverage {
+    check_setup -verbose -no_input_delay -no_output_delay -no_clock \
+      -unconstrained_endpoints -loops -generated_clocks
+  }
+  set uncovered 0
+  set named {}
+  foreach line [split $coverage "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {There (?:is|are) (\d+) } $line -> count]} {
+      incr uncovered $count
+      puts "UNCOVERED $line"
+    } else {
+      lappend named $line
+    }
+  }
+  if {[llength $named] && !$uncovered} {
+    error "unparsed constraint coverage line: [lindex $named 0]"
+  }
+  foreach name [lrange $named 0 9] {
+    puts "UNCOVERED   $name"
+  }
+  if {$uncovered} {
+    puts "FAIL flat timing: $uncovered unconstrained items in mode $mode at the $corner corner"
+    exit 1
+  }
+  puts "PASS flat timing: every port, register and endpoint constrained in mode $mode at the $corner corner"
+
+  # ==========================================================================
   # Reports
   # ==========================================================================
 
