@@ -944,24 +944,28 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 78 at SS.
+levels, and the figures are those of the routed slice of run 84 at SS.
 
 ===============================================  ==========  ====================
-Target                                           Limit       Run 78
+Target                                           Limit       Run 84
 ===============================================  ==========  ====================
-Insertion delay to every flop and macro clock    600 ps      596.0 ps
-Skew over partitions and top                     100 ps      101.6 ps, missed
+Insertion delay to every flop and macro clock    600 ps      595.8 ps
+Skew over partitions and top                     100 ps      90.7 ps
 Port registers about their mean arrival          30 ps       18.4 ps
 ===============================================  ==========  ====================
 
 The trunk reaches the centre buffer's output 197.9 ps after the corner
-pin. Both trees are built of LVT buffers from BUFx4 to BUFx16f, and the
-partition pins are reached 279.1 to 284.4 ps after the corner pin. Inside a
-partition the SRAMs are clocked 214 to 220 ps after its pin and the
-registers up to 296 ps. The skew limit is missed by 1.6 ps between the
-partitions' SRAMs and the latest top registers. With the stock tree
-cells (run 72b) the insertion was 715.1 ps, and the variants tried are
-given in the run record of the slice's closure (run 78).
+pin (run 78). Both trees are built of LVT buffers from BUFx4 to BUFx16f,
+except the leaf buffer that drives each partition's clock pin, which is
+the RVT twin of a BUFx12f. Inside a partition the SRAMs are clocked 214
+to 220 ps after its pin and the registers up to 296 ps, so the SRAMs are
+the earliest sinks of both levels. The slower leaf buffer clocks every
+sink of a partition about 11 ps later at SS, which took the skew from
+101.6 ps (run 78) to 90.7 ps, while the partitions' latest registers
+stay behind the top's latest at 595.8 ps. With the stock tree cells (run
+72b) the insertion was 715.1 ps. The variants tried are given in the run
+records of the slice's closure (run 78) and of the partition clock taps
+(run 84).
 
 --------------------------------------------------
 11. Reset
