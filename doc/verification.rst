@@ -1065,3 +1065,31 @@ overflow assertion (partition run 74) and in the partition's
 ``one_request`` assertion (slice run 75). Both assertions are disabled
 while the reset inside the design is low, but that reset comes from a
 synchronizer that itself starts random.
+The assertions are now held off from the start of simulation until the
+first reset has ended.
+
+The bench of commit e4bd4d6, with the cases of sections 2.13 to 2.15,
+was run by the partition's whole sign-off run 85 and the slice's run 86
+(``--only``, every check but the constraint audits). Both bench checks
+passed 15 of 15 items with the figures of the table above, and the
+gate-level runs passed 24 of 24 on each level. The partition's mutant check
+caught 30 of 30 (100 %) and 19 of 20 in control logic (95 %), with
+survivor 102 left (section 3.6). The slice's caught 28 of 30 (93.3 %;
+mutant 19, a scan enable held at 1, was proved equivalent by the check
+and is not counted) and 16 of 20 in control logic (80 %), against bars
+of 85 % and 70 %. Its survivors are listed in the following table; no
+case catches the four that are not equivalent.
+
+=========  =================================================================================
+Survivor   Mutation
+=========  =================================================================================
+1          in a link port's push ordering, bit 1 of the order of a push held at 0; needs an
+           urgent push of list 1 beside a second push in the same cycle
+17         the registered reset of the ingress crossbar's ``wr_valid`` held at 1; equivalent
+           under the reset of at least 16 cycles
+98         ``~snap_go`` held at 1 in the start condition of a drain; proved equivalent by the
+           property check (section 3.5)
+100        in free list 14, the chain-bottom fetch compared with 0 in place of 1
+106        a link port's choice of slot ignores a slot freed by a push in the same cycle
+109        in free list 15, the chain-bottom fetch condition held true
+=========  =================================================================================
