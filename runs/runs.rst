@@ -95,6 +95,11 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    75     tm_slice        sign-off     --        --          --         --        --     --           170-closure-two-channels
    79     tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        170-closure-two-channels
    80     tm_slice        sign-off     +26.1     0           +20.9      --        0      --           170-closure-two-channels
+   84     tm_slice        ECO          +17.3     0           +22.2      --        0      --           180-partition-clock-taps
+   85     tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        180-partition-clock-taps
+   86     tm_slice        sign-off     +22.3     0           +20.9      --        0      --           180-partition-clock-taps
+   87     tm_slice        ECO          +17.3     0           +22.2      --        0      --           180-partition-clock-taps
+   88     tm_slice        sign-off     --        --          --         --        0      --           180-partition-clock-taps
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -131,4 +136,7 @@ The following records hold decisions that no single layout run shows.
    170-closure-two-channels        DRC at the slice's east pins, clock tree variants,
                                    gate-level runs from random states, and the sign-off
                                    runs of both levels
+   180-partition-clock-taps        the partitions' clock taps for skew, the slice's whole
+                                   run against a session's length, the IR drop at the
+                                   partitions' pin centres and the straps over them
    ==============================  ==================================================
