@@ -255,19 +255,26 @@ The static IR-drop limit of 3 % of the supply is shared as 2.5 % in the
 top grid and 0.5 % in the partition grid, since the drops add at a
 partition cell. The macro power assumed is 3 mW per
 ``fakeram_256x128`` and 1.5 mW per other macro. The figures of each
-level at the present outlines are listed in the following table. They
-will come from the whole sign-off runs 74 (partition) and 75 (slice),
-which were still running when these notes were written.
+level at the present outlines are listed in the following table, from
+the partition's whole sign-off run 85 and the slice's sign-off run 88
+(layout and power checks of the layout of run 87), on the uniform
+workload at TT. The slice's analysis takes each partition at the 76.16
+mW of its own run, 0.461 W in all.
 
-================  =========  ====================================  ====================================
-Level             Share      Present outline                       Earlier outline
-================  =========  ====================================  ====================================
-``tm_partition``  0.5 %      run 74, pending                       0.286 % VDD, 0.196 % VSS (run 60)
-``tm_slice``      2.5 %      run 75, pending                       1.73 % VDD, 2.16 % VSS (run 56b)
-================  =========  ====================================  ====================================
+================  =========  ==================================================
+Level             Share      Static drop
+================  =========  ==================================================
+``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 85)
+``tm_slice``      2.5 %      2.12 % VDD, 2.08 % VSS (run 88); 3.82 % VDD and
+                             2.81 % VSS without the straps over the partitions'
+                             pin centres (run 86)
+================  =========  ==================================================
 
-The earlier figures are those of the partition with one read channel and
-of the slice of 383.4 um, and they do not hold for the present outlines.
+The slice's analysis feeds each partition's current in at the centre of
+each of its M6 supply pins. The worst VDD drop of run 88 lies there, at
+``u_part0``, and the worst VSS drop at a link macro. The M7 straps that
+the slice's ECO stage adds over each partition's pin centre are part of
+the slice's grid in the hand-off GDS.
 
 --------------------------------------------------
 9. Scan
@@ -286,38 +293,46 @@ partition chains 1,149 or 1,150 flops, 53,129 flops in all.
 10. Results
 --------------------------------------------------
 
-Both levels were laid out in run 78 at commit 03ae247, from the RTL
+The partition was laid out in run 78 at commit 03ae247, from the RTL
 frozen at commit ed14f99, and a fresh clone of that commit rebuilt both
-layouts identically. The checks run on them are listed in the following
-table.
+layouts of run 78 identically. The slice's ECO stage was run again on
+the routed slice of run 78 in run 84 (commit 4385db6, the partitions'
+clock taps) and run 87 (commit 430a947, M7 supply straps over the
+partitions), whose signal wires are those of run 84. The checks run on
+them are listed in the following table.
 
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    79
-                                                hold +13.4 ps at FF, IR drop 0.214 %
-Slice whole sign-off, ``--record``              failed its mutant check, 25 of 30 against 85 %;   80
-                                                setup +26.1 ps at SS, hold +20.9 ps at FF, DRC,
-                                                LVS and gate-level runs passed; stopped during
-                                                the constraint audits, no verdict
-Mutant checks with the present bench            partition 30 of 30 and 19 of 20, slice 28 of 30   82, 83
-                                                and 16 of 20
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    85
+                                                hold +13.4 ps at FF, IR drop 0.214 %, mutants
+                                                30 of 30 and 19 of 20
+Slice sign-off checks, ``--only``, layout of    24 passed: setup +22.3 ps at SS, hold +20.9 ps    86
+run 84                                          at FF, DRC, LVS, gate-level runs, mutants 28 of
+                                                30 and 16 of 20; IR drop failed, 3.82 % on VDD
+Slice layout and power checks, ``--only``,      11 passed: IR drop 2.12 % on VDD and 2.08 %       88
+layout of run 87                                on VSS, DRC, LVS, routing, grid, power, levels
+Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   --
+                                                the clocks, sdc, constrained and exceptions
+                                                checks are pending for the tool
 Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
 Slice floorplan and scan check                  23 passed, SLVT on 10.5 % of the cells            78
-Flat timing over both levels                    func setup +16.5 ps at SS, hold +15.9 ps at FF,   78
-                                                shift setup +5,147.8 ps, hold +15.9 ps
-Clock insertion, skew and port registers        596.0 ps (limit 600 ps), 101.6 ps (limit 100 ps,  78
-                                                missed), 18.4 ps (limit 30 ps)
-Scan shift, both levels                         24 chains, 53,129 flops, pass                     78
-Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         78
-Partition port budgets                          every port of both modes                          78
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        commit
-                                                section 7)                                        3244959
+Flat timing over both levels                    func setup +16.5 ps at SS, hold +15.9 ps at FF,   87
+                                                shift setup +5,156.4 ps, hold +15.9 ps; every
+                                                port, register and endpoint constrained
+Clock insertion, skew and port registers        595.8 ps (limit 600 ps), 90.7 ps (limit 100 ps),  87
+                                                18.4 ps (limit 30 ps)
+Scan shift, both levels                         24 chains, 53,129 flops, pass                     87
+Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         87
+Partition port budgets                          every port of both modes                          87
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        85, 86
+                                                section 7)
 ==============================================  ================================================  ==========
 
 The timing of every macro rests on the kit's typical-only models with a
-10 % derate, so every timing figure above is an estimate. The clock skew
-over both levels is the one target that is missed (section 2).
+10 % derate, so every timing figure above is an estimate. The slice is
+not signed off: no whole sign-off run of it has ended (the run record of the
+partition clock taps, section 3, gives why).
 
 --------------------------------------------------
 11. Hand-off Views
@@ -393,10 +408,13 @@ the credit cycle minus K, with K = 4 (Filefish-TM Interface
 Specification, section 6.5).
 
 No LEF or Liberty view of the whole slice is delivered. The views were
-built by ``make handoff`` from the layouts of run 78, the partition's
-sign-off run 79 and the slice's sign-off run 80, at commit a35244c, whose
-design and flow are those of commit 03ae247. Their sizes are listed in
-the following table.
+built by ``make handoff`` at commit ec26cc2, with only documents changed
+in the working tree, from the partition's layout of run 78 and its
+sign-off run 85, and the slice's layout of run 87. The slice's netlist
+and SPEF files are those that the slice's sign-off run 86 exported and
+extracted from the layout of run 84, whose cells and signal wires run 87
+keeps; sign-off's extraction of run 87 (run 88) differs from them in
+nine nets' capacitance, each by at most 0.01 fF. Their sizes are listed in the following table.
 
 ======================================  ==============
 File                                    Bytes
@@ -408,11 +426,11 @@ File                                    Bytes
 ``tm_partition_slow.lib``               2,349,159
 ``tm_partition_typical.lib``            2,298,439
 ``tm_partition_fast.lib``               2,347,037
-``tm_slice.gds``                        467,837,214
-``tm_slice.v``                          34,292,123
-``tm_slice.SS.spef``, each corner       597,762,923
-``tm_slice.func.sdc``                   990,844
-``tm_slice.shift.sdc``                  993,143
+``tm_slice.gds``                        467,859,672
+``tm_slice.v``                          34,292,462
+``tm_slice.SS.spef``, each corner       597,773,645
+``tm_slice.func.sdc``                   1,004,332
+``tm_slice.shift.sdc``                  1,006,631
 ======================================  ==============
 
 The three SPEF files of a level are identical as sign-off wrote them,

@@ -910,6 +910,11 @@ and dense. The top grid carries the current of the whole slice from the
 bumps. The macro power assumed is 3 mW per ``fakeram_256x128`` and
 1.5 mW per other macro, 30 mW per partition and 12 mW for the link
 macros. The logic power comes from the activity of the uniform run.
+The slice's grid crosses each partition's M6 supply pins with M7 straps
+every 10.8 um, and its ECO stage adds a strap of each rail over the
+pins' centre, where the drop analysis feeds the partition's current:
+without them the top's drop was 3.82 % on VDD (run 86), with them 2.12 %
+(run 88).
 
 9.7 Threshold voltages
 ======================
