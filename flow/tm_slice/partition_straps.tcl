@@ -4,12 +4,11 @@
 
 # Sourced by the ECO stage on the routed slice. A partition draws its current
 # through its M6 supply pins, which run across its whole width, 0.288 um
-# wide, at 1.32 ohm/um. The slice's M7 straps cross them every 10.8 um, so
-# where a pin's current meets the grid between two straps it runs up to
-# 3 um along the pin first. In sign-off's drop analysis each partition's
-# current enters at the centre of each pin, and the partitions at x = 0
-# had their nearest VDD strap 3.08 um and their nearest VSS strap 2.22 um
-# from that centre (drop 3.82 % and 2.81 %, run 86). Where a supply's
+# wide, at 1.32 ohm/um by the drop analysis's 0.38 ohm a square. The
+# slice's M7 straps cross them every 10.8 um. In sign-off's drop analysis
+# each partition's current enters at the centre of each pin, and every
+# partition had its nearest VDD strap 3.08 um and its nearest VSS strap
+# 2.22 um from that centre (drop 3.82 % and 2.81 %, run 86). Where a supply's
 # nearest strap is more than 1 um from the pins' centre, a strap of the
 # same width is added beside the centre, and the vias of the supply's
 # nearest strap over the same partition are copied across to it: V6 to
@@ -76,7 +75,8 @@ proc add_partition_straps {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round(1.0 * $dbu)}]
-  # Centres 0.864 um apart, as in the grid's VDD and VSS pairs
+  # Centres 0.864 um apart, as in the M7 pairs of pdn.tcl (0.544 um wide,
+  # 0.32 um apart)
   set shift(VDD) [expr {-round(0.432 * $dbu)}]
   set shift(VSS) [expr {round(0.432 * $dbu)}]
   set added 0
