@@ -209,7 +209,10 @@ is 0.544 um wide like the others, centred 0.432 um from the pins' centre
 (VDD west, VSS east), and takes copies of the V6 and V7 vias of the
 supply's nearest strap over the same partition, 35 to 37 of them. The
 script stops if a new strap would meet any other shape on M7. No
-signal is routed on M7 over a partition. Run 87 is the ECO stage with
+signal is routed on M7 over a partition. The straps belong in the
+slice's grid script; they were added in the ECO stage so that the routed
+slice and the checks of run 86 stay valid, and a full layout of the
+slice should draw them with the grid. Run 87 is the ECO stage with
 these straps at eight threads. All eight straps were added. The DEF's
 components, pins and nets are the same as in run 84. The flow's
 extraction differs in one net's capacitance (12.811 against 12.805 fF),
