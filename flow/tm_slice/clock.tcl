@@ -77,10 +77,12 @@ set_dont_touch [get_nets [list clk {*}$arm_names]]
 
 # The tree grows below the centre buffer and balances the partitions by the
 # clock latency inside them, which their timing views give, so their clock
-# pins are tapped near the root. CTS_ARGS replaces the flow's buffer list,
-# so the LVT buffers are named here. With the default cells the partition
-# pins came 190 ps after the root and the latest sinks at 715 ps.
+# pins are tapped near the root. CTS_ARGS replaces the flow's whole argument
+# list, so sink clustering, clock-net repair and the LVT buffers are named
+# here, as in the partition. With the default cells the partition pins came
+# 190 ps after the root and the latest sinks at 715 ps.
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -max_skew 40 -apply_ndr root_only \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -max_skew 40 -apply_ndr root_only \
   -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
