@@ -370,6 +370,18 @@ parity error. After the flush every ``pfc_xoff`` bit must be clear
 while the other queue still holds its 12 cells, and it must stay clear
 when those cells leave, since the counters clamp at zero.
 
+Three more cases of the errors run check that no counter keeps a cell
+after a flush. Once every queue is empty, both thresholds of every
+priority are written to 0, and every ``pfc_xoff`` bit must then be
+clear. In the first case the error is found while the snapshot register
+holds a drain that waits behind a 240-cell walk, and a 3-cell packet of
+ingress port 3 joins the blocked queue before the flush takes its cells.
+In the second, two queues of different priorities find their errors in
+one cycle. In the third, a flush and a parity error found by a drain
+walk fall in one cycle. The cycle of the walker's error cannot be seen
+at the ports, so the flushed packet is offered at 19 offsets in turn,
+with a reset before each.
+
 2.12 Drain waits
 ================
 

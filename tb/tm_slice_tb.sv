@@ -2406,6 +2406,202 @@ module tm_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // PFC counters across link parity flushes
+  // --------------------------------------------------------------------------
+
+  // With both thresholds of every priority at 0, a pfc_xoff bit stays set
+  // only while its counter holds a cell. The thresholds then go back to
+  // their reset values.
+  task automatic expect_no_pfc_count(string where);
+    for (int p = 0; p < PRIOS; p++) begin
+      void'(mgmt_post(REG_PFC_HIGH + p, 1, 0, 0, 0, 0));
+      void'(mgmt_post(REG_PFC_LOW + p, 1, 0, 0, 0, 0));
+    end
+    mgmt_drain();
+    run(20);
+    if (pfc_xoff != '0) begin
+      fail($sformatf("%s: pfc_xoff %h with every queue empty and every threshold 0", where, pfc_xoff));
+    end
+    for (int p = 0; p < PRIOS; p++) begin
+      void'(mgmt_post(REG_PFC_HIGH + p, 1, HIGH_RESET, 0, 0, 0));
+      void'(mgmt_post(REG_PFC_LOW + p, 1, LOW_RESET, 0, 0, 0));
+    end
+    mgmt_drain();
+  endtask
+
+  // The walker frees the cells of drains and flushes silently, so the bench
+  // waits for FREE_COUNT to account for every cell
+  task automatic wait_all_freed();
+    int unsigned free_count;
+    int unsigned lost;
+    wait_quiet(40);
+    free_count = 0;
+    lost       = 0;
+    for (int n = 0; n < 40 && free_count + lost != CELLS; n++) begin
+      run(20);
+      mgmt_read(REG_FREE_COUNT, free_count);
+      mgmt_read(REG_LINK_LOST, lost);
+    end
+    wait_quiet(40);
+  endtask
+
+  // Queue A (egress 1, priority 2) takes 240 cells and C (egress 3,
+  // priority 2) four, both paused, and both fall due together. The walker
+  // takes A, and C waits in the snapshot register. The first dequeue of B
+  // (egress 2, priority 6) then finds the injected error in the first link
+  // of its 10-cell packet, and a 3-cell packet of ingress 3 joins B while A
+  // is still walked, so B's flush waits behind C and takes that packet too.
+  task automatic flush_behind_drain();
+    int qa;
+    int qb;
+    int qc;
+    int late;
+    int start;
+    int unsigned drained_before;
+    int unsigned drained;
+    int unsigned status;
+    qa = queue_of(1, 2);
+    qb = queue_of(2, 6);
+    qc = queue_of(3, 2);
+    mgmt_read(REG_DRAINED, drained_before);
+    mgmt_write(REG_CREDIT_LIMIT + qa, 0);
+    mgmt_write(REG_CREDIT_LIMIT + qc, 0);
+    start = cycle + 2;
+    for (int k = 0; k < 20; k++) begin
+      for (int port = 0; port < 3; port++) begin
+        offer_at(port, qa, 4, start);
+      end
+    end
+    offer_at(3, qc, 4, start);
+    wait_quiet(20);
+    mgmt_expect(REG_QUEUE_LENGTH + qa, 240);
+    mgmt_expect(REG_QUEUE_LENGTH + qc, 4);
+
+    // Both due, then the flush and the late packet during the walk of A
+    mgmt_write(REG_WATCHDOG_PERIOD, 16);
+    run(40);
+    mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+    stray_close[qb] = 1;
+    offer(0, qb, 10, 10);
+    late = model.next_id;
+    offer(3, qb, 3, 0);
+    wait_all_freed();
+
+    mgmt_read(REG_DRAINED, drained);
+    mgmt_read(REG_ERROR_STATUS, status);
+    $display("flush behind a drain: DRAINED rose by %0d, ERROR_STATUS %h, %0d of 3 late cells delivered",
+             drained - drained_before, status, model.pkt[late].delivered);
+    if (drained != drained_before + 244 || status != 1) begin
+      fail($sformatf("DRAINED rose by %0d and ERROR_STATUS is %h, expected 244 and 1",
+                     drained - drained_before, status));
+    end
+    if (model.pkt[late].delivered != 0) begin
+      fail("the packet sent during the walk left, so the flush did not wait behind the drain");
+    end
+    void'(mgmt_post(REG_CREDIT_LIMIT + qa, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qc, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_ERROR_STATUS, 1, 1, 0, 0, 0));
+    mgmt_drain();
+    expect_no_pfc_count("flush behind a drain");
+  endtask
+
+  // Queues D (egress 1, priority 4) and E (egress 3, priority 5) each hold
+  // a 10-cell packet with an injected error in its first link, behind a
+  // cell whose credit the MAC keeps. The packets lie in partitions 0 and 1,
+  // on read channels of their own, and both credits return in one cycle,
+  // so both first dequeues find their errors together.
+  task automatic flushes_in_one_cycle();
+    int qd;
+    int qe;
+    int unsigned status;
+    qd = queue_of(1, 4);
+    qe = queue_of(3, 5);
+    mgmt_write(REG_CREDIT_LIMIT + qd, 1);
+    mgmt_write(REG_CREDIT_LIMIT + qe, 1);
+    mac_hold[qd] = 1;
+    mac_hold[qe] = 1;
+    offer(1, qd, 1, 0);
+    offer(2, qe, 1, 20);
+    mgmt_write(REG_BANK_ENABLE, 32'h000F);
+    mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+    offer(1, qd, 10, 10);
+    mgmt_write(REG_BANK_ENABLE, 32'h00F0);
+    mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+    offer(2, qe, 10, 10);
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    mgmt_expect(REG_ERROR_INJECT, 0);
+    stray_close[qd] = 1;
+    stray_close[qe] = 1;
+    return_credits(qd, 1);
+    return_credits(qe, 1);
+    run(40);
+
+    mac_hold[qd] = 0;
+    mac_hold[qe] = 0;
+    return_credits(qd, mac_held[qd]);
+    return_credits(qe, mac_held[qe]);
+    wait_all_freed();
+    mgmt_read(REG_ERROR_STATUS, status);
+    if (status != 1) begin
+      fail($sformatf("ERROR_STATUS %h after two flushes, expected 1", status));
+    end
+    void'(mgmt_post(REG_CREDIT_LIMIT + qd, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_CREDIT_LIMIT + qe, 1, LIMIT_RESET, 0, 0, 0));
+    void'(mgmt_post(REG_ERROR_STATUS, 1, 1, 0, 0, 0));
+    mgmt_drain();
+    expect_no_pfc_count("two flushes in one cycle");
+  endtask
+
+  // Queue X (egress 1, priority 1) is paused with an injected error in the
+  // first link of its 10-cell packet, so the walker finds the error at the
+  // start of its drain. Queue Y (egress 2, priority 3) gets a 10-cell
+  // packet with the next injected error, and its first dequeue finds it.
+  // The packet of Y starts at a different offset from the period write in
+  // each round, so that in one round the flush and the walker's error fall
+  // in one cycle. The packets lie in partitions 0 and 2, so that the chase
+  // and the walker read different link macros.
+  task automatic flush_beside_walk_parity(int first_offset, int last_offset);
+    int qx;
+    int qy;
+    int base;
+    qx = queue_of(1, 1);
+    qy = queue_of(2, 3);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      apply_reset(16);
+      run(4);
+      mgmt_write(REG_CREDIT_LIMIT + qx, 0);
+      mgmt_write(REG_BANK_ENABLE, 32'h000F);
+      mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+      offer(1, qx, 10, 10);
+      mgmt_write(REG_BANK_ENABLE, 32'h0F00);
+      mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
+      stray_close[qy] = 1;
+      base = cycle + 64;
+      void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 64, 0, 0, 0));
+      offer_at(2, qy, 10, base + offset);
+      wait_all_freed();
+      void'(mgmt_post(REG_BANK_ENABLE, 1, 32'hFFFF, 0, 0, 0));
+      void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
+      void'(mgmt_post(REG_CREDIT_LIMIT + qx, 1, LIMIT_RESET, 0, 0, 0));
+      mgmt_drain();
+      expect_no_pfc_count($sformatf("flush beside a walk, offset %0d", offset));
+    end
+  endtask
+
+  task automatic test_flush_pfc();
+    model.exact = 0;
+    strict = 0;
+    apply_reset(16);
+    run(4);
+    flush_behind_drain();
+    flushes_in_one_cycle();
+    final_checks(1);
+    flush_beside_walk_parity(-16, 2);
+    final_checks(1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Stored-bit errors planted through the SRAM models
   // --------------------------------------------------------------------------
 
@@ -3547,7 +3743,7 @@ module tm_slice_tb;
       "admission_pfc":    test_admission_pfc();
       "credits_watchdog": test_credits_watchdog();
       "mgmt_load":        test_mgmt_load();
-      "errors":           begin test_errors(); test_free_chain(); end
+      "errors":           begin test_errors(); test_free_chain(); test_flush_pfc(); end
       "reset":            test_reset();
       "reset_min":        test_reset_min();
       "latency":          test_latency();
