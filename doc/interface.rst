@@ -534,8 +534,8 @@ empty packet in error.
 A link parity flush blocks the queue, frees the cells that can still be
 reached, counts the lost ones in LINK_LOST and sets ERROR_STATUS bit 0.
 It also clears the four PFC counters of the queue's priority, one per
-ingress port. They clamp at zero when the cells they counted are freed
-later.
+ingress port, when it takes the queue's cells. They clamp at zero when
+the cells they counted are freed later.
 
 7.7 Reset in mid-traffic
 ========================

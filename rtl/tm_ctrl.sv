@@ -195,7 +195,8 @@ module tm_ctrl
   logic [QUEUES-1:0]                  drain_request;
   logic [QUEUES-1:0]                  drain_taken;
   logic                               flush_event;
-  logic [PRIO_W-1:0]                  flush_prio;
+  logic                               flush_clear;
+  logic [PRIO_W-1:0]                  flush_clear_prio;
 
   logic [PORTS-1:0]                   job_valid;
   logic [PORTS-1:0][CHAINS-1:0][ADDR_W-1:0] job_head;
@@ -260,7 +261,8 @@ module tm_ctrl
     .drain_request       (drain_request),
     .drain_taken         (drain_taken),
     .flush_event         (flush_event),
-    .flush_prio          (flush_prio),
+    .flush_clear         (flush_clear),
+    .flush_clear_prio    (flush_clear_prio),
     .job_valid           (job_valid),
     .job_head            (job_head),
     .job_count           (job_count),
@@ -627,10 +629,20 @@ module tm_ctrl
   // ==========================================================================
 
   logic [CHANNELS-1:0][PRIO_W-1:0] sel_prio;
+  logic [PRIOS-1:0]                pfc_clear;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       sel_prio[c] = sel_queue[c][PRIO_W-1:0];
+    end
+  end
+
+  // A flush snapshot and a walker parity error can meet in one cycle
+  always_comb begin
+    pfc_clear = '0;
+    for (int k = 0; k < PRIOS; k++) begin
+      pfc_clear[k] = (flush_clear & (flush_clear_prio == PRIO_W'(k)))
+                   | (walk_parity & (walk_pfc_prio == PRIO_W'(k)));
     end
   end
 
@@ -645,8 +657,7 @@ module tm_ctrl
     .walk_valid   (walk_pfc),
     .walk_ingress (walk_pfc_ingress),
     .walk_prio    (walk_pfc_prio),
-    .clear_valid  (flush_event | walk_parity),
-    .clear_prio   (flush_event ? flush_prio : walk_pfc_prio),
+    .clear        (pfc_clear),
     .pfc_high     (cfg.pfc_high),
     .pfc_low      (cfg.pfc_low),
     .xoff         (xoff)

@@ -22,9 +22,8 @@ module tm_pfc
   input  logic [PORT_W-1:0]                   walk_ingress,
   input  logic [PRIO_W-1:0]                   walk_prio,
 
-  // Link parity flush of one priority
-  input  logic                                clear_valid,
-  input  logic [PRIO_W-1:0]                   clear_prio,
+  // Link parity flushes and walk errors, by priority
+  input  logic [PRIOS-1:0]                    clear,
 
   input  logic [PRIOS-1:0][COUNT_W-1:0]       pfc_high,
   input  logic [PRIOS-1:0][COUNT_W-1:0]       pfc_low,
@@ -68,7 +67,7 @@ module tm_pfc
           end
           removed = removed + {3'b000, walk_valid & (walk_ingress == PORT_W'(i)) & (walk_prio == PRIO_W'(k))};
           total   = {1'b0, count[i][k]} + (COUNT_W+1)'(added_valid[i] & (added_prio[i] == PRIO_W'(k)));
-          if (clear_valid & (clear_prio == PRIO_W'(k))) begin
+          if (clear[k]) begin
             count[i][k] <= '0;
           end else if (total < (COUNT_W+1)'(removed)) begin
             count[i][k] <= '0;

@@ -65,9 +65,10 @@ module tm_queue_mgr
   input  logic [QUEUES-1:0]                     drain_request,
   output logic [QUEUES-1:0]                     drain_taken,
 
-  // Link parity flush
+  // Link parity flush, and the snapshot that takes its cells
   output logic                                  flush_event,
-  output logic [PRIO_W-1:0]                     flush_prio,
+  output logic                                  flush_clear,
+  output logic [PRIO_W-1:0]                     flush_clear_prio,
 
   // Discard jobs for the walker
   output logic [PORTS-1:0]                      job_valid,
@@ -872,12 +873,6 @@ module tm_queue_mgr
       chase_bad[ch]  = chase_live[ch] & (^chase_entry[ch]);
     end
     flush_event = |chase_bad;
-    flush_prio  = '0;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (chase_bad[ch]) begin
-        flush_prio = chase_queue[ch][PRIO_W-1:0];
-      end
-    end
   end
 
   // ==========================================================================
@@ -944,6 +939,17 @@ module tm_queue_mgr
     end else if (start_free & start_found) begin
       start_turn <= start_queue + QUEUE_W'(1);
     end
+  end
+
+  // A flush clears the PFC counters of its priority in its snapshot cycle,
+  // so the clear covers exactly the cells that the flush walk frees without
+  // a decrement, also those that join the blocked queue while an earlier
+  // snapshot waits for the walker. The counters add a cell one edge after
+  // its acceptance, so the cells of the splice register are cleared here
+  // and those accepted now are counted after the clear.
+  always_comb begin
+    flush_clear      = snap_go & ((snap_go_hot & flush_pending) != '0);
+    flush_clear_prio = snap_go_queue[PRIO_W-1:0];
   end
 
   // Heads set directly by the registered splices land at the snapshot edge,
