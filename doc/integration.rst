@@ -153,7 +153,9 @@ free cell or link write space, is dropped with its packet and counted.
 ``pfc_xoff`` bit 8 i + p asks ingress MAC i to pause priority p. It is
 driven by a register with a budget of 550 ps, and it follows a change of
 the cell count of its port and priority, or of its thresholds, within 8
-cycles. The slice itself keeps accepting cells of a paused priority
+cycles of the edge that samples the accepted cell, the edge that samples
+the management write of the threshold, or the grant that dequeues the
+cell. The slice itself keeps accepting cells of a paused priority
 under the admission rule, so the pause is only as good as the MAC's
 reaction.
 

@@ -143,7 +143,14 @@ count is the number of valid bytes minus one (0 to 31). All 256 data
 bits are stored and returned unchanged, including those past the byte
 count. The cell leaves on the egress port named by ``in_dest`` with the
 same sop, eop, byte count and priority, and ``eg_err`` low unless an
-uncorrectable error was found when it was read.
+uncorrectable error was found when it was read. A later cell of an open
+packet leaves on its start cell's egress port with ``eg_sop`` 0 and its
+start cell's priority, whatever its own ``in_sop``, ``in_prio`` and
+``in_dest`` (section 6.1).
+
+A cell sent with ``eg_err`` may carry wrong data. Its sop, eop, byte
+count and priority are right unless the codeword of its metadata was
+uncorrectable.
 
 Outputs with ``eg_valid`` low hold ``eg_cfg`` low. Their other fields
 may hold any value.
@@ -196,8 +203,9 @@ Bits of in_data     Meaning
 63:32               write data
 ==================  ==========================================
 
-The reply is sent on egress port 0 with the fields listed in the
-following table. Every other data bit is 0.
+Other bits of ``in_data`` are ignored. The reply is sent on egress port
+0 with the fields listed in the following table. Every other data bit is
+0.
 
 ==================  ====================================================
 Field               Value
@@ -234,38 +242,38 @@ is answered with ``eg_err`` set. Bits not listed read 0. Counters are
 16 bits, saturate, and are cleared by reset only. In the table e is the
 egress port and p the priority.
 
-===============  =========================  ======  ============  ====================================================
-Address          Name                       Access  Reset         Meaning
-===============  =========================  ======  ============  ====================================================
-0x000            ID                         RO      0x46544D31    "FTM1"
-0x001            BANK_ENABLE                RW      0x0000FFFF    bit 4p + s enables allocation in partition p, sub-bank s
-0x002            WATCHDOG_PERIOD            RW      0             [15:0] cycles paused before a drain, 0 is off
-0x003            ERROR_INJECT               RW      0             [1:0] data injection, [4] link parity injection
-0x004            ERROR_STATUS               RW1C    0             sticky error bits (section 8)
-0x005            FREE_COUNT                 RO      4096          free cells
-0x010 + p        ADMIT_EXPONENT[p]          RW      0             [3:0] signed exponent, -8 to 7
-0x020 + p        PFC_HIGH[p]                RW      1024          [12:0] high threshold
-0x028 + p        PFC_LOW[p]                 RW      768           [12:0] low threshold
-0x040 + 8e + p   CREDIT_LIMIT[e][p]         RW      32            [7:0] credit limit
-0x080 + 8e + p   QUEUE_LENGTH[e][p]         RO      0             [12:0] cells in the queue
-0x0A0            DROP_ADMIT                 RO      0             cells dropped by admission
-0x0A1            DROP_NO_CELL               RO      0             cells dropped for want of a free cell
-0x0A2            DROP_LINK_FULL             RO      0             cells dropped for want of link write queue space
-0x0A3            DROP_MGMT                  RO      0             management cells dropped, reply FIFO full
-0x0A4            ECC_CORRECTED              RO      0             cells read with a corrected error
-0x0A5            ECC_UNCORRECTABLE          RO      0             cells read with an uncorrectable error
-0x0A6            LINK_LOST                  RO      0             cells lost by link parity flushes
-0x0A7            DRAINED                    RO      0             cells freed by watchdog drains
-0x0C0 + 8e + p   CREDIT_COUNT[e][p]         RO      32            [9:0] signed credit count
-===============  =========================  ======  ============  ====================================================
+===============  =========================  ======  ================  ====================================================
+Address          Name                       Access  Reset             Meaning
+===============  =========================  ======  ================  ====================================================
+0x000            ID                         RO      0x46544D31        "FTM1"
+0x001            BANK_ENABLE                RW      0x0000FFFF        bit 4p + s enables allocation in partition p, sub-bank s
+0x002            WATCHDOG_PERIOD            RW      0                 [15:0] cycles paused before a drain, 0 is off
+0x003            ERROR_INJECT               RW      0                 [1:0] data injection, [4] link parity injection
+0x004            ERROR_STATUS               RW1C    0                 sticky error bits (section 8)
+0x005            FREE_COUNT                 RO      1024 x SUB_BANKS  free cells of the 1,024 x ``SUB_BANKS`` in the buffer
+0x010 + p        ADMIT_EXPONENT[p]          RW      0                 [3:0] signed exponent, -8 to 7
+0x020 + p        PFC_HIGH[p]                RW      1024              [12:0] high threshold
+0x028 + p        PFC_LOW[p]                 RW      768               [12:0] low threshold
+0x040 + 8e + p   CREDIT_LIMIT[e][p]         RW      32                [7:0] credit limit
+0x080 + 8e + p   QUEUE_LENGTH[e][p]         RO      0                 [12:0] cells in the queue
+0x0A0            DROP_ADMIT                 RO      0                 cells dropped by admission
+0x0A1            DROP_NO_CELL               RO      0                 cells dropped for want of a free cell
+0x0A2            DROP_LINK_FULL             RO      0                 cells dropped for want of link write queue space
+0x0A3            DROP_MGMT                  RO      0                 management cells dropped, reply FIFO full
+0x0A4            ECC_CORRECTED              RO      0                 cells read with a corrected error
+0x0A5            ECC_UNCORRECTABLE          RO      0                 cells read with an uncorrectable error
+0x0A6            LINK_LOST                  RO      0                 queue and packet cells lost to link parity errors
+0x0A7            DRAINED                    RO      0                 cells freed by watchdog drains
+0x0C0 + 8e + p   CREDIT_COUNT[e][p]         RO      32                [9:0] signed credit count
+===============  =========================  ======  ================  ====================================================
 
 BANK_ENABLE bits of sub-banks that are not built (``SUB_BANKS`` below 4)
 read 0. ERROR_INJECT field [1:0] (1 single, 2 double) is applied to the
 next accepted traffic cell (the lowest-numbered port's cell when several
 are allocated in one cycle), and field [4] to the next packet link or
 splice write. Free-chain writes are never corrupted. Each field clears
-itself when it is applied. ERROR_STATUS bits are listed in
-section 8.
+itself when it is applied. Value 3 of field [1:0] injects nothing and
+clears like 1 and 2. ERROR_STATUS bits are listed in section 8.
 
 --------------------------------------------------
 6. Traffic Rules
@@ -292,16 +300,21 @@ discarded whole. Its cells already written are freed, and its remaining
 cells are dropped. Every cell of it counts once in DROP_NO_CELL, the
 cells already written when they are freed, so the counter reaches its
 final value some cycles later. A packet whose cell finds no link write
-queue space is handled the same way and counted in DROP_LINK_FULL. While
-a discarded packet of a port is still waiting to be freed, a new packet
-on that port is dropped whole and counted with the earlier discard's
-cause. This can happen only when two discards on one port follow each
-other closely.
+queue space is handled the same way and counted in DROP_LINK_FULL. Cells
+of a discarded packet that a link parity error makes unreachable count in
+LINK_LOST instead of DROP_NO_CELL or DROP_LINK_FULL. While a discarded
+packet of a port is still waiting to be freed, a new packet on that port
+is dropped whole and counted with the earlier discard's cause. This can
+happen only when two discards on one port follow each other closely.
 
 A sub-bank whose never-used and recently freed cells are used up hands
 out the cells of its free chain, one every third cycle at most. Cells
 offered faster than that to such a sub-bank alone can find no free cell
-offered, and are then dropped as above, while free cells remain.
+offered, and are then dropped as above, while free cells remain. A cell
+also finds no free cell when, in every partition left to it by the other
+cells of its cycle, each enabled sub-bank with a free cell offered is read
+in that cycle (section 7.2). With ``SUB_BANKS`` = 2 this is the case for
+a partition whenever both of its channels read.
 
 An accepted packet becomes visible to the scheduler when its end cell is
 accepted and the packet is spliced onto its queue. Cells of one queue
@@ -316,8 +329,10 @@ priority in the buffer, from acceptance until they are dequeued, or
 freed by a drain or discard. Its ``pfc_xoff`` bit is asserted when the
 count is above PFC_HIGH and cleared when it is at or below PFC_LOW. If both hold (PFC_HIGH below
 PFC_LOW), it is asserted. Otherwise it keeps its value. ``pfc_xoff``
-follows a change of count or threshold within 8 cycles. It is all ones
-during reset.
+follows a change of count or threshold within 8 cycles of the edge that
+samples the accepted cell, the edge that samples the management write of
+the threshold, or the grant that dequeues the cell. It is all ones during
+reset.
 
 6.3 Credits
 ===========
@@ -341,9 +356,9 @@ address. The rules that can be seen at the ports are the following.
 
 - A port's request is the next cell, and for its second grant the cell
   after it, of its highest-priority queue that holds cells, is not
-  blocked and has a credit count above 0 (2 or more for two cells). A
-  port whose request loses its channel to another port gets no cell of
-  another queue in that cycle.
+  blocked and has a credit count above 0 (2 or more for two cells).
+  Priority 7 is the highest. A port whose request loses its channel to
+  another port gets no cell of another queue in that cycle.
 - Cells of one queue are granted in queue order. A second grant in a
   cycle is given only with the first, to the next cell of the same
   queue, on another channel.
@@ -381,21 +396,29 @@ cycle minus t minus K, which must be at most 10, and
 same timing from the credit or announcement that releases them.
 
 When one port alone has cells in the slice and no other port has cells
-in flight, it is granted one cell per cycle, so every cell keeps the
-latency above and none waits in the run-ahead buffer. A backlogged queue
-on an idle slice therefore sends one cell per cycle without a gap, from
-both channels of every partition alike.
+in flight, it is granted one cell per cycle at most, so none of its cells
+waits in the run-ahead buffer. While consecutive cells of its queue lie
+on different read channels, every cell keeps the latency above, and a
+backlogged queue on an idle slice sends one cell per cycle without a
+gap. When consecutive cells lie on one read channel, the free-chain
+writes of the freed cells wait while the chase reads the same link
+words, and the channel's free lists can then hold its dequeues. A queue
+whose cells lie in neighbouring rows of one sub-bank (BANK_ENABLE leaving
+one sub-bank) sends four cells in six cycles, so 48 backlogged cells take
+70 cycles, and cells released by one credit a cycle leave later than the
+latency above.
 
 6.6 Watchdog
 ============
 
 A queue that is paused counts the cycles it stays paused, and the count
-restarts when it is not. When the count reaches WATCHDOG_PERIOD (not 0)
-the queue is due for a drain. Drains start one at a time, and the due
-queues take turns. A drain starts when no queue is blocked and the
-walker has taken the drain or flush before it, so a due queue can wait
-while earlier drains are walked at about one cell a cycle. It is not
-blocked while it waits.
+restarts when it is not. The count runs only while WATCHDOG_PERIOD is
+not 0. When the count reaches WATCHDOG_PERIOD the queue is due for a
+drain, and a queue whose count has reached a newly written period is due
+at once. Drains start one at a time, and the due queues take turns. A
+drain starts when no queue is blocked and the walker has taken the drain
+or flush before it, so a due queue can wait while earlier drains are
+walked at about one cell a cycle. It is not blocked while it waits.
 
 The wait is bounded as follows. Let the queue fall due in cycle d, let R
 be what is left at d of the walk under way, A the number of drains
@@ -424,7 +447,7 @@ freed without being read and counted in DRAINED as they are freed.
 Cells already granted are sent as usual. QUEUE_LENGTH drops to
 the cells spliced since, and those stay in the queue. If the queue's next
 cell does not start a packet, egress has an open packet, so the queue
-owes a closing cell. It is sent with the next credit of that queue,
+owes a closing cell. It is sent once the queue's credit count is above 0,
 before any other cell of it.
 
 6.7 Management
@@ -435,6 +458,11 @@ wait in a FIFO of 8 entries, which counts replies granted but not yet
 sent. A management cell that finds the FIFO full is dropped without a
 reply and counted in DROP_MGMT. A reply spends one credit of egress port
 0, priority 7, and waits while that count is at or below 0.
+
+When no other reply waits and CREDIT_COUNT[0][7] is above 0, the reply
+to a management cell sampled at edge s has ``eg_valid`` high in cycle
+s + 16 if egress port 0 has no cell in flight, and in cycle s + 26 at the
+latest, also with the port at its cap of 20 cells in flight.
 
 --------------------------------------------------
 7. Requests that Meet
@@ -518,16 +546,16 @@ at the limit before them, the credit is ignored and the count ends one
 or two below the limit.
 
 A credit that arrives for a queue while it is drained raises the count
-as usual. The closing cell, if one is owed, is the first use of that
-credit after the drain.
+as usual. The closing cell, if one is owed, is the queue's first grant
+after the drain.
 
 7.6 Drains and flushes with an open packet
 ==========================================
 
 A watchdog drain or a link parity flush of a queue whose next cell does
 not start a packet, or is unknown after a parity error, sends a closing
-cell (section 4.4) with the next credit of that queue, before any other
-cell of it. A closing cell therefore can follow a packet that had
+cell (section 4.4) once the queue's credit count is above 0, before any
+other cell of it. A closing cell therefore can follow a packet that had
 already ended, after a parity error. The MAC must then treat it as an
 empty packet in error.
 
@@ -594,5 +622,6 @@ reset.
 
 ``rst_n`` must be held low for at least 16 cycles. Reset returns every
 register to the value in section 5, empties every queue, sets FREE_COUNT
-to 4096, clears the PFC counters, the watchdog timers, the reply FIFO and
-the link write queues, and leaves the memory contents as they were.
+to 1,024 x ``SUB_BANKS`` (4,096 at ``SUB_BANKS`` = 4), clears the PFC
+counters, the watchdog timers, the reply FIFO and the link write queues,
+and leaves the memory contents as they were.

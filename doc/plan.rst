@@ -158,7 +158,8 @@ A queue held paused for longer than the programmed period is drained.
 The drain walks the queue through the link read ports at the lowest
 link-read priority and frees its cells without reading data. When the
 drain cuts a packet that egress has started, the queue sends a closing
-cell with its next credit so that the MAC sees the packet end in error.
+cell once its credit count is above zero, so that the MAC sees the packet
+end in error.
 
 2.7 Management
 ==============
@@ -396,13 +397,18 @@ section 5.6 frees a cell only when the FIFO of its list holds one cell
 or none.
 
 The dequeues of one read channel can free a cell every cycle into the
-two lists of its link macro, which is all that the macro can write.
-When the FIFO of a list holds 4 cells or more, its channel therefore
-holds its dequeues: the scheduler takes the channel as already granted,
-through a register. The cells already selected, at most three, still
-arrive,
-and cells refused at the link stage may return meanwhile. The FIFO's 8
-cells leave room for them in every bench run, whose largest count is 4
+two lists of its link macro, and the push of every such cell needs the
+macro's one write per cycle. A push waits in the issue register while
+the macro reads the word of its entry (section 5.4), and the chase of a
+queue whose consecutive cells lie in neighbouring rows of one sub-bank
+reads that word in most cycles, so the pushes fall behind. When the FIFO
+of a list holds 4 cells or more, its channel therefore holds its
+dequeues: the scheduler takes the channel as already granted, through a
+register. A lone queue in neighbouring rows of one sub-bank is held in
+two cycles of every six (Filefish-TM Interface Specification, section
+6.5). The cells already selected, at most three, still arrive, and cells
+refused at the link stage may return meanwhile. The FIFO's 8 cells leave
+room for them in every bench run, whose largest count is 4
 (verification, section 3.4), but no bound of the count is proved.
 
 5.4 Link ports
@@ -554,9 +560,9 @@ register, fewest first, with a rotating order among ports that tie.
 Management replies and closing cells count as cells. A port is granted
 only while that count is below 20. It takes a second grant only while
 another port holds a candidate or cells in flight. A port alone on the
-buffer therefore takes one cell per cycle, meets no conflict, and every
-cell of a backlogged queue reaches its ``eg_`` register ten cycles
-after its grant.
+buffer therefore takes one cell per cycle at most, meets no conflict,
+and every cell of a backlogged queue reaches its ``eg_`` register ten
+cycles after its grant.
 
 The count is the grants of the port, replies and closing cells
 included, less the cells loaded into its ``eg_`` register. A count that
@@ -628,7 +634,9 @@ cell, the cap and the buffer are raised together.
 
 The throughput targets are listed in the following table with the
 bench results on the RTL of commit ed14f99 (run 72b), in cells per
-cycle. The bench run names are those of the Filefish-TM Design Review.
+cycle. The targets are those of ``SUB_BANKS`` = 4, and no target is set
+or measured for 2 or 3. The bench run names are those of the Filefish-TM
+Design Review.
 
 ================================================  =====================  ====================  ====================
 Traffic                                           Target                 Bench run             Measured
@@ -984,7 +992,8 @@ for the chip reset tree. The MAC partners are reset together with the
 slice.
 
 Reset clears every queue and every packet under construction, restarts
-the free lists at their never-used counters (free count 4,096), sets the
+the free lists at their never-used counters (free count 1,024 x
+``SUB_BANKS``, 4,096 at ``SUB_BANKS`` = 4), sets the
 credit counts to their limits, clears the PFC counters, watchdog timers,
 reply FIFO, link write queues, run-ahead buffers and the counts of cells
 in flight, and returns every register to its reset value. The contents of the data, side and link macros are kept but never
