@@ -65,7 +65,10 @@
       "+test=reset_min +seed=9",
       "+test=latency +seed=10",
       "+test=link_hazards +seed=11",
-      "+test=fill +seed=12"
+      "+test=fill +seed=12",
+      "+test=single_busy +seed=19",
+      "+test=single_busy +seed=24",
+      "+test=single_busy +seed=26"
     ],
     "instance": "dut.u_part0"
   },

@@ -191,6 +191,7 @@ module tm_slice_tb;
   credit_t cr_fifo     [PORTS][$];
   int      cr_last     [PORTS];
   int      cr_delay_max;
+  int      cr_delay_fixed;
   int      open_id     [QUEUES];
   int      open_next   [QUEUES];
   int      closings    [QUEUES];
@@ -548,7 +549,7 @@ module tm_slice_tb;
     if (mac_hold[q]) begin
       mac_held[q]++;
     end else begin
-      schedule_credit(egress, prio, 1 + int'(side32() % 32'(cr_delay_max)));
+      schedule_credit(egress, prio, cr_delay_fixed > 0 ? cr_delay_fixed : 1 + int'(side32() % 32'(cr_delay_max)));
     end
   endfunction
 
@@ -1253,6 +1254,107 @@ module tm_slice_tb;
     wait_quiet(30);
     final_checks(0);
     $display("FIGURE single_queue_per_kcycle %0d", figure);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // single_busy: one backlogged queue on egress 0 beside three busy ports
+  // --------------------------------------------------------------------------
+
+  // Queue 3 of egress 0 takes 1,200 cells from ingress 0 while paused, and
+  // is then released while ingress 0 keeps offering it a cell a cycle.
+  // Ingress 1 to 3 keep egress 1 to 3 busy at a cell a cycle each, and every
+  // MAC returns each credit a fixed number of cycles after eg_valid. Egress
+  // 0 must send a cell in each of the 1,000 cycles from the queue's first
+  // cell. The queue is emptied again before the next round.
+  task automatic single_busy_round(int round, int turnaround, int busy_min, int busy_max, output int sent);
+    int target;
+    int queued;
+    int cells;
+    int seen;
+    int start;
+    int fewest;
+    target = queue_of(0, 3);
+    cr_delay_fixed = turnaround;
+    for (int i = 1; i < PORTS; i++) begin
+      gen_len_min[i] = busy_min;
+      gen_len_max[i] = busy_max;
+    end
+
+    // Backlog while paused
+    mgmt_write(REG_CREDIT_LIMIT + target, 0);
+    queued = 0;
+    while (queued < 1200) begin
+      cells = rand_range(1, 6);
+      cells = cells < 1200 - queued ? cells : 1200 - queued;
+      offer_at(0, target, cells, 0);
+      queued += cells;
+    end
+    while (script[0].size() > 0 || cur_id[0] != 0) begin
+      step();
+    end
+
+    // Release, and count from the queue's first cell
+    gen_load[0]    = 100;
+    gen_len_min[0] = 1;
+    gen_len_max[0] = 6;
+    gen_dest[0].delete();
+    gen_dest[0].push_back(target);
+    seen = seen_queue[target];
+    void'(mgmt_post(REG_CREDIT_LIMIT + target, 1, LIMIT_RESET, 0, 0, 0));
+    start = cycle;
+    while (seen_queue[target] == seen && cycle - start < 200) begin
+      step();
+    end
+    window_open();
+    fewest = MAX_PACKETS;
+    repeat (999) begin
+      step();
+      fewest = model.order[target].size() < fewest ? model.order[target].size() : fewest;
+    end
+    window_close();
+    sent = seen_queue[target] - seen;
+    $display("single_busy round %0d, turnaround %0d, busy packets of %0d to %0d cells: %0d cells in 1000 cycles from cycle %0d, egress 0 idle in %0d",
+             round, turnaround, busy_min, busy_max, sent, window_start, window_idle[0]);
+    if (fewest == 0) begin
+      fail($sformatf("single_busy round %0d: the queue ran empty during the window", round));
+    end else if (sent != 1000) begin
+      fail($sformatf("single_busy round %0d: egress 0 sent %0d cells in the 1000 cycles from its queue's first cell, idle first in cycle %0d",
+                     round, sent, window_idle_first[0]));
+    end
+
+    // Empty the queue
+    gen_load[0] = 0;
+    start = cycle;
+    while ((cur_id[0] != 0 || model.order[target].size() > 0 || open_id[target] != 0) && cycle - start < 3000) begin
+      step();
+    end
+    run(20);
+  endtask
+
+  task automatic test_single_busy();
+    int sent;
+    int lowest;
+    traffic_uniform(100, 1, 4);
+    gen_load[0] = 0;
+    gen_dest[0].delete();
+    for (int i = 1; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int q = 8; q < QUEUES; q++) begin
+        gen_dest[i].push_back(q);
+      end
+    end
+    lowest = 1000;
+    for (int round = 0; round < 6; round++) begin
+      case (round % 3)
+        0: single_busy_round(round, 4, 1, 4, sent);
+        1: single_busy_round(round, 4, 16, 16, sent);
+        default: single_busy_round(round, 8, 1, 4, sent);
+      endcase
+      lowest = sent < lowest ? sent : lowest;
+    end
+    cr_delay_fixed = 0;
+    final_checks(0);
+    $display("FIGURE single_busy_per_kcycle %0d", lowest);
   endtask
 
   // Egress 2 streams a queue from sub-bank 0 alone, so it keeps about ten
@@ -3670,6 +3772,7 @@ module tm_slice_tb;
     credit_cycle    = -1;
     credit_answer   = -1;
     cr_delay_max    = 4;
+    cr_delay_fixed  = 0;
     m_tag           = 0;
     m_handle        = 1;
     m_limit         = 8;
@@ -3749,6 +3852,7 @@ module tm_slice_tb;
       "latency":          test_latency();
       "link_hazards":     test_link_hazards();
       "fill":             test_fill();
+      "single_busy":      test_single_busy();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
