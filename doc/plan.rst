@@ -402,14 +402,16 @@ macro's one write per cycle. A push waits in the issue register while
 the macro reads the word of its entry (section 5.4), and the chase of a
 queue whose consecutive cells lie in neighbouring rows of one sub-bank
 reads that word in most cycles, so the pushes fall behind. When the FIFO
-of a list holds 4 cells or more, its channel therefore holds its
+of a list, counted with the cells selected and released for it that it
+has not taken yet, reaches 5 cells, its channel therefore holds its
 dequeues: the scheduler takes the channel as already granted, through a
-register. A lone queue in neighbouring rows of one sub-bank is held in
-two cycles of every six (Filefish-TM Interface Specification, section
-6.5). The cells already selected, at most three, still arrive, and cells
-refused at the link stage may return meanwhile. The FIFO's 8 cells leave
-room for them in every bench run, whose largest count is 4
-(verification, section 3.4), but no bound of the count is proved.
+register. A list that keeps up with a stream of dequeues holds 2 cells
+with 2 more on their way, so it does not hold its channel. A lone queue
+in neighbouring rows of one sub-bank is held in two cycles of every six
+(Filefish-TM Interface Specification, section 6.5). The cell selected
+while the hold register fills still arrives, and cells refused at the
+link stage may return meanwhile. A property check proves that the
+FIFO's 8 cells leave room for them.
 
 5.4 Link ports
 ==============

@@ -71,6 +71,9 @@ link_hazards       11    packets ending together, dequeues racing splices, link 
                          behind splices (section 2.4) and hand-out from a free chain
                          (section 2.5)
 fill               12    buffer filled twice, then each partition filled alone
+single_busy        19,   one queue released from a backlog of 1,200 cells beside three busy
+                   24,   ports, one cell a cycle on its port (section 2.16)
+                   26
 =================  ====  ====================================================================
 
 2.1 Port ranking
@@ -470,6 +473,31 @@ ECC_CORRECTED and ECC_UNCORRECTABLE must each have risen by 1, and the
 double-bit cell must leave with ``eg_err``. Before this case every
 injection came from ingress ports 2 and 3.
 
+2.16 One queue beside busy ports
+================================
+
+The single_busy run checks the rate of one active queue while the other
+three ports need a cell every cycle. Queue 3 of egress port 0 is paused
+at CREDIT_LIMIT 0 and takes 1,200 cells in packets of 1 to 6 from
+ingress port 0. Ingress ports 1 to 3 offer a cell every cycle to the 24
+queues of egress ports 1 to 3 at random, and every MAC returns each
+credit a fixed number of cycles R after ``eg_valid``. The limit is then
+written to 32 while ingress port 0 offers the queue a cell every cycle,
+and egress port 0 must send 1,000 cells in the 1,000 cycles from the
+queue's first cell. The queue is then emptied, and the run repeats
+these steps in the six rounds listed in the following table.
+
+=========  ====  ======================================
+Rounds     R     Packets of the busy ports, in cells
+=========  ====  ======================================
+0 and 3    4     1 to 4
+1 and 4    4     16
+2 and 5    8     1 to 4
+=========  ====  ======================================
+
+The run prints the lowest count of its rounds as single_busy_per_kcycle,
+which must be 1,000.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
@@ -642,9 +670,9 @@ A write queue drains one entry a cycle, and the dequeues of a partition
 can free one cell a cycle into the two lists of one macro, so a reserved
 slot did not keep the FIFO from filling.
 
-The RTL now holds a partition's dequeues while a FIFO of one of its
-lists holds 4 cells or more, and the FIFO has 8 cells (plan, section
-5.3). The list's push is urgent from 4 cells on. The fill run takes
+The RTL then held a partition's dequeues while a FIFO of one of its
+lists held 4 cells or more, and the FIFO got 8 cells. The hold as it
+stands is given in the plan, section 5.3. The list's push is urgent from 4 cells on. The fill run takes
 each partition's cells three times, so that the cells freed by two
 drains are all taken again; the bench runs three passes by default
 (``+fill_passes=N``). For it the bench's cycle budget, one limit for

@@ -49,9 +49,13 @@ module tm_free_list
   // the cell selected while the hold register fills can follow it. With
   // refused and walked cells on top, the FIFO then holds at most DEPTH
   // cells (make formal), while a hold on the count alone lets it overflow.
-  localparam int DEPTH    = 8;
-  localparam int PUSH_AT  = 2;
-  localparam int HOLD_AT  = 4;
+  // A list that keeps up with a stream of dequeues holds PUSH_AT cells with
+  // two more on their way, so the hold starts one cell above that, or such
+  // a list would hold its channel in most cycles of the stream.
+  localparam int DEPTH     = 8;
+  localparam int PUSH_AT   = 2;
+  localparam int URGENT_AT = 4;
+  localparam int HOLD_AT   = 5;
   localparam logic [PART_W+BANK_W-1:0] PLACE = (PART_W+BANK_W)'(PART * 4 + BANK);
 
   // ==========================================================================
@@ -107,7 +111,7 @@ module tm_free_list
   assign push_row      = fifo[read_ptr + 3'd1];
   assign push_to_empty = (fifo_count >= 4'(PUSH_AT)) & (chain_count == '0);
   assign push_request  = (fifo_count >= 4'(PUSH_AT)) & (chain_count != '0);
-  assign push_urgent   = fifo_count >= 4'(HOLD_AT);
+  assign push_urgent   = fifo_count >= 4'(URGENT_AT);
   assign free_hold     = fifo_count + 4'(arriving) >= 4'(HOLD_AT);
   assign push_cell     = {PLACE, push_row};
 
