@@ -66,6 +66,7 @@
       "+test=latency +seed=10",
       "+test=link_hazards +seed=11",
       "+test=fill +seed=12",
+      "+test=strict_priority +seed=13",
       "+test=single_busy +seed=19",
       "+test=single_busy +seed=24",
       "+test=single_busy +seed=26"

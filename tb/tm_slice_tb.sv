@@ -1677,6 +1677,140 @@ module tm_slice_tb;
   // admission_pfc: exponents and PFC thresholds at their extremes
   // --------------------------------------------------------------------------
 
+  // Queues of egress e from priority top down, paused at limit 0 and given
+  // cells cells each, in packets of 1 to 5 cells from random ingress ports
+  task automatic fill_paused(int e, int top, int count, int cells);
+    int left[PRIOS];
+    int total;
+    int p;
+    int length;
+    for (int k = 0; k < count; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + queue_of(e, top - k), 0);
+      left[top - k] = cells;
+    end
+    total = count * cells;
+    while (total > 0) begin
+      p = top - rand_range(0, count - 1);
+      if (left[p] > 0) begin
+        length = rand_range(1, 5);
+        length = length > left[p] ? left[p] : length;
+        offer_at(rand_range(0, PORTS - 1), queue_of(e, p), length, cycle + 2);
+        left[p] -= length;
+        total   -= length;
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      while (script[i].size() > 0) begin
+        step();
+      end
+    end
+    run(40);
+    for (int k = 0; k < count; k++) begin
+      mgmt_expect(REG_QUEUE_LENGTH + queue_of(e, top - k), cells);
+    end
+  endtask
+
+  // Those queues are released highest first, their limits written to 32 one
+  // every gap cycles (in consecutive management cells for a gap of 0), so
+  // the replies keep egress 0 busy and egress e may take second grants. No
+  // cell may leave egress e while a higher priority of the release still
+  // holds cells.
+  task automatic release_highest_first(int e, int top, int count, int cells, int gap, string where);
+    int    left[PRIOS];
+    int    remaining;
+    int    posted;
+    int    start;
+    int    p;
+    bit    reported;
+    string trace;
+    for (int r = 0; r < PRIOS; r++) begin
+      left[r] = 0;
+    end
+    for (int k = 0; k < count; k++) begin
+      left[top - k] = cells;
+    end
+    remaining = count * cells;
+    posted    = 0;
+    reported  = 0;
+    trace     = "";
+    start     = cycle;
+    while (remaining > 0 && cycle - start < 1000) begin
+      while (posted < count && cycle - start >= posted * gap) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + queue_of(e, top - posted), 1, LIMIT_RESET, 0, 0, 0));
+        posted++;
+      end
+      step();
+      if (eg_valid[e] && !(e == 0 && eg_cfg)) begin
+        p = int'(eg_prio[PRIO_W*e +: PRIO_W]);
+        trace = {trace, $sformatf("%0d", p)};
+        for (int r = p + 1; r < PRIOS; r++) begin
+          if (left[r] > 0 && !reported) begin
+            fail($sformatf("%s: egress %0d sent priority %0d while %0d cells of priority %0d waited with credit",
+                           where, e, p, left[r], r));
+            reported = 1;
+          end
+        end
+        if (left[p] > 0) begin
+          left[p]--;
+          remaining--;
+        end
+      end
+    end
+    $display("%s: priorities out on egress %0d: %s", where, e, trace);
+    if (remaining > 0) begin
+      fail($sformatf("%s: %0d cells of the release never left", where, remaining));
+    end
+    mgmt_drain();
+  endtask
+
+  task automatic test_strict_priority();
+    strict = 1;
+
+    // Priorities 7 and 6 of egress 1, released together and apart
+    for (int gap = 0; gap <= 12; gap += 3) begin
+      fill_paused(1, 7, 2, 24);
+      release_highest_first(1, 7, 2, 24, gap, $sformatf("priorities 7 and 6, gap %0d", gap));
+      wait_quiet(30);
+    end
+
+    // Eight queues of egress 2
+    fill_paused(2, 7, 8, 12);
+    release_highest_first(2, 7, 8, 12, 0, "eight queues");
+    wait_quiet(30);
+
+    // Streams on egress 0, 2 and 3 take the read channels, so the requests
+    // of egress 1 lose channels. It must then take no cell of priority 6.
+    // Short packets from four ports can fill the link write queues, so
+    // drops are allowed here.
+    strict = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      if (e != 1) begin
+        mgmt_write(REG_CREDIT_LIMIT + single_of(e), 0);
+      end
+    end
+    traffic_uniform(100, 1, 3);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int e = 0; e < PORTS; e++) begin
+        if (e != 1) begin
+          gen_dest[i].push_back(single_of(e));
+        end
+      end
+    end
+    fill_paused(1, 7, 2, 24);
+    run(200);
+    for (int e = 0; e < PORTS; e++) begin
+      if (e != 1) begin
+        void'(mgmt_post(REG_CREDIT_LIMIT + single_of(e), 1, LIMIT_RESET, 0, 0, 0));
+      end
+    end
+    mgmt_drain();
+    run(100);
+    release_highest_first(1, 7, 2, 24, 0, "priorities 7 and 6 beside three streams");
+    traffic_stop();
+    final_checks(0);
+  endtask
+
   // Cells of one queue, released one credit at a time, with PFC checked at
   // every settled step
   task automatic release_one_by_one(int q, int count, string where);
@@ -3852,6 +3986,7 @@ module tm_slice_tb;
       "latency":          test_latency();
       "link_hazards":     test_link_hazards();
       "fill":             test_fill();
+      "strict_priority":  test_strict_priority();
       "single_busy":      test_single_busy();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
