@@ -162,7 +162,9 @@ module tm_scheduler
   // ==========================================================================
 
   // Each queue's channels are decoded beside the priority pick, so that the
-  // pick only steers an AND-OR of one-hot vectors.
+  // pick only steers an AND-OR of one-hot vectors. A queue whose next head
+  // is not ready keeps its rank and requests no channel, so the port waits
+  // rather than taking a lower queue.
   logic [QUEUES-1:0]                      eligible;
   logic [QUEUES-1:0][1:0][CHANNELS-1:0]   queue_channel;
   logic [PORTS-1:0][PRIOS-1:0]            pick;
@@ -177,9 +179,9 @@ module tm_scheduler
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      eligible[q] = queue_nonempty[q] & credit_ok[q] & ~queue_blocked[q] & ~queue_close[q] & head_ready[q][0];
+      eligible[q] = queue_nonempty[q] & credit_ok[q] & ~queue_blocked[q] & ~queue_close[q];
       for (int s = 0; s < 2; s++) begin
-        queue_channel[q][s] = CHANNELS'(1) << {head_cell[q][s][ADDR_W-1 -: PART_W], head_cell[q][s][ROW_W]};
+        queue_channel[q][s] = {CHANNELS{head_ready[q][s]}} & (CHANNELS'(1) << {head_cell[q][s][ADDR_W-1 -: PART_W], head_cell[q][s][ROW_W]});
       end
     end
 
