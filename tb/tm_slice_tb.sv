@@ -2223,6 +2223,9 @@ module tm_slice_tb;
     wait_quiet(40);
     mgmt_expect(REG_CREDIT_COUNT + q, 32);
 
+    // Credits that meet a limit write
+    limit_writes_meet_credits();
+
     // Limits of 3 to 8, twice, on a backlogged queue beside traffic to
     // egress 0 to 2, so that egress 3 spends its last credits one and two
     // at a time. The queue of the watchdog case below gets no traffic.
@@ -2525,6 +2528,109 @@ module tm_slice_tb;
       void'(mgmt_post(addr, 0, 0, 0, 0, 0));
     end
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Credits around a limit write
+  // --------------------------------------------------------------------------
+
+  // A lost reply credit stops management for good, so replies here are
+  // awaited for a bounded time
+  task automatic limit_reply_wait(int handle, string where);
+    for (int n = 0; n < 200 && !m_done[handle]; n++) begin
+      step();
+    end
+    if (!m_done[handle]) begin
+      fail($sformatf("%s: management sends no reply", where));
+      finish_run();
+    end
+  endtask
+
+  // The write of new_limit is sampled at edge e, a second write of
+  // then_limit (if not negative) at e + 1, and a credit at e + offset, while
+  // the count still holds the old limit. With a cell or reply outstanding
+  // the credit is due, without one it arrives at the limit and must be
+  // ignored. Either way the count settles at the last limit written.
+  task automatic limit_write_meets_credit(int q, int old_limit, int new_limit, int then_limit,
+                                          bit outstanding, int offset);
+    int handles[$];
+    int handle;
+    int expected;
+    int unsigned value;
+    string written;
+    string where;
+
+    written = then_limit < 0 ? $sformatf("%0d", new_limit) : $sformatf("%0d then %0d", new_limit, then_limit);
+    where   = $sformatf("queue %0d, CREDIT_LIMIT %0d written to %s, credit at edge e + %0d",
+                        q, old_limit, written, offset);
+
+    // Old limit, and one cell or reply left at the MAC
+    mgmt_write(REG_CREDIT_LIMIT + q, old_limit);
+    wait_quiet(20);
+    if (outstanding) begin
+      mac_hold[q] = 1;
+      if (q == queue_of(0, 7)) begin
+        mgmt_read(REG_ID, value);
+      end else begin
+        offer(1, q, 1, 30);
+        mgmt_expect(REG_CREDIT_COUNT + q, old_limit - 1);
+      end
+      wait_quiet(20);
+    end
+
+    // Credit placed against the cycle that drives the first write
+    handles.push_back(mgmt_post(REG_CREDIT_LIMIT + q, 1, new_limit, 0, 0, 0));
+    expected = new_limit;
+    if (then_limit >= 0) begin
+      handles.push_back(mgmt_post(REG_CREDIT_LIMIT + q, 1, then_limit, 0, 0, 0));
+      expected = then_limit;
+    end
+    while (m_wait.size() == handles.size()) begin
+      step();
+    end
+    if (m_out.size() == 0 || m_out[$].sent != cycle) begin
+      fail("limit write not driven in the cycle it left the queue");
+    end
+    schedule_credit(q / 8, q % 8, offset);
+    if (outstanding) begin
+      mac_held[q]--;
+    end
+    mac_hold[q] = 0;
+    limit_reply_wait(handles[$], where);
+    wait_quiet(40);
+
+    // Count at rest
+    handle = mgmt_post(REG_CREDIT_COUNT + q, 0, 0, 0, 0, 0);
+    limit_reply_wait(handle, where);
+    value = m_value[handle];
+    if (value != 32'(expected)) begin
+      fail($sformatf("%s: CREDIT_COUNT %0d at rest, expected %0d", where, $signed(10'(value)), expected));
+    end
+  endtask
+
+  task automatic limit_writes_meet_credits();
+    int q;
+
+    // Lowered, raised, and lowered then raised in the next cycle, each on a
+    // queue of egress port 1 of its own
+    for (int offset = 2; offset <= 3; offset++) begin
+      limit_write_meets_credit(queue_of(1, offset + 1), 27, 21, -1, 1, offset);
+      limit_write_meets_credit(queue_of(1, offset + 3), 21, 27, -1, 0, offset);
+      limit_write_meets_credit(queue_of(1, offset - 2), 27, 21, 24, 1, offset);
+    end
+    for (int p = 0; p < 7; p++) begin
+      mgmt_write(REG_CREDIT_LIMIT + queue_of(1, p), LIMIT_RESET);
+    end
+    wait_quiet(20);
+
+    // The replies' own queue, which must keep answering
+    q = queue_of(0, 7);
+    for (int offset = 2; offset <= 3; offset++) begin
+      limit_write_meets_credit(q, LIMIT_RESET, 1, -1, 1, offset);
+      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      wait_quiet(20);
+      mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
+    end
+  endtask
 
   task automatic test_mgmt_load();
     int handle;
