@@ -14,12 +14,31 @@ module tm_credit
   input  logic                               adjust_valid,
   input  logic [QUEUE_W-1:0]                 adjust_queue,
   input  logic [CREDIT_W-1:0]                adjust_delta,
-  input  logic [QUEUES-1:0][LIMIT_W-1:0]     credit_limit,
+  input  logic [LIMIT_W-1:0]                 adjust_limit,
 
   output logic [QUEUES-1:0][CREDIT_W-1:0]    credit_count,
   output logic [QUEUES-1:0]                  credit_ok,
   output logic [QUEUES-1:0]                  credit_two
 );
+
+  // ==========================================================================
+  // Limit of each count
+  // ==========================================================================
+
+  // Each count is compared with its own copy of CREDIT_LIMIT, which changes
+  // at the edge that adds the difference. The management register changes
+  // two cycles earlier and does not belong to the count in between.
+  logic [QUEUES-1:0][LIMIT_W-1:0] count_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count_limit[q] <= CREDIT_LIMIT_RESET;
+      end
+    end else if (adjust_valid) begin
+      count_limit[adjust_queue] <= adjust_limit;
+    end
+  end
 
   // ==========================================================================
   // Returned credits and limit writes
@@ -35,7 +54,7 @@ module tm_credit
     for (int q = 0; q < QUEUES; q++) begin
       logic [CREDIT_W-1:0] limit;
       logic                below_limit;
-      limit       = CREDIT_W'(credit_limit[q]);
+      limit       = CREDIT_W'(count_limit[q]);
       below_limit = $signed(credit_count[q]) < $signed(limit);
       returned[q] = c0_valid[q/PRIOS] & (c0_prio[PRIO_W*(q/PRIOS) +: PRIO_W] == PRIO_W'(q%PRIOS)) & below_limit;
       base[q]     = credit_count[q] + CREDIT_W'(returned[q]);
@@ -59,9 +78,9 @@ module tm_credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUES; q++) begin
-        credit_count[q] <= CREDIT_W'(credit_limit[q]);
-        credit_ok[q]    <= credit_limit[q] != '0;
-        credit_two[q]   <= credit_limit[q] > LIMIT_W'(1);
+        credit_count[q] <= CREDIT_W'(CREDIT_LIMIT_RESET);
+        credit_ok[q]    <= CREDIT_LIMIT_RESET != '0;
+        credit_two[q]   <= CREDIT_LIMIT_RESET > LIMIT_W'(1);
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin

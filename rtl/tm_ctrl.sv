@@ -47,6 +47,7 @@ module tm_ctrl
   input  logic                       credit_adjust_valid,
   input  logic [QUEUE_W-1:0]         credit_adjust_queue,
   input  logic [CREDIT_W-1:0]        credit_adjust_delta,
+  input  logic [LIMIT_W-1:0]         credit_adjust_limit,
   input  cfg_t                       cfg,
   output status_t                    status,
 
@@ -330,7 +331,7 @@ module tm_ctrl
     .adjust_valid (credit_adjust_valid),
     .adjust_queue (credit_adjust_queue),
     .adjust_delta (credit_adjust_delta),
-    .credit_limit (cfg.credit_limit),
+    .adjust_limit (credit_adjust_limit),
     .credit_count (credit_count),
     .credit_ok    (credit_ok),
     .credit_two   (credit_two)

@@ -18,6 +18,7 @@ module tm_mgmt
   output logic                  credit_adjust_valid,
   output logic [QUEUE_W-1:0]    credit_adjust_queue,
   output logic [CREDIT_W-1:0]   credit_adjust_delta,
+  output logic [LIMIT_W-1:0]    credit_adjust_limit,
   output logic                  reply_new,
 
   // ECC events from the egress, one per read channel
@@ -150,7 +151,7 @@ module tm_mgmt
         pfc_low[p]  <= COUNT_W'(768);
       end
       for (int q = 0; q < QUEUES; q++) begin
-        credit_limit[q] <= LIMIT_W'(32);
+        credit_limit[q] <= CREDIT_LIMIT_RESET;
       end
     end else begin
       if (write_bank_enable) begin
@@ -203,7 +204,6 @@ module tm_mgmt
     cfg.exponent        = exponent;
     cfg.pfc_high        = pfc_high;
     cfg.pfc_low         = pfc_low;
-    cfg.credit_limit    = credit_limit;
     cfg.inject_data     = inject_data;
     cfg.inject_link     = inject_link;
   end
@@ -237,6 +237,7 @@ module tm_mgmt
     adjust_old          <= credit_limit[access_queue];
     credit_adjust_queue <= adjust_queue;
     credit_adjust_delta <= CREDIT_W'(signed'(limit_delta));
+    credit_adjust_limit <= adjust_new;
   end
 
   // ==========================================================================

@@ -74,13 +74,14 @@ package tm_pkg;
   localparam int CREDIT_W = 10;
   localparam int STAT_W   = 16;
 
+  localparam logic [LIMIT_W-1:0] CREDIT_LIMIT_RESET = LIMIT_W'(32);
+
   typedef struct packed {
     logic [PARTS*SUB_BANKS-1:0]    bank_enable;
     logic [15:0]                   watchdog_period;
     logic [PRIOS-1:0][3:0]         exponent;
     logic [PRIOS-1:0][COUNT_W-1:0] pfc_high;
     logic [PRIOS-1:0][COUNT_W-1:0] pfc_low;
-    logic [QUEUES-1:0][LIMIT_W-1:0] credit_limit;
     logic [1:0]                    inject_data;
     logic                          inject_link;
   } cfg_t;

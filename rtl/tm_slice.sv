@@ -129,6 +129,7 @@ module tm_slice
   logic                       credit_adjust_valid;
   logic [QUEUE_W-1:0]         credit_adjust_queue;
   logic [CREDIT_W-1:0]        credit_adjust_delta;
+  logic [LIMIT_W-1:0]         credit_adjust_limit;
   cfg_t                       cfg;
   status_t                    status;
   logic [PORTS*PRIOS-1:0]     xoff;
@@ -164,6 +165,7 @@ module tm_slice
     .credit_adjust_valid (credit_adjust_valid),
     .credit_adjust_queue (credit_adjust_queue),
     .credit_adjust_delta (credit_adjust_delta),
+    .credit_adjust_limit (credit_adjust_limit),
     .cfg                 (cfg),
     .status              (status),
     .xoff                (xoff)
@@ -356,6 +358,7 @@ module tm_slice
     .credit_adjust_valid (credit_adjust_valid),
     .credit_adjust_queue (credit_adjust_queue),
     .credit_adjust_delta (credit_adjust_delta),
+    .credit_adjust_limit (credit_adjust_limit),
     .reply_new           (reply_new),
     .ecc_corrected       (ecc_corrected),
     .ecc_uncorrectable   (ecc_uncorrectable),
