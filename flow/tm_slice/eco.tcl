@@ -216,13 +216,6 @@ route_changed electrical
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# ============================================================================
-# Supply straps over the partitions' pin centres
-# ============================================================================
-
-source $::env(PROJECT_DIR)/flow/tm_slice/partition_straps.tcl
-puts "eco.tcl: [add_partition_straps] M7 supply straps added over the partitions"
-
 report_design_area
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $base_dir/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -2,7 +2,9 @@
 # partition_straps.tcl -- M7 supply straps over each partition's pin centre
 # ============================================================================
 
-# Sourced by the ECO stage on the routed slice. A partition draws its current
+# The ECO stage of commit 430a947 sourced this on the routed slice of run
+# 87. The grid script now draws the same pair of straps over each
+# partition, and no stage of the flow sources this file. A partition draws its current
 # through its M6 supply pins, which run across its whole width, 0.288 um
 # wide, at 1.32 ohm/um by the drop analysis's 0.38 ohm a square. The
 # slice's M7 straps cross them every 10.8 um. In sign-off's drop analysis

@@ -31,9 +31,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: M7 straps join their M6 pins to the mesh
+# Partitions: M7 straps join their M6 pins to the mesh. The drop analysis
+# feeds a partition's current in at the middle of each M6 pin, which carries
+# 1.32 ohm/um, so one more pair stands over the partition's centre line
+# (96.984 um), VDD 0.432 um west of it and VSS as far east.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {tm_partition} -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.32 -pitch 193.968 -offset 96.552 \
+  -starts_with POWER -number_of_straps 1
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M7 M8}
 
