@@ -19,8 +19,10 @@ BENCH_RUNS := uniform:1 single_queue:2 four_single:3 admission_pfc:4 \
               latency:10 link_hazards:11 fill:12 strict_priority:13 \
               single_busy:19 single_busy:24 single_busy:26
 
-# $(call bench_verdict,LOG): the run passes when its last own line is BENCH PASS
-bench_verdict = grep -v -e '^- ' -e '^ *$$' $(1) | tail -1
+# $(call bench_verdict,LOG): the run passes when its last own line is BENCH PASS.
+# Poppy sums up repeated warnings after the bench has ended, so its warning
+# lines are not the bench's own.
+bench_verdict = grep -v -e '^- ' -e '^ *$$' -e '^poppy: warning:' $(1) | tail -1
 
 # ============================================================================
 # Verilator, two states
