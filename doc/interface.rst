@@ -404,9 +404,9 @@ gap. When consecutive cells lie on one read channel, the free-chain
 writes of the freed cells wait while the chase reads the same link
 words, and the channel's free lists can then hold its dequeues. A queue
 whose cells lie in neighbouring rows of one sub-bank (BANK_ENABLE leaving
-one sub-bank) sends four cells in six cycles, so 48 backlogged cells take
-70 cycles, and cells released by one credit a cycle leave later than the
-latency above.
+one sub-bank) still sends one cell per cycle, so 48 backlogged cells take
+48 cycles, and cells released by one credit a cycle keep the latency
+above.
 
 6.6 Watchdog
 ============

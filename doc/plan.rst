@@ -407,11 +407,11 @@ has not taken yet, reaches 5 cells, its channel therefore holds its
 dequeues: the scheduler takes the channel as already granted, through a
 register. A list that keeps up with a stream of dequeues holds 2 cells
 with 2 more on their way, so it does not hold its channel. A lone queue
-in neighbouring rows of one sub-bank is held in two cycles of every six
-(Filefish-TM Interface Specification, section 6.5). The cell selected
-while the hold register fills still arrives, and cells refused at the
-link stage may return meanwhile. A property check proves that the
-FIFO's 8 cells leave room for them.
+in neighbouring rows of one sub-bank sends 48 cells in 48 cycles, so it
+is not held either (Filefish-TM Interface Specification, section 6.5).
+The cell selected while the hold register fills still arrives, and cells
+refused at the link stage may return meanwhile. A property check proves
+that the FIFO's 8 cells leave room for them.
 
 5.4 Link ports
 ==============
