@@ -65,11 +65,7 @@
       "+test=reset_min +seed=9",
       "+test=latency +seed=10",
       "+test=link_hazards +seed=11",
-      "+test=fill +seed=12",
-      "+test=strict_priority +seed=13",
-      "+test=single_busy +seed=19",
-      "+test=single_busy +seed=24",
-      "+test=single_busy +seed=26"
+      "+test=fill +seed=12"
     ],
     "instance": "dut.u_part0"
   },

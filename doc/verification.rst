@@ -48,12 +48,14 @@ Run                Seed  Stimulus and checks
 =================  ====  ====================================================================
 uniform            1     full random load, accepted and delivered cells per 1,000 cycles
 single_queue       2     one backlogged queue beside busy ports, one cell a cycle on its port,
-                         the port ranking (section 2.1)
+                         the port ranking (section 2.1), one queue released from a backlog
+                         beside three busy ports (section 2.16)
 four_single        3     one backlogged queue on each egress port at the reset and the
                          minimum credit limit (section 2.7), bursts into an idle port
-                         (section 2.8)
+                         (section 2.8), strict priority (section 2.17)
 admission_pfc      4     admission exponents and PFC thresholds at their extremes
-credits_watchdog   5     credit clamp, limit writes, last credits of a queue (section 2.14),
+credits_watchdog   5     credit clamp, limit writes and credits that meet them (section 2.18),
+                         last credits of a queue (section 2.14),
                          watchdog drains, drains behind a walk (section 2.6), drains against
                          granted cells (section 2.10), drain waits (section 2.12), DRAINED
                          past 16,384
@@ -71,9 +73,6 @@ link_hazards       11    packets ending together, dequeues racing splices, link 
                          behind splices (section 2.4) and hand-out from a free chain
                          (section 2.5)
 fill               12    buffer filled twice, then each partition filled alone
-single_busy        19,   one queue released from a backlog of 1,200 cells beside three busy
-                   24,   ports, one cell a cycle on its port (section 2.16)
-                   26
 =================  ====  ====================================================================
 
 2.1 Port ranking
@@ -476,7 +475,7 @@ injection came from ingress ports 2 and 3.
 2.16 One queue beside busy ports
 ================================
 
-The single_busy run checks the rate of one active queue while the other
+The single_queue run then checks the rate of one active queue while the other
 three ports need a cell every cycle. Queue 3 of egress port 0 is paused
 at CREDIT_LIMIT 0 and takes 1,200 cells in packets of 1 to 6 from
 ingress port 0. Ingress ports 1 to 3 offer a cell every cycle to the 24
@@ -485,7 +484,8 @@ credit a fixed number of cycles R after ``eg_valid``. The limit is then
 written to 32 while ingress port 0 offers the queue a cell every cycle,
 and egress port 0 must send 1,000 cells in the 1,000 cycles from the
 queue's first cell. The queue is then emptied, and the run repeats
-these steps in the six rounds listed in the following table.
+these steps in the six rounds listed in the following table, for each
+of three draws of random traffic (19, 24 and 26), each after a reset.
 
 =========  ====  ======================================
 Rounds     R     Packets of the busy ports, in cells
@@ -495,8 +495,34 @@ Rounds     R     Packets of the busy ports, in cells
 2 and 5    8     1 to 4
 =========  ====  ======================================
 
-The run prints the lowest count of its rounds as single_busy_per_kcycle,
+The run prints the lowest count of all rounds as single_busy_per_kcycle,
 which must be 1,000.
+
+2.17 Strict priority
+====================
+
+After its throughput windows and a reset, the four_single run releases
+queues of one egress port that were filled while paused at CREDIT_LIMIT
+0, and no cell may leave the port while a queue of higher priority in
+the release still holds cells. Priorities 7 and 6 of egress port 1 take
+24 cells each, in packets of 1 to 5 cells from random ingress ports, and
+their limits are written to 32 together and then 3, 6, 9 and 12 cycles
+apart, while the replies of these writes let the port take second
+grants. The eight queues of egress port 2 take 12 cells each and are
+released highest first. Last, priorities 7 and 6 of egress port 1 are
+released while streams on the other three ports take the read channels.
+
+2.18 Credits that meet a limit write
+====================================
+
+The credits_watchdog run returns a credit two and three edges after the
+edge that samples a CREDIT_LIMIT write of its queue, and reads
+CREDIT_COUNT at rest, which must equal the last limit written. The cases
+are a limit lowered from 27 to 21 with one cell at the MAC, a limit
+raised from 21 to 27 with a credit at the old limit, two writes in a row
+(27 to 21, then 24), and CREDIT_LIMIT[0][7] written from 32 to 1 while
+the credit of an earlier reply is on its way, after which replies must
+still be sent. Each case takes a queue of its own.
 
 --------------------------------------------------
 3. Mutants

@@ -70,7 +70,7 @@ module tm_slice_tb;
   // Run control
   // ==========================================================================
 
-  localparam int MAX_CYCLES    = 50000;
+  localparam int MAX_CYCLES    = 80000;
   localparam int MAX_ERRORS    = 30;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
@@ -1331,9 +1331,8 @@ module tm_slice_tb;
     run(20);
   endtask
 
-  task automatic test_single_busy();
+  task automatic test_single_busy(output int lowest);
     int sent;
-    int lowest;
     traffic_uniform(100, 1, 4);
     gen_load[0] = 0;
     gen_dest[0].delete();
@@ -1354,7 +1353,26 @@ module tm_slice_tb;
     end
     cr_delay_fixed = 0;
     final_checks(0);
-    $display("FIGURE single_busy_per_kcycle %0d", lowest);
+  endtask
+
+  // The rounds of single_busy from three draws of traffic, each after a
+  // reset. In about half of all draws a channel hold at 4 cells lost cells
+  // in some round, and each of these three lost some.
+  task automatic test_single_busy_draws();
+    int draws[3] = '{19, 24, 26};
+    int lowest;
+    int least;
+    least = 1000;
+    foreach (draws[d]) begin
+      apply_reset(16);
+      run(4);
+      rng_state = draws[d] * 32'h9E3779B9 + 32'h1234567;
+      mac_state = rng_state ^ 32'h2545F491;
+      test_single_busy(lowest);
+      $display("single_busy draw %0d: lowest round %0d cells", draws[d], lowest);
+      least = lowest < least ? lowest : least;
+    end
+    $display("FIGURE single_busy_per_kcycle %0d", least);
   endtask
 
   // Egress 2 streams a queue from sub-bank 0 alone, so it keeps about ten
@@ -1809,6 +1827,12 @@ module tm_slice_tb;
     release_highest_first(1, 7, 2, 24, 0, "priorities 7 and 6 beside three streams");
     traffic_stop();
     final_checks(0);
+  endtask
+
+  task automatic test_strict_priority_from_reset();
+    apply_reset(16);
+    run(4);
+    test_strict_priority();
   endtask
 
   // Cells of one queue, released one credit at a time, with PFC checked at
@@ -2293,7 +2317,7 @@ module tm_slice_tb;
     // Nothing is drained well before the period has run out
     while (seen_queue[qa] < 32 || seen_queue[qb] < 32) begin
       step();
-      if (cycle > MAX_CYCLES / 2) begin
+      if (cycle > 25000) begin
         fail("paused queues never sent their 32 cells");
         finish_run();
       end
@@ -4081,8 +4105,8 @@ module tm_slice_tb;
 
     case (test_name)
       "uniform":          test_uniform();
-      "single_queue":     test_single_queue();
-      "four_single":      test_four_single();
+      "single_queue":     begin test_single_queue(); test_single_busy_draws(); end
+      "four_single":      begin test_four_single(); test_strict_priority_from_reset(); end
       "admission_pfc":    test_admission_pfc();
       "credits_watchdog": test_credits_watchdog();
       "mgmt_load":        test_mgmt_load();
@@ -4092,8 +4116,6 @@ module tm_slice_tb;
       "latency":          test_latency();
       "link_hazards":     test_link_hazards();
       "fill":             test_fill();
-      "strict_priority":  test_strict_priority();
-      "single_busy":      test_single_busy();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
