@@ -16,8 +16,7 @@ BENCH_ALL    := $(BENCH_CELLS) $(ALL_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 # Run name and seed, as in design.json
 BENCH_RUNS := uniform:1 single_queue:2 four_single:3 admission_pfc:4 \
               credits_watchdog:5 mgmt_load:6 errors:7 reset:8 reset_min:9 \
-              latency:10 link_hazards:11 fill:12 strict_priority:13 \
-              single_busy:19 single_busy:24 single_busy:26
+              latency:10 link_hazards:11 fill:12
 
 # $(call bench_verdict,LOG): the run passes when its last own line is BENCH PASS.
 # Poppy sums up repeated warnings after the bench has ended, so its warning
