@@ -8,7 +8,7 @@ set die_width   [ord::dbu_to_microns [$die dx]]
 set die_height  [ord::dbu_to_microns [$die dy]]
 set part_master [[$block findInst u_part0] getMaster]
 set arm_top     [expr {$die_height - [ord::dbu_to_microns [$part_master getHeight]]}]
-set trunk_cell  BUFx16f_ASAP7_75t_L
+set trunk_cell  BUFx16f_ASAP7_75t_SL
 
 # The one instance whose name starts with a prefix, as insert_buffer
 # numbers the names it is given
@@ -78,11 +78,13 @@ set_dont_touch [get_nets [list clk {*}$arm_names]]
 # The tree grows below the centre buffer and balances the partitions by the
 # clock latency inside them, which their timing views give, so their clock
 # pins are tapped near the root. CTS_ARGS replaces the flow's whole argument
-# list, so sink clustering, clock-net repair and the LVT buffers are named
-# here, as in the partition. With the default cells the partition pins came
+# list, so sink clustering, clock-net repair and the buffers are named here,
+# as in the partition. The trunk and the tree take SLVT buffers, because
+# with LVT ones a tree one level deeper put the latest sink at 617 ps,
+# beyond the 600 ps limit. With the default cells the partition pins came
 # 190 ps after the root and the latest sinks at 715 ps.
 set_wire_rc -clock -layer M5
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -max_skew 40 -apply_ndr root_only \
-  -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
+  -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]

@@ -124,13 +124,12 @@ proc route_changed {round} {
 # ============================================================================
 
 # Each partition's tree clocks its SRAMs about 35 ps ahead of its earliest
-# registers, and those SRAMs are the earliest sinks of both levels: 494 ps
-# against the top's latest registers at 596 ps, 102 ps of skew (clock script,
-# run 78). The leaf buffer that drives a partition's clock pin is swapped
-# for its RVT twin, which has the same footprint and pins, so that neither
-# placement nor routing changes, and every sink of that partition is clocked
-# about 11 ps later at SS. The partitions' latest registers stay below the
-# top's. Timing repair below sees the new arrivals.
+# registers, and those SRAMs are the earliest sinks of both levels. The leaf
+# buffer that drives a partition's clock pin is swapped for its RVT twin,
+# which has the same footprint and pins, so that neither placement nor
+# routing changes, and every sink of that partition is clocked about 11 ps
+# later at SS. With the LVT tree of run 84 this took the skew from 101.6 to
+# 90.7 ps. Timing repair below sees the new arrivals.
 proc slower_twin {master_name} {
   if {![regsub {_ASAP7_75t_(L|SL)$} $master_name {_ASAP7_75t_R} twin]} {
     return ""
