@@ -28,23 +28,23 @@ from the chip clock spine tap that the slice shares with its
 neighbour. The chip balances the slice's clock tree with its
 neighbour's from that tap, so the slice's own insertion delay is not
 seen at its ports. The measured arrivals are listed in the following table, from the
-project's clock script on the routed slice of run 84 at SS.
+project's clock script on the routed slice of run 96 at SS.
 
 =============================================  ====================  ==========
-Figure                                         Run 84                Limit
+Figure                                         Run 96                Limit
 =============================================  ====================  ==========
-Insertion, corner pin to every sink            505.1 to 595.8 ps     600 ps
-Mean arrival at the 2,199 port registers       564.5 ps
-Port registers about that mean                 18.4 ps               30 ps
-Skew over all 53,185 sinks, both levels        90.7 ps               100 ps
+Insertion, corner pin to every sink            471.3 to 564.6 ps     600 ps
+Mean arrival at the 2,199 port registers       532.4 ps
+Port registers about that mean                 21.3 ps               30 ps
+Skew over all 53,425 sinks, both levels        93.4 ps               100 ps
 =============================================  ====================  ==========
 
-The earliest sinks are the partitions' SRAM clock pins, which each
-partition's tree clocks about 35 ps ahead of its earliest registers. The
-slice's ECO stage drives each partition's clock pin through the RVT twin
-of its leaf buffer, which clocks every sink of the partition about 11 ps
-later at SS (skew 101.6 ps in run 78 without it). The latest sinks are
-top registers of the egress run-ahead buffers.
+The slice's trunk and tree are built of SLVT buffers. The earliest sinks
+are the partitions' SRAM clock pins, which each partition's tree clocks
+about 35 ps ahead of its earliest registers, and the latest are the
+partitions' latest registers. The slice's ECO stage drives each
+partition's clock pin through the RVT twin of its leaf buffer, which
+clocks every sink of the partition about 11 ps later at SS.
 
 The port budgets (Filefish-TM Interface Specification, section 2) count
 from the mean clock arrival at the slice's port registers, because the
@@ -52,8 +52,8 @@ chip balances the slice's tree with its neighbour's. The constraints of
 both levels refer every input and output delay to the register clock pin
 nearest that mean, and every port register must arrive within 30 ps of
 it. The chip must therefore launch and capture the neighbouring MAC
-registers against the same mean arrival, which was 564.5 ps behind the
-corner pin in run 84. Counted from the corner pin instead, the
+registers against the same mean arrival, which was 532.4 ps behind the
+corner pin in run 96. Counted from the corner pin instead, the
 ``pfc_`` and ``eg_`` budgets could not be met. Minimum delays are 0 ps
 on every port, so hold at the MAC registers rests on the same balance.
 

@@ -921,10 +921,9 @@ bumps. The macro power assumed is 3 mW per ``fakeram_256x128`` and
 1.5 mW per other macro, 30 mW per partition and 12 mW for the link
 macros. The logic power comes from the activity of the uniform run.
 The slice's grid crosses each partition's M6 supply pins with M7 straps
-every 10.8 um, and its ECO stage adds a strap of each rail over the
-pins' centre, where the drop analysis feeds the partition's current:
-without them the top's drop was 3.82 % on VDD (run 86), with them 2.12 %
-(run 88).
+every 10.8 um, and with one more strap of each rail over the pins'
+centre, where the drop analysis feeds the partition's current. Without
+that pair the top's drop was 3.82 % on VDD (run 86).
 
 9.7 Threshold voltages
 ======================
@@ -959,28 +958,28 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 84 at SS.
+levels, and the figures are those of the routed slice of run 96 at SS.
 
 ===============================================  ==========  ====================
-Target                                           Limit       Run 84
+Target                                           Limit       Run 96
 ===============================================  ==========  ====================
-Insertion delay to every flop and macro clock    600 ps      595.8 ps
-Skew over partitions and top                     100 ps      90.7 ps
-Port registers about their mean arrival          30 ps       18.4 ps
+Insertion delay to every flop and macro clock    600 ps      564.6 ps
+Skew over partitions and top                     100 ps      93.4 ps
+Port registers about their mean arrival          30 ps       21.3 ps
 ===============================================  ==========  ====================
 
-The trunk reaches the centre buffer's output 197.9 ps after the corner
-pin (run 78). Both trees are built of LVT buffers from BUFx4 to BUFx16f,
-except the leaf buffer that drives each partition's clock pin, which is
-the RVT twin of a BUFx12f. Inside a partition the SRAMs are clocked 214
-to 220 ps after its pin and the registers up to 296 ps, so the SRAMs are
-the earliest sinks of both levels. The slower leaf buffer clocks every
-sink of a partition about 11 ps later at SS, which took the skew from
-101.6 ps (run 78) to 90.7 ps, while the partitions' latest registers
-stay behind the top's latest at 595.8 ps. With the stock tree cells (run
-72b) the insertion was 715.1 ps. The variants tried are given in the run
-records of the slice's closure (run 78) and of the partition clock taps
-(run 84).
+The slice's trunk and tree are built of SLVT buffers from BUFx4 to
+BUFx16f, except the leaf buffer that drives each partition's clock pin,
+which is the RVT twin of the tree's buffer and clocks every sink of a
+partition about 11 ps later at SS. Inside a partition the SRAMs are
+clocked 214 to 220 ps after its pin and the registers up to 296 ps, so
+the SRAMs are the earliest sinks of both levels, and the partitions'
+latest registers are the latest sinks at 564.6 ps. With LVT buffers the
+top's tree of run 93 was one level deeper than before and reached 617.1
+ps. With the stock tree cells (run 72b) the insertion was 715.1 ps. The
+variants tried are given in the run records of the slice's closure (run
+78), of the partition clock taps (run 84) and of the mended RTL (runs 93
+to 95).
 
 --------------------------------------------------
 11. Reset

@@ -100,6 +100,14 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    86     tm_slice        sign-off     +22.3     0           +20.9      --        0      --           180-partition-clock-taps
    87     tm_slice        ECO          +17.3     0           +22.2      --        0      --           180-partition-clock-taps
    88     tm_slice        sign-off     --        --          --         --        0      --           180-partition-clock-taps
+   89     tm_slice        ECO          +17.3     0           +22.2      --        0      --           190-mended-rtl
+   90     tm_slice        ECO          +20.6     0           +22.0      --        0      --           190-mended-rtl
+   91     tm_partition    sign-off     --        --          --         --        --     --           190-mended-rtl
+   92     tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        190-mended-rtl
+   93     tm_slice        ECO          +10.7     0           +20.1      --        0      --           190-mended-rtl
+   94     tm_slice        ECO          +8.5      0           +22.3      --        0      --           190-mended-rtl
+   95     tm_slice        ECO          +12.1     0           +21.8      --        0      --           190-mended-rtl
+   96     tm_slice        ECO          +12.1     0           +21.8      --        0      --           190-mended-rtl
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -139,4 +147,7 @@ The following records hold decisions that no single layout run shows.
    180-partition-clock-taps        the partitions' clock taps for skew, the slice's whole
                                    run against a session's length, the IR drop at the
                                    partitions' pin centres and the straps over them
+   190-mended-rtl                  the mended RTL and its cases, the clock tree's
+                                   arguments and SLVT buffers, the supply straps in the
+                                   grid, and the sign-off runs of both levels
    ==============================  ==================================================
