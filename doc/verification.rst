@@ -263,6 +263,12 @@ runs empty fails the run as a fault of the stimulus. Every egress port
 must send a cell in every cycle of each window, and the first idle cycle
 of a port fails the run.
 
+After a reset the run streams every queue once in 16 windows of 160
+cycles, in each of which two ports send a backlogged queue of one
+priority while the other two ports are held to a CREDIT_LIMIT of 8, so
+the held ports win every channel that they share and a streaming port
+can send in every cycle only with second grants of its queue.
+
 The single_queue run checks the same rule for one port beside busy
 ports. After 500 cycles of traffic, egress port 0 must send a cell of
 its one queue in every cycle of a 1,000-cycle window.

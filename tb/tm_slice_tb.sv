@@ -1691,6 +1691,113 @@ module tm_slice_tb;
     $display("FIGURE four_single_min_limit_per_kcycle %0d", figure_min);
   endtask
 
+  // Two ports stream their queue of priority prio beside two ports held to
+  // HELD_LIMIT credits. A held port keeps fewer cells in flight than a port
+  // granted once a cycle (about 11), so it wins every channel that it shares
+  // with a streaming port, and the streaming port keeps eg_ busy only by
+  // second grants of its queue.
+  localparam int HELD_LIMIT     = 8;
+  localparam int STREAM_PACKETS = 170;
+  localparam int STREAM_WINDOW  = 160;
+
+  task automatic stream_beside_held(int prio, int pair, output int idle, output int fewest);
+    int stream[2];
+    int held[2];
+    int start;
+    string where;
+    where = $sformatf("second grants, priority %0d, egress %0d and %0d", prio, 2 * pair, 2 * pair + 1);
+    for (int j = 0; j < 2; j++) begin
+      stream[j] = queue_of(2 * pair + j, prio);
+      held[j]   = queue_of(2 * (1 - pair) + j, prio);
+    end
+
+    // Pause and fill
+    // Queue 7 pauses at a limit of 1 because the replies spend its credits.
+    for (int e = 0; e < PORTS; e++) begin
+      void'(mgmt_post(REG_CREDIT_LIMIT + queue_of(e, prio), 1, queue_of(e, prio) == PRIOS - 1 ? 1 : 0, 0, 0, 0));
+    end
+    mgmt_drain();
+    traffic_uniform(100, 1, 3);
+    for (int i = 0; i < PORTS; i++) begin
+      gen_dest[i].delete();
+      for (int k = 0; k < 3; k++) begin
+        gen_dest[i].push_back(stream[0]);
+        gen_dest[i].push_back(stream[1]);
+      end
+      gen_dest[i].push_back(held[0]);
+      gen_dest[i].push_back(held[1]);
+    end
+    start = cycle;
+    while (model.order[stream[0]].size() < STREAM_PACKETS || model.order[stream[1]].size() < STREAM_PACKETS) begin
+      step();
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: queues not filled in 1000 cycles", where));
+        break;
+      end
+    end
+    traffic_stop();
+
+    // Release
+    for (int j = 0; j < 2; j++) begin
+      void'(mgmt_post(REG_CREDIT_LIMIT + stream[j], 1, LIMIT_RESET, 0, 0, 0));
+      void'(mgmt_post(REG_CREDIT_LIMIT + held[j], 1, HELD_LIMIT, 0, 0, 0));
+    end
+    mgmt_drain();
+    run(40);
+
+    // Window
+    fewest = MAX_PACKETS;
+    window_open();
+    repeat (STREAM_WINDOW) begin
+      step();
+      for (int j = 0; j < 2; j++) begin
+        fewest = model.order[stream[j]].size() < fewest ? model.order[stream[j]].size() : fewest;
+      end
+    end
+    window_close();
+    idle = 0;
+    for (int j = 0; j < 2; j++) begin
+      if (window_idle[2 * pair + j] > 0) begin
+        fail($sformatf("%s: egress %0d idle in %0d of %0d cycles with its queue backlogged, first in cycle %0d",
+                       where, 2 * pair + j, window_idle[2 * pair + j], window_cycles,
+                       window_idle_first[2 * pair + j]));
+      end
+      idle += window_idle[2 * pair + j];
+    end
+    if (fewest == 0) begin
+      fail($sformatf("%s: a streaming queue ran empty during the window", where));
+    end
+
+    // Drain
+    for (int e = 0; e < PORTS; e++) begin
+      void'(mgmt_post(REG_CREDIT_LIMIT + queue_of(e, prio), 1, LIMIT_RESET, 0, 0, 0));
+    end
+    mgmt_drain();
+    wait_quiet(20);
+  endtask
+
+  // Every queue of every port streams once
+  task automatic test_second_grants_from_reset();
+    int idle;
+    int idle_total;
+    int fewest;
+    int fewest_all;
+    apply_reset(16);
+    run(4);
+    idle_total = 0;
+    fewest_all = MAX_PACKETS;
+    for (int prio = 0; prio < PRIOS; prio++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        stream_beside_held(prio, pair, idle, fewest);
+        idle_total += idle;
+        fewest_all  = fewest < fewest_all ? fewest : fewest_all;
+      end
+    end
+    $display("second grants: 32 queues streamed beside held ports, %0d idle cycles, at least %0d packets waiting",
+             idle_total, fewest_all);
+    final_checks(0);
+  endtask
+
   // --------------------------------------------------------------------------
   // admission_pfc: exponents and PFC thresholds at their extremes
   // --------------------------------------------------------------------------
@@ -4106,7 +4213,7 @@ module tm_slice_tb;
     case (test_name)
       "uniform":          test_uniform();
       "single_queue":     begin test_single_queue(); test_single_busy_draws(); end
-      "four_single":      begin test_four_single(); test_strict_priority_from_reset(); end
+      "four_single":      begin test_four_single(); test_strict_priority_from_reset(); test_second_grants_from_reset(); end
       "admission_pfc":    test_admission_pfc();
       "credits_watchdog": test_credits_watchdog();
       "mgmt_load":        test_mgmt_load();
