@@ -530,6 +530,18 @@ raised from 21 to 27 with a credit at the old limit, two writes in a row
 the credit of an earlier reply is on its way, after which replies must
 still be sent. Each case takes a queue of its own.
 
+The run then releases the queue of egress port 3 at priority 5 by odd
+limits, in eight rounds with its MAC model holding every credit. In each
+round every ingress port adds a 2-cell packet to the queue, and the
+limit is raised from 0 to L, for L of 3, 5 and 7 in turn. No other
+traffic runs, but the reply of each limit write is still in flight on
+egress port 0 when the count rises, so egress port 3 may take two grants
+a cycle. A count of 3 spent by two grants leaves 1, which allows one
+more grant only. The queue must send exactly L cells within 60 cycles,
+and CREDIT_COUNT must read 0 then and again after the limit returns to
+0 with the held credits. The queue is emptied at the reset limit after
+the last round.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------

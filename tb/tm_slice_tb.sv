@@ -2357,6 +2357,9 @@ module tm_slice_tb;
     // Credits that meet a limit write
     limit_writes_meet_credits();
 
+    // Odd limits spent two grants at a time
+    odd_limits_two_grants();
+
     // Limits of 3 to 8, twice, on a backlogged queue beside traffic to
     // egress 0 to 2, so that egress 3 spends its last credits one and two
     // at a time. The queue of the watchdog case below gets no traffic.
@@ -2761,6 +2764,50 @@ module tm_slice_tb;
       wait_quiet(20);
       mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
     end
+  endtask
+
+  // A backlogged queue of egress 3 is released by odd limits with every
+  // credit held. The reply of each write is still in flight on egress 0
+  // when the count rises, so egress 3 may take two grants a cycle without
+  // other traffic, and a count of 3 spent two at a time must stop at 1.
+  task automatic odd_limits_two_grants();
+    int q;
+    int credits;
+    int delivered;
+
+    q = queue_of(3, 5);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mac_hold[q] = 1;
+    for (int round = 0; round < 8; round++) begin
+      credits = 3 + 2 * (round % 3);
+      for (int i = 0; i < PORTS; i++) begin
+        offer_at(i, q, 2, 0);
+      end
+      wait_quiet(20);
+
+      // Exactly the limit leaves, and the count stops at 0
+      delivered = seen_queue[q];
+      mgmt_write(REG_CREDIT_LIMIT + q, credits);
+      run(60);
+      if (seen_queue[q] != delivered + credits) begin
+        fail($sformatf("queue %0d sent %0d cells on %0d credits with every credit held",
+                       q, seen_queue[q] - delivered, credits));
+      end
+      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+
+      // Limit back to 0 and the held credits returned
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      return_credits(q, mac_held[q]);
+      run(20);
+      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+    end
+
+    // Everything left drains at the reset limit
+    mac_hold[q] = 0;
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(40);
+    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
   endtask
 
   task automatic test_mgmt_load();
