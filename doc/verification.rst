@@ -979,6 +979,40 @@ With the case of section 2.15 all 12 runs pass on the RTL with the
 bench figures of section 6 unchanged, and take 21.2 s together in the
 simulator (make bench), 2.4 s of it in the errors run.
 
+3.9 Slice survivors on the mended RTL
+====================================
+
+The slice's mutant checks of runs 98 and 101 drew their mutants from the
+mended RTL. Run 98, with the bench of commit b3961ce, caught 27 of 30
+and 16 of 20 in control logic. Run 101, with the cases of sections 2.7
+and 2.18 added in commits 0d8c0de and c93a3bb, caught 28 of 30 (93.3 %,
+mutant 19 proved equivalent by the check) and 16 of 20 (80 %). Their
+survivors are listed in the following table.
+
+====  ===============================  ==============================================  ====================
+No.   Line                             Mutation                                        Outcome
+====  ===============================  ==============================================  ====================
+3     scheduler, ``second_ok``         no second grant from queue 30 (line 226)        four_single, run 101
+15    credit, ``credit_two``           the double-spend branch left out of the flag    survives
+17    ingress crossbar, ``wr_valid``   not reset                                       equivalent
+98    queue manager, ``start_free``    ``~snap_go`` held at 1 (line 922)               equivalent
+100   free list, ``fetch_request``     list 14 fetches with one chain cell (line 131)  not caught
+106   link port, ``choose_slot``       a slot freed by a push in the same cycle is     not caught
+                                       ignored (line 224)
+109   free list, ``fetch_request``     list 15 fetches with any chain count            not caught
+====  ===============================  ==============================================  ====================
+
+The ranking kept egress port 3 at about 11 cells in flight in the
+four_single windows while the other ports ran ahead to 20, so it won
+every channel and mutant 3 never cost it a cycle. The second-grant
+windows of section 2.7 catch it. For mutant 15 a copy of the credit
+block whose second-grant flag takes the default branch after a double
+spend was made by hand outside the repository. It fails the
+credits_watchdog run with ``queue 29 sent 4 cells on 3 credits with
+every credit held``, and failed it before the case of section 2.18 too,
+yet the check lists the mutant as a survivor. How the check's mutation
+differs from that copy was not found.
+
 --------------------------------------------------
 4. Results on One Read Channel
 --------------------------------------------------
@@ -1177,3 +1211,14 @@ Survivor   Mutation
 106        a link port's choice of slot ignores a slot freed by a push in the same cycle
 109        in free list 15, the chain-bottom fetch condition held true
 =========  =================================================================================
+
+The bench of commit c93a3bb, with the cases of sections 2.16 to 2.18
+and the second-grant windows of section 2.7, was run by the partition's
+whole sign-off run 100 and the slice's run 101 (``--only``, the bench,
+coverage, gate-level and mutant checks, on the layout of run 96). Both
+bench checks passed 15 of 15 items, and the gate-level runs passed 24 of
+24 on each level. The figures are those of the table above, but 3,981
+cells delivered per 1,000 cycles under uniform traffic and a drain wait
+of 242 cycles behind a walk, and the single_queue run also gives
+single_busy_per_kcycle of 1,000. The partition's mutant check caught 30
+of 30 and 19 of 20, the slice's 28 of 30 and 16 of 20 (section 3.9).
