@@ -258,24 +258,23 @@ top grid and 0.5 % in the partition grid, since the drops add at a
 partition cell. The macro power assumed is 3 mW per
 ``fakeram_256x128`` and 1.5 mW per other macro. The figures of each
 level at the present outlines are listed in the following table, from
-the partition's whole sign-off run 85 and the slice's sign-off run 88
-(layout and power checks of the layout of run 87), on the uniform
+the partition's whole sign-off run 100 and the slice's sign-off run 99
+(layout and power checks of the layout of run 96), on the uniform
 workload at TT. The slice's analysis takes each partition at the 76.16
-mW of its own run, 0.461 W in all.
+mW of its own run.
 
 ================  =========  ==================================================
 Level             Share      Static drop
 ================  =========  ==================================================
-``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 85)
-``tm_slice``      2.5 %      2.12 % VDD, 2.08 % VSS (run 88); 3.82 % VDD and
+``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 100)
+``tm_slice``      2.5 %      2.12 % VDD, 2.10 % VSS (run 99); 3.82 % VDD and
                              2.81 % VSS without the straps over the partitions'
                              pin centres (run 86)
 ================  =========  ==================================================
 
 The slice's analysis feeds each partition's current in at the centre of
-each of its M6 supply pins. The worst VDD drop of run 88 lies there, at
-``u_part0``, and the worst VSS drop at a link macro. The M7 straps that
-the slice's ECO stage adds over each partition's pin centre are part of
+each of its M6 supply pins. The slice's grid draws an M7 strap of each
+supply over each partition's pin centre, and these straps are part of
 the slice's grid in the hand-off GDS.
 
 --------------------------------------------------
@@ -287,47 +286,47 @@ partition, with one pin pair a chain. Scan shift runs at 100 MHz with
 ``scan_en`` high, and every scan port has a budget of 4,000 ps in that
 mode. The chip must hold ``scan_en`` low in functional mode, because it
 also forces every clock gate on. The chains are stitched in the layout,
-so the scan outputs are held low in the RTL only. In the netlists of
-runs 69 and 72b the top chains hold 4,342 or 4,343 flops and the
-partition chains 1,149 or 1,150 flops, 53,129 flops in all.
+so the scan outputs are held low in the RTL only. In the netlist of
+run 96 the top chains hold 4,372 or 4,373 flops and the partition
+chains 1,149 or 1,150 flops, 53,369 flops in all.
 
 --------------------------------------------------
 10. Results
 --------------------------------------------------
 
-The partition was laid out in run 78 at commit 03ae247, from the RTL
-frozen at commit ed14f99, and a fresh clone of that commit rebuilt both
-layouts of run 78 identically. The slice's ECO stage was run again on
-the routed slice of run 78 in run 84 (commit 4385db6, the partitions'
-clock taps) and run 87 (commit 430a947, M7 supply straps over the
-partitions), whose signal wires are those of run 84. The checks run on
-them are listed in the following table.
+The partition was laid out in run 78 at commit 03ae247 and rebuilt
+unchanged from its files. The slice was laid out in run 96 from the RTL
+of commit fce8e91 and the layout files of commit 1e3b026. The checks run
+on them are listed in the following table.
 
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    85
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    100
                                                 hold +13.4 ps at FF, IR drop 0.214 %, mutants
                                                 30 of 30 and 19 of 20
-Slice sign-off checks, ``--only``, layout of    24 passed: setup +22.3 ps at SS, hold +20.9 ps    86
-run 84                                          at FF, DRC, LVS, gate-level runs, mutants 28 of
-                                                30 and 16 of 20; IR drop failed, 3.82 % on VDD
-Slice layout and power checks, ``--only``,      11 passed: IR drop 2.12 % on VDD and 2.08 %       88
-layout of run 87                                on VSS, DRC, LVS, routing, grid, power, levels
+Slice timing checks, ``--only``                 4 passed: setup +18.0 ps at SS, hold +21.2 ps     97
+                                                at FF
+Slice function and logic checks, ``--only``     11 passed, then 5 with the present bench:         98, 101
+                                                equivalence, gate-level runs, mutants 28 of 30
+                                                and 16 of 20
+Slice layout and power checks, ``--only``       placement, grid, power, IR drop 2.12 % on VDD     99, 102
+                                                and 2.10 % on VSS, LVS and macros passed; the
+                                                routing and DRC checks did not end
 Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   --
                                                 the clocks, sdc, constrained and exceptions
                                                 checks are pending for the tool
 Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
-Slice floorplan and scan check                  23 passed, SLVT on 10.5 % of the cells            78
-Flat timing over both levels                    func setup +16.5 ps at SS, hold +15.9 ps at FF,   87
-                                                shift setup +5,156.4 ps, hold +15.9 ps; every
+Slice floorplan and scan check                  23 passed, SLVT on 10.4 % of the placed cells     96
+Flat timing over both levels                    func setup +11.5 ps at SS, hold +15.9 ps at FF,   96
+                                                shift setup +5,172.2 ps, hold +15.9 ps; every
                                                 port, register and endpoint constrained
-Clock insertion, skew and port registers        595.8 ps (limit 600 ps), 90.7 ps (limit 100 ps),  87
-                                                18.4 ps (limit 30 ps)
-Scan shift, both levels                         24 chains, 53,129 flops, pass                     87
-Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         87
-Partition port budgets                          every port of both modes                          87
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        85, 86
+Clock insertion, skew and port registers        564.6 ps (limit 600 ps), 93.4 ps (limit 100 ps),  96
+                                                21.3 ps (limit 30 ps)
+Scan shift, both levels                         24 chains, 53,369 flops, pass                     96
+Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         96
+Partition port budgets                          every port of both modes                          96
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        100, 101
                                                 section 7)
 ==============================================  ================================================  ==========
 
@@ -410,13 +409,13 @@ the credit cycle minus K, with K = 4 (Filefish-TM Interface
 Specification, section 6.5).
 
 No LEF or Liberty view of the whole slice is delivered. The views were
-built by ``make handoff`` at commit ec26cc2, with only documents changed
+built by ``make handoff`` at commit 6664619, with only documents changed
 in the working tree, from the partition's layout of run 78 and its
-sign-off run 85, and the slice's layout of run 87. The slice's netlist
-and SPEF files are those that the slice's sign-off run 86 exported and
-extracted from the layout of run 84, whose cells and signal wires run 87
-keeps; sign-off's extraction of run 87 (run 88) differs from them in
-nine nets' capacitance, each by at most 0.01 fF. Their sizes are listed in the following table.
+sign-off run 100, and the slice's layout of run 96 with the netlist and
+SPEF files that the slice's sign-off run 97 exported and extracted from
+it. The read latency table comes from the bench's latency run on the
+bench of commit b3961ce, whose latency case is that of the present
+bench. Their sizes are listed in the following table.
 
 ======================================  ==============
 File                                    Bytes
@@ -424,13 +423,13 @@ File                                    Bytes
 ``tm_partition.lef``                    132,975
 ``tm_partition.gds``                    38,525,876
 ``tm_partition.v``                      2,223,070
-``tm_partition.SS.spef``, each corner   46,665,425
+``tm_partition.SS.spef``, each corner   46,665,427
 ``tm_partition_slow.lib``               2,349,159
 ``tm_partition_typical.lib``            2,298,439
 ``tm_partition_fast.lib``               2,347,037
-``tm_slice.gds``                        467,859,672
-``tm_slice.v``                          34,292,462
-``tm_slice.SS.spef``, each corner       597,773,645
+``tm_slice.gds``                        453,493,390
+``tm_slice.v``                          33,824,194
+``tm_slice.SS.spef``, each corner       570,435,771
 ``tm_slice.func.sdc``                   1,004,332
 ``tm_slice.shift.sdc``                  1,006,631
 ======================================  ==============

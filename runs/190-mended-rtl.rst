@@ -113,3 +113,87 @@ port, register and endpoint constrained. The 24 scan chains shift 53,369
 flops, the reset check found no unknown output, every partition port
 has a budget, and the floorplan check passed (SLVT on 10.4 % of the
 placed cells).
+
+5. Sign-off runs
+================
+
+Run 92 was the partition's whole sign-off run with ``--record`` on the
+bench of commit b3961ce, and run 100 repeated it on the bench of commit
+c93a3bb, which adds the cases of section 6. Both ended::
+
+   SIGNOFF PASS tm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +62.5 ps at SS, hold +13.4 ps at FF, an IR drop of 0.214 %,
+and 30 of 30 mutants and 19 of 20 in control logic caught, as in run 85.
+The partition's recorded figures changed only in the bench: cells
+delivered under uniform traffic 3,981 per 1,000 cycles (3,984), the new
+single_busy_per_kcycle of 1,000, and a drain behind a walk of 242 cycles
+(243).
+
+A whole run of the slice does not fit a session (record 180, section 3),
+so every check of the slice but the four pending ones was run with
+``--only`` on the layout of run 96, in three groups side by side, each
+with its own output folder. The tool's memory estimate admits one of its
+OpenROAD sessions at a time within a run, and three runs together stayed
+below 36 GB of the machine's 47 GB; five did not (run 99 below). The results are listed in the
+following table.
+
+.. table:: Slice sign-off runs on the layout of run 96
+
+   ====  ===================================================  ==========  ==========================================
+   Run   Checks                                               Time        Verdict and figures
+   ====  ===================================================  ==========  ==========================================
+   97    slack, electrical, parasitics, corners               1 h 49 min  4 passed; setup +18.0 ps at SS and hold
+                                                                          +21.2 ps at FF in mode func, setup
+                                                                          +5,187.0 ps and hold +21.2 ps in mode
+                                                                          shift
+   98    lock, size, design, structure, equiv, bench,         33 min      11 passed; mutants 27 of 30 (90 %) and
+         coverage, gatesim, rtl, mutants, crossings                       16 of 20 (80 %)
+   99    placement, macros, grid, routing, power, ir, drc,    1 h 5 min   lvs, grid, power, placement and ir passed;
+         lvs, levels, goals                                               ended by the out-of-memory killer
+   102   routing, drc, macros, levels, goals                  stopped     macros passed; routing and DRC not ended
+   101   design, bench, coverage, gatesim, mutants            33 min      5 passed; mutants 28 of 30 (93.3 %) and
+                                                                          16 of 20 (80 %)
+   ====  ===================================================  ==========  ==========================================
+
+The kernel's out-of-memory killer ended run 99 about 1 h 5 min in, when
+the partition's run 100 and the slice's run 101 had been started beside
+it and its own process held 12.6 GB, so it gave no verdict. Its routing,
+DRC and macro checks were under way. Run 102 ran the checks that it had
+not finished, alone beside the continuous-integration checks. Its macro
+check passed after 25 min. Its routing check, which checks the layout
+in tiles and again in parts of the tiles where it finds a fault, was
+still in its second tile after 1 h 10 min, and the run was stopped at
+the end of the session with its DRC, levels and goals checks, so the
+slice's routing and DRC stand unjudged by sign-off on this layout. The
+layout flow's router ended with no violation and no antenna violation.
+
+Run 97 ended ``SIGNOFF PARTIAL tm_slice (not signed off): 4 passed``,
+run 98 ``11 passed`` and run 101 ``5 passed``. The IR drop of run 99 was
+2.12 % on VDD and 2.10 % on VSS. The rtl check proved 34,963 of 34,977
+registers' next states and left 14 of 108,444 compare points to 20,000
+random cycles, as before.
+
+6. Survivors
+============
+
+Run 98's mutant check left mutants 3 and 15 alive beside the survivors of
+run 86. Mutant 3 withholds the second grant of queue 30 (egress port 3,
+priority 6). The four_single windows stream that queue, but the ranking
+keeps its port at about 11 cells in flight while the other ports run
+ahead to 20, so it won every channel and never needed a second grant.
+The four_single run now also streams every queue beside two ports held
+to 8 credits, which win every shared channel, so a streaming port keeps
+its ``eg_`` register busy only with second grants (commit 0d8c0de). A
+copy of the scheduler with queue 30's second grant held off fails it
+(``egress 3 idle in 17 of 160 cycles with its queue backlogged``), and
+run 101 caught mutant 3.
+
+Mutant 15 takes the default branch for the second-grant flag after a
+double spend. The credits_watchdog run now releases a backlogged queue
+by odd limits of 3, 5 and 7 with every credit held while its port takes
+second grants (commit c93a3bb). A hand-made copy of the credit block
+whose flag ignores a double spend fails that run with ``queue 29 sent 4
+cells on 3 credits with every credit held``, and fails the bench before
+that case too, but run 101 still lists mutant 15 as a survivor. The
+difference between the check's mutation and the copy was not found.

@@ -108,6 +108,12 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    94     tm_slice        ECO          +8.5      0           +22.3      --        0      --           190-mended-rtl
    95     tm_slice        ECO          +12.1     0           +21.8      --        0      --           190-mended-rtl
    96     tm_slice        ECO          +12.1     0           +21.8      --        0      --           190-mended-rtl
+   97     tm_slice        sign-off     +18.0     0           +21.2      --        --     --           190-mended-rtl
+   98     tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
+   99     tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
+   100    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        190-mended-rtl
+   101    tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
+   102    tm_slice        sign-off     --        --          --         --        --      --           190-mended-rtl
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
