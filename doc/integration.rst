@@ -311,8 +311,8 @@ Slice function and logic checks, ``--only``     11 passed, then 5 with the prese
                                                 equivalence, gate-level runs, mutants 28 of 30
                                                 and 16 of 20
 Slice layout and power checks, ``--only``       placement, grid, power, IR drop 2.12 % on VDD     99, 102
-                                                and 2.10 % on VSS, LVS and macros passed; the
-                                                routing and DRC checks did not end
+                                                and 2.10 % on VSS, LVS, macros and routing
+                                                passed; the DRC check did not end
 Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   --
                                                 the clocks, sdc, constrained and exceptions
                                                 checks are pending for the tool

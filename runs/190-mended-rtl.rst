@@ -151,7 +151,7 @@ following table.
          coverage, gatesim, rtl, mutants, crossings                       16 of 20 (80 %)
    99    placement, macros, grid, routing, power, ir, drc,    1 h 5 min   lvs, grid, power, placement and ir passed;
          lvs, levels, goals                                               ended by the out-of-memory killer
-   102   routing, drc, macros, levels, goals                  stopped     macros passed; routing and DRC not ended
+   102   routing, drc, macros, levels, goals                  stopped     macros and routing passed; DRC not ended
    101   design, bench, coverage, gatesim, mutants            33 min      5 passed; mutants 28 of 30 (93.3 %) and
                                                                           16 of 20 (80 %)
    ====  ===================================================  ==========  ==========================================
@@ -161,12 +161,11 @@ the partition's run 100 and the slice's run 101 had been started beside
 it and its own process held 12.6 GB, so it gave no verdict. Its routing,
 DRC and macro checks were under way. Run 102 ran the checks that it had
 not finished, alone beside the continuous-integration checks. Its macro
-check passed after 25 min. Its routing check, which checks the layout
-in tiles and again in parts of the tiles where it finds a fault, was
-still in its second tile after 1 h 10 min, and the run was stopped at
-the end of the session with its DRC, levels and goals checks, so the
-slice's routing and DRC stand unjudged by sign-off on this layout. The
-layout flow's router ended with no violation and no antenna violation.
+check passed after 25 min and its routing check after 1 h 8 min
+(``PASS  routing      6 of 6 items passed, 4054 s``). The run was
+stopped at the end of the session before its DRC, levels and goals
+checks ended, so the slice's DRC stands unjudged by sign-off on this
+layout.
 
 Run 97 ended ``SIGNOFF PARTIAL tm_slice (not signed off): 4 passed``,
 run 98 ``11 passed`` and run 101 ``5 passed``. The IR drop of run 99 was
