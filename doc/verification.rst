@@ -54,7 +54,8 @@ four_single        3     one backlogged queue on each egress port at the reset a
                          minimum credit limit (section 2.7), bursts into an idle port
                          (section 2.8), strict priority (section 2.17)
 admission_pfc      4     admission exponents and PFC thresholds at their extremes
-credits_watchdog   5     credit clamp, limit writes and credits that meet them (section 2.18),
+credits_watchdog   5     credit clamp, limit writes and credits that meet them, odd limits on
+                         every queue (section 2.18),
                          last credits of a queue (section 2.14),
                          watchdog drains, drains behind a walk (section 2.6), drains against
                          granted cells (section 2.10), drain waits (section 2.12), DRAINED
@@ -530,17 +531,27 @@ raised from 21 to 27 with a credit at the old limit, two writes in a row
 the credit of an earlier reply is on its way, after which replies must
 still be sent. Each case takes a queue of its own.
 
-The run then releases the queue of egress port 3 at priority 5 by odd
-limits, in eight rounds with its MAC model holding every credit. In each
-round every ingress port adds a 2-cell packet to the queue, and the
-limit is raised from 0 to L, for L of 3, 5 and 7 in turn. No other
-traffic runs, but the reply of each limit write is still in flight on
-egress port 0 when the count rises, so egress port 3 may take two grants
-a cycle. A count of 3 spent by two grants leaves 1, which allows one
-more grant only. The queue must send exactly L cells within 60 cycles,
-and CREDIT_COUNT must read 0 then and again after the limit returns to
-0 with the held credits. The queue is emptied at the reset limit after
-the last round.
+The run then releases every queue by odd limits, in two rounds a queue
+with its MAC model holding every credit. In each round every ingress
+port adds a 2-cell packet to the queue, and the limit is raised from 0
+to L, 3 in the first round and 7 in the second. A count of 3 spent by
+two grants leaves 1, which allows one more grant only. A port takes a
+second grant only while another port is busy. For egress ports 1 to 3
+the reply of the limit write is in flight on egress port 0 when the
+count rises. For egress port 0 the reply is held back by a count of 0 on
+queue 7, so that it takes none of the port's cycles, and a paused queue
+of egress port 1 gets one credit by a write in the cycle before, so that
+its cell is in flight when the queue starts and takes no read channel
+after that. The queue must send exactly L cells within 60 cycles, and
+CREDIT_COUNT must read 0 then and again after the limit returns to 0
+with the held credits. Each queue is emptied at the reset limit after its
+second round.
+
+Queue 7 shares its credits with the replies, which rank above it. It is
+paused at a limit of 1, which the reply of that write spends, is given
+16 cells, and is released by limits L of 4 to 9 in turn while a stream
+to egress port 1 keeps another port busy. The queue must send exactly
+L - 2 cells besides the write's reply.
 
 --------------------------------------------------
 3. Mutants
@@ -1005,13 +1016,20 @@ No.   Line                             Mutation                                 
 The ranking kept egress port 3 at about 11 cells in flight in the
 four_single windows while the other ports ran ahead to 20, so it won
 every channel and mutant 3 never cost it a cycle. The second-grant
-windows of section 2.7 catch it. For mutant 15 a copy of the credit
-block whose second-grant flag takes the default branch after a double
-spend was made by hand outside the repository. It fails the
-credits_watchdog run with ``queue 29 sent 4 cells on 3 credits with
-every credit held``, and failed it before the case of section 2.18 too,
-yet the check lists the mutant as a survivor. How the check's mutation
-differs from that copy was not found.
+windows of section 2.7 catch it.
+
+For mutant 15 the check names the line but not the queue whose flag is
+changed. A copy of the credit block in which one queue's second-grant
+flag takes the default branch after a double spend was made by hand
+outside the repository, with the queue selected at run time, and the
+credits_watchdog run was made in the simulator once for each of the 32
+queues. With the case of section 2.18 as it was in commit c93a3bb, which
+released only queue 29, the run failed for queues 29 and 31 and passed
+for the other 30. With that case on every queue (section 2.18) the run
+fails for all 32 queues, with ``egress E priority P sent a cell without
+a credit`` and ``queue Q sent 4 cells on 3 credits with every credit
+held``, at seeds 5, 9, 13, 17, 21 and 25, and passes at each of these
+seeds with no queue changed.
 
 --------------------------------------------------
 4. Results on One Read Channel

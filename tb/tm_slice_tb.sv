@@ -2287,6 +2287,8 @@ module tm_slice_tb;
     int q;
     int qa;
     int qb;
+    int sent_a;
+    int sent_b;
     int first;
     int due;
     int delivered;
@@ -2413,6 +2415,8 @@ module tm_slice_tb;
       end
     end
     mgmt_write(REG_WATCHDOG_PERIOD, 300);
+    sent_a = seen_queue[qa];
+    sent_b = seen_queue[qb];
     mac_hold[qa] = 1;
     mac_hold[qb] = 1;
     for (int k = 0; k < 6; k++) begin
@@ -2425,9 +2429,10 @@ module tm_slice_tb;
       offer_at(2, qb, 3, 0);
     end
     // Nothing is drained well before the period has run out
-    while (seen_queue[qa] < 32 || seen_queue[qb] < 32) begin
+    first = cycle;
+    while (seen_queue[qa] - sent_a < 32 || seen_queue[qb] - sent_b < 32) begin
       step();
-      if (cycle > 25000) begin
+      if (cycle - first > 5000) begin
         fail("paused queues never sent their 32 cells");
         finish_run();
       end
@@ -2444,8 +2449,9 @@ module tm_slice_tb;
     if (value != 10) begin
       fail($sformatf("DRAINED %0d, expected 10", value));
     end
-    if (seen_queue[qa] != 32 || seen_queue[qb] != 32) begin
-      fail($sformatf("paused queues sent %0d and %0d cells, expected 32 each", seen_queue[qa], seen_queue[qb]));
+    if (seen_queue[qa] - sent_a != 32 || seen_queue[qb] - sent_b != 32) begin
+      fail($sformatf("paused queues sent %0d and %0d cells, expected 32 each",
+                     seen_queue[qa] - sent_a, seen_queue[qb] - sent_b));
     end
     mgmt_expect(REG_QUEUE_LENGTH + qa, 0);
     mgmt_expect(REG_QUEUE_LENGTH + qb, 0);
@@ -2457,7 +2463,7 @@ module tm_slice_tb;
     if (closings[qa] != 1) begin
       fail($sformatf("%0d closing cells after the drain of a cut packet, expected 1", closings[qa]));
     end
-    if (seen_queue[qb] != 32) begin
+    if (seen_queue[qb] - sent_b != 32) begin
       fail("a drained queue with no open packet sent a cell");
     end
     mac_hold[qa] = 0;
@@ -2766,48 +2772,135 @@ module tm_slice_tb;
     end
   endtask
 
-  // A backlogged queue of egress 3 is released by odd limits with every
-  // credit held. The reply of each write is still in flight on egress 0
-  // when the count rises, so egress 3 may take two grants a cycle without
-  // other traffic, and a count of 3 spent two at a time must stop at 1.
-  task automatic odd_limits_two_grants();
-    int q;
-    int credits;
-    int delivered;
+  // A backlogged queue is released by an odd limit with every credit
+  // held, and a count of 3 or more spent two at a time must stop at 1 and
+  // then at 0. A port takes a second grant only while another port is
+  // busy. For egress ports 1 to 3 the reply of the limit write is then in
+  // flight on egress 0. For egress 0 that reply is held back by a count of
+  // 0 on queue 7, so that it takes none of the port's cycles, and a
+  // paused queue of egress 1 is given one credit by a write in the cycle
+  // before, so that its cell is in flight while the queue starts and
+  // takes no channel after that.
+  localparam int ODD_ROUNDS = 2;
 
-    q = queue_of(3, 5);
+  task automatic odd_limit_release(int q, int credits);
+    int delivered;
+    int handle;
+    int beside;
+    bit egress_0;
+
+    egress_0 = q / PRIOS == 0;
+    beside   = queue_of(1, 0);
+    for (int i = 0; i < PORTS; i++) begin
+      offer_at(i, q, 2, 0);
+    end
+    if (egress_0) begin
+      mgmt_write(REG_CREDIT_LIMIT + beside, 0);
+      mac_hold[beside] = 1;
+      offer_at(0, beside, 1, 0);
+    end
+    wait_quiet(20);
+    if (egress_0) begin
+      mac_hold[PRIOS - 1] = 1;
+      mgmt_write(REG_CREDIT_LIMIT + PRIOS - 1, 1);
+      void'(mgmt_post(REG_CREDIT_LIMIT + beside, 1, 1, 0, 0, 0));
+    end
+
+    // Exactly the limit leaves, and the count stops at 0
+    delivered = seen_queue[q];
+    handle = mgmt_post(REG_CREDIT_LIMIT + q, 1, credits, 0, 0, 0);
+    if (egress_0) begin
+      run(80);
+      mac_hold[PRIOS - 1] = 0;
+      return_credits(PRIOS - 1, mac_held[PRIOS - 1]);
+    end
+    mgmt_wait(handle);
+    run(60);
+    if (seen_queue[q] != delivered + credits) begin
+      fail($sformatf("queue %0d sent %0d cells on %0d credits with every credit held",
+                     q, seen_queue[q] - delivered, credits));
+    end
+    mgmt_expect(REG_CREDIT_COUNT + q, 0);
+    if (egress_0) begin
+      mgmt_write(REG_CREDIT_LIMIT + PRIOS - 1, LIMIT_RESET);
+      mgmt_write(REG_CREDIT_LIMIT + beside, LIMIT_RESET);
+      mac_hold[beside] = 0;
+      return_credits(beside, mac_held[beside]);
+    end
+
+    // Limit back to 0 and the held credits returned
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
-    mac_hold[q] = 1;
-    for (int round = 0; round < 8; round++) begin
-      credits = 3 + 2 * (round % 3);
+    return_credits(q, mac_held[q]);
+    wait_quiet(20);
+    mgmt_expect(REG_CREDIT_COUNT + q, 0);
+  endtask
+
+  // Queue 7 shares its credits with the management replies, which rank
+  // above it and spend one credit each. It pauses at a limit of 1, which
+  // the reply of that write spends, and a write of the limit L then leaves
+  // L - 1 credits for that write's reply and L - 2 cells. Limits of 4 to 9
+  // give the queue an odd count both when the reply goes first and when
+  // it follows cells of the queue, and a stream to egress 1 keeps another
+  // port busy, so that egress 0 may take second grants.
+  task automatic odd_limit_release_replies();
+    int q;
+    int delivered;
+    int start;
+
+    q = queue_of(0, PRIOS - 1);
+    for (int limit_written = 4; limit_written <= 9; limit_written++) begin
+      mgmt_write(REG_CREDIT_LIMIT + q, 1);
+      wait_quiet(20);
+      mac_hold[q] = 1;
       for (int i = 0; i < PORTS; i++) begin
-        offer_at(i, q, 2, 0);
+        offer_at(i, q, 4, 0);
       end
       wait_quiet(20);
 
-      // Exactly the limit leaves, and the count stops at 0
-      delivered = seen_queue[q];
-      mgmt_write(REG_CREDIT_LIMIT + q, credits);
-      run(60);
-      if (seen_queue[q] != delivered + credits) begin
-        fail($sformatf("queue %0d sent %0d cells on %0d credits with every credit held",
-                       q, seen_queue[q] - delivered, credits));
+      start = cycle;
+      for (int n = 0; n < 40; n++) begin
+        offer_at(n % PORTS, queue_of(1, 0), 1, start + n);
       end
-      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+      delivered = seen_queue[q];
+      mgmt_write(REG_CREDIT_LIMIT + q, limit_written);
+      run(60);
+      if (seen_queue[q] != delivered + limit_written - 2) begin
+        fail($sformatf("queue %0d sent %0d cells and a reply on %0d credits with every credit held",
+                       q, seen_queue[q] - delivered, limit_written - 1));
+      end
 
-      // Limit back to 0 and the held credits returned
-      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      // Credits returned, and the rest of the queue drains
+      mac_hold[q] = 0;
       return_credits(q, mac_held[q]);
-      run(20);
-      mgmt_expect(REG_CREDIT_COUNT + q, 0);
+      wait_quiet(40);
+      mgmt_expect(REG_QUEUE_LENGTH + q, 0);
     end
-
-    // Everything left drains at the reset limit
-    mac_hold[q] = 0;
     mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
-    wait_quiet(40);
-    mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    wait_quiet(20);
     mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
+  endtask
+
+  // Every queue: limits of 3 and 7 for each but queue 7, whose own case
+  // follows
+  task automatic odd_limits_two_grants();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q == queue_of(0, PRIOS - 1)) begin
+        continue;
+      end
+      mgmt_write(REG_CREDIT_LIMIT + q, 0);
+      mac_hold[q] = 1;
+      for (int round = 0; round < ODD_ROUNDS; round++) begin
+        odd_limit_release(q, 3 + 4 * (round % 2));
+      end
+
+      // Everything left drains at the reset limit
+      mac_hold[q] = 0;
+      mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+      wait_quiet(40);
+      mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+      mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
+    end
+    odd_limit_release_replies();
   endtask
 
   task automatic test_mgmt_load();
