@@ -107,12 +107,13 @@ partition 3 in turn, alone. The case is part of the errors run because
 the sign-off design check allows at most twelve runs. A
 paused queue takes 256 single cells, so the sub-bank's never-used cells
 run out with its FIFO and chain empty. A link parity error is injected
-into the splice of cell 5, which writes the entry of cell 2. On release
-the queue is flushed at cell 2. Cell 0 goes to the offer register, cell
-1 stays in the FIFO and cell 2 starts the free chain without a link
-write, so the bad entry stays at its bottom. Cells pushed later point
-down to it, and the chain never needs its link. The run checks the
-following:
+into the splice of cell 6, which writes the entry of cell 2, since the
+queue is kept as four chains. On release the queue is flushed at cell 2,
+and cells 0 to 4 are freed by their dequeues. Cell 0 goes to the offer
+register, cell 1 stays in the FIFO and cell 2 starts the free chain
+without a link write, so the bad entry stays at its bottom. Cells pushed
+later point down to it, and the chain never needs its link. The run
+checks the following:
 
 - ERROR_STATUS is 1 after the flush, with no free-chain error.
 - FREE_COUNT settles at 4,096 minus LINK_LOST.
@@ -128,8 +129,9 @@ A free list that read the entry of a lone chain cell would report a
 free-chain parity error and lose the cell. Without the pause such a
 read can be discarded unseen, because the pop of cell 2 may come before
 the read returns, and the list then drops the returned entry as stale.
-In sub-banks 14 and 15 the injected entry does not reach the bottom of
-the chain (section 3.7), so there the case checks the hand-out only.
+The error must ride on cell 6. The splice of cell 5 writes the entry of
+cell 1, which stays in the FIFO, and the lone chain cell then has a good
+entry (section 3.9).
 
 2.3 Link write space at one macro
 =================================
@@ -1030,6 +1032,39 @@ fails for all 32 queues, with ``egress E priority P sent a cell without
 a credit`` and ``queue Q sent 4 cells on 3 credits with every credit
 held``, at seeds 5, 9, 13, 17, 21 and 25, and passes at each of these
 seeds with no queue changed.
+
+Mutants 100 and 109 were applied by hand to a copy of the free list
+outside the repository, each to its own list and selected at run time.
+In the two-state simulation of ``make bench`` both copies pass the
+errors run of commit a541b19 at seeds 7, 1, 2 and 3, and so do copies
+with either mutation moved to list 12 or 13. The case of section 2.2
+thus missed the bottom of the chain in all four sub-banks. Cell
+numbering and hand-out order are the same in each of them, with cell n
+in row n, and the old case flushed each queue at cell 1 and freed cells
+0 to 3 by their dequeues. The cause is the fourth queue chain. The
+splice of cell 5 writes the entry of cell 1, which stays in the FIFO and
+is handed out next, and the lone chain cell is cell 2, whose entry holds
+the good link to cell 6 that the display of section 3.7 showed. With the
+error on the splice of cell 6 both mutants fail the errors run at the
+same seeds, in the check after the pause, and the copy with no mutant
+passes. The first failing lines at seed 7 are listed in the following
+table.
+
+======  ====  ======  ================================================================
+Mutant  List  Cycle   First failing line
+======  ====  ======  ================================================================
+100     14    16,333  ``register 00000004 read value 00000002, expected 00000000``
+109     15    19,018  ``register 00000004 read value 00000002, expected 00000000``
+======  ====  ======  ================================================================
+
+In a four-state simulation both mutants already fail the old bench in
+the stored-bit error cases of section 2.13 (mutant 100 with ``planted
+cell 11 of 78 (packet 485) not delivered``), because their fetches read
+link entries that were never written and return unknown values. The
+two-state simulation reads such an entry as 0, with good parity, and so
+does the four-state one with its registers and memories starting at 0,
+which gives the outcomes above. With the case all 12 runs pass on the
+RTL in both simulations, with the bench figures unchanged.
 
 --------------------------------------------------
 4. Results on One Read Channel

@@ -4163,11 +4163,13 @@ module tm_slice_tb;
 
   // One sub-bank alone takes a paused queue of ROWS single cells, so its
   // never-used cells run out with its FIFO and chain empty. The splice of
-  // cell 5 carries an injected parity error into the entry of cell 2, the
+  // cell 6 carries an injected parity error into the entry of cell 2, the
   // tail of its chain. On release cell 0 goes to the offer register, cell 1
   // stays in the FIFO and cell 2 starts the free chain without a link
   // write, so its bad entry stays at the bottom. Its link is never needed,
-  // and a read of it would empty the chain with a free-chain error.
+  // and a read of it would empty the chain with a free-chain error. The
+  // error rides on cell 6 because with four queue chains the splice of
+  // cell 5 writes the entry of cell 1, which stays in the FIFO.
   task automatic chain_bottom_parity(int bank, ref int unsigned lost_total);
     int q;
     int held;
@@ -4181,13 +4183,13 @@ module tm_slice_tb;
     wait_quiet(30);
     mgmt_write(REG_BANK_ENABLE, 32'(1) << bank);
     mgmt_write(REG_CREDIT_LIMIT + q, 0);
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       offer(1 + k % 3, q, 1, 4);
     end
     mgmt_write_expect(REG_ERROR_INJECT, 16, 16);
     offer(1, q, 1, 4);
     mgmt_expect(REG_ERROR_INJECT, 0);
-    for (int n = 0; n < ROWS - 6; n++) begin
+    for (int n = 0; n < ROWS - 7; n++) begin
       offer_at(1 + n % 3, q, 1, cycle + 2 * n + 2);
     end
     traffic_stop();
