@@ -993,7 +993,7 @@ bench figures of section 6 unchanged, and take 21.2 s together in the
 simulator (make bench), 2.4 s of it in the errors run.
 
 3.9 Slice survivors on the mended RTL
-====================================
+=====================================
 
 The slice's mutant checks of runs 98 and 101 drew their mutants from the
 mended RTL. Run 98, with the bench of commit b3961ce, caught 27 of 30
