@@ -71,8 +71,8 @@ latency            10    credit to ``eg_valid`` for every sub-bank, a lone queue
                          port (section 2.9)
 link_hazards       11    packets ending together, dequeues racing splices, link write pressure,
                          link write space at one macro (section 2.3), free-chain pushes
-                         behind splices (section 2.4) and hand-out from a free chain
-                         (section 2.5)
+                         behind splices (section 2.4), hand-out from a free chain
+                         (section 2.5) and the write order at link macro 2 (section 2.19)
 fill               12    buffer filled twice, then each partition filled alone
 =================  ====  ====================================================================
 
@@ -553,6 +553,48 @@ paused at a limit of 1, which the reply of that write spends, is given
 to egress port 1 keeps another port busy. The queue must send exactly
 L - 2 cells besides the write's reply.
 
+2.19 Write order at link macro 2
+================================
+
+A link write queue passes its packet links and splices to the macro
+before its free-chain pushes (plan, section 5.4), and its free space
+decides which cells are refused (section 2.3). At its end the
+link_hazards run checks that order at link macro 2, which holds the
+entries of sub-banks 4 and 6, in three rounds. Each round begins with
+the run's final checks and a reset, so the free lists hand out their
+never-used rows in order, the round does not depend on the traffic
+before it, and it gave the same counts at seeds 5, 11, 23 and 42. Four paused queues of egress port 2 take four single cells each,
+so that every chain tail lies in macro 2, and a paused queue of egress
+port 1 then takes the cells to be freed. Its release is timed from the
+reply of the last BANK_ENABLE write, because a wait for quiet ports ends
+with the random credit return of that reply. The queue sends a cell a
+cycle, its free lists push every freed cell onto macro 2, and its
+dequeues read the words of the rows just pushed, so the pushes wait and
+fill the write queue. A stream of single cells then splices onto the
+four queues, starting a given offset after the release. The rounds are
+listed in the following table.
+
+=====  ==========================================================  ======  ==============  =============
+Round  Cells                                                       Offset  DROP_LINK_FULL  Lengths
+=====  ==========================================================  ======  ==============  =============
+1      tails and 16 freed cells in sub-bank 6, then 55 cells on    2       36              13, 13, 8, 9
+       ingress ports 0 to 2 and two 4-cell packets on port 3,
+       with sub-banks 4 and 6 and partitions 0, 2 and 3 enabled
+2      as round 1                                                  3       35              14, 14, 8, 8
+3      tails in sub-bank 4 and 24 freed cells in sub-banks 4 and   26      8               7, 5, 4, 4
+       6, then 16 cells on ports 0 to 3 with partition 1 disabled
+=====  ==========================================================  ======  ==============  =============
+
+In rounds 1 and 2 an urgent push takes the one entry that a splice has
+just left, below splices that still wait, and those splices must reach
+the macro first. In round 3 the write queue holds pushes alone when the
+stream starts, and the round fixes the order among the pushes, the push
+in the lowest entry first, which the plan leaves free. The round checks
+the rise of DROP_LINK_FULL and the four queue lengths exactly, and the
+final checks that follow require every other cell to be delivered. The
+counts are those of the RTL, and the stimuli and offsets were found by
+trying them on the copies of section 3.9.
+
 --------------------------------------------------
 3. Mutants
 --------------------------------------------------
@@ -984,7 +1026,8 @@ at the deciding cycle, can catch it. A probe counted the cycles in which
 the mutant's choice would differ in any slot. There were none in the
 uniform, credits_watchdog, errors, link_hazards and fill runs and 3 in
 four_single, and link_hazards passes with the mutant in each of the
-eight slots. No case was built for it.
+eight slots. No case was built for it then. The case of section 2.19
+catches it (section 3.9).
 
 With the case of section 2.15 all 12 runs pass on the RTL with the
 bench figures of section 6 unchanged, and take 21.2 s together in the
@@ -1008,8 +1051,8 @@ No.   Line                             Mutation                                 
 17    ingress crossbar, ``wr_valid``   not reset                                       equivalent
 98    queue manager, ``start_free``    ``~snap_go`` held at 1 (line 922)               equivalent
 100   free list, ``fetch_request``     list 14 fetches with one chain cell (line 131)  not caught
-106   link port, ``choose_slot``       a slot freed by a push in the same cycle is     not caught
-                                       ignored (line 224)
+106   link port, ``choose_slot``       a push in one entry of link macro 2 ranked      link_hazards
+                                       with the packet links (line 224)
 109   free list, ``fetch_request``     list 15 fetches with any chain count            not caught
 ====  ===============================  ==============================================  ====================
 
@@ -1030,6 +1073,42 @@ fails for all 32 queues, with ``egress E priority P sent a cell without
 a credit`` and ``queue Q sent 4 cells on 3 credits with every credit
 held``, at seeds 5, 9, 13, 17, 21 and 25, and passes at each of these
 seeds with no queue changed.
+
+Mutant 106 sets the term ``~slot_free_push[j]`` to 1 in the slot choice
+of link macro 2, so that a free-chain push in entry j is chosen as if
+it were a packet link. A copy of the link port with the term set in one
+entry j of macro 2, selected at run time, was made by hand outside the
+repository, and the link_hazards run was made in the simulator for each
+j from 0 to 7 and for all eight entries at once. Without the case of
+section 2.19 all nine pass at seeds 5, 11, 23 and 42. With it all nine
+fail at these seeds, and the copy with no entry selected passes. The
+first failing lines at seed 11 are listed in the following table.
+
+======  ===================================================================================
+Entry   First failing line
+======  ===================================================================================
+0, 2    ``write order at macro 2, offset 2: DROP_LINK_FULL rose by 42, expected 36``
+1, 3    ``write order at macro 2, offset 2: DROP_LINK_FULL rose by 37, expected 36``
+4       ``write order at macro 2, offset 3: DROP_LINK_FULL rose by 36, expected 35``
+5       ``write order at macro 2, offset 2: DROP_LINK_FULL rose by 37, expected 36``
+6       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 6, expected 8``
+7       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
+all     ``write order at macro 2, offset 2: DROP_LINK_FULL rose by 43, expected 36``
+======  ===================================================================================
+
+In rounds 1 and 2 the mutant writes a fresh push ahead of waiting
+splices. The push of a cell just dequeued shares its word with the
+link that the chase of the next cell reads, so it waits a cycle in the
+issue register, an entry comes free a cycle later, and more splices are
+refused. At seed 11 a copy that sets the term only while a packet link
+or splice waits fails for entries 0 to 5 and for all eight, and passes for
+entries 6 and 7. A copy that sets it only while pushes alone wait fails
+in round 3 for entries 4 to 7 and passes for the others. Entry 7 is the
+highest, so its push never ranks above a waiting link, and entries 6
+and 7 are caught only because round 3 fixes the order among pushes,
+which the plan leaves free. The rounds depend on the rows handed out
+after each reset and on their offsets, so a change of the RTL's timing
+can lose the mutant again.
 
 --------------------------------------------------
 4. Results on One Read Channel

@@ -3844,6 +3844,11 @@ module tm_slice_tb;
 
     // Sub-bank 10 handed out from its free chain alone
     hand_out_chain(10);
+
+    // Write order at link macro 2, each round from reset
+    macro_2_write_order(0, 2, 36, '{13, 13, 8, 9});
+    macro_2_write_order(0, 3, 35, '{14, 14, 8, 8});
+    macro_2_write_order(1, 26, 8, '{7, 5, 4, 4});
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
@@ -4155,6 +4160,109 @@ module tm_slice_tb;
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
     final_checks(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Write order at link macro 2
+  // --------------------------------------------------------------------------
+
+  // Link macro 2 holds the entries of sub-banks 4 and 6, and the free lists
+  // of both push there. Each round starts from reset, so the lists hand out
+  // their never-used rows in order and the round runs the same at every
+  // seed. Four paused queues take four single cells each, so every chain
+  // tail lies in macro 2, and a paused queue of cells to be freed follows.
+  // Its release frees a cell a cycle, and its dequeues read the words of
+  // the rows just pushed, so the pushes wait and fill the write queue.
+  // Offset cycles after the release a stream of single cells splices onto
+  // the four queues. Which of them are refused depends on the order in
+  // which the waiting writes leave for the macro, so the counts are checked
+  // exactly. In a pushes_only round the queue holds pushes alone when the
+  // stream starts.
+  task automatic macro_2_write_order(bit pushes_only, int offset, int refused, int lengths[4]);
+    int freed;
+    int tails[4];
+    int sent;
+    int handle;
+    int freed_cells;
+    int unsigned full_before;
+    int unsigned full_after;
+    int unsigned length;
+    freed = queue_of(1, 2);
+    for (int k = 0; k < 4; k++) begin
+      tails[k] = queue_of(2, 2 + k);
+    end
+    freed_cells = pushes_only ? 24 : 16;
+
+    traffic_stop();
+    wait_quiet(20);
+    final_checks(0);
+    apply_reset(16);
+    run(20);
+    mgmt_read(REG_DROP_LINK_FULL, full_before);
+
+    // Paused queues, tails in sub-bank 4 or 6
+    mgmt_write(REG_CREDIT_LIMIT + freed, 0);
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + tails[k], 0);
+    end
+    mgmt_write(REG_BANK_ENABLE, pushes_only ? 32'h0010 : 32'h0040);
+    for (int n = 0; n < 16; n++) begin
+      offer_at(n % 4, tails[n / 4], 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    mgmt_write(REG_BANK_ENABLE, pushes_only ? 32'h0050 : 32'h0040);
+    for (int n = 0; n < freed_cells; n++) begin
+      offer_at(n % 4, freed, 1, cycle + n + 2);
+    end
+    traffic_stop();
+
+    // Stream cells that go to sub-banks 4 and 6 keep the tails in macro 2.
+    // The release is timed from the last reply, because a wait for quiet
+    // ports ends with the random credit return of that reply.
+    mgmt_write(REG_BANK_ENABLE, pushes_only ? 32'hFF0F : 32'hFF5F);
+    run(30);
+    handle = mgmt_post(REG_CREDIT_LIMIT + freed, 1, LIMIT_RESET, 0, 0, 0);
+    while (m_wait.size() > 0) begin
+      step();
+    end
+    sent = cycle;
+
+    // Stream of splices
+    if (pushes_only) begin
+      for (int n = 0; n < 16; n++) begin
+        offer_at(n % 4, tails[n % 4], 1, sent + offset + n / 4);
+      end
+    end else begin
+      for (int n = 0; n < 55; n++) begin
+        offer_at(n % 3, tails[n % 4], 1, sent + offset + n / 3);
+      end
+      for (int n = 0; n < 2; n++) begin
+        offer_at(3, tails[n], 4, sent + offset + 2 + 4 * n);
+      end
+    end
+    mgmt_wait(handle);
+    traffic_stop();
+    wait_quiet(30);
+
+    // Refusals and queue lengths
+    mgmt_read(REG_DROP_LINK_FULL, full_after);
+    if (full_after != full_before + refused) begin
+      fail($sformatf("write order at macro 2, offset %0d: DROP_LINK_FULL rose by %0d, expected %0d", offset,
+                     full_after - full_before, refused));
+    end
+    for (int k = 0; k < 4; k++) begin
+      mgmt_read(REG_QUEUE_LENGTH + tails[k], length);
+      if (length != lengths[k]) begin
+        fail($sformatf("write order at macro 2, offset %0d: queue %0d holds %0d cells, expected %0d", offset,
+                       tails[k], length, lengths[k]));
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + tails[k], LIMIT_RESET);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(30);
   endtask
 
   // --------------------------------------------------------------------------
