@@ -59,7 +59,7 @@ credits_watchdog   5     credit clamp, limit writes and credits that meet them, 
                          last credits of a queue (section 2.14),
                          watchdog drains, drains behind a walk (section 2.6), drains against
                          granted cells (section 2.10), drain waits (section 2.12), DRAINED
-                         past 16,384
+                         past 16,384, a drain snapshot beside a splice (section 2.19)
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, PFC after a flush (section
                          2.11), planted stored-bit errors on every read channel (section
@@ -554,6 +554,27 @@ paused at a limit of 1, which the reply of that write spends, is given
 16 cells, and is released by limits L of 4 to 9 in turn while a stream
 to egress port 1 keeps another port busy. The queue must send exactly
 L - 2 cells besides the write's reply.
+
+2.19 Drain snapshot beside a splice
+===================================
+
+A drain or flush snapshot counts the cells of its queue from three
+registers of the queue manager: the length, the cells of the splices
+registered in the cycle before (``added``), which reach the length at
+the next edge, and the splice register. Which of them holds a packet at
+the snapshot depends on the cycle of its last cell. At the end of the
+credits_watchdog run, with all other traffic stopped, the queue of
+egress port 3 at priority 2 is paused at a limit of 0 with
+WATCHDOG_PERIOD 20. In each trial it takes a 2-cell packet on ingress
+port 1 and a 3-cell packet on ingress port 2, whose last cell follows
+that of the first packet by 16 to 28 cycles, one offset per trial. The
+drain start is fixed by the first packet, so the offsets move the
+second packet through all three registers. On the RTL it is in the
+length at offsets up to 21, in ``added`` at 22 and in the splice
+register at 23, and from 24 on it is drained on its own 20 cycles after
+the first. In every trial DRAINED must rise by exactly 5, FREE_COUNT
+must read as it did before the case, and QUEUE_LENGTH of the queue must
+read 0. The case adds about 2,300 cycles to the run.
 
 --------------------------------------------------
 3. Mutants
@@ -1065,6 +1086,44 @@ two-state simulation reads such an entry as 0, with good parity, and so
 does the four-state one with its registers and memories starting at 0,
 which gives the outcomes above. With the case all 12 runs pass on the
 RTL in both simulations, with the bench figures unchanged.
+
+Mutant 105 of the control-logic draw holds ``snap_go`` at 0 in the
+logic of ``snap_length_added`` in the queue manager (line 1006), so that
+register keeps its reset value of 0 while the rest of the snapshot is
+loaded. A snapshot then leaves out the cells in ``added``, and the walk
+ends short of them, so they are neither drained nor sent and never
+return to the free lists. Only a snapshot taken while a splice of the
+same queue is in ``added`` shows it. The mutant was applied by hand to
+a copy of the queue manager outside the repository, selected at run
+time, with a count of such snapshots. The credits_watchdog run with the
+bench of commit 07eb463 fails on the copy at seed 5 with ``FREE_COUNT
+4077 after the drains, expected 4096``, after 4 such snapshots in the
+full-load drains that take DRAINED past 16,384. With the bench of commit
+bd65ccf, whose odd limits on every queue move those drains later, the
+copy passes at seeds 5 and 18, where the count is 0. At 22 other seeds
+from 1 to 37 the full-load drains take 1 to 6 such snapshots, and the
+run fails in the same check. That check thus catches the mutant only
+when the timing of the run gives such a snapshot. The case of section
+2.19 takes one at offset 22 at each seed tried. The following table
+gives, at each seed, the outcome of the copy with the bench of commit
+bd65ccf in the four-state simulation, its first failing line with the
+present bench, and the outcome of the RTL with the present bench. With
+the present bench the two-state simulation of ``make bench`` gives the
+same lines in the same cycles as the four-state one.
+
+====  =======  ===================================================================  =====
+Seed  bd65ccf  Copy with the mutant, present bench                                  RTL
+====  =======  ===================================================================  =====
+5     pass     cycle 51,573: ``splice 22 cycles after the first: DRAINED rose by    pass
+               2, expected 5``
+18    pass     cycle 55,788: the same line                                          pass
+1     fail     cycle 57,313: ``FREE_COUNT 4087 after the drains, expected 4096``,   pass
+               then the line of seed 5 in cycle 58,861
+2     fail     cycle 56,878: ``FREE_COUNT 4075 after the drains, expected 4096``,   pass
+               then the line of seed 5 in cycle 58,426
+3     fail     cycle 57,300: ``FREE_COUNT 4094 after the drains, expected 4096``,   pass
+               then the line of seed 5 in cycle 58,848
+====  =======  ===================================================================  =====
 
 --------------------------------------------------
 4. Results on One Read Channel

@@ -2635,6 +2635,7 @@ module tm_slice_tb;
     expect_empty_and_release();
     void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
     mgmt_drain();
+    drain_snapshot_beside_splice(queue_of(3, 2), 16, 28);
     final_checks(0);
     $display("FIGURE watchdog_wait_alone_cycles %0d", wait_alone);
     $display("FIGURE watchdog_wait_behind_walk_cycles %0d", wait_behind_walk);
@@ -2901,6 +2902,50 @@ module tm_slice_tb;
       mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
     end
     odd_limit_release_replies();
+  endtask
+
+  // Queue q, paused at limit 0 with a watchdog period of 20, takes a
+  // 2-cell packet on ingress 1 and a 3-cell packet on ingress 2 whose last
+  // cell follows the first packet's by the given offset. The offsets move
+  // the second splice across the drain start, so that in one of them the
+  // snapshot is taken while the splice sits in added and not yet in the
+  // length. Both packets must be drained whole and every cell freed.
+  task automatic drain_snapshot_beside_splice(int q, int first_offset, int last_offset);
+    int start;
+    int errors_before;
+    int unsigned drained_before;
+    int unsigned free_before;
+    int unsigned value;
+    errors_before = errors;
+    mgmt_read(REG_FREE_COUNT, free_before);
+    mgmt_write(REG_CREDIT_LIMIT + q, 0);
+    mgmt_write(REG_WATCHDOG_PERIOD, 20);
+    for (int offset = first_offset; offset <= last_offset && errors == errors_before; offset++) begin
+      mgmt_read(REG_DRAINED, drained_before);
+      start = cycle + 2;
+      offer_at(1, q, 2, start);
+      offer_at(2, q, 3, start + offset - 1);
+      run(offset + 60);
+
+      value = drained_before;
+      for (int n = 0; n < 10 && value < drained_before + 5; n++) begin
+        run(10);
+        mgmt_read(REG_DRAINED, value);
+      end
+      if (value != drained_before + 5) begin
+        fail($sformatf("splice %0d cycles after the first: DRAINED rose by %0d, expected 5", offset,
+                       value - drained_before));
+      end
+      mgmt_read(REG_FREE_COUNT, value);
+      if (value != free_before) begin
+        fail($sformatf("splice %0d cycles after the first: FREE_COUNT %0d after the drains, expected %0d",
+                       offset, value, free_before));
+      end
+      mgmt_expect(REG_QUEUE_LENGTH + q, 0);
+    end
+    mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(40);
   endtask
 
   task automatic test_mgmt_load();
