@@ -556,7 +556,7 @@ to egress port 1 keeps another port busy. The queue must send exactly
 L - 2 cells besides the write's reply.
 
 2.19 Write order at link macro 2
-=========================
+================================
 
 A link write queue passes its packet links and splices to the macro
 before its free-chain pushes (plan, section 5.4), and its free space
