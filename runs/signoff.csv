@@ -12,7 +12,7 @@ tm_partition,bench_read_latency_spread_cycles,0
 tm_partition,bench_single_busy_per_kcycle,1000
 tm_partition,bench_single_queue_per_kcycle,1000
 tm_partition,bench_watchdog_wait_alone_cycles,15
-tm_partition,bench_watchdog_wait_behind_walk_cycles,242
+tm_partition,bench_watchdog_wait_behind_walk_cycles,243
 tm_partition,cell_area_um2,3086.05
 tm_partition,core_area_um2,19161.6
 tm_partition,die_area_um2,19796.4
