@@ -302,17 +302,17 @@ on them are listed in the following table.
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    100
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    109
                                                 hold +13.4 ps at FF, IR drop 0.214 %, mutants
                                                 30 of 30 and 19 of 20
 Slice timing checks, ``--only``                 4 passed: setup +18.0 ps at SS, hold +21.2 ps     97
                                                 at FF
-Slice function and logic checks, ``--only``     11 passed, then 5 with the present bench:         98, 101
-                                                equivalence, gate-level runs, mutants 28 of 30
-                                                and 16 of 20
-Slice layout and power checks, ``--only``       placement, grid, power, IR drop 2.12 % on VDD     99, 102
-                                                and 2.10 % on VSS, LVS, macros and routing
-                                                passed; the DRC check did not end
+Slice function and logic checks, ``--only``     11 passed, then 6 with the present bench:         98, 110
+                                                equivalence, gate-level runs, mutants 29 of 30
+                                                and 19 of 20, goals
+Slice layout and power checks, ``--only``       placement, grid, power, IR drop 2.12 % on VDD     99, 102,
+                                                and 2.10 % on VSS, LVS, macros, routing, DRC      103, 111
+                                                and levels passed
 Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   --
                                                 the clocks, sdc, constrained and exceptions
                                                 checks are pending for the tool
@@ -326,7 +326,7 @@ Clock insertion, skew and port registers        564.6 ps (limit 600 ps), 93.4 ps
 Scan shift, both levels                         24 chains, 53,369 flops, pass                     96
 Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         96
 Partition port budgets                          every port of both modes                          96
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        100, 101
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        109, 110
                                                 section 7)
 ==============================================  ================================================  ==========
 

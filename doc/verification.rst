@@ -1063,20 +1063,27 @@ The slice's mutant checks of runs 98 and 101 drew their mutants from the
 mended RTL. Run 98, with the bench of commit b3961ce, caught 27 of 30
 and 16 of 20 in control logic. Run 101, with the cases of sections 2.7
 and 2.18 added in commits 0d8c0de and c93a3bb, caught 28 of 30 (93.3 %,
-mutant 19 proved equivalent by the check) and 16 of 20 (80 %). Their
-survivors are listed in the following table.
+mutant 19 proved equivalent by the check) and 16 of 20 (80 %). Run 110,
+with the cases of sections 2.18 to 2.20 as they are now (commit
+9494f59), caught 29 of 30 (96.7 %) and 19 of 20 (95 %). The survivors of
+these runs are listed in the following table, with mutant 105, which
+run 105 left alive after the odd limits on every queue moved the
+full-load drains that had caught it.
 
 ====  ===============================  ==============================================  ====================
 No.   Line                             Mutation                                        Outcome
 ====  ===============================  ==============================================  ====================
 3     scheduler, ``second_ok``         no second grant from queue 30 (line 226)        four_single, run 101
-15    credit, ``credit_two``           the double-spend branch left out of the flag    survives
+15    credit, ``credit_two``           the double-spend branch left out of the flag    credits_watchdog,
+                                                                                       run 110
 17    ingress crossbar, ``wr_valid``   not reset                                       equivalent
 98    queue manager, ``start_free``    ``~snap_go`` held at 1 (line 922)               equivalent
-100   free list, ``fetch_request``     list 14 fetches with one chain cell (line 131)  not caught
-106   link port, ``choose_slot``       a push in one entry of link macro 2 ranked      link_hazards
+100   free list, ``fetch_request``     list 14 fetches with one chain cell (line 131)  errors, run 110
+105   queue manager, ``snap_go``       ``snap_length_added`` never loaded (line 1006)  credits_watchdog,
+                                                                                       run 110
+106   link port, ``choose_slot``       a push in one entry of link macro 2 ranked      link_hazards, run 110
                                        with the packet links (line 224)
-109   free list, ``fetch_request``     list 15 fetches with any chain count            not caught
+109   free list, ``fetch_request``     list 15 fetches with any chain count            errors, run 110
 ====  ===============================  ==============================================  ====================
 
 The ranking kept egress port 3 at about 11 cells in flight in the

@@ -113,7 +113,16 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    99     tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
    100    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        190-mended-rtl
    101    tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
-   102    tm_slice        sign-off     --        --          --         --        --      --           190-mended-rtl
+   102    tm_slice        sign-off     --        --          --         --        --     --           190-mended-rtl
+   103    tm_slice        sign-off     --        --          --         --        0      --           200-survivor-cases
+   104    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        200-survivor-cases
+   105    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
+   106    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
+   107    tm_partition    sign-off     --        --          --         --        --     --           200-survivor-cases
+   108    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
+   109    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        200-survivor-cases
+   110    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
+   111    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -156,4 +165,6 @@ The following records hold decisions that no single layout run shows.
    190-mended-rtl                  the mended RTL and its cases, the clock tree's
                                    arguments and SLVT buffers, the supply straps in the
                                    grid, and the sign-off runs of both levels
+   200-survivor-cases              the slice's DRC on the layout of run 96, bench cases
+                                   for the mutant survivors, and the sign-off runs on them
    ==============================  ==================================================
