@@ -542,9 +542,9 @@ second grant only while another port is busy. For egress ports 1 to 3
 the reply of the limit write is in flight on egress port 0 when the
 count rises. For egress port 0 the reply is held back by a count of 0 on
 queue 7, so that it takes none of the port's cycles, and a paused queue
-of egress port 1 gets one credit by a write in the cycle before, so that
-its cell is in flight when the queue starts and takes no read channel
-after that. The queue must send exactly L cells within 60 cycles, and
+of egress port 1 gets one credit by the management write just ahead of
+the queue's own, so that its cell is in flight when the queue starts
+and takes no read channel after that. The queue must send exactly L cells within 60 cycles, and
 CREDIT_COUNT must read 0 then and again after the limit returns to 0
 with the held credits. Each queue is emptied at the reset limit after its
 second round.

@@ -54,11 +54,13 @@ The odd-limit case released only queue 29, so the check's mutant, in
 another queue, survived. The case now releases every queue at limits
 of 3 and 7 while its port may take second grants. For egress port 0 the
 limit write's reply is held back by a count of 0 on queue 7, and a
-paused queue of egress port 1 gets one credit a cycle earlier, so that
-another port has a cell in flight without taking a read channel. A first
-draft ran a stream to another port beside every release and caught 14
-of the 32 copies, because the stream's grants took the channel of the
-queue's second cell.
+paused queue of egress port 1 gets one credit by the write just ahead
+of the queue's own, so that another port has a cell in flight without
+taking a read channel. A first draft ran a stream to another port
+beside every release and caught 14 of the 32 copies at seed 5. A trace
+of one release on egress port 0 showed the second grant withheld in
+cycles in which the stream's port was granted, so the stream was
+dropped for egress ports 1 to 3 and replaced for egress port 0.
 
 The free-chain case of mutants 100 and 109 had injected its parity
 error on the splice of cell 5, which with four queue chains writes the
