@@ -211,7 +211,8 @@ table.
        whose start has already left, so the MAC never sees its end.
      - serious
      - The queue is blocked for the drain and owes a closing cell
-       (``eg_eop`` and ``eg_err`` set), sent with its next credit.
+       (``eg_eop`` and ``eg_err`` set), sent once its credit count is
+       above 0.
      - fixed
      - credits_watchdog, errors
    * - D3
