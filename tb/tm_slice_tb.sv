@@ -70,7 +70,7 @@ module tm_slice_tb;
   // Run control
   // ==========================================================================
 
-  localparam int MAX_CYCLES    = 80000;
+  localparam int MAX_CYCLES    = 140000;
   localparam int MAX_ERRORS    = 30;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
@@ -1355,11 +1355,15 @@ module tm_slice_tb;
     final_checks(0);
   endtask
 
-  // The rounds of single_busy from three draws of traffic, each after a
+  // The rounds of single_busy from five draws of traffic, each after a
   // reset. In about half of all draws a channel hold at 4 cells lost cells
-  // in some round, and each of these three lost some.
+  // in some round, and draws 19, 24 and 26 each lost some. An allocator
+  // that alternates bank[0] along each ingress port's cells alone, not
+  // within each partition, puts a queue written beside three busy ports
+  // on four of the eight read channels, and lost cells in the first round
+  // after reset of 2 of 120 draws: draws 3 and 8.
   task automatic test_single_busy_draws();
-    int draws[3] = '{19, 24, 26};
+    int draws[5] = '{3, 8, 19, 24, 26};
     int lowest;
     int least;
     least = 1000;
