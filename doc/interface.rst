@@ -502,9 +502,9 @@ The allocator never picks a sub-bank that either read channel of the
 partition reads in the same cycle, so a sub-bank never sees a read and a
 write in one cycle. The two channels of a partition read sub-banks of
 different bank[0], so they never meet. Cells in one cycle are written to
-distinct partitions. Along the cells of each ingress port the allocator
-alternates bank[0] where a sub-bank of the other value is free and
-enabled.
+distinct partitions. Along the cells that each ingress port writes into
+one partition, the allocator alternates bank[0] where a sub-bank of the
+other value is free and enabled.
 
 7.3 Egress port 0
 =================

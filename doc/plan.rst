@@ -607,10 +607,16 @@ grant cycle with no partition read. It spends one credit of its queue.
 
 In each cycle the allocator gives the accepted cells distinct
 partitions and, in each partition, a sub-bank that neither read channel
-reads in the same cycle. Along each ingress port's cells it alternates
-bank[0] where it can, so that consecutive cells of a queue tend to lie
-on both channels of a partition and a port's two grants of a cycle
-find two channels.
+reads in the same cycle. Ports and partitions are matched in rotating
+order. The ports' pointer turns by one each cycle, and the partitions'
+pointer runs through the eight steps 0, 2, 1, 3, 2, 0, 3, 1, so that
+the cells of a lone port and those of every port when all four send
+reach all four partitions. Along each ingress port's cells in one
+partition the allocator alternates bank[0] where it can, so that every
+port's cells lie on both channels of each partition, whatever order of
+partitions the pointers give it. The cells of a queue then spread over
+all eight read channels, and a port's two grants of a cycle find two
+channels.
 
 --------------------------------------------------
 7. Throughput

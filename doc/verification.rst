@@ -494,7 +494,13 @@ written to 32 while ingress port 0 offers the queue a cell every cycle,
 and egress port 0 must send 1,000 cells in the 1,000 cycles from the
 queue's first cell. The queue is then emptied, and the run repeats
 these steps in the six rounds listed in the following table, for each
-of three draws of random traffic (19, 24 and 26), each after a reset.
+of five draws of random traffic (3, 8, 19, 24 and 26), each after a
+reset. Draws 19, 24 and 26 fell short with a free list's channel hold
+starting at 4 cells. Draws 3 and 8 fell short in their first round with
+an allocator that alternated bank[0] along each ingress port's cells
+alone, which put the queue's cells on four of the eight read channels
+(section 3.10). For the two added draws every run's cycle budget grew
+from 80,000 to 140,000 cycles.
 
 =========  ====  ======================================
 Rounds     R     Packets of the busy ports, in cells
@@ -562,7 +568,7 @@ A link write queue passes its packet links and splices to the macro
 before its free-chain pushes (plan, section 5.4), and its free space
 decides which cells are refused (section 2.3). At its end the
 link_hazards run checks that order at link macro 2, which holds the
-entries of sub-banks 4 and 6, in three rounds. Each round begins with
+entries of sub-banks 4 and 6, in four rounds. Each round begins with
 the run's final checks and a reset, so the free lists hand out their
 never-used rows in order, the round does not depend on the traffic
 before it, and it gave the same counts at seeds 5, 11, 23 and 42. Four paused queues of egress port 2 take four single cells each,
@@ -579,23 +585,24 @@ listed in the following table.
 =====  ==========================================================  ======  ==============  =============
 Round  Cells                                                       Offset  DROP_LINK_FULL  Lengths
 =====  ==========================================================  ======  ==============  =============
-1      tails and 16 freed cells in sub-bank 6, then 55 cells on    2       36              13, 13, 8, 9
+1      tails and 16 freed cells in sub-bank 6, then 55 cells on    1       36              15, 8, 12, 8
        ingress ports 0 to 2 and two 4-cell packets on port 3,
        with sub-banks 4 and 6 and partitions 0, 2 and 3 enabled
-2      as round 1                                                  3       35              14, 14, 8, 8
-3      tails in sub-bank 4 and 24 freed cells in sub-banks 4 and   26      8               7, 5, 4, 4
+2      as round 1                                                  2       30              20, 12, 7, 10
+3      as round 1                                                  3       36              13, 14, 8, 8
+4      tails in sub-bank 4 and 24 freed cells in sub-banks 4 and   26      8               7, 5, 4, 4
        6, then 16 cells on ports 0 to 3 with partition 1 disabled
 =====  ==========================================================  ======  ==============  =============
 
-In rounds 1 and 2 an urgent push takes the one entry that a splice has
+In rounds 1 to 3 an urgent push takes the one entry that a splice has
 just left, below splices that still wait, and those splices must reach
-the macro first. In round 3 the write queue holds pushes alone when the
+the macro first. In round 4 the write queue holds pushes alone when the
 stream starts, and the round fixes the order among the pushes, the push
 in the lowest entry first, which the plan leaves free. The round checks
 the rise of DROP_LINK_FULL and the four queue lengths exactly, and the
 final checks that follow require every other cell to be delivered. The
 counts are those of the RTL, and the stimuli and offsets were found by
-trying them on the copies of section 3.9.
+trying them on the copies of sections 3.9 and 3.10.
 
 2.20 Drain snapshot beside a splice
 ===================================
@@ -1159,16 +1166,17 @@ Entry   First failing line
 all     ``write order at macro 2, offset 2: DROP_LINK_FULL rose by 43, expected 36``
 ======  ===================================================================================
 
-In rounds 1 and 2 the mutant writes a fresh push ahead of waiting
-splices. The push of a cell just dequeued shares its word with the
+In the rounds at offsets 2 and 3 the mutant writes a fresh push ahead
+of waiting splices. The push of a cell just dequeued shares its word with the
 link that the chase of the next cell reads, so it waits a cycle in the
 issue register, an entry comes free a cycle later, and more splices are
 refused. At seed 11 a copy that sets the term only while a packet link
 or splice waits fails for entries 0 to 5 and for all eight, and passes for
 entries 6 and 7. A copy that sets it only while pushes alone wait fails
-in round 3 for entries 4 to 7 and passes for the others. Entry 7 is the
-highest, so its push never ranks above a waiting link, and entries 6
-and 7 are caught only because round 3 fixes the order among pushes,
+in the round of pushes alone for entries 4 to 7 and passes for the
+others. Entry 7 is the highest, so its push never ranks above a waiting
+link, and entries 6 and 7 are caught only because that round fixes the
+order among pushes,
 which the plan leaves free. The rounds depend on the rows handed out
 after each reset and on their offsets, so a change of the RTL's timing
 can lose the mutant again.
@@ -1210,6 +1218,55 @@ Seed  bd65ccf  Copy with the mutant, present bench                              
 3     fail     cycle 57,300: ``FREE_COUNT 4094 after the drains, expected 4096``,   pass
                then the line of seed 5 in cycle 58,848
 ====  =======  ===================================================================  =====
+
+3.10 Allocator sides and the write-order counts
+===============================================
+
+The allocator had alternated bank[0] along each ingress port's cells
+alone, with a partition pointer that added 2 each cycle. With every
+port sending, a port's partitions then repeat every four cycles in step
+with its side, so its cells lay on four of the eight read channels, and
+after a reset the cells of all four ports lay on the same four. A
+monitor in an uncommitted copy of the bench counted the read channels
+of the cells that queue 3 took in the first single_busy round of draw
+19: 31, 268, 267, 32, 32, 267, 267 and 31 on channels 0 to 7. In the
+720 single_busy rounds of draws 0 to 119, run in the four-state
+simulator with that copy, two fell short, both first rounds after a
+reset: 997 cells in draw 3 and 995 in draw 8. The allocator now keeps
+the side per port and partition, and its partition pointer runs through
+an order of eight steps (plan, section 6.5). With it the monitor
+counted 149 or 150 cells on every channel in the same round, and all
+720 rounds sent 1,000 cells. Draws 3 and 8 joined the bench's
+single_busy draws (section 2.16); with the allocator as before the
+single_queue run fails with ``single_busy round 0: egress 0 sent 997
+cells in the 1000 cycles from its queue's first cell`` and the same
+line with 995.
+
+The write-order case of section 2.19 depends on which cells reach
+partition 1, so its counts moved: at offset 2 the RTL refused 30 cells
+with lengths 20, 12, 7 and 10, and at offset 3 36 cells with lengths
+13, 14, 8 and 8. With those counts alone the copies of mutant 106 for
+entries 1 and 2 passed at seeds 5, 11, 23 and 42. An uncommitted copy
+of the bench printed the counts of every offset from 0 to 31 in both
+kinds of round on the RTL and on these two copies. Offsets 0 and 1 of
+the first kind told both copies from the RTL, and the case took the
+round at offset 1. With the four rounds all nine copies fail at seeds
+5, 11, 23 and 42, and the RTL passes at these seeds. The first failing
+lines at seed 11 are listed in the following table.
+
+======  ===================================================================================
+Entry   First failing line
+======  ===================================================================================
+0, 3,   ``write order at macro 2, offset 3: DROP_LINK_FULL rose by 37, expected 36``
+4
+1, 2    ``write order at macro 2, offset 1: DROP_LINK_FULL rose by 40, expected 36``
+5, 7    ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
+6       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 6, expected 8``
+all     ``write order at macro 2, offset 1: DROP_LINK_FULL rose by 40, expected 36``
+======  ===================================================================================
+
+The counts remain those of the RTL, so a change of the allocator or of
+the RTL's timing moves them again.
 
 --------------------------------------------------
 4. Results on One Read Channel

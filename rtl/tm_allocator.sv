@@ -103,6 +103,26 @@ module tm_allocator
   logic [PORTS-1:0] wants;
   logic [1:0]       port_pointer;
   logic [1:0]       part_pointer;
+  logic [2:0]       part_step;
+
+  // The partition pointer runs through an order of eight steps in which
+  // every partition stands once at an even and once at an odd step, and
+  // so does its distance from the port pointer. A lone port's cells thus
+  // reach all four partitions, and so do those of every port when all
+  // four send.
+  function automatic logic [1:0] part_order(input logic [2:0] step);
+    case (step)
+      3'd0:    return 2'd0;
+      3'd1:    return 2'd2;
+      3'd2:    return 2'd1;
+      3'd3:    return 2'd3;
+      3'd4:    return 2'd2;
+      3'd5:    return 2'd0;
+      3'd6:    return 2'd3;
+      default: return 2'd1;
+    endcase
+  endfunction
+
   logic [PORTS-1:0] granted;
   logic [PORTS-1:0][PART_W-1:0] granted_part;
 
@@ -153,10 +173,11 @@ module tm_allocator
   // Sub-bank of every granted cell
   // ==========================================================================
 
-  // Each ingress port takes the other bank[0] than its last cell where it
-  // can, so that consecutive cells of a queue tend to lie on both read
-  // channels of their partitions.
-  logic [PORTS-1:0]             last_side;
+  // Each ingress port takes the other bank[0] than its last cell in the
+  // same partition where it can, so that its cells in every partition lie
+  // on both read channels, in whatever order the pointers give it the
+  // partitions.
+  logic [PORTS-1:0][PARTS-1:0]  last_side;
   logic [PARTS-1:0]             part_side;
   logic [PARTS-1:0][BANK_W-1:0] part_bank;
   logic [PORTS-1:0][BANK_W-1:0] granted_bank;
@@ -166,7 +187,7 @@ module tm_allocator
       logic wanted;
       wanted = 1'b0;
       for (int i = 0; i < PORTS; i++) begin
-        wanted = wanted | (granted[i] & (granted_part[i] == PART_W'(p)) & ~last_side[i]);
+        wanted = wanted | (granted[i] & (granted_part[i] == PART_W'(p)) & ~last_side[i][p]);
       end
       part_side[p] = side_usable[p][1] & (wanted | ~side_usable[p][0]);
       part_bank[p] = side_bank[p][part_side[p]];
@@ -206,7 +227,8 @@ module tm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_pointer <= '0;
-      part_pointer <= '0;
+      part_pointer <= part_order(3'd0);
+      part_step    <= '0;
       bank_pointer <= '0;
       last_side    <= '0;
       alloc_valid  <= '0;
@@ -228,13 +250,14 @@ module tm_allocator
       // The two pointers turn at different rates, so the partition that a
       // port is given moves every cycle even when every port sends.
       port_pointer <= port_pointer + 2'd1;
-      part_pointer <= part_pointer + 2'd2;
+      part_step    <= part_step + 3'd1;
+      part_pointer <= part_order(part_step + 3'd1);
       for (int p = 0; p < PARTS; p++) begin
         bank_pointer[p] <= bank_pointer[p] + 2'd1;
       end
       for (int i = 0; i < PORTS; i++) begin
         if (granted[i]) begin
-          last_side[i] <= granted_bank[i][0];
+          last_side[i][granted_part[i]] <= granted_bank[i][0];
         end
       end
 

@@ -3895,8 +3895,9 @@ module tm_slice_tb;
     hand_out_chain(10);
 
     // Write order at link macro 2, each round from reset
-    macro_2_write_order(0, 2, 36, '{13, 13, 8, 9});
-    macro_2_write_order(0, 3, 35, '{14, 14, 8, 8});
+    macro_2_write_order(0, 1, 36, '{15, 8, 12, 8});
+    macro_2_write_order(0, 2, 30, '{20, 12, 7, 10});
+    macro_2_write_order(0, 3, 36, '{13, 14, 8, 8});
     macro_2_write_order(1, 26, 8, '{7, 5, 4, 4});
     final_checks(0);
     accepted = model.window_accepted();
