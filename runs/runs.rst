@@ -123,6 +123,14 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    109    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        200-survivor-cases
    110    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
    111    tm_slice        sign-off     --        --          --         --        --     --           200-survivor-cases
+   112    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        210-allocator-sides
+   113    tm_slice        ECO          +18.8     0           +22.5      --        0      --           210-allocator-sides
+   114    tm_slice        sign-off     --        --          --         --        0      --           210-allocator-sides
+   115    tm_slice        sign-off     +13.6     0           +21.6      --        --     --           210-allocator-sides
+   116    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
+   117    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
+   118    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
+   119    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -167,4 +175,7 @@ The following records hold decisions that no single layout run shows.
                                    grid, and the sign-off runs of both levels
    200-survivor-cases              the slice's DRC on the layout of run 96, bench cases
                                    for the mutant survivors, and the sign-off runs on them
+   210-allocator-sides             the allocator's sides per partition and partition
+                                   order, the slice laid out again from them, and the
+                                   sign-off runs of both levels
    ==============================  ==================================================
