@@ -964,14 +964,14 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 96 at SS.
+levels, and the figures are those of the routed slice of run 113 at SS.
 
 ===============================================  ==========  ====================
-Target                                           Limit       Run 96
+Target                                           Limit       Run 113
 ===============================================  ==========  ====================
-Insertion delay to every flop and macro clock    600 ps      564.6 ps
-Skew over partitions and top                     100 ps      93.4 ps
-Port registers about their mean arrival          30 ps       21.3 ps
+Insertion delay to every flop and macro clock    600 ps      571.2 ps
+Skew over partitions and top                     100 ps      87.2 ps
+Port registers about their mean arrival          30 ps       16.1 ps
 ===============================================  ==========  ====================
 
 The slice's trunk and tree are built of SLVT buffers from BUFx4 to
@@ -980,7 +980,7 @@ which is the RVT twin of the tree's buffer and clocks every sink of a
 partition about 11 ps later at SS. Inside a partition the SRAMs are
 clocked 214 to 220 ps after its pin and the registers up to 296 ps, so
 the SRAMs are the earliest sinks of both levels, and the partitions'
-latest registers are the latest sinks at 564.6 ps. With LVT buffers the
+latest registers are the latest sinks at 571.2 ps. With LVT buffers the
 top's tree of run 93 was one level deeper than before and reached 617.1
 ps. With the stock tree cells (run 72b) the insertion was 715.1 ps. The
 variants tried are given in the run records of the slice's closure (run

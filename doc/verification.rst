@@ -1477,3 +1477,16 @@ cells delivered per 1,000 cycles under uniform traffic and a drain wait
 of 242 cycles behind a walk, and the single_queue run also gives
 single_busy_per_kcycle of 1,000. The partition's mutant check caught 30
 of 30 and 19 of 20, the slice's 28 of 30 and 16 of 20 (section 3.9).
+
+The bench of commit 7a92416, with the allocator's mend and the cases of
+sections 2.16 and 2.19 as they now stand, was run by the partition's
+whole sign-off run 112 and the slice's run 116 (``--only``, the function
+and logic checks with levels and goals, on the layout of run 113). Both
+bench checks passed 15 of 15 items, and the gate-level runs passed 24 of
+24 on each level. Uniform traffic took 3,989 and delivered 3,983 cells
+per 1,000 cycles, and a drain behind a walk waited 242 cycles; every
+other figure is that of the table above, with single_busy_per_kcycle of
+1,000. The partition's mutant check caught 30 of 30 and 19 of 20, the
+slice's 29 of 30 (96.7 %) and 19 of 20 (95 %), with survivors 17 and 98
+(section 3.9). Coverage of the slice's lines was 99.71 % and of its
+branches 99.18 %.
