@@ -87,9 +87,10 @@ figure is unchanged.
 
 Synthesis of the mended top gave 194,046 cells and 34,992 registers
 (195,424 and 34,977 before); the 15 new registers are the sides per
-port and partition and the pointer's step. Its estimate missed the
-clock by 110 ps on a path from ``cell_first`` of the allocator to a
-link write slot, as the paths of earlier netlists did, before repair.
+port and partition and the pointer's step. Its estimate, before any
+repair, missed the clock by 110 ps on a path from ``cell_first`` of the
+allocator to a link write slot; that of the previous netlist missed it
+by 78 ps.
 
 Run 113 laid the slice out from synthesis with the committed files at 8
 threads in 16 min, with the partition views of run 78. Global routing
@@ -114,9 +115,12 @@ in the following table.
    Clock script                      insertion 571.2 ps (484.1 ps earliest), skew
                                      87.2 ps over 53,440 sinks, port registers
                                      within 16.1 ps of their mean of 533.8 ps
-   Scan shift                        24 chains, 53,384 flops
-   Reset check                       no unknown sample, RTL and slice netlist
-   Floorplan and scan check          23 passed, SLVT on 10.1 % of 238,108 cells
+   Scan shift                        24 chains, 53,384 flops; the partition's 4
+                                     chains, 4,598 flops
+   Reset check                       no unknown sample, RTL and both netlists
+   Floorplan and scan check          23 passed, SLVT on 10.1 % of 238,108 cells;
+                                     the partition's 18 passed
+   Port budgets                      every partition port of both modes
    ================================  ==============================================
 
 3. Sign-off runs
@@ -154,10 +158,9 @@ the following table.
                                                                                 violation over 269,395 signal nets
    ====  ============  ==================================  =======  ==========  ========================================
 
-Four runs went side by side at first: the partition's run 112 and the
-slice's DRC, timing and function groups, with the continuous-integration
-script beside them. When run 112 and the script had ended, run 117 took
-the layout group. Its routing check held 27.6 GB in the sign-off
+Runs 112, 114 and 115 went side by side at first. When run 112 had
+ended, run 116 and the continuous-integration script took its place,
+and when the script had ended, run 117 took the layout group. Its routing check held 27.6 GB in the sign-off
 command's own process beside the timing group's session of 9.7 GB and
 the DRC run's 7.3 GB, and the kernel's out-of-memory killer ended it
 about 34 min in, after its grid and placement checks had passed. Its
