@@ -28,7 +28,8 @@ from the chip clock spine tap that the slice shares with its
 neighbour. The chip balances the slice's clock tree with its
 neighbour's from that tap, so the slice's own insertion delay is not
 seen at its ports. The measured arrivals are listed in the following table, from the
-project's clock script on the routed slice of run 113 at SS.
+project's clock script on the routed slice of run 113 (RTL of commit
+7a92416) at SS.
 
 =============================================  ====================  ==========
 Figure                                         Run 113               Limit

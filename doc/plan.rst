@@ -964,7 +964,8 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 113 at SS.
+levels, and the figures are those of the routed slice of run 113 (RTL of
+commit 7a92416) at SS.
 
 ===============================================  ==========  ====================
 Target                                           Limit       Run 113

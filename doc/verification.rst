@@ -1225,8 +1225,7 @@ Seed  bd65ccf  Copy with the mutant, present bench                              
 The allocator had alternated bank[0] along each ingress port's cells
 alone, with a partition pointer that added 2 each cycle. With every
 port sending, a port's partitions then repeat every four cycles in step
-with its side, so its cells lay on four of the eight read channels, and
-after a reset the cells of all four ports lay on the same four. A
+with its side, so its cells lay on four of the eight read channels. A
 monitor in an uncommitted copy of the bench counted the read channels
 of the cells that queue 3 took in the first single_busy round of draw
 19: 31, 268, 267, 32, 32, 267, 267 and 31 on channels 0 to 7. In the

@@ -6,15 +6,15 @@
 ====================================
 
 With a free list's channel hold starting at 5 cells, the single_busy
-rounds of the bench still fell short now and then, with no channel hold
-in the failing windows. The allocator alternated bank[0] along each
+rounds of the bench could still fall short. The allocator alternated bank[0] along each
 ingress port's cells, and its partition pointer added 2 each cycle while
 the ports' pointer added 1. With every port sending, a port is then
 given the partitions in turn, one a cycle, so its partition repeats
 every four cycles in step with its side, and its cells lie on four of
-the eight read channels. After a reset every port starts on the same
-side, and the cells of all four ports lie on the same four channels. The
-egress ports that read them then meet on four channels.
+the eight read channels. A queue fed by one port then offers its egress
+port only those four channels, and the other ports' cells can share
+them: in round 0 of draw 19 the monitor below found 126 of 1,213
+cycles in which every cell written lay on channels 0, 3, 4 and 7.
 
 A monitor in an uncommitted copy of the bench counted the read channel
 of every cell that queue 3 took while paused. In single_busy round 0
@@ -48,7 +48,7 @@ With the side kept per port and partition alone, the cells of all ports
 together still fell unevenly on the partitions: in round 1 of draw 19
 partitions 1 and 3 took about 1,420 cells on each channel and
 partitions 0 and 2 about 1,740, as before the mend. A pointer that adds
-2 each cycle gives a lone port partitions 0 and 2 only. With the new
+2 each cycle gives a lone port partitions 0 and 2 only, by the RTL. With the new
 order alone, by its table, a port that sends every second cycle is
 given partitions 0, 1, 2 and 3 in turn, and a side kept per port
 follows them in step again. With both changes the cells of round 1
@@ -157,6 +157,32 @@ the following table.
    119   tm_slice      routing                             02ea86e  47 min      1 passed; no open, short or rule
                                                                                 violation over 269,395 signal nets
    ====  ============  ==================================  =======  ==========  ========================================
+
+An excerpt of the verdict lines in the logs of the slice's runs on the
+layout of run 113, with each run's number added on the right of its
+first line, follows::
+
+   PASS  drc          3 of 3 items passed, 6686 s                  (run 114)
+   PASS  electrical   13 of 13 items passed, 7849 s                (run 115)
+   PASS  parasitics   3 of 3 items passed, 7868 s
+   PASS  slack        36 of 36 items passed, 7875 s
+   PASS  corners      11 of 11 items passed, 7878 s
+   figures: period_ns=1 setup_slack_ns=0.013572 hold_slack_ns=0.021643
+   PASS  rtl          7 of 7 items passed, 2482 s                  (run 116)
+   PASS  gatesim      24 of 24 items passed, 2665 s
+   PASS  mutants      2 of 2 items passed, 3159 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  grid         7 of 7 items passed, 708 s                   (run 117)
+   PASS  placement    4 of 4 items passed, 798 s
+   PASS  lvs          7 of 7 items passed, 1401 s                  (run 118)
+   PASS  power        3 of 3 items passed, 2497 s
+   PASS  macros       11 of 11 items passed, 3260 s
+   PASS  ir           2 of 2 items passed, 3770 s
+   PASS  routing      6 of 6 items passed, 2800 s                  (run 119)
+
+Each run ended ``SIGNOFF PARTIAL tm_slice (not signed off)``, as every
+run with ``--only`` does.
 
 Runs 112, 114 and 115 went side by side at first. When run 112 had
 ended, run 116 and the continuous-integration script took its place,
