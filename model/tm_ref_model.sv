@@ -35,7 +35,7 @@ package tm_ref_model;
   localparam int          LIMIT_RESET  = 32;
   localparam int          HIGH_RESET   = 1024;
   localparam int          LOW_RESET    = 768;
-  localparam int          MAX_PACKETS  = 131072;
+  localparam int          MAX_PACKETS  = 262144;
 
   // ==========================================================================
   // Packet records

@@ -70,7 +70,7 @@ module tm_slice_tb;
   // Run control
   // ==========================================================================
 
-  localparam int MAX_CYCLES    = 140000;
+  localparam int MAX_CYCLES    = 180000;
   localparam int MAX_ERRORS    = 30;
   localparam int MGMT_TIMEOUT  = 3000;
   localparam int REPLY_LATENCY = 64;
@@ -1260,13 +1260,18 @@ module tm_slice_tb;
   // single_busy: one backlogged queue on egress 0 beside three busy ports
   // --------------------------------------------------------------------------
 
-  // Queue 3 of egress 0 takes 1,200 cells from ingress 0 while paused, and
-  // is then released while ingress 0 keeps offering it a cell a cycle.
-  // Ingress 1 to 3 keep egress 1 to 3 busy at a cell a cycle each, and every
-  // MAC returns each credit a fixed number of cycles after eg_valid. Egress
-  // 0 must send a cell in each of the 1,000 cycles from the queue's first
-  // cell. The queue is emptied again before the next round.
-  task automatic single_busy_round(int round, int turnaround, int busy_min, int busy_max, output int sent);
+  // Queue 3 of egress 0 takes a backlog from ingress 0 while paused, and is
+  // then released while ingress 0 keeps offering it a cell a cycle. With a
+  // period of 0 the backlog is 1,200 cells in packets of 1 to 6 cells back
+  // to back. With a period n above 0 it is 600 one-cell packets, one in
+  // every n-th cycle, and ingress 0 sends a one-cell packet to queue 1 of
+  // egress 0, which has credit, in each cycle between. Ingress 1 to 3 keep
+  // egress 1 to 3 busy at a cell a cycle each, and every MAC returns each
+  // credit a fixed number of cycles after eg_valid. Egress 0 must send a
+  // cell in each of the 1,000 cycles from the queue's first cell. The queue
+  // is emptied again before the next round.
+  task automatic single_busy_round(int round, int turnaround, int busy_min, int busy_max, int period,
+                                   output int sent);
     int target;
     int queued;
     int cells;
@@ -1283,7 +1288,16 @@ module tm_slice_tb;
     // Backlog while paused
     mgmt_write(REG_CREDIT_LIMIT + target, 0);
     queued = 0;
-    while (queued < 1200) begin
+    if (period > 0) begin
+      while (queued < 600) begin
+        offer_at(0, target, 1, 0);
+        for (int k = 1; k < period; k++) begin
+          offer_at(0, queue_of(0, 1), 1, 0);
+        end
+        queued++;
+      end
+    end
+    while (queued < 1200 && period == 0) begin
       cells = rand_range(1, 6);
       cells = cells < 1200 - queued ? cells : 1200 - queued;
       offer_at(0, target, cells, 0);
@@ -1291,6 +1305,9 @@ module tm_slice_tb;
     end
     while (script[0].size() > 0 || cur_id[0] != 0) begin
       step();
+    end
+    if (period > 0) begin
+      run(200);
     end
 
     // Release, and count from the queue's first cell
@@ -1313,8 +1330,8 @@ module tm_slice_tb;
     end
     window_close();
     sent = seen_queue[target] - seen;
-    $display("single_busy round %0d, turnaround %0d, busy packets of %0d to %0d cells: %0d cells in 1000 cycles from cycle %0d, egress 0 idle in %0d",
-             round, turnaround, busy_min, busy_max, sent, window_start, window_idle[0]);
+    $display("single_busy round %0d, turnaround %0d, busy packets of %0d to %0d cells, backlog period %0d: %0d cells in 1000 cycles from cycle %0d, egress 0 idle in %0d",
+             round, turnaround, busy_min, busy_max, period, sent, window_start, window_idle[0]);
     if (fewest == 0) begin
       fail($sformatf("single_busy round %0d: the queue ran empty during the window", round));
     end else if (sent != 1000) begin
@@ -1343,12 +1360,16 @@ module tm_slice_tb;
       end
     end
     lowest = 1000;
-    for (int round = 0; round < 6; round++) begin
-      case (round % 3)
-        0: single_busy_round(round, 4, 1, 4, sent);
-        1: single_busy_round(round, 4, 16, 16, sent);
-        default: single_busy_round(round, 8, 1, 4, sent);
-      endcase
+    for (int round = 0; round < 7; round++) begin
+      if (round == 6) begin
+        single_busy_round(round, 4, 1, 4, 8, sent);
+      end else begin
+        case (round % 3)
+          0: single_busy_round(round, 4, 1, 4, 0, sent);
+          1: single_busy_round(round, 4, 16, 16, 0, sent);
+          default: single_busy_round(round, 8, 1, 4, 0, sent);
+        endcase
+      end
       lowest = sent < lowest ? sent : lowest;
     end
     cr_delay_fixed = 0;
@@ -1356,12 +1377,9 @@ module tm_slice_tb;
   endtask
 
   // The rounds of single_busy from five draws of traffic, each after a
-  // reset. In about half of all draws a channel hold at 4 cells lost cells
-  // in some round, and draws 19, 24 and 26 each lost some. An allocator
-  // that alternates bank[0] along each ingress port's cells alone, not
-  // within each partition, puts a queue written beside three busy ports
-  // on four of the eight read channels, and lost cells in the first round
-  // after reset of 2 of 120 draws: draws 3 and 8.
+  // reset. Each draw runs six rounds whose backlog comes in packets back to
+  // back and a seventh whose backlog comes in every eighth cycle, in step
+  // with the period of any eight-step pointer order.
   task automatic test_single_busy_draws();
     int draws[5] = '{3, 8, 19, 24, 26};
     int lowest;
