@@ -3913,10 +3913,12 @@ module tm_slice_tb;
     hand_out_chain(10);
 
     // Write order at link macro 2, each round from reset
-    macro_2_write_order(0, 1, 36, '{15, 8, 12, 8});
-    macro_2_write_order(0, 2, 30, '{20, 12, 7, 10});
-    macro_2_write_order(0, 3, 36, '{13, 14, 8, 8});
+    macro_2_write_order(0, 1, 31, '{14, 10, 14, 10});
+    macro_2_write_order(0, 2, 33, '{14, 11, 7, 14});
+    macro_2_write_order(0, 3, 23, '{21, 14, 14, 7});
     macro_2_write_order(1, 26, 8, '{7, 5, 4, 4});
+    macro_2_splice_burst(2, 48, 80);
+    macro_2_splice_burst(6, 50, 78);
     final_checks(0);
     accepted = model.window_accepted();
     $display("%0d cells accepted in %0d cycles with two sub-banks enabled", accepted, window_cycles);
@@ -4327,6 +4329,89 @@ module tm_slice_tb;
     end
 
     for (int k = 0; k < 4; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + tails[k], LIMIT_RESET);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
+    wait_quiet(30);
+  endtask
+
+  // Sixteen paused queues of egress 2 and 3 take four single cells each, so
+  // that all 64 chain tails lie in sub-bank 6, whose links are in macro 2,
+  // and a paused queue of 16 cells in sub-bank 6 follows. Sub-banks 4 and 6
+  // are then disabled, so no new cell and no new tail lies in macro 2.
+  // Offset cycles after the paused queue's release, all four ingress ports
+  // send a single cell a cycle to the sixteen queues in turn for 16 cycles.
+  // Each of the 64 cells extends a chain whose tail lies in macro 2, so four
+  // splice links a cycle meet the pushes of the freed cells there. The
+  // refusals and the cells that the sixteen queues hold then are checked
+  // exactly; they depend on the order in which the waiting writes leave.
+  task automatic macro_2_splice_burst(int offset, int refused, int held);
+    int freed;
+    int tails[16];
+    int sent;
+    int handle;
+    int total;
+    int unsigned full_before;
+    int unsigned full_after;
+    int unsigned length;
+    freed = queue_of(1, 2);
+    for (int k = 0; k < 16; k++) begin
+      tails[k] = queue_of(2 + k / 8, k % 8);
+    end
+
+    traffic_stop();
+    wait_quiet(20);
+    final_checks(0);
+    apply_reset(16);
+    run(20);
+    mgmt_read(REG_DROP_LINK_FULL, full_before);
+
+    // Paused queues, every tail and every cell to be freed in sub-bank 6
+    mgmt_write(REG_CREDIT_LIMIT + freed, 0);
+    for (int k = 0; k < 16; k++) begin
+      mgmt_write(REG_CREDIT_LIMIT + tails[k], 0);
+    end
+    mgmt_write(REG_BANK_ENABLE, 32'h0040);
+    for (int n = 0; n < 64; n++) begin
+      offer_at(n % 4, tails[n % 16], 1, cycle + 2 * n + 2);
+    end
+    traffic_stop();
+    for (int n = 0; n < 16; n++) begin
+      offer_at(n % 4, freed, 1, cycle + n + 2);
+    end
+    traffic_stop();
+
+    // Release, timed from the last reply as in the rounds above
+    mgmt_write(REG_BANK_ENABLE, 32'hFFAF);
+    run(30);
+    handle = mgmt_post(REG_CREDIT_LIMIT + freed, 1, LIMIT_RESET, 0, 0, 0);
+    while (m_wait.size() > 0) begin
+      step();
+    end
+    sent = cycle;
+    for (int n = 0; n < 64; n++) begin
+      offer_at(n % 4, tails[n % 16], 1, sent + offset + n / 4);
+    end
+    mgmt_wait(handle);
+    traffic_stop();
+    wait_quiet(30);
+
+    mgmt_read(REG_DROP_LINK_FULL, full_after);
+    total = 0;
+    for (int k = 0; k < 16; k++) begin
+      mgmt_read(REG_QUEUE_LENGTH + tails[k], length);
+      total += length;
+    end
+    if (full_after != full_before + refused) begin
+      fail($sformatf("splice burst at macro 2, offset %0d: DROP_LINK_FULL rose by %0d, expected %0d", offset,
+                     full_after - full_before, refused));
+    end
+    if (total != held) begin
+      fail($sformatf("splice burst at macro 2, offset %0d: the sixteen queues hold %0d cells, expected %0d", offset,
+                     total, held));
+    end
+
+    for (int k = 0; k < 16; k++) begin
       mgmt_write(REG_CREDIT_LIMIT + tails[k], LIMIT_RESET);
     end
     mgmt_write(REG_BANK_ENABLE, 32'hFFFF);
