@@ -1,6 +1,6 @@
 name,figure,value
 tm_partition,bench_accepted_per_kcycle,3989
-tm_partition,bench_delivered_per_kcycle,3983
+tm_partition,bench_delivered_per_kcycle,3977
 tm_partition,bench_four_single_min_limit_per_kcycle,4000
 tm_partition,bench_four_single_port0_per_kcycle,1000
 tm_partition,bench_four_single_port1_per_kcycle,1000
@@ -12,7 +12,7 @@ tm_partition,bench_read_latency_spread_cycles,0
 tm_partition,bench_single_busy_per_kcycle,1000
 tm_partition,bench_single_queue_per_kcycle,1000
 tm_partition,bench_watchdog_wait_alone_cycles,15
-tm_partition,bench_watchdog_wait_behind_walk_cycles,242
+tm_partition,bench_watchdog_wait_behind_walk_cycles,243
 tm_partition,cell_area_um2,3086.05
 tm_partition,core_area_um2,19161.6
 tm_partition,die_area_um2,19796.4
@@ -20,7 +20,7 @@ tm_partition,excepted_endpoints,0
 tm_partition,exceptions,2
 tm_partition,hold_slack_ns,0.013445
 tm_partition,period_ns,1
-tm_partition,power_mw,76.027
+tm_partition,power_mw,76.0144
 tm_partition,setup_slack_ns,0.062463
 tm_partition,synth_cells,11714
 tm_partition,timed_endpoints,22238
