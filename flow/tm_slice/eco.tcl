@@ -209,6 +209,37 @@ place_changed
 route_changed electrical
 
 # ============================================================================
+# Timing repair after the slew buffers
+# ============================================================================
+
+# The slew buffers sit on partition response nets, whose paths run to the
+# egress registers with little slack, and nothing above times them once
+# they are routed. The slice is extracted again, and setup and hold are
+# repaired by sizing and threshold swaps alone, so that no net is added
+# that could miss the slew limit in turn.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_electrical.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_electrical.spef
+
+report_worst_slack -max
+report_worst_slack -min
+
+record_layout
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+place_changed
+route_changed sizing
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_sizing.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_sizing.spef
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
 # Fill and results
 # ============================================================================
 
