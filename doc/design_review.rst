@@ -16,7 +16,8 @@ the floorplan, timing budgets across the boundaries and corners, the
 clock and power plans, and the queue manager's own hazards. Only faults
 that a failing case could show were kept. The specification was then
 fixed, and its revised form was reviewed again for the changes. The
-read-slack change of section 4 was reviewed in the same way.
+read-slack change of section 4 and the allocation change of section 5
+were reviewed in the same way.
 
 Severity is serious where the case loses or corrupts cells, breaks a
 stated target or cannot be verified, and minor where it costs margin or
@@ -425,3 +426,77 @@ named.
        (limit 54 %) in an outline of 193.968 by 102.06 um. Run 72b:
        square die of 433.08 um and every partition flush with its
        corner, 23 checks passed.
+
+--------------------------------------------------
+5. Findings on the Allocation Change
+--------------------------------------------------
+
+The allocation change gives each cell the other bank[0] than the cell
+before it in its queue and draws the partitions' pointer from a 16-bit
+shift register (Filefish-TM Slice Specification, section 6.5). Before
+it, each ingress port kept its last bank[0] for each partition and the
+pointer ran through a fixed order of eight steps. The changed section
+was reviewed in the same way as the plan, by working cases through it.
+The findings are listed in the following table. The results in its last
+column come from the bench on commit 864268b in the four-state
+simulator, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 8 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Status
+     - Covered by
+   * - A1
+     - One queue takes a one-cell packet from ingress port 0 in every
+       eighth cycle, with other queues' cells between, while the other
+       ports send every cycle. By the old rule every cell of the queue
+       gets the same step of the pointer order, so the same partition
+       and the same bank[0]: all its cells lie on one read channel, and
+       its port sends about 800 to 850 cells per 1,000 cycles.
+     - serious
+     - Each cell takes the other bank[0] than the cell before it in its
+       queue, and the pointer repeats only after 65,535 cycles, so a
+       queue's partitions keep no step with its arrivals.
+     - fixed
+     - single_queue, round 6 of each single_busy draw (backlog in every
+       eighth cycle): 1,000 cells in all five draws, against 800 to 855
+       with the old rule. The 600 backlog cells of draw 3 lay 66 to 84
+       on each of the eight channels (Slice Testbench, section 3.10).
+   * - A2
+     - A packet of several cells is spliced behind whichever end cell of
+       its queue comes last before its own end cell, which is not known
+       when its start cell is allocated, so the start cell may take the
+       bank[0] and partition of the cell before it.
+     - minor
+     - None: the start cell is compared with the queue's last end cell
+       at allocation, which is exact for one-cell packets and for
+       packets from one port, and the partitions are drawn afresh each
+       cycle. The cells inside a packet alternate exactly.
+     - open
+     - four_single (every queue fed from all four ports with packets of
+       1 to 3 cells): 4,000 cells per 1,000 cycles, 1,000 on every port.
+   * - A3
+     - The other bank[0] has no usable sub-bank in the cycle (read by
+       its channel, no free cell, or disabled), so two consecutive cells
+       of a queue share a read channel when their partitions agree.
+     - minor
+     - None: taking the usable side keeps the cell; a refusal would
+       lose it. BANK_ENABLE with one bank[0] value puts every cell on
+       one channel per partition by design.
+     - open
+     - round 6 of draw 3: 3 of the 600 backlog cells on the channel of
+       the cell before them.
+   * - A4
+     - A queue fed at a period of 65,535 cycles, or a multiple, meets
+       the same pointer value every time.
+     - minor
+     - None: its bank[0] still alternates, so its cells lie on two
+       channels; at one cell in 65,535 cycles no queue builds a backlog
+       that its port could fall behind on.
+     - open
+     - by reasoning on the shift register's period; no run.

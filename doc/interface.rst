@@ -502,9 +502,10 @@ The allocator never picks a sub-bank that either read channel of the
 partition reads in the same cycle, so a sub-bank never sees a read and a
 write in one cycle. The two channels of a partition read sub-banks of
 different bank[0], so they never meet. Cells in one cycle are written to
-distinct partitions. Along the cells that each ingress port writes into
-one partition, the allocator alternates bank[0] where a sub-bank of the
-other value is free and enabled.
+distinct partitions. Each cell takes the other bank[0] than the cell
+before it in its queue where a sub-bank of the other value is free and
+enabled: inside a packet the ingress port's last cell, for a start cell
+the queue's last end cell.
 
 7.3 Egress port 0
 =================

@@ -609,13 +609,23 @@ In each cycle the allocator gives the accepted cells distinct
 partitions and, in each partition, a sub-bank that neither read channel
 reads in the same cycle. Ports and partitions are matched in rotating
 order. The ports' pointer turns by one each cycle, and the partitions'
-pointer runs through the eight steps 0, 2, 1, 3, 2, 0, 3, 1, so that
-the cells of a lone port and those of every port when all four send
-reach all four partitions. Along each ingress port's cells in one
-partition the allocator alternates bank[0] where it can, so that every
-port's cells lie on both channels of each partition, whatever order of
-partitions the pointers give it. The cells of a queue then spread over
-all eight read channels, and a port's two grants of a cycle find two
+pointer is the two low bits of a 16-bit maximal-length shift register
+that takes two steps a cycle, so it repeats only after 65,535 cycles.
+The partitions given to a queue's cells thus keep no step with the
+period in which its cells arrive, and the cells of a lone port and
+those of every port when all four send reach all four partitions.
+
+Each cell takes the other bank[0] than the cell before it in its queue
+where a sub-bank of that value is usable. Inside a packet that cell is
+the ingress port's last cell. For a start cell it is the queue's last
+end cell, in ingress port order within a cycle, which is the cell
+before it in the queue when the packet has one cell; a longer packet is
+spliced behind whichever end cell comes last before its own. Cells of
+one cycle lie in distinct partitions and so on distinct channels. The
+state is one bit for each ingress port and one for each queue.
+Consecutive cells of a queue therefore lie on different read channels
+wherever the other bank[0] has a usable sub-bank, its cells spread over
+all eight channels, and a port's two grants of a cycle find two
 channels.
 
 --------------------------------------------------
@@ -658,7 +668,9 @@ Four ports, one active queue each                 1.0 for every port     four_si
 
 The four-single-queue run feeds every queue from all four ingress ports
 with short packets of odd and even length, so bank[0] alternates within
-a packet but not across packet boundaries. Its goal is 4,000 cells per
+a packet, while at a packet boundary the start cell is compared with
+the queue's last end cell when it is allocated, which need not be the
+cell that its packet is spliced behind. Its goal is 4,000 cells per
 1,000 cycles, which it also meets at the minimum credit limit of 28 that
 the bench's MAC model allows (Filefish-TM Integration Notes, section 4).
 No cell was lost, so the cap and the buffer were not raised.
@@ -964,15 +976,15 @@ with a counted number of buffers.
 
 The clock targets are listed in the following table. They are measured
 from the corner pin by the project's flat clock script across both
-levels, and the figures are those of the routed slice of run 113 (RTL of
-commit 7a92416) at SS.
+levels, and the figures are those of the routed slice of run 123 (RTL of
+commit 864268b) at SS.
 
 ===============================================  ==========  ====================
-Target                                           Limit       Run 113
+Target                                           Limit       Run 123
 ===============================================  ==========  ====================
-Insertion delay to every flop and macro clock    600 ps      571.2 ps
-Skew over partitions and top                     100 ps      87.2 ps
-Port registers about their mean arrival          30 ps       16.1 ps
+Insertion delay to every flop and macro clock    600 ps      575.3 ps
+Skew over partitions and top                     100 ps      85.5 ps
+Port registers about their mean arrival          30 ps       15.6 ps
 ===============================================  ==========  ====================
 
 The slice's trunk and tree are built of SLVT buffers from BUFx4 to
@@ -981,7 +993,7 @@ which is the RVT twin of the tree's buffer and clocks every sink of a
 partition about 11 ps later at SS. Inside a partition the SRAMs are
 clocked 214 to 220 ps after its pin and the registers up to 296 ps, so
 the SRAMs are the earliest sinks of both levels, and the partitions'
-latest registers are the latest sinks at 571.2 ps. With LVT buffers the
+latest registers are the latest sinks at 575.3 ps. With LVT buffers the
 top's tree of run 93 was one level deeper than before and reached 617.1
 ps. With the stock tree cells (run 72b) the insertion was 715.1 ps. The
 variants tried are given in the run records of the slice's closure (run

@@ -486,29 +486,30 @@ injection came from ingress ports 2 and 3.
 
 The single_queue run then checks the rate of one active queue while the other
 three ports need a cell every cycle. Queue 3 of egress port 0 is paused
-at CREDIT_LIMIT 0 and takes 1,200 cells in packets of 1 to 6 from
-ingress port 0. Ingress ports 1 to 3 offer a cell every cycle to the 24
-queues of egress ports 1 to 3 at random, and every MAC returns each
-credit a fixed number of cycles R after ``eg_valid``. The limit is then
-written to 32 while ingress port 0 offers the queue a cell every cycle,
-and egress port 0 must send 1,000 cells in the 1,000 cycles from the
-queue's first cell. The queue is then emptied, and the run repeats
-these steps in the six rounds listed in the following table, for each
-of five draws of random traffic (3, 8, 19, 24 and 26), each after a
-reset. Draws 19, 24 and 26 fell short with a free list's channel hold
-starting at 4 cells. Draws 3 and 8 fell short in their first round with
-an allocator that alternated bank[0] along each ingress port's cells
-alone, which put the queue's cells on four of the eight read channels
-(section 3.10). For the two added draws every run's cycle budget grew
-from 80,000 to 140,000 cycles.
+at CREDIT_LIMIT 0 and takes a backlog from ingress port 0. Ingress ports
+1 to 3 offer a cell every cycle to the 24 queues of egress ports 1 to 3
+at random, and every MAC returns each credit a fixed number of cycles R
+after ``eg_valid``. The limit is then written to 32 while ingress port 0
+offers the queue a cell every cycle, and egress port 0 must send 1,000
+cells in the 1,000 cycles from the queue's first cell. The queue is then
+emptied, and the run repeats these steps in the seven rounds listed in
+the following table, for each of five draws of random traffic (3, 8,
+19, 24 and 26), each after a reset. In rounds 0 to 5 the backlog is
+1,200 cells in packets of 1 to 6 cells sent back to back. In round 6 it
+is 600 one-cell packets, one in every eighth cycle, with a one-cell
+packet to queue 1 of egress port 0, which has credit, in each of the
+seven cycles between, and the limit is written 200 cycles after the
+last of them, once queue 1 has emptied. Every run's cycle budget is
+180,000 cycles.
 
-=========  ====  ======================================
-Rounds     R     Packets of the busy ports, in cells
-=========  ====  ======================================
-0 and 3    4     1 to 4
-1 and 4    4     16
-2 and 5    8     1 to 4
-=========  ====  ======================================
+=========  ====  ======================================  ===========================
+Rounds     R     Packets of the busy ports, in cells     Backlog
+=========  ====  ======================================  ===========================
+0 and 3    4     1 to 4                                  1,200 cells, back to back
+1 and 4    4     16                                      1,200 cells, back to back
+2 and 5    8     1 to 4                                  1,200 cells, back to back
+6          4     1 to 4                                  600 cells, one in 8 cycles
+=========  ====  ======================================  ===========================
 
 The run prints the lowest count of all rounds as single_busy_per_kcycle,
 which must be 1,000.
@@ -568,41 +569,53 @@ A link write queue passes its packet links and splices to the macro
 before its free-chain pushes (plan, section 5.4), and its free space
 decides which cells are refused (section 2.3). At its end the
 link_hazards run checks that order at link macro 2, which holds the
-entries of sub-banks 4 and 6, in four rounds. Each round begins with
+entries of sub-banks 4 and 6, in six rounds. Each round begins with
 the run's final checks and a reset, so the free lists hand out their
 never-used rows in order, the round does not depend on the traffic
-before it, and it gave the same counts at seeds 5, 11, 23 and 42. Four paused queues of egress port 2 take four single cells each,
-so that every chain tail lies in macro 2, and a paused queue of egress
-port 1 then takes the cells to be freed. Its release is timed from the
-reply of the last BANK_ENABLE write, because a wait for quiet ports ends
-with the random credit return of that reply. The queue sends a cell a
-cycle, its free lists push every freed cell onto macro 2, and its
-dequeues read the words of the rows just pushed, so the pushes wait and
-fill the write queue. A stream of single cells then splices onto the
-four queues, starting a given offset after the release. The rounds are
-listed in the following table.
+before it, and it gave the same counts at seeds 5, 11, 23 and 42. In
+rounds 1 to 4 four paused queues of egress port 2 take four single
+cells each, so that every chain tail lies in macro 2, and a paused queue
+of egress port 1 then takes the cells to be freed. Its release is timed
+from the reply of the last BANK_ENABLE write, because a wait for quiet
+ports ends with the random credit return of that reply. The queue sends
+a cell a cycle, its free lists push every freed cell onto macro 2, and
+its dequeues read the words of the rows just pushed, so the pushes wait
+and fill the write queue. A stream of single cells then splices onto
+the four queues, starting a given offset after the release. Rounds 5
+and 6 do the same with sixteen paused queues of egress ports 2 and 3,
+all 64 tails and 16 freed cells in sub-bank 6, and sub-banks 4 and 6
+disabled for the stream, so that no new cell or tail lies in macro 2
+whichever partitions the allocator gives the cells: the four ingress
+ports each send a single cell a cycle for 16 cycles, and every one of
+the 64 cells needs a splice link in macro 2. The rounds are listed in
+the following table.
 
 =====  ==========================================================  ======  ==============  =============
 Round  Cells                                                       Offset  DROP_LINK_FULL  Lengths
 =====  ==========================================================  ======  ==============  =============
-1      tails and 16 freed cells in sub-bank 6, then 55 cells on    1       36              15, 8, 12, 8
+1      tails and 16 freed cells in sub-bank 6, then 55 cells on    1       31              14, 10, 14, 10
        ingress ports 0 to 2 and two 4-cell packets on port 3,
        with sub-banks 4 and 6 and partitions 0, 2 and 3 enabled
-2      as round 1                                                  2       30              20, 12, 7, 10
-3      as round 1                                                  3       36              13, 14, 8, 8
+2      as round 1                                                  2       33              14, 11, 7, 14
+3      as round 1                                                  3       23              21, 14, 14, 7
 4      tails in sub-bank 4 and 24 freed cells in sub-banks 4 and   26      8               7, 5, 4, 4
        6, then 16 cells on ports 0 to 3 with partition 1 disabled
+5      64 tails and 16 freed cells in sub-bank 6, then 64 cells    2       48              80 in all
+       on ports 0 to 3 with sub-banks 4 and 6 disabled
+6      as round 5                                                  6       50              78 in all
 =====  ==========================================================  ======  ==============  =============
 
-In rounds 1 to 3 an urgent push takes the one entry that a splice has
-just left, below splices that still wait, and those splices must reach
-the macro first. In round 4 the write queue holds pushes alone when the
-stream starts, and the round fixes the order among the pushes, the push
-in the lowest entry first, which the plan leaves free. The round checks
-the rise of DROP_LINK_FULL and the four queue lengths exactly, and the
-final checks that follow require every other cell to be delivered. The
-counts are those of the RTL, and the stimuli and offsets were found by
-trying them on the copies of sections 3.9 and 3.10.
+In rounds 1 to 3 and 5 to 6 pushes and splices wait side by side, and a
+push that a splice has just left room for can stand in a lower entry
+than splices that still wait; those splices must reach the macro first.
+In round 4 the write queue holds pushes alone when the stream starts,
+and the round fixes the order among the pushes, the push in the lowest
+entry first, which the plan leaves free. A round checks the rise of
+DROP_LINK_FULL and the queue lengths exactly (rounds 5 and 6 their
+sum), and the final checks that follow require every other cell to be
+delivered. The counts are those of the RTL, so a change of the
+allocator or of the RTL's timing moves them; the stimuli and offsets
+were found by trying them on the copies of section 3.10.
 
 2.20 Drain snapshot beside a splice
 ===================================
@@ -1219,53 +1232,55 @@ Seed  bd65ccf  Copy with the mutant, present bench                              
                then the line of seed 5 in cycle 58,848
 ====  =======  ===================================================================  =====
 
-3.10 Allocator sides and the write-order counts
-===============================================
+3.10 Allocator and the write-order counts
+=========================================
 
-The allocator had alternated bank[0] along each ingress port's cells
-alone, with a partition pointer that added 2 each cycle. With every
-port sending, a port's partitions then repeat every four cycles in step
-with its side, so its cells lay on four of the eight read channels. A
-monitor in an uncommitted copy of the bench counted the read channels
-of the cells that queue 3 took in the first single_busy round of draw
-19: 31, 268, 267, 32, 32, 267, 267 and 31 on channels 0 to 7. In the
-720 single_busy rounds of draws 0 to 119, run in the four-state
-simulator with that copy, two fell short, both first rounds after a
-reset: 997 cells in draw 3 and 995 in draw 8. The allocator now keeps
-the side per port and partition, and its partition pointer runs through
-an order of eight steps (plan, section 6.5). With it the monitor
-counted 149 or 150 cells on every channel in the same round, and all
-720 rounds sent 1,000 cells. Draws 3 and 8 joined the bench's
-single_busy draws (section 2.16); with the allocator as before the
-single_queue run fails with ``single_busy round 0: egress 0 sent 997
-cells in the 1000 cycles from its queue's first cell`` and the same
-line with 995.
+The allocator gives each cell the other bank[0] than the cell before it
+in its queue and draws its partition pointer from a shift register
+(plan, section 6.5). A monitor in an uncommitted copy of the bench
+counted the read channels of the 600 backlog cells of round 6 of draw 3
+(section 2.16): 84, 66, 76, 77, 71, 84, 69 and 73 on channels 0 to 7,
+with 3 cells on the same channel as the cell before them. Round 6 sends
+1,000 cells in each of the five draws, and the single_queue run passes.
+
+An uncommitted copy of the bench ran round 6 in 42 sets of five draws:
+with the backlog in every n-th cycle for n from 1 to 16, with filler
+packets of random length at periods 4, 8 and 16, with two- and
+three-cell packets of the queue every sixth and eighth cycle, with the
+queue on each of egress ports 0 to 3 at priorities 1, 3 and 6, and with
+a second ingress port sending one-cell packets to the queue at offsets
+1 to 7 of the eight cycles. All 210 rounds sent 1,000 cells. Released
+without the 200 cycles, while its egress port still sends queue 1's
+cells, the queue can start with an empty run-ahead buffer and lose its
+first grants to a port with fewer cells in flight: 9 of the 95 rounds
+of the last two kinds then sent 997 to 999 cells.
 
 The write-order case of section 2.19 depends on which cells reach
-partition 1, so its counts moved: at offset 2 the RTL refused 30 cells
-with lengths 20, 12, 7 and 10, and at offset 3 36 cells with lengths
-13, 14, 8 and 8. With those counts alone the copies of mutant 106 for
-entries 1 and 2 passed at seeds 5, 11, 23 and 42. An uncommitted copy
-of the bench printed the counts of every offset from 0 to 31 in both
-kinds of round on the RTL and on these two copies. Offsets 0 and 1 of
-the first kind told both copies from the RTL, and the case took the
-round at offset 1. With the four rounds all nine copies fail at seeds
-5, 11, 23 and 42, and the RTL passes at these seeds. The first failing
-lines at seed 11 are listed in the following table.
+partition 1 in rounds 1 to 3, so its counts are those of this RTL. The
+copy of the link port of section 3.9, with the term of mutant 106 set
+in one entry j of macro 2 or in all eight, selected at run time, was
+run in the link_hazards run at seeds 5, 11, 23 and 42. At seed 11,
+rounds of the kind of rounds 1 to 3 tell none of the copies from the RTL
+at any offset from 0 to 95, and rounds of the kind of round 4 at offsets
+24 to 33 tell the copies of entries 4 to 7; rounds 5 and 6 were found by
+trying offsets 0 to 31 of their stimulus on the
+RTL and on the nine copies. With the six rounds the RTL passes at the
+four seeds, and the copies of all entries but entry 3 fail at each of
+them; the copy of entry 3 passes. The copy with all eight entries set
+is the mutant of the slice's check. The first failing lines at seed 11
+are listed in the following table.
 
 ======  ===================================================================================
 Entry   First failing line
 ======  ===================================================================================
-0, 3,   ``write order at macro 2, offset 3: DROP_LINK_FULL rose by 37, expected 36``
-4
-1, 2    ``write order at macro 2, offset 1: DROP_LINK_FULL rose by 40, expected 36``
-5, 7    ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
+0, 2    ``splice burst at macro 2, offset 2: DROP_LINK_FULL rose by 49, expected 48``
+1       ``splice burst at macro 2, offset 6: DROP_LINK_FULL rose by 51, expected 50``
+3       none (passes)
+4, 5    ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
 6       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 6, expected 8``
-all     ``write order at macro 2, offset 1: DROP_LINK_FULL rose by 40, expected 36``
+7       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
+all     ``splice burst at macro 2, offset 2: DROP_LINK_FULL rose by 49, expected 48``
 ======  ===================================================================================
-
-The counts remain those of the RTL, so a change of the allocator or of
-the RTL's timing moves them again.
 
 --------------------------------------------------
 4. Results on One Read Channel
@@ -1489,3 +1504,18 @@ other figure is that of the table above, with single_busy_per_kcycle of
 slice's 29 of 30 (96.7 %) and 19 of 20 (95 %), with survivors 17 and 98
 (section 3.9). Coverage of the slice's lines was 99.71 % and of its
 branches 99.18 %.
+
+The bench of commit 864268b, with the allocator's sides by queue and
+the cases of sections 2.16 and 2.19 as they now stand, was run by the
+partition's whole sign-off run 121 and the slice's run 126 (``--only``,
+the function and logic checks with levels and goals, on the layout of
+run 123). Both bench checks passed 15 of 15 items, and the gate-level
+runs passed 24 of 24 on each level. Uniform traffic took 3,989 and
+delivered 3,977 cells per 1,000 cycles, and a drain behind a walk waited
+243 cycles; every other figure is that of the table above, with
+single_busy_per_kcycle of 1,000. The partition's mutant check caught 30
+of 30 and 19 of 20, the slice's 29 of 30 (96.7 %) and 19 of 20 (95 %),
+with survivors 17 and 98 (section 3.9); it caught mutant 106 in the
+link_hazards run. Coverage of the slice's lines was 99.61 % and of its
+branches 98.98 %. The 12 runs took 45 s together in the bench check,
+above the 40 s that the sign-off command asks for.
