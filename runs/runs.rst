@@ -131,6 +131,14 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    117    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
    118    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
    119    tm_slice        sign-off     --        --          --         --        --     --           210-allocator-sides
+   121    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        220-allocator-queue-sides
+   122    tm_slice        ECO          -6.1      -6.1        --         5         0      --           220-allocator-queue-sides
+   123    tm_slice        ECO          +10.3     0           +22.6      5         0      --           220-allocator-queue-sides
+   124    tm_slice        sign-off     +17.6     0           +21.7      --        --     --           220-allocator-queue-sides
+   125    tm_slice        sign-off     --        --          --         --        0      --           220-allocator-queue-sides
+   126    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
+   127    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
+   128    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -178,4 +186,7 @@ The following records hold decisions that no single layout run shows.
    210-allocator-sides             the allocator's sides per partition and partition
                                    order, the slice laid out again from them, and the
                                    sign-off runs of both levels
+   220-allocator-queue-sides       the allocator's sides by queue and shift-register
+                                   partition pointer, the repair stage's sizing round, the
+                                   slice laid out again, and the sign-off runs of both levels
    ==============================  ==================================================
