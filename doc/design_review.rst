@@ -456,8 +456,9 @@ simulator, unless another run is named.
        eighth cycle, with other queues' cells between, while the other
        ports send every cycle. By the old rule every cell of the queue
        gets the same step of the pointer order, so the same partition
-       and the same bank[0]: all its cells lie on one read channel, and
-       its port sends about 800 to 850 cells per 1,000 cycles.
+       and, wherever that side is usable, the same bank[0]: its cells
+       gather on one read channel, and its port sends about 800 to 850
+       cells per 1,000 cycles.
      - serious
      - Each cell takes the other bank[0] than the cell before it in its
        queue, and the pointer repeats only after 65,535 cycles, so a

@@ -13,9 +13,10 @@ is given is a fixed function of the step, and each port is given each
 partition exactly twice in eight cycles. Its side in a partition flips
 at each of those two visits, so the bank[0] given at a step is fixed as
 well. A queue that takes its port's cell at one step in eight therefore
-gets one partition and one bank[0] for every cell: all its cells lie on
-one read channel, and its egress port falls short when the queue is
-released beside three busy ports.
+gets one partition for every cell, and one bank[0] wherever that side
+has a usable sub-bank: its cells gather on one read channel, and its
+egress port falls short when the queue is released beside three busy
+ports.
 
 Commit b99358f added a seventh round to each of the five single_busy
 draws of the bench: queue 3 of egress port 0 takes 600 one-cell packets
@@ -33,9 +34,9 @@ single_queue run fails in all five draws, in the four-state simulator::
    BENCH FAIL cycle 145505: single_busy round 6: egress 0 sent 835 cells in the 1000 cycles from its queue's first cell, idle first in cycle 144521
 
 A monitor in an uncommitted copy of the bench counted the read channels
-of the 600 backlog cells in the round of draw 3: 0, 0, 188, 411, 0, 0,
-0 and 0 cells on channels 0 to 7, with 514 cells on the channel of the
-cell before them in the queue.
+of the backlog cells that the allocator granted in the round of draw 3:
+0, 0, 188, 411, 0, 0, 0 and 0 cells on channels 0 to 7 (599 cells), 514
+of them on the channel of the cell before them in the queue.
 
 2. The mend
 ===========
