@@ -156,8 +156,10 @@ put 8 buffers on partition response nets, and the flow's final report
 read -6.1 ps (run 122): the worst path ran from ``rsp_data[33]`` of
 ``u_part2``, through the new buffer and the inverters that the repair had
 put on it, to an egress data register. The repair stage now times the
-slice again after the slew round and repairs setup and hold by sizing
-and threshold swaps alone (commit 79784e0). Run 123 ended that round at
+slice again after the slew round, repairs setup by sizing and threshold
+swaps alone and hold as before (commit 79784e0; in run 123 it resized
+2,749 cells and inserted 1,982 hold buffers), and reports the limits
+again. Run 123 ended that round at
 +10.3 ps and +22.6 ps, with no slew or capacitance violator and no
 router violation, and the flow's final report read +9.8 ps.
 

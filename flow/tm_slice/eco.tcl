@@ -119,6 +119,17 @@ proc route_changed {round} {
   }
 }
 
+# Extracts the routed slice, reads the result back for timing, and reports
+# the drivers over the slew and capacitance limits and both worst slacks.
+proc extract_and_report {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # ============================================================================
 # Partition clock taps
 # ============================================================================
@@ -193,13 +204,7 @@ route_changed timing
 # Hold buffers are sized on estimated wires, and a weak one that drives a
 # macro's far pins can miss the slew limit once routed. The routed slice is
 # extracted again, and only drivers over the limits are resized or buffered.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_timing.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_timing.spef
-
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
+extract_and_report timing
 
 record_layout
 global_route -start_incremental
@@ -214,15 +219,11 @@ route_changed electrical
 
 # The slew buffers sit on partition response nets, whose paths run to the
 # egress registers with little slack, and nothing above times them once
-# they are routed. The slice is extracted again, and setup and hold are
-# repaired by sizing and threshold swaps alone, so that no net is added
-# that could miss the slew limit in turn.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_electrical.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_electrical.spef
-
-report_worst_slack -max
-report_worst_slack -min
+# they are routed. The slice is extracted again and setup is repaired by
+# sizing and threshold swaps alone, so that no setup repair adds a net.
+# Hold repair still inserts its buffers, so the limits are reported once
+# more on the final extraction.
+extract_and_report electrical
 
 record_layout
 global_route -start_incremental
@@ -232,12 +233,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 place_changed
 route_changed sizing
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_sizing.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_sizing.spef
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
+extract_and_report sizing
 
 # ============================================================================
 # Fill and results
