@@ -163,6 +163,11 @@ again. Run 123 ended that round at
 +10.3 ps and +22.6 ps, with no slew or capacitance violator and no
 router violation, and the flow's final report read +9.8 ps.
 
+Commit fcf36a3 gathers the repair stage's three extractions into one
+procedure; the stage run again with it on the routed base of run 123
+wrote the same DEF byte for byte and a GDS that differs only in the
+timestamps of its records.
+
 The project's own checks all passed on the layout of run 123, as listed
 in the following table.
 
