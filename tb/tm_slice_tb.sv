@@ -2658,6 +2658,7 @@ module tm_slice_tb;
     void'(mgmt_post(REG_WATCHDOG_PERIOD, 1, 0, 0, 0, 0));
     mgmt_drain();
     drain_snapshot_beside_splice(queue_of(3, 2), 16, 28);
+    watchdog_due_edges(queue_of(2, 4), 1);
     final_checks(0);
     $display("FIGURE watchdog_wait_alone_cycles %0d", wait_alone);
     $display("FIGURE watchdog_wait_behind_walk_cycles %0d", wait_behind_walk);
@@ -2924,6 +2925,67 @@ module tm_slice_tb;
       mgmt_expect(REG_CREDIT_COUNT + q, LIMIT_RESET);
     end
     odd_limit_release_replies();
+  endtask
+
+  // Queue q holds one cell at its MAC at CREDIT_LIMIT 1, so that its
+  // credit count is 0, with WATCHDOG_PERIOD at period. It takes a one-cell
+  // packet on the given ingress port, whose cell is sampled at edge s, and
+  // the held credit is sampled at edge s + gap. By the Filefish-TM
+  // Interface Specification, section 6.6, the queue is drained when gap is
+  // at least period + 5 and sends its cell when gap is less, so the two
+  // gaps around that edge tell a period counted to the cycle from one that
+  // is one cycle short or long.
+  task automatic watchdog_due_trial(int q, int port, int period, int gap);
+    int start;
+    int delivered;
+    bit drained;
+    bit due;
+    int unsigned drained_before;
+    int unsigned value;
+    string where;
+    where = $sformatf("WATCHDOG_PERIOD %0d, cell at edge s, credit at edge s + %0d", period, gap);
+    mgmt_write(REG_CREDIT_LIMIT + q, 1);
+    mac_hold[q] = 1;
+    offer(port, q, 1, 30);
+    mgmt_write(REG_WATCHDOG_PERIOD, period);
+    mgmt_read(REG_DRAINED, drained_before);
+    wait_quiet(20);
+    delivered = seen_queue[q];
+    start = cycle + 2;
+    offer_at(port, q, 1, start);
+    schedule_credit(q / 8, q % 8, start + gap - cycle);
+    mac_held[q]--;
+    while (cycle < start + gap + period + 60) begin
+      step();
+    end
+    mgmt_read(REG_DRAINED, value);
+    drained = value == drained_before + 1;
+    due = gap >= period + 5;
+    if (value != drained_before && !drained) begin
+      fail($sformatf("%s: DRAINED rose by %0d, expected 0 or 1", where, value - drained_before));
+    end else if (drained != due) begin
+      fail($sformatf("%s: queue %0d %s, expected it %s", where, q, drained ? "drained" : "not drained",
+                     due ? "drained" : "to send its cell"));
+    end
+    if (seen_queue[q] != delivered + (drained ? 0 : 1)) begin
+      fail($sformatf("%s: queue %0d sent %0d cells and DRAINED rose by %0d", where, q,
+                     seen_queue[q] - delivered, value - drained_before));
+    end
+    mgmt_write(REG_WATCHDOG_PERIOD, 0);
+    mac_hold[q] = 0;
+    return_credits(q, mac_held[q]);
+    wait_quiet(20);
+  endtask
+
+  // The due edge at periods 1, 3, 20 and 200, one cycle before it and at it
+  task automatic watchdog_due_edges(int q, int port);
+    int periods[4] = '{1, 3, 20, 200};
+    foreach (periods[k]) begin
+      watchdog_due_trial(q, port, periods[k], periods[k] + 4);
+      watchdog_due_trial(q, port, periods[k], periods[k] + 5);
+    end
+    mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
+    wait_quiet(20);
   endtask
 
   // Queue q, paused at limit 0 with a watchdog period of 20, takes a
