@@ -415,7 +415,11 @@ A queue that is paused counts the cycles it stays paused, and the count
 restarts when it is not. The count runs only while WATCHDOG_PERIOD is
 not 0. When the count reaches WATCHDOG_PERIOD the queue is due for a
 drain, and a queue whose count has reached a newly written period is due
-at once. Drains start one at a time, and the due queues take turns. A
+at once. At the ports, with WATCHDOG_PERIOD not 0 and no other traffic
+in the slice, a queue with no cell and a credit count of 0 that takes a one-cell packet whose
+cell is sampled at edge s and then the credit that lifts its count above
+0 at edge c, is drained if c is at least s + WATCHDOG_PERIOD + 5 and
+sends its cell if c is earlier. Drains start one at a time, and the due queues take turns. A
 drain starts when no queue is blocked and the walker has taken the drain
 or flush before it, so a due queue can wait while earlier drains are
 walked at about one cell a cycle. It is not blocked while it waits.

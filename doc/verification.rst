@@ -59,7 +59,8 @@ credits_watchdog   5     credit clamp, limit writes and credits that meet them, 
                          last credits of a queue (section 2.14),
                          watchdog drains, drains behind a walk (section 2.6), drains against
                          granted cells (section 2.10), drain waits (section 2.12), DRAINED
-                         past 16,384, a drain snapshot beside a splice (section 2.20)
+                         past 16,384, a drain snapshot beside a splice (section 2.20), the
+                         watchdog's due edge (section 2.21)
 mgmt_load          6     register reset values and widths, replies under full load on port 0
 errors             7     data ECC and link parity injection, PFC after a flush (section
                          2.11), planted stored-bit errors on every read channel (section
@@ -637,6 +638,29 @@ register at 23, and from 24 on it is drained on its own 20 cycles after
 the first. In every trial DRAINED must rise by exactly 5, FREE_COUNT
 must read as it did before the case, and QUEUE_LENGTH of the queue must
 read 0. The case adds about 2,300 cycles to the run.
+
+2.21 Due edge of the watchdog
+=============================
+
+A queue is due for a drain when it has stayed paused for
+WATCHDOG_PERIOD cycles (interface, section 6.6). At the end of the
+credits_watchdog run, with all other traffic stopped, the queue of
+egress port 2 at priority 4 is set to CREDIT_LIMIT 1, sends one cell
+whose credit its MAC model holds, and so stands at a credit count of 0.
+In each trial it takes a one-cell packet on ingress port 1, whose cell
+is sampled at edge s, and the held credit is sampled at edge s + g. By
+the interface description the queue is drained when g is at least
+WATCHDOG_PERIOD + 5 and sends its cell when g is less. The trials take
+WATCHDOG_PERIOD 1, 3, 20 and 200, each with g one below that edge and g
+at it, and each checks that DRAINED rose by exactly 1 and no cell left,
+or that DRAINED stayed and the cell left. A period counted one cycle
+long or short fails one trial of each pair. The case adds about 2,800
+cycles to the run.
+
+An uncommitted copy of the bench swept g from the larger of 1 and
+WATCHDOG_PERIOD - 6 to WATCHDOG_PERIOD + 8 at periods 1, 2, 3, 5, 20 and 200 on the RTL (seed
+5, four-state simulator): the queue was drained from g = WATCHDOG_PERIOD
++ 5 on at each period, and at no smaller g.
 
 --------------------------------------------------
 3. Mutants
@@ -1281,6 +1305,22 @@ Entry   First failing line
 7       ``write order at macro 2, offset 26: DROP_LINK_FULL rose by 7, expected 8``
 all     ``splice burst at macro 2, offset 2: DROP_LINK_FULL rose by 49, expected 48``
 ======  ===================================================================================
+
+3.11 Watchdog due one cycle late
+================================
+
+The watchdog compares its count with the period as ``count + 1 >=
+period``. A copy of the RTL outside the repository with ``>`` in its
+place makes a paused queue due one cycle late. The bench of commit
+1ff74f3 passed the credits_watchdog run on that copy (seed 5, four-state
+simulator): its drain cases read DRAINED tens of cycles after the due
+cycle, and the drain waits of section 2.12 have no bound that one cycle
+crosses. With the case of section 2.21 the run fails on the copy with 4
+errors, one at each period, the first being ``WATCHDOG_PERIOD 1, cell at
+edge s, credit at edge s + 6: queue 20 not drained, expected it
+drained``, and passes on the RTL. The change is not among the sign-off
+check's mutants, since the bench passed on it and the check's survivors
+with that bench were mutants 17 and 98 (section 3.9).
 
 --------------------------------------------------
 4. Results on One Read Channel
