@@ -1559,3 +1559,15 @@ with survivors 17 and 98 (section 3.9); it caught mutant 106 in the
 link_hazards run. Coverage of the slice's lines was 99.61 % and of its
 branches 98.98 %. The 12 runs took 45 s together in the bench check,
 above the 40 s that the sign-off command asks for.
+
+The bench of commit d21edd1, with the case of section 2.21, was run by
+the partition's whole sign-off run 129 and the slice's run 130
+(``--only``, the function and logic checks with levels and goals, on the
+layout of run 123 rebuilt from the same files). Both bench checks passed
+15 of 15 items, and the gate-level runs passed 24 of 24 on each level.
+Every figure is that of runs 121 and 126. The partition's mutant check
+caught 30 of 30 and 19 of 20, the slice's 29 of 30 (96.7 %) and 19 of 20
+(95 %), with survivors 17 and 98 (section 3.9), and coverage of the
+slice's lines was 99.61 % and of its branches 98.98 %. The 12 runs took
+58 s and 55 s together in the two bench checks, above the 40 s that the
+sign-off command asks for.

@@ -139,6 +139,9 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    126    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
    127    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
    128    tm_slice        sign-off     --        --          --         --        --     --           220-allocator-queue-sides
+   129    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        230-watchdog-due-edge
+   130    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
+   131    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -189,4 +192,6 @@ The following records hold decisions that no single layout run shows.
    220-allocator-queue-sides       the allocator's sides by queue and shift-register
                                    partition pointer, the repair stage's sizing round, the
                                    slice laid out again, and the sign-off runs of both levels
+   230-watchdog-due-edge           the watchdog's due-edge case, both levels rebuilt, and
+                                   the sign-off runs on its bench
    ==============================  ==================================================
