@@ -1312,8 +1312,8 @@ all     ``splice burst at macro 2, offset 2: DROP_LINK_FULL rose by 49, expected
 The watchdog compares its count with the period as ``count + 1 >=
 period``. A copy of the RTL outside the repository with ``>`` in its
 place makes a paused queue due one cycle late. The bench of commit
-1ff74f3 passed the credits_watchdog run on that copy (seed 5, four-state
-simulator): its drain cases read DRAINED tens of cycles after the due
+1ff74f3 passed all 12 runs on that copy, at their seeds, in the
+four-state simulator: its drain cases read DRAINED tens of cycles after the due
 cycle, and the drain waits of section 2.12 have no bound that one cycle
 crosses. With the case of section 2.21 the run fails on the copy with 4
 errors, one at each period, the first being ``WATCHDOG_PERIOD 1, cell at

@@ -9,8 +9,8 @@ The watchdog sets a queue's drain request when ``count + 1 >= period``,
 after the queue has been paused for WATCHDOG_PERIOD cycles. A copy of
 ``rtl/tm_watchdog.sv`` outside the repository with ``>`` in place of
 ``>=`` makes every paused queue due one cycle late. The bench of commit
-1ff74f3 passed the credits_watchdog run on that copy (seed 5, four-state
-simulator): its drain cases read DRAINED tens of cycles after the due
+1ff74f3 passed all 12 runs on that copy, at their seeds, in the
+four-state simulator: its drain cases read DRAINED tens of cycles after the due
 cycle, and the drain waits of the testbench document's section 2.12
 have no bound that one cycle crosses.
 
