@@ -654,8 +654,9 @@ WATCHDOG_PERIOD + 5 and sends its cell when g is less. The trials take
 WATCHDOG_PERIOD 1, 3, 20 and 200, each with g one below that edge and g
 at it, and each checks that DRAINED rose by exactly 1 and no cell left,
 or that DRAINED stayed and the cell left. A period counted one cycle
-long or short fails one trial of each pair. The case adds about 2,800
-cycles to the run.
+long fails the second trial of each pair, and one counted one cycle
+short the first trial at periods 3, 20 and 200; at period 1 the count
+has no shorter setting. The case adds about 2,800 cycles to the run.
 
 An uncommitted copy of the bench swept g from the larger of 1 and
 WATCHDOG_PERIOD - 6 to WATCHDOG_PERIOD + 8 at periods 1, 2, 3, 5, 20 and 200 on the RTL (seed
@@ -1306,8 +1307,8 @@ Entry   First failing line
 all     ``splice burst at macro 2, offset 2: DROP_LINK_FULL rose by 49, expected 48``
 ======  ===================================================================================
 
-3.11 Watchdog due one cycle late
-================================
+3.11 Watchdog due one cycle late or early
+=========================================
 
 The watchdog compares its count with the period as ``count + 1 >=
 period``. A copy of the RTL outside the repository with ``>`` in its
@@ -1318,7 +1319,11 @@ cycle, and the drain waits of section 2.12 have no bound that one cycle
 crosses. With the case of section 2.21 the run fails on the copy with 4
 errors, one at each period, the first being ``WATCHDOG_PERIOD 1, cell at
 edge s, credit at edge s + 6: queue 20 not drained, expected it
-drained``, and passes on the RTL. The change is not among the sign-off
+drained``, and passes on the RTL. A second copy, with ``count + 2 >=
+period``, makes a queue due one cycle early at every period but 1, and
+fails the run with 3 errors, the first being ``WATCHDOG_PERIOD 3, cell
+at edge s, credit at edge s + 7: queue 20 drained, expected it to send
+its cell``. The first change is not among the sign-off
 check's mutants, since the bench passed on it and the check's survivors
 with that bench were mutants 17 and 98 (section 3.9).
 

@@ -33,6 +33,10 @@ specification, section 6.6. In the four-state simulator, seed 5::
               BENCH FAIL cycle 56248: WATCHDOG_PERIOD 200, cell at edge s, credit at edge s + 205: queue 20 not drained, expected it drained
               BENCH FAIL 4 errors
 
+A second copy with ``count + 2 >= period``, due one cycle early at every
+period but 1, fails the run with 3 errors, at periods 3, 20 and 200 and
+gap period + 4 (``queue 20 drained, expected it to send its cell``).
+
 The bench of commit 1ff74f3 ran the RTL's credits_watchdog run in
 56,617 cycles, so the case adds 2,779. No RTL was changed.
 
