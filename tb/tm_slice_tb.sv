@@ -2927,22 +2927,28 @@ module tm_slice_tb;
     odd_limit_release_replies();
   endtask
 
+  // Cycles from a paused queue's cell to the credit that makes it due,
+  // beyond WATCHDOG_PERIOD (Filefish-TM Interface Specification, section
+  // 6.6)
+  localparam int DUE_LAG = 5;
+
   // Queue q holds one cell at its MAC at CREDIT_LIMIT 1, so that its
   // credit count is 0, with WATCHDOG_PERIOD at period. It takes a one-cell
   // packet on the given ingress port, whose cell is sampled at edge s, and
-  // the held credit is sampled at edge s + gap. By the Filefish-TM
-  // Interface Specification, section 6.6, the queue is drained when gap is
-  // at least period + 5 and sends its cell when gap is less, so the two
-  // gaps around that edge tell a period counted to the cycle from one that
-  // is one cycle short or long.
-  task automatic watchdog_due_trial(int q, int port, int period, int gap);
+  // the held credit is sampled at edge s + period + DUE_LAG, or one edge
+  // earlier when early is set. The queue must be drained in the first
+  // case and send its cell in the second, so the pair tells a period
+  // counted to the cycle from one counted a cycle long, and above period
+  // 1 from one counted a cycle short.
+  task automatic watchdog_due_trial(int q, int port, int period, bit early);
     int start;
+    int gap;
     int delivered;
     bit drained;
-    bit due;
     int unsigned drained_before;
     int unsigned value;
     string where;
+    gap   = period + DUE_LAG - (early ? 1 : 0);
     where = $sformatf("WATCHDOG_PERIOD %0d, cell at edge s, credit at edge s + %0d", period, gap);
     mgmt_write(REG_CREDIT_LIMIT + q, 1);
     mac_hold[q] = 1;
@@ -2955,17 +2961,16 @@ module tm_slice_tb;
     offer_at(port, q, 1, start);
     schedule_credit(q / 8, q % 8, start + gap - cycle);
     mac_held[q]--;
-    while (cycle < start + gap + period + 60) begin
+    while (cycle < start + gap + 60) begin
       step();
     end
     mgmt_read(REG_DRAINED, value);
     drained = value == drained_before + 1;
-    due = gap >= period + 5;
     if (value != drained_before && !drained) begin
       fail($sformatf("%s: DRAINED rose by %0d, expected 0 or 1", where, value - drained_before));
-    end else if (drained != due) begin
+    end else if (drained == early) begin
       fail($sformatf("%s: queue %0d %s, expected it %s", where, q, drained ? "drained" : "not drained",
-                     due ? "drained" : "to send its cell"));
+                     early ? "to send its cell" : "drained"));
     end
     if (seen_queue[q] != delivered + (drained ? 0 : 1)) begin
       fail($sformatf("%s: queue %0d sent %0d cells and DRAINED rose by %0d", where, q,
@@ -2981,8 +2986,8 @@ module tm_slice_tb;
   task automatic watchdog_due_edges(int q, int port);
     int periods[4] = '{1, 3, 20, 200};
     foreach (periods[k]) begin
-      watchdog_due_trial(q, port, periods[k], periods[k] + 4);
-      watchdog_due_trial(q, port, periods[k], periods[k] + 5);
+      watchdog_due_trial(q, port, periods[k], 1);
+      watchdog_due_trial(q, port, periods[k], 0);
     end
     mgmt_write(REG_CREDIT_LIMIT + q, LIMIT_RESET);
     wait_quiet(20);
