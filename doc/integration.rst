@@ -259,7 +259,7 @@ top grid and 0.5 % in the partition grid, since the drops add at a
 partition cell. The macro power assumed is 3 mW per
 ``fakeram_256x128`` and 1.5 mW per other macro. The figures of each
 level at the present outlines are listed in the following table, from
-the partition's whole sign-off run 129 and the slice's sign-off run 127
+the partition's whole sign-off run 132 and the slice's sign-off run 127
 (layout and power checks of the layout of run 123), on the uniform
 workload at TT. The slice's analysis takes each partition at the 76.01
 mW of its own run.
@@ -267,7 +267,7 @@ mW of its own run.
 ================  =========  ==================================================
 Level             Share      Static drop
 ================  =========  ==================================================
-``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 129)
+``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 132)
 ``tm_slice``      2.5 %      2.12 % VDD, 2.09 % VSS (run 127); 3.82 % VDD and
                              2.81 % VSS without the straps over the partitions'
                              pin centres (run 86)
@@ -298,21 +298,21 @@ chains 1,149 or 1,150 flops, 53,415 flops in all.
 The partition was laid out in run 78 at commit 03ae247 and rebuilt
 unchanged from its files. The slice was laid out in run 123 from the RTL
 of commit 864268b and the layout files of commit 79784e0, and rebuilt
-from the same files for run 130 with the same figures of its
+from the same files for runs 130 and 133 with the same figures of its
 repair stage. The checks run on them are listed in the following table.
 
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    129
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    132
                                                 hold +13.4 ps at FF, IR drop 0.214 %, mutants
                                                 30 of 30 and 19 of 20
 Slice timing checks, ``--only``                 4 passed: setup +17.6 ps at SS, hold +21.7 ps     124
                                                 at FF
-Slice function and logic checks, ``--only``     13 passed: equivalence, rtl, gate-level runs,     130
+Slice function and logic checks, ``--only``     13 passed: equivalence, rtl, gate-level runs,     133
                                                 mutants 29 of 30 and 19 of 20, levels, goals
 Slice layout and power checks, ``--only``       placement, grid, macros, routing, power, IR       127, 128,
-                                                drop 2.12 % on VDD and 2.09 % on VSS, LVS and     130
+                                                drop 2.12 % on VDD and 2.09 % on VSS, LVS and     133
                                                 levels passed
 Slice DRC, ``--only``                           passed on 388 of 1,936 windows, no violation      125
 Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   131
@@ -329,7 +329,7 @@ Clock insertion, skew and port registers        575.3 ps (limit 600 ps), 85.5 ps
 Scan shift, both levels                         24 chains, 53,415 flops, pass                     123
 Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         123
 Partition port budgets                          every port of both modes                          123
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        129, 130
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        132, 133
                                                 section 7)
 ==============================================  ================================================  ==========
 
@@ -419,7 +419,7 @@ SPEF files that the slice's sign-off run 124 exported and extracted from
 it (its output folder given to the target as the sign-off folder). The
 read latency table comes from the bench's latency run on the bench of
 commit b3961ce, whose latency case is that of the present bench; the
-latency run of sign-off run 130 on the present RTL and bench gave the same
+latency run of sign-off run 133 on the present RTL and bench gave the same
 figures (read latency 10 cycles, spread 0). Their sizes are listed in the following table.
 
 ======================================  ==============

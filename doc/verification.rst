@@ -656,7 +656,7 @@ at it, and each checks that DRAINED rose by exactly 1 and no cell left,
 or that DRAINED stayed and the cell left. A period counted one cycle
 long fails the second trial of each pair, and one counted one cycle
 short the first trial at periods 3, 20 and 200; at period 1 the count
-has no shorter setting. The case adds about 2,800 cycles to the run.
+has no shorter setting. The case adds about 2,300 cycles to the run.
 
 An uncommitted copy of the bench swept g from the larger of 1 and
 WATCHDOG_PERIOD - 6 to WATCHDOG_PERIOD + 8 at periods 1, 2, 3, 5, 20 and 200 on the RTL (seed
@@ -1576,3 +1576,9 @@ caught 30 of 30 and 19 of 20, the slice's 29 of 30 (96.7 %) and 19 of 20
 slice's lines was 99.61 % and of its branches 98.98 %. The 12 runs took
 58 s and 55 s together in the two bench checks, above the 40 s that the
 sign-off command asks for.
+
+The bench of commit 552f040 names the due lag of section 2.21 once and
+waits 60 cycles after each trial's credit. It was run by the partition's
+whole sign-off run 132 and the slice's run 133 (the same checks as run
+130), with the same verdicts and figures as runs 129 and 130; the 12
+runs took 58 s and 51 s together in the two bench checks.

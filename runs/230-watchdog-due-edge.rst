@@ -104,6 +104,22 @@ two bench checks, against 45 s in run 126 on the bench before the case;
 ``make bench`` on this bench gave 56 s, 8.5 s of it in credits_watchdog.
 The bench's share of that rise was not measured apart from the host's.
 
+Commit 552f040 names the lag of 5 cycles once in the bench
+(``DUE_LAG``), gives each trial a flag for the edge before it in place
+of its gap, and waits 60 cycles after the credit, where the period had
+been added a second time. In the four-state simulator at seed 5 the RTL
+passes credits_watchdog in 58,948 cycles (2,331 more than the bench of
+commit 1ff74f3), and the two copies fail with the same 4 and 3 errors.
+That bench was run by the partition's whole run 132 (``--record``,
+``SIGNOFF PASS tm_partition: 27 passed``, the same 26 figures written)
+and the slice's run 133 (the checks of run 130: 13 passed, mutants 29 of
+30 and 19 of 20 with survivors 17 and 98, coverage 99.61 % and 98.98 %,
+gate-level runs 24 of 24, levels on run 132), with every bench figure as
+in runs 129 and 130. The 12 runs took 58 s and 51 s in their bench
+checks. Run 132 took 32 min and run 133 1 h 9 min; run 133 started while
+run 132 was going and read its verdict in the levels check after run 132
+had ended.
+
 The continuous-integration script passed all 10 of its steps on a
 fresh clone of commit 5e4610e with an empty home folder in 43 min
 29 s, with the survivors 17 and 98 in its slice mutant check.

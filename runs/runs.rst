@@ -142,6 +142,8 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    129    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        230-watchdog-due-edge
    130    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
    131    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
+   132    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        230-watchdog-due-edge
+   133    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
