@@ -49,7 +49,8 @@ Run                Seed  Stimulus and checks
 uniform            1     full random load, accepted and delivered cells per 1,000 cycles
 single_queue       2     one backlogged queue beside busy ports, one cell a cycle on its port,
                          the port ranking (section 2.1), one queue released from a backlog
-                         beside three busy ports (section 2.16)
+                         beside three busy ports (section 2.16) and beside two or three
+                         (section 2.22)
 four_single        3     one backlogged queue on each egress port at the reset and the
                          minimum credit limit (section 2.7), bursts into an idle port
                          (section 2.8), strict priority (section 2.17)
@@ -662,6 +663,44 @@ An uncommitted copy of the bench swept g from the larger of 1 and
 WATCHDOG_PERIOD - 6 to WATCHDOG_PERIOD + 8 at periods 1, 2, 3, 5, 20 and 200 on the RTL (seed
 5, four-state simulator): the queue was drained from g = WATCHDOG_PERIOD
 + 5 on at each period, and at no smaller g.
+
+2.22 One queue beside two or three busy ports
+=============================================
+
+At the end of the single_queue run five draws check one active queue
+while two or three other ingress ports keep the other egress ports busy.
+Each draw starts from a reset, and its number seeds the traffic and
+picks the feed (the number modulo 5), the egress port e and the
+priority p, from 1 to 6. Queue [e][p] is paused at CREDIT_LIMIT 0 and
+takes 1,200 cells in one of the five feeds listed in the following
+table, while the busy ports send packets of 1 to 4 cells to the 24
+queues of the other egress ports. Port numbers count modulo 4 from e.
+Every MAC returns each credit 4 cycles after ``eg_valid``.
+
+====  ==========================================================  ===============================
+Feed  Backlog                                                     Busy ingress ports
+====  ==========================================================  ===============================
+0     ingress e, packets of 1 to 6 cells back to back             e+1 and e+2 in every cycle,
+                                                                  e+3 idle
+1     as feed 0                                                   e+1 to e+3, each offering a
+                                                                  cell in 60 % of cycles
+2     ingress e and e+1, 600 cells each in 3-cell packets back    e+2 and e+3 in every cycle
+      to back
+3     as feed 2, in packets of 1 to 6 cells back to back          e+2 and e+3 in every cycle
+4     as feed 2, a 2-cell packet in every fourth cycle with       e+2 and e+3 in every cycle
+      one-cell packets to queue [e][p-1], which has credit, in
+      the two cycles between
+====  ==========================================================  ===============================
+
+200 cycles after the last backlog cell, ingress port e goes on offering
+the queue a cell in every cycle, in packets of 1 to 4 cells, and the
+queue's limit is written back to 32. Egress port e must send a cell of
+the queue in each of the 1,000 cycles that begin 200 cycles after the
+queue's first cell, so that its start from an empty run-ahead buffer is
+left out, and the queue must hold cells throughout. The draws are 70,
+211, 342, 1,178 and 224, one for each feed. The run prints the lowest
+count of the five draws as partial_busy_per_kcycle, which must be
+1,000. The draws add about 20,000 cycles to the run.
 
 --------------------------------------------------
 3. Mutants

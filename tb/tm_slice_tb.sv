@@ -1397,6 +1397,147 @@ module tm_slice_tb;
     $display("FIGURE single_busy_per_kcycle %0d", least);
   endtask
 
+  // --------------------------------------------------------------------------
+  // partial_busy: one backlogged queue beside two or three busy ingress ports
+  // --------------------------------------------------------------------------
+
+  // Queue [e][p], p from 1 to 6, is paused at a limit of 0 and takes 1,200
+  // cells in one of five feeds, while other ingress ports send packets of 1
+  // to 4 cells to the 24 queues of the other egress ports. Port numbers
+  // count modulo 4 from e.
+  //   0  ingress e, packets of 1 to 6 cells back to back; ingress e+1 and
+  //      e+2 busy in every cycle, e+3 idle
+  //   1  as feed 0, with ingress e+1 to e+3 busy, each offering a cell in
+  //      60 % of cycles
+  //   2  ingress e and e+1, 3-cell packets back to back; ingress e+2 and
+  //      e+3 busy in every cycle
+  //   3  as feed 2, with packets of 1 to 6 cells back to back
+  //   4  as feed 2, with a 2-cell packet in every fourth cycle and one-cell
+  //      packets to queue [e][p-1], which has credit, in the cycles between
+  // 200 cycles after the last fill cell, ingress e goes on offering the
+  // queue a cell in every cycle, in packets of 1 to 4 cells, and the
+  // queue's limit is written back to 32. Every MAC returns each credit 4
+  // cycles after its eg_valid. Egress e must send a cell of the queue in
+  // each of the 1,000 cycles that begin 200 cycles after the queue's first
+  // cell, so that the start from an empty run-ahead buffer is left out.
+  task automatic partial_busy_draw(int draw, output int sent);
+    int feed;
+    int e;
+    int p;
+    int target;
+    int lower;
+    int fillers;
+    int busy_load;
+    int queued[2];
+    int cells;
+    int seen;
+    int start;
+    int fewest;
+    apply_reset(16);
+    run(4);
+    rng_state = draw * 32'h9E3779B9 + 32'h51ED270B;
+    mac_state = rng_state ^ 32'h2545F491;
+    feed   = draw % 5;
+    e      = rand_range(0, 3);
+    p      = rand_range(1, 6);
+    target = queue_of(e, p);
+    lower  = queue_of(e, p - 1);
+    fillers   = feed < 2 ? 1 : 2;
+    busy_load = feed == 1 ? 60 : 100;
+    cr_delay_fixed = 4;
+
+    traffic_off();
+    gen_stop = 0;
+    for (int k = 1; k < PORTS; k++) begin
+      int i;
+      i = (e + k) % PORTS;
+      gen_len_min[i] = 1;
+      gen_len_max[i] = 4;
+      if (k >= fillers && !(feed == 0 && k == 3)) begin
+        gen_load[i] = busy_load;
+        for (int q = 0; q < QUEUES; q++) begin
+          if (q / PRIOS != e) begin
+            gen_dest[i].push_back(q);
+          end
+        end
+      end
+    end
+
+    // Backlog while paused
+    mgmt_write(REG_CREDIT_LIMIT + target, 0);
+    for (int k = 0; k < fillers; k++) begin
+      int i;
+      i = (e + k) % PORTS;
+      queued[k] = 0;
+      while (queued[k] < 1200 / fillers) begin
+        case (feed)
+          2:       cells = 3;
+          4:       cells = 2;
+          default: cells = rand_range(1, 6);
+        endcase
+        cells = cells < 1200 / fillers - queued[k] ? cells : 1200 / fillers - queued[k];
+        offer_at(i, target, cells, 0);
+        if (feed == 4) begin
+          offer_at(i, lower, 1, 0);
+          offer_at(i, lower, 1, 0);
+        end
+        queued[k] += cells;
+      end
+    end
+    while (script[e].size() > 0 || cur_id[e] != 0 ||
+           script[(e + 1) % PORTS].size() > 0 || cur_id[(e + 1) % PORTS] != 0) begin
+      step();
+    end
+    run(200);
+
+    // Release, and count from 200 cycles after the queue's first cell
+    gen_load[e]    = 100;
+    gen_len_min[e] = 1;
+    gen_len_max[e] = 4;
+    gen_dest[e].push_back(target);
+    seen = seen_queue[target];
+    void'(mgmt_post(REG_CREDIT_LIMIT + target, 1, LIMIT_RESET, 0, 0, 0));
+    start = cycle;
+    while (seen_queue[target] == seen && cycle - start < 200) begin
+      step();
+    end
+    run(200);
+    seen = seen_queue[target];
+    window_open();
+    fewest = MAX_PACKETS;
+    repeat (1000) begin
+      step();
+      fewest = model.order[target].size() < fewest ? model.order[target].size() : fewest;
+    end
+    window_close();
+    sent = seen_queue[target] - seen;
+    $display("partial_busy draw %0d, feed %0d, queue [%0d][%0d]: %0d cells in 1000 cycles from cycle %0d, egress %0d idle in %0d, first in %0d",
+             draw, feed, e, p, sent, window_start, e, window_idle[e], window_idle_first[e]);
+    if (fewest == 0) begin
+      fail($sformatf("partial_busy draw %0d: the queue ran empty during the window", draw));
+    end else if (sent != 1000) begin
+      fail($sformatf("partial_busy draw %0d: egress %0d sent %0d cells of queue [%0d][%0d] in the window of 1000 cycles, idle first in cycle %0d",
+                     draw, e, sent, e, p, window_idle_first[e]));
+    end
+    cr_delay_fixed = 0;
+    final_checks(0);
+  endtask
+
+  // Each draw starts from a reset, and its number seeds the traffic and
+  // picks its feed (the number modulo 5), egress port and priority. The
+  // five draws are one for each feed.
+  task automatic test_partial_busy_draws();
+    int draws[5] = '{70, 211, 342, 1178, 224};
+    int sent;
+    int least;
+    least = 1000;
+    foreach (draws[d]) begin
+      partial_busy_draw(draws[d], sent);
+      least = sent < least ? sent : least;
+    end
+    $display("FIGURE partial_busy_per_kcycle %0d", least);
+  endtask
+
   // Egress 2 streams a queue from sub-bank 0 alone, so it keeps about ten
   // cells in flight on read channel 0, when one credit releases a held cell
   // of egress 1 in the same sub-bank. Egress 1 has no cell in flight, so it
@@ -4682,7 +4823,7 @@ module tm_slice_tb;
 
     case (test_name)
       "uniform":          test_uniform();
-      "single_queue":     begin test_single_queue(); test_single_busy_draws(); end
+      "single_queue":     begin test_single_queue(); test_single_busy_draws(); test_partial_busy_draws(); end
       "four_single":      begin test_four_single(); test_strict_priority_from_reset(); test_second_grants_from_reset(); end
       "admission_pfc":    test_admission_pfc();
       "credits_watchdog": test_credits_watchdog();
