@@ -103,19 +103,36 @@ module tm_allocator
   logic [PORTS-1:0] wants;
   logic [1:0]       port_pointer;
   logic [1:0]       part_pointer;
+  logic [2:0]       part_step;
+  logic [1:0]       part_turn;
   logic [15:0]      part_lfsr;
 
-  // The partitions' pointer is the two low bits of a 16-bit maximal-length
-  // shift register (x^16 + x^15 + x^13 + x^4 + 1) that takes two steps a
-  // cycle, so both bits are new in every cycle and the pointer repeats only
-  // after 65,535 cycles. The partitions given to a queue's cells thus keep
-  // no step with the period of their arrivals, and the cells of a lone port
-  // and those of every port when all four send reach all four partitions.
+  // The partitions' pointer runs through an order of eight steps in which
+  // every partition stands once at an even and once at an odd step, and so
+  // does its distance from the ports' pointer, so that in every eight
+  // cycles in which all four ports send, each port is given each partition
+  // twice. The order is turned by a number from 0 to 3 that is drawn anew
+  // for every eight steps from the two low bits of a 16-bit maximal-length
+  // shift register (x^16 + x^15 + x^13 + x^4 + 1), which takes two steps a
+  // cycle. A queue whose cells arrive in step with the order is thus given
+  // the partitions at random rather than one of them, and the turns repeat
+  // only after 65,535 orders.
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);
     return {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
   endfunction
 
-  assign part_pointer = part_lfsr[1:0];
+  function automatic logic [1:0] part_order(input logic [2:0] step);
+    case (step)
+      3'd0:    return 2'd0;
+      3'd1:    return 2'd2;
+      3'd2:    return 2'd1;
+      3'd3:    return 2'd3;
+      3'd4:    return 2'd2;
+      3'd5:    return 2'd0;
+      3'd6:    return 2'd3;
+      default: return 2'd1;
+    endcase
+  endfunction
 
   logic [PORTS-1:0] granted;
   logic [PORTS-1:0][PART_W-1:0] granted_part;
@@ -167,30 +184,23 @@ module tm_allocator
   // Sub-bank of every granted cell
   // ==========================================================================
 
-  // Each cell takes the other bank[0] than the cell before it in its queue
-  // where it can, so that consecutive cells of a queue lie on two read
-  // channels whatever partitions the pointers give them. Within a packet
-  // that cell is the ingress port's last cell. A start cell is compared with
-  // the queue's last end cell, which is the cell before it when the packet
-  // is one cell long; a longer packet is spliced behind whatever end cell
-  // comes last before its own. Cells of one cycle lie in distinct
-  // partitions, so they need no comparison with each other.
-  logic [PORTS-1:0]             port_side;
-  logic [QUEUES-1:0]            tail_side;
-  logic [PORTS-1:0]             want_side;
+  // Each ingress port takes the other bank[0] than its last cell in the
+  // same partition, wherever a sub-bank of that value is usable. A
+  // partition takes at most one cell a cycle, so in any stretch of cycles
+  // the cells that one port writes to it alternate between its two read
+  // channels, and the counts of the two channels differ by at most one cell
+  // for each port that wrote there, whatever queues the cells belong to.
+  logic [PORTS-1:0][PARTS-1:0]  last_side;
   logic [PARTS-1:0]             part_side;
   logic [PARTS-1:0][BANK_W-1:0] part_bank;
   logic [PORTS-1:0][BANK_W-1:0] granted_bank;
 
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      want_side[i] = req_first[i] ? ~tail_side[req_queue[i]] : ~port_side[i];
-    end
     for (int p = 0; p < PARTS; p++) begin
       logic wanted;
       wanted = 1'b0;
       for (int i = 0; i < PORTS; i++) begin
-        wanted = wanted | (granted[i] & (granted_part[i] == PART_W'(p)) & want_side[i]);
+        wanted = wanted | (granted[i] & (granted_part[i] == PART_W'(p)) & ~last_side[i][p]);
       end
       part_side[p] = side_usable[p][1] & (wanted | ~side_usable[p][0]);
       part_bank[p] = side_bank[p][part_side[p]];
@@ -230,10 +240,12 @@ module tm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_pointer <= '0;
+      part_pointer <= part_order(3'd0);
+      part_step    <= '0;
+      part_turn    <= '0;
       part_lfsr    <= 16'h0001;
       bank_pointer <= '0;
-      port_side    <= '0;
-      tail_side    <= '0;
+      last_side    <= '0;
       alloc_valid  <= '0;
       alloc_source <= '0;
       alloc_bank   <= '0;
@@ -252,17 +264,19 @@ module tm_allocator
     end else begin
       port_pointer <= port_pointer + 2'd1;
       part_lfsr    <= lfsr_step(lfsr_step(part_lfsr));
+      part_step    <= part_step + 3'd1;
+      if (part_step == 3'd7) begin
+        part_turn    <= part_lfsr[1:0];
+        part_pointer <= part_order(3'd0) + part_lfsr[1:0];
+      end else begin
+        part_pointer <= part_order(part_step + 3'd1) + part_turn;
+      end
       for (int p = 0; p < PARTS; p++) begin
         bank_pointer[p] <= bank_pointer[p] + 2'd1;
       end
-      // End cells of one queue in one cycle are spliced lower port first,
-      // so the highest port's end cell is the queue's last.
       for (int i = 0; i < PORTS; i++) begin
         if (granted[i]) begin
-          port_side[i] <= granted_bank[i][0];
-          if (req_eop[i]) begin
-            tail_side[req_queue[i]] <= granted_bank[i][0];
-          end
+          last_side[i][granted_part[i]] <= granted_bank[i][0];
         end
       end
 

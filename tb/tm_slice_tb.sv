@@ -4121,9 +4121,9 @@ module tm_slice_tb;
     hand_out_chain(10);
 
     // Write order at link macro 2, each round from reset
-    macro_2_write_order(0, 1, 31, '{14, 10, 14, 10});
-    macro_2_write_order(0, 2, 33, '{14, 11, 7, 14});
-    macro_2_write_order(0, 3, 23, '{21, 14, 14, 7});
+    macro_2_write_order(0, 1, 30, '{19, 9, 10, 11});
+    macro_2_write_order(0, 2, 30, '{13, 13, 9, 14});
+    macro_2_write_order(0, 3, 34, '{14, 12, 11, 8});
     macro_2_write_order(1, 26, 8, '{7, 5, 4, 4});
     macro_2_splice_burst(2, 48, 80);
     macro_2_splice_burst(6, 50, 78);
