@@ -16,7 +16,7 @@ the floorplan, timing budgets across the boundaries and corners, the
 clock and power plans, and the queue manager's own hazards. Only faults
 that a failing case could show were kept. The specification was then
 fixed, and its revised form was reviewed again for the changes. The
-read-slack change of section 4 and the allocation change of section 5
+read-slack change of section 4 and the allocation rule of section 5
 were reviewed in the same way.
 
 Severity is serious where the case loses or corrupts cells, breaks a
@@ -428,18 +428,22 @@ named.
        corner, 23 checks passed.
 
 --------------------------------------------------
-5. Findings on the Allocation Change
+5. Findings on the Allocation Rule
 --------------------------------------------------
 
-The allocation change gives each cell the other bank[0] than the cell
-before it in its queue and draws the partitions' pointer from a 16-bit
-shift register (Filefish-TM Slice Specification, section 6.5). Before
-it, each ingress port kept its last bank[0] for each partition and the
-pointer ran through a fixed order of eight steps. The changed section
-was reviewed in the same way as the plan, by working cases through it.
-The findings are listed in the following table. The results in its last
-column come from the bench on commit 864268b in the four-state
-simulator, unless another run is named.
+The allocation rule gives each ingress port the other bank[0] than its
+last cell in the same partition and runs the partitions' pointer
+through an order of eight steps, turned by a number drawn from a 16-bit
+shift register for every eight steps (Filefish-TM Slice Specification,
+section 6.5). Two earlier rules were worked through in the same way as
+the plan: one that kept the same sides with the order unturned, and
+one that gave each cell the other bank[0] than the cell before it in
+its queue, with the pointer taken from the shift register's two low
+bits at every cycle. The findings are listed in the following table.
+The results in its last column come from the bench on commit 3914713 in
+the four-state simulator, unless another run is named; the sweeps in
+uncommitted copies of the bench are recorded in
+``runs/240-allocator-port-sides.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -453,51 +457,89 @@ simulator, unless another run is named.
      - Covered by
    * - A1
      - One queue takes a one-cell packet from ingress port 0 in every
-       eighth cycle, with other queues' cells between, while the other
-       ports send every cycle. By the old rule every cell of the queue
-       gets the same step of the pointer order, so the same partition
-       and, wherever that side is usable, the same bank[0]: its cells
-       gather on one read channel, and its port sends about 800 to 850
-       cells per 1,000 cycles.
+       eighth cycle while the other ports send every cycle. With an
+       unturned order every cell of the queue is given the same step,
+       so the same partition and the same bank[0]: its cells gather on
+       one read channel, and its port sends about 800 to 850 cells per
+       1,000 cycles.
      - serious
-     - Each cell takes the other bank[0] than the cell before it in its
-       queue, and the pointer repeats only after 65,535 cycles, so a
-       queue's partitions keep no step with its arrivals.
+     - The order is turned by a number drawn anew for every eight
+       steps, so the queue's cells are given the partitions at random.
      - fixed
      - single_queue, round 6 of each single_busy draw (backlog in every
-       eighth cycle): 1,000 cells in all five draws, against 800 to 855
-       with the old rule. The 600 backlog cells of draw 3 lay 66 to 84
-       on each of the eight channels (Slice Testbench, section 3.10).
+       eighth cycle): 1,000 cells in all five draws. 160 rounds with the
+       backlog in every n-th cycle, n from 1 to 16, in ten draws: 1,000
+       cells in each.
    * - A2
-     - A packet of several cells is spliced behind whichever end cell of
-       its queue comes last before its own end cell, which is not known
-       when its start cell is allocated, so the start cell may take the
-       bank[0] and partition of the cell before it.
-     - minor
-     - None: the start cell is compared with the queue's last end cell
-       at allocation, which is exact for one-cell packets and for
-       packets from one port, and the partitions are drawn afresh each
-       cycle. The cells inside a packet alternate exactly.
-     - open
-     - four_single (every queue fed from all four ports with packets of
-       1 to 3 cells): 4,000 cells per 1,000 cycles, 1,000 on every port.
+     - With bank[0] kept along each queue, the cells that the busy
+       ports write to one partition in a short stretch can lie mostly on
+       one of its two channels, and those ports read them together a few
+       cycles later, ahead of a backlogged port whose head cell is on the
+       same channel. That port then falls below one cell per cycle.
+     - serious
+     - Each port alternates bank[0] within each partition, so the two
+       channels of a partition differ by at most one cell per writing
+       port over any stretch, whatever queues the cells belong to.
+     - fixed
+     - single_queue, the five partial_busy draws (Slice Testbench,
+       section 2.22): 1,000 cells each, against 998 or 999 with the rule
+       kept along each queue. 4,000 draws of the five feeds: 1,000
+       cells each.
    * - A3
+     - With the pointer drawn at every cycle, a port's cells in any
+       eight cycles fall unevenly on the partitions, so the cells that
+       the busy ports read together can crowd one partition's channels.
+     - serious
+     - The order gives each port every partition twice in eight cycles
+       while all ports send; only the turn is drawn.
+     - fixed
+     - 4,000 draws of the five partial_busy feeds: 1,000 cells each;
+       with the sides of A2 and the pointer drawn at every cycle, 2 of
+       3,000 draws sent 999 cells.
+   * - A4
+     - A queue whose port sends every cycle while its own cells arrive
+       at one step of every order gets, in each partition, the side that
+       the port has at that step, which stays the same since the port
+       visits the partition twice in every eight cycles. Its cells then
+       lie on one channel of each partition, four in all, and two of
+       them in a row share a channel when their partitions agree.
+     - minor
+     - None: the partitions are drawn afresh, so its cells spread over
+       four channels, and a shared channel costs the port one second
+       grant.
+     - open
+     - round 6 of each single_busy draw: 1,000 cells. In the round with
+       the backlog in every eighth cycle of draw 3 of the 160, 146 of
+       1,617 cells of the queue lay on the channel of the cell before
+       them, and the round sent 1,000.
+   * - A5
+     - Consecutive cells of a queue that come from two ingress ports,
+       or a start cell after another packet of the same port went
+       elsewhere, share a channel when their partitions agree and the
+       sides happen to match.
+     - minor
+     - None: the side of a cell follows its port's writes to the
+       partition, which bounds the channels' difference; the port then
+       takes one grant in that cycle and catches up with two later.
+     - open
+     - four_single (every queue fed from all four ports): 4,000 cells
+       per 1,000 cycles, 1,000 on every port. partial_busy feeds 2 to 4
+       (two ingress ports per queue): 1,000 cells in each draw.
+   * - A6
      - The other bank[0] has no usable sub-bank in the cycle (read by
-       its channel, no free cell, or disabled), so two consecutive cells
-       of a queue share a read channel when their partitions agree.
+       its channel, no free cell, or disabled), so the cell takes the
+       same side as the port's last cell there.
      - minor
      - None: taking the usable side keeps the cell; a refusal would
        lose it. BANK_ENABLE with one bank[0] value puts every cell on
        one channel per partition by design.
      - open
-     - round 6 of draw 3: 3 of the 600 backlog cells on the channel of
-       the cell before them.
-   * - A4
-     - A queue fed at a period of 65,535 cycles, or a multiple, meets
-       the same pointer value every time.
+     - fill and link_hazards (sub-banks disabled): pass.
+   * - A7
+     - The turns repeat after 65,535 orders, so a queue fed at a period
+       of 524,280 cycles, or a multiple, meets the same turn every time.
      - minor
-     - None: its bank[0] still alternates, so its cells lie on two
-       channels; at one cell in 65,535 cycles no queue builds a backlog
+     - None: at one cell in 524,280 cycles no queue builds a backlog
        that its port could fall behind on.
      - open
      - by reasoning on the shift register's period; no run.

@@ -506,10 +506,9 @@ The allocator never picks a sub-bank that either read channel of the
 partition reads in the same cycle, so a sub-bank never sees a read and a
 write in one cycle. The two channels of a partition read sub-banks of
 different bank[0], so they never meet. Cells in one cycle are written to
-distinct partitions. Each cell takes the other bank[0] than the cell
-before it in its queue where a sub-bank of the other value is free and
-enabled: inside a packet the ingress port's last cell, for a start cell
-the queue's last end cell.
+distinct partitions. Each cell takes the other bank[0] than the last
+cell of its ingress port in the same partition where a sub-bank of the
+other value is free, enabled and not read in that cycle.
 
 7.3 Egress port 0
 =================

@@ -538,7 +538,7 @@ queue order, and at most one read per read channel. A cell is read on
 the channel of its address, which is 2p + bank[0], so both the data
 read and the link read of a grant use that channel. The second grant of
 a port in a cycle is the cell after its first grant in the same queue,
-and it lies on another channel.
+and it is given only when that cell lies on another channel.
 
 Each port forms one request per grant slot before arbitration. The
 request of slot 0 is the next cell, and that of slot 1 the cell after
@@ -608,25 +608,34 @@ grant cycle with no partition read. It spends one credit of its queue.
 In each cycle the allocator gives the accepted cells distinct
 partitions and, in each partition, a sub-bank that neither read channel
 reads in the same cycle. Ports and partitions are matched in rotating
-order. The ports' pointer turns by one each cycle, and the partitions'
-pointer is the two low bits of a 16-bit maximal-length shift register
-that takes two steps a cycle, so it repeats only after 65,535 cycles.
-The partitions given to a queue's cells thus keep no step with the
-period in which its cells arrive, and the cells of a lone port and
-those of every port when all four send reach all four partitions.
+order. The ports' pointer turns by one each cycle. The partitions'
+pointer runs through the order 0, 2, 1, 3, 2, 0, 3, 1, to which a turn
+from 0 to 3 is added modulo 4. The turn is drawn anew for every eight
+steps from the two low bits of a 16-bit maximal-length shift register
+that takes two steps a cycle, and the turns repeat only after 65,535
+orders. In the order every partition stands once at an even and once
+at an odd step, and so does its distance from the ports' pointer, so
+the cells of a lone port reach all four partitions, and while all four
+ports send each port is given each partition twice in every order. A
+queue whose cells arrive in step with the order, such as one cell in
+every eighth cycle, is given partitions that move with the turn of each
+order rather than always the same one.
 
-Each cell takes the other bank[0] than the cell before it in its queue
-where a sub-bank of that value is usable. Inside a packet that cell is
-the ingress port's last cell. For a start cell it is the queue's last
-end cell, in ingress port order within a cycle, which is the cell
-before it in the queue when the packet has one cell; a longer packet is
-spliced behind whichever end cell comes last before its own. Cells of
-one cycle lie in distinct partitions and so on distinct channels. The
-state is one bit for each ingress port and one for each queue.
-Consecutive cells of a queue therefore lie on different read channels
-wherever the other bank[0] has a usable sub-bank, its cells spread over
-all eight channels, and a port's two grants of a cycle find two
-channels.
+Each ingress port takes the other bank[0] than its last cell in the
+same partition, where a sub-bank of that value is usable. A partition
+takes at most one cell a cycle, so the cells that one port writes to it
+alternate between its two read channels wherever the other value is
+usable, and over any such stretch of cycles the cells written to the
+two channels of a partition differ by at most one for each ingress port
+that wrote there, whatever queues the cells belong to. Cells of one cycle lie in distinct partitions and so on
+distinct channels. The state is one bit for each ingress port and
+partition. Two consecutive cells of a queue lie on different read
+channels when their partitions differ, and when both are in one
+partition, the second is the next cell of the same port there and the
+other value is usable;
+otherwise, as for cells of two ports in one partition, they can share
+a channel, and the port then takes one grant in that cycle
+(section 6.1).
 
 --------------------------------------------------
 7. Throughput
@@ -667,10 +676,9 @@ Four ports, one active queue each                 1.0 for every port     four_si
 ================================================  =====================  ====================  ====================
 
 The four-single-queue run feeds every queue from all four ingress ports
-with short packets of odd and even length, so bank[0] alternates within
-a packet, while at a packet boundary the start cell is compared with
-the queue's last end cell when it is allocated, which need not be the
-cell that its packet is spliced behind. Its goal is 4,000 cells per
+with short packets of odd and even length, so that consecutive cells of
+a queue often come from different ports and can share a read channel
+where their partitions agree (section 6.5). Its goal is 4,000 cells per
 1,000 cycles, which it also meets at the minimum credit limit of 28 that
 the bench's MAC model allows (Filefish-TM Integration Notes, section 4).
 No cell was lost, so the cap and the buffer were not raised.

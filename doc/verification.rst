@@ -595,11 +595,11 @@ the following table.
 =====  ==========================================================  ======  ==============  =============
 Round  Cells                                                       Offset  DROP_LINK_FULL  Lengths
 =====  ==========================================================  ======  ==============  =============
-1      tails and 16 freed cells in sub-bank 6, then 55 cells on    1       31              14, 10, 14, 10
+1      tails and 16 freed cells in sub-bank 6, then 55 cells on    1       30              19, 9, 10, 11
        ingress ports 0 to 2 and two 4-cell packets on port 3,
        with sub-banks 4 and 6 and partitions 0, 2 and 3 enabled
-2      as round 1                                                  2       33              14, 11, 7, 14
-3      as round 1                                                  3       23              21, 14, 14, 7
+2      as round 1                                                  2       30              13, 13, 9, 14
+3      as round 1                                                  3       34              14, 12, 11, 8
 4      tails in sub-bank 4 and 24 freed cells in sub-banks 4 and   26      8               7, 5, 4, 4
        6, then 16 cells on ports 0 to 3 with partition 1 disabled
 5      64 tails and 16 freed cells in sub-bank 6, then 64 cells    2       48              80 in all
@@ -1299,40 +1299,29 @@ Seed  bd65ccf  Copy with the mutant, present bench                              
 3.10 Allocator and the write-order counts
 =========================================
 
-The allocator gives each cell the other bank[0] than the cell before it
-in its queue and draws its partition pointer from a shift register
-(plan, section 6.5). A monitor in an uncommitted copy of the bench
-counted the read channels of the 600 backlog cells of round 6 of draw 3
-(section 2.16): 84, 66, 76, 77, 71, 84, 69 and 73 on channels 0 to 7,
-with 3 cells on the same channel as the cell before them. Round 6 sends
-1,000 cells in each of the five draws, and the single_queue run passes.
-
-An uncommitted copy of the bench ran round 6 in 42 sets of five draws:
-with the backlog in every n-th cycle for n from 1 to 16, with filler
-packets of random length at periods 4, 8 and 16, with two- and
-three-cell packets of the queue every sixth and eighth cycle, with the
-queue on each of egress ports 0 to 3 at priorities 1, 3 and 6, and with
-a second ingress port sending one-cell packets to the queue at offsets
-1 to 7 of the eight cycles. All 210 rounds sent 1,000 cells. Released
-without the 200 cycles, while its egress port still sends queue 1's
-cells, the queue can start with an empty run-ahead buffer and lose its
-first grants to a port with fewer cells in flight: 9 of the 95 rounds
-of the last two kinds then sent 997 to 999 cells.
+The allocator gives each ingress port the other bank[0] than its last
+cell in the same partition, and its partition pointer runs through an
+order of eight steps turned by a number drawn for every eight steps
+(plan, section 6.5). The single_queue run passes with the five
+partial_busy draws of section 2.22, each sending 1,000 cells; on the
+allocator of commit 0ee675e, which kept bank[0] along each queue and
+drew the pointer at every cycle, the run fails all five, with 999, 999,
+998, 998 and 998 cells (seed 2, four-state simulator). Uncommitted
+copies of the bench ran 4,000 draws of the five feeds and 160 rounds of
+section 2.16 with the backlog in every n-th cycle, n from 1 to 16, in
+ten draws; all sent 1,000 cells (``runs/240-allocator-port-sides.rst``).
 
 The write-order case of section 2.19 depends on which cells reach
-partition 1 in rounds 1 to 3, so its counts are those of this RTL. The
-copy of the link port of section 3.9, with the term of mutant 106 set
-in one entry j of macro 2 or in all eight, selected at run time, was
-run in the link_hazards run at seeds 5, 11, 23 and 42. At seed 11,
-rounds of the kind of rounds 1 to 3 tell none of the copies from the RTL
-at any offset from 0 to 95, and rounds of the kind of round 4 at offsets
-24 to 33 tell the copies of entries 4 to 7; rounds 5 and 6 were found by
-trying offsets 0 to 31 of their stimulus on the
-RTL and on the nine copies. With the six rounds the RTL passes at the
-four seeds, and the copies of all entries but entry 3 fail at each of
-them; the copy of entry 3 passes. The copy with all eight entries set
-is the mutant of the slice's check. The first failing lines at seed 11
-are listed in the following table.
+partition 1 in rounds 1 to 3, so their counts are those of this RTL.
+The copy of the link port of section 3.9, with the term of mutant 106
+set in one entry j of macro 2 or in all eight, selected at run time, was
+run in the link_hazards run at seeds 5, 11, 23 and 42 on the RTL of
+commit 3914713. The RTL passes at the four seeds, and the copies of all
+entries but entry 3 fail at each of them; the copy of entry 3 passes.
+Rounds 1 to 3 tell none of the copies from the RTL; the copies fail in
+rounds 4 to 6. The copy with all eight entries set is the mutant of the
+slice's check. The first failing lines at seed 11 are listed in the
+following table.
 
 ======  ===================================================================================
 Entry   First failing line
