@@ -1,12 +1,13 @@
 name,figure,value
-tm_partition,bench_accepted_per_kcycle,3989
-tm_partition,bench_delivered_per_kcycle,3977
+tm_partition,bench_accepted_per_kcycle,3997
+tm_partition,bench_delivered_per_kcycle,3987
 tm_partition,bench_four_single_min_limit_per_kcycle,4000
 tm_partition,bench_four_single_port0_per_kcycle,1000
 tm_partition,bench_four_single_port1_per_kcycle,1000
 tm_partition,bench_four_single_port2_per_kcycle,1000
 tm_partition,bench_four_single_port3_per_kcycle,1000
 tm_partition,bench_four_single_queues_per_kcycle,4000
+tm_partition,bench_partial_busy_per_kcycle,1000
 tm_partition,bench_read_latency_cycles,10
 tm_partition,bench_read_latency_spread_cycles,0
 tm_partition,bench_single_busy_per_kcycle,1000
@@ -20,7 +21,7 @@ tm_partition,excepted_endpoints,0
 tm_partition,exceptions,2
 tm_partition,hold_slack_ns,0.013445
 tm_partition,period_ns,1
-tm_partition,power_mw,76.0144
+tm_partition,power_mw,76.0652
 tm_partition,setup_slack_ns,0.062463
 tm_partition,synth_cells,11714
 tm_partition,timed_endpoints,22238
