@@ -28,16 +28,16 @@ from the chip clock spine tap that the slice shares with its
 neighbour. The chip balances the slice's clock tree with its
 neighbour's from that tap, so the slice's own insertion delay is not
 seen at its ports. The measured arrivals are listed in the following table, from the
-project's clock script on the routed slice of run 123 (RTL of commit
-864268b) at SS.
+project's clock script on the routed slice of run 135 (RTL of commit
+3914713) at SS.
 
 =============================================  ====================  ==========
-Figure                                         Run 123               Limit
+Figure                                         Run 135               Limit
 =============================================  ====================  ==========
-Insertion, corner pin to every sink            489.8 to 575.3 ps     600 ps
-Mean arrival at the 2,199 port registers       546.0 ps
-Port registers about that mean                 15.6 ps               30 ps
-Skew over all 53,471 sinks, both levels        85.5 ps               100 ps
+Insertion, corner pin to every sink            476.2 to 565.0 ps     600 ps
+Mean arrival at the 2,199 port registers       522.7 ps
+Port registers about that mean                 18.3 ps               30 ps
+Skew over all 53,458 sinks, both levels        88.9 ps               100 ps
 =============================================  ====================  ==========
 
 The slice's trunk and tree are built of SLVT buffers. The earliest sinks
@@ -53,8 +53,8 @@ chip balances the slice's tree with its neighbour's. The constraints of
 both levels refer every input and output delay to the register clock pin
 nearest that mean, and every port register must arrive within 30 ps of
 it. The chip must therefore launch and capture the neighbouring MAC
-registers against the same mean arrival, which was 546.0 ps behind the
-corner pin in run 123. Counted from the corner pin instead, the
+registers against the same mean arrival, which was 522.7 ps behind the
+corner pin in run 135. Counted from the corner pin instead, the
 ``pfc_`` and ``eg_`` budgets could not be met. Minimum delays are 0 ps
 on every port, so hold at the MAC registers rests on the same balance.
 
@@ -259,16 +259,16 @@ top grid and 0.5 % in the partition grid, since the drops add at a
 partition cell. The macro power assumed is 3 mW per
 ``fakeram_256x128`` and 1.5 mW per other macro. The figures of each
 level at the present outlines are listed in the following table, from
-the partition's whole sign-off run 132 and the slice's sign-off run 127
-(layout and power checks of the layout of run 123), on the uniform
-workload at TT. The slice's analysis takes each partition at the 76.01
+the partition's whole sign-off run 134 and the slice's sign-off run 143
+(power checks of the layout of run 135), on the uniform
+workload at TT. The slice's analysis takes each partition at the 76.07
 mW of its own run.
 
 ================  =========  ==================================================
 Level             Share      Static drop
 ================  =========  ==================================================
-``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 132)
-``tm_slice``      2.5 %      2.12 % VDD, 2.09 % VSS (run 127); 3.82 % VDD and
+``tm_partition``  0.5 %      0.212 % VDD, 0.214 % VSS (run 134)
+``tm_slice``      2.5 %      2.12 % VDD, 2.09 % VSS (run 143); 3.82 % VDD and
                              2.81 % VSS without the straps over the partitions'
                              pin centres (run 86)
 ================  =========  ==================================================
@@ -288,48 +288,47 @@ partition, with one pin pair a chain. Scan shift runs at 100 MHz with
 mode. The chip must hold ``scan_en`` low in functional mode, because it
 also forces every clock gate on. The chains are stitched in the layout,
 so the scan outputs are held low in the RTL only. In the netlist of
-run 123 the top chains hold 4,377 or 4,378 flops and the partition
-chains 1,149 or 1,150 flops, 53,415 flops in all.
+run 135 the top chains hold 4,376 or 4,377 flops and the partition
+chains 1,149 or 1,150 flops, 53,402 flops in all.
 
 --------------------------------------------------
 10. Results
 --------------------------------------------------
 
 The partition was laid out in run 78 at commit 03ae247 and rebuilt
-unchanged from its files. The slice was laid out in run 123 from the RTL
-of commit 864268b and the layout files of commit 79784e0, and rebuilt
-from the same files for runs 130 and 133 with the same figures of its
-repair stage. The checks run on them are listed in the following table.
+unchanged from its files. The slice was laid out in run 135 from the RTL
+of commit 3914713 and the layout files of commit 79784e0. The checks run
+on them are listed in the following table.
 
 ==============================================  ================================================  ==========
 Check                                           Result                                            Run
 ==============================================  ================================================  ==========
-Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    132
+Partition whole sign-off, ``--record``          SIGNOFF PASS, 27 passed: setup +62.5 ps at SS,    134
                                                 hold +13.4 ps at FF, IR drop 0.214 %, mutants
                                                 30 of 30 and 19 of 20
-Slice timing checks, ``--only``                 4 passed: setup +17.6 ps at SS, hold +21.7 ps     124
+Slice timing checks, ``--only``                 4 passed: setup +15.0 ps at SS, hold +21.7 ps     141
                                                 at FF
-Slice function and logic checks, ``--only``     13 passed: equivalence, rtl, gate-level runs,     133
+Slice function and logic checks, ``--only``     13 passed: equivalence, rtl, gate-level runs,     138
                                                 mutants 29 of 30 and 19 of 20, levels, goals
-Slice layout and power checks, ``--only``       placement, grid, macros, routing, power, IR       127, 128,
-                                                drop 2.12 % on VDD and 2.09 % on VSS, LVS and     133
-                                                levels passed
-Slice DRC, ``--only``                           passed on 388 of 1,936 windows, no violation      125
-Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   131
-                                                its four audit checks alone stopped 23 min in;
+Slice layout and power checks, ``--only``       placement, grid, macros, routing, power, IR       143, 144
+                                                drop 2.12 % on VDD and 2.09 % on VSS, LVS
+                                                passed
+Slice DRC, ``--only``                           passed on 388 of 1,936 windows, no violation      137
+Slice whole sign-off                            not run: more than 9 h against a session's 8 h;   140
+                                                its four audit checks alone stopped 34 min in;
                                                 the clocks, sdc, constrained and exceptions
                                                 checks are pending for the tool
 Partition floorplan and scan check              18 passed, utilization 53.0 % (limit 54 %)        78
-Slice floorplan and scan check                  23 passed, SLVT on 10.5 % of the placed cells     123
-Flat timing over both levels                    func setup +9.8 ps at SS, hold +15.9 ps at FF,    123
-                                                shift setup +5,144.8 ps, hold +15.9 ps; every
+Slice floorplan and scan check                  23 passed, SLVT on 10.1 % of the placed cells     135
+Flat timing over both levels                    func setup +9.1 ps at SS, hold +15.9 ps at FF,    135
+                                                shift setup +5,180.6 ps, hold +15.9 ps; every
                                                 port, register and endpoint constrained
-Clock insertion, skew and port registers        575.3 ps (limit 600 ps), 85.5 ps (limit 100 ps),  123
-                                                15.6 ps (limit 30 ps)
-Scan shift, both levels                         24 chains, 53,415 flops, pass                     123
-Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         123
-Partition port budgets                          every port of both modes                          123
-Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        132, 133
+Clock insertion, skew and port registers        565.0 ps (limit 600 ps), 88.9 ps (limit 100 ps),  135
+                                                18.3 ps (limit 30 ps)
+Scan shift, both levels                         24 chains, 53,402 flops, pass                     135
+Four-state reset check, RTL and both netlists   no unknown control output after 16 cycles         135
+Partition port budgets                          every port of both modes                          135
+Testbench, 12 runs on the RTL                   all pass (Filefish-TM Slice Specification,        134, 138
                                                 section 7)
 ==============================================  ================================================  ==========
 
@@ -412,15 +411,15 @@ the credit cycle minus K, with K = 4 (Filefish-TM Interface
 Specification, section 6.5).
 
 No LEF or Liberty view of the whole slice is delivered. The views were
-built by ``make handoff`` at commit 79784e0, with only documents changed
+built by ``make handoff`` at commit 03c6aa3, with only documents changed
 in the working tree, from the partition's layout of run 78 and its
-sign-off run 121, and the slice's layout of run 123 with the netlist and
-SPEF files that the slice's sign-off run 124 exported and extracted from
-it (its output folder given to the target as the sign-off folder). The
-read latency table comes from the bench's latency run on the bench of
-commit b3961ce, whose latency case is that of the present bench; the
-latency run of sign-off run 133 on the present RTL and bench gave the same
-figures (read latency 10 cycles, spread 0). Their sizes are listed in the following table.
+sign-off run 134, and the slice's layout of run 135 with the netlist and
+SPEF files that the slice's sign-off run 141 exported and extracted from
+it (a folder that links both runs' output folders by level name given to
+the target as the sign-off folder). The read latency table comes from
+the latency run of the bench of commit 3914713 in the four-state
+simulator (read latency 10 cycles, spread 0, as in the latency run of
+sign-off run 138). Their sizes are listed in the following table.
 
 ======================================  ==============
 File                                    Bytes
@@ -428,15 +427,15 @@ File                                    Bytes
 ``tm_partition.lef``                    132,975
 ``tm_partition.gds``                    38,525,876
 ``tm_partition.v``                      2,223,070
-``tm_partition.SS.spef``, each corner   46,665,427
+``tm_partition.SS.spef``, each corner   46,665,425
 ``tm_partition_slow.lib``               2,349,159
 ``tm_partition_typical.lib``            2,298,439
 ``tm_partition_fast.lib``               2,347,037
-``tm_slice.gds``                        474,243,306
-``tm_slice.v``                          34,729,902
-``tm_slice.SS.spef``, each corner       613,843,922
-``tm_slice.func.sdc``                   981,852
-``tm_slice.shift.sdc``                  984,151
+``tm_slice.gds``                        463,978,374
+``tm_slice.v``                          34,751,808
+``tm_slice.SS.spef``, each corner       591,272,190
+``tm_slice.func.sdc``                   999,836
+``tm_slice.shift.sdc``                  1,002,135
 ======================================  ==============
 
 The three SPEF files of a level are identical as sign-off wrote them,

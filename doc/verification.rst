@@ -1610,3 +1610,20 @@ waits 60 cycles after each trial's credit. It was run by the partition's
 whole sign-off run 132 and the slice's run 133 (the same checks as run
 130), with the same verdicts and figures as runs 129 and 130; the 12
 runs took 58 s and 51 s together in the two bench checks.
+
+The bench of commit 3914713, with the partial_busy draws of section 2.22
+and the write-order counts of rounds 1 to 3 on the mended allocator, was
+run by the partition's whole sign-off run 134 and the slice's run 138
+(the same checks as run 130, on the layout of run 135). Both bench
+checks passed 15 of 15 items, and the gate-level runs passed 24 of 24
+on each level. Uniform traffic took 3,997 and delivered 3,987 cells per
+1,000 cycles, a drain behind a walk waited 243 cycles, and
+partial_busy_per_kcycle was 1,000; every other figure is that of the
+table above, with single_busy_per_kcycle of 1,000. The partition's
+mutant check caught 30 of 30 and 19 of 20, with survivor 102, and the
+slice's 29 of 30 (96.7 %) and 19 of 20 (95 %), with survivors 17 and 98
+(section 3.9); it caught mutant 106 in the link_hazards run and the one
+allocator mutant of its draw (mutant 12, on the data injection's
+select) in the errors run. Coverage of the slice's lines was 99.71 % and
+of its branches 99.18 %. The 12 runs took 59 s and 63 s together in the
+two bench checks, above the 40 s that the sign-off command asks for.

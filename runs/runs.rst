@@ -144,6 +144,17 @@ and electrical checks. The sign-off command writes ``runs/signoff.csv`` in a run
    131    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
    132    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        230-watchdog-due-edge
    133    tm_slice        sign-off     --        --          --         --        --     --           230-watchdog-due-edge
+   134    tm_partition    sign-off     +62.5     0           +13.4      --        0      3,086        240-allocator-port-sides
+   135    tm_slice        ECO          +10.0     0           +22.8      1         0      --           240-allocator-port-sides
+   136    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   137    tm_slice        sign-off     --        --          --         --        0      --           240-allocator-port-sides
+   138    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   139    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   140    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   141    tm_slice        sign-off     +15.0     0           +21.7      --        --     --           240-allocator-port-sides
+   142    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   143    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
+   144    tm_slice        sign-off     --        --          --         --        --     --           240-allocator-port-sides
    =====  ==============  ===========  ========  ==========  =========  ========  =====  ===========  ==============================
 
 A dash marks a figure that the run did not record. DRC is not run before
@@ -196,4 +207,7 @@ The following records hold decisions that no single layout run shows.
                                    slice laid out again, and the sign-off runs of both levels
    230-watchdog-due-edge           the watchdog's due-edge case, both levels rebuilt, and
                                    the sign-off runs on its bench
+   240-allocator-port-sides        the allocator's sides per port and partition and its
+                                   turned partition order, the slice laid out again, and
+                                   the sign-off runs of both levels
    ==============================  ==================================================
