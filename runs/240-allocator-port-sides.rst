@@ -35,8 +35,8 @@ An uncommitted copy of the bench ran the draw task for draw numbers 0
 to 1,999 in the four-state simulator, each draw after a reset: 36 of
 the 2,000 draws sent fewer than 1,000 cells (27 sent 999 and 9 sent
 998), in all five feeds (8, 12, 6, 5 and 5 draws of feeds 0 to 4). The
-five draws of the case are two of feed 0 and one each of feeds 1 to 4
-among them: 70, 211, 342, 1,178 and 224, one for each feed.
+five draws of the case were taken among them, one for each feed: 70,
+211, 342, 1,178 and 224.
 
 A monitor in a second copy counted, in blocks of 16 cycles, the cells
 written to each partition's two read channels during each of the five
